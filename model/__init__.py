@@ -1,0 +1,1 @@
+"""Limpkin-SVD reference model"""
