@@ -1,0 +1,252 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Every finding below came with a failing case, and the
+`Specification <specification.html>`__ now carries each fix. Rows R1 to R14
+are the findings of the plan's review. Rows S1 to S6 come from a second
+reading of the revised plan, and row T1 was found while the step schedule was
+written.
+
+The last column names the test or run that covers each row and says whether
+it has been run. At this revision none of them has produced a result yet.
+Three kinds of place are named:
+
+* *model tests* are the reference model's own tests in ``model/tests``.
+* *CI* is the testbench run on every landing
+  (``signoff run --only lock,design,bench``) once the testbench lands.
+* *first synthesis* and *first full pass* are the first synthesis of each
+  level and the first ``make signoff`` run, with their records in ``runs/``.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A fold did not fit in 8 steps with rotators that turn one real pair.
+       The magnitude step of column 0 alone needs six real rotations on four
+       rotators, and x3 then needs six rotations in six consecutive steps.
+       The fold grows to 9 steps and the refresh to 1,824 cycles.
+     - serious
+     - ``cordic_rot`` rotates a complex pair by a real angle, or two complex
+       values by one phase, with four lanes on one direction sequence. It can
+       also replay a stored angle. The step schedule is part of the
+       specification.
+     - Planned: schedule test in the model tests. Testbench ``workload`` run
+       printing ``FIGURE refresh_cycles`` (CI).
+   * - R2
+     - A sweep pivot on columns that are not adjacent fills R below the
+       diagonal. For pivot (0,2) the right rotation leaves s r12 in r10 and
+       the left one leaves -s r01 in r21. The 256-bit factor has no room for
+       them and the next fold assumes they are zero.
+     - serious
+     - Only adjacent pivots are used, (0,1), (2,3), (1,2), (0,1), (2,3),
+       (1,2), and the two columns are exchanged after each, so every pair of
+       columns meets once and R stays upper triangular. The specification
+       gives the column order of V at the output.
+     - Planned: triangularity test in the model tests. The testbench compares
+       every output with the model (CI).
+   * - R3
+     - Rows measured with the old V keep arriving for at least one OFDM
+       symbol (about 10,000 cycles) after a refresh, and nothing in the tag
+       told them apart, so they were folded in the wrong basis. Holding a
+       row whose entry was busy also stalled the intake, and with it all four
+       slices, for up to 672 cycles.
+     - serious
+     - Each entry has a generation, sent in the output tag and echoed in the
+       row tag. Stale rows are dropped and counted. A row for an entry in a
+       slot is folded only while that slot is still folding, and no row is
+       ever held. S1 and S3 refine this.
+     - Planned: testbench runs ``stale`` and ``pair`` (CI), which check the
+       outputs and the drop counters.
+   * - R4
+     - V drifts away from unitary. Quantized rotations and 12-bit storage
+       add an error that grows like 2^-11 sqrt(N/12). At about 55,800
+       refreshes of an entry a second the error reaches 0.14 within 18 s,
+       and the block must run for ten years.
+     - serious
+     - Rounding in the gain stage and at every store, and a
+       re-orthonormalization pass every 16th refresh of an entry, which
+       costs two steps a refresh on average. The specification states the
+       mechanism and the bound.
+     - Planned: the model's long closed-loop run (10^6 refreshes of one
+       entry) with the drift bound asserted (model tests).
+   * - R5
+     - The post-reset clear wrote V = 0. A sweep only multiplies V by
+       rotations, so every later output stays zero.
+     - serious
+     - The clear writes R = 0 and V = I. The V format holds +1.0 and -1.0
+       exactly.
+     - Planned: testbench ``resets`` run checks that the clear sends V = I
+       for every entry (CI). The four-state reset simulation is not written
+       yet and is planned for the first full pass.
+   * - R6
+     - A reset of ``clk_reg`` alone, or a register write, changed the sweep
+       count or the forgetting factor under a slot in mid-sweep. The slot
+       then stopped early or ran a third sweep.
+     - serious
+     - Each slot copies the configuration when it loads an entry, so a
+       change applies only to entries loaded afterwards.
+     - Planned: testbench runs ``resets`` and ``regs`` (CI), checked against
+       the model with each entry's own configuration.
+   * - R7
+     - The 640-bit read-modify-write wiring did not fit. The macros block M1
+       to M4, so a 15 um channel had to carry about 520 wires out of its
+       south mouth (96% of the adjusted M3 and M5 tracks), and the 33 um
+       band under the bank about 1,040 (94% of M2 and M4).
+     - serious
+     - Shared channels of about 22 um and a band of at least 45 um, which
+       makes the slice at least 129 um tall. Each macro's slot bits are
+       placed under it. The widths are confirmed at global route before the
+       outline is frozen. The track count is derived in
+       `Floorplan and clocking <floorplan.html>`__.
+     - Planned: slice global-route congestion report and layout picture in
+       ``runs/``, before RTL freeze.
+   * - R8
+     - The slice estimate of 24,000 cells (4,300 um2) was smaller than its
+       own flops. The 12 slots, the CORDIC pipelines and the channel
+       registers alone exceed 11,000 flops (4,000 um2 as scan flops). The
+       outline, grid and die were drawn from the low figure.
+     - serious
+     - The inventory was recounted at about 38,000 cells and 6,900 um2
+       before scan. The slice is about 207 x 129 um and the die about
+       478 x 278 um. The first synthesis sets the planned size. S6 covers
+       the choice of ``N_ROT``.
+     - Planned: cell and area report of each level at the first synthesis,
+       in ``runs/``.
+   * - R9
+     - The 300-bit fabric bus in a 10 um channel on M2 and M4 fills 90% of
+       the adjusted tracks, and M2 is also the pin-access layer of the 602
+       stage flops placed there.
+     - serious
+     - The long segments run on M4 and M6, with M6 over the channel and the
+       slices' edges. M2 is left to the cells, and the top's strap and trunk
+       plan keeps those M6 tracks free.
+     - Planned: top global-route congestion report and picture, and the
+       fabric path slack at SS, in the first full pass.
+   * - R10
+     - With ``scan_en`` held at 1 in the flow's SDC, the timer passes no
+       clock through the clock gates, so the gated slot registers are not
+       timed in shift and their hold is never repaired.
+     - minor
+     - The flow's SDC leaves ``scan_en`` and ``test_mode`` free. Only the
+       sign-off modes set them by case analysis.
+     - Planned: sign-off run in mode ``shift``, hold at FF, in the first
+       full pass.
+   * - R11
+     - A burst of one row a cycle was counted at half rate in ``clk_reg``,
+       and a command pulse of one ``clk_reg`` cycle acted twice in
+       ``clk_core``.
+     - minor
+     - Counters count on ``clk_core`` and are read by ``regs``. A command
+       crosses as a toggle.
+     - Planned: testbench ``regs`` run (counters at full row rate) and
+       ``reset_min`` run (a command written once acts once), CI.
+   * - R12
+     - ``clk_reg`` was taken as exactly aligned with ``clk_core``. A lag of
+       50 ps in the SoC's divider eats the hold margin of paths between
+       ``regs`` and the core.
+     - minor
+     - ``clk_reg`` is closed with a source-latency window of +-50 ps against
+       ``clk_core``, stated in `Integration notes <integration.html>`__.
+     - Planned: sign-off ``func`` hold at FF with the window in the SDC, in
+       the first full pass.
+   * - R13
+     - A slot lost one turn at each change of entry (write-back, then load),
+       which gave 57 turns an entry and 1,824 cycles a refresh.
+     - minor
+     - A shared prefetch register feeds the first step of the next entry.
+     - Planned: ``FIGURE refresh_cycles`` of the testbench ``workload`` run
+       (CI).
+   * - R14
+     - The fabric bus has no ready, so a word sent during ``rst_fab_n`` or
+       in the two synchronizer cycles after it is lost.
+     - minor
+     - The sender must hold ``fab_in_valid`` low for the reset's length plus
+       two cycles, and ``fab_out_valid`` is low throughout. The rule is
+       stated in `Integration notes <integration.html>`__.
+     - Planned: testbench runs ``fabric`` and ``resets`` (CI).
+   * - S1
+     - After a reset of ``clk_core`` alone some entries never update again.
+       With a one-bit generation the PHY still echoes generation 1 while the
+       entry was reset to 0, so every row is stale. Rows measured with the
+       old V could also be folded as if measured with V = I.
+     - serious
+     - The generation is 2 bits and 0 means V = I. The post-reset clear
+       sends V = I with generation 0 for every entry, so the PHY and the
+       block agree after any reset.
+     - Planned: testbench runs ``resets`` and ``reset_min`` (CI).
+   * - S2
+     - The 16-bit R word overflows in long operation. With m = 6 and a
+       steady stream at a quarter of full scale, R tends to about 45,400.
+     - serious
+     - Rows enter shifted right by 5 bits, the bound is derived for m up to
+       7, and every R word is saturated at write-back.
+     - Planned: R-bound test in the model tests, testbench ``burst`` run
+       (CI).
+   * - S3
+     - A second row for an entry that is still folding had nowhere to go,
+       for example four rows of one estimate sent back to back.
+     - serious
+     - A pending-row buffer of 8 rows is shared by the slots. Its rows are
+       folded before the sweep begins, and a row that finds it full is
+       dropped and counted.
+     - Planned: testbench runs ``pair`` and ``burst`` (CI).
+   * - S4
+     - An entry was unprotected while it sat in the prefetch register and
+       while its new V was not yet sent, so a row could load a second copy
+       or be folded against the old generation.
+     - serious
+     - The generation is updated in the write-back cycle. The prefetch
+       register is part of the in-flight check and is treated like a slot
+       that is still folding.
+     - Planned: testbench runs ``pair`` and ``stale`` (CI).
+   * - S5
+     - A reset of one domain alone issued a command that nobody wrote,
+       because the command toggles no longer matched, and AXI command
+       writes during a core reset were lost.
+     - minor
+     - The ``clk_core`` copy of the toggle is reloaded from the ``clk_reg``
+       toggle during either reset and in the cycle after it. AXI writes are
+       held off while the core is in reset.
+     - Planned: testbench runs ``resets`` and ``reset_min`` (CI).
+   * - S6
+     - The rule of setting ``N_ROT`` nearest the 24,000-cell estimate picks
+       ``N_ROT`` = 2. With the plan's pivot of about 32/``N_ROT`` steps an
+       entry then costs 8 + 6 x 16 = 104 steps and a refresh
+       32 x 104 = 3,328 cycles, against the locked limit of 1,800.
+     - serious
+     - ``N_ROT`` stays at 4. The planned cell count is corrected from the
+       first synthesis, within the slice ceiling of 48,000 cells, and the
+       refresh limit no longer follows ``N_ROT``.
+     - Planned: cell count of the first synthesis, in ``runs/``.
+   * - T1
+     - The plan's sweep pivot of 8 steps gives 8 + 48 = 56 steps an entry.
+       With the re-orthonormalization pass on top, a refresh takes about
+       32 x 58 = 1,856 cycles and misses the limit of 1,800.
+     - serious
+     - The pivot is 5 steps. Two vectorings give the two angles of the 2x2
+       problem, and the singular values are computed from their two
+       magnitudes. An entry costs 38 steps, or 40 on average with the
+       re-orthonormalization pass, which gives about 1,280 cycles.
+     - Planned: schedule test in the model tests, testbench ``workload``
+       figure (CI).
+
+Checked and consistent
+----------------------
+
+The review also recomputed the following and found no fault: the field
+widths (144, 400 and 640 bits and the 8-bit entry address), the intake rate
+against the demand, the reset order between the top and the slices, the
+fabric segment budgets, the port budgets, the IR-drop split and the CORDIC
+stage budget of (1,250 - 37.5) / 1.1235 = 1,079 ps of underated delay.
