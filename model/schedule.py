@@ -307,6 +307,31 @@ def table():
     return [encode_step(step) for step in STEPS]
 
 
+def accesses(step):
+    """Word codes a step reads at its operand read, reads at write-back, and writes."""
+    reads = set()
+    late_reads = set()
+    writes = []
+    if step.vec_kind != VEC_OFF:
+        reads.update(code(word) for word in (step.vec_a, step.vec_b, step.vec_y))
+        writes += [code(word) for word in (step.mag, step.angle) + tuple(step.zero)]
+    for rotation in step.rotations:
+        reads.update(code(word) for word in rotation.operands)
+        if rotation.source == ROT_REPLAY:
+            reads.add(code(rotation.angle))
+        writes += [code(word) for word in rotation.destinations]
+    if step.action == ACT_FORM:
+        late_reads.update([M1, ALPHA])
+        writes += [code(step.vec_a), code(step.vec_b), RIGHT, LEFT]
+    elif step.action == ACT_V_IDENTITY:
+        writes += list(range(V_FIRST, X_FIRST))
+    elif step.action == ACT_WRITE_R:
+        reads.update(range(R_FIRST, V_FIRST))
+    reads.discard(NONE)
+    writes = [word for word in writes if word != NONE]
+    return reads, late_reads, writes
+
+
 def format_step(address, step):
     lines = []
     flags = []
