@@ -1,0 +1,223 @@
+Floorplan and clocking
+======================
+
+Limpkin-SVD is built as four hardened ``svd_slice`` partitions in a 2x2 array
+around a centre column that holds the top's own logic. Every slice keeps its
+five SRAMs in one row along its north edge and its Givens engine next to its
+pin edge, and every pin edge faces the centre column. The sizes below are
+derived from the cell inventory in the `Specification <specification.html>`__
+and from the ASAP7 track pitches, and they are recomputed from the first
+synthesis before the outline is frozen at RTL freeze.
+
+Slice outline
+-------------
+
+The slice is a rectangle with a width to height ratio of 1.6 and a starting
+utilization of 52%. Its core area is
+
+   A = (cell area + 5 x 1,404 um2) / 0.52
+
+where 1,404 um2 is the area of one ``fakeram_256x128`` (16.72 x 84 um). With
+the planned cell area of about 6,900 um2 before scan, A is about 26,800 um2,
+which gives 207 x 129 um. The height also has a floor of its own, because the
+macros are 84 um tall and the routing band under them must be at least 45 um
+(see below), so the slice is never less than 129 um tall. You should replace
+6,900 um2 with the cell area of the first synthesis and keep the larger of the
+two heights.
+
+Macro row
+~~~~~~~~~
+
+The five macros stand in a row flush with the west and north edges. A
+``fakeram_256x128`` has all its signal pins on M4 along its west edge, so the
+macros are mirrored in pairs and two pin edges share one channel. The
+positions below are offsets from the slice's north-west corner before they
+are snapped to the placement grid.
+
+===============  ===========  ==========  =====================================
+instance         orientation  x (um)      pins face
+===============  ===========  ==========  =====================================
+vector_ram0      MY           0.0         channel A
+vector_ram1      R0           38.7        channel A
+vector_ram2      MY           55.4        channel B
+factor_ram0      R0           94.2        channel B
+factor_ram1      MY           110.9       the engine, to the east
+===============  ===========  ==========  =====================================
+
+The bank is 5 x 16.72 + 2 x 22 = 127.6 um wide. The engine, the 12 slots, the
+dispatch logic and the result register are placed east of it, in a region
+about 79 x 129 um next to the pin edge, and in the 45 um band under the bank.
+The slot bits that belong to one macro are placed in the band directly under
+that macro, which keeps the read-modify-write wires short.
+
+Channel and band widths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro has 267 signal pins (128 data in, 128 data out, 8 address, chip
+enable, write enable, clock), so a pair of macros that shares a channel sends
+about 520 wires out of it. The macros block M1 to M4, so these wires leave by
+the channel's south mouth on the vertical layers M3 and M5. Under the bank they
+turn east on M2 and M4. The global router keeps 75% of every track (layer
+adjustment 0.25), and M2 loses about one track in 7.5 to the M2 follow-pin
+rails.
+
+=====================  =====  ========  ===============  =====  ===========
+region                 width  layers    adjusted tracks  wires  utilization
+=====================  =====  ========  ===============  =====  ===========
+channel, first plan    15 um  M3, M5    546              520    95%
+channel                22 um  M3, M5    802              520    65%
+band, first plan       33 um  M2, M4    1,111            1,040  94%
+band                   45 um  M2, M4    1,515            1,040  69%
+=====================  =====  ========  ===============  =====  ===========
+
+The pitches are 36 nm on M2 and M3 and 48 nm on M4 and M5. The target is at
+most 70% of the adjusted tracks, so the channels are 22 um wide and the band
+at least 45 um tall. Each shared channel also holds the read and write
+registers of its pair and their hold buffers. The slice's global-route
+congestion report confirms both widths before the outline is frozen.
+
+Slice pins and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+Every signal pin is on the east edge: about 580 pins (row, result,
+configuration, status, scan, clock and reset) on 129 um, which is about 4.6
+M4 tracks a pin. The slice routes on M1 to M5 and its power pins are M5
+straps.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every slice port is registered on both sides of the boundary, in the slice and
+in the centre column. The longest connection runs from the intake in the north
+half of the column to the pin edge of a south slice, about 150 um of buffered
+wire. The slice is therefore given 40% of the cycle (500 ps) as the external
+delay of every input and every output, and keeps the other 60% for its own
+side of the path. The flat timing check across the hierarchy confirms that
+the two sides add up.
+
+Top outline
+-----------
+
+``u_slice0`` (north-west) and ``u_slice2`` (south-west) are placed R0, and
+``u_slice1`` (north-east) and ``u_slice3`` (south-east) are placed MY, so every
+slice's pin edge faces the centre column.
+
+=========================  =================================================
+dimension                  derivation
+=========================  =================================================
+die width, 478 um          2 x 207 (slices) + 44 (column) + 20 (four gaps of
+                           5 um, between the die edge, the slices and the
+                           column)
+die height, 278 um         2 x 129 (slices) + 10 (horizontal channel) + 10
+                           (5 um margins at the north and south edges)
+centre column, 44 um       two intake macros side by side (33.4 um) and
+                           their shared channel
+=========================  =================================================
+
+Every channel between slices is a plain channel of at most 12 um. The column
+holds the intake and its two macros in its north half, under the PHY pins on
+the north edge, and the collector in its south half, over the precoder pins on
+the south edge. The ``regs`` block is placed on the column's west side at the
+height of the horizontal channel, next to the AXI4-Lite pins on the west edge.
+
+The two intake macros stand side by side with their pin edges facing a shared
+channel of about 10.5 um. Only 16 bits of ``intake_ram1`` carry data, so the
+channel carries about 300 wires. Using both of its mouths it stays at about
+40% of its adjusted tracks. The column's own logic (about 11,000 cells) takes
+a small part of the 9,400 um2 that the column has left beside its macros.
+
+The top routes on M1 to M7 and keeps M8 and M9 for power.
+
+Fabric bus
+~~~~~~~~~~
+
+The 300-bit fabric bus enters on the west edge and leaves on the east edge at
+the height of the horizontal channel. Its first pipeline stage is placed in
+the west half of the channel and its second in the east half, so each of the
+three segments is about a third of the die width (160 um).
+
+In a 10 um channel, M2 and M4 give 336 adjusted tracks, so the bus alone would
+use 89% of them while M2 also serves the pin access of the 602 stage flops.
+The long segments therefore run on M4 and M6 and M2 is left to the cells. M6 is
+used over the channel and over the edges of the slices next to it, which route
+only up to M5. The top's M6 straps leave a gap there for the bus. The split
+between M4 and M6 is set so that neither layer passes 70% of its adjusted
+tracks, and it is confirmed by the top's global-route congestion report.
+
+Clocking
+--------
+
+===========  ========  ============================  ==============================
+clock        period    source                        domain
+===========  ========  ============================  ==============================
+clk_core     1.25 ns   PLL 3.2 GHz divided by 4,     intake, slices, collector
+                       outside the block
+clk_reg      2.5 ns    clk_core divided by 2, own    AXI4-Lite slave, register file
+                       input pin, rising edges
+                       aligned with clk_core
+clk_fab      1.428 ns  asynchronous                  fabric pipeline only
+all, shift   10 ns     scan clock                    scan chains
+===========  ========  ============================  ==============================
+
+``clk_core`` is distributed from one spine in the centre column, which feeds
+the clock pin of each slice and the leaf buffers of the column. A slice builds
+its own tree from its clock pin. The top's registers that talk to a slice are
+balanced against the slice's insertion delay, which the top reads from the
+slice's timing view. SRAM clock pins are on the tree of the registers that
+drive them.
+
+``clk_reg`` is timed as a clock related to ``clk_core``, without
+synchronizers. It is closed with a source-latency window of +-50 ps against
+``clk_core`` so that a lag in the SoC's divider does not consume the hold
+margin between ``regs`` and the core. ``clk_fab`` reaches only ``fab_pipe``, and
+no signal crosses between it and the other clocks.
+
+All clock wire above the leaf buffers (the trunks) runs on M4 and M5 in a slice
+and on M6 and M7 in the top, and at least 95% of it must lie on those layers at
+each level. The slew limit is 50 ps on clock nets and 100 ps on data nets at
+every corner. Clock gates are ICGx1 cells, with the test enable driven by
+``scan_en``.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+Setup is checked at SS (0.63 V, 100 C) with 5% OCV and the 7% end-of-life
+derate on top, so a late cell delay is scaled by 1.05 x 1.07 = 1.1235. The
+setup uncertainty is 3% of the period (37.5 ps at 1.25 ns), which leaves
+
+   (1,250 - 37.5) / 1.1235 = 1,079 ps
+
+of underated SS cell delay in a ``clk_core`` cycle. The deepest path in the
+design is one CORDIC stage: clock to output, two micro-rotations (the second
+steered by the sign of the first) and setup. It must fit in that figure with
+at most 25% SLVT cells. The SRAMs have only a typical view, so every figure
+that rests on their timing is an estimate.
+
+Hold is checked at SS and at FF with 5% OCV and 10 ps uncertainty. The flow's
+own SDC leaves ``scan_en`` and ``test_mode`` free, so that registers behind
+clock gates are timed and their shift hold is repaired. Only the sign-off
+modes hold them by case analysis.
+
+Power grid
+----------
+
+A slice has M1 and M2 follow-pin rails and M4 and M5 straps. The M5 straps run
+over the macros and join their M4 power pins, and they are also the slice's
+power pins. The top adds M6 and M7 straps that reach down to the slices and the
+column, and an M8 and M9 mesh fed at the SoC's bump sites (see the
+`Integration notes <integration.html>`__).
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. A slice is allowed 1.0% and the top 2.0%, and every SRAM is
+counted at 3.5 mW (17.5 mW in a slice, 77 mW in the block).
+
+Scan
+----
+
+Every flop is on a scan chain, and chains are kept within one clock domain.
+They are stitched by location with the project's own script, because the
+flow's scan insertion does not work on ASAP7. A slice has 8 chains. The top's
+``scan_in[35:0]`` carries the slices' chains on bits 0 to 31 (8 each) and the
+top's own on bits 32 to 35 (``clk_core`` twice, then ``clk_reg`` and
+``clk_fab``). In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and
+every clock runs at 10 ns.
