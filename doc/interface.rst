@@ -1,15 +1,19 @@
 Limpkin-SVD interface
 =====================
 
-This page gives every port and register of ``limpkin_svd`` and of the
-``svd_slice`` partition, and what you see at them when requests meet.
+``limpkin_svd`` takes channel-estimate rows from the PHY on one valid/ready
+port, sends steering matrices to the precoder on another, passes the fabric
+bus through from west to east, and has its registers on AXI4-Lite. Each of
+its four ``svd_slice`` partitions owns a quarter of the tone groups. The
+arithmetic behind the ports is given in the
+`Specification <specification.html>`__.
 
 Top-level ports
 ---------------
 
-All valid/ready interfaces transfer a word in a cycle where both are high at
-the rising edge of their clock. A sender keeps valid and data stable until the
-transfer.
+A valid/ready interface transfers a word at a rising edge of its clock where
+both valid and ready are high. The sender must keep valid and data stable
+until the transfer.
 
 ==================  =====  ====  ========  ==================================================
 port                dir    bits  clock     description
@@ -78,9 +82,9 @@ bits             field
 399 : 384        tag: station, tone index, generation of this V
 ===============  ======================================================
 
-A refresh result carries the tone index of the last row folded into it.
-The post-reset clear sends V = I for every entry with generation 0 and tone
-``{group, 4'b0000}``.
+A refresh result carries the tone index of the last row folded into it. The
+post-reset clear sends V = I with generation 0 for every entry, with the tone
+index ``{group, 4'b0000}``.
 
 Slice ports
 -----------
@@ -115,8 +119,9 @@ scan_out            out    8
 Registers
 ---------
 
-AXI4-Lite, 32-bit data, 12-bit byte address. Accesses to unlisted addresses
-read 0 and ignore writes; every response is OKAY.
+The registers are on AXI4-Lite with 32-bit data and a 12-bit byte address.
+A read of an unlisted address returns 0 and a write to one is ignored. Every
+response is OKAY.
 
 =======  ===========  ====  =======================================================
 offset   name         mode  fields
@@ -132,4 +137,55 @@ offset   name         mode  fields
 0x020    VECS_OUT     RO    transfers on vec_* (clear results included)
 =======  ===========  ====  =======================================================
 
-Counters are 32 bits, count on ``clk_core`` and wrap.
+The counters are 32 bits wide. They count on ``clk_core`` and wrap.
+
+Where requests meet
+-------------------
+
+The rules below give what you see at the ports when two requests meet on one
+entry, register or resource. Where the order is free, the testbench must
+accept any order.
+
+Rows for one entry
+~~~~~~~~~~~~~~~~~~
+
+A row whose generation differs from its entry's is stale. It is dropped and
+counted in ROWS_STALE, and it never changes a result.
+
+A row can arrive while its entry is already in flight. If the entry is in the
+prefetch register, or in a slot that has not begun its sweep, the row goes to
+the pending-row buffer and is folded into that entry before the sweep, so the
+result reflects both rows. If the slot has begun its sweep, or the entry's
+result is waiting to be sent, the row is late. It is dropped and counted in
+ROWS_LATE, because the new V will make it stale.
+
+The pending-row buffer holds 8 rows shared by the 12 slots of a slice. A row
+that finds it full is dropped and counted in ROWS_OVFL. No row is ever held in
+a slice, so one busy entry never stops the intake.
+
+Results
+~~~~~~~
+
+The collector takes results from the four slices round-robin. The order of
+results from different slices is free. Results from one slice leave in the
+order in which that slice hands them on, which is the order of its slots'
+write-backs and need not be the order of the rows.
+
+Registers and traffic
+~~~~~~~~~~~~~~~~~~~~~
+
+A write to CONFIG during traffic applies to entries loaded after it. Entries
+already in the prefetch register or in a slot finish with the values they
+copied when they were loaded. A reset of ``clk_reg`` alone acts in the same
+way with the reset values.
+
+When a read and a write of one register are accepted in the same cycle, the
+read returns the value before the write.
+
+Writing 1 to COMMAND bit 0 clears every counter once. An event that meets the
+clear in the same core cycle is not counted.
+
+While the core is in reset (STATUS bit 0 set), ``s_axi_awready`` and
+``s_axi_wready`` stay low, so a write, including a command, waits and takes
+effect once the core is out of reset. A reset of either domain alone never
+issues a command.
