@@ -1,5 +1,7 @@
 """Closed-loop run of one entry"""
 
+import random
+
 import numpy as np
 
 from model import engine
@@ -91,12 +93,16 @@ def run(h_real, h_imag, words, refreshes, ff_shift, sweeps, reorth_enabled, nois
     return worst, worst_at, error
 
 
-def random_channel(seed, amplitude=5000.0):
-    """A 4x4 complex channel with samples of about `amplitude` RMS in each part."""
-    generator = np.random.default_rng(seed)
-    real = np.round(generator.normal(0.0, amplitude, (4, 4))).astype(np.int64)
-    imag = np.round(generator.normal(0.0, amplitude, (4, 4))).astype(np.int64)
-    return real, imag
+def random_channel(seed, amplitude=5000):
+    """A 4x4 complex channel, each part the sum of three uniform integers (about `amplitude` RMS).
+
+    Only Random.random() is used, because its sequence is fixed across Python versions.
+    """
+    source = random.Random(seed)
+    parts = np.zeros((2, 4, 4), dtype=np.int64)
+    for index in np.ndindex(2, 4, 4):
+        parts[index] = sum(int(source.random() * (2 * amplitude + 1)) - amplitude for _ in range(3))
+    return parts[0], parts[1]
 
 
 def drift_run(refreshes, ff_shift=4, sweeps=1, reorth_enabled=True, noise=16,

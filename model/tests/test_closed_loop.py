@@ -10,8 +10,8 @@ import pytest
 from model import cordic
 from model.closed_loop import drift_run
 
-# Largest |V^H V - I| over the run, 1.5 times the 0.0212 measured on 10^6 refreshes
-DRIFT_BOUND = 0.032
+# Largest |V^H V - I| over the run, 1.5 times the 0.0248 measured on 10^6 refreshes
+DRIFT_BOUND = 0.037
 LONG_RUN = 1_000_000
 SHORT_RUN = 20_000
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
