@@ -142,5 +142,14 @@ def store_angle(z):
 
 
 @jit
+def pivot_angle(z):
+    """The 20-bit angle of a vector with y >= 0, taken into [-2^18, 3 * 2^18)."""
+    angle = ((z + (1 << 19)) & ((1 << 20) - 1)) - (1 << 19)
+    if angle < -QUARTER_TURN:
+        angle += 1 << 20
+    return angle
+
+
+@jit
 def row_shift(sample):
     return (sample + 16) >> 5

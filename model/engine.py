@@ -4,7 +4,8 @@ import numpy as np
 
 from model import schedule
 from model.cordic import (jit, vectoring, rotate_follow, replay_directions, gain, saturate,
-                          store_r, store_diagonal, store_v, store_angle, row_shift, QUARTER_TURN)
+                          store_r, store_diagonal, store_v, store_angle, pivot_angle, row_shift,
+                          QUARTER_TURN)
 
 NONE = schedule.NONE
 V_FIRST = schedule.V_FIRST
@@ -101,15 +102,16 @@ def run_step(words, row, ff_shift, captured, directions, replay, pending_word, p
             if row[7] < V_FIRST:
                 pending_value[count] = store_angle(z)
             else:
-                pending_value[count] = z
+                pending_value[count] = pivot_angle(z)
             count += 1
 
         # singular values and rotation angles of the pivot
         if action == schedule.ACT_FORM:
             m1 = words[M1]
             alpha = words[ALPHA]
-            difference = alpha - z
-            total = alpha + z
+            beta = pivot_angle(z)
+            difference = alpha - beta
+            total = alpha + beta
             exchange_values = difference > QUARTER_TURN
             right = difference >> 1
             left = total >> 1

@@ -110,3 +110,18 @@ def test_lanes_stay_in_22_bits():
         raw, _, pre = cordic.vectoring(x << 4, y << 4, directions)
         a, b = cordic.rotate_follow(x << 4, y << 4, pre, directions, True)
         assert max(abs(raw), abs(a), abs(b)) < LANE_LIMIT
+
+
+def test_pivot_angle_is_exact_for_upper_half_plane():
+    generator = np.random.default_rng(6)
+    directions = np.zeros(16, dtype=np.int64)
+    cases = [(-1000, 0), (-(1 << 20), 0), (0, 0), (1000, 0), (-5, 1)]
+    cases += [(int(x), int(y)) for x, y in zip(generator.integers(-(1 << 20), 1 << 20, 2000),
+                                               generator.integers(0, 1 << 19, 2000))]
+    largest = 0
+    for x, y in cases:
+        _, z, _ = cordic.vectoring(x, y, directions)
+        assert cordic.pivot_angle(z) == z
+        largest = max(largest, z)
+    print(f"largest angle of (d - a, |b|): {largest} (half turn is {1 << 19})")
+    assert largest > 1 << 19

@@ -123,3 +123,16 @@ def test_fold_accumulates_with_forgetting():
         assert error < 2e-3
         assert np.all(runner.words[schedule.X_FIRST:schedule.X_FIRST + 8] == 0)
         assert np.all(runner.words[0:4] >= 0)
+
+
+def test_r_bound_with_full_scale_rows():
+    """At m = 7 a full-scale row stream keeps every R word below 0.71 of full scale."""
+    entry = Entry(0)
+    samples = [(32767, -32767), (-32767, -32767), (32767, 32767), (-32767, 32767)]
+    largest = 0
+    for n in range(1500):
+        entry.refresh([pack_row(0, 0, entry.generation, samples)], 7, 1)
+        largest = max(largest, int(np.abs(entry.r_words).max()))
+    bound = 8 ** 0.5 * 32767 / 32 / (1 - (1 - 2 ** -7) ** 2) ** 0.5
+    print(f"largest R word {largest}, bound {bound:.0f}")
+    assert largest <= bound
