@@ -87,13 +87,24 @@ straps.
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
-Every slice port is registered on both sides of the boundary, in the slice and
-in the centre column. The longest connection runs from the intake in the north
-half of the column to the pin edge of a south slice, about 150 um of buffered
-wire. The slice is therefore given 40% of the cycle (500 ps) as the external
-delay of every input and every output, and keeps the other 60% for its own
-side of the path. The flat timing check across the hierarchy confirms that
-the two sides add up.
+The top's registers that serve a slice are placed in the centre column, across
+at most 44 um from the slice's pin edge. Their clock to output, about 100 um
+of M4 and M5 wire with one repeater, and the 30 ps of register skew allowed at
+a port come to about 135 ps at SS with the derates.
+
+=============================================  ========  ======
+ports                                          func      shift
+=============================================  ========  ======
+``row_*``, ``res_*``                           350 ps    3 ns
+``cfg_*``, ``sts_*``, ``rst_core_n``, scan     600 ps    3 ns
+=============================================  ========  ======
+
+The row and result budget of 350 ps covers that path with room for the top's
+hold buffers. The other ports come from ``regs``, the counters, the reset
+synchronizer or the top's west pins, up to 150 um away. The ``cfg_*`` ports
+also start on ``clk_reg`` with its 50 ps window, so they get 600 ps. The flat
+timing check across the hierarchy confirms that the two sides of every
+boundary add up.
 
 Top outline
 -----------
@@ -169,7 +180,10 @@ drive them.
 ``clk_reg`` is timed as a clock related to ``clk_core``, without
 synchronizers. It is closed with a source-latency window of +-50 ps against
 ``clk_core`` so that a lag in the SoC's divider does not consume the hold
-margin between ``regs`` and the core. ``clk_fab`` reaches only ``fab_pipe``, and
+margin between ``regs`` and the core. The window is added to the setup and
+hold uncertainty between the two clocks only, because a source latency on
+``clk_reg`` would also be charged against the AXI4-Lite ports, whose data
+follow ``clk_reg``. ``clk_fab`` reaches only ``fab_pipe``, and
 no signal crosses between it and the other clocks.
 
 All clock wire above the leaf buffers (the trunks) runs on M4 and M5 in a slice
