@@ -1,0 +1,149 @@
+// Rotation CORDIC
+
+module cordic_rot
+  import svd_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         replay,
+  input  logic                         positive,
+  input  logic signed [ANGLE_BITS-1:0] replay_angle,
+  input  logic signed [LANE_BITS-1:0]  x0_in,
+  input  logic signed [LANE_BITS-1:0]  y0_in,
+  input  logic signed [LANE_BITS-1:0]  x1_in,
+  input  logic signed [LANE_BITS-1:0]  y1_in,
+  input  logic [1:0]                   follow_prerot,
+  input  logic [15:0]                  follow_directions,
+  output logic signed [LANE_BITS-1:0]  x0_out,
+  output logic signed [LANE_BITS-1:0]  y0_out,
+  output logic signed [LANE_BITS-1:0]  x1_out,
+  output logic signed [LANE_BITS-1:0]  y1_out
+);
+
+  localparam int ANGLE_TABLE [16] = '{131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
+                                      652, 326, 163, 81, 41, 20, 10, 5};
+  localparam int ANGLE_MSB = ANGLE_BITS - 1;
+
+  logic [9:1] replay_pipe;
+  logic [9:1] positive_pipe;
+
+  logic signed [LANE_BITS-1:0] x0_raw;
+  logic signed [LANE_BITS-1:0] y0_raw;
+  logic signed [LANE_BITS-1:0] x1_raw;
+  logic signed [LANE_BITS-1:0] y1_raw;
+
+  logic [1:0]                   replay_prerot;
+  logic [1:0]                   prerot;
+  logic signed [ANGLE_BITS-1:0] angle_stage [9];
+  logic [15:0]                  replay_directions;
+
+  logic signed [LANE_BITS-1:0] x0_stage [9];
+  logic signed [LANE_BITS-1:0] y0_stage [9];
+  logic signed [LANE_BITS-1:0] x1_stage [9];
+  logic signed [LANE_BITS-1:0] y1_stage [9];
+
+  // Register operands and mode
+  always_ff @(posedge clk) begin
+    x0_raw <= x0_in;
+    y0_raw <= y0_in;
+    x1_raw <= x1_in;
+    y1_raw <= y1_in;
+    replay_pipe[1] <= replay;
+    positive_pipe[1] <= positive;
+  end
+
+  // Carry the mode along with the stages
+  always_ff @(posedge clk) begin
+    replay_pipe[9:2] <= replay_pipe[8:1];
+    positive_pipe[9:2] <= positive_pipe[8:1];
+  end
+
+  // Fold the replay angle into the quarter turn nearest zero
+  always_ff @(posedge clk) begin
+    replay_prerot <= {replay_angle[ANGLE_MSB -: 2] == 2'b01, replay_angle[ANGLE_MSB -: 2] == 2'b10};
+    angle_stage[0] <= {replay_angle[ANGLE_MSB], replay_angle[ANGLE_MSB], replay_angle[ANGLE_MSB-2:0]};
+  end
+
+  // Replay directions, one cycle ahead of the lanes
+  for (genvar stage = 1; stage <= 8; stage++) begin : g_replay
+    localparam logic signed [ANGLE_BITS-1:0] ANGLE_FIRST = ANGLE_BITS'(ANGLE_TABLE[2*stage-2]);
+    localparam logic signed [ANGLE_BITS-1:0] ANGLE_SECOND = ANGLE_BITS'(ANGLE_TABLE[2*stage-1]);
+
+    logic                         dir_first;
+    logic                         dir_second;
+    logic signed [ANGLE_BITS-1:0] angle_first;
+    logic signed [ANGLE_BITS-1:0] angle_second;
+
+    assign dir_first = !angle_stage[stage-1][ANGLE_MSB];
+    assign angle_first = dir_first ? angle_stage[stage-1] - ANGLE_FIRST : angle_stage[stage-1] + ANGLE_FIRST;
+    assign dir_second = !angle_first[ANGLE_MSB];
+    assign angle_second = dir_second ? angle_first - ANGLE_SECOND : angle_first + ANGLE_SECOND;
+
+    always_ff @(posedge clk) begin
+      angle_stage[stage] <= angle_second;
+      replay_directions[2*stage-2 +: 2] <= {dir_second, dir_first};
+    end
+  end
+
+  // Pick the pre-rotation, inverted for positive polarity
+  always_comb begin
+    if (replay_pipe[1]) begin
+      prerot = replay_prerot;
+    end else if (positive_pipe[1]) begin
+      prerot = {follow_prerot[0], follow_prerot[1]};
+    end else begin
+      prerot = follow_prerot;
+    end
+  end
+
+  // Pre-rotate both pairs by a quarter turn
+  always_ff @(posedge clk) begin
+    case (prerot)
+      2'd1: begin
+        x0_stage[0] <= y0_raw;
+        y0_stage[0] <= -x0_raw;
+        x1_stage[0] <= y1_raw;
+        y1_stage[0] <= -x1_raw;
+      end
+      2'd2: begin
+        x0_stage[0] <= -y0_raw;
+        y0_stage[0] <= x0_raw;
+        x1_stage[0] <= -y1_raw;
+        y1_stage[0] <= x1_raw;
+      end
+      default: begin
+        x0_stage[0] <= x0_raw;
+        y0_stage[0] <= y0_raw;
+        x1_stage[0] <= x1_raw;
+        y1_stage[0] <= y1_raw;
+      end
+    endcase
+  end
+
+  // Eight stages of two micro-rotations
+  for (genvar stage = 1; stage <= 8; stage++) begin : g_stage
+    logic [1:0] dir;
+
+    assign dir = replay_pipe[stage+1] ? replay_directions[2*stage-2 +: 2] : follow_directions[2*stage-2 +: 2] ^ {2{positive_pipe[stage+1]}};
+
+    cordic_stage_rot #(
+      .STAGE (stage)
+    ) u_stage (
+      .clk    (clk),
+      .dir    (dir),
+      .x0_in  (x0_stage[stage-1]),
+      .y0_in  (y0_stage[stage-1]),
+      .x1_in  (x1_stage[stage-1]),
+      .y1_in  (y1_stage[stage-1]),
+      .x0_out (x0_stage[stage]),
+      .y0_out (y0_stage[stage]),
+      .x1_out (x1_stage[stage]),
+      .y1_out (y1_stage[stage])
+    );
+  end
+
+  assign x0_out = x0_stage[8];
+  assign y0_out = y0_stage[8];
+  assign x1_out = x1_stage[8];
+  assign y1_out = y1_stage[8];
+
+endmodule
