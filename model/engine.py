@@ -24,7 +24,7 @@ def _start(program):
     return schedule.PROGRAM[program][0]
 
 
-# fold, pivot0, pivot1, pivot2, decompose, rebuild; then the lengths
+# Start addresses of fold, pivot0 to pivot2, decompose and rebuild, then the lengths
 STARTS = np.array([_start("fold"), _start("pivot0"), _start("pivot1"), _start("pivot2"),
                    _start("decompose"), _start("rebuild"),
                    schedule.PROGRAM["fold"][1], schedule.PROGRAM["pivot0"][1],

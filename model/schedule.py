@@ -45,6 +45,9 @@ ACT_NONE, ACT_FORM, ACT_V_IDENTITY, ACT_WRITE_R = 0, 1, 2, 3
 ACTION_NAMES = ["none", "form", "v-identity", "write-r"]
 
 N_ROT = 4
+
+# Every pivot exchanges its two columns, so one sweep reverses the column
+# order of V and a second sweep restores it.
 SWEEP_PIVOTS = (0, 2, 1, 0, 2, 1)
 
 
@@ -274,7 +277,7 @@ def refresh_steps(rows, sweeps, reorth):
     return order
 
 
-# Integer table: one row a step, columns below
+# Integer table, one row a step
 COLUMNS = ["vec_kind", "vec_a", "vec_b", "vec_y", "vec_mag", "vec_zero0", "vec_zero1",
            "vec_angle", "forget", "action"]
 for _n in range(N_ROT):
