@@ -55,7 +55,7 @@ Findings
        columns meets once and R stays upper triangular. The specification
        gives the column order of V at the output.
      - Planned: triangularity test in the model tests. The testbench compares
-       every output with the model (CI).
+       each output with the model (CI).
    * - R3
      - Rows measured with the old V keep arriving for at least one OFDM
        symbol (about 10,000 cycles) after a refresh, and nothing in the tag
@@ -75,7 +75,7 @@ Findings
        refreshes of an entry a second the error reaches 0.14 within 18 s,
        and the block must run for ten years.
      - serious
-     - Rounding in the gain stage and at every store, and a
+     - Rounding in the gain stage and at each store, and a
        re-orthonormalization pass every 16th refresh of an entry, which
        costs two steps a refresh on average. The specification states the
        mechanism and the bound.
@@ -83,7 +83,7 @@ Findings
        entry) with the drift bound asserted (model tests).
    * - R5
      - The post-reset clear wrote V = 0. A sweep only multiplies V by
-       rotations, so every later output stays zero.
+       rotations, so all later outputs stay zero.
      - serious
      - The clear writes R = 0 and V = I. The V format holds +1.0 and -1.0
        exactly.
@@ -98,7 +98,7 @@ Findings
      - Each slot copies the configuration when it loads an entry, so a
        change applies only to entries loaded afterwards.
      - Planned: testbench runs ``resets`` and ``regs`` (CI), checked against
-       the model with each entry's own configuration.
+       the model with the configuration that each entry loaded.
    * - R7
      - The 640-bit read-modify-write wiring did not fit. The macros block M1
        to M4, so a 15 um channel had to carry about 520 wires out of its
@@ -179,7 +179,7 @@ Findings
    * - S1
      - After a reset of ``clk_core`` alone some entries never update again.
        With a one-bit generation the PHY still echoes generation 1 while the
-       entry was reset to 0, so every row is stale. Rows measured with the
+       entry was reset to 0, so all its rows are stale. Rows measured with the
        old V could also be folded as if measured with V = I.
      - serious
      - The generation is 2 bits and 0 means V = I. The post-reset clear
@@ -191,7 +191,7 @@ Findings
        steady stream at a quarter of full scale, R tends to about 45,400.
      - serious
      - Rows enter shifted right by 5 bits, the bound is derived for m up to
-       7, and every R word is saturated at write-back.
+       7, and each R word is saturated at write-back.
      - Planned: R-bound test in the model tests, testbench ``burst`` run
        (CI).
    * - S3

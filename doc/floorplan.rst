@@ -2,9 +2,9 @@ Floorplan and clocking
 ======================
 
 Limpkin-SVD is built as four hardened ``svd_slice`` partitions in a 2x2 array
-around a centre column that holds the top's own logic. Every slice keeps its
+around a centre column that holds the top's logic. Each slice keeps its
 five SRAMs in one row along its north edge and its Givens engine next to its
-pin edge, and every pin edge faces the centre column. The sizes below are
+pin edge, and all pin edges face the centre column. The sizes below are
 derived from the cell inventory in the `Specification <specification.html>`__
 and from the ASAP7 track pitches, and they are recomputed from the first
 synthesis before the outline is frozen at RTL freeze.
@@ -19,9 +19,9 @@ utilization of 52%. Its core area is
 
 where 1,404 um2 is the area of one ``fakeram_256x128`` (16.72 x 84 um). With
 the planned cell area of about 6,900 um2 before scan, A is about 26,800 um2,
-which gives 207 x 129 um. The height also has a floor of its own, because the
+which gives 207 x 129 um. The height also has a lower limit, because the
 macros are 84 um tall and the routing band under them must be at least 45 um
-(see below), so the slice is never less than 129 um tall. You should replace
+(see below), so the slice is at least 129 um tall. You should replace
 6,900 um2 with the cell area of the first synthesis and keep the larger of the
 two heights.
 
@@ -57,7 +57,7 @@ Each macro has 267 signal pins (128 data in, 128 data out, 8 address, chip
 enable, write enable, clock), so a pair of macros that shares a channel sends
 about 520 wires out of it. The macros block M1 to M4, so these wires leave by
 the channel's south mouth on the vertical layers M3 and M5. Under the bank they
-turn east on M2 and M4. The global router keeps 75% of every track (layer
+turn east on M2 and M4. The global router keeps 75% of each layer's tracks (layer
 adjustment 0.25), and M2 loses about one track in 7.5 to the M2 follow-pin
 rails.
 
@@ -79,7 +79,7 @@ congestion report confirms both widths before the outline is frozen.
 Slice pins and layers
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every signal pin is on the east edge: about 580 pins (row, result,
+All signal pins are on the east edge: about 580 pins (row, result,
 configuration, status, scan, clock and reset) on 129 um, which is about 4.6
 M4 tracks a pin. The slice routes on M1 to M5 and its power pins are M5
 straps.
@@ -103,14 +103,14 @@ The row and result budget of 350 ps covers that path with room for the top's
 hold buffers. The other ports come from ``regs``, the counters, the reset
 synchronizer or the top's west pins, up to 150 um away. The ``cfg_*`` ports
 also start on ``clk_reg`` with its 50 ps window, so they get 600 ps. The flat
-timing check across the hierarchy confirms that the two sides of every
+timing check across the hierarchy confirms that the two sides of each
 boundary add up.
 
 Top outline
 -----------
 
 ``u_slice0`` (north-west) and ``u_slice2`` (south-west) are placed R0, and
-``u_slice1`` (north-east) and ``u_slice3`` (south-east) are placed MY, so every
+``u_slice1`` (north-east) and ``u_slice3`` (south-east) are placed MY, so each
 slice's pin edge faces the centre column.
 
 =========================  =================================================
@@ -125,7 +125,7 @@ centre column, 44 um       two intake macros side by side (33.4 um) and
                            their shared channel
 =========================  =================================================
 
-Every channel between slices is a plain channel of at most 12 um. The column
+Each channel between slices is a plain channel of at most 12 um. The column
 holds the intake and its two macros in its north half, under the PHY pins on
 the north edge, and the collector in its south half, over the precoder pins on
 the south edge. The ``regs`` block is placed on the column's west side at the
@@ -134,7 +134,7 @@ height of the horizontal channel, next to the AXI4-Lite pins on the west edge.
 The two intake macros stand side by side with their pin edges facing a shared
 channel of about 10.5 um. Only 16 bits of ``intake_ram1`` carry data, so the
 channel carries about 300 wires. Using both of its mouths it stays at about
-40% of its adjusted tracks. The column's own logic (about 11,000 cells) takes
+40% of its adjusted tracks. The column's logic (about 11,000 cells) takes
 a small part of the 9,400 um2 that the column has left beside its macros.
 
 The top routes on M1 to M7 and keeps M8 and M9 for power.
@@ -204,11 +204,11 @@ setup uncertainty is 3% of the period (37.5 ps at 1.25 ns), which leaves
 of underated SS cell delay in a ``clk_core`` cycle. The deepest path in the
 design is one CORDIC stage: clock to output, two micro-rotations (the second
 steered by the sign of the first) and setup. It must fit in that figure with
-at most 25% SLVT cells. The SRAMs have only a typical view, so every figure
+at most 25% SLVT cells. The SRAMs have only a typical view, so any figure
 that rests on their timing is an estimate.
 
 Hold is checked at SS and at FF with 5% OCV and 10 ps uncertainty. The flow's
-own SDC leaves ``scan_en`` and ``test_mode`` free, so that registers behind
+SDC leaves ``scan_en`` and ``test_mode`` free, so that registers behind
 clock gates are timed and their shift hold is repaired. Only the sign-off
 modes hold them by case analysis.
 
@@ -222,16 +222,16 @@ column, and an M8 and M9 mesh fed at the SoC's bump sites (see the
 `Integration notes <integration.html>`__).
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
-their drops add. A slice is allowed 1.0% and the top 2.0%, and every SRAM is
+their drops add. A slice is allowed 1.0% and the top 2.0%, and each SRAM is
 counted at 3.5 mW (17.5 mW in a slice, 77 mW in the block).
 
 Scan
 ----
 
-Every flop is on a scan chain, and chains are kept within one clock domain.
-They are stitched by location with the project's own script, because the
+All flops are on scan chains, and chains are kept within one clock domain.
+They are stitched by location with a project script, because the
 flow's scan insertion does not work on ASAP7. A slice has 8 chains. The top's
 ``scan_in[35:0]`` carries the slices' chains on bits 0 to 31 (8 each) and the
-top's own on bits 32 to 35 (``clk_core`` twice, then ``clk_reg`` and
+top's chains on bits 32 to 35 (``clk_core`` twice, then ``clk_reg`` and
 ``clk_fab``). In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and
 every clock runs at 10 ns.

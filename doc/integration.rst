@@ -26,18 +26,18 @@ clk_fab      1.428 ns  the fabric clock, asynchronous to the other two
 between them passes through a synchronizer. The block is closed with a
 source-latency window of +-50 ps on ``clk_reg`` against ``clk_core``, so the
 rising edges of ``clk_reg`` must reach the block's pin within 50 ps of the
-matching ``clk_core`` edge at its pin, at every corner. A larger offset
+matching ``clk_core`` edge at its pin, at all corners. A larger offset
 violates hold or setup on the paths between the register file and the core.
 
 ``clk_fab`` clocks only the two fabric pipeline stages. No signal crosses
 between ``clk_fab`` and the other clocks.
 
-In the ``shift`` mode every clock runs at 10 ns (100 MHz).
+In the ``shift`` mode all clocks run at 10 ns (100 MHz).
 
 Port budgets
 ------------
 
-Every budget is an external delay counted from the mean clock arrival at the
+Each budget is an external delay counted from the mean clock arrival at the
 block's port registers. Each input is assumed to be driven by a
 ``BUFx2_ASAP7_75t_R`` and each output to drive 10 fF.
 
@@ -57,7 +57,7 @@ Resets
 
 Each clock domain has its own active-low reset pin (``rst_core_n``,
 ``rst_reg_n`` and ``rst_fab_n``). The pin is asynchronous and is synchronized
-by two flops in its own domain, so the internal reset asserts two cycles of
+by two flops in that domain, so the internal reset asserts two cycles of
 that clock after the pin falls and ends two cycles after it rises. In
 ``test_mode`` the synchronizers are bypassed.
 
@@ -77,7 +77,7 @@ low from the cycle its internal reset asserts until the first cycle after it
 ends. A reset of one domain alone never issues a register command, and AXI
 writes wait while the core is in reset.
 
-After ``rst_core_n`` every slice clears its 256 entries and sends V = I with
+After ``rst_core_n`` each slice clears its 256 entries and sends V = I with
 generation 0 for each of them, 1,024 results in all. With ``vec_ready`` held
 high this takes about 1,030 core cycles, and ``row_ready`` stays low until it
 ends. The PHY must use generation 0 for every entry after it sees these
@@ -97,7 +97,7 @@ Power
 
 The block has an M8 and M9 power mesh, which must be fed at the SoC's bump
 sites. The static IR drop of 3% per rail is shared out as 2.0% in the top and
-1.0% in each slice, and the SoC's own drop comes on top of it. The bump pitch
+1.0% in each slice, and the SoC's drop comes on top of it. The bump pitch
 and the site positions are taken from the top's sign-off configuration
 (``power.sources`` in ``signoff/limpkin_svd.toml``), and the table below is
 filled from it once that configuration is written.
@@ -135,10 +135,10 @@ Aged timing model
 The block is signed off for ten years of continuous operation. The Liberty
 model is written from the routed block at the setup corner (SS, 0.63 V,
 100 C) with the same derates as sign-off: 5% OCV and the 7% end-of-life
-derate on every late cell delay, a factor of 1.1235 in all. Its setup arcs
+derate on each late cell delay, a factor of 1.1235 in all. Its setup arcs
 therefore describe the block at end of life, and you should time the SoC's
 paths to and from the block with it at that corner. Hold is checked in the
 block at SS and FF with 5% OCV and 10 ps uncertainty.
 
-The SRAM macros have only a typical timing view, so every figure in the model
+The SRAM macros have only a typical timing view, so any figure in the model
 that rests on their timing is an estimate.

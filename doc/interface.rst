@@ -67,7 +67,7 @@ bits             field
 32k+15 : 32k     real part of sample x_k (k = 0 to 3)
 32k+31 : 32k+16  imaginary part of sample x_k
 143 : 141        station
-140 : 130        tone index; the tone group is tone[10:4]
+140 : 130        tone index (the tone group is tone[10:4])
 129 : 128        generation, echoed from the V that the row was measured with
 ===============  ======================================================
 
@@ -83,7 +83,7 @@ bits             field
 ===============  ======================================================
 
 A refresh result carries the tone index of the last row folded into it. The
-post-reset clear sends V = I with generation 0 for every entry, with the tone
+post-reset clear sends V = I with generation 0 for each entry, with the tone
 index ``{group, 4'b0000}``.
 
 Slice ports
@@ -182,7 +182,7 @@ way with the reset values.
 When a read and a write of one register are accepted in the same cycle, the
 read returns the value before the write.
 
-Writing 1 to COMMAND bit 0 clears every counter once. An event that meets the
+Writing 1 to COMMAND bit 0 clears all counters once. An event that meets the
 clear in the same core cycle is not counted.
 
 While the core is in reset (STATUS bit 0 set), ``s_axi_awready`` and

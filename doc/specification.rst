@@ -12,7 +12,7 @@ precoder. The block runs at 800 MHz on ASAP7 with the long-life timing grade.
 The ports and registers are given in the `Interface <interface.html>`__, and
 the outlines, clocks and timing margins in
 `Floorplan and clocking <floorplan.html>`__. The bit-accurate reference model
-in ``model/`` implements every rule on this page. Where the two differ, the
+in ``model/`` implements the rules on this page. Where the two differ, the
 model is corrected to this page.
 
 Levels and units
@@ -80,12 +80,12 @@ rounded half up. The forgetting factor is ``lambda = 1 - 2^-m``, applied as
 ``r - (r >>> m)``, with m from 0 to 7.
 
 The bound on R follows from the recursion. After n rows the factor obeys
-``R^H R = sum lambda^2k x_k^H x_k``, so its Frobenius norm, and with it every
+``R^H R = sum lambda^2k x_k^H x_k``, so its Frobenius norm, and with it each
 R word, is at most ``|x|max / sqrt(1 - lambda^2)``. A full-scale row has a
 norm of ``sqrt(8)`` times full scale, and the row shift divides it by 32. The
 worst case is the largest shift, m = 7, where ``1/sqrt(1 - lambda^2) = 8.03``
-and the bound is ``sqrt(8) x 8.03 / 32 = 0.71`` of full scale. Every R word
-therefore stays in range. Rounding can still add a few LSBs, so every R word
+and the bound is ``sqrt(8) x 8.03 / 32 = 0.71`` of full scale. All R words
+therefore stay in range. Rounding can still add a few LSBs, so each R word
 is also saturated at write-back, to ``[-32767, 32767]`` for off-diagonal words
 and to ``[0, 32767]`` for diagonal words.
 
@@ -94,7 +94,7 @@ CORDIC arithmetic
 
 The arithmetic follows the circular CORDIC of *Hardware implementation of
 generic CORDIC algorithm on FPGA*, section 2, for the vectoring and rotation
-modes and the constant gain. Every unit performs 16 micro-rotations, i = 0 to
+modes and the constant gain. Each unit performs 16 micro-rotations, i = 0 to
 15, two in each of 8 pipeline stages, with the second steered by the sign
 from the first.
 
@@ -135,7 +135,7 @@ Rotation (``cordic_rot``, lane pairs (x0, y0) and (x1, y1))
    (Re c, Im c) of each value as a lane pair.
 
 Gain correction
-   One shift-add stage multiplies every rotated lane and the vectoring
+   One shift-add stage multiplies each rotated lane and the vectoring
    magnitude by ``C = 2^-1 + 2^-3 - 2^-6 - 2^-9 - 2^-13 - 2^-15 - 2^-16 -
    2^-20`` = 0.6072531. The inverse gain of 16 micro-rotations is 0.6072529,
    so the relative error is 2.3e-7. The exact sum ``S = v C 2^20`` is formed
@@ -153,7 +153,7 @@ The Givens engine
 A slice has 12 slots. Each slot holds one entry: R (256 bits), V (384 bits),
 a row register (128 bits, which also holds the sweep's scratch values), the
 entry's tag and its configuration snapshot. The engine serves the slots
-round-robin, one slot a cycle, so every slot gets a turn every 12 cycles. In
+round-robin, one slot a cycle, so each slot gets a turn once in 12 cycles. In
 its turn a slot issues one *step*: at most one vectoring operation and up to
 ``N_ROT`` = 4 rotation operations, with operands read from the slot's
 registers.
@@ -195,8 +195,8 @@ Step schedule
 The step schedule is a table of step descriptors in ``sweep_seq``, identical
 to the one in ``model/schedule.py``. Each descriptor names the vectoring
 operands, the rotation operands with their mode, direction source and
-polarity, and the destination of every result, including the column exchange
-of the sweep. No step has more than four rotations, and every follow rotation
+polarity, and the destination of each result, including the column exchange
+of the sweep. No step has more than four rotations, and each follow rotation
 shares its step with the vectoring that steers it.
 
 Fold of one row
@@ -215,14 +215,14 @@ For column j = 0 to 3 the fold takes two steps.
    becomes r_jj and x_j becomes zero. Follow-neg rotations in pair mode turn
    the pairs (r_jk', x_k) for k = j+1 to 3, using at most three rotators.
 
-Every R word enters the engine exactly once in a fold, so the forgetting
+Each R word enters the engine once in a fold, so the forgetting
 factor is applied once for each row. A fold is 8 steps.
 
 One sweep pivot
 ~~~~~~~~~~~~~~~
 
 A sweep uses the adjacent pivots (0,1), (2,3), (1,2), (0,1), (2,3), (1,2) and
-exchanges the two columns (and the two rows) after each pivot. Every pair of
+exchanges the two columns (and the two rows) after each pivot. Each pair of
 the original columns meets once, and R stays upper triangular. For the pivot
 (p, q = p+1), with a = r_pp, b = r_pq and d = r_qq, the steps are the
 following.
@@ -242,7 +242,7 @@ following.
    become the new diagonal words in exchanged positions and clear b.
 ``P4``, ``P5``
    Replay rotations by the right angle turn the column pairs (r_ip, r_iq) for
-   i < p and (V[r][p], V[r][q]) for every r. Replay rotations by the left
+   i < p and (V[r][p], V[r][q]) for all r. Replay rotations by the left
    angle turn the row pairs (r_pk, r_qk) for k > q. There are six pairs, four
    in P4 and two in P5, and the results are written to the exchanged
    positions.
@@ -258,7 +258,7 @@ the output, after one and after two sweeps, is given by the reference model's
 sweep.
 
 The reference model checks numerically that the rotated 2x2 block is diagonal
-to within rounding, that R is upper triangular after every pivot, and that
+to within rounding, that R is upper triangular after each pivot, and that
 the singular values it writes equal the ones the rotations produce.
 
 Re-orthonormalization
@@ -345,7 +345,7 @@ rst_fab_n   both fabric pipeline stages                         4 clk_fab cycles
 ==========  ==================================================  =================
 
 The synchronized reset asserts two cycles of its clock after the pin falls
-and ends two cycles after the pin rises. Every ready output of a domain is
+and ends two cycles after the pin rises. Each ready output of a domain is
 low from the cycle its synchronized reset asserts until the first cycle after
 it ends.
 
@@ -360,7 +360,7 @@ Post-reset clear
 After ``rst_core_n`` ends, each slice writes R = 0 (with refresh count 0),
 V = I and generation 0 to its 256 entries in address order. It also sends
 each entry's V = I with generation 0 and tone ``{group, 4'b0000}``, so that the
-PHY and the block agree on every entry after any reset. ``row_ready`` is low
+PHY and the block agree on all entries after any reset. ``row_ready`` is low
 until the clear has finished. With ``vec_ready`` high the clear takes 1,024
 results, about 1,030 core cycles.
 
@@ -386,9 +386,9 @@ and one sweep each) over its steady state.
 Number of rotators
 ~~~~~~~~~~~~~~~~~~
 
-``N_ROT`` stays at 4. The schedule is written for four rotators, so every
+``N_ROT`` stays at 4. The schedule is written for four rotators, so each
 step of the fold, the pivot and the re-orthonormalization pass fits in one
-turn. With fewer rotators every step that has more rotations than rotators
+turn. With fewer rotators each step that has more rotations than rotators
 must be split, and the rotations moved out of their step need a stored angle
 in place of the follow directions.
 
@@ -427,7 +427,7 @@ total                                                 38,000
 That is about 15,000 flops and 6,900 um2 of cells, against the requirements'
 estimate of 24,000 cells. The pending-row buffer (8 rows) and the second
 generation bit add about 1,500 flops, which the first synthesis counts with
-the rest. The slice's ceiling is 48,000 cells and the top's own 22,000. The
+the rest. The slice's ceiling is 48,000 cells and the top's 22,000. The
 planned size is corrected to the measured figure once the first synthesis
 counts it, with neither padding nor cut function.
 
