@@ -1,0 +1,27 @@
+#!/bin/sh
+# Slice development test: step table, then every case in tests/cases
+set -e
+cd "$(dirname "$0")/../../.."
+BUILD=build/slice/unit
+mkdir -p "$BUILD"
+
+python3 tests/unit/slice/step_table.py
+
+echo "run: building the slice testbench"
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+  --Mdir "$BUILD/obj" --top-module slice_tb \
+  rtl/svd_pkg.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv \
+  rtl/clock_gate.sv rtl/sram_256x128.sv \
+  rtl/cordic_stage_vec.sv rtl/cordic_stage_rot.sv rtl/cordic_vec.sv rtl/cordic_rot.sv rtl/cordic_gain.sv \
+  rtl/entry_ram.sv rtl/dispatch.sv rtl/sweep_seq.sv rtl/slot_bank.sv rtl/givens.sv rtl/result_reg.sv \
+  rtl/svd_slice.sv tests/unit/slice/slice_tb.sv > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }
+
+status=0
+for case in ${CASES:-tests/cases/*.txt}; do
+  name=$(basename "$case" .txt)
+  echo "run: $name"
+  "$BUILD/obj/Vslice_tb" +case="$case" $PLUSARGS > "$BUILD/$name.log" 2>&1 || true
+  grep -E "^slice_tb: [0-9]+ rows|FIGURE|BENCH" "$BUILD/$name.log" || true
+  grep -q "^BENCH PASS" "$BUILD/$name.log" || { status=1; grep -m 12 "slice_tb:" "$BUILD/$name.log"; }
+done
+exit $status

@@ -1,0 +1,270 @@
+// Slice testbench
+
+`timescale 1ns / 1ps
+
+module slice_tb;
+
+  localparam int SLICES = 4;
+  localparam int ROW = 0;
+  localparam int EXPECT = 1;
+
+  logic               clk_core = 1'b0;
+  logic               rst_core_n = 1'b0;
+  logic [2:0]         cfg_ff_shift = 3'd4;
+  logic               cfg_sweeps = 1'b0;
+
+  logic               row_valid [SLICES];
+  logic               row_ready [SLICES];
+  logic [143:0]       row_data [SLICES];
+  logic               res_valid [SLICES];
+  logic               res_ready [SLICES];
+  logic [399:0]       res_data [SLICES];
+  logic [SLICES-1:0]  sts_row_accepted;
+  logic [SLICES-1:0]  sts_row_stale;
+  logic [SLICES-1:0]  sts_row_late;
+  logic [SLICES-1:0]  sts_row_overflow;
+  logic [SLICES-1:0]  sts_result;
+  logic [SLICES-1:0]  sts_clearing;
+  logic [7:0]         scan_out [SLICES];
+
+  // Case records
+  int                 record_kind [$];
+  int                 record_entry [$];
+  int                 record_count [$];
+  int                 record_gap [$];
+  logic [399:0]       record_value [$];
+
+  // Expected outputs per entry, in index order
+  logic [399:0]       expected [1024][$];
+  int                 outputs [1024];
+  int                 expected_total;
+  int                 received_total;
+  int                 errors;
+  int                 stale_rows;
+  int                 late_rows;
+  int                 overflow_rows;
+  int                 accepted_rows;
+  int                 cycle;
+  bit                 backpressure;
+  bit                 drivers_done [SLICES];
+
+  always #0.625 clk_core = ~clk_core;
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    svd_slice u_slice (
+      .clk_core         (clk_core),
+      .rst_core_n       (rst_core_n),
+      .row_valid        (row_valid[s]),
+      .row_ready        (row_ready[s]),
+      .row_data         (row_data[s]),
+      .res_valid        (res_valid[s]),
+      .res_ready        (res_ready[s]),
+      .res_data         (res_data[s]),
+      .cfg_ff_shift     (cfg_ff_shift),
+      .cfg_sweeps       (cfg_sweeps),
+      .sts_row_accepted (sts_row_accepted[s]),
+      .sts_row_stale    (sts_row_stale[s]),
+      .sts_row_late     (sts_row_late[s]),
+      .sts_row_overflow (sts_row_overflow[s]),
+      .sts_result       (sts_result[s]),
+      .sts_clearing     (sts_clearing[s]),
+      .scan_en          (1'b0),
+      .test_mode        (1'b0),
+      .scan_in          (8'd0),
+      .scan_out         (scan_out[s])
+    );
+  end
+
+  // Read the case file
+  task automatic read_case(input string path);
+    int file;
+    string line;
+    string kind;
+    int entry;
+    int count;
+    int gap;
+    logic [399:0] value;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("slice_tb: cannot open %s", path);
+      $fatal(1, "BENCH FAIL");
+    end
+    gap = 0;
+    while ($fgets(line, file)) begin
+      if (line.len() == 0 || line.substr(0, 0) == "#")
+        continue;
+      void'($sscanf(line, "%s", kind));
+      if (kind == "cfg") begin
+        void'($sscanf(line, "%s %d %d", kind, entry, count));
+        cfg_ff_shift = 3'(entry);
+        cfg_sweeps = count[0];
+      end else if (kind == "gap") begin
+        void'($sscanf(line, "%s %d", kind, gap));
+      end else if (kind == "row" || kind == "exp") begin
+        void'($sscanf(line, "%s %d %d %h", kind, entry, count, value));
+        record_kind.push_back(kind == "row" ? ROW : EXPECT);
+        record_entry.push_back(entry);
+        record_count.push_back(count);
+        record_gap.push_back(gap);
+        record_value.push_back(value);
+        if (kind == "exp") begin
+          expected[entry].push_back(value);
+          expected_total++;
+        end
+        gap = 0;
+      end
+    end
+    $fclose(file);
+  endtask
+
+  // Send this slice's rows in file order
+  task automatic drive(input int s);
+    int last_transfer;
+    last_transfer = cycle;
+    row_valid[s] = 1'b0;
+    for (int k = 0; k < record_kind.size(); k++) begin
+      if (record_kind[k] != ROW || record_entry[k] % SLICES != s)
+        continue;
+      // Output 0 is the clear, so the row waits for output number <after>
+      while (outputs[record_entry[k]] <= record_count[k] || cycle < last_transfer + record_gap[k])
+        @(posedge clk_core);
+      #0.1;
+      row_data[s] = record_value[k][143:0];
+      row_valid[s] = 1'b1;
+
+      // Sample ready in mid-cycle, where it is stable for the next edge
+      do
+        @(negedge clk_core);
+      while (!row_ready[s]);
+      @(posedge clk_core);
+      #0.1;
+      row_valid[s] = 1'b0;
+      last_transfer = cycle;
+    end
+    drivers_done[s] = 1'b1;
+  endtask
+
+  // Output of the post-reset clear for slice address a
+  function automatic logic [399:0] clear_output(input int a);
+    logic [399:0] value;
+    value = '0;
+    for (int k = 0; k < 4; k++)
+      value[24 * 5 * k +: 12] = 12'd1024;
+    value[399:397] = 3'(a >> 5);
+    value[396:386] = {5'(a), 6'b000000};
+    return value;
+  endfunction
+
+  // Check every transfer on res_*
+  for (genvar s = 0; s < SLICES; s++) begin : g_monitor
+    int clears = 0;
+
+    always @(posedge clk_core) begin
+      if (rst_core_n && res_valid[s] && res_ready[s]) begin
+        logic [15:0] tag;
+        int entry;
+        tag = res_data[s][399:384];
+        if (clears < 256) begin
+          entry = (clears >> 5) * 128 + (clears % 32) * SLICES + s;
+          if (res_data[s] !== clear_output(clears)) begin
+            $display("slice_tb: slice %0d clear %0d wrong: %h", s, clears, res_data[s]);
+            errors++;
+          end
+          clears++;
+          outputs[entry]++;
+        end else begin
+          entry = int'(tag[15:13]) * 128 + int'(tag[12:6]);
+          if (entry % SLICES != s) begin
+            $display("slice_tb: slice %0d sent entry %0d", s, entry);
+            errors++;
+          end else if (expected[entry].size() == 0) begin
+            $display("slice_tb: entry %0d output %0d not expected: %h", entry, outputs[entry], res_data[s]);
+            errors++;
+          end else begin
+            logic [399:0] want;
+            want = expected[entry].pop_front();
+            if (res_data[s] !== want) begin
+              $display("slice_tb: entry %0d output %0d at cycle %0d", entry, outputs[entry], cycle);
+              $display("  got  %h", res_data[s]);
+              $display("  want %h", want);
+              errors++;
+            end
+            received_total++;
+            if (received_total % 256 == 0)
+              $display("slice_tb: %0d of %0d outputs checked at cycle %0d", received_total, expected_total, cycle);
+          end
+          outputs[entry]++;
+        end
+      end
+    end
+
+    always @(posedge clk_core) begin
+      res_ready[s] <= backpressure ? 1'($urandom_range(0, 3) != 0) : 1'b1;
+    end
+  end
+
+  // Count dropped rows
+  always @(posedge clk_core) begin
+    if (rst_core_n) begin
+      stale_rows += $countones(sts_row_stale);
+      late_rows += $countones(sts_row_late);
+      overflow_rows += $countones(sts_row_overflow);
+      accepted_rows += $countones(sts_row_accepted);
+    end
+  end
+
+  initial begin
+    string path;
+    int limit;
+    int start;
+    if (!$value$plusargs("case=%s", path))
+      path = "tests/cases/pair.txt";
+    backpressure = $test$plusargs("backpressure");
+    read_case(path);
+    $display("slice_tb: %s, %0d records, %0d outputs expected", path, record_kind.size(), expected_total);
+    for (int s = 0; s < SLICES; s++) begin
+      row_valid[s] = 1'b0;
+      row_data[s] = '0;
+    end
+
+    // Reset for eight cycles
+    repeat (8)
+      @(posedge clk_core);
+    #0.1;
+    rst_core_n = 1'b1;
+    start = cycle;
+
+    fork
+      drive(0);
+      drive(1);
+      drive(2);
+      drive(3);
+    join_none
+
+    limit = 20000 + 200 * record_kind.size();
+    while (cycle - start < limit && !(drivers_done[0] && drivers_done[1] && drivers_done[2] && drivers_done[3]
+                                      && received_total == expected_total))
+      @(posedge clk_core);
+    repeat (2000)
+      @(posedge clk_core);
+
+    $display("slice_tb: %0d rows accepted, %0d stale, %0d late, %0d overflow", accepted_rows, stale_rows, late_rows,
+             overflow_rows);
+    $display("FIGURE cycles %0d", cycle - start);
+    if (received_total != expected_total) begin
+      $display("slice_tb: %0d of %0d outputs received", received_total, expected_total);
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("slice_tb: %0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
