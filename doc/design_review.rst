@@ -11,10 +11,11 @@ reading of the revised plan, and row T1 was found while the step schedule was
 written.
 
 The last column names the test or run that covers each row and says whether
-it has been run. At this revision none of them has produced a result yet.
-Three kinds of place are named:
+it has been run. So far only the model tests have run, and they pass
+(``python3 -m pytest model/tests``, 41 tests, the 10^6-refresh run included).
+Everything else is planned. Three kinds of place are named:
 
-* *model tests* are the reference model's own tests in ``model/tests``.
+* *model tests* are the reference model's tests in ``model/tests``.
 * *CI* is the testbench run on every landing
   (``signoff run --only lock,design,bench``) once the testbench lands.
 * *first synthesis* and *first full pass* are the first synthesis of each
@@ -42,8 +43,9 @@ Findings
        values by one phase, with four lanes on one direction sequence. It can
        also replay a stored angle. The step schedule is part of the
        specification.
-     - Planned: schedule test in the model tests. Testbench ``workload`` run
-       printing ``FIGURE refresh_cycles`` (CI).
+     - Run: schedule tests in the model tests pass (step counts, four
+       rotators at most, no hazard at 12-cycle spacing). Planned: testbench
+       ``workload`` run printing ``FIGURE refresh_cycles`` (CI).
    * - R2
      - A sweep pivot on columns that are not adjacent fills R below the
        diagonal. For pivot (0,2) the right rotation leaves s r12 in r10 and
@@ -54,8 +56,9 @@ Findings
        (1,2), and the two columns are exchanged after each, so every pair of
        columns meets once and R stays upper triangular. The specification
        gives the column order of V at the output.
-     - Planned: triangularity test in the model tests. The testbench compares
-       each output with the model (CI).
+     - Run: the model's pivot tests pass (R triangular after each pivot,
+       2x2 block diagonal). Planned: the testbench compares each output with
+       the model (CI).
    * - R3
      - Rows measured with the old V keep arriving for at least one OFDM
        symbol (about 10,000 cycles) after a refresh, and nothing in the tag
@@ -79,8 +82,9 @@ Findings
        re-orthonormalization pass every 16th refresh of an entry, which
        costs two steps a refresh on average. The specification states the
        mechanism and the bound.
-     - Planned: the model's long closed-loop run (10^6 refreshes of one
-       entry) with the drift bound asserted (model tests).
+     - Run: the model's closed-loop run of 10^6 refreshes of one entry
+       passes with the drift bound asserted, and a run without the pass is
+       seen to break the bound (model tests).
    * - R5
      - The post-reset clear wrote V = 0. A sweep only multiplies V by
        rotations, so all later outputs stay zero.
@@ -192,8 +196,8 @@ Findings
      - serious
      - Rows enter shifted right by 5 bits, the bound is derived for m up to
        7, and each R word is saturated at write-back.
-     - Planned: R-bound test in the model tests, testbench ``burst`` run
-       (CI).
+     - Run: the model's store saturation test passes. Planned: testbench
+       ``burst`` run (CI).
    * - S3
      - A second row for an entry that is still folding had nowhere to go,
        for example four rows of one estimate sent back to back.
@@ -239,8 +243,8 @@ Findings
        problem, and the singular values are computed from their two
        magnitudes. An entry costs 38 steps, or 40 on average with the
        re-orthonormalization pass, which gives about 1,280 cycles.
-     - Planned: schedule test in the model tests, testbench ``workload``
-       figure (CI).
+     - Run: the model's refresh budget test passes (40 steps an entry on
+       average, 1,280 cycles). Planned: testbench ``workload`` figure (CI).
 
 Checked and consistent
 ----------------------
