@@ -95,7 +95,9 @@ module intake (
 
   // Share the single SRAM port between writes and reads
   assign main_pop = main_valid & (|(main_onehot & slice_row_ready));
-  assign out_load = {1'b0, main_valid} + {1'b0, spare_valid} + {1'b0, read_in_flight} - {1'b0, main_pop};
+
+  // Leave the pop out of the read credit to keep the slices' ready off the SRAM pins
+  assign out_load = {1'b0, main_valid} + {1'b0, spare_valid} + {1'b0, read_in_flight};
   assign out_room = out_load < 2'd2;
 
   assign write_wanted = (in_count != 2'd0) & ~fifo_count[8];
@@ -155,7 +157,8 @@ module intake (
     arrive_onehot[arrive_data[135:134]] = 1'b1;
   end
 
-  // Output stage with a spare entry
+  // Take every read word in the next cycle, into the main or the spare entry,
+  // because the macro does not hold its output through a later write
   assign main_valid = |main_onehot;
   assign main_free = ~main_valid | main_pop;
 
@@ -185,7 +188,7 @@ module intake (
     end
   end
 
-  // Capture the SRAM word the cycle after the read, since the macro output is not held
+  // Park the word when the main entry is busy
   always_ff @(posedge clk) begin
     if (read_in_flight & (~main_free | spare_valid)) begin
       spare_data <= arrive_data;
