@@ -183,9 +183,9 @@ needed for 16-bit words. One CORDIC stage (clock to output, two dependent
 22-bit add-subtract operations and setup) fits in the 1,079 ps of underated
 delay that a ``clk_core`` cycle leaves at SS, which is derived in
 `Floorplan and clocking <floorplan.html>`__. Two micro-rotations a stage are
-as deep as that budget allows. Eight stages, one cycle of operand selection, one of
-pre-processing, the one-cycle lag of the rotators and one cycle of gain and
-write-back give 12 cycles, and the slot count is set equal to it. An extra
+as deep as that budget allows. Eight stages, one cycle of operand selection,
+one of pre-processing, the one-cycle lag of the rotators and one cycle of gain
+and write-back give 12 cycles, and the slot count is set equal to it. An extra
 pipeline stage anywhere in the step would make a slot read its operands before
 its previous step has written them.
 
@@ -402,7 +402,7 @@ N_ROT     steps an entry    refresh (cycles)    margin to 1,800
 
 The figures for 2 and 3 count only the split steps and leave out the angle
 storage. Each rotator removed saves about 3,500 cells (four 22-bit lanes of 8
-stages), but the slots, which hold about 9,500 flops, do not depend on
+stages), but the slots, which hold about 9,400 flops, do not depend on
 ``N_ROT``. No value from 2 to 6 brings the slice near the estimate of 24,000
 cells, so the refresh margin decides, and the refresh limit does not follow
 ``N_ROT``.
