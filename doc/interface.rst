@@ -79,7 +79,9 @@ bits             field
 ===============  ======================================================
 24k+11 : 24k     real part of V[r][c], k = 4r + c, Q1.10
 24k+23 : 24k+12  imaginary part of V[r][c]
-399 : 384        tag: station, tone index, generation of this V
+399 : 397        station
+396 : 386        tone index
+385 : 384        generation of this V
 ===============  ======================================================
 
 A refresh result carries the tone index of the last row folded into it. The
@@ -129,7 +131,7 @@ offset   name         mode  fields
 0x000    ID           RO    0x4C53_5644
 0x004    CONFIG       RW    [2:0] ff_shift (reset 4), [8] two_sweeps (reset 0)
 0x008    COMMAND      WO    [0] clear_counters: writing 1 clears every counter once
-0x00C    STATUS       RO    [0] core in reset, [1] clear running, [2] any slot busy
+0x00C    STATUS       RO    [0] core in reset, [1] clear running
 0x010    ROWS_IN      RO    rows accepted from the PHY
 0x014    ROWS_STALE   RO    stale rows dropped
 0x018    ROWS_LATE    RO    rows dropped because their entry was sweeping

@@ -231,7 +231,7 @@ following.
    Vectoring of b leaves the magnitude of b in its real word. Follow-neg
    rotations turn column q of R above row p and column q of V by the phase.
    Follow-pos rotations turn row q of R right of column q by the opposite
-   phase. This keeps d real and needs at most three rotators.
+   phase. This keeps d real and needs at most four rotators.
 ``P2``
    Vectoring of (d - a, b) gives the magnitude M1 and the angle alpha, which
    are kept in the row register.
@@ -252,10 +252,43 @@ explicit solution of the 2x2 problem, because the half-sum and half-difference
 of their angles are the two rotation angles and their magnitudes give the
 singular values directly.
 
-The angle rule is given by the reference model's pivot. The singular-value
-rounding is given by the reference model's pivot. The column order of V at
-the output, after one and after two sweeps, is given by the reference model's
-sweep.
+Pivot arithmetic
+~~~~~~~~~~~~~~~~
+
+M1 and M2 are gain-corrected lanes. Because the magnitude of b is never
+negative, both angles are taken into [-2^18, 3 x 2^18) by adding 2^20 to a
+20-bit angle below -2^18, which keeps them in 21 bits (the angle of
+(d - a, b) can lie just past half a turn). The sweep keeps its scratch
+values in the row register, right aligned in the 32 bits of a sample: M1
+(22 bits) in place of x0, alpha (21 bits) of x1, the right angle (20 bits) of
+x2 and the left angle (20 bits) of x3.
+
+The write-back of P3 forms, with 21-bit sums and arithmetic shifts:
+
+=================  ================================================
+quantity           rule
+=================  ================================================
+D, S               D = alpha - beta, S = alpha + beta
+E                  1 if D > 2^18, else 0
+right angle        (D >>> 1) - E x 2^18
+left angle         (S >>> 1) - E x 2^18
+larger value       clamp((M2 + M1 + 16) >>> 5, 0, 32767)
+smaller value      clamp((M2 - M1 + 16) >>> 5, 0, 32767)
+r_pp, r_qq         larger, smaller if E = 0, otherwise smaller, larger
+b                  cleared
+=================  ================================================
+
+P4 and P5 turn the pairs (r_ip, r_iq) and (V[r][p], V[r][q]) by the right
+angle and (r_pk, r_qk) by the left angle, and write each result to the
+exchanged position. The right angle never exceeds a quarter turn in
+magnitude, so every pair of columns moves. After one sweep, column k of V
+holds the vector that was in column 3 - k, and a second sweep restores the
+order. With one sweep per refresh the column order of V at the output
+therefore alternates from one refresh to the next, and the singular values
+are not sorted.
+
+Note that P1 of pivot (1,2) uses all four rotators. It turns five values by
+minus the phase (r02 and column 2 of V) and one (r23) by plus the phase.
 
 The reference model checks numerically that the rotated 2x2 block is diagonal
 to within rounding, that R is upper triangular after each pivot, and that
@@ -264,8 +297,9 @@ the singular values it writes equal the ones the rotations produce.
 Re-orthonormalization
 ~~~~~~~~~~~~~~~~~~~~~
 
-Quantized rotations make V drift from unitary as a random walk of about 3e-4
-per term per refresh, which would reach 0.3 after 10^6 refreshes. To hold the
+Quantized rotations make V drift from unitary. Without a correction, the
+largest term of V^H V - I reaches 0.21 after 2,000 refreshes and 0.59 after
+20,000 in the reference model. To hold the
 drift, every 16th refresh of an entry (when its refresh count is 15) the slot
 runs a re-orthonormalization pass after the sweeps.
 
@@ -285,8 +319,24 @@ runs a re-orthonormalization pass after the sweeps.
 
 The pass costs 32 steps every 16 refreshes, which is two steps a refresh on
 average. The reference model runs 10^6 refreshes of one entry in closed loop
-with a fixed channel and asserts the drift bound. The drift figures are given
-by the reference model's long run.
+with a fixed channel and asserts the drift bound.
+
+In the pass, decompose step k stores its angle in R word k, in factor order
+from r00 to r23.im. R is written to the RAMs with the incremented refresh
+count at the operand read of the first decompose step.
+
+The model test ``test_drift_long_run`` runs 10^6 refreshes of one entry in
+closed loop (fixed random 4x4 channel at about a quarter of full scale, noise
+of +-16 LSB, m = 4, one sweep).
+
+==============================================  ==========
+result                                          value
+==============================================  ==========
+largest max abs(V^H V - I), 10^6 refreshes      0.0248
+same, two sweeps (single run, not asserted)     0.032
+asserted bound                                  0.037
+without the pass, after 20,000 refreshes        0.59
+==============================================  ==========
 
 Entry life cycle
 ----------------
