@@ -29,6 +29,10 @@ run_test collector rtl/collector.sv
 run_test regs rtl/regs.sv
 run_test fab_pipe rtl/fab_pipe.sv rtl/reset_sync.sv
 
+# Build the whole top, package first
+run_test top_clear rtl/svd_pkg.sv $(ls rtl/*.sv | grep -v svd_pkg) \
+  tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv
+
 if [ "$failed" -ne 0 ]; then
   echo "unit tests: FAIL"
   exit 1
