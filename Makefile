@@ -1,0 +1,241 @@
+# Limpkin-SVD build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+THREADS ?= 4
+
+# CI switches
+# Set MUTANTS=1 once the bench passes, so that CI draws mutants too.
+MUTANTS ?= 0
+comma := ,
+FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+
+STAMPS := build/stamps
+SLICE_WORK := build/svd_slice
+TOP_WORK := build/limpkin_svd
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/svd_slice/base
+TOP_RESULTS := $(TOP_WORK)/results/asap7/limpkin_svd/base
+SLICE_VIEWS := $(SLICE_WORK)/views
+TOP_VIEWS := build/handoff
+
+# Source lists
+json_list = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open("$(1)")); print(" ".join($(2)))')
+TOP_RTL := $(call json_list,design.json,d["files"])
+SLICE_RTL := $(call json_list,designs/svd_slice.json,d["files"])
+BENCH_FILES := $(wildcard tb/*.sv tb/models/*.sv tests/cases/*)
+COMMON_FLOW := $(wildcard flow/common/*)
+SLICE_FLOW := $(wildcard flow/svd_slice/*)
+TOP_FLOW := $(wildcard flow/limpkin_svd/*)
+TOP_OWN_RTL := $(filter-out $(SLICE_RTL),$(TOP_RTL))
+
+# ORFS calls
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+	PROJECT_ROOT=$(CURDIR) NUM_CORES=$(THREADS)
+
+# Content stamps
+# A stamp holds the sha1 of its inputs and is rewritten only when that changes,
+# so a stage runs again when its inputs' content changes and never because a
+# fresh checkout has new dates. build/ is kept between checkouts.
+define stamp
+	@mkdir -p $(STAMPS)
+	@new=$$(sha1sum $(sort $(2)) | sha1sum | cut -c1-40); \
+	if [ "$$(cat $(1) 2>/dev/null)" != "$$new" ]; then echo $$new > $(1); echo "stamp $(notdir $(1)) changed"; \
+	$(if $(3),else files=$$(ls -d $(3) 2>/dev/null | sort); [ -z "$$files" ] || touch $$files;) fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: help
+help:
+	@echo "make model-test      reference model tests"
+	@echo "make bench           design and bench checks on both levels (signoff)"
+	@echo "make slice-place     svd_slice through global placement"
+	@echo "make top-place       limpkin_svd through global placement"
+	@echo "make signoff-early   constraints and taps on every level"
+	@echo "make check-floorplan floorplan and scan targets on the placed levels"
+	@echo "make ci              what CI runs"
+	@echo "make signoff         every level to GDS and a whole sign-off run"
+	@echo "make handoff         GDS, LEF, Liberty, netlist, SPEF, SDC and pin order"
+
+# Model
+.PHONY: model-test
+model-test:
+	$(PYTHON) -m pytest -q model/tests
+
+# Bench
+.PHONY: bench bench-slice bench-top
+bench: bench-top bench-slice
+
+bench-top:
+	$(SIGNOFF) run signoff/limpkin_svd.toml --only $(FUNCTION_CHECKS) --out build/signoff_limpkin_svd_db
+
+bench-slice:
+	$(SIGNOFF) run signoff/svd_slice.toml --only $(FUNCTION_CHECKS) --out build/signoff_svd_slice_db
+
+# Slice stamps
+$(STAMPS)/slice-synth.sha1: FORCE
+	$(call stamp,$@,$(SLICE_RTL) $(COMMON_FLOW) flow/svd_slice/config.mk constraints/svd_slice.sdc,$(SLICE_RESULTS)/1_*)
+
+$(STAMPS)/slice-floorplan.sha1: $(STAMPS)/slice-synth.sha1 FORCE
+	$(call stamp,$@,$< $(SLICE_FLOW) $(wildcard scripts/scan_swap.*),$(SLICE_RESULTS)/2_*)
+
+$(STAMPS)/slice-place.sha1: $(STAMPS)/slice-floorplan.sha1 FORCE
+	$(call stamp,$@,$< $(SLICE_FLOW) $(wildcard scripts/scan_swap.*),$(SLICE_RESULTS)/3_*)
+
+# Slice stages
+# flow/svd_slice runs ORFS by dates. The stamps above refresh the dates of a
+# stage's results whenever its inputs are unchanged, so that a fresh checkout
+# does not make ORFS redo a stage whose content is the same.
+$(SLICE_RESULTS)/1_synth.odb: $(STAMPS)/slice-synth.sha1
+	$(MAKE) -C flow/svd_slice synth
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(STAMPS)/slice-floorplan.sha1 $(SLICE_RESULTS)/1_synth.odb
+	$(MAKE) -C flow/svd_slice floorplan
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(STAMPS)/slice-place.sha1 $(SLICE_RESULTS)/2_floorplan.odb
+	$(MAKE) -C flow/svd_slice place-ci
+
+.PHONY: slice-synth slice-floorplan slice-place slice-views
+slice-synth: $(SLICE_RESULTS)/1_synth.odb
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+slice-place: $(SLICE_RESULTS)/3_3_place_gp.odb
+
+slice-views:
+	$(MAKE) -C flow/svd_slice place views
+
+# Slice abstract
+# The top needs the slice's LEF and one Liberty view per corner before it can
+# be synthesized or floorplanned. flow/svd_slice writes them.
+$(SLICE_VIEWS)/svd_slice.lef:
+	@echo "the slice abstract is missing: run the slice flow to its views first"
+	@false
+
+# Top stamps
+$(STAMPS)/top-synth.sha1: FORCE
+	$(call stamp,$@,$(TOP_RTL) $(COMMON_FLOW) $(TOP_FLOW) constraints/limpkin_svd.sdc)
+
+$(STAMPS)/top-floorplan.sha1: $(STAMPS)/top-synth.sha1 FORCE
+	$(call stamp,$@,$< $(TOP_FLOW) $(wildcard $(SLICE_VIEWS)/*.lef))
+
+$(STAMPS)/top-place.sha1: $(STAMPS)/top-floorplan.sha1 FORCE
+	$(call stamp,$@,$< $(TOP_FLOW))
+
+# Top stages
+$(TOP_RESULTS)/1_synth.odb: $(STAMPS)/top-synth.sha1
+	$(call orfs,limpkin_svd) do-yosys-canonicalize do-yosys do-1_synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(STAMPS)/top-floorplan.sha1 $(TOP_RESULTS)/1_synth.odb
+	$(call orfs,limpkin_svd) do-floorplan
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(STAMPS)/top-place.sha1 $(TOP_RESULTS)/2_floorplan.odb
+	$(call orfs,limpkin_svd) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(call orfs,limpkin_svd) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+.PHONY: top-synth top-floorplan top-place top-detail-place
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_3_place_gp.odb
+top-detail-place: $(TOP_RESULTS)/3_place.odb
+
+# Early sign-off
+.PHONY: signoff-early signoff-early-slice signoff-early-top
+signoff-early: signoff-early-slice signoff-early-top
+
+signoff-early-slice: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(SIGNOFF) run signoff/svd_slice.toml --early $< --out build/signoff_svd_slice_early
+
+# Take the placed top when it exists, else its netlist.
+signoff-early-top:
+	@database=$(TOP_RESULTS)/3_3_place_gp.odb; \
+	[ -f $$database ] || database=$(TOP_RESULTS)/1_2_yosys.v; \
+	[ -f $$database ] || { echo "no top netlist or placement: run make top-synth"; exit 1; }; \
+	echo "early sign-off of limpkin_svd on $$database"; \
+	$(SIGNOFF) run signoff/limpkin_svd.toml --early $$database --out build/signoff_limpkin_svd_early
+
+# Floorplan check
+.PHONY: check-floorplan check-floorplan-test
+check-floorplan: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --level svd_slice --database $<
+	@if [ -f $(TOP_RESULTS)/3_3_place_gp.odb ]; then \
+	  $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --level limpkin_svd --database $(TOP_RESULTS)/3_3_place_gp.odb; \
+	else echo "limpkin_svd is not placed: its floorplan was not checked"; exit 1; fi
+
+check-floorplan-test:
+	$(PYTHON) -m pytest -q tests/floorplan
+
+# CI
+# Each step runs even when an earlier one fails, and the closing line counts
+# them, so that one CI run shows every failure.
+CI_STEPS := model-test bench-top bench-slice slice-place signoff-early-slice top-synth signoff-early-top \
+	check-floorplan-test check-floorplan
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "== $$step FAILED"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Full sign-off
+# Every level to GDS, then a whole run of the command on each. It takes hours
+# and runs outside CI.
+.PHONY: signoff slice-final top-final
+slice-final: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(call orfs,svd_slice) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts do-grt do-route do-finish
+
+top-final: $(TOP_RESULTS)/3_place.odb
+	$(call orfs,limpkin_svd) do-cts do-grt do-route do-finish
+
+signoff: slice-final top-final
+	$(SIGNOFF) run signoff/svd_slice.toml
+	$(SIGNOFF) run signoff/limpkin_svd.toml
+
+# Hand-off views
+# These read the routed top, which does not exist yet, so they fail until
+# top-final has run.
+.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
+handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
+
+handoff-gds: $(TOP_RESULTS)/6_final.gds
+	@mkdir -p $(TOP_VIEWS)
+	cp $< $(TOP_VIEWS)/limpkin_svd.gds
+
+handoff-lef handoff-lib: $(TOP_RESULTS)/6_final.odb
+	@mkdir -p $(TOP_VIEWS)
+	$(call orfs,limpkin_svd) do-generate_abstract
+	cp $(TOP_RESULTS)/limpkin_svd.lef $(TOP_RESULTS)/limpkin_svd*.lib $(TOP_VIEWS)/
+
+handoff-netlist: $(TOP_RESULTS)/6_final.v
+	@mkdir -p $(TOP_VIEWS)
+	cp $< $(TOP_VIEWS)/limpkin_svd.v
+
+handoff-spef: $(TOP_RESULTS)/6_final.spef
+	@mkdir -p $(TOP_VIEWS)
+	cp $< $(TOP_VIEWS)/limpkin_svd.spef
+
+handoff-sdc: constraints/limpkin_svd.sdc
+	@mkdir -p $(TOP_VIEWS)
+	cp $< $(TOP_VIEWS)/limpkin_svd.sdc
+
+handoff-pins: $(TOP_RESULTS)/6_final.odb
+	@mkdir -p $(TOP_VIEWS)
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --level limpkin_svd --database $< --pin-order $(TOP_VIEWS)/limpkin_svd_pins.csv
+
+.PHONY: clean-top
+clean-top:
+	rm -rf $(TOP_WORK) $(STAMPS)/top-*

@@ -1,0 +1,117 @@
+# svd_slice sign-off
+
+include = "signoff/svd_slice.limits.toml"
+design = "designs/svd_slice.json"
+
+[vars]
+results = "build/svd_slice/results/asap7/svd_slice/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/svd_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/svd_slice.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Port budgets
+# The slice's own budgets, set from the top's floorplan. Row and result
+# registers of the top face the east pin edge across the centre column, while
+# configuration, status, reset and scan come from further away.
+[[timing.port]]
+name = "row_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clk_core"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# Test controls
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "held by the tester, 0 in functional operation and 1 through every shift"
