@@ -20,6 +20,15 @@ module cordic_stage_rot
   localparam int FIRST = 2 * STAGE - 2;
   localparam int SECOND = 2 * STAGE - 1;
 
+  // Share one adder between add and subtract
+  function automatic logic signed [LANE_BITS-1:0] add_or_subtract(
+    input logic signed [LANE_BITS-1:0] value,
+    input logic signed [LANE_BITS-1:0] step,
+    input logic                        subtract
+  );
+    return value + (step ^ {LANE_BITS{subtract}}) + LANE_BITS'(subtract);
+  endfunction
+
   logic signed [LANE_BITS-1:0] x0_first;
   logic signed [LANE_BITS-1:0] y0_first;
   logic signed [LANE_BITS-1:0] x1_first;
@@ -30,16 +39,16 @@ module cordic_stage_rot
   logic signed [LANE_BITS-1:0] y1_second;
 
   // First micro-rotation of both pairs
-  assign x0_first = dir[0] ? x0_in - (y0_in >>> FIRST) : x0_in + (y0_in >>> FIRST);
-  assign y0_first = dir[0] ? y0_in + (x0_in >>> FIRST) : y0_in - (x0_in >>> FIRST);
-  assign x1_first = dir[0] ? x1_in - (y1_in >>> FIRST) : x1_in + (y1_in >>> FIRST);
-  assign y1_first = dir[0] ? y1_in + (x1_in >>> FIRST) : y1_in - (x1_in >>> FIRST);
+  assign x0_first = add_or_subtract(x0_in, y0_in >>> FIRST, dir[0]);
+  assign y0_first = add_or_subtract(y0_in, x0_in >>> FIRST, !dir[0]);
+  assign x1_first = add_or_subtract(x1_in, y1_in >>> FIRST, dir[0]);
+  assign y1_first = add_or_subtract(y1_in, x1_in >>> FIRST, !dir[0]);
 
   // Second micro-rotation of both pairs
-  assign x0_second = dir[1] ? x0_first - (y0_first >>> SECOND) : x0_first + (y0_first >>> SECOND);
-  assign y0_second = dir[1] ? y0_first + (x0_first >>> SECOND) : y0_first - (x0_first >>> SECOND);
-  assign x1_second = dir[1] ? x1_first - (y1_first >>> SECOND) : x1_first + (y1_first >>> SECOND);
-  assign y1_second = dir[1] ? y1_first + (x1_first >>> SECOND) : y1_first - (x1_first >>> SECOND);
+  assign x0_second = add_or_subtract(x0_first, y0_first >>> SECOND, dir[1]);
+  assign y0_second = add_or_subtract(y0_first, x0_first >>> SECOND, !dir[1]);
+  assign x1_second = add_or_subtract(x1_first, y1_first >>> SECOND, dir[1]);
+  assign y1_second = add_or_subtract(y1_first, x1_first >>> SECOND, !dir[1]);
 
   always_ff @(posedge clk) begin
     x0_out <= x0_second;

@@ -22,6 +22,15 @@ module cordic_stage_vec
   localparam logic signed [ANGLE_BITS-1:0] ANGLE_FIRST = ANGLE_BITS'(ANGLE_TABLE[FIRST]);
   localparam logic signed [ANGLE_BITS-1:0] ANGLE_SECOND = ANGLE_BITS'(ANGLE_TABLE[SECOND]);
 
+  // Share one adder between add and subtract
+  function automatic logic signed [LANE_BITS-1:0] add_or_subtract(
+    input logic signed [LANE_BITS-1:0] value,
+    input logic signed [LANE_BITS-1:0] step,
+    input logic                        subtract
+  );
+    return value + (step ^ {LANE_BITS{subtract}}) + LANE_BITS'(subtract);
+  endfunction
+
   logic                         dir_first;
   logic signed [LANE_BITS-1:0]  x_shift_first;
   logic signed [LANE_BITS-1:0]  y_shift_first;
@@ -40,17 +49,17 @@ module cordic_stage_vec
   assign dir_first = y_in[LANE_BITS-1];
   assign x_shift_first = x_in >>> FIRST;
   assign y_shift_first = y_in >>> FIRST;
-  assign x_first = dir_first ? x_in - y_shift_first : x_in + y_shift_first;
-  assign y_first = dir_first ? y_in + x_shift_first : y_in - x_shift_first;
-  assign z_first = dir_first ? z_in - ANGLE_FIRST : z_in + ANGLE_FIRST;
+  assign x_first = add_or_subtract(x_in, y_shift_first, dir_first);
+  assign y_first = add_or_subtract(y_in, x_shift_first, !dir_first);
+  assign z_first = z_in + (dir_first ? -ANGLE_FIRST : ANGLE_FIRST);
 
   // Second micro-rotation, steered by the sign of the first result
   assign dir_second = y_first[LANE_BITS-1];
   assign x_shift_second = x_first >>> SECOND;
   assign y_shift_second = y_first >>> SECOND;
-  assign x_second = dir_second ? x_first - y_shift_second : x_first + y_shift_second;
-  assign y_second = dir_second ? y_first + x_shift_second : y_first - x_shift_second;
-  assign z_second = dir_second ? z_first - ANGLE_SECOND : z_first + ANGLE_SECOND;
+  assign x_second = add_or_subtract(x_first, y_shift_second, dir_second);
+  assign y_second = add_or_subtract(y_first, x_shift_second, !dir_second);
+  assign z_second = z_first + (dir_second ? -ANGLE_SECOND : ANGLE_SECOND);
 
   always_ff @(posedge clk) begin
     x_out <= x_second;

@@ -170,7 +170,7 @@ module cordic_tb;
     if (passed != operations) begin
       $fatal(1, "cordic_tb: %0d operations failed", operations - passed);
     end
-    $finish;
+    $finish(0);
   end
 
 endmodule
