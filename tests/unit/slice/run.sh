@@ -16,12 +16,19 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
   rtl/entry_ram.sv rtl/dispatch.sv rtl/sweep_seq.sv rtl/slot_bank.sv rtl/givens.sv rtl/result_reg.sv \
   rtl/svd_slice.sv tests/unit/slice/slice_tb.sv > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }
 
+# Each case runs as written, then with res_ready stalls and a stale copy of
+# every row that echoes a refreshed V
 status=0
 for case in ${CASES:-tests/cases/*.txt}; do
   name=$(basename "$case" .txt)
-  echo "run: $name"
-  "$BUILD/obj/Vslice_tb" +case="$case" $PLUSARGS > "$BUILD/$name.log" 2>&1 || true
-  grep -E "^slice_tb: [0-9]+ rows|FIGURE|BENCH" "$BUILD/$name.log" || true
-  grep -q "^BENCH PASS" "$BUILD/$name.log" || { status=1; grep -m 12 "slice_tb:" "$BUILD/$name.log"; }
+  for variant in plain stress; do
+    if [ $variant = stress ]; then arguments="+backpressure +stale"; else arguments=""; fi
+    echo "run: $name $variant"
+    log="$BUILD/$name.$variant.log"
+    "$BUILD/obj/Vslice_tb" +case="$case" $arguments > "$log" 2>&1 || true
+    grep -E "^slice_tb: [0-9]+ rows|FIGURE|BENCH" "$log" || true
+    grep -q "^BENCH PASS" "$log" || { status=1; grep -m 12 "slice_tb:" "$log"; }
+  done
 done
+if [ $status = 0 ]; then echo "run: all cases pass"; else echo "run: FAIL"; fi
 exit $status

@@ -46,6 +46,8 @@ module slice_tb;
   int                 accepted_rows;
   int                 cycle;
   bit                 backpressure;
+  bit                 inject_stale;
+  int                 injected;
   bit                 drivers_done [SLICES];
 
   always #0.625 clk_core = ~clk_core;
@@ -120,28 +122,49 @@ module slice_tb;
     $fclose(file);
   endtask
 
+  // Transfer one row on row_*
+  task automatic send(input int s, input logic [143:0] data);
+    row_data[s] = data;
+    row_valid[s] = 1'b1;
+
+    // Sample ready in mid-cycle, where it is stable for the next edge
+    do
+      @(negedge clk_core);
+    while (!row_ready[s]);
+    @(posedge clk_core);
+    #0.1;
+    row_valid[s] = 1'b0;
+  endtask
+
   // Send this slice's rows in file order
   task automatic drive(input int s);
     int last_transfer;
+    logic [143:0] data;
     last_transfer = cycle;
     row_valid[s] = 1'b0;
     for (int k = 0; k < record_kind.size(); k++) begin
       if (record_kind[k] != ROW || record_entry[k] % SLICES != s)
         continue;
+
       // Output 0 is the clear, so the row waits for output number <after>
       while (outputs[record_entry[k]] <= record_count[k] || cycle < last_transfer + record_gap[k])
         @(posedge clk_core);
       #0.1;
-      row_data[s] = record_value[k][143:0];
-      row_valid[s] = 1'b1;
+      data = record_value[k][143:0];
 
-      // Sample ready in mid-cycle, where it is stable for the next edge
-      do
-        @(negedge clk_core);
-      while (!row_ready[s]);
-      @(posedge clk_core);
-      #0.1;
-      row_valid[s] = 1'b0;
+      // Send a copy measured with the previous V first; it must be dropped as stale
+      if (inject_stale && record_count[k] >= 1) begin
+        logic [143:0] stale_copy;
+        stale_copy = data;
+        if (record_count[k] == 1)
+          stale_copy[129:128] = 2'd0;
+        else
+          stale_copy[129:128] = data[129:128] == 2'd1 ? 2'd2 : 2'd1;
+        send(s, stale_copy);
+        injected++;
+      end
+
+      send(s, data);
       last_transfer = cycle;
     end
     drivers_done[s] = 1'b1;
@@ -223,6 +246,7 @@ module slice_tb;
     if (!$value$plusargs("case=%s", path))
       path = "tests/cases/pair.txt";
     backpressure = $test$plusargs("backpressure");
+    inject_stale = $test$plusargs("stale");
     read_case(path);
     $display("slice_tb: %s, %0d records, %0d outputs expected", path, record_kind.size(), expected_total);
     for (int s = 0; s < SLICES; s++) begin
@@ -254,6 +278,10 @@ module slice_tb;
     $display("slice_tb: %0d rows accepted, %0d stale, %0d late, %0d overflow", accepted_rows, stale_rows, late_rows,
              overflow_rows);
     $display("FIGURE cycles %0d", cycle - start);
+    if (stale_rows != injected) begin
+      $display("slice_tb: %0d stale copies sent, %0d dropped as stale", injected, stale_rows);
+      errors++;
+    end
     if (received_total != expected_total) begin
       $display("slice_tb: %0d of %0d outputs received", received_total, expected_total);
       errors++;

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Step table of sweep_seq against model/schedule.py
-
-With --emit, print the case items that rtl/sweep_seq.sv carries. Without it,
-read them back from the RTL and compare them with the model's integer table.
-"""
+"""Step table check"""
 
 import argparse
 import re
@@ -104,11 +100,36 @@ def read_rtl_table():
     return [rows[address] for address in sorted(rows)]
 
 
+def write_conflicts(table):
+    """Words that two sources of one step write. The RTL ORs its write sources,
+    where the model lets the last one win, so every step must write a word once."""
+    conflicts = []
+    for address, row in enumerate(table):
+        words = []
+        if row[0] != schedule.VEC_OFF:
+            words += [code for code in row[4:8] if code != schedule.NONE]
+            if row[9] == schedule.ACT_FORM:
+                words += [row[1], row[2], schedule.RIGHT, schedule.LEFT]
+        for n in range(schedule.N_ROT):
+            rot = row[VEC_FIELDS + n * ROT_FIELDS:VEC_FIELDS + (n + 1) * ROT_FIELDS]
+            if rot[0] != schedule.ROT_OFF:
+                words += [code for code in rot[7:11] if code != schedule.NONE]
+        if row[9] == schedule.ACT_V_IDENTITY:
+            words += list(range(schedule.V_FIRST, schedule.X_FIRST))
+        for code in set(words):
+            if words.count(code) > 1:
+                conflicts.append((address, schedule.WORD_NAMES[code]))
+    return conflicts
+
+
 def check():
     model = schedule.table()
     rtl = read_rtl_table()
     print(f"step_table: {len(model)} steps in the model, {len(rtl)} in the RTL")
     errors = 0
+    for address, word in write_conflicts(rtl):
+        print(f"step_table: step {address} writes {word} twice")
+        errors += 1
     if len(model) != len(rtl):
         errors += 1
     for address, (expected, found) in enumerate(zip(model, rtl)):
@@ -124,8 +145,8 @@ def check():
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--emit", action="store_true", help="print the case items")
+    parser = argparse.ArgumentParser(description="Compare the step table in rtl/sweep_seq.sv with model/schedule.py")
+    parser.add_argument("--emit", action="store_true", help="print the case items for rtl/sweep_seq.sv instead")
     arguments = parser.parse_args()
     if arguments.emit:
         emit()
