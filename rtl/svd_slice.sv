@@ -277,10 +277,12 @@ module svd_slice
   );
 
   // Status
+  // Report the clear as running during reset too, because it always follows,
+  // so the intake never sees a gap between reset and clear.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       sts_result <= 1'b0;
-      sts_clearing <= 1'b0;
+      sts_clearing <= 1'b1;
     end else begin
       sts_result <= slot_result;
       sts_clearing <= clearing;
