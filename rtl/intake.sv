@@ -10,6 +10,7 @@ module intake (
 
   output logic [3:0]   slice_row_valid,
   input  logic [3:0]   slice_row_ready,
+  input  logic         slice_clearing,
   output logic [143:0] slice_row_data,
 
   output logic         row_accepted
@@ -78,12 +79,14 @@ module intake (
     end
   end
 
-  // Keep ready while the buffer can still take one row after this cycle
+  // Keep ready while the buffer can still take one row after this cycle and
+  // no slice is running its post-reset clear. A slice that is merely busy stalls
+  // only the FIFO's read side, so the FIFO absorbs bursts meanwhile.
   always_ff @(posedge clk) begin
     if (!rst_n)
       row_ready_q <= 1'b0;
     else
-      row_ready_q <= (in_count + {1'b0, row_take} - {1'b0, write_grant} < 2'd2) & (&slice_row_ready);
+      row_ready_q <= (in_count + {1'b0, row_take} - {1'b0, write_grant} < 2'd2) & ~slice_clearing;
   end
 
   always_ff @(posedge clk) begin

@@ -100,6 +100,7 @@ module limpkin_svd (
     .row_data        (row_data),
     .slice_row_valid (slice_row_valid),
     .slice_row_ready (slice_row_ready),
+    .slice_clearing  (|sts_clearing),
     .slice_row_data  (slice_row_data),
     .row_accepted    (row_accepted)
   );

@@ -11,6 +11,7 @@ module intake_tb;
   logic [143:0] row_data;
   logic [3:0]   slice_row_valid;
   logic [3:0]   slice_row_ready;
+  logic         slice_clearing = 1'b0;
   logic [143:0] slice_row_data;
   logic         row_accepted;
 
@@ -36,6 +37,7 @@ module intake_tb;
     .row_data        (row_data),
     .slice_row_valid (slice_row_valid),
     .slice_row_ready (slice_row_ready),
+    .slice_clearing  (slice_clearing),
     .slice_row_data  (slice_row_data),
     .row_accepted    (row_accepted)
   );
@@ -183,9 +185,23 @@ module intake_tb;
     source_percent = 100;
     slice_percent = 0;
     start = accepted;
+    repeat (700) @(posedge clk);
+    if (accepted - start < 256 || accepted - start > 262)
+      fail($sformatf("%0d rows accepted while the slices were not ready, expected the FIFO depth", accepted - start));
+    if (row_ready !== 1'b0)
+      fail("row_ready high with the FIFO full");
+    drain();
+
+    // Hold rows off during a slice clear
+    $display("intake: no rows while a slice clears");
+    slice_clearing = 1'b1;
+    slice_percent = 100;
+    repeat (3) @(posedge clk);
+    start = accepted;
     repeat (50) @(posedge clk);
-    if (accepted - start > 3)
-      fail($sformatf("%0d rows accepted while the slices were not ready", accepted - start));
+    if (accepted != start)
+      fail($sformatf("%0d rows accepted during a slice clear", accepted - start));
+    slice_clearing = 1'b0;
     drain();
 
     // Reset in mid traffic
