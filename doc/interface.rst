@@ -165,6 +165,18 @@ The pending-row buffer holds 8 rows shared by the 12 slots of a slice. A row
 that finds it full is dropped and counted in ROWS_OVFL. No row is ever held in
 a slice, so one busy entry never stops the intake.
 
+Intake
+~~~~~~
+
+The intake stages rows in a 256-row FIFO and sends them to the slices in
+arrival order. ``row_ready`` is low while the FIFO is full, during a core
+reset and the cycle after it, and until every slice has finished its
+post-reset clear. A row waits at the head of the FIFO while its slice is not
+ready, which also holds the rows behind it. The FIFO writes and reads one
+single-port SRAM pair on alternate cycles when both are due, so it takes 0.5
+rows a cycle sustained. A row reaches its slice 4 cycles after its transfer at
+the earliest.
+
 Results
 ~~~~~~~
 
@@ -181,13 +193,25 @@ already in the prefetch register or in a slot finish with the values they
 copied when they were loaded. A reset of ``clk_reg`` alone acts in the same
 way with the reset values.
 
-When a read and a write of one register are accepted in the same cycle, the
-read returns the value before the write.
+The address and data channels of a write are accepted separately, and one
+write is outstanding at a time. ``s_axi_bvalid`` rises one ``clk_reg`` cycle
+after the later of the two write handshakes, and the write takes effect at
+that edge. ``s_axi_rvalid`` rises one cycle after the read address handshake,
+and the read returns the register's value at that edge. When both rise at the
+same edge on one register, the read returns the value before the write. A
+counter read sees a COMMAND clear only if its ``s_axi_rvalid`` rises at least
+two ``clk_reg`` cycles after the write's ``s_axi_bvalid``.
+
+Byte strobes apply. CONFIG bits 2:0 need ``wstrb[0]`` and bit 8 needs
+``wstrb[1]``. COMMAND needs ``wstrb[0]``.
 
 Writing 1 to COMMAND bit 0 clears all counters once. An event that meets the
 clear in the same core cycle is not counted.
 
-While the core is in reset (STATUS bit 0 set), ``s_axi_awready`` and
-``s_axi_wready`` stay low, so a write, including a command, waits and takes
-effect once the core is out of reset. A reset of either domain alone never
+While the core is in reset (STATUS bit 0 set) and in the cycle after,
+``s_axi_awready`` and ``s_axi_wready`` stay low, so a write, including a
+command, waits and takes effect once the core is out of reset. Because the
+hold-off passes through a ``clk_reg`` register, a write can still be accepted
+in the first ``clk_reg`` cycle of a core reset. Such a write is held and takes
+effect after the reset ends. A reset of either domain alone never
 issues a command.
