@@ -31,4 +31,4 @@ echo "cordic unit: corrupted run failed as it should"
 
 echo "cordic unit: $count operations against model/cordic.py"
 "$python" tests/unit/cordic/gen_vectors.py --out "$work/vectors" --count "$count"
-"$work/obj/Vcordic_tb" +verilator+quiet +vectors="$work/vectors"
+"$work/obj/Vcordic_tb" +verilator+quiet +vectors="$work/vectors" | grep -v "^- "
