@@ -167,11 +167,12 @@ module givens
     end
   end
 
-  // Sum and difference of the diagonal terms
+  // Sum and difference of the diagonal terms. No step forgets and pre-adds at
+  // once, so the pre-add takes the raw operands and stays off the forget path.
   always_comb begin
     case (kind_q)
-      VEC_DIFF: vec_x = prepared[OPERAND_VEC_B] - prepared[OPERAND_VEC_A];
-      VEC_SUM:  vec_x = prepared[OPERAND_VEC_B] + prepared[OPERAND_VEC_A];
+      VEC_DIFF: vec_x = operand[OPERAND_VEC_B] - operand[OPERAND_VEC_A];
+      VEC_SUM:  vec_x = operand[OPERAND_VEC_B] + operand[OPERAND_VEC_A];
       default:  vec_x = prepared[OPERAND_VEC_A];
     endcase
   end

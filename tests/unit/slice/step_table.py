@@ -127,6 +127,10 @@ def check():
     rtl = read_rtl_table()
     print(f"step_table: {len(model)} steps in the model, {len(rtl)} in the RTL")
     errors = 0
+    for address, row in enumerate(rtl):
+        if row[8] and row[0] in (schedule.VEC_DIFF, schedule.VEC_SUM):
+            print(f"step_table: step {address} forgets and pre-adds at once")
+            errors += 1
     for address, word in write_conflicts(rtl):
         print(f"step_table: step {address} writes {word} twice")
         errors += 1
