@@ -158,8 +158,10 @@ package svd_pkg;
     rot_step_t [0:N_ROT-1] rot;
   } step_t;
 
-  localparam vec_step_t VEC_IDLE = '{VEC_OFF, NONE, NONE, NONE, NONE, NONE, NONE, NONE, 1'b0, ACT_NONE};
-  localparam rot_step_t ROT_IDLE = '{ROT_OFF, MODE_PAIR, NONE, '{NONE, NONE, NONE, NONE}, '{NONE, NONE, NONE, NONE}};
+  localparam vec_step_t VEC_IDLE = {VEC_OFF, NONE, NONE, NONE, NONE, NONE, NONE, NONE, 1'b0, ACT_NONE};
+  localparam rot_step_t ROT_IDLE = {ROT_OFF, MODE_PAIR, NONE, {4{NONE}}, {4{NONE}}};
+  localparam int ROT_STEP_BITS = $bits(rot_step_t);
+  localparam int STEP_BITS = $bits(step_t);
 
   // Programs of the step table
   localparam int STEP_ADDRESS_BITS = 6;

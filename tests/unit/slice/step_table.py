@@ -35,15 +35,15 @@ def emit():
         fields += [f"1'b{vec[8]}", ACTIONS[vec[9]]]
         print(f"      // {step.label}")
         print(f"      6'd{address}: begin")
-        print(f"        step.vec = '{{{', '.join(fields)}}};")
+        print(f"        step.vec = {{{', '.join(fields)}}};")
         for n in range(schedule.N_ROT):
             rot = row[VEC_FIELDS + n * ROT_FIELDS:VEC_FIELDS + (n + 1) * ROT_FIELDS]
             if rot[0] == schedule.ROT_OFF:
                 continue
             inputs = ", ".join(word(code) for code in rot[3:7])
             outputs = ", ".join(word(code) for code in rot[7:11])
-            print(f"        step.rot[{n}] = '{{{ROT_SOURCES[rot[0]]}, {MODES[rot[1]]}, {word(rot[2])}, "
-                  f"'{{{inputs}}}, '{{{outputs}}}}};")
+            print(f"        step.rot[{n}] = {{{ROT_SOURCES[rot[0]]}, {MODES[rot[1]]}, {word(rot[2])}, "
+                  f"{{{inputs}}}, {{{outputs}}}}};")
         print("      end")
 
 
