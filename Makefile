@@ -35,9 +35,12 @@ TOP_FLOW := $(wildcard flow/limpkin_svd/*)
 TOP_OWN_RTL := $(filter-out $(SLICE_RTL),$(TOP_RTL))
 
 # ORFS calls
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS after reading the
+# design's config, so the whole list goes on make's command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
-	PROJECT_ROOT=$(CURDIR) NUM_CORES=$(THREADS)
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 # Content stamps
 # A stamp holds the sha1 of its inputs and is rewritten only when that changes,
@@ -112,25 +115,34 @@ slice-views:
 	$(MAKE) -C flow/svd_slice place views
 
 # Slice abstract
-# The top needs the slice's LEF and one Liberty view per corner before it can
-# be synthesized or floorplanned. flow/svd_slice writes them.
-$(SLICE_VIEWS)/svd_slice.lef:
-	@echo "the slice abstract is missing: run the slice flow to its views first"
-	@false
+# flow/svd_slice writes the LEF and one Liberty view per corner. Until then the
+# top's floorplan uses a placeholder LEF of the planned size, with no timing.
+SLICE_LEF := $(firstword $(wildcard $(SLICE_VIEWS)/svd_slice.lef) $(TOP_WORK)/placeholder/svd_slice.lef)
+
+$(TOP_WORK)/placeholder/svd_slice.lef: rtl/svd_slice.sv rtl/svd_pkg.sv flow/limpkin_svd/placeholder_lef.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/limpkin_svd/placeholder_lef.py rtl/svd_slice.sv $@
 
 # Top stamps
 $(STAMPS)/top-synth.sha1: FORCE
-	$(call stamp,$@,$(TOP_RTL) $(COMMON_FLOW) $(TOP_FLOW) constraints/limpkin_svd.sdc)
+	$(call stamp,$@,$(TOP_RTL) $(COMMON_FLOW) flow/limpkin_svd/config.mk flow/limpkin_svd/blackbox.tcl constraints/limpkin_svd.sdc,$(TOP_RESULTS)/1_*)
 
-$(STAMPS)/top-floorplan.sha1: $(STAMPS)/top-synth.sha1 FORCE
-	$(call stamp,$@,$< $(TOP_FLOW) $(wildcard $(SLICE_VIEWS)/*.lef))
+TOP_FLOORPLAN_FILES := $(addprefix flow/limpkin_svd/,config.mk outline.py macros.tcl pins.tcl pdn.tcl fastroute.tcl) \
+	scripts/scan_swap.tcl
+TOP_PLACE_FILES := $(addprefix flow/limpkin_svd/,regions.tcl fastroute.tcl)
+
+$(STAMPS)/top-floorplan.sha1: $(STAMPS)/top-synth.sha1 $(SLICE_LEF) FORCE
+	$(call stamp,$@,$< $(TOP_FLOORPLAN_FILES) $(SLICE_LEF) $(wildcard $(SLICE_VIEWS)/*.lib),$(TOP_RESULTS)/2_*)
 
 $(STAMPS)/top-place.sha1: $(STAMPS)/top-floorplan.sha1 FORCE
-	$(call stamp,$@,$< $(TOP_FLOW))
+	$(call stamp,$@,$< $(TOP_PLACE_FILES),$(TOP_RESULTS)/3_*)
 
 # Top stages
-$(TOP_RESULTS)/1_synth.odb: $(STAMPS)/top-synth.sha1
-	$(call orfs,limpkin_svd) do-yosys-canonicalize do-yosys do-1_synth
+$(TOP_RESULTS)/1_2_yosys.v: $(STAMPS)/top-synth.sha1
+	$(call orfs,limpkin_svd) do-yosys-canonicalize do-yosys
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(SLICE_LEF)
+	$(call orfs,limpkin_svd) do-1_synth
 
 $(TOP_RESULTS)/2_floorplan.odb: $(STAMPS)/top-floorplan.sha1 $(TOP_RESULTS)/1_synth.odb
 	$(call orfs,limpkin_svd) do-floorplan
@@ -141,7 +153,8 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(STAMPS)/top-place.sha1 $(TOP_RESULTS)/2_floor
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(call orfs,limpkin_svd) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-.PHONY: top-synth top-floorplan top-place top-detail-place
+.PHONY: top-netlist top-synth top-floorplan top-place top-detail-place
+top-netlist: $(TOP_RESULTS)/1_2_yosys.v
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_3_place_gp.odb
@@ -173,10 +186,16 @@ check-floorplan: $(SLICE_RESULTS)/3_3_place_gp.odb
 check-floorplan-test:
 	$(PYTHON) -m pytest -q tests/floorplan
 
+# Placement picture
+.PHONY: top-picture
+top-picture: $(TOP_RESULTS)/3_3_place_gp.odb
+	@mkdir -p runs/img
+	$(OPENROAD) -python -no_splash -exit flow/limpkin_svd/picture.py $< runs/img/limpkin_svd_place.png
+
 # CI
 # Each step runs even when an earlier one fails, and the closing line counts
 # them, so that one CI run shows every failure.
-CI_STEPS := model-test bench-top bench-slice slice-place signoff-early-slice top-synth signoff-early-top \
+CI_STEPS := model-test bench-top bench-slice slice-place signoff-early-slice top-netlist signoff-early-top \
 	check-floorplan-test check-floorplan
 
 .PHONY: ci

@@ -1,0 +1,64 @@
+# limpkin_svd flow settings
+
+export DESIGN_NAME = limpkin_svd
+export DESIGN_NICKNAME = limpkin_svd
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_DIR := $(PROJECT_DIR)/flow/limpkin_svd
+
+# Design
+# The slices are hardened, so synthesis keeps svd_slice as a black box.
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON_EXE) -c \
+  "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SDC_FILE = $(PROJECT_DIR)/constraints/limpkin_svd.sdc
+export TOP_SDC = $(SDC_FILE)
+export SYNTH_BLACKBOXES = svd_slice
+export SYNTH_CANONICALIZE_TCL = $(TOP_DIR)/blackbox.tcl
+
+# Slice abstract
+# Until the slice flow has written its views, a placeholder LEF of the planned
+# size stands in, so that the floorplan can be built. It has no timing.
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/svd_slice/views
+PLACEHOLDER_LEF = $(PROJECT_DIR)/build/limpkin_svd/placeholder/svd_slice.lef
+export SLICE_LEF = $(firstword $(wildcard $(SLICE_VIEWS)/svd_slice.lef) $(PLACEHOLDER_LEF))
+SLICE_SLOW_LIB = $(wildcard $(SLICE_VIEWS)/svd_slice_slow.lib)
+SLICE_FAST_LIB = $(wildcard $(SLICE_VIEWS)/svd_slice_fast.lib)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(SLICE_SLOW_LIB)
+
+# Synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/common/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# Timing corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(SLICE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(SLICE_FAST_LIB)
+export HOLD_SLACK_MARGIN = 10
+
+# Floorplan
+export DIE_AREA = $(shell $(PYTHON_EXE) $(TOP_DIR)/outline.py $(SLICE_LEF) die)
+export CORE_AREA = $(shell $(PYTHON_EXE) $(TOP_DIR)/outline.py $(SLICE_LEF) core)
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/scripts/scan_swap.tcl
+export IO_CONSTRAINTS = $(TOP_DIR)/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/regions.tcl
+
+# Global route
+export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl

@@ -1,0 +1,15 @@
+# limpkin_svd global routing layers
+
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Keep M2 in the fabric channel for the stage flops
+# The channel is the die's middle 10 um. Taking most of M2 there sends the
+# bus's long segments to M4 and M6 and leaves M2 to pin access.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+set die_width [expr {double([$die xMax]) / [$block getDbUnitsPerMicron]}]
+set_global_routing_region_adjustment [list 0 [expr {$middle_y - 5}] $die_width [expr {$middle_y + 5}]] \
+  -layer M2 -adjustment 0.8

@@ -1,0 +1,48 @@
+# limpkin_svd pin placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set middle_x [expr {$die_width / 2}]
+set middle_y [expr {$die_height / 2}]
+
+# Collect port names by pattern
+proc ports_matching {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  if {[llength $names] == 0} {
+    error "pins.tcl: no port matches $pattern"
+  }
+  return $names
+}
+
+# Give a group of ports one stretch of an edge
+proc pin_span {pattern edge low high} {
+  set names [ports_matching $pattern]
+  puts [format "%-28s %4d pins on %-6s %7.2f to %7.2f um" $pattern [llength $names] $edge $low $high]
+  set_io_pin_constraint -pin_names $names -region $edge:$low-$high
+}
+
+# PHY rows, north edge over the intake
+pin_span {^row_} top [expr {$middle_x - 50}] [expr {$middle_x + 50}]
+
+# Precoder stream, south edge under the collector
+pin_span {^vec_} bottom [expr {$middle_x - 100}] [expr {$middle_x + 100}]
+
+# Fabric bus at the height of the horizontal channel
+pin_span {^fab_in_} left [expr {$middle_y - 45}] [expr {$middle_y + 45}]
+pin_span {^fab_out_} right [expr {$middle_y - 45}] [expr {$middle_y + 45}]
+
+# AXI4-Lite, west edge below the fabric bus
+pin_span {^s_axi_} left [expr {$middle_y - 100}] [expr {$middle_y - 48}]
+
+# Clocks and resets, west edge above the fabric bus
+pin_span {^(clk|rst)_} left [expr {$middle_y + 48}] [expr {$middle_y + 56}]
+
+# Test ports, west edge above the clocks
+pin_span {^(scan_|test_mode)} left [expr {$middle_y + 58}] [expr {$middle_y + 110}]
