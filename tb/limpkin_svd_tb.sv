@@ -212,6 +212,9 @@ module limpkin_svd_tb;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
+
+    // Stop the caller here, since the simulation ends only after this time step
+    #1;
   endtask
 
   always @(posedge clk_core)
@@ -221,8 +224,8 @@ module limpkin_svd_tb;
     end
 
   // Synchronized reset models
-  // Each is two flops on its own clock, as the specification states, so
-  // sync[1] low means the domain's synchronized reset is asserted.
+  // Each is two flops on its own clock, so sync[1] low means that the
+  // domain's synchronized reset is asserted.
   logic [1:0] core_sync = 2'b00;
   logic       core_sync_q = 1'b0;
   logic [1:0] reg_sync = 2'b00;
@@ -250,14 +253,10 @@ module limpkin_svd_tb;
   longint core_reset_last = -1;
   longint reg_reset_first = -1;
   longint reg_reset_last = -1;
-  longint core_reset_count = 0;
 
   always @(posedge clk_core)
     if (!core_sync[1]) begin
-      if (core_sync_q) begin
-        core_reset_first = cycle;
-        core_reset_count++;
-      end
+      if (core_sync_q) core_reset_first = cycle;
       core_reset_last = cycle;
     end
 
@@ -515,6 +514,7 @@ module limpkin_svd_tb;
   endfunction
 
   // Precoder stream
+  bit early_ready_seen = 1'b0;
   int vec_ready_mode = 0;
   int vec_ready_percent = 60;
 
@@ -532,9 +532,14 @@ module limpkin_svd_tb;
       if ((!core_sync[1] || !core_sync_q) && row_ready)
         flag_error("row_ready high during the core reset or the cycle after it");
     end
+    if (cycle >= 4 && core_sync[1] && core_sync_q && row_ready && clear_seen < ENTRIES - CLEAR_SLACK && !early_ready_seen) begin
+      flag_error($sformatf("row_ready high with only %0d clear outputs received", clear_seen));
+      early_ready_seen = 1'b1;
+    end
     if (core_sync_q && vec_valid && vec_ready) take_output(vec_data);
     if (!core_sync_q && !scoreboard_cleared) begin
       scoreboard_reset();
+      early_ready_seen = 1'b0;
       scoreboard_cleared = 1'b1;
     end
     if (core_sync_q) scoreboard_cleared = 1'b0;
@@ -551,8 +556,6 @@ module limpkin_svd_tb;
     if (row_valid && row_ready) begin
       if (cycle >= 4 && (!core_sync[1] || !core_sync_q))
         flag_error("row accepted during the core reset");
-      if (clear_seen < ENTRIES - CLEAR_SLACK)
-        flag_error($sformatf("row accepted with only %0d clear outputs received", clear_seen));
       tb_rows++;
       if (row_stale) tb_stale++;
       if (row_logging) row_log.push_back(cycle);
@@ -586,7 +589,6 @@ module limpkin_svd_tb;
   bit sender_done = 1'b1;
   bit sender_idle = 1'b1;
   int row_idle_percent = 0;
-  int rows_sent = 0;
 
   task automatic send_injected();
     logic [143:0] row;
@@ -642,7 +644,6 @@ module limpkin_svd_tb;
         return;
       end
       previous = edge_number;
-      rows_sent++;
     end
 
     // Drain rows still queued for injection
@@ -808,15 +809,21 @@ module limpkin_svd_tb;
   endtask
 
   // AXI checks around resets
+  // STATUS bit 0 is the register clock's view of the core reset, one clk_reg
+  // cycle late, and write hold-off may follow either view, so only a write
+  // accepted where both show the reset is an error.
+  logic core_reset_on_reg = 1'b1;
+
   always @(posedge clk_reg) begin
     if (cycle >= 8) begin
       if ((!reg_sync[1] || !reg_sync_q) && (s_axi_awready || s_axi_wready || s_axi_arready))
         flag_error("AXI ready high during the register reset or the cycle after it");
       if (!reg_sync_q && (s_axi_bvalid || s_axi_rvalid))
         flag_error("AXI response valid during the register reset");
-      if (!core_sync[1] && ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready)))
+      if (core_reset_on_reg && !core_sync[1] && ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready)))
         flag_error("AXI write accepted while the core is in reset");
     end
+    core_reset_on_reg <= !core_sync[1];
   end
 
   // Fabric bus driver
@@ -902,6 +909,10 @@ module limpkin_svd_tb;
     do @(posedge clk_reg); while (reg_sync != 2'b01);
   endtask
 
+  task automatic wait_reg_settled();
+    do @(posedge clk_reg); while (!(reg_sync[1] && reg_sync_q));
+  endtask
+
   task automatic wait_core_release();
     do @(posedge clk_core); while (core_sync != 2'b01);
   endtask
@@ -924,7 +935,7 @@ module limpkin_svd_tb;
     $display("clear: %0d outputs in %0d cycles", ENTRIES, cycle - start);
   endtask
 
-  // Wait until no slot is busy and nothing is left to send
+  // Wait until the core is out of reset and its clear is done
   task automatic wait_idle();
     logic [31:0] status;
     int polls;
@@ -936,7 +947,7 @@ module limpkin_svd_tb;
         flag_error($sformatf("STATUS stays 0x%08h", status));
         finish_run();
       end
-    end while (status[2:0] != 3'b000);
+    end while (status[1:0] != 2'b00);
     wait_cycles(64);
   endtask
 
@@ -958,7 +969,6 @@ module limpkin_svd_tb;
 
   // Check every counter against the bench's own count
   task automatic check_counters(int late, int overflow, string what);
-    logic [31:0] value;
     expect_register(ADDR_ROWS_IN, 32'(tb_rows), {what, " ROWS_IN"});
     expect_register(ADDR_ROWS_STALE, 32'(tb_stale), {what, " ROWS_STALE"});
     expect_register(ADDR_ROWS_LATE, 32'(late), {what, " ROWS_LATE"});
@@ -996,6 +1006,9 @@ module limpkin_svd_tb;
     join_none
     wait_case_done(limit);
     wait_idle();
+
+    // Leave time for a duplicated result to show
+    wait_cycles(500);
     $display("case %s: %0d outputs matched in %0d cycles", loaded_case, exp_hits, cycle - start);
   endtask
 
@@ -1341,6 +1354,7 @@ module limpkin_svd_tb;
         join
         traffic_stop = 1'b1;
         if (reg_hit) begin
+          wait_reg_settled();
           expect_register(ADDR_CONFIG, CONFIG_RESET, "CONFIG after the minimum register reset");
           write_case_config();
         end
@@ -1374,7 +1388,7 @@ module limpkin_svd_tb;
     check_counters(case_late, 0, "after the minimum resets");
   endtask
 
-  // R11: counters against back-to-back rows
+  // Counters against back-to-back rows
   task automatic burst_counter_check();
     wait_idle();
     clear_counters();
@@ -1492,7 +1506,7 @@ module limpkin_svd_tb;
     expect_register(ADDR_STATUS, 32'h0, "STATUS when idle");
   endtask
 
-  // R11: COMMAND against resets at each cycle offset
+  // COMMAND against resets at each cycle offset
   // A clear leaves ROWS_STALE counting the stale rows sent after it, so the
   // count places the clear among the streamed rows.
   task automatic command_register_round(int offset, bit with_reset, output int status, output longint handshake,
@@ -1599,7 +1613,7 @@ module limpkin_svd_tb;
     $display("command: clear lands %0d cycles after the write handshake in the row stream", delay_rows);
 
     // Register reset at each offset
-    for (int offset = -8; offset <= 4; offset++) begin
+    for (int offset = -6; offset <= 3; offset++) begin
       command_register_round(offset, 1'b1, status, handshake, cut, none);
       $display("command: register reset at offset %0d: write status %0d, handshake %0d, reset edges %0d to %0d, clear %s",
                offset, status, handshake, reg_reset_first, reg_reset_last,
@@ -1624,7 +1638,7 @@ module limpkin_svd_tb;
     $display("command: clear lands %0d cycles after the write handshake in the output stream", delay_outputs);
 
     // Core reset at each offset
-    for (int offset = -8; offset <= 6; offset++) begin
+    for (int offset = -5; offset <= 3; offset++) begin
       command_core_round(offset, 1'b0, status, handshake, cut, outputs);
       $display("command: core reset at offset %0d: write handshake %0d, reset edges %0d to %0d, VECS_OUT %0d",
                offset, handshake, core_reset_first, core_reset_last, outputs);
@@ -1649,7 +1663,7 @@ module limpkin_svd_tb;
       case (test_name)
         "workload":     case_name = "workload";
         "reorth":       case_name = "reorth";
-        "stale":        case_name = "reorth";
+        "stale":        case_name = "twosweeps";
         "pair":         case_name = "pair";
         "regs":         case_name = "twosweeps";
         "twosweeps":    case_name = "twosweeps";

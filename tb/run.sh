@@ -1,13 +1,16 @@
 #!/bin/sh
 # Build and run the top-level testbench
-#
-# Usage: tb/run.sh +test=workload +seed=1 [more plusargs]
-# RTL_FILES overrides the RTL file list.
 
 set -e
 cd "$(dirname "$0")/.."
 
-build=build/tb/obj
+if [ $# -eq 0 ]; then
+  echo "usage: tb/run.sh +test=NAME [+seed=N] [+case=NAME] [+casedir=DIR]"
+  echo "RTL_FILES replaces the RTL file list and BUILD_DIR the build folder."
+  exit 1
+fi
+
+build=${BUILD_DIR:-build/tb/obj}
 mkdir -p "$build"
 
 # Collect the RTL files
