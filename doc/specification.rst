@@ -421,17 +421,25 @@ Step budget and refresh time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An entry with one row and one sweep costs 8 + 30 = 38 steps, and 40 on
-average with the re-orthonormalization pass. The shared prefetch register
-lets a slot start its next entry on the turn after its write-back, so no turn
-is lost between entries. Twelve slots finish twelve entries in 40 turns of 12
-cycles, and a slice refreshes the 32 tone groups of one station in
-``32 x 40 = 1,280`` cycles. The four slices work in parallel, so a station
-refreshes in about 1,280 cycles, against the limit of 1,800. With two sweeps
-an entry costs 70 steps on average.
+average with the re-orthonormalization pass. A slot spends one more turn on
+each change of entry. In that turn it writes the finished entry back and
+takes the next one from the shared prefetch register, whose words reach the
+slot through the write-back port at the end of the step. An entry therefore
+occupies a slot for 39 turns, and 41 on average with the pass. Twelve slots
+finish twelve entries in 41 turns of 12 cycles, so a slice refreshes the 32
+tone groups of one station in about ``32 x 41 = 1,312`` cycles. The four
+slices work in parallel, so a station refreshes in about 1,312 cycles,
+against the limit of 1,800. With two sweeps an entry costs 71 turns on
+average.
 
 The testbench's sustained workload measures the figure ``refresh_cycles``,
 the mean number of core cycles per station refresh (128 tone groups, one row
-and one sweep each) over its steady state.
+and one sweep each) over its steady state. It is taken from the last output of the
+second refresh of every entry to the last output of the third, divided by 8
+station refreshes. No entry reaches its re-orthonormalization pass in those
+three refreshes, so the expected figure is ``32 x 39 = 1,248`` cycles. The
+testbench measured 1,236 (run ``+test=workload`` of the sign-off bench
+check).
 
 Number of rotators
 ~~~~~~~~~~~~~~~~~~
@@ -445,7 +453,7 @@ in place of the follow directions.
 ========  ================  ==================  ===================
 N_ROT     steps an entry    refresh (cycles)    margin to 1,800
 ========  ================  ==================  ===================
-4         40                1,280               29%
+4         41                1,312               27%
 3         48.4 at least     1,548 at least      14% at most
 2         53.6 at least     1,714 at least      5% at most
 ========  ================  ==================  ===================
