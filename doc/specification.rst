@@ -435,7 +435,7 @@ average.
 The testbench's sustained workload measures the figure ``refresh_cycles``,
 the mean number of core cycles per station refresh (128 tone groups, one row
 and one sweep each) over its steady state. It is taken from the last output of the
-second refresh of every entry to the last output of the third, divided by 8
+first refresh of every entry to the last output of the second, divided by 8
 station refreshes. No entry reaches its re-orthonormalization pass in those
 three refreshes, so the expected figure is ``32 x 39 = 1,248`` cycles. The
 testbench measured 1,236 (run ``+test=workload`` of the sign-off bench
