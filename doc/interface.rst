@@ -180,10 +180,28 @@ the earliest.
 Results
 ~~~~~~~
 
-The collector takes results from the four slices round-robin. The order of
-results from different slices is free. Results from one slice leave in the
+The collector takes results from the four slices round-robin. After it
+sends a result of slice k, it offers the next transfer to slices k+1, k+2,
+k+3 and k, in that order (modulo 4), and takes the first that has a result.
+After a core reset it behaves as if slice 0 had sent last. During the
+post-reset clear every slice always has a result waiting when its turn
+comes, so the clear results come from slices 1, 2, 3, 0, 1, 2 and so on. Otherwise the
+order of results from different slices depends on their timing. Results from one slice leave in the
 order in which that slice hands them on, which is the order of its slots'
 write-backs and need not be the order of the rows.
+
+Fabric bus
+~~~~~~~~~~
+
+A word on ``fab_in_*`` appears on ``fab_out_*`` exactly two ``clk_fab``
+cycles later. ``fab_out_data`` keeps the last word sent while
+``fab_out_valid`` is low. The synchronized fabric reset asserts two
+``clk_fab`` cycles after ``rst_fab_n`` falls and ends two cycles after it
+rises. ``fab_out_valid`` is low from the first edge of the synchronized reset
+until the first word sent after it ends, whatever ``fab_in_valid`` does in
+that time. The sender must hold ``fab_in_valid`` low while ``rst_fab_n`` is
+low and for two cycles after, because the bus has no ready and a word sent
+then is lost.
 
 Registers and traffic
 ~~~~~~~~~~~~~~~~~~~~~
