@@ -1,2 +1,3 @@
 run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 slice_synth_first,svd_slice,synth,,,,,,18485,136123,first synthesis at N_ROT = 4; 19147 flops; SLVT 20.5%
+slice_area,svd_slice,synth,,,,,,16774,125622,measured on a copy: Brent-Kung adders and ABC area script; rotators 2 and 3 share replay directions; 120987 logic cells; 18739 flops; not in the design
