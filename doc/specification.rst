@@ -468,26 +468,36 @@ cells, so the refresh margin decides, and the refresh limit does not follow
 Cell inventory
 ~~~~~~~~~~~~~~
 
-The slice at ``N_ROT`` = 4, before scan and repair, is counted as follows.
+The slice at ``N_ROT`` = 4 is counted by its first synthesis (run record
+``runs/slice_synth_first.rst``) and broken down by module in
+``runs/slice_area.rst``.
 
 ====================================================  ===========
 item                                                  cells
 ====================================================  ===========
-slot registers, 12 x (640 + 144) bits                 9,400
-CORDIC pipelines, 18 lanes of 22 bits in 8 stages     3,200
-prefetch, write-back, result and generation bits      2,400
-add and subtract in 18 CORDIC lanes                   12,700
-slot read selection                                   8,600
-control                                               1,700
-total                                                 38,000
+whole slice, first synthesis                          136,123
+of which buffers left by ABC                          9,796
+of which flops                                        19,147
+of which clock gates                                  709
+four rotation CORDICs and the vectoring CORDIC        about 72,000
+17 gain stages                                        about 11,600
+slot banks, 12 x 768 flops                            about 9,600
+operand and write-back selection, step table          about 25,000
+entry RAM control, dispatch, result                   about 11,000
 ====================================================  ===========
 
-That is about 15,000 flops and 6,900 um2 of cells, against the requirements'
-estimate of 24,000 cells. The pending-row buffer (8 rows) and the second
-generation bit add about 1,500 flops, which the first synthesis counts with
-the rest. The slice's ceiling is 48,000 cells and the top's 22,000. The
-planned size is corrected to the measured figure once the first synthesis
-counts it, with neither padding nor cut function.
+The module figures come from a synthesis that keeps the modules apart, so
+they add up to more than the flat count. The standard cells take 18,485 um2,
+besides the 6,880 um2 of the five SRAMs.
+
+The plan's inventory counted about 44 cells for each 22-bit add-subtract of
+the CORDIC lanes. A mapping that finishes two of them in one cycle at SS with
+the aging derate takes about 190, and a chain of full-adder cells, which is
+that small, misses the cycle by about 950 ps. The planned size of the slice
+is therefore corrected to the measured 136,000 cells (about 126,000 logic
+cells without buffers), against the requirements' estimate of 24,000 and the
+ceiling of 48,000, which stays open. The top's own logic counts about 6,700
+generic cells before mapping.
 
 The outlines, macro placement and channel widths are derived from these
 figures in `Floorplan and clocking <floorplan.html>`__.
