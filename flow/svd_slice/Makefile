@@ -1,0 +1,44 @@
+# svd_slice flow
+
+ROOT := $(abspath ../..)
+WORK := $(ROOT)/build/svd_slice
+RESULTS := $(WORK)/results/asap7/svd_slice/base
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS after reading the
+# design's config, so the whole list is given here on make's command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(WORK) NUM_CORES=8 \
+  DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth floorplan place place-ci grt views clean
+
+synth:
+	$(ORFS) synth
+	$(PYTHON_EXE) $(ROOT)/scripts/vt_share.py $(WORK)/reports/asap7/svd_slice/base/synth_stat.txt
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place place_repair_timing
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/report.tcl RUN_LOG_NAME_STEM=report \
+	  REPORT_ODB=3_6_place_repair_timing.odb
+	$(PYTHON_EXE) $(ROOT)/scripts/vt_share.py $(RESULTS)/3_place.v
+
+place-ci:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/check.tcl CHECK_ODB=3_3_place_gp.odb RUN_LOG_NAME_STEM=check
+
+# The pictures need the GUI, which runs here without a display.
+grt:
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/congestion.tcl \
+	  RUN_LOG_NAME_STEM=congestion OPENROAD_ARGS=-gui \
+	  GRT_ODB=3_6_place_repair_timing.odb PICTURE_DIR=$(ROOT)/runs/img
+
+views:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/views.tcl VIEW_ODB=3_6_place_repair_timing.odb CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/views.tcl VIEW_ODB=3_6_place_repair_timing.odb CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+
+clean:
+	rm -rf $(WORK)

@@ -1,0 +1,63 @@
+# svd_slice flow settings
+# Run through flow/svd_slice/Makefile: make -C flow/svd_slice synth, floorplan,
+# place, place-ci (CI gate), grt (congestion) or views (LEF and Liberty).
+
+export DESIGN_NAME = svd_slice
+export DESIGN_NICKNAME = svd_slice
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SLICE_DIR := $(PROJECT_DIR)/flow/svd_slice
+
+# Design
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON_EXE) -c \
+  "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/designs/svd_slice.json'))['files']))"))
+export SDC_FILE = $(PROJECT_DIR)/constraints/svd_slice.sdc
+export SLICE_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Synthesis
+# LVT comes first, so flops, clock buffers and hold buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/common/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# Timing corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+
+# Floorplan
+# The core is sized from the first synthesis by
+# core = (cells + 5 x 1,404 um2) / 0.52 at W:H = 1.6 (outline.tcl), with the
+# standard-cell area of the first synthesis (runs/slice_synth_first.rst).
+export FIRST_SYNTH_CELL_AREA = 18485
+export CORE_ASPECT = 1.6
+export CORE_START_UTILIZATION = 0.52
+export PRE_FLOORPLAN_TCL = $(SLICE_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(SLICE_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(SLICE_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/supply.tcl
+export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/supply.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(SLICE_DIR)/supply.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_DIR)/post_cts.tcl

@@ -1,0 +1,28 @@
+# Slice global route and pictures
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(GRT_ODB) 3_place.sdc
+source $::env(FASTROUTE_TCL)
+
+# Route globally and keep the overflow report
+set reports $::env(REPORTS_DIR)
+global_route -congestion_report_file $reports/slice_congestion.rpt \
+  -allow_congestion -verbose
+
+# Dump the congestion map for the channel summary
+gui::dump_heatmap "Routing Congestion" $reports/slice_congestion.csv
+puts "Congestion: map written to $reports/slice_congestion.csv"
+
+# Save the placement and congestion pictures
+set pictures [file normalize $::env(PICTURE_DIR)]
+file mkdir $pictures
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/M5" visible true
+gui::fit
+gui::save_image -width 900 $pictures/slice_placement.png
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::save_image -width 900 $pictures/slice_congestion.png
+puts "Congestion: pictures in $pictures"

@@ -1,0 +1,46 @@
+# Slice macro row
+
+# Find the five SRAMs by master and name
+set block [ord::get_db_block]
+set rams [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  set name [$inst getName]
+  if {![regexp {(factor_ram[01]|vector_ram[012])} $name -> role]} {
+    error "macros.tcl: SRAM $name has no known role"
+  }
+  dict set rams $role $inst
+}
+if {[dict size $rams] != 5} {
+  error "macros.tcl: found [dict size $rams] of the five SRAMs"
+}
+
+# Place them west to east along the north core edge
+# Pins are on the west edge of an unmirrored SRAM, so each MY/R0 pair faces one
+# shared channel, and factor_ram1 faces the engine. The back-to-back pairs
+# abut, because no pin lies between them.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set ram_width 16.72
+set ram_height 84.0
+set channel 22.032
+# Snap the row down to the M4 track pitch, which puts the SRAM pins on track.
+# place_macro would otherwise snap it up, past the core's top edge.
+set pitch 0.048
+set top [expr {floor(([$core yMax] / double($dbu) - $ram_height) / $pitch) * $pitch}]
+set x [expr {[$core xMin] / double($dbu)}]
+foreach {role orientation gap} {
+  vector_ram0 MY 1
+  vector_ram1 R0 0
+  vector_ram2 MY 1
+  factor_ram0 R0 0
+  factor_ram1 MY 0
+} {
+  set inst [dict get $rams $role]
+  place_macro -macro_name [$inst getName] -location [list $x $top] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  puts [format "Macros: %s %s at %.3f %.3f" $role $orientation $x $top]
+  set x [expr {$x + $ram_width + $gap * $channel}]
+}

@@ -1,0 +1,27 @@
+# Slice placement report
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(REPORT_ODB) 3_place.sdc
+estimate_parasitics -placement
+
+# Summarize setup at the slow corner and hold at both
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+set slow_wns [expr {1e12 * [sta::worst_slack_scene $slow max]}]
+set slow_tns [expr {1e9 * [sta::total_negative_slack_scene_cmd $slow max]}]
+set hold_slow [expr {1e12 * [sta::worst_slack_scene $slow min]}]
+set hold_fast [expr {1e12 * [sta::worst_slack_scene $fast min]}]
+puts [format "Report: setup WNS %.1f ps, TNS %.2f ns at slow" $slow_wns $slow_tns]
+puts [format "Report: hold WNS %.1f ps at slow, %.1f ps at fast" $hold_slow $hold_fast]
+report_design_area
+report_check_types -max_slew -max_capacitance -violators
+
+# List the worst setup paths
+report_checks -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > $::env(REPORTS_DIR)/slice_setup_paths.rpt
+report_checks -scenes slow -path_delay max -group_path_count 40 -endpoint_path_count 1 \
+  -format end > $::env(REPORTS_DIR)/slice_setup_ends.rpt
+puts "Report: paths in $::env(REPORTS_DIR)/slice_setup_paths.rpt"
+
+# Write the netlist for the Vt count
+write_verilog $::env(RESULTS_DIR)/3_place.v

@@ -1,0 +1,28 @@
+# Slice views for the top
+
+# Load one corner only
+# With several corners loaded, every view gets the slow clock-to-output.
+source $::env(SCRIPTS_DIR)/util.tcl
+if {[llength $::env(CORNERS)] != 1} {
+  error "views.tcl: give exactly one corner in CORNERS"
+}
+set corner $::env(CORNERS)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(VIEW_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Read the constraints without driving cells
+# write_timing_model would count the clock port's driver into every arc.
+set ::abstract_view 1
+read_sdc $::env(SLICE_SDC)
+estimate_parasitics -placement
+
+# Write the Liberty view of this corner, and the LEF once
+set views [file normalize $::env(RESULTS_DIR)/../../../../views]
+file mkdir $views
+puts "Views: writing $views/svd_slice_$corner.lib"
+write_timing_model -scene $corner -library_name svd_slice_$corner $views/svd_slice_$corner.lib
+if {$corner eq "slow"} {
+  puts "Views: writing $views/svd_slice.lef"
+  write_abstract_lef -bloat_occupied_layers $views/svd_slice.lef
+}
