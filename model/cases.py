@@ -171,15 +171,31 @@ def pair():
     return case
 
 
+# Three entries of one slice with 4, 4 and 3 rows leave 8 rows pending, which
+# is the buffer's size, so no row overflows whatever the fold timing. Group bit
+# 3 (tone bit 7) differs between the entries.
+PENDING_WAVE = [(1, 0b00001, 4), (4, 0b10110, 4), (7, 0b01011, 3)]
+
+
 def burst():
     case = Case("burst", "Four rows of one estimate back to back, four entries in different slices, "
-                "two refreshes.", 4, False, 5)
+                "two refreshes, then 8 pending rows in each slice.", 4, False, 5)
     indices = [entry_index(3, 40), entry_index(3, 41), entry_index(6, 90), entry_index(6, 91)]
     for index in indices:
         case.entry(index)
     for round_number in range(2):
         for index in indices:
             case.send_and_refresh(index, [0, 1, 2, 3])
+
+    # Fill each slice's pending-row buffer with three entries at once. The
+    # wave waits behind a third refresh of the slice's burst entry, which
+    # sends its row only when the second refresh has left the buffer.
+    for slice_index in range(4):
+        case.send_and_refresh(indices[slice_index], [0])
+        for station, group_bits, rows in PENDING_WAVE:
+            index = entry_index(station, 4 * group_bits + slice_index)
+            case.entry(index)
+            case.send_and_refresh(index, list(range(rows)))
     return case
 
 

@@ -472,10 +472,13 @@ module limpkin_svd_tb;
     outputs_total++;
     if (vec_logging) vec_log.push_back(cycle);
 
-    // Check the clear output
+    // Check the clear output and its grant order
     if (index == 0) begin
       if (word !== clear_word(entry))
         flag_error($sformatf("entry %0d clear output %h, expected %h", entry, word, clear_word(entry)));
+      if (int'(word[391:390]) != (clear_seen + 1) % 4)
+        flag_error($sformatf("clear output %0d came from slice %0d, expected slice %0d",
+                             clear_seen, word[391:390], (clear_seen + 1) % 4));
       clear_seen++;
     end else begin
 
@@ -827,12 +830,16 @@ module limpkin_svd_tb;
   end
 
   // Fabric bus driver
+  // With fab_reset_traffic set the driver breaks the sender rule on purpose
+  // and keeps fab_in_valid high with new data through each reset, because the
+  // block must still hold fab_out_* quiet.
   int  fab_valid_percent = 50;
   int  fab_reset_request = 0;
   int  fab_reset_left = 12;
   int  fab_hold_left = 0;
   int  fab_words = 0;
   int  fab_resets = 0;
+  bit  fab_reset_traffic = 1'b0;
 
   function automatic logic [299:0] random_fabric_word();
     logic [319:0] word;
@@ -847,18 +854,20 @@ module limpkin_svd_tb;
         rst_fab_n <= 1'b1;
         fab_hold_left = 2;
       end
-      fab_in_valid <= 1'b0;
+      fab_in_valid <= fab_reset_traffic;
+      fab_in_data <= random_fabric_word();
     end else if (fab_reset_request > 0) begin
       rst_fab_n <= 1'b0;
       fab_reset_left = fab_reset_request;
       fab_reset_request = 0;
       fab_resets++;
-      fab_in_valid <= 1'b0;
+      fab_in_valid <= fab_reset_traffic;
+      fab_in_data <= random_fabric_word();
     end else if (fab_hold_left > 0) begin
       fab_hold_left--;
 
       // Send a word in the first cycle after the reset ends
-      fab_in_valid <= (fab_hold_left == 0);
+      fab_in_valid <= fab_reset_traffic || (fab_hold_left == 0);
       fab_in_data <= random_fabric_word();
     end else begin
       fab_in_valid <= ($urandom % 100) < fab_valid_percent;
@@ -867,20 +876,63 @@ module limpkin_svd_tb;
   end
 
   // Fabric bus checker
-  logic         fab_history_valid[4];
-  logic [299:0] fab_history_data[4];
+  // The reference is two stages cleared by the modelled synchronized reset.
+  // A word sent in the two cycles after rst_fab_n falls is already in flight,
+  // so it may come out or not, and it may load fab_out_data while
+  // fab_out_valid is low.
+  logic         model_west_valid = 1'b0;
+  logic [299:0] model_west_data = '0;
+  bit           model_west_flight = 1'b0;
+  logic         model_out_valid = 1'b0;
+  logic [299:0] model_out_data = '0;
+  bit           model_out_flight = 1'b0;
+  logic [299:0] fab_held_word;
+  bit           fab_word_seen = 1'b0;
+  logic [299:0] fab_flight_words[$];
+  int           fab_flight_words_out = 0;
+
+  function automatic bit fab_in_flight(logic [299:0] word);
+    foreach (fab_flight_words[w])
+      if (fab_flight_words[w] === word) return 1'b1;
+    return 1'b0;
+  endfunction
 
   always @(posedge clk_fab) begin
+
+    // Compare the outputs with the reference
     if (fab_cycle >= 5) begin
-      if (fab_out_valid !== fab_history_valid[(fab_cycle - 2) % 4])
-        flag_error($sformatf("fab_out_valid %b, sent %b two fabric cycles earlier", fab_out_valid, fab_history_valid[(fab_cycle - 2) % 4]));
-      else if (fab_out_valid && fab_out_data !== fab_history_data[(fab_cycle - 2) % 4])
+      if (fab_out_valid !== model_out_valid && !(model_out_flight && fab_out_valid === 1'b0))
+        flag_error($sformatf("fab_out_valid %b, expected %b", fab_out_valid, model_out_valid));
+      else if (fab_out_valid && fab_out_data !== model_out_data)
         flag_error("fab_out_data differs from the word sent two fabric cycles earlier");
+      else if (!fab_out_valid && fab_word_seen && fab_out_data !== fab_held_word) begin
+        if (fab_in_flight(fab_out_data)) fab_flight_words_out++;
+        else flag_error("fab_out_data changed while fab_out_valid is low");
+      end
       if (!fab_sync_q && fab_out_valid)
         flag_error("fab_out_valid high during the fabric reset");
     end
-    fab_history_valid[fab_cycle % 4] = (fab_cycle >= 3) ? fab_in_valid : 1'b0;
-    fab_history_data[fab_cycle % 4] = fab_in_data;
+    if (fab_out_valid === 1'b1 && rst_fab_n && fab_sync == 2'b11) fab_flight_words.delete();
+    if (fab_out_valid === 1'b1 || (fab_word_seen && fab_in_flight(fab_out_data))) begin
+      fab_held_word = fab_out_data;
+      fab_word_seen = 1'b1;
+    end
+
+    // Note the words sent after the pin fell and before the reset acts
+    if (fab_in_valid && !rst_fab_n && fab_sync[1]) fab_flight_words.push_back(fab_in_data);
+
+    // Advance the reference
+    if (!fab_sync[1]) begin
+      model_out_valid = 1'b0;
+      model_west_valid = 1'b0;
+    end else begin
+      model_out_valid = model_west_valid;
+      model_out_data = model_west_data;
+      model_out_flight = model_west_flight;
+      model_west_valid = (fab_cycle >= 3) ? fab_in_valid : 1'b0;
+      model_west_data = fab_in_data;
+      model_west_flight = !rst_fab_n;
+    end
     if (fab_in_valid) fab_words++;
   end
 
@@ -1252,6 +1304,7 @@ module limpkin_svd_tb;
 
   task automatic test_fabric();
     fab_valid_percent = 90;
+    fab_reset_traffic = 1'b1;
     load_case(case_name);
     write_case_config();
     fork
@@ -1263,7 +1316,8 @@ module limpkin_svd_tb;
     join
     check_counters(case_late, 0, "fabric");
     if (fab_resets != 3) flag_error("fabric: the resets did not all happen during the case");
-    $display("fabric: %0d words, %0d resets", fab_words, fab_resets);
+    $display("fabric: %0d words, %0d resets with fab_in_valid held high, %0d words in flight landed on fab_out_data",
+             fab_words, fab_resets, fab_flight_words_out);
   endtask
 
   task automatic test_resets();

@@ -89,3 +89,63 @@ def test_committed_cases_up_to_date():
     stale = [name for name in NAMES if generated[name] != read(name)]
     print("regenerated:", ", ".join(NAMES), "; stale:", stale or "none")
     assert stale == []
+
+
+def pending_waves(text):
+    """Rows that each slice must hold in its pending-row buffer at once.
+
+    A row that waits for a new output starts a wave in its slice, and every
+    further row of one refresh in that wave is a pending row. Returns, per
+    slice, a list of waves, each a list of (pending rows, tone bit 7 of each
+    entry's last row)."""
+    waves = {slice_index: [] for slice_index in range(4)}
+    for line in text.splitlines():
+        fields = line.split(" ")
+        if fields[0] != "row":
+            continue
+        entry, after, word = int(fields[1]), int(fields[2]), int(fields[3], 16)
+        slice_index = entry % 4
+        key = (entry, after)
+        slice_waves = waves[slice_index]
+        if not slice_waves or (after > 0 and key not in slice_waves[-1]):
+            slice_waves.append({})
+        rows = slice_waves[-1].setdefault(key, [])
+        rows.append((word >> 137) & 1)
+    return {slice_index: [(sum(len(rows) - 1 for rows in wave.values()),
+                           {rows[-1] for rows in wave.values() if len(rows) > 1})
+                          for wave in slice_waves]
+            for slice_index, slice_waves in waves.items()}
+
+
+def pending_faults(text):
+    faults = []
+    for slice_index, waves in pending_waves(text).items():
+        for pending, _ in waves:
+            if pending > 8:
+                faults.append(f"slice {slice_index}: {pending} pending rows, more than the buffer holds")
+    return faults
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_pending_rows_fit(name):
+    faults = pending_faults(read(name))
+    print(f"{name}: {faults or 'every wave fits the pending-row buffer'}")
+    assert faults == []
+
+
+def test_burst_fills_every_pending_buffer():
+    for slice_index, waves in pending_waves(read("burst")).items():
+        fullest = max(waves)
+        print(f"burst slice {slice_index}: {len(waves)} waves, fullest {fullest[0]} pending rows, "
+              f"tone bit 7 of the last rows {sorted(fullest[1])}")
+        assert fullest[0] == 8
+        assert fullest[1] == {0, 1}
+
+
+def test_pending_check_catches_overflow():
+    lines = read("burst").splitlines()
+    number = max(k for k, line in enumerate(lines) if line.startswith("row "))
+    lines.insert(number, lines[number])
+    faults = pending_faults("\n".join(lines))
+    print("burst with one more pending row:", faults)
+    assert faults
