@@ -42,6 +42,10 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
+# Run a stage, and forget its stamp if it fails so that the next call runs it
+# again
+stage = $(1) || { rm -f $(2); exit 1; }
+
 # Content stamps
 # A stamp holds the sha1 of its inputs and is rewritten only when that changes,
 # so a stage runs again when its inputs' content changes and never because a
@@ -98,13 +102,13 @@ $(STAMPS)/slice-place.sha1: $(STAMPS)/slice-floorplan.sha1 FORCE
 # stage's results whenever its inputs are unchanged, so that a fresh checkout
 # does not make ORFS redo a stage whose content is the same.
 $(SLICE_RESULTS)/1_synth.odb: $(STAMPS)/slice-synth.sha1
-	$(MAKE) -C flow/svd_slice synth
+	$(call stage,$(MAKE) -C flow/svd_slice synth,$<)
 
 $(SLICE_RESULTS)/2_floorplan.odb: $(STAMPS)/slice-floorplan.sha1 $(SLICE_RESULTS)/1_synth.odb
-	$(MAKE) -C flow/svd_slice floorplan
+	$(call stage,$(MAKE) -C flow/svd_slice floorplan,$<)
 
 $(SLICE_RESULTS)/3_3_place_gp.odb: $(STAMPS)/slice-place.sha1 $(SLICE_RESULTS)/2_floorplan.odb
-	$(MAKE) -C flow/svd_slice place-ci
+	$(call stage,$(MAKE) -C flow/svd_slice place-ci,$<)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-views
 slice-synth: $(SLICE_RESULTS)/1_synth.odb
@@ -129,7 +133,7 @@ $(STAMPS)/top-synth.sha1: FORCE
 
 TOP_FLOORPLAN_FILES := $(addprefix flow/limpkin_svd/,config.mk outline.py macros.tcl pins.tcl pdn.tcl fastroute.tcl) \
 	scripts/scan_swap.tcl
-TOP_PLACE_FILES := $(addprefix flow/limpkin_svd/,regions.tcl fastroute.tcl)
+TOP_PLACE_FILES := $(addprefix flow/limpkin_svd/,config.mk regions.tcl fastroute.tcl scan_enable.tcl evict.tcl)
 
 $(STAMPS)/top-floorplan.sha1: $(STAMPS)/top-synth.sha1 $(SLICE_LEF) FORCE
 	$(call stamp,$@,$< $(TOP_FLOORPLAN_FILES) $(SLICE_LEF) $(wildcard $(SLICE_VIEWS)/*.lib),$(TOP_RESULTS)/2_*)
@@ -139,23 +143,22 @@ $(STAMPS)/top-place.sha1: $(STAMPS)/top-floorplan.sha1 FORCE
 
 # Top stages
 $(TOP_RESULTS)/1_2_yosys.v: $(STAMPS)/top-synth.sha1
-	$(call orfs,limpkin_svd) do-yosys-canonicalize do-yosys
+	$(call stage,$(call orfs,limpkin_svd) do-yosys-canonicalize do-yosys,$<)
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(SLICE_LEF)
-	$(call orfs,limpkin_svd) do-1_synth
-
-$(TOP_RESULTS)/2_floorplan.odb: $(STAMPS)/top-floorplan.sha1 $(TOP_RESULTS)/1_synth.odb
-	$(call orfs,limpkin_svd) do-floorplan
+# The netlist is linked to the slice's LEF in 1_synth.odb, so that step goes
+# with the floorplan and follows the abstract.
+$(TOP_RESULTS)/2_floorplan.odb: $(STAMPS)/top-floorplan.sha1 $(TOP_RESULTS)/1_2_yosys.v
+	$(call stage,$(call orfs,limpkin_svd) do-1_synth do-floorplan,$<)
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(STAMPS)/top-place.sha1 $(TOP_RESULTS)/2_floorplan.odb
-	$(call orfs,limpkin_svd) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call stage,$(call orfs,limpkin_svd) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$<)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
-	$(call orfs,limpkin_svd) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call stage,$(call orfs,limpkin_svd) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(STAMPS)/top-place.sha1)
 
 .PHONY: top-netlist top-synth top-floorplan top-place top-detail-place
 top-netlist: $(TOP_RESULTS)/1_2_yosys.v
-top-synth: $(TOP_RESULTS)/1_synth.odb
+top-synth: $(TOP_RESULTS)/1_2_yosys.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_3_place_gp.odb
 top-detail-place: $(TOP_RESULTS)/3_place.odb
@@ -186,9 +189,16 @@ check-floorplan: $(SLICE_RESULTS)/3_3_place_gp.odb
 check-floorplan-test:
 	$(PYTHON) -m pytest -q tests/floorplan
 
+# Placement report
+# Slack by clock after placement and after global routing, the router's
+# congestion report and the fabric channel's track use.
+.PHONY: top-report
+top-report: $(TOP_RESULTS)/3_place.odb
+	$(call orfs,limpkin_svd) run RUN_SCRIPT=$(CURDIR)/flow/limpkin_svd/report.tcl RUN_LOG_NAME_STEM=top_report
+
 # Placement picture
 .PHONY: top-picture
-top-picture: $(TOP_RESULTS)/3_3_place_gp.odb
+top-picture: $(TOP_RESULTS)/3_place.odb
 	@mkdir -p runs/img
 	$(OPENROAD) -python -no_splash -exit flow/limpkin_svd/picture.py $< runs/img/limpkin_svd_place.png
 

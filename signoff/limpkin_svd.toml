@@ -53,9 +53,557 @@ from = ["scan_en", "test_mode"]
 reason = "held by the tester, 0 in functional operation and 1 through every shift"
 
 # Supply bumps
-# The SoC's bumps over the block are 16 um pads on M9, each rail on a 50 um grid
-# with the two rails offset by half a pitch in x. Each pad feeds the two M9
-# straps of its rail under it, at two heights.
+# Written by flow/limpkin_svd/bumps.py from the floorplan's M9 straps. Run it
+# again whenever the outline or the grid changes.
+# die 628.67 x 374.76 um, bumps every 50 um for each rail
 [power]
-sources.VDD = [["M9", 21.0, 21.0]]
-sources.VSS = [["M9", 46.0, 21.0]]
+sources.VDD = [
+  ["M9", 18.58, 20.071],
+  ["M9", 18.58, 26.071],
+  ["M9", 18.58, 32.071],
+  ["M9", 18.58, 70.071],
+  ["M9", 18.58, 76.071],
+  ["M9", 18.58, 82.071],
+  ["M9", 18.58, 120.071],
+  ["M9", 18.58, 126.071],
+  ["M9", 18.58, 132.071],
+  ["M9", 18.58, 170.071],
+  ["M9", 18.58, 176.071],
+  ["M9", 18.58, 182.071],
+  ["M9", 18.58, 220.071],
+  ["M9", 18.58, 226.071],
+  ["M9", 18.58, 232.071],
+  ["M9", 18.58, 270.071],
+  ["M9", 18.58, 276.071],
+  ["M9", 18.58, 282.071],
+  ["M9", 18.58, 320.071],
+  ["M9", 18.58, 326.071],
+  ["M9", 18.58, 332.071],
+  ["M9", 68.58, 20.071],
+  ["M9", 68.58, 26.071],
+  ["M9", 68.58, 32.071],
+  ["M9", 68.58, 70.071],
+  ["M9", 68.58, 76.071],
+  ["M9", 68.58, 82.071],
+  ["M9", 68.58, 120.071],
+  ["M9", 68.58, 126.071],
+  ["M9", 68.58, 132.071],
+  ["M9", 68.58, 170.071],
+  ["M9", 68.58, 176.071],
+  ["M9", 68.58, 182.071],
+  ["M9", 68.58, 220.071],
+  ["M9", 68.58, 226.071],
+  ["M9", 68.58, 232.071],
+  ["M9", 68.58, 270.071],
+  ["M9", 68.58, 276.071],
+  ["M9", 68.58, 282.071],
+  ["M9", 68.58, 320.071],
+  ["M9", 68.58, 326.071],
+  ["M9", 68.58, 332.071],
+  ["M9", 118.58, 20.071],
+  ["M9", 118.58, 26.071],
+  ["M9", 118.58, 32.071],
+  ["M9", 118.58, 70.071],
+  ["M9", 118.58, 76.071],
+  ["M9", 118.58, 82.071],
+  ["M9", 118.58, 120.071],
+  ["M9", 118.58, 126.071],
+  ["M9", 118.58, 132.071],
+  ["M9", 118.58, 170.071],
+  ["M9", 118.58, 176.071],
+  ["M9", 118.58, 182.071],
+  ["M9", 118.58, 220.071],
+  ["M9", 118.58, 226.071],
+  ["M9", 118.58, 232.071],
+  ["M9", 118.58, 270.071],
+  ["M9", 118.58, 276.071],
+  ["M9", 118.58, 282.071],
+  ["M9", 118.58, 320.071],
+  ["M9", 118.58, 326.071],
+  ["M9", 118.58, 332.071],
+  ["M9", 168.58, 20.071],
+  ["M9", 168.58, 26.071],
+  ["M9", 168.58, 32.071],
+  ["M9", 168.58, 70.071],
+  ["M9", 168.58, 76.071],
+  ["M9", 168.58, 82.071],
+  ["M9", 168.58, 120.071],
+  ["M9", 168.58, 126.071],
+  ["M9", 168.58, 132.071],
+  ["M9", 168.58, 170.071],
+  ["M9", 168.58, 176.071],
+  ["M9", 168.58, 182.071],
+  ["M9", 168.58, 220.071],
+  ["M9", 168.58, 226.071],
+  ["M9", 168.58, 232.071],
+  ["M9", 168.58, 270.071],
+  ["M9", 168.58, 276.071],
+  ["M9", 168.58, 282.071],
+  ["M9", 168.58, 320.071],
+  ["M9", 168.58, 326.071],
+  ["M9", 168.58, 332.071],
+  ["M9", 218.58, 20.071],
+  ["M9", 218.58, 26.071],
+  ["M9", 218.58, 32.071],
+  ["M9", 218.58, 70.071],
+  ["M9", 218.58, 76.071],
+  ["M9", 218.58, 82.071],
+  ["M9", 218.58, 120.071],
+  ["M9", 218.58, 126.071],
+  ["M9", 218.58, 132.071],
+  ["M9", 218.58, 170.071],
+  ["M9", 218.58, 176.071],
+  ["M9", 218.58, 182.071],
+  ["M9", 218.58, 220.071],
+  ["M9", 218.58, 226.071],
+  ["M9", 218.58, 232.071],
+  ["M9", 218.58, 270.071],
+  ["M9", 218.58, 276.071],
+  ["M9", 218.58, 282.071],
+  ["M9", 218.58, 320.071],
+  ["M9", 218.58, 326.071],
+  ["M9", 218.58, 332.071],
+  ["M9", 268.58, 20.071],
+  ["M9", 268.58, 26.071],
+  ["M9", 268.58, 32.071],
+  ["M9", 268.58, 70.071],
+  ["M9", 268.58, 76.071],
+  ["M9", 268.58, 82.071],
+  ["M9", 268.58, 120.071],
+  ["M9", 268.58, 126.071],
+  ["M9", 268.58, 132.071],
+  ["M9", 268.58, 170.071],
+  ["M9", 268.58, 176.071],
+  ["M9", 268.58, 182.071],
+  ["M9", 268.58, 220.071],
+  ["M9", 268.58, 226.071],
+  ["M9", 268.58, 232.071],
+  ["M9", 268.58, 270.071],
+  ["M9", 268.58, 276.071],
+  ["M9", 268.58, 282.071],
+  ["M9", 268.58, 320.071],
+  ["M9", 268.58, 326.071],
+  ["M9", 268.58, 332.071],
+  ["M9", 318.58, 20.071],
+  ["M9", 318.58, 26.071],
+  ["M9", 318.58, 32.071],
+  ["M9", 318.58, 70.071],
+  ["M9", 318.58, 76.071],
+  ["M9", 318.58, 82.071],
+  ["M9", 318.58, 120.071],
+  ["M9", 318.58, 126.071],
+  ["M9", 318.58, 132.071],
+  ["M9", 318.58, 170.071],
+  ["M9", 318.58, 176.071],
+  ["M9", 318.58, 182.071],
+  ["M9", 318.58, 220.071],
+  ["M9", 318.58, 226.071],
+  ["M9", 318.58, 232.071],
+  ["M9", 318.58, 270.071],
+  ["M9", 318.58, 276.071],
+  ["M9", 318.58, 282.071],
+  ["M9", 318.58, 320.071],
+  ["M9", 318.58, 326.071],
+  ["M9", 318.58, 332.071],
+  ["M9", 368.58, 20.071],
+  ["M9", 368.58, 26.071],
+  ["M9", 368.58, 32.071],
+  ["M9", 368.58, 70.071],
+  ["M9", 368.58, 76.071],
+  ["M9", 368.58, 82.071],
+  ["M9", 368.58, 120.071],
+  ["M9", 368.58, 126.071],
+  ["M9", 368.58, 132.071],
+  ["M9", 368.58, 170.071],
+  ["M9", 368.58, 176.071],
+  ["M9", 368.58, 182.071],
+  ["M9", 368.58, 220.071],
+  ["M9", 368.58, 226.071],
+  ["M9", 368.58, 232.071],
+  ["M9", 368.58, 270.071],
+  ["M9", 368.58, 276.071],
+  ["M9", 368.58, 282.071],
+  ["M9", 368.58, 320.071],
+  ["M9", 368.58, 326.071],
+  ["M9", 368.58, 332.071],
+  ["M9", 418.58, 20.071],
+  ["M9", 418.58, 26.071],
+  ["M9", 418.58, 32.071],
+  ["M9", 418.58, 70.071],
+  ["M9", 418.58, 76.071],
+  ["M9", 418.58, 82.071],
+  ["M9", 418.58, 120.071],
+  ["M9", 418.58, 126.071],
+  ["M9", 418.58, 132.071],
+  ["M9", 418.58, 170.071],
+  ["M9", 418.58, 176.071],
+  ["M9", 418.58, 182.071],
+  ["M9", 418.58, 220.071],
+  ["M9", 418.58, 226.071],
+  ["M9", 418.58, 232.071],
+  ["M9", 418.58, 270.071],
+  ["M9", 418.58, 276.071],
+  ["M9", 418.58, 282.071],
+  ["M9", 418.58, 320.071],
+  ["M9", 418.58, 326.071],
+  ["M9", 418.58, 332.071],
+  ["M9", 468.58, 20.071],
+  ["M9", 468.58, 26.071],
+  ["M9", 468.58, 32.071],
+  ["M9", 468.58, 70.071],
+  ["M9", 468.58, 76.071],
+  ["M9", 468.58, 82.071],
+  ["M9", 468.58, 120.071],
+  ["M9", 468.58, 126.071],
+  ["M9", 468.58, 132.071],
+  ["M9", 468.58, 170.071],
+  ["M9", 468.58, 176.071],
+  ["M9", 468.58, 182.071],
+  ["M9", 468.58, 220.071],
+  ["M9", 468.58, 226.071],
+  ["M9", 468.58, 232.071],
+  ["M9", 468.58, 270.071],
+  ["M9", 468.58, 276.071],
+  ["M9", 468.58, 282.071],
+  ["M9", 468.58, 320.071],
+  ["M9", 468.58, 326.071],
+  ["M9", 468.58, 332.071],
+  ["M9", 518.58, 20.071],
+  ["M9", 518.58, 26.071],
+  ["M9", 518.58, 32.071],
+  ["M9", 518.58, 70.071],
+  ["M9", 518.58, 76.071],
+  ["M9", 518.58, 82.071],
+  ["M9", 518.58, 120.071],
+  ["M9", 518.58, 126.071],
+  ["M9", 518.58, 132.071],
+  ["M9", 518.58, 170.071],
+  ["M9", 518.58, 176.071],
+  ["M9", 518.58, 182.071],
+  ["M9", 518.58, 220.071],
+  ["M9", 518.58, 226.071],
+  ["M9", 518.58, 232.071],
+  ["M9", 518.58, 270.071],
+  ["M9", 518.58, 276.071],
+  ["M9", 518.58, 282.071],
+  ["M9", 518.58, 320.071],
+  ["M9", 518.58, 326.071],
+  ["M9", 518.58, 332.071],
+  ["M9", 568.58, 20.071],
+  ["M9", 568.58, 26.071],
+  ["M9", 568.58, 32.071],
+  ["M9", 568.58, 70.071],
+  ["M9", 568.58, 76.071],
+  ["M9", 568.58, 82.071],
+  ["M9", 568.58, 120.071],
+  ["M9", 568.58, 126.071],
+  ["M9", 568.58, 132.071],
+  ["M9", 568.58, 170.071],
+  ["M9", 568.58, 176.071],
+  ["M9", 568.58, 182.071],
+  ["M9", 568.58, 220.071],
+  ["M9", 568.58, 226.071],
+  ["M9", 568.58, 232.071],
+  ["M9", 568.58, 270.071],
+  ["M9", 568.58, 276.071],
+  ["M9", 568.58, 282.071],
+  ["M9", 568.58, 320.071],
+  ["M9", 568.58, 326.071],
+  ["M9", 568.58, 332.071],
+  ["M9", 618.58, 20.071],
+  ["M9", 618.58, 26.071],
+  ["M9", 618.58, 32.071],
+  ["M9", 618.58, 70.071],
+  ["M9", 618.58, 76.071],
+  ["M9", 618.58, 82.071],
+  ["M9", 618.58, 120.071],
+  ["M9", 618.58, 126.071],
+  ["M9", 618.58, 132.071],
+  ["M9", 618.58, 170.071],
+  ["M9", 618.58, 176.071],
+  ["M9", 618.58, 182.071],
+  ["M9", 618.58, 220.071],
+  ["M9", 618.58, 226.071],
+  ["M9", 618.58, 232.071],
+  ["M9", 618.58, 270.071],
+  ["M9", 618.58, 276.071],
+  ["M9", 618.58, 282.071],
+  ["M9", 618.58, 320.071],
+  ["M9", 618.58, 326.071],
+  ["M9", 618.58, 332.071],
+]
+sources.VSS = [
+  ["M9", 6.08, 45.071],
+  ["M9", 6.08, 51.071],
+  ["M9", 6.08, 57.071],
+  ["M9", 6.08, 95.071],
+  ["M9", 6.08, 101.071],
+  ["M9", 6.08, 107.071],
+  ["M9", 6.08, 145.071],
+  ["M9", 6.08, 151.071],
+  ["M9", 6.08, 157.071],
+  ["M9", 6.08, 195.071],
+  ["M9", 6.08, 201.071],
+  ["M9", 6.08, 207.071],
+  ["M9", 6.08, 245.071],
+  ["M9", 6.08, 251.071],
+  ["M9", 6.08, 257.071],
+  ["M9", 6.08, 295.071],
+  ["M9", 6.08, 301.071],
+  ["M9", 6.08, 307.071],
+  ["M9", 6.08, 345.071],
+  ["M9", 6.08, 351.071],
+  ["M9", 6.08, 357.071],
+  ["M9", 56.08, 45.071],
+  ["M9", 56.08, 51.071],
+  ["M9", 56.08, 57.071],
+  ["M9", 56.08, 95.071],
+  ["M9", 56.08, 101.071],
+  ["M9", 56.08, 107.071],
+  ["M9", 56.08, 145.071],
+  ["M9", 56.08, 151.071],
+  ["M9", 56.08, 157.071],
+  ["M9", 56.08, 195.071],
+  ["M9", 56.08, 201.071],
+  ["M9", 56.08, 207.071],
+  ["M9", 56.08, 245.071],
+  ["M9", 56.08, 251.071],
+  ["M9", 56.08, 257.071],
+  ["M9", 56.08, 295.071],
+  ["M9", 56.08, 301.071],
+  ["M9", 56.08, 307.071],
+  ["M9", 56.08, 345.071],
+  ["M9", 56.08, 351.071],
+  ["M9", 56.08, 357.071],
+  ["M9", 106.08, 45.071],
+  ["M9", 106.08, 51.071],
+  ["M9", 106.08, 57.071],
+  ["M9", 106.08, 95.071],
+  ["M9", 106.08, 101.071],
+  ["M9", 106.08, 107.071],
+  ["M9", 106.08, 145.071],
+  ["M9", 106.08, 151.071],
+  ["M9", 106.08, 157.071],
+  ["M9", 106.08, 195.071],
+  ["M9", 106.08, 201.071],
+  ["M9", 106.08, 207.071],
+  ["M9", 106.08, 245.071],
+  ["M9", 106.08, 251.071],
+  ["M9", 106.08, 257.071],
+  ["M9", 106.08, 295.071],
+  ["M9", 106.08, 301.071],
+  ["M9", 106.08, 307.071],
+  ["M9", 106.08, 345.071],
+  ["M9", 106.08, 351.071],
+  ["M9", 106.08, 357.071],
+  ["M9", 156.08, 45.071],
+  ["M9", 156.08, 51.071],
+  ["M9", 156.08, 57.071],
+  ["M9", 156.08, 95.071],
+  ["M9", 156.08, 101.071],
+  ["M9", 156.08, 107.071],
+  ["M9", 156.08, 145.071],
+  ["M9", 156.08, 151.071],
+  ["M9", 156.08, 157.071],
+  ["M9", 156.08, 195.071],
+  ["M9", 156.08, 201.071],
+  ["M9", 156.08, 207.071],
+  ["M9", 156.08, 245.071],
+  ["M9", 156.08, 251.071],
+  ["M9", 156.08, 257.071],
+  ["M9", 156.08, 295.071],
+  ["M9", 156.08, 301.071],
+  ["M9", 156.08, 307.071],
+  ["M9", 156.08, 345.071],
+  ["M9", 156.08, 351.071],
+  ["M9", 156.08, 357.071],
+  ["M9", 206.08, 45.071],
+  ["M9", 206.08, 51.071],
+  ["M9", 206.08, 57.071],
+  ["M9", 206.08, 95.071],
+  ["M9", 206.08, 101.071],
+  ["M9", 206.08, 107.071],
+  ["M9", 206.08, 145.071],
+  ["M9", 206.08, 151.071],
+  ["M9", 206.08, 157.071],
+  ["M9", 206.08, 195.071],
+  ["M9", 206.08, 201.071],
+  ["M9", 206.08, 207.071],
+  ["M9", 206.08, 245.071],
+  ["M9", 206.08, 251.071],
+  ["M9", 206.08, 257.071],
+  ["M9", 206.08, 295.071],
+  ["M9", 206.08, 301.071],
+  ["M9", 206.08, 307.071],
+  ["M9", 206.08, 345.071],
+  ["M9", 206.08, 351.071],
+  ["M9", 206.08, 357.071],
+  ["M9", 256.08, 45.071],
+  ["M9", 256.08, 51.071],
+  ["M9", 256.08, 57.071],
+  ["M9", 256.08, 95.071],
+  ["M9", 256.08, 101.071],
+  ["M9", 256.08, 107.071],
+  ["M9", 256.08, 145.071],
+  ["M9", 256.08, 151.071],
+  ["M9", 256.08, 157.071],
+  ["M9", 256.08, 195.071],
+  ["M9", 256.08, 201.071],
+  ["M9", 256.08, 207.071],
+  ["M9", 256.08, 245.071],
+  ["M9", 256.08, 251.071],
+  ["M9", 256.08, 257.071],
+  ["M9", 256.08, 295.071],
+  ["M9", 256.08, 301.071],
+  ["M9", 256.08, 307.071],
+  ["M9", 256.08, 345.071],
+  ["M9", 256.08, 351.071],
+  ["M9", 256.08, 357.071],
+  ["M9", 306.08, 45.071],
+  ["M9", 306.08, 51.071],
+  ["M9", 306.08, 57.071],
+  ["M9", 306.08, 95.071],
+  ["M9", 306.08, 101.071],
+  ["M9", 306.08, 107.071],
+  ["M9", 306.08, 145.071],
+  ["M9", 306.08, 151.071],
+  ["M9", 306.08, 157.071],
+  ["M9", 306.08, 195.071],
+  ["M9", 306.08, 201.071],
+  ["M9", 306.08, 207.071],
+  ["M9", 306.08, 245.071],
+  ["M9", 306.08, 251.071],
+  ["M9", 306.08, 257.071],
+  ["M9", 306.08, 295.071],
+  ["M9", 306.08, 301.071],
+  ["M9", 306.08, 307.071],
+  ["M9", 306.08, 345.071],
+  ["M9", 306.08, 351.071],
+  ["M9", 306.08, 357.071],
+  ["M9", 356.08, 45.071],
+  ["M9", 356.08, 51.071],
+  ["M9", 356.08, 57.071],
+  ["M9", 356.08, 95.071],
+  ["M9", 356.08, 101.071],
+  ["M9", 356.08, 107.071],
+  ["M9", 356.08, 145.071],
+  ["M9", 356.08, 151.071],
+  ["M9", 356.08, 157.071],
+  ["M9", 356.08, 195.071],
+  ["M9", 356.08, 201.071],
+  ["M9", 356.08, 207.071],
+  ["M9", 356.08, 245.071],
+  ["M9", 356.08, 251.071],
+  ["M9", 356.08, 257.071],
+  ["M9", 356.08, 295.071],
+  ["M9", 356.08, 301.071],
+  ["M9", 356.08, 307.071],
+  ["M9", 356.08, 345.071],
+  ["M9", 356.08, 351.071],
+  ["M9", 356.08, 357.071],
+  ["M9", 406.08, 45.071],
+  ["M9", 406.08, 51.071],
+  ["M9", 406.08, 57.071],
+  ["M9", 406.08, 95.071],
+  ["M9", 406.08, 101.071],
+  ["M9", 406.08, 107.071],
+  ["M9", 406.08, 145.071],
+  ["M9", 406.08, 151.071],
+  ["M9", 406.08, 157.071],
+  ["M9", 406.08, 195.071],
+  ["M9", 406.08, 201.071],
+  ["M9", 406.08, 207.071],
+  ["M9", 406.08, 245.071],
+  ["M9", 406.08, 251.071],
+  ["M9", 406.08, 257.071],
+  ["M9", 406.08, 295.071],
+  ["M9", 406.08, 301.071],
+  ["M9", 406.08, 307.071],
+  ["M9", 406.08, 345.071],
+  ["M9", 406.08, 351.071],
+  ["M9", 406.08, 357.071],
+  ["M9", 456.08, 45.071],
+  ["M9", 456.08, 51.071],
+  ["M9", 456.08, 57.071],
+  ["M9", 456.08, 95.071],
+  ["M9", 456.08, 101.071],
+  ["M9", 456.08, 107.071],
+  ["M9", 456.08, 145.071],
+  ["M9", 456.08, 151.071],
+  ["M9", 456.08, 157.071],
+  ["M9", 456.08, 195.071],
+  ["M9", 456.08, 201.071],
+  ["M9", 456.08, 207.071],
+  ["M9", 456.08, 245.071],
+  ["M9", 456.08, 251.071],
+  ["M9", 456.08, 257.071],
+  ["M9", 456.08, 295.071],
+  ["M9", 456.08, 301.071],
+  ["M9", 456.08, 307.071],
+  ["M9", 456.08, 345.071],
+  ["M9", 456.08, 351.071],
+  ["M9", 456.08, 357.071],
+  ["M9", 506.08, 45.071],
+  ["M9", 506.08, 51.071],
+  ["M9", 506.08, 57.071],
+  ["M9", 506.08, 95.071],
+  ["M9", 506.08, 101.071],
+  ["M9", 506.08, 107.071],
+  ["M9", 506.08, 145.071],
+  ["M9", 506.08, 151.071],
+  ["M9", 506.08, 157.071],
+  ["M9", 506.08, 195.071],
+  ["M9", 506.08, 201.071],
+  ["M9", 506.08, 207.071],
+  ["M9", 506.08, 245.071],
+  ["M9", 506.08, 251.071],
+  ["M9", 506.08, 257.071],
+  ["M9", 506.08, 295.071],
+  ["M9", 506.08, 301.071],
+  ["M9", 506.08, 307.071],
+  ["M9", 506.08, 345.071],
+  ["M9", 506.08, 351.071],
+  ["M9", 506.08, 357.071],
+  ["M9", 556.08, 45.071],
+  ["M9", 556.08, 51.071],
+  ["M9", 556.08, 57.071],
+  ["M9", 556.08, 95.071],
+  ["M9", 556.08, 101.071],
+  ["M9", 556.08, 107.071],
+  ["M9", 556.08, 145.071],
+  ["M9", 556.08, 151.071],
+  ["M9", 556.08, 157.071],
+  ["M9", 556.08, 195.071],
+  ["M9", 556.08, 201.071],
+  ["M9", 556.08, 207.071],
+  ["M9", 556.08, 245.071],
+  ["M9", 556.08, 251.071],
+  ["M9", 556.08, 257.071],
+  ["M9", 556.08, 295.071],
+  ["M9", 556.08, 301.071],
+  ["M9", 556.08, 307.071],
+  ["M9", 556.08, 345.071],
+  ["M9", 556.08, 351.071],
+  ["M9", 556.08, 357.071],
+  ["M9", 606.08, 45.071],
+  ["M9", 606.08, 51.071],
+  ["M9", 606.08, 57.071],
+  ["M9", 606.08, 95.071],
+  ["M9", 606.08, 101.071],
+  ["M9", 606.08, 107.071],
+  ["M9", 606.08, 145.071],
+  ["M9", 606.08, 151.071],
+  ["M9", 606.08, 157.071],
+  ["M9", 606.08, 195.071],
+  ["M9", 606.08, 201.071],
+  ["M9", 606.08, 207.071],
+  ["M9", 606.08, 245.071],
+  ["M9", 606.08, 251.071],
+  ["M9", 606.08, 257.071],
+  ["M9", 606.08, 295.071],
+  ["M9", 606.08, 301.071],
+  ["M9", 606.08, 307.071],
+  ["M9", 606.08, 345.071],
+  ["M9", 606.08, 351.071],
+  ["M9", 606.08, 357.071],
+]

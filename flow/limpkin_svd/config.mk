@@ -60,5 +60,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/regions.tcl
 
+# Place without the timing-driven mode. Its buffering stops the placer with
+# RSZ-2008 on a repeater of a long net, virtual or kept, and the resize step
+# repairs those nets afterwards.
+export GPL_TIMING_DRIVEN = 0
+export PRE_RESIZE_TCL = $(TOP_DIR)/scan_enable.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/evict.tcl
+
 # Global route
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl

@@ -40,7 +40,7 @@ def main():
 
     # Spread signal pins over the east edge
     step = min(PIN_PITCH * 2, (HEIGHT - 4.0) / len(pins))
-    step = round(step / 0.048) * 0.048
+    step = int(step / 0.048) * 0.048
     for index, (direction, name) in enumerate(pins):
         y = 2.0 + index * step
         lines += [f"  PIN {name}", f"    DIRECTION {direction.upper()} ;", "    USE SIGNAL ;",
