@@ -1,3 +1,5 @@
 run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 slice_synth_first,svd_slice,synth,,,,,,18485,136123,first synthesis at N_ROT = 4; 19147 flops; SLVT 20.5%
 slice_area,svd_slice,synth,,,,,,16774,125622,measured on a copy: Brent-Kung adders and ABC area script; rotators 2 and 3 share replay directions; 120987 logic cells; 18739 flops; not in the design
+slice_1,svd_slice,place_dp,-0.306,-2632.95,,,,29850,,before repair_timing; 20727 failing endpoints
+slice_1,svd_slice,place_repaired,-0.158,-2229.54,0.000,,,29921,162620,after repair_timing and 664 hold buffers; SLVT 13.7%; 20474 failing endpoints

@@ -39,6 +39,7 @@ grt:
 views:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/views.tcl VIEW_ODB=3_6_place_repair_timing.odb CORNERS=slow RUN_LOG_NAME_STEM=views_slow
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/views.tcl VIEW_ODB=3_6_place_repair_timing.odb CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/views.tcl VIEW_ODB=3_6_place_repair_timing.odb CORNERS=typical RUN_LOG_NAME_STEM=views_typical
 
 clean:
 	rm -rf $(WORK)

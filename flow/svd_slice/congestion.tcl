@@ -5,9 +5,12 @@ load_design $::env(GRT_ODB) 3_place.sdc
 source $::env(FASTROUTE_TCL)
 
 # Route globally and keep the overflow report
+# A congested placement can spend an hour in extra iterations, so a first look
+# may cap them with CONGESTION_ITERATIONS.
 set reports $::env(REPORTS_DIR)
+set iterations [expr {[info exists ::env(CONGESTION_ITERATIONS)] ? $::env(CONGESTION_ITERATIONS) : 50}]
 global_route -congestion_report_file $reports/slice_congestion.rpt \
-  -allow_congestion -verbose
+  -congestion_iterations $iterations -allow_congestion -verbose
 
 # Dump the congestion map for the channel summary
 gui::dump_heatmap "Routing Congestion" $reports/slice_congestion.csv

@@ -6,7 +6,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 if {[llength $::env(CORNERS)] != 1} {
   error "views.tcl: give exactly one corner in CORNERS"
 }
-set corner $::env(CORNERS)
+set view_corner $::env(CORNERS)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -15,14 +15,24 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # write_timing_model would count the clock port's driver into every arc.
 set ::abstract_view 1
 read_sdc $::env(SLICE_SDC)
+
+# Leave OCV and aging to the top
+# The top derates the slice's arcs as a whole, so the views carry only the
+# SRAMs' extra 10% for their typical-only model, which the top cannot see.
+set_timing_derate -early -cell_delay 1.0
+set_timing_derate -late -cell_delay 1.0
+set_timing_derate -early -net_delay 1.0
+set_timing_derate -late -net_delay 1.0
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 estimate_parasitics -placement
 
 # Write the Liberty view of this corner, and the LEF once
 set views [file normalize $::env(RESULTS_DIR)/../../../../views]
 file mkdir $views
-puts "Views: writing $views/svd_slice_$corner.lib"
-write_timing_model -scene $corner -library_name svd_slice_$corner $views/svd_slice_$corner.lib
-if {$corner eq "slow"} {
+puts "Views: writing $views/svd_slice_$view_corner.lib"
+write_timing_model -scene $view_corner -library_name svd_slice_$view_corner $views/svd_slice_$view_corner.lib
+if {$view_corner eq "slow"} {
   puts "Views: writing $views/svd_slice.lef"
   write_abstract_lef -bloat_occupied_layers $views/svd_slice.lef
 }
