@@ -438,6 +438,7 @@ module limpkin_svd_tb;
 
   bit      vec_logging = 1'b0;
   longint  vec_log[$];
+  int      slice_log[$];
 
   function automatic void scoreboard_reset();
     foreach (out_count[e]) begin
@@ -471,6 +472,8 @@ module limpkin_svd_tb;
     tb_vecs++;
     outputs_total++;
     if (vec_logging) vec_log.push_back(cycle);
+    slice_log.push_back(int'(word[391:390]));
+    if (slice_log.size() > 64) void'(slice_log.pop_front());
 
     // Check the clear output and its grant order
     if (index == 0) begin
@@ -1249,6 +1252,78 @@ module limpkin_svd_tb;
     expect_register(ADDR_CONFIG, case_config(), {what, ": CONFIG rewritten"});
   endtask
 
+  // Start one refresh of an idle entry outside the case
+  task automatic start_refresh(int entry);
+    logic [143:0] row;
+    longint edge_number;
+    row = make_row(entry, last_gen[entry]);
+    last_tone[entry] = row[140:130];
+    free_outputs[entry]++;
+    @(posedge clk_core);
+    send_row(row, 1'b0, edge_number);
+  endtask
+
+  function automatic int idle_entry_of_slice(int slice_index, int start);
+    for (int step = 0; step < ENTRIES; step++) begin
+      int entry;
+      entry = (start + 4 * step) % ENTRIES;
+      entry = entry - entry % 4 + slice_index;
+      if (!entry_in_case[entry] && free_outputs[entry] == 0 && out_count[entry] == 1) return entry;
+    end
+    return slice_index;
+  endfunction
+
+  // Grant order after a stall
+  // Slice 0 sends last, then vec_ready is held low while only slice 3 has
+  // results, so slice 3 is granted after a skip over slices 1 and 2. Slices 0
+  // and 1 then get a result each. Once vec_ready rises the collector must offer
+  // slice 0 before slice 1. The waits are long enough for every result to be
+  // waiting when vec_ready rises.
+  task automatic grant_order_after_stall();
+    int first;
+    int count;
+    int entry;
+    int waited = 0;
+    int order[$];
+
+    // Make slice 0 the last sender
+    vec_ready_mode = 0;
+    wait_idle();
+    entry = idle_entry_of_slice(0, 17);
+    start_refresh(entry);
+    while (free_outputs[entry] > 0) begin
+      @(posedge clk_core);
+      if (++waited > 20000) begin
+        flag_error($sformatf("grant order: no output for entry %0d", entry));
+        finish_run();
+      end
+    end
+    if (slice_log[$] != 0) flag_error($sformatf("grant order: last output from slice %0d, expected 0", slice_log[$]));
+
+    // Queue results in slice 3, then in slices 0 and 1
+    vec_ready_mode = 2;
+    for (int n = 0; n < 4; n++) start_refresh(idle_entry_of_slice(3, 100 + 131 * n));
+    wait_cycles(2500);
+    start_refresh(idle_entry_of_slice(0, 400));
+    start_refresh(idle_entry_of_slice(1, 500));
+    wait_cycles(1500);
+
+    // Release the stream and read the order
+    slice_log.delete();
+    vec_ready_mode = 0;
+    wait_cycles(200);
+    foreach (slice_log[k]) order.push_back(slice_log[k]);
+    $display("grant order after the stall: %p", order);
+    first = -1;
+    count = 0;
+    foreach (order[k]) if (order[k] != 3 && first < 0) first = k;
+    foreach (order[k]) if (order[k] == 3) count++;
+    if (order.size() != 6 || count != 4)
+      flag_error($sformatf("grant order: %0d outputs, %0d from slice 3, expected 6 and 4", order.size(), count));
+    else if (first < 0 || first + 1 >= order.size() || order[first] != 0 || order[first + 1] != 1)
+      flag_error("grant order: after the slice 3 results the collector did not offer slice 0 and then slice 1");
+  endtask
+
   // Plain case runs
   task automatic test_case();
     load_case(case_name);
@@ -1257,6 +1332,7 @@ module limpkin_svd_tb;
     check_counters(case_late, 0, case_name);
     if (test_name == "pair" && case_late == 0) flag_error("pair: the case has no row for a sweeping entry");
     if (test_name == "reorth" && exp_total / 4 < 33) flag_error("reorth: fewer than 33 refreshes an entry");
+    if (test_name == "burst") grant_order_after_stall();
   endtask
 
   task automatic test_workload();
