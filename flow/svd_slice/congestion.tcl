@@ -13,7 +13,7 @@ global_route -congestion_report_file $reports/slice_congestion.rpt \
   -congestion_iterations $iterations -allow_congestion -verbose
 
 # Dump the congestion map for the channel summary
-gui::dump_heatmap "Routing Congestion" $reports/slice_congestion.csv
+gui::dump_heatmap Routing $reports/slice_congestion.csv
 puts "Congestion: map written to $reports/slice_congestion.csv"
 
 # Save the placement and congestion pictures

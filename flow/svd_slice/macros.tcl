@@ -44,3 +44,21 @@ foreach {role orientation gap} {
   puts [format "Macros: %s %s at %.3f %.3f" $role $orientation $x $top]
   set x [expr {$x + $ram_width + $gap * $channel}]
 }
+
+# Keep the engine out of the shared channels
+# Global placement sees the channels as free space and fills them with engine
+# logic, whose wires then cross the SRAMs, where M2 to M4 are blocked and M5
+# runs only north-south. A partial blockage leaves room for the pin registers
+# and hold buffers of the SRAM pair on each side.
+set rams_by_x [lsort -real -index 1 [lmap inst [dict values $rams] {
+  list $inst [expr {[[$inst getBBox] xMin] / double($dbu)}]
+}]]
+set channel_density 25
+foreach {left right} {0 1 2 3} {
+  set west [[lindex $rams_by_x $left 0] getBBox]
+  set east [[lindex $rams_by_x $right 0] getBBox]
+  set box [list [expr {[$west xMax] / double($dbu)}] [expr {[$west yMin] / double($dbu)}] \
+    [expr {[$east xMin] / double($dbu)}] [expr {[$west yMax] / double($dbu)}]]
+  create_blockage -region $box -max_density $channel_density
+  puts "Macros: channel blockage at $box, at most ${channel_density}% cells"
+}
