@@ -136,7 +136,7 @@ TOP_FLOORPLAN_FILES := $(addprefix flow/limpkin_svd/,config.mk outline.py macros
 TOP_PLACE_FILES := $(addprefix flow/limpkin_svd/,config.mk regions.tcl fastroute.tcl scan_enable.tcl evict.tcl)
 
 $(STAMPS)/top-floorplan.sha1: $(STAMPS)/top-synth.sha1 $(SLICE_LEF) FORCE
-	$(call stamp,$@,$< $(TOP_FLOORPLAN_FILES) $(SLICE_LEF) $(wildcard $(SLICE_VIEWS)/*.lib),$(TOP_RESULTS)/2_*)
+	$(call stamp,$@,$< $(TOP_FLOORPLAN_FILES) $(SLICE_LEF) $(wildcard $(SLICE_VIEWS)/svd_slice_slow.lib $(SLICE_VIEWS)/svd_slice_fast.lib),$(TOP_RESULTS)/2_*)
 
 $(STAMPS)/top-place.sha1: $(STAMPS)/top-floorplan.sha1 FORCE
 	$(call stamp,$@,$< $(TOP_PLACE_FILES),$(TOP_RESULTS)/3_*)

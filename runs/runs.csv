@@ -4,3 +4,4 @@ slice_area,svd_slice,synth,,,,,,16774,125622,measured on a copy: Brent-Kung adde
 slice_1,svd_slice,place_dp,-0.306,-2632.95,,,,29850,,before repair_timing; 20727 failing endpoints
 slice_1,svd_slice,place_repaired,-0.158,-2229.54,0.000,,,29921,162620,after repair_timing and 664 hold buffers; SLVT 13.7%; 20474 failing endpoints
 top_1,limpkin_svd,global route after placement,0.254,-3.520,,0,,2870,21308,clk_core slack on the placed slice abstract (estimate); TNS all on the flow-only test_mode bound; fabric channel M4 at 103% of kept tracks
+top_2,limpkin_svd,global route after placement,-0.136,-10.062,,0,,,,rejected: M4 adjustment 0.45 in the fabric channel; M4 80% but detours cost clk_fab 315 ps; reverted to top_1

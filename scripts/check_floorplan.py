@@ -132,19 +132,19 @@ def check_layers(report, tech, settings, target, clock_target):
 
 
 def check_halos(report, block, halo_um):
+    """Rows keep out of every macro's halo, so no cell can be legalized there."""
     dbu = block.getDbUnitsPerMicron()
-    halo = int(halo_um * dbu)
-    macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
-    inside = 0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock() or not inst.isPlaced() or master.getType() in PHYSICAL:
-            continue
-        box = inst.getBBox()
-        x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
-        if any(m.xMin() - halo < x < m.xMax() + halo and m.yMin() - halo < y < m.yMax() + halo for m in macros):
-            inside += 1
-    report.item("macros/halo", inside == 0, f"{inside} cells centred within {halo_um} um of a macro")
+    halo = int(halo_um * dbu) - 1
+    macros = [(inst.getName(), inst.getBBox()) for inst in block.getInsts() if inst.getMaster().isBlock()]
+    crossing = []
+    for row in block.getRows():
+        box = row.getBBox()
+        for name, macro in macros:
+            if (box.xMin() < macro.xMax() + halo and macro.xMin() - halo < box.xMax() and
+                    box.yMin() < macro.yMax() + halo and macro.yMin() - halo < box.yMax()):
+                crossing.append(f"{row.getName()} at {name}")
+    report.item("macros/keepout", not crossing and halo > 0,
+                f"{len(crossing)} rows within {halo_um} um of a macro" + (f": {crossing[:3]}" if crossing else ""))
 
 
 def utilization(block):

@@ -11,5 +11,5 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
 set die_width [expr {double([$die xMax]) / [$block getDbUnitsPerMicron]}]
-set_global_routing_region_adjustment [list 0 [expr {$middle_y - 5}] $die_width [expr {$middle_y + 5}]] \
-  -layer M2 -adjustment 0.8
+set channel [list 0 [expr {$middle_y - 5}] $die_width [expr {$middle_y + 5}]]
+set_global_routing_region_adjustment $channel -layer M2 -adjustment 0.8
