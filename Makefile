@@ -11,8 +11,8 @@ OPENROAD ?= openroad
 THREADS ?= 4
 
 # CI switches
-# Set MUTANTS=1 once the bench passes, so that CI draws mutants too.
-MUTANTS ?= 0
+# CI draws mutants since the bench passes. MUTANTS=0 leaves them out.
+MUTANTS ?= 1
 comma := ,
 FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
