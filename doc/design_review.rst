@@ -11,13 +11,16 @@ reading of the revised plan, and row T1 was found while the step schedule was
 written.
 
 The last column names the test or run that covers each row and says whether
-it has been run. So far only the model tests have run, and they pass
-(``python3 -m pytest model/tests``, 41 tests, the 10^6-refresh run included).
-Everything else is planned. Three kinds of place are named:
+it has been run. The model tests pass (``python3 -m pytest model/tests``,
+the 10^6-refresh run included), and every testbench run passes in the
+sign-off bench check on both levels (12 runs, 21 s of simulation). The
+first synthesis and placement of both levels are recorded in ``runs/``. What
+belongs to the first full pass (clock tree, routing, sign-off) is still
+planned. Three kinds of place are named:
 
 * *model tests* are the reference model's tests in ``model/tests``.
 * *CI* is the testbench run on every landing
-  (``signoff run --only lock,design,bench``) once the testbench lands.
+  (``signoff run --only lock,design,bench,mutants``).
 * *first synthesis* and *first full pass* are the first synthesis of each
   level and the first ``make signoff`` run, with their records in ``runs/``.
 
@@ -44,8 +47,8 @@ Findings
        also replay a stored angle. The step schedule is part of the
        specification.
      - Run: schedule tests in the model tests pass (step counts, four
-       rotators at most, no hazard at 12-cycle spacing). Planned: testbench
-       ``workload`` run printing ``FIGURE refresh_cycles`` (CI).
+       rotators at most, no hazard at 12-cycle spacing). Run: testbench
+       ``workload`` prints ``FIGURE refresh_cycles 1236`` (CI).
    * - R2
      - A sweep pivot on columns that are not adjacent fills R below the
        diagonal. For pivot (0,2) the right rotation leaves s r12 in r10 and
@@ -57,8 +60,8 @@ Findings
        columns meets once and R stays upper triangular. The specification
        gives the column order of V at the output.
      - Run: the model's pivot tests pass (R triangular after each pivot,
-       2x2 block diagonal). Planned: the testbench compares each output with
-       the model (CI).
+       2x2 block diagonal). Run: the testbench compares every output, all
+       400 bits, with the model's (CI).
    * - R3
      - Rows measured with the old V keep arriving for at least one OFDM
        symbol (about 10,000 cycles) after a refresh, and nothing in the tag
@@ -70,8 +73,8 @@ Findings
        row tag. Stale rows are dropped and counted. A row for an entry in a
        slot is folded only while that slot is still folding, and no row is
        ever held. S1 and S3 refine this.
-     - Planned: testbench runs ``stale`` and ``pair`` (CI), which check the
-       outputs and the drop counters.
+     - Run: testbench runs ``stale`` and ``pair`` (CI) check the outputs
+       and the drop counters, and pass.
    * - R4
      - V drifts away from unitary. Quantized rotations and 12-bit storage
        add an error that grows like 2^-11 sqrt(N/12). At about 55,800
@@ -91,9 +94,9 @@ Findings
      - serious
      - The clear writes R = 0 and V = I. The V format holds +1.0 and -1.0
        exactly.
-     - Planned: testbench ``resets`` run checks that the clear sends V = I
-       for every entry (CI). The four-state reset simulation is not written
-       yet and is planned for the first full pass.
+     - Run: every testbench run checks that the clear sends V = I for every
+       entry (CI). The four-state reset simulation is not written yet and is
+       planned for the first full pass.
    * - R6
      - A reset of ``clk_reg`` alone, or a register write, changed the sweep
        count or the forgetting factor under a slot in mid-sweep. The slot
@@ -101,8 +104,8 @@ Findings
      - serious
      - Each slot copies the configuration when it loads an entry, so a
        change applies only to entries loaded afterwards.
-     - Planned: testbench runs ``resets`` and ``regs`` (CI), checked against
-       the model with the configuration that each entry loaded.
+     - Run: testbench runs ``resets`` and ``regs`` (CI), checked against
+       the model with the configuration that each entry loaded, pass.
    * - R7
      - The 640-bit read-modify-write wiring did not fit. The macros block M1
        to M4, so a 15 um channel had to carry about 520 wires out of its
@@ -114,8 +117,10 @@ Findings
        placed under it. The widths are confirmed at global route before the
        outline is frozen. The track count is derived in
        `Floorplan and clocking <floorplan.html>`__.
-     - Planned: slice global-route congestion report and layout picture in
-       ``runs/``, before RTL freeze.
+     - Run: slice global route after placement (``runs/slice_2.rst``). It
+       overflows, almost all of it over the SRAM row, because placement
+       filled the channels with engine logic. Still open: the channels need
+       to be kept for the SRAM pin registers before the outline is frozen.
    * - R8
      - The slice estimate of 24,000 cells (4,300 um2) was smaller than its
        own flops. The 12 slots, the CORDIC pipelines and the channel
@@ -126,8 +131,9 @@ Findings
        before scan. The slice is about 207 x 129 um and the die about
        478 x 278 um. The first synthesis sets the planned size. S6 covers
        the choice of ``N_ROT``.
-     - Planned: cell and area report of each level at the first synthesis,
-       in ``runs/``.
+     - Run: the slice counts 136,123 cells (``runs/slice_synth_first.rst``),
+       far above the corrected inventory too. The outline grew to
+       282 x 177 um and the die to 629 x 375 um. Still open.
    * - R9
      - The 300-bit fabric bus in a 10 um channel on M2 and M4 fills 90% of
        the adjusted tracks, and M2 is also the pin-access layer of the 602
@@ -136,8 +142,9 @@ Findings
      - The long segments run on M4 and M6, with M6 over the channel and the
        slices' edges. M2 is left to the cells, and the top's strap and trunk
        plan keeps those M6 tracks free.
-     - Planned: top global-route congestion report and picture, and the
-       fabric path slack at SS, in the first full pass.
+     - Run: top placement and global route (``runs/top_1.rst``): clk_fab
+       +179 ps at SS, but the bus uses 103% of the kept M4 tracks in the
+       channel. Moving it to M6 cost 315 ps (``runs/top_2.rst``). Still open.
    * - R10
      - With ``scan_en`` held at 1 in the flow's SDC, the timer passes no
        clock through the clock gates, so the gated slot registers are not
@@ -154,8 +161,9 @@ Findings
      - minor
      - Counters count on ``clk_core`` and are read by ``regs``. A command
        crosses as a toggle.
-     - Planned: testbench ``regs`` run (counters at full row rate) and
-       ``reset_min`` run (a command written once acts once), CI.
+     - Run: testbench ``regs`` run (counters at full row rate) and
+       ``command`` run (a command written once acts once at every reset
+       offset), CI, pass.
    * - R12
      - ``clk_reg`` was taken as exactly aligned with ``clk_core``. A lag of
        50 ps in the SoC's divider eats the hold margin of paths between
@@ -170,8 +178,9 @@ Findings
        which gave 57 turns an entry and 1,824 cycles a refresh.
      - minor
      - A shared prefetch register feeds the first step of the next entry.
-     - Planned: ``FIGURE refresh_cycles`` of the testbench ``workload`` run
-       (CI).
+     - Run: ``FIGURE refresh_cycles 1236`` of the testbench ``workload`` run
+       (CI). A slot still spends one turn on a change of entry, which the
+       specification now counts.
    * - R14
      - The fabric bus has no ready, so a word sent during ``rst_fab_n`` or
        in the two synchronizer cycles after it is lost.
@@ -179,7 +188,7 @@ Findings
      - The sender must hold ``fab_in_valid`` low for the reset's length plus
        two cycles, and ``fab_out_valid`` is low throughout. The rule is
        stated in `Integration notes <integration.html>`__.
-     - Planned: testbench runs ``fabric`` and ``resets`` (CI).
+     - Run: testbench runs ``fabric`` and ``resets`` (CI), pass.
    * - S1
      - After a reset of ``clk_core`` alone some entries never update again.
        With a one-bit generation the PHY still echoes generation 1 while the
@@ -189,15 +198,16 @@ Findings
      - The generation is 2 bits and 0 means V = I. The post-reset clear
        sends V = I with generation 0 for every entry, so the PHY and the
        block agree after any reset.
-     - Planned: testbench runs ``resets`` and ``reset_min`` (CI).
+     - Run: testbench runs ``resets``, ``reset_min`` and ``command`` (CI),
+       pass.
    * - S2
      - The 16-bit R word overflows in long operation. With m = 6 and a
        steady stream at a quarter of full scale, R tends to about 45,400.
      - serious
      - Rows enter shifted right by 5 bits, the bound is derived for m up to
        7, and each R word is saturated at write-back.
-     - Run: the model's store saturation test passes. Planned: testbench
-       ``burst`` run (CI).
+     - Run: the model's store saturation test passes. Run: testbench
+       ``burst`` run (CI), pass.
    * - S3
      - A second row for an entry that is still folding had nowhere to go,
        for example four rows of one estimate sent back to back.
@@ -205,7 +215,8 @@ Findings
      - A pending-row buffer of 8 rows is shared by the slots. Its rows are
        folded before the sweep begins, and a row that finds it full is
        dropped and counted.
-     - Planned: testbench runs ``pair`` and ``burst`` (CI).
+     - Run: testbench runs ``pair`` and ``burst`` (CI). The burst case fills
+       each slice's pending-row buffer with 8 rows. Pass.
    * - S4
      - An entry was unprotected while it sat in the prefetch register and
        while its new V was not yet sent, so a row could load a second copy
@@ -214,7 +225,9 @@ Findings
      - The generation is updated in the write-back cycle. The prefetch
        register is part of the in-flight check and is treated like a slot
        that is still folding.
-     - Planned: testbench runs ``pair`` and ``stale`` (CI).
+     - Run: testbench runs ``pair`` and ``stale`` (CI), and the slice
+       harness with stalled results and a stale copy of every refreshed row.
+       Pass.
    * - S5
      - A reset of one domain alone issued a command that nobody wrote,
        because the command toggles no longer matched, and AXI command
@@ -223,7 +236,8 @@ Findings
      - The ``clk_core`` copy of the toggle is reloaded from the ``clk_reg``
        toggle during either reset and in the cycle after it. AXI writes are
        held off while the core is in reset.
-     - Planned: testbench runs ``resets`` and ``reset_min`` (CI).
+     - Run: testbench runs ``resets``, ``reset_min`` and ``command`` (CI),
+       pass.
    * - S6
      - The rule of setting ``N_ROT`` nearest the 24,000-cell estimate picks
        ``N_ROT`` = 2. With the plan's pivot of about 32/``N_ROT`` steps an
@@ -233,7 +247,8 @@ Findings
      - ``N_ROT`` stays at 4. The planned cell count is corrected from the
        first synthesis, within the slice ceiling of 48,000 cells, and the
        refresh limit no longer follows ``N_ROT``.
-     - Planned: cell count of the first synthesis, in ``runs/``.
+     - Run: first synthesis at ``N_ROT`` = 4, 136,123 cells
+       (``runs/slice_synth_first.rst``). The planned size is corrected.
    * - T1
      - The plan's sweep pivot of 8 steps gives 8 + 48 = 56 steps an entry.
        With the re-orthonormalization pass on top, a refresh takes about
@@ -244,7 +259,7 @@ Findings
        magnitudes. An entry costs 38 steps, or 40 on average with the
        re-orthonormalization pass, which gives about 1,280 cycles.
      - Run: the model's refresh budget test passes (40 steps an entry on
-       average, 1,280 cycles). Planned: testbench ``workload`` figure (CI).
+       average, 1,280 cycles). Run: testbench ``workload`` figure, 1,236 cycles (CI).
 
 Checked and consistent
 ----------------------
