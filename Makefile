@@ -67,7 +67,7 @@ help:
 	@echo "make slice-place     svd_slice through global placement"
 	@echo "make top-place       limpkin_svd through global placement"
 	@echo "make signoff-early   constraints and taps on every level"
-	@echo "make check-floorplan floorplan and scan targets on the placed levels"
+	@echo "make check-floorplan floorplan and scan targets on the placed slice (check-floorplan-top: the top)"
 	@echo "make ci              what CI runs"
 	@echo "make signoff         every level to GDS and a whole sign-off run"
 	@echo "make handoff         GDS, LEF, Liberty, netlist, SPEF, SDC and pin order"
@@ -129,28 +129,31 @@ $(TOP_WORK)/placeholder/svd_slice.lef: rtl/svd_slice.sv rtl/svd_pkg.sv flow/limp
 
 # Top stamps
 $(STAMPS)/top-synth.sha1: FORCE
-	$(call stamp,$@,$(TOP_RTL) $(COMMON_FLOW) flow/limpkin_svd/config.mk flow/limpkin_svd/blackbox.tcl constraints/limpkin_svd.sdc,$(TOP_RESULTS)/1_*)
+	$(call stamp,$@,$(TOP_RTL) $(COMMON_FLOW) flow/limpkin_svd/config.mk flow/limpkin_svd/blackbox.tcl constraints/limpkin_svd.sdc)
 
 TOP_FLOORPLAN_FILES := $(addprefix flow/limpkin_svd/,config.mk outline.py macros.tcl pins.tcl pdn.tcl fastroute.tcl) \
 	scripts/scan_swap.tcl
 TOP_PLACE_FILES := $(addprefix flow/limpkin_svd/,config.mk regions.tcl fastroute.tcl scan_enable.tcl evict.tcl)
 
 $(STAMPS)/top-floorplan.sha1: $(STAMPS)/top-synth.sha1 $(SLICE_LEF) FORCE
-	$(call stamp,$@,$< $(TOP_FLOORPLAN_FILES) $(SLICE_LEF) $(wildcard $(SLICE_VIEWS)/svd_slice_slow.lib $(SLICE_VIEWS)/svd_slice_fast.lib),$(TOP_RESULTS)/2_*)
+	$(call stamp,$@,$< $(TOP_FLOORPLAN_FILES) $(SLICE_LEF) $(wildcard $(SLICE_VIEWS)/svd_slice_slow.lib $(SLICE_VIEWS)/svd_slice_fast.lib))
 
 $(STAMPS)/top-place.sha1: $(STAMPS)/top-floorplan.sha1 FORCE
-	$(call stamp,$@,$< $(TOP_PLACE_FILES),$(TOP_RESULTS)/3_*)
+	$(call stamp,$@,$< $(TOP_PLACE_FILES))
 
 # Top stages
+# ORFS runs each step unconditionally here, so a result is remade only when
+# its stamp changes. Each stamp holds the one before it, so a change upstream
+# reaches every later stage.
 $(TOP_RESULTS)/1_2_yosys.v: $(STAMPS)/top-synth.sha1
 	$(call stage,$(call orfs,limpkin_svd) do-yosys-canonicalize do-yosys,$<)
 
 # The netlist is linked to the slice's LEF in 1_synth.odb, so that step goes
 # with the floorplan and follows the abstract.
-$(TOP_RESULTS)/2_floorplan.odb: $(STAMPS)/top-floorplan.sha1 $(TOP_RESULTS)/1_2_yosys.v
+$(TOP_RESULTS)/2_floorplan.odb: $(STAMPS)/top-floorplan.sha1 | $(TOP_RESULTS)/1_2_yosys.v
 	$(call stage,$(call orfs,limpkin_svd) do-1_synth do-floorplan,$<)
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(STAMPS)/top-place.sha1 $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/3_3_place_gp.odb: $(STAMPS)/top-place.sha1 | $(TOP_RESULTS)/2_floorplan.odb
 	$(call stage,$(call orfs,limpkin_svd) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$<)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
@@ -179,12 +182,13 @@ signoff-early-top:
 	$(SIGNOFF) run signoff/limpkin_svd.toml --early $$database --out build/signoff_limpkin_svd_early
 
 # Floorplan check
-.PHONY: check-floorplan check-floorplan-test
+.PHONY: check-floorplan check-floorplan-top check-floorplan-test
+# CI places only the slice, so the top's check runs on its own target.
 check-floorplan: $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --level svd_slice --database $<
-	@if [ -f $(TOP_RESULTS)/3_3_place_gp.odb ]; then \
-	  $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --level limpkin_svd --database $(TOP_RESULTS)/3_3_place_gp.odb; \
-	else echo "limpkin_svd is not placed: its floorplan was not checked"; exit 1; fi
+
+check-floorplan-top: $(TOP_RESULTS)/3_place.odb
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --level limpkin_svd --database $<
 
 check-floorplan-test:
 	$(PYTHON) -m pytest -q tests/floorplan
@@ -233,6 +237,7 @@ top-final: $(TOP_RESULTS)/3_place.odb
 signoff: slice-final top-final
 	$(SIGNOFF) run signoff/svd_slice.toml
 	$(SIGNOFF) run signoff/limpkin_svd.toml
+	$(MAKE) check-floorplan check-floorplan-top
 
 # Hand-off views
 # These read the routed top, which does not exist yet, so they fail until
