@@ -98,6 +98,20 @@ The router kept to its capacity overall, but M4 in the channel is well over
 the 70% that the floorplan allows, while M6 is half empty. The west cut also
 carries the AXI4-Lite nets on their way from the west edge to ``regs``.
 
+Checks on the placed top
+------------------------
+
+``make check-floorplan-top`` passed 14 items (pins by edge, layers, row
+keep-outs of 1 um, slice orientation and quadrant, the 10.53 um channel, the
+intake SRAMs in the column's north half, both fabric stages in their halves)
+and listed one miss, the unstitched scan chains. ``make signoff-early-top`` on
+the placed database gave SIGNOFF PARTIAL with lock, placement (taps), sdc,
+constrained and exceptions passing::
+
+   PASS  placement    2 of 2 items passed, 5 s
+   PASS  constrained  19 of 19 items passed, 27 s
+   PASS  sdc          24 of 24 items passed, 28 s
+
 What failed or was not checked
 ------------------------------
 
