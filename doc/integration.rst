@@ -97,19 +97,22 @@ Power
 
 The block has an M8 and M9 power mesh, which must be fed at the SoC's bump
 sites. The static IR drop of 3% per rail is shared out as 2.0% in the top and
-1.0% in each slice, and the SoC's drop comes on top of it. The bump pitch
-and the site positions are taken from the top's sign-off configuration
-(``power.sources`` in ``signoff/limpkin_svd.toml``), and the table below is
-filled from it once that configuration is written.
+1.0% in each slice, and the SoC's drop comes on top of it. The feed points
+that the top's sign-off uses are written into ``power.sources`` of
+``signoff/limpkin_svd.toml`` by ``flow/limpkin_svd/bumps.py``.
 
 ========================  =========================================
 item                      value
 ========================  =========================================
-bump pitch                from the top's configuration
-bump sites (VDD, VSS)     from the top's configuration
-mesh layers               M8 (horizontal), M9 (vertical)
+bump pads                 16 um, on M9
+bump pitch                50 um in both directions for each rail
+VSS sites                 offset from VDD by half a pitch
+M9 straps                 1.6 um, a VDD and VSS pair every 25 um
+M8 straps                 1.6 um, every 20 um
 IR-drop share of the top  2.0% of the supply
 ========================  =========================================
+
+No IR-drop analysis has been run yet.
 
 Hand-off views
 --------------
