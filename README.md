@@ -55,6 +55,8 @@ slice abstract are estimates.
   logic alone takes about 72,000 cells at this clock (runs/slice_area.rst),
   and the planned size in the specification is corrected to the measured
   count. The sign-off size check will fail until the engine is made smaller.
+- The slice's global route overflows over the SRAM row, because placement
+  fills the SRAM channels with engine logic (runs/slice_2.rst).
 - The fabric bus uses 103% of the kept M4 tracks in the horizontal channel.
   Moving it to M6 by a routing adjustment cost 315 ps on clk_fab
   (runs/top_2.rst).
@@ -83,7 +85,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the reference model's tests, the sign-off tool's lock, design, bench
 and mutant checks on both levels, the slice's flow through global placement
 with its constraint and supply gate, `signoff run --early` on both levels and
-the floorplan check. Other targets:
+the floorplan check. In a clean clone on 8 threads it took 50 minutes, most of it
+the two mutant checks and the slice's synthesis and global placement, so it
+is well over the 20 minutes aimed at. Other targets:
 
 | target | what it does |
 |---|---|
