@@ -5,3 +5,7 @@ slice_1,svd_slice,place_dp,-0.306,-2632.95,,,,29850,,before repair_timing; 20727
 slice_1,svd_slice,place_repaired,-0.158,-2229.54,0.000,,,29921,162620,after repair_timing and 664 hold buffers; SLVT 13.7%; 20474 failing endpoints
 top_1,limpkin_svd,global route after placement,0.254,-3.520,,0,,2870,21308,clk_core slack on the placed slice abstract (estimate); TNS all on the flow-only test_mode bound; fabric channel M4 at 103% of kept tracks
 top_2,limpkin_svd,global route after placement,-0.136,-10.062,,0,,,,rejected: M4 adjustment 0.45 in the fabric channel; M4 80% but detours cost clk_fab 315 ps; reverted to top_1
+slice_2,svd_slice,global_route,-0.158,-2229.54,0.000,24991,,29921,162620,run 1 placement; 5 extra iterations; 10121 overflowing tiles over the SRAMs
+slice_2,svd_slice,place_dp,,,,,,,,partial channel blockage 25%: DPL-0036 on 1327 cells
+slice_3,svd_slice,place_repaired,-0.209,-2892.25,0.000,,,29954,162676,soft channel blockages; SLVT 13.2%
+slice_3,svd_slice,global_route,-0.209,-2892.25,0.000,15012,,29954,162676,5 extra iterations; 9797 overflowing tiles over the SRAMs

@@ -30,11 +30,13 @@ place-ci:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/check.tcl CHECK_ODB=3_3_place_gp.odb RUN_LOG_NAME_STEM=check
 
-# The pictures need the GUI, which runs here without a display.
+# The pictures need the GUI, which runs here without a display. A first look
+# can cap the router's extra iterations (make grt CONGESTION_ITERATIONS=5).
+CONGESTION_ITERATIONS ?= 50
 grt:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/congestion.tcl \
 	  RUN_LOG_NAME_STEM=congestion OPENROAD_ARGS=-gui \
-	  GRT_ODB=3_6_place_repair_timing.odb PICTURE_DIR=$(ROOT)/runs/img
+	  GRT_ODB=3_6_place_repair_timing.odb PICTURE_DIR=$(ROOT)/runs/img CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS)
 
 views:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/views.tcl VIEW_ODB=3_6_place_repair_timing.odb CORNERS=slow RUN_LOG_NAME_STEM=views_slow

@@ -1,6 +1,8 @@
 # svd_slice flow settings
 # Run through flow/svd_slice/Makefile: make -C flow/svd_slice synth, floorplan,
-# place, place-ci (CI gate), grt (congestion) or views (LEF and Liberty).
+# place, place-ci (the CI gate after global placement), grt (congestion and
+# pictures) or views (build/svd_slice/views/svd_slice.lef and
+# svd_slice_{slow,fast,typical}.lib from the repaired placement).
 
 export DESIGN_NAME = svd_slice
 export DESIGN_NICKNAME = svd_slice

@@ -19,13 +19,20 @@ puts "Congestion: map written to $reports/slice_congestion.csv"
 # Save the placement and congestion pictures
 set pictures [file normalize $::env(PICTURE_DIR)]
 file mkdir $pictures
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set area [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] \
+  [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M5" visible true
-gui::fit
-gui::save_image -width 900 $pictures/slice_placement.png
+
+# Show the placement as cell density, because single cells are below a pixel
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+save_image -area $area -width 500 $pictures/slice_placement.png
+gui::set_display_controls "Heat Maps/Placement Density" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-gui::save_image -width 900 $pictures/slice_congestion.png
+save_image -area $area -width 500 $pictures/slice_congestion.png
 puts "Congestion: pictures in $pictures"

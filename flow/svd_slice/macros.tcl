@@ -48,17 +48,17 @@ foreach {role orientation gap} {
 # Keep the engine out of the shared channels
 # Global placement sees the channels as free space and fills them with engine
 # logic, whose wires then cross the SRAMs, where M2 to M4 are blocked and M5
-# runs only north-south. A partial blockage leaves room for the pin registers
-# and hold buffers of the SRAM pair on each side.
+# runs only north-south. A soft blockage keeps global placement out and still
+# lets legalization and repair put cells there. A partial blockage (25%) made
+# detailed placement fail on 1,327 cells (DPL-0036).
 set rams_by_x [lsort -real -index 1 [lmap inst [dict values $rams] {
   list $inst [expr {[[$inst getBBox] xMin] / double($dbu)}]
 }]]
-set channel_density 25
 foreach {left right} {0 1 2 3} {
   set west [[lindex $rams_by_x $left 0] getBBox]
   set east [[lindex $rams_by_x $right 0] getBBox]
   set box [list [expr {[$west xMax] / double($dbu)}] [expr {[$west yMin] / double($dbu)}] \
     [expr {[$east xMin] / double($dbu)}] [expr {[$west yMax] / double($dbu)}]]
-  create_blockage -region $box -max_density $channel_density
-  puts "Macros: channel blockage at $box, at most ${channel_density}% cells"
+  create_blockage -region $box -soft
+  puts "Macros: soft blockage over the channel at $box"
 }
