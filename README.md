@@ -56,7 +56,9 @@ slice abstract are estimates.
   and the planned size in the specification is corrected to the measured
   count. The sign-off size check will fail until the engine is made smaller.
 - The slice's global route overflows over the SRAM row, because placement
-  fills the SRAM channels with engine logic (runs/slice_2.rst).
+  fills the SRAM channels with engine logic (runs/slice_2.rst). Soft
+  blockages over the channels cut the overflow from 24,991 to 15,012 but left
+  the placed slack at -209 ps (runs/slice_3.rst).
 - The fabric bus uses 103% of the kept M4 tracks in the horizontal channel.
   Moving it to M6 by a routing adjustment cost 315 ps on clk_fab
   (runs/top_2.rst).
