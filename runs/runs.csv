@@ -34,3 +34,6 @@ slice_12,svd_slice,global_route,,,,93488,,,,flow global route on the tree's data
 slice_12,svd_slice,global_route,,,,4392,,,,5 extra iterations with the clock nets' non-default rules removed
 top_4,limpkin_svd,place_repaired,-0.001,,0.000,,,,,func mode at SS on slice run 12's tree views (estimate)
 top_4,limpkin_svd,cts,-0.280,,-0.040,,,,35273,func mode; delay chains of 19 and 27 buffers at the tree roots; intake SRAM write data 280 ps late after hold repair
+top_5,limpkin_svd,cts,-0.144,,-0.133,,,,,5a: clk_reg balanced to clk_core (21 buffers); no HB cells in hold repair; func mode estimate
+top_5,limpkin_svd,cts,-0.215,,-0.114,,,,,5b: placement hold buffers removed; gated registers balanced to free ones; func mode estimate
+top_6,limpkin_svd,cts,-0.085,,-0.058,,,,,slice clock pins on their own trunk; one 8-buffer chain on the clock input; 3172 hold buffers; func mode estimate

@@ -98,3 +98,10 @@ export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl
+
+# Layout
+# The slices' layout comes with their views. The platform ships no layout for
+# fakeram_256x128: its cell stays empty, and sign-off's decks treat the kit's
+# macro as a black box.
+export ADDITIONAL_GDS = $(wildcard $(SLICE_VIEWS)/svd_slice.gds)
+export GDS_ALLOW_EMPTY = fakeram_256x128

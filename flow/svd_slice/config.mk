@@ -83,3 +83,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/global_route.tcl
 # five extra iterations (slice run 12), so the router may take up to 50 and
 # hands what is left to the detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Layout
+# The platform ships no layout for fakeram_256x128. Its cell stays empty in
+# the GDS, and sign-off's decks treat the kit's macro as a black box.
+export GDS_ALLOW_EMPTY = fakeram_256x128
+
+# Detailed route
+# At 150,000 cells each pass of the router takes long, so its search ends
+# after 30 passes and one round of antenna repair, and what is left stands in
+# the route's DRC report.
+export DETAILED_ROUTE_END_ITERATION = 30
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1

@@ -31,7 +31,21 @@ set_timing_derate -early -net_delay 1.0
 set_timing_derate -late -net_delay 1.0
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
-estimate_parasitics -placement
+
+# Parasitics
+# The routed database's views read its extracted SPEF; earlier ones estimate
+# the wires from placement.
+if {[string match 6_* $::env(VIEW_ODB)]} {
+  set spef $::env(RESULTS_DIR)/6_final.spef
+  if {![file readable $spef]} {
+    error "views.tcl: no $spef for the routed database"
+  }
+  read_spef $spef
+  puts "Views: parasitics from $spef"
+} else {
+  estimate_parasitics -placement
+  puts "Views: parasitics estimated from placement"
+}
 
 # Write the Liberty view of this corner, and the LEF once
 set views [file normalize $::env(RESULTS_DIR)/../../../../views]

@@ -1,0 +1,186 @@
+# Register clock balanced against the core clock
+
+# clk_reg is the SoC's divide-by-2 of clk_core with aligned rising edges at
+# the ports, and paths between the two are timed as related. The tree builder
+# balances each clock on its own. The core clock's registers carry the slices'
+# insertion delay, so the register clock's tree came out about 600 ps earlier
+# at SS (top run 4: clk_reg registers 563 to 582 ps, clk_core registers 1,127
+# to 1,216 ps), and the command toggle from clk_reg into clk_core missed setup
+# by 286.8 ps. A chain of buffers on the register clock's input net delays the
+# whole clk_reg tree until its mean register latency is that of clk_core.
+
+# Mean latency of a clock's registers, clock gates, slices and SRAMs left out
+# With gate, only the registers behind that clock gate; with gate "free",
+# only those behind none.
+proc clock_balance_mean {clock {gate ""}} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $ref] || [string match svd_slice* $ref] || [string match fakeram* $ref]} {
+      continue
+    }
+    if {$gate ne "" && [clock_balance_gate_of $pin] ne $gate} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "clock_balance: clock $clock reaches no register"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Put one buffer between a net and its loads, all of them unless listed
+proc clock_balance_insert {net master name {loads {}}} {
+  set block [ord::get_db_block]
+  if {[llength $loads] == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  if {[llength $loads] == 0} {
+    error "clock_balance: net [$net getName] has no load"
+  }
+  # The buffer stands at the first load
+  set box [[[lindex $loads 0] getInst] getBBox]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $net
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $output
+    }
+  }
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# The clock gate ahead of a register's clock pin, through buffers and
+# inverters, or "free"; ::clock_balance_gate_inst keeps each gate's instance
+proc clock_balance_gate_of {pin} {
+  set pin_name [get_full_name $pin]
+  if {[info exists ::clock_balance_gate($pin_name)]} {
+    return $::clock_balance_gate($pin_name)
+  }
+  set gate free
+  while {1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {[string match ICG* $master]} {
+      set gate [get_full_name $inst]
+      set ::clock_balance_gate_inst($gate) [sta::sta_to_db_inst $inst]
+      break
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      break
+    }
+    set pin [get_pins -of_objects $inst -filter "direction==input"]
+    if {[llength $pin] != 1} {
+      break
+    }
+  }
+  set ::clock_balance_gate($pin_name) $gate
+  return $gate
+}
+
+# Gated registers balanced against the free ones
+# The tree builder balances each clock gate as a sink and builds the tree
+# behind it on its own, so the registers behind a gate came out up to 175 ps
+# at FF ahead of the free registers of the same clock (top run 5: the intake's
+# entry registers 585 ps, the free leaf that clocks its SRAMs 761 ps). A chain
+# of buffers ahead of each early gate's clock pin brings its registers to the
+# free registers' mean, within half a buffer.
+proc clock_balance_gates {clock master} {
+  set block [ord::get_db_block]
+  set target [clock_balance_mean $clock free]
+  set gates {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $ref] || [string match svd_slice* $ref] || [string match fakeram* $ref]} {
+      continue
+    }
+    set gate [clock_balance_gate_of $pin]
+    if {$gate ne "free"} {
+      dict set gates $gate 1
+    }
+  }
+  set stage 27.0
+  set added 0
+  foreach gate [dict keys $gates] {
+    set mean [clock_balance_mean $clock $gate]
+    set count [expr {int(round(($target - $mean) / $stage))}]
+    if {$count <= 0} {
+      continue
+    }
+    set inst $::clock_balance_gate_inst($gate)
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    for {set k 0} {$k < $count} {incr k} {
+      set net [clock_balance_insert $net $master "gate_balance_${k}_$gate" [list $pin]]
+    }
+    incr added $count
+    puts [format "Clock balance: %s gate %s %.1f ps against %.1f ps, %d buffers" $clock $gate $mean $target $count]
+  }
+  estimate_parasitics -placement
+  puts [format "Clock balance: %s, %d buffers ahead of %d gates" $clock $added [dict size $gates]]
+}
+
+proc clock_balance {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  if {$master eq "NULL"} {
+    error "clock_balance: no BUFx24_ASAP7_75t_L"
+  }
+  set port [$block findBTerm clk_reg]
+  if {$port eq "NULL"} {
+    error "clock_balance: no port clk_reg"
+  }
+  set net [$port getNet]
+  estimate_parasitics -placement
+  foreach clock {clk_core clk_reg clk_fab} {
+    clock_balance_gates $clock $master
+  }
+  set core [clock_balance_mean clk_core]
+  set reg [clock_balance_mean clk_reg]
+  puts [format "Clock balance: mean register latency clk_core %.1f ps, clk_reg %.1f ps" $core $reg]
+  # Add buffers one at a time while the register clock is early by more than
+  # half the last buffer's delay, at most 60
+  set index 0
+  set stage 0.0
+  while {$index < 60 && $core - $reg > $stage / 2} {
+    set net [clock_balance_insert $net $master "clk_reg_balance_$index"]
+    incr index
+    estimate_parasitics -placement
+    set before $reg
+    set reg [clock_balance_mean clk_reg]
+    set stage [expr {$reg - $before}]
+    if {$stage <= 0} {
+      error "clock_balance: buffer $index did not delay clk_reg"
+    }
+  }
+  puts [format "Clock balance: %d buffers on clk_reg, mean register latency clk_core %.1f ps, clk_reg %.1f ps" \
+    $index $core $reg]
+}
