@@ -19,7 +19,8 @@ FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 STAMPS := build/stamps
 SLICE_WORK := build/svd_slice
 TOP_WORK := build/limpkin_svd
-SLICE_RESULTS := $(SLICE_WORK)/results/asap7/svd_slice/base
+SLICE_VARIANT ?= base
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/svd_slice/$(SLICE_VARIANT)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/limpkin_svd/base
 SLICE_VIEWS := $(SLICE_WORK)/views
 TOP_VIEWS := build/handoff
@@ -260,7 +261,7 @@ top-picture: $(TOP_RESULTS)/3_place.odb
 # Each step runs even when an earlier one fails, and the closing line counts
 # them, so that one CI run shows every failure.
 CI_STEPS := model-test bench-top bench-slice coverage-top coverage-slice slice-place scan-slice scan-slice-broken signoff-early-slice \
-	top-netlist signoff-early-top check-floorplan-test check-floorplan
+	top-netlist signoff-early-top check-floorplan-test check-floorplan check-vt-test
 
 .PHONY: ci
 ci:
@@ -280,7 +281,7 @@ ci:
 # hierarchy and utilization. They read the routed levels.
 STA ?= sta
 .PHONY: checks check-reset-x check-clock-tree check-flat-timing check-utilization
-checks: check-reset-x check-clock-tree check-flat-timing check-utilization
+checks: check-reset-x check-clock-tree check-flat-timing check-utilization check-vt
 
 check-reset-x: $(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.odb
 	$(PYTHON) scripts/reset_x.py --top-netlist $(TOP_RESULTS)/6_final.v --slice-netlist $(SLICE_RESULTS)/6_final.v
@@ -298,24 +299,55 @@ check-flat-timing: $(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.odb
 	FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef FLAT_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
 	$(STA) -no_splash -exit scripts/flat_timing.tcl
 
-check-utilization: $(SLICE_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/6_final.odb
+check-utilization:
 	$(OPENROAD) -python -no_splash -exit scripts/utilization.py --level svd_slice --database $(SLICE_RESULTS)/2_floorplan.odb
 	$(OPENROAD) -python -no_splash -exit scripts/utilization.py --level limpkin_svd --database $(TOP_RESULTS)/6_final.odb
 
+# SLVT share of each level's final netlist
+.PHONY: check-vt check-vt-test
+check-vt: $(SLICE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+	$(PYTHON) scripts/vt_share.py $^
+
+# The check must fail on a netlist with too many SLVT cells
+check-vt-test:
+	! $(PYTHON) scripts/vt_share.py tests/cases/vt_share_slvt_heavy.v
+
 # Full sign-off
-# Every level to GDS, then a whole run of the command on each. It takes hours
-# and runs outside CI.
-.PHONY: signoff slice-final top-final
-slice-final: $(SLICE_RESULTS)/3_3_place_gp.odb
-	$(call orfs,svd_slice) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts do-grt do-route do-finish
+# Every level to GDS, the slice's views from its routed database (one
+# openroad run a corner) with its GDS, then a whole run of the command on each
+# level and the project's checks. Each step runs even when an earlier check
+# fails, and the closing lines give each step's time. It takes hours and runs
+# outside CI.
+.PHONY: signoff slice-final slice-final-views top-final
+slice-final:
+	$(MAKE) -C flow/svd_slice place cts global-route detail-route finish THREADS=$(THREADS) VARIANT=$(SLICE_VARIANT)
 
-top-final: $(TOP_RESULTS)/3_place.odb
-	$(call orfs,limpkin_svd) do-cts do-grt do-route do-finish
+slice-final-views:
+	$(MAKE) -C flow/svd_slice views VIEW_ODB=6_final.odb THREADS=$(THREADS) VARIANT=$(SLICE_VARIANT)
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/svd_slice.gds
 
-signoff: slice-final top-final
-	$(SIGNOFF) run signoff/svd_slice.toml
+top-final: top-detail-place
+	$(call orfs,limpkin_svd) do-cts do-grt do-route do-finish do-gds
+
+SIGNOFF_STEPS := slice-final slice-final-views top-final signoff-slice signoff-top \
+	check-floorplan check-floorplan-top scan-top checks
+
+.PHONY: signoff-slice signoff-top
+signoff-slice:
+	$(SIGNOFF) run signoff/svd_slice.toml -D results=$(SLICE_RESULTS)
+
+signoff-top:
 	$(SIGNOFF) run signoff/limpkin_svd.toml
-	$(MAKE) check-floorplan check-floorplan-top scan-top checks
+
+signoff:
+	@failed=""; times=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
+	  times="$$times\n  $$step $$result $$(( $$(date +%s) - start )) s"; echo "== $$step $$result"; \
+	done; \
+	printf "signoff steps:$$times\n"; \
+	[ -z "$$failed" ] || { echo "failed steps:$$failed"; exit 1; }
 
 # Hand-off views
 # These read the routed top, which does not exist yet, so they fail until

@@ -51,8 +51,9 @@ global-route:
 detail-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Final report with extraction, then the GDS
 finish:
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 
 place-ci:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb

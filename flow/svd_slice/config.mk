@@ -95,3 +95,10 @@ export GDS_ALLOW_EMPTY = fakeram_256x128
 # the route's DRC report.
 export DETAILED_ROUTE_END_ITERATION = 30
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
+# No repair inside the global route step
+# Each net that repair_design buffers after the global route is routed again
+# with the router's congestion passes. On slice run 12 that stalled after
+# 67,000 of 166,846 nets for over 20 minutes, so the step routes only, and
+# what is left of timing is repaired on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
