@@ -1,10 +1,10 @@
 Project checks
 ==============
 
-The sign-off command judges each level on its own. Four scripts cover what
+The sign-off command judges each level on its own. Five scripts cover what
 it does not measure: control outputs after reset, the layers and balance of
 the clock trees, timing across the boundary between the top and its slices,
-and the slices' utilization. Each script prints its progress and a table,
+the slices' utilization and the SLVT share of each level. Each script prints its progress and a table,
 ends with a line ``NAME PASS`` or ``NAME FAIL``, and exits non-zero on a
 failure. A missing file, tool or report section, or a line that cannot be
 read, is a failure.
@@ -21,7 +21,12 @@ script                        measures                                    target
                               top in one netlist                          99% of nets annotated
 ``scripts/utilization.py``    cell area over the core area outside the    52% at the start
                               macros                                      (slices)
+``scripts/vt_share.py``       SLVT cells over all logic cells of a        at most 25%
+                              netlist, taps and fillers left out
 ============================  ==========================================  =====================
+
+``make checks`` runs all five on the final databases and netlists, and
+``make signoff`` runs them after the sign-off command.
 
 Control outputs after reset
 ---------------------------
@@ -173,6 +178,17 @@ has no utilization target and is reported only::
 
    openroad -python -no_splash -exit scripts/utilization.py --level svd_slice \
      --database build/svd_slice/results/asap7/svd_slice/base/2_floorplan.odb
+
+SLVT share
+----------
+
+``vt_share.py`` counts the cells of each threshold flavour in a netlist (or a
+Yosys cell report) by their name's suffix, leaves out taps, fillers and
+decaps, and fails when SLVT cells are more than 25% of the rest, when a file
+is missing or when it finds no ASAP7 cell. ``make check-vt`` reads both
+levels' final netlists. CI runs ``make check-vt-test``, which must see the
+script fail on ``tests/cases/vt_share_slvt_heavy.v`` (three of four cells
+SLVT).
 
 What has been run
 -----------------

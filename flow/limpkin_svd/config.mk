@@ -95,6 +95,12 @@ export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 
 # Global route
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/clock_ndr.tcl
+# What overflow is left after the extra iterations goes to the detailed
+# router. The step only routes: timing was repaired after the tree, and each
+# net that a repair here buffers is routed again with all the router's passes.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl

@@ -78,7 +78,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_DIR)/post_cts.tcl
 
 # Global route
-export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/clock_ndr.tcl
 # The placement still overflowed by 2,868 at the bank's south-east corner after
 # five extra iterations (slice run 12), so the router may take up to 50 and
 # hands what is left to the detailed router.
