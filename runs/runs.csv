@@ -37,3 +37,5 @@ top_4,limpkin_svd,cts,-0.280,,-0.040,,,,35273,func mode; delay chains of 19 and 
 top_5,limpkin_svd,cts,-0.144,,-0.133,,,,,5a: clk_reg balanced to clk_core (21 buffers); no HB cells in hold repair; func mode estimate
 top_5,limpkin_svd,cts,-0.215,,-0.114,,,,,5b: placement hold buffers removed; gated registers balanced to free ones; func mode estimate
 top_6,limpkin_svd,cts,-0.085,,-0.058,,,,,slice clock pins on their own trunk; one 8-buffer chain on the clock input; 3172 hold buffers; func mode estimate
+top_6,limpkin_svd,global_route,,,,2813,,,,30 extra iterations in 41 min; GRT-0116 in the incremental route after it; 3113 of 3489 overflow (3-iteration look) at the column's north end with 3737 of 4919 hold buffers
+top_7,limpkin_svd,cts,-0.085,,-0.058,,,,,HB delay cells allowed in hold repair: 2088 hold cells (1791 HB4); func mode estimate

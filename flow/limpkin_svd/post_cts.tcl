@@ -39,10 +39,15 @@ clock_balance
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# Hold repair uses buffers, not the HB delay cells
-# On top run 4 hold repair put seven HB4 cells on the intake's write data to
-# its SRAM. Their delay at SS is about three times that at FF, and the path
-# then missed setup by 280.1 ps. A buffer's delay grows less from FF to SS.
+# Allow the delay cells for hold repair
+# The platform bars every *xp* cell, the HB delay cells too. With buffers
+# alone, top run 6 ended with 4,919 hold buffers, 3,737 of them in the
+# 80 x 55 um north end of the column, where the row inputs meet the intake
+# and its SRAMs, and its global route overflowed by 2,813 there after 30
+# extra iterations. (On top run 4 hold repair had put seven HB4 cells on an
+# SRAM's write data, 1.2 ns at SS, but that tree clocked the SRAM 175 ps
+# after its data registers at FF; the tree of run 6 balances them.)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # Repair timing and legalize
 repair_timing_helper
