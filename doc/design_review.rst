@@ -125,8 +125,12 @@ Findings
        now held under each channel's mouth during global placement, which
        took the overflow to 9,285 with only the write registers held
        (``runs/slice_11.rst``) and to 2,868 with the read registers held
-       too (``runs/slice_12.rst``). Still open: no global route without
-       overflow yet, so the widths are not confirmed.
+       too (``runs/slice_12.rst``). On the database with the tree, and with
+       the tree's non-default rules taken off the clock nets, the global
+       route of run 12 ended with no overflow after 42 extra iterations
+       (M2 60.3%, M3 54.2%, M4 47.3%, M5 27.0% of the adjusted tracks;
+       ``runs/slice_12.rst``), which confirms the channel and band widths at
+       global route. The detailed route is still to come.
    * - R8
      - The slice estimate of 24,000 cells (4,300 um2) was smaller than its
        own flops. The 12 slots, the CORDIC pipelines and the channel

@@ -39,3 +39,5 @@ top_5,limpkin_svd,cts,-0.215,,-0.114,,,,,5b: placement hold buffers removed; gat
 top_6,limpkin_svd,cts,-0.085,,-0.058,,,,,slice clock pins on their own trunk; one 8-buffer chain on the clock input; 3172 hold buffers; func mode estimate
 top_6,limpkin_svd,global_route,,,,2813,,,,30 extra iterations in 41 min; GRT-0116 in the incremental route after it; 3113 of 3489 overflow (3-iteration look) at the column's north end with 3737 of 4919 hold buffers
 top_7,limpkin_svd,cts,-0.085,,-0.058,,,,,HB delay cells allowed in hold repair: 2088 hold cells (1791 HB4); func mode estimate
+slice_12,svd_slice,global_route,,,,0,,,,flow global route without the clock nets' non-default rules: 42 extra iterations in 51.5 min; 1633348 um; no repair in the step
+slice_12,svd_slice,detail_route,,,,,33895,,,10 threads: killed for memory (46.7 GB) at 80% of the first pass; violations at that point

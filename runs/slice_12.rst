@@ -99,7 +99,7 @@ extra iterations           overflow
 The tree had given 1,442 of its 3,614 clock nets a non-default rule with
 double spacing, and clock nets may use only M4 and M5. Between rounds of
 extra iterations the router gave up the rules one net at a time (GRT-0273).
-With every rule taken off first (``flow/svd_slice/global_route.tcl``, now the
+With every rule taken off first (``flow/common/clock_ndr.tcl``, now the
 stage's PRE_GLOBAL_ROUTE_TCL), a look with five extra iterations on the same
 database gave::
 
@@ -109,5 +109,27 @@ database gave::
    M5             1095631        246604           22.51%             1 /  3 / 86
    Total          4787827       2125728           44.40%            11 / 13 / 4392
 
-The slice has not yet been routed globally without overflow, and no detailed
-route has been run.
+The flow's global route with the rules taken off (8 threads) then ran 42
+extra iterations in 51.5 minutes and ended with no overflow, 1,633,348 um of
+wire and 165,791 nets::
+
+   M2             1065429        642744           60.33%             0 /  0 /  0
+   M3             1485098        805168           54.22%             0 /  0 /  0
+   M4             1141669        539545           47.26%             0 /  0 /  0
+   M5             1095631        295706           26.99%             0 /  0 /  0
+   Total          4787827       2283163           47.69%             0 /  0 /  0
+
+The repair that the flow runs inside the step (repair_design, then
+repair_timing, each net it buffers routed again) stalled: after 67,000 of
+166,846 nets it made no progress for over 20 minutes, every repaired net
+running the router's congestion passes again (seen in a stack trace of the
+process, ``FastRouteCore::run`` under ``updateDirtyRoutes``). The step was
+stopped and run again with SKIP_INCREMENTAL_REPAIR = 1: the same route in
+63.5 minutes, written as ``5_1_grt.odb``.
+
+Detailed route
+--------------
+
+The first detailed route (10 threads) was killed by the kernel for memory
+21 minutes in, at 80% of the first pass with 33,895 violations and 46.7 GB
+in use on a 48 GB machine. It was started again at 6 threads.
