@@ -13,8 +13,10 @@ and the top `limpkin_svd`, with 22 `fakeram_256x128` SRAMs.
 
 The picture is the top after placement on the slice's placed views
 (runs/top_3.rst). Both levels are placed and meet the placement target at SS,
-and both have a first clock tree. The block is not signed off: neither level
-is routed yet, and GDS and the full sign-off run are still to come.
+and both have a clock tree and a global route without overflow. The block is
+not signed off: the slice's detailed route has not been completed, so
+neither level has a GDS with its slices, and the full sign-off run of each
+level is still to come.
 
 The design is described in `doc/`: the specification (`doc/specification.rst`),
 the ports and registers (`doc/interface.rst`), the floorplan and clocking
@@ -46,45 +48,49 @@ slice's views are estimates.
 | slice outline | 1.6:1 at 52% | 282.3 x 177.4 um die | runs/slice_1.rst |
 | top die, channels | channels <= 12 um | 628.7 x 374.8 um, channel 10.5 um | runs/top_3.rst |
 | fabric channel, M4 use | <= 70% of kept tracks | 96% at the west cut, 88% at the east | runs/top_3.rst |
-| slice global route | no overflow | placed: 2,868 after 5 extra iterations (run 10: 42,557); with the tree: 4,392 after 5 | runs/slice_12.rst |
+| slice global route | no overflow | none after 42 extra iterations, with the tree (placed: 2,868 after 5; run 10: 42,557) | runs/slice_12.rst |
 | slew at placement, slice | 100 ps data | 30 nets over, worst 104.1 ps | runs/slice_9.rst |
 | scan chains | 8 a slice, 4 at the top | slice 8 of 8, 19,339 flops; top 36 of 36 chains, 2,288 flops | floorplan check |
 | slice after the tree | setup and hold met | setup -13.3 ps, hold -95.6 ps at FF, skew 380.6 ps | runs/slice_12.rst |
-| top after the tree, func | setup and hold met | setup -280.1 ps, hold -57.5 ps (estimates) | runs/top_4.rst |
+| top after the tree, func | setup and hold met | setup -85.3 ps (`scan_out[33]`), hold -58.3 ps at FF (`u_slice0/scan_in[7]`), clk_reg -10.9 ps (estimates) | runs/top_7.rst |
+| top global route | no overflow | none after 3 extra iterations (run 6 with buffers only for hold: 2,813 after 30) | runs/top_7.rst |
 | routing, GDS, IR drop, DRC, LVS, full sign-off | requirements | not run | |
 
 ## What is open
 
-- The slice does not route yet. Its placement now overflows by 2,868 after
-  five extra global-route iterations, at the bank's south-east corner, once
-  the channel SRAMs' read and write registers are held under the channels'
-  mouths (runs/slice_10.rst to runs/slice_12.rst). On the database with the
-  tree the flow's global route did not converge (93,488 after 20 iterations)
-  until the clock nets' non-default rules were taken off (4,392 after five).
-  No detailed route has been run, so routing, GDS and the full sign-off run
-  are still to come.
-- The slice's tree misses hold by 95.6 ps at FF on scan-chain hops between
-  branches of the tree, and its skew is 380.6 ps, because the tree builder
-  does not balance the gated branches against the free ones. The SRAMs'
-  clock pins, at their north ends, are clocked up to 170 ps after their write
-  registers, and 182 pins miss the slew limit after the tree
-  (runs/slice_11.rst, runs/slice_12.rst).
-- The top's tree meets the slices' insertion delay with chains of 19 and 27
-  delay buffers at its roots, and hold repair then made the intake's write
-  data to its SRAM miss setup by 280.1 ps (runs/top_4.rst). The top needs a
-  trunk of its own before it is routed.
+- The slice's detailed route has not been completed. Its global route with
+  the tree has no overflow after 42 extra iterations (runs/slice_12.rst), once
+  the tree's non-default rules are taken off the clock nets. The first
+  detailed route, at 10 threads, ran out of the machine's 48 GB in its first
+  pass (46.7 GB); at 6 threads the first pass takes over an hour. Without it
+  there is no slice GDS, no views from a routed slice, no top GDS, no full
+  sign-off run on either level and no run of the project's checks on final
+  netlists (`make checks`). RTL freeze is not declared.
+- The repair that the flow runs inside the global-route step stalled at the
+  slice, so the step only routes (SKIP_INCREMENTAL_REPAIR) and timing after
+  routing is not repaired. The slice's tree still misses hold by 95.6 ps at
+  FF and its skew is 380.6 ps (runs/slice_12.rst); a scripted repair on the
+  routed database is still to be written.
+- The top's tree now feeds the slices' clock pins on a trunk of their own
+  and delays the top's registers by one chain on the clock input
+  (runs/top_6.rst). Left after the tree (estimates on the slice tree's
+  views): func setup -85.3 ps at `scan_out[33]` against its port budget, FF
+  hold -58.3 ps at `u_slice0/scan_in[7]`, and in shift mode hold at the
+  reset synchronizers' first stages down to -168.4 ps, which the flow does
+  not repair because its constraints hold no mode (runs/top_7.rst).
 - The slice is 2.8 times the 48,000-cell ceiling. The CORDIC add-subtract
   logic alone takes about 72,000 cells at this clock (runs/slice_area.rst),
   and the planned size in the specification is corrected to the measured
   count. The sign-off size check will fail until the engine is made smaller.
+- The slice starts at 52.8% of the core with its macros, the ratio that sizes
+  the outline, but at 45.0% of the core outside the macros, which the
+  utilization check judges, so that check fails (`scripts/utilization.py` on
+  slice run 12's floorplan).
 - The fabric bus uses 96% of the kept M4 tracks at the channel's west cut
   (R9, runs/top_3.rst). Moving it to M6 by a routing adjustment cost 315 ps
   on clk_fab (runs/top_2.rst).
 - Survivors of the mutant check that no input at the top's ports can show,
   with the reason for each, are listed in `doc/checks.rst`.
-- Not yet run: the four-state reset simulation, flat timing and the
-  clock-trunk share on final netlists, IR drop, and the slice's views from a
-  routed database.
 
 ## Using the repository
 
@@ -103,7 +109,7 @@ mutant and coverage checks on both levels, the slice's flow through global
 placement with its constraint and supply gate, the scan shift simulation of
 the placed slice (and of a copy with one chain broken, which must fail),
 `signoff run --early` on both levels, the floorplan check's own tests and the
-floorplan check on the placed slice. In a clean clone with an empty HOME on 8 threads it took 49.5 minutes (all 13 steps passed), most of it the two mutant checks and the slice's synthesis and global placement, so it is well over the 20 minutes aimed at. Other targets:
+floorplan check on the placed slice, and the SLVT check on a netlist that must fail it. In a clean clone with an empty HOME on 8 threads it took 50.9 minutes (all 14 steps passed), most of it the two mutant checks and the slice's synthesis and global placement, so it is well over the 20 minutes aimed at. Other targets:
 
 | target | what it does |
 |---|---|
@@ -116,7 +122,8 @@ floorplan check on the placed slice. In a clean clone with an empty HOME on 8 th
 | `make top-modes`, `make top-report`, `make top-picture` | the placed top's slack in the func and shift modes, its global route and fabric channel, and the picture above |
 | `make signoff-early` | constraints and taps before routing, both levels |
 | `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets on the placed slice and top |
-| `make signoff` | every level to GDS, a whole sign-off run of each and the project's checks; not yet run through |
+| `make signoff` | every level to GDS (slice, its views and GDS from the routed database, top), a whole sign-off run of each and the project's checks, with each step's time; not yet run through |
+| `make checks` | the project's own checks on the final databases: reset, clock trees, flat timing, utilization, SLVT share |
 | `make handoff` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order); they need a routed top, which does not exist yet |
 
 Build results go to `build/`. On a team machine make `build` a link to a
