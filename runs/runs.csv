@@ -41,3 +41,6 @@ top_6,limpkin_svd,global_route,,,,2813,,,,30 extra iterations in 41 min; GRT-011
 top_7,limpkin_svd,cts,-0.085,,-0.058,,,,,HB delay cells allowed in hold repair: 2088 hold cells (1791 HB4); func mode estimate
 slice_12,svd_slice,global_route,,,,0,,,,flow global route without the clock nets' non-default rules: 42 extra iterations in 51.5 min; 1633348 um; no repair in the step
 slice_12,svd_slice,detail_route,,,,,33895,,,10 threads: killed for memory (46.7 GB) at 80% of the first pass; violations at that point
+slice_12,svd_slice,detail_route,,,,,,,,6 threads: stopped at 20% of the first pass at 25.3 GB to protect the top's route; the first pass needs about the whole 48 GB machine
+top_7,limpkin_svd,global_route,,,,0,,,,3 extra iterations; 2 min 59 s at 4 threads
+top_7,limpkin_svd,detail_route,,,,,0,,,4 iterations (6105 1079 735 25 0); 33 min 23 s at 4 threads; 14.8 GB; antennas 0

@@ -132,4 +132,11 @@ Detailed route
 
 The first detailed route (10 threads) was killed by the kernel for memory
 21 minutes in, at 80% of the first pass with 33,895 violations and 46.7 GB
-in use on a 48 GB machine. It was started again at 6 threads.
+in use on a 48 GB machine. At 6 threads, beside the top's detailed route
+(14.8 GB), it held 12.3 GB at 10% of the first pass and 25.3 GB at 20%, and
+was stopped there to keep the machine from running out; the first run had
+held 34.2 GB at 40% and 45.1 GB at 80%. The router's memory grows with the
+part of the first pass done, not with the threads, so the first pass of this
+slice, 165,791 nets of 153,655 placed cells, needs about the whole machine.
+The slice has no detailed route. The size that sets this is the same as the
+size check's (2.8 times the planned 48,000 cells).

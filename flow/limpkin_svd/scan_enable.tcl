@@ -32,7 +32,7 @@ proc split_by_tile {net_name tile cell} {
     }
     set name "${net_name}_tree_[string map {, _} $key]_[llength [$source getITerms]]"
     set buffer [odb::dbInst_create $block $master $name]
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
     set sum_x 0
     set sum_y 0
     foreach member $members {
