@@ -44,3 +44,4 @@ slice_12,svd_slice,detail_route,,,,,33895,,,10 threads: killed for memory (46.7 
 slice_12,svd_slice,detail_route,,,,,,,,6 threads: stopped at 20% of the first pass at 25.3 GB to protect the top's route; the first pass needs about the whole 48 GB machine
 top_7,limpkin_svd,global_route,,,,0,,,,3 extra iterations; 2 min 59 s at 4 threads
 top_7,limpkin_svd,detail_route,,,,,0,,,4 iterations (6105 1079 735 25 0); 33 min 23 s at 4 threads; 14.8 GB; antennas 0
+top_7,limpkin_svd,signoff_partial,-0.043,-0.101,-0.038,,0,3076,25451,partial sign-off on the routed top with slice tree views (estimate): func hold FF -37.7 ps; shift hold SS -180.2 ps; 960 slew pins; power and ir need the slice GDS

@@ -46,3 +46,79 @@ shift, worst hold (SS)            -168.4 ps   -168.4 ps (``u_reg_reset_sync``)
 ================================  ==========  ==========
 
 The global and detailed route of this database were started at 4 threads.
+
+Route
+-----
+
+Global route (4 threads, no repair in the step): no overflow after three
+extra iterations, 2 min 59 s. Detailed route (4 threads, 14.8 GB): 6,105,
+1,079, 735, 25 and 0 violations after passes 0 to 4, 33 min 23 s, no
+antenna violation. ``do-finish`` then wrote ``6_final.odb`` and its SPEF;
+the flow's own supply analysis of the final report gave a worst drop of
+13.0 mV on VDD and 13.9 mV on VSS (its default sources, not the bumps).
+The flow's final netlist was refused by Yosys at sign-off, because the
+scan-enable tree named each buffer like its net (``net600_tree_*``), and
+those 32 nets had no parasitics. The final report now renames such
+instances, and ``scan_enable.tcl`` no longer makes them. No GDS was written:
+the slice has none yet.
+
+Partial sign-off
+----------------
+
+``signoff run signoff/limpkin_svd.toml --only placement,macros,grid,routing,
+antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,
+exceptions -j 8 --out build/so_top_route7b`` on that database, with the
+views of slice run 12's tree (estimates for every path into a slice; paths
+through the SRAMs rest on their typical view). SIGNOFF FAIL, a partial run:
+
+=============  =======  ===============================================
+check          verdict  figure
+=============  =======  ===============================================
+placement      PASS     25,451 placed cells, taps within 12.4 um
+macros         PASS
+grid           PASS     both supplies fed and in one piece
+routing        PASS     0 opens, 0 shorts, 0 rule violations, 563,921 um
+parasitics     PASS     (failed before the rename: 32 nets)
+corners, sdc,  PASS
+constrained,
+exceptions
+slack          FAIL     see below
+clocks         FAIL     port skew 62.6 ps at SS (at most 62.5 ps, one
+                        register, ``u_intake.row_accepted``); clock slew
+                        134.0 ps at TT at ``u_fab_reset_sync.stage1_n``
+                        (25 pins over 50 ps)
+electrical     FAIL     slew: 960 pins over 100 ps at SS, worst 1.007 ns
+                        at ``wire12689/A`` (a repeater of the flow's
+                        repair before the tree); the step after the global
+                        route repairs nothing
+power, ir      ERROR    the slice view has no GDS yet
+antenna        N/A      the kit has no antenna rules
+=============  =======  ===============================================
+
+========================  ==========  ==========  =====================================
+slack                     WNS         TNS         worst path
+========================  ==========  ==========  =====================================
+func setup, SS            -42.7 ps    -101.2 ps   ``u_regs.vecs_out[30]`` to
+                                                  ``u_regs.s_axi_rdata[30]`` (clk_core
+                                                  to clk_reg)
+func output setup, SS     -18.5 ps    -18.5 ps    ``scan_out[33]``
+func hold, SS             +6.9 ps     0
+func hold, TT             -9.3 ps     -16.3 ps    ``scan_in[15]`` to ``u_slice1/scan_in[7]``
+func hold, FF             -37.7 ps    -190.8 ps   same, 16 endpoints
+shift setup, SS           +2,762 ps   0
+shift hold, SS            -180.2 ps   -362.9 ps   ``rst_reg_n`` to
+                                                  ``u_reg_reset_sync.stage1_n``
+shift hold, FF            -100.6 ps   -390.5 ps   same, 19 endpoints
+========================  ==========  ==========  =====================================
+
+Clock trunks
+------------
+
+``scripts/clock_tree.tcl`` on the routed top (routed wires, the top's SPEF,
+the slice tree's views): 88.5% of the 4,628 um of trunk wire on M6 and M7
+(at least 95%, FAIL), with 532 um of trunk wire on M2 to M5, where the
+trunk's buffers reach their pins. Mean latency at SS: clk_core 1,000.4 ps,
+clk_reg 972.9 ps, clk_fab 653.3 ps. The script's clk_core spread (604.5 ps at
+SS) counts the slices' clock pins, which the trunk feeds about 550 ps ahead
+of the top's registers by design; the sign-off clock check gives 103.8 ps of
+skew among the top's own registers.
