@@ -214,6 +214,9 @@ clock_tree      slice after the tree and global routing,    93.4% of 26,761 um o
 clock_tree      top after the tree and global routing,      23.1% of 5,670 um of trunk wire on M6    FAIL
                 guides, placement estimate                  and M7, most of it on M4 and M5
 clock_tree      slice after the tree, not routed            no wires or guides                       FAIL
+clock_tree      routed top, run 7 (routed wires, its SPEF,  88.5% of 4,628 um of trunk wire on M6    FAIL
+                slice tree views)                           and M7; clk_core mean latency 1,000.4 ps
+                                                            at SS
 flat_timing     both levels after the tree, dry run,        99.40% of nets annotated, setup -8.6 ns  FAIL
                 both modes at three corners                 and hold -9.9 ns on clk_core at SS,
                                                             shift hold -98 ps on clk_fab at SS

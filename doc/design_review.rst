@@ -158,7 +158,11 @@ Findings
        ``runs/top_3.rst``). The bus meets timing (clk_fab +267.6 ps at SS in
        func mode, an estimate on the slice's views), but it uses 96% of the
        kept M4 tracks at the channel's west cut. Moving it to M6 cost 315 ps
-       (``runs/top_2.rst``). Still open.
+       (``runs/top_2.rst``). Top run 7 routed with no global-route overflow
+       and no detailed-route violation, and its partial sign-off run gave
+       clk_fab no setup or hold miss (``runs/top_7.rst``, on the slice tree's
+       views). Still open: the channel's M4 share has not been measured on
+       the routed top.
    * - R10
      - With ``scan_en`` held at 1 in the flow's SDC, the timer passes no
        clock through the clock gates, so the gated slot registers are not
@@ -166,8 +170,11 @@ Findings
      - minor
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free. Only the
        sign-off modes set them by case analysis.
-     - Planned: sign-off run in mode ``shift``, hold at FF, in the first
-       full pass.
+     - Run: partial sign-off of the routed top in mode ``shift``
+       (``runs/top_7.rst``): the top's gated registers are timed, and the
+       only shift hold misses are at the reset synchronizers' first stages,
+       which the tester drives as data (-100.6 ps at FF, -180.2 ps at SS).
+       The slice's shift run waits for its detailed route. Still open.
    * - R11
      - A burst of one row a cycle was counted at half rate in ``clk_reg``,
        and a command pulse of one ``clk_reg`` cycle acted twice in
@@ -189,8 +196,14 @@ Findings
        OpenSTA charges an early and late source latency to paths inside
        ``clk_reg`` too (measured on the placed top, reset synchronizer hold
        at -52 ps).
-     - Planned: sign-off ``func`` hold at FF with the window in the SDC, in
-       the first full pass.
+     - Run: partial sign-off of the routed top, ``func`` at FF with the
+       window in the SDC (``runs/top_7.rst``, slice tree views): the worst
+       hold in the ``clk_reg`` path group is +9.4 ps; the func hold misses
+       all end in a slice, at scan inputs (-37.7 ps) and one configuration
+       register into ``u_slice2`` (-10.8 ps). The worst func setup path
+       crosses from ``clk_core`` into ``clk_reg`` (-42.7 ps at SS), after the
+       tree delays the register clock to the core clock's latency. Still
+       open until the full run.
    * - R13
      - A slot lost one turn at each change of entry (write-back, then load),
        which gave 57 turns an entry and 1,824 cycles a refresh.

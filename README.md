@@ -54,7 +54,11 @@ slice's views are estimates.
 | slice after the tree | setup and hold met | setup -13.3 ps, hold -95.6 ps at FF, skew 380.6 ps | runs/slice_12.rst |
 | top after the tree, func | setup and hold met | setup -85.3 ps (`scan_out[33]`), hold -58.3 ps at FF (`u_slice0/scan_in[7]`), clk_reg -10.9 ps (estimates) | runs/top_7.rst |
 | top global route | no overflow | none after 3 extra iterations (run 6 with buffers only for hold: 2,813 after 30) | runs/top_7.rst |
-| routing, GDS, IR drop, DRC, LVS, full sign-off | requirements | not run | |
+| top route | no violations | 0 after 4 detailed-route passes, 563,921 um, no opens or shorts | runs/top_7.rst |
+| top, routed, func (partial sign-off) | setup and hold met at every corner | setup -42.7 ps at SS (TNS -101.2 ps), hold -37.7 ps at FF (TNS -190.8 ps) (estimates) | runs/top_7.rst |
+| top, routed, shift (partial sign-off) | hold met | -180.2 ps at SS, -100.6 ps at FF, reset synchronizers' first stages | runs/top_7.rst |
+| top clock trunk on M6 and M7 | at least 95% | 88.5% | runs/top_7.rst |
+| slice detailed route, GDS of both levels, IR drop, DRC, LVS, full sign-off | requirements | not run: the slice's first routing pass needs about the whole 48 GB machine | runs/slice_12.rst |
 
 ## What is open
 
