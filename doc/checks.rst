@@ -193,8 +193,8 @@ SLVT).
 What has been run
 -----------------
 
-The routed databases do not exist yet, so each check was run on the latest
-database of its level, and some of the figures below are estimates. The
+Only the top has a routed database (run 7), so each check was run on the
+latest database of its level, and some of the figures below are estimates. The
 trees were built for these runs from the placed levels with the flow's own
 settings, without the repair after the tree. The routed-wire path of the
 clock check was tried on the flow's routed ``gcd`` example, where it failed

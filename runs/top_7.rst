@@ -122,3 +122,10 @@ clk_reg 972.9 ps, clk_fab 653.3 ps. The script's clk_core spread (604.5 ps at
 SS) counts the slices' clock pins, which the trunk feeds about 550 ps ahead
 of the top's registers by design; the sign-off clock check gives 103.8 ps of
 skew among the top's own registers.
+
+.. image:: img/limpkin_svd_route.png
+
+The routed top (``flow/limpkin_svd/picture.py`` on ``6_final.odb``): the
+four slices, the intake (orange) between its two SRAMs at the column's north
+end, where run 6 overflowed, the fabric stages (red) in the channel, the
+register block (violet) and the collector (green).
