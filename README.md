@@ -13,10 +13,10 @@ and the top `limpkin_svd`, with 22 `fakeram_256x128` SRAMs.
 
 The picture is the top after placement on the slice's placed views
 (runs/top_3.rst). Both levels are placed and meet the placement target at SS,
-and both have a clock tree and a global route without overflow. The block is
-not signed off: the slice's detailed route has not been completed, so
-neither level has a GDS with its slices, and the full sign-off run of each
-level is still to come.
+both have a clock tree and a global route without overflow, and the top is
+routed on the slice tree's views. The block is not signed off: the slice's
+detailed route has not been completed, so neither level has a GDS with its
+slices, and the full sign-off run of each level is still to come.
 
 The design is described in `doc/`: the specification (`doc/specification.rst`),
 the ports and registers (`doc/interface.rst`), the floorplan and clocking
@@ -75,13 +75,16 @@ slice's views are estimates.
   routing is not repaired. The slice's tree still misses hold by 95.6 ps at
   FF and its skew is 380.6 ps (runs/slice_12.rst); a scripted repair on the
   routed database is still to be written.
-- The top's tree now feeds the slices' clock pins on a trunk of their own
-  and delays the top's registers by one chain on the clock input
-  (runs/top_6.rst). Left after the tree (estimates on the slice tree's
-  views): func setup -85.3 ps at `scan_out[33]` against its port budget, FF
-  hold -58.3 ps at `u_slice0/scan_in[7]`, and in shift mode hold at the
-  reset synchronizers' first stages down to -168.4 ps, which the flow does
-  not repair because its constraints hold no mode (runs/top_7.rst).
+- The top is routed (run 7: no overflow, no detailed-route violation) on
+  the views of the slice's tree, and a partial sign-off run of it fails
+  slack, clocks and electrical: func setup -42.7 ps at SS from clk_core into
+  clk_reg, func hold -37.7 ps at FF on scan inputs into the slices, shift
+  hold -180.2 ps at the reset synchronizers' first stages (the flow's
+  constraints hold no mode, so the flow does not repair it), port skew
+  62.6 ps against 62.5 ps, and 960 pins over the slew limit that no repair
+  after the global route has fixed. Power and IR drop wait for the slice's
+  GDS. Its clock trunk has 88.5% of its wire on M6 and M7 against 95%
+  (runs/top_7.rst).
 - The slice is 2.8 times the 48,000-cell ceiling. The CORDIC add-subtract
   logic alone takes about 72,000 cells at this clock (runs/slice_area.rst),
   and the planned size in the specification is corrected to the measured
