@@ -129,3 +129,12 @@ The routed top (``flow/limpkin_svd/picture.py`` on ``6_final.odb``): the
 four slices, the intake (orange) between its two SRAMs at the column's north
 end, where run 6 overflowed, the fabric stages (red) in the channel, the
 register block (violet) and the collector (green).
+
+Project checks on the routed top
+--------------------------------
+
+``scripts/vt_share.py`` on ``6_final.v``: 25,451 cells, LVT 59.9%, RVT
+24.5%, SLVT 15.6% (at most 25%, PASS). ``scripts/utilization.py`` on
+``6_final.odb``: standard cells 3,399.2 um2, 11.2% of the core outside the
+macros, 88.5% with the slices and SRAMs (no target at the top). The reset,
+flat-timing and slice-level checks wait for the routed slice.
