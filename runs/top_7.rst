@@ -138,3 +138,21 @@ Project checks on the routed top
 ``6_final.odb``: standard cells 3,399.2 um2, 11.2% of the core outside the
 macros, 88.5% with the slices and SRAMs (no target at the top). The reset,
 flat-timing and slice-level checks wait for the routed slice.
+
+ECO on the routed top
+---------------------
+
+``flow/limpkin_svd/eco.tcl`` (``make top-eco``) starts from a copy of the
+routed ``6_final.odb``, takes the fillers out, puts HB4 delay cells ahead of
+the D pins of the three reset synchronizers' first stages
+(``insert_buffer -load_pins``), legalizes the new cells with every other
+cell locked, destroys the wires of the nets it cut, and routes them again
+(incremental global route, detailed route: 0 violations, about 10 minutes
+at 4 threads, most of it the router's first pass over the whole die), then
+fills and writes ``6_1_fill.odb`` for the final report.
+
+The first round (7a: two, one and one cells) took shift hold at SS from
+-180.2 ps (TNS -362.9 ps) to -16.1 ps (TNS -20.2 ps), and at FF the worst
+shift hold is now the scan inputs into the slices (-37.7 ps, as in func).
+Func slack did not change. The committed script has three, two and two
+cells (7b).

@@ -129,6 +129,7 @@ floorplan check on the placed slice, and the SLVT check on a netlist that must f
 | `make top-modes`, `make top-report`, `make top-picture` | the placed top's slack in the func and shift modes, its global route and fabric channel, and the picture above |
 | `make signoff-early` | constraints and taps before routing, both levels |
 | `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets on the placed slice and top |
+| `make top-eco` | the scripted ECO on the routed top (`flow/limpkin_svd/eco.tcl`), with its final report; its database gives the top's final views |
 | `make signoff` | every level to GDS (slice, its views and GDS from the routed database, top), a whole sign-off run of each and the project's checks, with each step's time; not yet run through |
 | `make checks` | the project's own checks on the final databases: reset, clock trees, flat timing, utilization, SLVT share |
 | `make handoff` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order); they need a routed top, which does not exist yet |
