@@ -22,6 +22,8 @@ TOP_WORK := build/limpkin_svd
 SLICE_VARIANT ?= base
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/svd_slice/$(SLICE_VARIANT)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/limpkin_svd/base
+# The top's ECO on its routed database writes the final views of the top
+TOP_FINAL := $(TOP_WORK)/results/asap7/limpkin_svd/eco
 SLICE_VIEWS := $(SLICE_WORK)/views
 TOP_VIEWS := build/handoff
 
@@ -283,29 +285,29 @@ STA ?= sta
 .PHONY: checks check-reset-x check-clock-tree check-flat-timing check-utilization
 checks: check-reset-x check-clock-tree check-flat-timing check-utilization check-vt
 
-check-reset-x: $(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.odb
-	$(PYTHON) scripts/reset_x.py --top-netlist $(TOP_RESULTS)/6_final.v --slice-netlist $(SLICE_RESULTS)/6_final.v
+check-reset-x: $(TOP_FINAL)/6_final.odb $(SLICE_RESULTS)/6_final.odb
+	$(PYTHON) scripts/reset_x.py --top-netlist $(TOP_FINAL)/6_final.v --slice-netlist $(SLICE_RESULTS)/6_final.v
 
-check-clock-tree: $(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.odb
+check-clock-tree: $(TOP_FINAL)/6_final.odb $(SLICE_RESULTS)/6_final.odb
 	CLOCK_TREE_DATABASE=$(SLICE_RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(SLICE_RESULTS)/6_final.spef \
 	CLOCK_TREE_SDC=constraints/svd_slice.sdc CLOCK_TREE_LAYERS="M4 M5" CLOCK_TREE_THREADS=$(THREADS) \
 	$(OPENROAD) -no_splash -exit scripts/clock_tree.tcl
-	CLOCK_TREE_DATABASE=$(TOP_RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(TOP_RESULTS)/6_final.spef \
+	CLOCK_TREE_DATABASE=$(TOP_FINAL)/6_final.odb CLOCK_TREE_SPEF=$(TOP_FINAL)/6_final.spef \
 	CLOCK_TREE_SDC=constraints/limpkin_svd.sdc CLOCK_TREE_LAYERS="M6 M7" CLOCK_TREE_VIEWS=$(SLICE_VIEWS) \
 	CLOCK_TREE_THREADS=$(THREADS) $(OPENROAD) -no_splash -exit scripts/clock_tree.tcl
 
-check-flat-timing: $(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.odb
-	FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v \
-	FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef FLAT_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+check-flat-timing: $(TOP_FINAL)/6_final.odb $(SLICE_RESULTS)/6_final.odb
+	FLAT_TOP_NETLIST=$(TOP_FINAL)/6_final.v FLAT_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v \
+	FLAT_TOP_SPEF=$(TOP_FINAL)/6_final.spef FLAT_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
 	$(STA) -no_splash -exit scripts/flat_timing.tcl
 
 check-utilization:
 	$(OPENROAD) -python -no_splash -exit scripts/utilization.py --level svd_slice --database $(SLICE_RESULTS)/2_floorplan.odb
-	$(OPENROAD) -python -no_splash -exit scripts/utilization.py --level limpkin_svd --database $(TOP_RESULTS)/6_final.odb
+	$(OPENROAD) -python -no_splash -exit scripts/utilization.py --level limpkin_svd --database $(TOP_FINAL)/6_final.odb
 
 # SLVT share of each level's final netlist
 .PHONY: check-vt check-vt-test
-check-vt: $(SLICE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+check-vt: $(SLICE_RESULTS)/6_final.v $(TOP_FINAL)/6_final.v
 	$(PYTHON) scripts/vt_share.py $^
 
 # The check must fail on a netlist with too many SLVT cells
@@ -329,7 +331,16 @@ slice-final-views:
 top-final: top-detail-place
 	$(call orfs,limpkin_svd) do-cts do-grt do-route do-finish do-gds
 
-SIGNOFF_STEPS := slice-final slice-final-views top-final signoff-slice signoff-top \
+# The ECO of flow/limpkin_svd/eco.tcl starts from a copy of the routed top,
+# and its GDS and final report are the top's final views.
+.PHONY: top-eco
+top-eco:
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/
+	$(call orfs,limpkin_svd) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/limpkin_svd/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(call orfs,limpkin_svd) FLOW_VARIANT=eco do-6_report do-gds
+
+SIGNOFF_STEPS := slice-final slice-final-views top-final top-eco signoff-slice signoff-top \
 	check-floorplan check-floorplan-top scan-top checks
 
 .PHONY: signoff-slice signoff-top
@@ -337,7 +348,7 @@ signoff-slice:
 	$(SIGNOFF) run signoff/svd_slice.toml -D results=$(SLICE_RESULTS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/limpkin_svd.toml
+	$(SIGNOFF) run signoff/limpkin_svd.toml -D results=$(TOP_FINAL)
 
 signoff:
 	@failed=""; times=""; \
@@ -355,20 +366,20 @@ signoff:
 .PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
 handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
 
-handoff-gds: $(TOP_RESULTS)/6_final.gds
+handoff-gds: $(TOP_FINAL)/6_final.gds
 	@mkdir -p $(TOP_VIEWS)
 	cp $< $(TOP_VIEWS)/limpkin_svd.gds
 
-handoff-lef handoff-lib: $(TOP_RESULTS)/6_final.odb
+handoff-lef handoff-lib: $(TOP_FINAL)/6_final.odb
 	@mkdir -p $(TOP_VIEWS)
 	$(call orfs,limpkin_svd) do-generate_abstract
 	cp $(TOP_RESULTS)/limpkin_svd.lef $(TOP_RESULTS)/limpkin_svd*.lib $(TOP_VIEWS)/
 
-handoff-netlist: $(TOP_RESULTS)/6_final.v
+handoff-netlist: $(TOP_FINAL)/6_final.v
 	@mkdir -p $(TOP_VIEWS)
 	cp $< $(TOP_VIEWS)/limpkin_svd.v
 
-handoff-spef: $(TOP_RESULTS)/6_final.spef
+handoff-spef: $(TOP_FINAL)/6_final.spef
 	@mkdir -p $(TOP_VIEWS)
 	cp $< $(TOP_VIEWS)/limpkin_svd.spef
 
@@ -376,7 +387,7 @@ handoff-sdc: constraints/limpkin_svd.sdc
 	@mkdir -p $(TOP_VIEWS)
 	cp $< $(TOP_VIEWS)/limpkin_svd.sdc
 
-handoff-pins: $(TOP_RESULTS)/6_final.odb
+handoff-pins: $(TOP_FINAL)/6_final.odb
 	@mkdir -p $(TOP_VIEWS)
 	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --level limpkin_svd --database $< --pin-order $(TOP_VIEWS)/limpkin_svd_pins.csv
 

@@ -45,3 +45,4 @@ slice_12,svd_slice,detail_route,,,,,,,,6 threads: stopped at 20% of the first pa
 top_7,limpkin_svd,global_route,,,,0,,,,3 extra iterations; 2 min 59 s at 4 threads
 top_7,limpkin_svd,detail_route,,,,,0,,,4 iterations (6105 1079 735 25 0); 33 min 23 s at 4 threads; 14.8 GB; antennas 0
 top_7,limpkin_svd,signoff_partial,-0.043,-0.101,-0.038,,0,3076,25451,partial sign-off on the routed top with slice tree views (estimate): func hold FF -37.7 ps; shift hold SS -180.2 ps; 960 slew pins; power and ir need the slice GDS
+top_7,limpkin_svd,eco,-0.043,-0.101,-0.038,,0,,,eco.tcl: 7 HB4 ahead of the reset synchronizers' first stages; shift hold met at SS; hold misses left only at scan inputs into the slices (estimate on slice tree views)

@@ -156,3 +156,10 @@ The first round (7a: two, one and one cells) took shift hold at SS from
 shift hold is now the scan inputs into the slices (-37.7 ps, as in func).
 Func slack did not change. The committed script has three, two and two
 cells (7b).
+
+The second round (7b, the committed script: three, two and two cells),
+partial sign-off ``--out build/so_top_eco``: shift hold at SS passes; the
+only hold misses left in either mode are the scan inputs into the slices
+(-37.7 ps at FF, TNS -190.8 ps, 16 endpoints; -9.3 ps at TT). Func setup
+-42.7 ps at SS (TNS -101.1 ps) and output setup -18.5 ps are unchanged, and
+routing still passes with no opens, shorts or rule violations.

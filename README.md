@@ -56,7 +56,7 @@ slice's views are estimates.
 | top global route | no overflow | none after 3 extra iterations (run 6 with buffers only for hold: 2,813 after 30) | runs/top_7.rst |
 | top route | no violations | 0 after 4 detailed-route passes, 563,921 um, no opens or shorts | runs/top_7.rst |
 | top, routed, func (partial sign-off) | setup and hold met at every corner | setup -42.7 ps at SS (TNS -101.2 ps), hold -37.7 ps at FF (TNS -190.8 ps) (estimates) | runs/top_7.rst |
-| top, routed, shift (partial sign-off) | hold met | -180.2 ps at SS, -100.6 ps at FF, reset synchronizers' first stages | runs/top_7.rst |
+| top, routed, shift (partial sign-off) | hold met | after the ECO: -37.7 ps at FF on scan inputs into the slices only (before: -180.2 ps at SS at the reset synchronizers) | runs/top_7.rst |
 | top clock trunk on M6 and M7 | at least 95% | 88.5% | runs/top_7.rst |
 | slice detailed route, GDS of both levels, IR drop, DRC, LVS, full sign-off | requirements | not run: the slice's first routing pass needs about the whole 48 GB machine | runs/slice_12.rst |
 
@@ -78,9 +78,9 @@ slice's views are estimates.
 - The top is routed (run 7: no overflow, no detailed-route violation) on
   the views of the slice's tree, and a partial sign-off run of it fails
   slack, clocks and electrical: func setup -42.7 ps at SS from clk_core into
-  clk_reg, func hold -37.7 ps at FF on scan inputs into the slices, shift
-  hold -180.2 ps at the reset synchronizers' first stages (the flow's
-  constraints hold no mode, so the flow does not repair it), port skew
+  clk_reg, func and shift hold -37.7 ps at FF on scan inputs into the
+  slices (the shift hold at the reset synchronizers, -180.2 ps, is mended by
+  the scripted ECO, `make top-eco`), port skew
   62.6 ps against 62.5 ps, and 960 pins over the slew limit that no repair
   after the global route has fixed. Power and IR drop wait for the slice's
   GDS. Its clock trunk has 88.5% of its wire on M6 and M7 against 95%
@@ -116,7 +116,7 @@ mutant and coverage checks on both levels, the slice's flow through global
 placement with its constraint and supply gate, the scan shift simulation of
 the placed slice (and of a copy with one chain broken, which must fail),
 `signoff run --early` on both levels, the floorplan check's own tests and the
-floorplan check on the placed slice, and the SLVT check on a netlist that must fail it. In a clean clone with an empty HOME on 8 threads it took 50.9 minutes (all 14 steps passed), most of it the two mutant checks and the slice's synthesis and global placement, so it is well over the 20 minutes aimed at. Other targets:
+floorplan check on the placed slice, and the SLVT check on a netlist that must fail it. In a clean clone with an empty HOME on 8 threads it took 55.4 minutes (all 14 steps passed), most of it the two mutant checks and the slice's synthesis and global placement, so it is well over the 20 minutes aimed at. Other targets:
 
 | target | what it does |
 |---|---|
