@@ -97,10 +97,12 @@ export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/clock_ndr.tcl
 # What overflow is left after the extra iterations goes to the detailed
-# router. The step only routes: timing was repaired after the tree, and each
-# net that a repair here buffers is routed again with all the router's passes.
+# router. The step repairs slew and timing on the global route's parasitics:
+# top run 7, which only routed here, left 960 pins over the slew limit at SS
+# (worst 1.007 ns on a repeater placed before the tree) and clk_core into
+# clk_reg 42.7 ps short at sign-off.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl
