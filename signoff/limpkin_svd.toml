@@ -7,10 +7,13 @@ related_clocks = [["clk_core", "clk_reg"]]
 
 [vars]
 results = "build/limpkin_svd/results/asap7/limpkin_svd/base"
+# The synthesized netlist stays in the flow's own results when the final
+# views come from the ECO (results = the ECO's folder).
+synth_results = "build/limpkin_svd/results/asap7/limpkin_svd/base"
 slice_views = "build/svd_slice/views"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synth_results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
@@ -33,6 +36,30 @@ gds = "$slice_views/svd_slice.gds"
 lib = { slow = "$slice_views/svd_slice_slow.lib", typical = "$slice_views/svd_slice_typical.lib", fast = "$slice_views/svd_slice_fast.lib" }
 
 # Scan
+# Register-file ports that the register map leaves unread or fixed
+# (Interface specification, register file): registers are 32-bit words, so the
+# two byte-address bits are not decoded; only CONFIG bits 2:0 and 8 and
+# COMMAND bit 0 are written; every response is OKAY.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "byte-address bits below a 32-bit register, which the register map does not decode"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "write-data bits that no register field holds; a write ignores them"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "byte lanes 2 and 3 hold no writable field"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every access answers OKAY (0); the register file has no error response"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
