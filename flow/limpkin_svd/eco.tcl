@@ -16,23 +16,40 @@ set eco_pins {
 }
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] ../common/eco_repair.tcl]
 load_design 6_final.odb 6_final.sdc
-set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 
-# Open the routed database for edits
-remove_fillers
-global_route -start_incremental
-unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
+# Output ports
+# The placer left some output-port buffers 80 to 150 um from their ports
+# (top run 8: scan_out[30] at 0.470 ns of slew at SS, 583 pins over the
+# limit), and repair_design does not buffer a port's own net. Those more
+# than 25 um away move to their ports.
+eco_open 25
 
-set touched {}
+# Slew on the placement's estimates, which follow the moved buffers, with
+# buffers only: with the HB cells free, repair_design put an HB1 on a
+# row_ready path (top run 8, -182.6 ps at SS).
+estimate_parasitics -placement
+repair_design -verbose
+eco_release [eco_changed]
+
+# Setup and hold on the routed parasitics. Nets that the steps above made or
+# changed keep the placement's estimate.
+read_spef $::env(RESULTS_DIR)/6_final.spef
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+
+# Hold, with the HB delay cells
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set index 0
 foreach {pin_name count} $eco_pins {
   set pin [get_pins $pin_name]
   if {$pin eq ""} {
     error "eco: no pin $pin_name"
   }
-  set net [get_nets -of_objects $pin]
-  lappend touched [get_full_name $net]
   for {set k 0} {$k < $count} {incr k} {
     insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin \
       -buffer_name eco_hold_$index -net_name eco_hold_net_$index
@@ -40,33 +57,14 @@ foreach {pin_name count} $eco_pins {
   }
   puts "eco: $count HB4 ahead of $pin_name"
 }
+# The new nets have no parasitics until they are routed, so the round is
+# judged again at sign-off.
+repair_timing -hold -hold_margin 0.005 -verbose
 
-# Legalize the new cells only
-set locked {}
-foreach inst [$block getInsts] {
-  if {![string match eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Route the touched nets again
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+set changed [eco_changed]
+eco_place $changed
+eco_route $changed $::env(REPORTS_DIR)/eco_route_drc.rpt
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-puts "eco: $index delay cells, [llength $touched] nets routed again"
+puts "eco: $index delay cells at the reset synchronizers"
