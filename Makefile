@@ -234,6 +234,16 @@ scan-top: $(TOP_RESULTS)/3_place.odb scan-slice
 	  --macro svd_slice $(SLICE_RESULTS)/scan_chains.txt build/scan/svd_slice/svd_slice.v \
 	  --work build/scan/limpkin_svd --threads $(THREADS)
 
+# The same on the final netlists: the routed slice alone, and the top's ECO
+# database with the routed slice's netlist behind each slice's chains.
+.PHONY: scan-final
+scan-final: $(SLICE_RESULTS)/6_final.odb $(TOP_FINAL)/6_final.odb
+	$(SCAN_SHIFT) --odb $(SLICE_RESULTS)/6_final.odb --top svd_slice --chains $(SLICE_RESULTS)/scan_chains.txt \
+	  --work build/scan/svd_slice_final --threads $(THREADS)
+	$(SCAN_SHIFT) --odb $(TOP_FINAL)/6_final.odb --top limpkin_svd --chains $(TOP_RESULTS)/scan_chains.txt \
+	  --macro svd_slice $(SLICE_RESULTS)/scan_chains.txt build/scan/svd_slice_final/svd_slice.v \
+	  --work build/scan/limpkin_svd_final --threads $(THREADS)
+
 # Placement report
 # Slack by clock after placement and after global routing, the router's
 # congestion report and the fabric channel's track use.
@@ -336,12 +346,12 @@ top-final: top-detail-place
 .PHONY: top-eco
 top-eco:
 	mkdir -p $(TOP_FINAL)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/
 	$(call orfs,limpkin_svd) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/limpkin_svd/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(call orfs,limpkin_svd) FLOW_VARIANT=eco do-6_report do-gds
 
 SIGNOFF_STEPS := slice-final slice-final-views top-final top-eco signoff-slice signoff-top \
-	check-floorplan check-floorplan-top scan-top checks
+	check-floorplan check-floorplan-top scan-final checks
 
 .PHONY: signoff-slice signoff-top
 signoff-slice:
