@@ -130,7 +130,9 @@ Findings
        route of run 12 ended with no overflow after 42 extra iterations
        (M2 60.3%, M3 54.2%, M4 47.3%, M5 27.0% of the adjusted tracks;
        ``runs/slice_12.rst``), which confirms the channel and band widths at
-       global route. The detailed route is still to come.
+       global route. The same settings, rebuilt as slice run 13, routed in
+       detail with no violation after eight passes (57,250 after the
+       first; ``runs/slice_13.rst``).
    * - R8
      - The slice estimate of 24,000 cells (4,300 um2) was smaller than its
        own flops. The 12 slots, the CORDIC pipelines and the channel
@@ -161,8 +163,9 @@ Findings
        (``runs/top_2.rst``). Top run 7 routed with no global-route overflow
        and no detailed-route violation, and its partial sign-off run gave
        clk_fab no setup or hold miss (``runs/top_7.rst``, on the slice tree's
-       views). Still open: the channel's M4 share has not been measured on
-       the routed top.
+       views); so did the whole run of top run 8 (``runs/top_8.rst``).
+       Still open: the channel's M4 share has not been measured on the
+       routed top.
    * - R10
      - With ``scan_en`` held at 1 in the flow's SDC, the timer passes no
        clock through the clock gates, so the gated slot registers are not
@@ -174,7 +177,10 @@ Findings
        (``runs/top_7.rst``): the top's gated registers are timed, and the
        only shift hold misses are at the reset synchronizers' first stages,
        which the tester drives as data (-100.6 ps at FF, -180.2 ps at SS).
-       The slice's shift run waits for its detailed route. Still open.
+       With the scripted ECO's delay cells there, the whole sign-off run of
+       top run 8 meets shift hold at every corner (+8.5 ps at FF, slice tree
+       views, ``runs/top_8.rst``). The slice's own shift run is still to
+       come.
    * - R11
      - A burst of one row a cycle was counted at half rate in ``clk_reg``,
        and a command pulse of one ``clk_reg`` cycle acted twice in
@@ -202,8 +208,10 @@ Findings
        all end in a slice, at scan inputs (-37.7 ps) and one configuration
        register into ``u_slice2`` (-10.8 ps). The worst func setup path
        crosses from ``clk_core`` into ``clk_reg`` (-42.7 ps at SS), after the
-       tree delays the register clock to the core clock's latency. Still
-       open until the full run.
+       tree delays the register clock to the core clock's latency. In the
+       whole run of top run 8 (``runs/top_8.rst``) every hold item is met
+       (+8.5 ps at FF, +19.9 ps at SS) and no setup path between the two
+       clocks misses; the setup misses left are inside clk_core.
    * - R13
      - A slot lost one turn at each change of entry (write-back, then load),
        which gave 57 turns an entry and 1,824 cycles a refresh.

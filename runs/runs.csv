@@ -46,3 +46,14 @@ top_7,limpkin_svd,global_route,,,,0,,,,3 extra iterations; 2 min 59 s at 4 threa
 top_7,limpkin_svd,detail_route,,,,,0,,,4 iterations (6105 1079 735 25 0); 33 min 23 s at 4 threads; 14.8 GB; antennas 0
 top_7,limpkin_svd,signoff_partial,-0.043,-0.101,-0.038,,0,3076,25451,partial sign-off on the routed top with slice tree views (estimate): func hold FF -37.7 ps; shift hold SS -180.2 ps; 960 slew pins; power and ir need the slice GDS
 top_7,limpkin_svd,eco,-0.043,-0.101,-0.038,,0,,,eco.tcl: 7 HB4 ahead of the reset synchronizers' first stages; shift hold met at SS; hold misses left only at scan inputs into the slices (estimate on slice tree views)
+top_8,limpkin_svd,global_route,,,,0,,,,repair inside the step: 430 slew nets (114 buffers); 6 setup endpoints; scan-input hold -23.9 ps repaired; 4 min 59 s
+top_8,limpkin_svd,detail_route,,,,,0,,,6 passes (5907 1272 862 46 3 3 0); 30 min 30 s at 4 threads; 15.3 GB
+top_8,limpkin_svd,eco,-0.183,-1.149,,,0,,,first round (HB cells free in repair_design): HB1 on a row_ready path; 583 slew pins at SS (sign-off timing and layout checks)
+top_8,limpkin_svd,eco,,,,,0,,,port buffers moved (364); 793 slew buffers; 18 hold cells; 1688 nets routed again; 36 min 34 s
+top_8,limpkin_svd,signoff,-0.063,-0.170,0.009,,0,3215,26613,whole run on the ECO database with slice tree views (estimate): FAIL; slack clocks electrical fail; power ir drc lvs levels wait for the slice GDS
+slice_13,svd_slice,place_repaired,0.003,0.00,0.000,,,,,run 12 rebuilt from an empty build: identical placement figures
+slice_13,svd_slice,cts,,,,,,,,536 hold buffers (RSZ-0064); 8 threads
+slice_13,svd_slice,global_route,,,,0,,,,1635355 um; 65.6 min at 8 threads
+slice_13,svd_slice,detail_route,,,,,0,,,8 passes (57250 12911 11384 648 44 13 13 0); 2 h 53 min at 10 threads; 47.8 GB peak with swap
+slice_13,svd_slice,signoff,-2.486,-2399,-1.310,,0,,165900,whole run: FAIL; size slack electrical clocks gatesim fail; power ir lvs pass; IR 0.77%
+top_8,limpkin_svd,signoff,-0.300,-1.604,-0.179,,0,,26613,whole run on the routed slice's views and GDS: FAIL; slack macros lvs (4 shorts) clocks electrical fail; IR 1.94%

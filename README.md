@@ -12,11 +12,11 @@ and the top `limpkin_svd`, with 22 `fakeram_256x128` SRAMs.
 ![Placed top level: four slices around the centre column, fabric bus in the horizontal channel](runs/img/limpkin_svd_place.png)
 
 The picture is the top after placement on the slice's placed views
-(runs/top_3.rst). Both levels are placed and meet the placement target at SS,
-both have a clock tree and a global route without overflow, and the top is
-routed on the slice tree's views. The block is not signed off: the slice's
-detailed route has not been completed, so neither level has a GDS with its
-slices, and the full sign-off run of each level is still to come.
+(runs/top_3.rst). Both levels are routed with no detailed-route violation and
+have a GDS, and each has had a whole sign-off run (runs/slice_13.rst,
+runs/top_8.rst). The block is not signed off: both runs fail, the slice's
+timing after routing by far, and every failing item is listed in
+`signoff/pending` with its figure and cause.
 
 The design is described in `doc/`: the specification (`doc/specification.rst`),
 the ports and registers (`doc/interface.rst`), the floorplan and clocking
@@ -54,37 +54,50 @@ slice's views are estimates.
 | slice after the tree | setup and hold met | setup -13.3 ps, hold -95.6 ps at FF, skew 380.6 ps | runs/slice_12.rst |
 | top after the tree, func | setup and hold met | setup -85.3 ps (`scan_out[33]`), hold -58.3 ps at FF (`u_slice0/scan_in[7]`), clk_reg -10.9 ps (estimates) | runs/top_7.rst |
 | top global route | no overflow | none after 3 extra iterations (run 6 with buffers only for hold: 2,813 after 30) | runs/top_7.rst |
-| top route | no violations | 0 after 4 detailed-route passes, 563,921 um, no opens or shorts | runs/top_7.rst |
-| top, routed, func (partial sign-off) | setup and hold met at every corner | setup -42.7 ps at SS (TNS -101.2 ps), hold -37.7 ps at FF (TNS -190.8 ps) (estimates) | runs/top_7.rst |
-| top, routed, shift (partial sign-off) | hold met | after the ECO: -37.7 ps at FF on scan inputs into the slices only (before: -180.2 ps at SS at the reset synchronizers) | runs/top_7.rst |
-| top clock trunk on M6 and M7 | at least 95% | 88.5% | runs/top_7.rst |
-| slice detailed route, GDS of both levels, IR drop, DRC, LVS, full sign-off | requirements | not run: the slice's first routing pass needs about the whole 48 GB machine | runs/slice_12.rst |
+| slice route | no violations | 0 after 8 detailed-route passes (57,250 after the first), 1,326,934 um; 2 h 53 min at 10 threads, 47.8 GB at its peak | runs/slice_13.rst |
+| top route | no violations | 0 after 6 passes, 565,091 um; the ECO's route 0 after 6 passes | runs/top_8.rst |
+| top, whole sign-off run on the slice tree's views, func | setup and hold met at every corner | setup -63.5 ps at SS (TNS -0.170 ns, 5 endpoints), output setup -15.5 ps; hold +8.5 ps at FF (estimates on the slice tree's views) | runs/top_8.rst |
+| top, whole sign-off run on the slice tree's views, shift | setup and hold met | setup +5,388.7 ps at SS, hold +8.5 ps at FF | runs/top_8.rst |
+| top clock trunk on M6 and M7 | at least 95% | 88.5% | runs/top_8.rst |
+| slice clock trunk on M4 and M5 | at least 95% | 87.7%; clk_core latency 550.9 to 2,031.3 ps at SS | runs/slice_13.rst |
+| slice, whole sign-off run | SIGNOFF PASS | FAIL: setup -2.486 ns at SS (TNS -2,399 ns), hold -1.310 ns at SS and -1.196 ns at FF, 7,304 slew pins, size 127,490 logic cells, one random start of gate-level simulation | runs/slice_13.rst |
+| top, whole sign-off run on the routed slice's views | SIGNOFF PASS | FAIL: setup -299.7 ps at SS (TNS -1.604 ns), hold -178.7 ps at FF on scan inputs, 4 LVS shorts over the slices' edges, LEF of the slice changed | runs/top_8.rst |
+| static IR drop | slice 1.0%, top 2.0% | slice 0.77%, top 1.94% (VDD, SRAMs at 3.5 mW) | runs/slice_13.rst, runs/top_8.rst |
+| SLVT share, final netlists | <= 25% | slice 14.3% of 165,900 cells, top 15.1% of 26,613 | runs/slice_13.rst, runs/top_8.rst |
 
 ## What is open
 
-- The slice's detailed route has not been completed. Its global route with
-  the tree has no overflow after 42 extra iterations (runs/slice_12.rst), once
-  the tree's non-default rules are taken off the clock nets. The first
-  detailed route, at 10 threads, ran out of the machine's 48 GB in its first
-  pass (46.7 GB); at 6 threads the first pass takes over an hour. Without it
-  there is no slice GDS, no views from a routed slice, no top GDS, no full
-  sign-off run on either level and no run of the project's checks on final
-  netlists (`make checks`). RTL freeze is not declared.
-- The repair that the flow runs inside the global-route step stalled at the
-  slice, so the step only routes (SKIP_INCREMENTAL_REPAIR) and timing after
-  routing is not repaired. The slice's tree still misses hold by 95.6 ps at
-  FF and its skew is 380.6 ps (runs/slice_12.rst); a scripted repair on the
-  routed database is still to be written.
-- The top is routed (run 7: no overflow, no detailed-route violation) on
-  the views of the slice's tree, and a partial sign-off run of it fails
-  slack, clocks and electrical: func setup -42.7 ps at SS from clk_core into
-  clk_reg, func and shift hold -37.7 ps at FF on scan inputs into the
-  slices (the shift hold at the reset synchronizers, -180.2 ps, is mended by
-  the scripted ECO, `make top-eco`), port skew
-  62.6 ps against 62.5 ps, and 960 pins over the slew limit that no repair
-  after the global route has fixed. Power and IR drop wait for the slice's
-  GDS. Its clock trunk has 88.5% of its wire on M6 and M7 against 95%
-  (runs/top_7.rst).
+- Both levels are routed with no detailed-route violation, and each has had
+  a whole sign-off run (runs/slice_13.rst, runs/top_8.rst); neither passes.
+  Every failing item stands in `signoff/pending` with its figure and cause.
+  RTL freeze is not declared: the slice's size and its utilization outside
+  the macros still miss, and fixing either changes the netlist or the
+  outline that a freeze would fix.
+- The slice's detailed route needs more than the 48 GB of memory of a team
+  machine: slice run 13 peaked at 47.8 GB at 10 threads and ran with a 48 GB
+  swap file (`runs/slice_13.rst`); it takes about three hours.
+- Slice timing after routing is not repaired. The flow's repair inside the
+  global-route step stalled at the slice (runs/slice_12.rst), so the slice
+  skips it, and no ECO has been written for the slice yet. Its clock tree
+  spreads clk_core from 550.9 to 2,031.3 ps at SS, and 87.7% of its trunk
+  wire lies on M4 and M5 against 95% (`scripts/clock_tree.tcl`).
+- The top, after its scripted ECO (`make top-eco`), met hold and missed
+  setup by 63.5 ps at SS on the views of the slice's tree. On the routed
+  slice's views it misses setup by 299.7 ps and hold by 178.7 ps at FF on
+  the scan inputs into the slices, because the slice's own timing after
+  routing is not closed. It was laid out on the tree's LEF of the slice,
+  which differs from the routed slice's, and its GDS has 4 shorts over the
+  slices' edges (sign-off's LVS): the top must be laid out again on the
+  final LEF. Clock-port slew and the clk_core port skew (64.6 ps against
+  62.5 ps) are open too, and its clock trunk has 88.5% of its wire on M6
+  and M7 against 95%.
+- `make signoff` has not been run through in one piece. Its steps ran
+  one by one from an empty build: the slice to GDS in about 5 h 50 min
+  (synthesis to placement 29 min, tree 23 min, global route 66 min,
+  detailed route 2 h 53 min, final report and GDS 12 min), the top to its
+  ECO in 1 h 27 min, the whole sign-off runs 21 min (top) and over 45 min (slice; its DRC and mutant check had not ended when this was written)
+  (slice). The scan shift of the final netlists (`make scan-final`) has not
+  run yet.
 - The slice is 2.8 times the 48,000-cell ceiling. The CORDIC add-subtract
   logic alone takes about 72,000 cells at this clock (runs/slice_area.rst),
   and the planned size in the specification is corrected to the measured
@@ -130,9 +143,17 @@ floorplan check on the placed slice, and the SLVT check on a netlist that must f
 | `make signoff-early` | constraints and taps before routing, both levels |
 | `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets on the placed slice and top |
 | `make top-eco` | the scripted ECO on the routed top (`flow/limpkin_svd/eco.tcl`), with its final report; its database gives the top's final views |
-| `make signoff` | every level to GDS (slice, its views and GDS from the routed database, top), a whole sign-off run of each and the project's checks, with each step's time; not yet run through |
+| `make signoff` | every level to GDS (slice, its views and GDS from the routed database, top), a whole sign-off run of each and the project's checks, with each step's time; its steps have run one by one, not yet in one piece |
+| `make scan-final` | scan shift through every chain of the routed slice and of the top's ECO database with the routed slice's netlist |
 | `make checks` | the project's own checks on the final databases: reset, clock trees, flat timing, utilization, SLVT share |
 | `make handoff` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order); they need a routed top, which does not exist yet |
+
+The slice's detailed route needs about 48 GB at 10 threads (slice run 13
+peaked at 47.8 GB with a swap file beside the machine's 48 GB); give the
+machine swap before `make signoff`. The stages of `make slice-place` and
+`make scan-slice` follow content stamps: after running the slice through
+`make -C flow/svd_slice` alone, those targets start it again from synthesis
+and remove its placement databases.
 
 Build results go to `build/`. On a team machine make `build` a link to a
 folder under `/var/cache` by hand, so that results survive a new checkout.
