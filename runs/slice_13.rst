@@ -101,12 +101,13 @@ power        PASS
 ir           PASS     worst static drop 5.40 mV (0.77%) on VDD, against 1.0%
 lvs          PASS     metal and vias traced to the cells' pins (the kit has no
                       LVS deck)
+drc          PASS     the kit's deck on the routed slice's GDS
 ===========  =======  ==========================================================
 
-Lock, design, bench, coverage, equiv, crossings, placement, macros, grid,
-routing, parasitics and corners passed.
+Lock, design, bench, coverage, equiv, rtl, crossings, placement, macros,
+grid, routing, parasitics, corners, sdc, constrained and exceptions passed.
 
-DRC and the mutant check had not ended when this record was written (over 45 minutes into the run); their rows in ``signoff/pending`` say so.
+The mutant check had not ended when this record was written (59 minutes into the run).
 
 Causes found so far:
 

@@ -181,4 +181,4 @@ Project checks on both final netlists
   control output is unknown after the resets (8 min 23 s). PASS.
 * ``make check-vt``: slice 14.3% SLVT of 165,900 cells, top 15.1% of 26,613.
   PASS.
-* ``make check-flat-timing``: the flat run of both final netlists (four copies of the slice, 691,699 nets annotated from the two SPEF files, 99.37% of drivers) had timed func at all three corners and was timing shift when this record was written; no verdict yet.
+* ``make check-flat-timing``: the flat run of both final netlists (four copies of the slice, 691,699 nets annotated from the two SPEF files, 99.37% of drivers) timed func at all three corners and shift at SS, and was stopped by its 45-minute limit during shift at TT, so it gave no verdict: a miss. It needs more time or one corner a run.

@@ -95,9 +95,11 @@ slice's views are estimates.
   one by one from an empty build: the slice to GDS in about 5 h 50 min
   (synthesis to placement 29 min, tree 23 min, global route 66 min,
   detailed route 2 h 53 min, final report and GDS 12 min), the top to its
-  ECO in 1 h 27 min, the whole sign-off runs 21 min (top) and over 45 min (slice; its DRC and mutant check had not ended when this was written)
-  (slice). The scan shift of the final netlists (`make scan-final`) has not
-  run yet.
+  ECO in 1 h 27 min, the whole sign-off runs 21 min (top) and over an hour (slice; its mutant check had not ended when this was written)
+  (slice). On the final netlists the scan shift (`make scan-final`), the
+  four-state reset run and the SLVT check pass; the flat timing run
+  (`make check-flat-timing`) did not end within 45 minutes and gave no
+  verdict.
 - The slice is 2.8 times the 48,000-cell ceiling. The CORDIC add-subtract
   logic alone takes about 72,000 cells at this clock (runs/slice_area.rst),
   and the planned size in the specification is corrected to the measured
