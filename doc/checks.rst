@@ -19,8 +19,8 @@ script                        measures                                    target
                               insertion delay per clock and corner
 ``scripts/flat_timing.tcl``   setup and hold of the four slices and the   no negative slack,
                               top in one netlist                          99% of nets annotated
-``scripts/utilization.py``    cell area over the core area outside the    52% at the start
-                              macros                                      (slices)
+``scripts/utilization.py``    cell and macro area over the core area      52% at the start
+                                                                          (slices)
 ``scripts/vt_share.py``       SLVT cells over all logic cells of a        at most 25%
                               netlist, taps and fillers left out
 ============================  ==========================================  =====================
@@ -127,8 +127,9 @@ the slice's netlist and the top's, links the hierarchy, and reads the top's
 SDC, the top's SPEF and the slice's SPEF once for each instance
 (``read_spef -path u_slice0`` and so on). It then reports the worst and total
 negative slack of setup and hold for each clock. Every mode and corner is
-timed in a session of its own. The slow corner carries the aging derate, as
-the SDC sets it for the slow role.
+timed in a session of its own, and ``FLAT_JOBS`` sessions run side by side,
+each writing its log under ``FLAT_WORK``. The slow corner carries the aging
+derate, as the SDC sets it for the slow role.
 
 Setup is judged at the slow corner and hold at the slow and fast corners. The
 typical corner is reported only. A session fails when the SPEFs leave more
@@ -149,6 +150,8 @@ variable                  meaning                                         defaul
 ``FLAT_ANNOTATED``        least share of annotated nets                   0.99
 ``FLAT_PARASITICS``       ``spef``, or ``placement`` for a dry run        spef
 ``FLAT_TOOL``             the timer of each session                       sta
+``FLAT_JOBS``             sessions run side by side                       3
+``FLAT_WORK``             session logs and dry-run files                  build/flat_timing
 ========================  ==============================================  ========================
 
 For sign-off::
@@ -169,15 +172,22 @@ the last lines say so.
 Utilization
 -----------
 
-``utilization.py`` divides the standard-cell area by the core area outside
-the macros. Fillers are left out. A slice must start at 52% within 2 points,
-so the check reads the slice's floorplan database. It also prints cells and
-macros together over the whole core, which is the ratio that
-`Floorplan and clocking <floorplan.html>`__ uses to size the outline. The top
-has no utilization target and is reported only::
+``utilization.py`` divides the area of the standard cells and macros by the
+core area, the ratio that sizes the slice's outline in `Floorplan and
+clocking <floorplan.html>`__ and that OpenROAD reports as the design's
+utilization. Fillers are left out. A slice must start at 52% within 2 points,
+so the check reads the slice's floorplan database. The script also prints the
+cells' share of the core outside the macros, for information. The top has no
+utilization target and is reported only::
 
    openroad -python -no_splash -exit scripts/utilization.py --level svd_slice \
      --database build/svd_slice/results/asap7/svd_slice/base/2_floorplan.odb
+
+Up to slice run 13 the script judged the cells' share outside the macros,
+which the outline's formula cannot bring to 52% because it counts the macros
+in both the area and the core. It read 45.0% on the floorplan of run 13 and
+failed. It now judges the formula's own ratio, 52.8% on the same database.
+With ``--target 0.45`` the same database fails (52.8% against 45% +- 2%).
 
 SLVT share
 ----------

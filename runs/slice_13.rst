@@ -74,6 +74,40 @@ Final report and GDS
 extraction of 1,613,120 wires. The final netlist has 165,900 cells
 (``scripts/vt_share.py``: 14.3% SLVT).
 
+Clock tree after routing
+------------------------
+
+The routed tree gives clk_core 550.9 to 2,031.3 ps of insertion delay at SS.
+The latest register's clock path (``u_entry_ram.stage_factor_data[144]``)
+spends its time in the wire of two trunk nets::
+
+   Fanout   Cap   Slew   Delay    Time
+        2  76.2   17.8    30.4   336.3 ^ clkbuf_0_clk_core_regs/Y
+        2  12.1   58.3   446.7   783.1 ^ clkbuf_1_0_0_clk_core_regs/Y
+       11 124.2   24.5    51.1   980.1 ^ clkbuf_5_15__f_clk_core_regs/Y
+       21  15.0  113.3   998.6  1978.7 ^ clkbuf_leaf_90_clk_core_regs/Y
+
+Both nets are routed far longer than their pins are apart, and partly on M2
+and M3 although the clock nets' layer range (M4 to M5) is stored in the
+database:
+
+===================================  ==========  ===========  ==================================
+net                                  pins apart  routed       layers (um)
+===================================  ==========  ===========  ==================================
+``clknet_0_clk_core_regs``           70 um       318 um       M2 27, M3 65, M4 66, M5 160
+``clknet_5_15__leaf_clk_core_regs``  127 um      460 um       M2 29, M3 119, M4 160, M5 151
+===================================  ==========  ===========  ==================================
+
+The detours are already in the global route's guides (387 and 555 um), and
+the extracted wire has 10.4 and 15.6 kOhm, about 34 Ohm per micron. The
+global route's own parasitics (``estimate_parasitics -global_routing`` on
+``5_1_grt.odb``) give the same picture before detailed routing, 2,187.7 ps
+at the SRAM ``factor_ram1``, so clock fixes can be judged at global route.
+The tree after its own step, on placement estimates, had spread 380.6 ps
+(slice run 12). The global router took 50 congestion iterations and gave
+the clock nets no preference, so they were detoured round the engine like
+any other net, on the two layers that the engine fills most.
+
 Whole sign-off run
 ------------------
 

@@ -180,33 +180,73 @@ foreach name {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF}
 
 # Sessions, one for each mode and corner
 # The SDC sets the aging derate from the corner's role, so each corner is
-# timed alone, as sign-off does.
-set results {}
-set failed 0
-foreach mode $modes {
-  foreach corner $corners {
-    puts "flat_timing: timing $mode at $corner"
-    flush stdout
-    set ::env(FLAT_MODE) $mode
-    set ::env(FLAT_CORNER) $corner
-    if {[catch {exec $tool -no_splash -exit [info script] 2>@1} output]} {
-      puts $output
-      fail "the $mode $corner session failed"
-    }
-    set found 0
-    foreach line [split $output "\n"] {
-      if {[regexp {^flat_timing: result (.*)$} $line -> fields]} {
-        lappend results $fields
-        incr found
-      } elseif {[regexp {^flat_timing: annotation} $line]} {
-        puts "  [string range $line 13 end]"
-      }
-    }
-    if {$found == 0} {
-      puts $output
-      fail "the $mode $corner session reported no clock"
+# timed alone, as sign-off does. FLAT_JOBS sessions run side by side, each
+# with its own log in the work folder.
+set jobs [setting FLAT_JOBS 3]
+
+proc stop_sessions {running} {
+  foreach session $running {
+    foreach process [pid [lindex $session 0]] {
+      catch {exec kill $process}
     }
   }
+}
+
+file mkdir $work
+set waiting {}
+foreach mode $modes {
+  foreach corner $corners {
+    lappend waiting [list $mode $corner]
+  }
+}
+set sessions $waiting
+set running {}
+set session_rows {}
+set failed 0
+while {[llength $waiting] > 0 || [llength $running] > 0} {
+  while {[llength $running] < $jobs && [llength $waiting] > 0} {
+    lassign [lindex $waiting 0] mode corner
+    set waiting [lrange $waiting 1 end]
+    set log $work/session_${mode}_$corner.log
+    set ::env(FLAT_MODE) $mode
+    set ::env(FLAT_CORNER) $corner
+    puts "flat_timing: timing $mode at $corner ($log)"
+    flush stdout
+    lappend running [list [open "|$tool -no_splash -exit [info script] >& $log" w] $mode $corner $log]
+  }
+
+  # Wait for the oldest session
+  lassign [lindex $running 0] channel mode corner log
+  set running [lrange $running 1 end]
+  set status [catch {close $channel}]
+  set handle [open $log]
+  set output [read $handle]
+  close $handle
+  if {$status} {
+    puts $output
+    stop_sessions $running
+    fail "the $mode $corner session failed"
+  }
+  set found 0
+  foreach line [split $output "\n"] {
+    if {[regexp {^flat_timing: result (.*)$} $line -> fields]} {
+      dict lappend session_rows "$mode $corner" $fields
+      incr found
+    } elseif {[regexp {^flat_timing: annotation} $line]} {
+      puts "  $mode $corner [string range $line 13 end]"
+    }
+  }
+  if {$found == 0} {
+    puts $output
+    stop_sessions $running
+    fail "the $mode $corner session reported no clock"
+  }
+  puts "flat_timing: $mode at $corner done"
+  flush stdout
+}
+set results {}
+foreach session $sessions {
+  lappend results {*}[dict get $session_rows [join $session]]
 }
 
 # Verdict

@@ -70,13 +70,15 @@ def main():
     print(f"  {'macros':28s} {macros / dbu2:12.1f} um2 ({macro_count})")
     print(f"  {'standard cells':28s} {cells / dbu2:12.1f} um2 ({cell_count})")
     print(f"  {'fillers, not counted':28s} {fillers / dbu2:12.1f} um2")
-    print(f"  {'cells and macros over core':28s} {(cells + macros) / core_area:12.1%}")
-    utilization = cells / free
+    print(f"  {'cells outside the macros':28s} {cells / free:12.1%}")
+
+    # Judge cells and macros over the core, the ratio that sizes the outline
+    utilization = (cells + macros) / core_area
     if target is None:
-        print(f"utilization: {utilization:.1%} of the core outside the macros, no target for {args.level} PASS")
+        print(f"utilization: {utilization:.1%} of the core with the macros, no target for {args.level} PASS")
         return 0
     good = abs(utilization - target) <= args.tolerance
-    print(f"utilization: {utilization:.1%} of the core outside the macros, "
+    print(f"utilization: {utilization:.1%} of the core with the macros, "
           f"target {target:.0%} +- {args.tolerance:.0%} {'PASS' if good else 'FAIL'}")
     print("UTILIZATION PASS" if good else "UTILIZATION FAIL")
     return 0 if good else 1
