@@ -916,7 +916,10 @@ module limpkin_svd_tb;
         flag_error("fab_out_valid high during the fabric reset");
     end
     if (fab_out_valid === 1'b1 && rst_fab_n && fab_sync == 2'b11) fab_flight_words.delete();
-    if (fab_out_valid === 1'b1 || (fab_word_seen && fab_in_flight(fab_out_data))) begin
+
+    // Take the held word from the output until the checks start, because a
+    // random start state can load fab_out_data before the reset has acted
+    if (fab_cycle < 5 || fab_out_valid === 1'b1 || (fab_word_seen && fab_in_flight(fab_out_data))) begin
       fab_held_word = fab_out_data;
       fab_word_seen = 1'b1;
     end
