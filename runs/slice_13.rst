@@ -130,7 +130,8 @@ electrical   FAIL     7,304 pins over the slew limit at SS (worst 3.576 ns),
                       33 over the capacitance limit (worst 126.2 fF)
 gatesim      FAIL     every test from the first random start, on the
                       synthesized and the final netlist alike; the all-ones
-                      start and the two other random starts pass
+                      start and the two other random starts pass (a bench
+                      fault, fixed since: see below)
 power        PASS
 ir           PASS     worst static drop 5.40 mV (0.77%) on VDD, against 1.0%
 lvs          PASS     metal and vias traced to the cells' pins (the kit has no
@@ -154,8 +155,11 @@ Causes found so far:
 * The detailed route detoured nets through the congested engine:
   ``net62846`` has 647 um of wire between pins 39 um apart, and its BUFx3
   driver sees 123.2 fF.
-* The gate-level miss is ``fab_out_data changed while fab_out_valid is low``
-  in the first fabric reset, in the top's RTL around the slice's netlist; the
-  top's first ECO round showed it too from another random start, while the
-  flow's routed top and its final ECO pass all 24 runs. Its cause is not
-  found yet.
+* The gate-level miss was the bench's. From a random start with both fabric
+  valid flops set, the first clk_fab edge loads a power-up word into
+  ``fab_out_data`` before the synchronized reset acts, and the fabric checker
+  took the power-up output as a delivered word. The RTL alone failed the same
+  way from 3 of 20 random starts. The checker now follows the output until
+  its checks start; the slice's gate-level check then passed on both
+  netlists (``build/so_slice_gatesim``, 24 of 25 items, the last being the
+  pending row it made obsolete).
