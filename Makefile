@@ -298,13 +298,16 @@ checks: check-reset-x check-clock-tree check-flat-timing check-utilization check
 check-reset-x: $(TOP_FINAL)/6_final.odb $(SLICE_RESULTS)/6_final.odb
 	$(PYTHON) scripts/reset_x.py --top-netlist $(TOP_FINAL)/6_final.v --slice-netlist $(SLICE_RESULTS)/6_final.v
 
+# Both levels run even when the first fails.
 check-clock-tree: $(TOP_FINAL)/6_final.odb $(SLICE_RESULTS)/6_final.odb
+	status=0; \
 	CLOCK_TREE_DATABASE=$(SLICE_RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(SLICE_RESULTS)/6_final.spef \
 	CLOCK_TREE_SDC=constraints/svd_slice.sdc CLOCK_TREE_LAYERS="M4 M5" CLOCK_TREE_THREADS=$(THREADS) \
-	$(OPENROAD) -no_splash -exit scripts/clock_tree.tcl
+	$(OPENROAD) -no_splash -exit scripts/clock_tree.tcl || status=1; \
 	CLOCK_TREE_DATABASE=$(TOP_FINAL)/6_final.odb CLOCK_TREE_SPEF=$(TOP_FINAL)/6_final.spef \
 	CLOCK_TREE_SDC=constraints/limpkin_svd.sdc CLOCK_TREE_LAYERS="M6 M7" CLOCK_TREE_VIEWS=$(SLICE_VIEWS) \
-	CLOCK_TREE_THREADS=$(THREADS) $(OPENROAD) -no_splash -exit scripts/clock_tree.tcl
+	CLOCK_TREE_THREADS=$(THREADS) $(OPENROAD) -no_splash -exit scripts/clock_tree.tcl || status=1; \
+	exit $$status
 
 check-flat-timing: $(TOP_FINAL)/6_final.odb $(SLICE_RESULTS)/6_final.odb
 	FLAT_TOP_NETLIST=$(TOP_FINAL)/6_final.v FLAT_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v \

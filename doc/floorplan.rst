@@ -180,8 +180,10 @@ all, shift   10 ns     scan clock                    scan chains
 ``clk_core`` is distributed from one spine in the centre column, which feeds
 the clock pin of each slice and the leaf buffers of the column. A slice builds
 its own tree from its clock pin. The top's registers that talk to a slice are
-balanced against the slice's insertion delay, which the top reads from the
-slice's timing view. SRAM clock pins are on the tree of the registers that
+balanced against the slice's insertion delay, the mean clock arrival at the
+slice's registers, which the slice's views give beside their Liberty files
+(``svd_slice_slow.arrival``). The slice's port budgets count from the same
+mean. SRAM clock pins are on the tree of the registers that
 drive them.
 
 ``clk_reg`` is timed as a clock related to ``clk_core``, without

@@ -79,14 +79,21 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/scripts/scan_stitch.tcl
 # RSZ-2008 on a repeater of a long net, virtual or kept, and the resize step
 # repairs those nets afterwards.
 export GPL_TIMING_DRIVEN = 0
+
+# Repair slew and capacitance to 80% of their limits
+# The extracted route ran up to 50% above the global route's estimate: 214
+# pins over the 100 ps limit at SS after the ECO of top run 8, most of them
+# between 100 and 125 ps.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PRE_RESIZE_TCL = $(TOP_DIR)/scan_enable.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/evict.tcl
 
 # Clock tree
-# The slice's views come from its database with a tree, and give its clock
-# pin's insertion delay (min_clock_tree_path and max_clock_tree_path), which
-# the tree balances the top's registers against. A view written before the
-# slice had a tree gave the whole unbuffered clock net as the pin's load.
+# The slice's views come from its database with a tree, and give the mean
+# clock arrival at its registers (svd_slice_CORNER.arrival), which the tree
+# balances the top's registers against. A view written before the slice had
+# a tree gave the whole unbuffered clock net as the pin's load.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 export CLOCK_RC_LAYER = M6
 export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl

@@ -6,6 +6,67 @@ source $common/sram_clock.tcl
 sram_clock_attach
 source $common/set_rc.tcl
 
+# Buffer clock leaves far from their driver
+# The tree drove the two flops of the fabric reset synchronizer, placed by
+# their pin at the west edge, from a buffer 112 um away in the channel. The
+# wire gave 124.9 ps of clock slew at TT against 50 ps (top run 8). A BUFx24
+# goes at the centre of the flops more than 40 um from their driver.
+set reach [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set leaf_buffers 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || ![$master isSequential]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found sx sy
+    if {abs($sx - $dx) + abs($sy - $dy) > $reach} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found sx sy
+    lappend xs $sx
+    lappend ys $sy
+  }
+  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  set name clk_leaf_reach_$leaf_buffers
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $output setSigType CLOCK
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $net
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $output
+    }
+  }
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]) - [$master getWidth] / 2)}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]) - [$master getHeight] / 2)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr leaf_buffers
+}
+puts "Top repair: $leaf_buffers clock buffers beside leaves far from their driver"
+
 # Take out the hold buffers of the placement's repair
 # Placement repairs hold against ideal clocks. Behind the tree those buffers
 # are no longer where hold needs them: on top run 5 a row input carried 12 of

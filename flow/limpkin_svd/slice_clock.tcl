@@ -12,8 +12,8 @@
 # chain of buffers on the clock input delays the whole tree, and a trunk of
 # its own, one buffer every 80 um at most, carries the clock from the input
 # to the slices' pins. The chain is as long as it takes the top's registers
-# to reach the slices' registers: the arrival at a slice pin plus the slice
-# view's late clock-tree path.
+# to reach the slices' registers: the arrival at a slice pin plus the mean
+# clock arrival at the slice's registers.
 
 proc slice_clock_detach {} {
   set block [ord::get_db_block]
@@ -54,15 +54,21 @@ proc slice_clock_buffer {master name source x y} {
   return $output
 }
 
-# Late clock-tree path of the slice view at the slow corner, in ps
+# Mean clock arrival at the slice's registers at the slow corner, in ps
+# The slice's views give it beside the Liberty. Their latest register path
+# (max_clock_tree_path) would push the top's tree to the slice's slowest
+# leaf: on top run 9 that was 1,860 ps against a mean of about 700 ps, and the
+# hold repair after the tree stopped at its buffer limit with -1,028 ps left.
 proc slice_clock_insertion {} {
-  set path [file dirname $::env(SLICE_LEF)]/svd_slice_slow.lib
+  set path [file dirname $::env(SLICE_LEF)]/svd_slice_slow.arrival
   if {![file readable $path]} {
-    error "slice_clock: no slow view $path"
+    error "slice_clock: no mean clock arrival $path"
   }
-  set text [read [open $path]]
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
-    error "slice_clock: no max_clock_tree_path in $path"
+  set handle [open $path]
+  set value [string trim [read $handle]]
+  close $handle
+  if {![string is double -strict $value]} {
+    error "slice_clock: $path holds no number"
   }
   return $value
 }
@@ -106,7 +112,12 @@ proc slice_clock_attach {} {
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
   }
   set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set trunk $root
+
+  # Start the trunk beside the input
+  # With the first trunk buffer up to 80 um out, the input's own net carried
+  # 32 fF and reached 0.281 ns of slew at SS (top run 8), and repair_design
+  # does not buffer a port's net.
+  set trunk [slice_clock_buffer $master slice_clk_trunk_0 $root [expr {$px + 2 * $dbu}] [expr {$py - 2 * $dbu}]]
   set run [expr {abs($cx - $px)}]
   set count [expr {max(1, int(ceil(double($run) / $reach)))}]
   for {set k 1} {$k <= $count} {incr k} {

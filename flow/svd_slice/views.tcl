@@ -52,6 +52,18 @@ set views [file normalize $::env(RESULTS_DIR)/../../../../views]
 file mkdir $views
 puts "Views: writing $views/svd_slice_$view_corner.lib"
 write_timing_model -scene $view_corner -library_name svd_slice_$view_corner $views/svd_slice_$view_corner.lib
+
+# Write the mean clock arrival at the registers
+# The top balances its registers that talk to a slice against this figure,
+# from which the slice's own port budgets count too. The Liberty view gives
+# only the earliest and latest register.
+if {[info exists ::clock_tree_built]} {
+  set arrival [mean_clock_arrival clk_core]
+  set handle [open $views/svd_slice_$view_corner.arrival w]
+  puts $handle [format %.1f $arrival]
+  close $handle
+  puts [format "Views: mean clock arrival %.1f ps at the registers" $arrival]
+}
 if {$view_corner eq "slow"} {
   puts "Views: writing $views/svd_slice.lef"
   write_abstract_lef -bloat_occupied_layers $views/svd_slice.lef
