@@ -292,8 +292,8 @@ ci:
 # clock-trunk share with skew and insertion delay, flat timing across the
 # hierarchy and utilization. They read the routed levels.
 STA ?= sta
-.PHONY: checks check-reset-x check-clock-tree check-flat-timing check-utilization
-checks: check-reset-x check-clock-tree check-flat-timing check-utilization check-vt
+.PHONY: checks check-reset-x check-clock-tree check-flat-timing check-utilization check-ir-top
+checks: check-reset-x check-clock-tree check-flat-timing check-utilization check-vt check-ir-top
 
 check-reset-x: $(TOP_FINAL)/6_final.odb $(SLICE_RESULTS)/6_final.odb
 	$(PYTHON) scripts/reset_x.py --top-netlist $(TOP_FINAL)/6_final.v --slice-netlist $(SLICE_RESULTS)/6_final.v
@@ -313,6 +313,11 @@ check-flat-timing: $(TOP_FINAL)/6_final.odb $(SLICE_RESULTS)/6_final.odb
 	FLAT_TOP_NETLIST=$(TOP_FINAL)/6_final.v FLAT_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v \
 	FLAT_TOP_SPEF=$(TOP_FINAL)/6_final.spef FLAT_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
 	$(STA) -no_splash -exit scripts/flat_timing.tcl
+
+# Stands in for sign-off's IR check of the top, which ties each slice's
+# current to the middle of its 175 um supply pins (doc/checks.rst)
+check-ir-top: $(TOP_FINAL)/6_final.odb
+	IR_DATABASE=$(TOP_FINAL)/6_final.odb $(OPENROAD) -no_splash -exit scripts/ir_top.tcl
 
 check-utilization:
 	$(OPENROAD) -python -no_splash -exit scripts/utilization.py --level svd_slice --database $(SLICE_RESULTS)/2_floorplan.odb
@@ -374,8 +379,7 @@ signoff:
 	[ -z "$$failed" ] || { echo "failed steps:$$failed"; exit 1; }
 
 # Hand-off views
-# These read the routed top, which does not exist yet, so they fail until
-# top-final has run.
+# These read the top's ECO database, so top-final and top-eco come first.
 .PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
 handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
 
@@ -385,8 +389,8 @@ handoff-gds: $(TOP_FINAL)/6_final.gds
 
 handoff-lef handoff-lib: $(TOP_FINAL)/6_final.odb
 	@mkdir -p $(TOP_VIEWS)
-	$(call orfs,limpkin_svd) do-generate_abstract
-	cp $(TOP_RESULTS)/limpkin_svd.lef $(TOP_RESULTS)/limpkin_svd*.lib $(TOP_VIEWS)/
+	$(call orfs,limpkin_svd) FLOW_VARIANT=eco do-generate_abstract
+	cp $(TOP_FINAL)/limpkin_svd.lef $(TOP_FINAL)/limpkin_svd*.lib $(TOP_VIEWS)/
 
 handoff-netlist: $(TOP_FINAL)/6_final.v
 	@mkdir -p $(TOP_VIEWS)
@@ -402,7 +406,7 @@ handoff-sdc: constraints/limpkin_svd.sdc
 
 handoff-pins: $(TOP_FINAL)/6_final.odb
 	@mkdir -p $(TOP_VIEWS)
-	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --level limpkin_svd --database $< --pin-order $(TOP_VIEWS)/limpkin_svd_pins.csv
+	$(OPENROAD) -python -no_splash -exit scripts/pin_order.py $< $(TOP_VIEWS)/limpkin_svd_pins.csv
 
 .PHONY: clean-top
 clean-top:

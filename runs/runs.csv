@@ -57,3 +57,11 @@ slice_13,svd_slice,global_route,,,,0,,,,1635355 um; 65.6 min at 8 threads
 slice_13,svd_slice,detail_route,,,,,0,,,8 passes (57250 12911 11384 648 44 13 13 0); 2 h 53 min at 10 threads; 47.8 GB peak with swap
 slice_13,svd_slice,signoff,-2.486,-2399,-1.310,,0,,165900,whole run: FAIL; size slack electrical clocks gatesim fail; power ir lvs pass; IR 0.77%
 top_8,limpkin_svd,signoff,-0.300,-1.604,-0.179,,0,,26613,whole run on the routed slice's views and GDS: FAIL; slack macros lvs (4 shorts) clocks electrical fail; IR 1.94%
+slice_13,svd_slice,global_route,,,,0,,,,clock latency 2187.7 ps at the latest register on the global route's parasitics: trunk nets detoured up to 4.5 times their span
+slice_13,svd_slice,signoff,-2.486,-2399,-1.310,,0,,165900,recorded whole run with the bench fixed: 23 checks pass; size slack clocks electrical open
+slice_13,svd_slice,cts,,,,,,,,CTS with -distance_between_buffers 40: the same tree as run 13 (same buffer counts); global route stopped
+top_9,limpkin_svd,cts,-0.050,,-0.040,,,,,tree balanced to the slice's mean register arrival (669.1 ps); 9 leaf buffers; 783 hold buffers; flow-mode estimate
+top_9,limpkin_svd,global_route,,,,0,,,,repair inside the step: 173 buffers for 545 slew violations; setup met; hold -39.4 ps on scan inputs
+top_9,limpkin_svd,detail_route,,,,,0,,,7 passes (7585 1644 1076 17 4 4 0); 32 min 12 s at 6 threads; 15.8 GB
+top_9,limpkin_svd,eco,,,,,0,,,364 port buffers moved; 1391 slew buffers; 40 hold cells; 5162 nets routed again; 33 min
+top_9,limpkin_svd,signoff,-0.028,-0.087,-0.027,,0,,31940,whole run on the routed slice's views: setup hold slew clocks open; macros and lvs pass; ir 8.73% in the command's model (ir_top.tcl 1.43%)

@@ -108,6 +108,12 @@ The tree after its own step, on placement estimates, had spread 380.6 ps
 the clock nets no preference, so they were detoured round the engine like
 any other net, on the two layers that the engine fills most.
 
+A tree built again from the same placement with a 40 um distance between
+buffers (``CTS_BUF_DISTANCE``, variant ``clk40``) came out the same as this
+one, with the same buffer counts at every level, so its global route was
+stopped. Setting the clock layer range again in the global route's session
+changes nothing either: on the top it gave the same guides.
+
 Whole sign-off run
 ------------------
 
