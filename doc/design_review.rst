@@ -164,8 +164,10 @@ Findings
        and no detailed-route violation, and its partial sign-off run gave
        clk_fab no setup or hold miss (``runs/top_7.rst``, on the slice tree's
        views); so did the whole run of top run 8 (``runs/top_8.rst``).
-       Still open: the channel's M4 share has not been measured on the
-       routed top.
+       On the routed top of run 9 the channel's guides use 86% of the kept
+       M4 tracks at the west cut and 71% at the east (``runs/top_9.rst``),
+       still above the 70% of the plan at the west cut, while the detailed
+       route there has no violation.
    * - R10
      - With ``scan_en`` held at 1 in the flow's SDC, the timer passes no
        clock through the clock gates, so the gated slot registers are not
@@ -179,8 +181,10 @@ Findings
        which the tester drives as data (-100.6 ps at FF, -180.2 ps at SS).
        With the scripted ECO's delay cells there, the whole sign-off run of
        top run 8 meets shift hold at every corner (+8.5 ps at FF, slice tree
-       views, ``runs/top_8.rst``). The slice's own shift run is still to
-       come.
+       views, ``runs/top_8.rst``). The slice's recorded whole run times
+       its gated registers in shift too: shift setup is met, and shift hold
+       misses by 1.3 ns for the same reason as func hold, the routed
+       clock's spread (``runs/slice_13.rst``).
    * - R11
      - A burst of one row a cycle was counted at half rate in ``clk_reg``,
        and a command pulse of one ``clk_reg`` cycle acted twice in
