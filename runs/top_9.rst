@@ -65,12 +65,17 @@ clocks       open     port skew 72.2 ps at SS against 62.5 ps at
                       1 of 2,288 pins (124.9 ps at 24 pins)
 macros, lvs  PASS     the routed slice's LEF in place (run 8: 11 LEF items and
                       4 shorts)
+drc          PASS     the kit's deck on 479 of the die's 2,394 windows, with
+                      the slice's GDS merged
+levels       open     the slice does not pass its own whole run
 ir           FAIL     61.1 mV (8.73%) on VDD, 60.9 mV on VSS, at the slices
 ===========  =======  ==========================================================
 
 Lock, design, bench, coverage, mutants, gatesim (24 of 24), size, equiv,
 rtl, structure, crossings, placement, grid, routing, parasitics, corners,
-sdc, constrained, exceptions and power passed.
+sdc, constrained, exceptions, power and goals passed. The run took 78 min
+47 s, 79 min of it the DRC deck, and wrote the top's 17 figures to
+``runs/signoff.csv`` (``--record``).
 
 The IR figure is new, not a change of the grid. Run 8's analysis had no
 power for the slices (0.0 W each, 19.3 mW in all), because the slice's power
