@@ -65,3 +65,4 @@ top_9,limpkin_svd,global_route,,,,0,,,,repair inside the step: 173 buffers for 5
 top_9,limpkin_svd,detail_route,,,,,0,,,7 passes (7585 1644 1076 17 4 4 0); 32 min 12 s at 6 threads; 15.8 GB
 top_9,limpkin_svd,eco,,,,,0,,,364 port buffers moved; 1391 slew buffers; 40 hold cells; 5162 nets routed again; 33 min
 top_9,limpkin_svd,signoff,-0.028,-0.087,-0.027,,0,,31940,whole run on the routed slice's views: setup hold slew clocks open; macros and lvs pass; ir 8.73% in the command's model (ir_top.tcl 1.43%)
+top_9,limpkin_svd,eco,-0.058,-0.298,-0.044,,0,,32657,second ECO with 40% slew margin and 30 ps setup and hold margins: 2014 buffers; 8968 nets routed again; worse on every count; not kept

@@ -89,6 +89,19 @@ and the project's stand-in, ``scripts/ir_top.tcl``: 10.0 mV (1.43%) on VDD
 and 7.9 mV (1.12%) on VSS with the pins cut into 5.94 um pieces, PASS. The
 item stays open as a fault of the command's model.
 
+Tried and not kept
+------------------
+
+A second ECO from the same routed database kept 40% of the slew limit and
+30 ps of setup and hold in hand (``eco2``, 32 min 40 s). It found 1,963 slew
+violations on the placement's estimates and added 2,014 buffers, 147 hold
+endpoints and 140 hold cells, and routed 8,968 nets again (13,539 / 795 /
+540 / 44 / 0 violations). Its sign-off run, stopped after the timing checks,
+was worse on every count: setup -58.4 ps at SS (21 endpoints), hold
+-44.5 ps at FF, 68 slew pins at SS with 0.221 ns at ``output990/A``. The
+extra buffers move more cells and nets than they repair, so the first ECO's
+settings stay, and the ECO database of record is the first one.
+
 Project checks
 --------------
 

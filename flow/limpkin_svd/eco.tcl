@@ -32,9 +32,13 @@ eco_open 25
 
 # Slew on the placement's estimates, which follow the moved buffers, with
 # buffers only: with the HB cells free, repair_design put an HB1 on a
-# row_ready path (top run 8, -182.6 ps at SS).
+# row_ready path (top run 8, -182.6 ps at SS). The margin covers the routed
+# wire, which the estimate underrates. At 40%, with 30 ps kept for setup and
+# hold, the second ECO of top run 9 added 2,014 buffers, routed 8,968 nets
+# again and came out worse on every count (setup -58.4 ps, hold -44.5 ps,
+# 68 slew pins), so 30% and the small margins below stay.
 estimate_parasitics -placement
-repair_design -verbose
+repair_design -slew_margin 30 -cap_margin 20 -verbose
 eco_release [eco_changed]
 
 # Setup and hold on the routed parasitics. Nets that the steps above made or
