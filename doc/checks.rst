@@ -240,6 +240,32 @@ SLVT).
 What has been run
 -----------------
 
+On the final databases
+~~~~~~~~~~~~~~~~~~~~~~
+
+Slice run 13 and top run 9 (the top's ECO database, with the routed slice's
+netlist, SPEF and views) gave:
+
+==============  ==========================================  =======================================  =======
+check           input                                       result                                   verdict
+==============  ==========================================  =======================================  =======
+reset_x         both final netlists                         every control output known, 400 s        PASS
+scan_shift      both final netlists (``make scan-final``)   every chain of both levels, 271 s        PASS
+clock_tree      routed slice                                87.7% on M4 and M5; clk_core 550.9 to    FAIL
+                                                            2,031.3 ps at SS
+clock_tree      routed top                                  88.1% of 5,720 um on M6 and M7           FAIL
+flat_timing     both final netlists and SPEFs, six          clk_core setup -2,485.6 ps, hold         FAIL
+                sessions three at a time                    -1,309.7 ps at SS; 12 min 42 s
+utilization     slice floorplan                             52.8% with the macros                    PASS
+utilization     same, ``--target 0.45``                     52.8% against 45%                        FAIL
+vt_share        both final netlists                         slice 14.3%, top 18.6%                   PASS
+ir_top          top ECO database                            1.43% VDD, 1.12% VSS                     PASS
+ir_top          same, ``IR_SEGMENT_UM=500`` (pins whole)    8.61% VDD, 8.58% VSS                     FAIL
+==============  ==========================================  =======================================  =======
+
+The earlier runs, on databases that had not been routed, follow.
+
+
 Only the top has a routed database (run 7), so each check was run on the
 latest database of its level, and some of the figures below are estimates. The
 trees were built for these runs from the placed levels with the flow's own
