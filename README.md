@@ -138,7 +138,7 @@ mutant and coverage checks on both levels, the slice's flow through global
 placement with its constraint and supply gate, the scan shift simulation of
 the placed slice (and of a copy with one chain broken, which must fail),
 `signoff run --early` on both levels, the floorplan check's own tests and the
-floorplan check on the placed slice, and the SLVT check on a netlist that must fail it. In a clean clone with an empty HOME it took 59.6 minutes (all 14 steps passed), most of it the two mutant checks and the slice's synthesis and global placement, so it is well over the 20 minutes aimed at. Other targets:
+floorplan check on the placed slice, and the SLVT check on a netlist that must fail it. In a clean clone with an empty HOME it took 52.0 minutes (all 14 steps passed), most of it the two mutant checks and the slice's synthesis and global placement, so it is well over the 20 minutes aimed at. Other targets:
 
 | target | what it does |
 |---|---|
