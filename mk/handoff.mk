@@ -1,0 +1,153 @@
+# Hand-off views
+# These read the top's ECO database, so top-final and top-eco come first. The
+# timing model and the SDC count from its own SPEF, and the hand-off SPEF is
+# extracted afresh from it.
+HANDOFF_WORK := build/handoff_work
+HANDOFF_SDC := constraints/limpkin_svd.sdc
+HANDOFF_SPEF_SOURCE := $(TOP_FINAL)/6_final.spef
+# End-of-life factor of the setup corner. The model's session stops when the
+# constraints give another.
+HANDOFF_AGING := 1.07
+handoff_env = HANDOFF_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) PYTHON=$(PYTHON) HANDOFF_SDC=$(HANDOFF_SDC) \
+	HANDOFF_DATABASE=$(TOP_FINAL)/6_final.odb HANDOFF_SLICE_VIEWS=$(SLICE_VIEWS)
+
+.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
+handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
+
+# The flow's merge doubles every shape of the cells that both levels use, so
+# the hand-off GDS is written again with one copy of each.
+handoff-gds: $(TOP_FINAL)/6_final.gds
+	@mkdir -p $(TOP_VIEWS)
+	$(or $(PYTHON_EXE),python3) scripts/handoff_merge.py $< $(SLICE_VIEWS)/svd_slice.gds $(TOP_VIEWS)/limpkin_svd.gds
+
+handoff-lef: $(TOP_FINAL)/6_final.odb
+	@mkdir -p $(TOP_VIEWS)
+	$(handoff_env) HANDOFF_OUTPUT=$(TOP_VIEWS)/limpkin_svd.lef $(OPENROAD) -no_splash -exit scripts/handoff_lef.tcl
+
+# One openroad session a corner, because with both corners loaded the fast
+# view gets the slow delays. Views of earlier names are removed, so that no
+# model without aging is left beside the aged one.
+handoff-lib: $(TOP_FINAL)/6_final.odb $(HANDOFF_SPEF_SOURCE)
+	@mkdir -p $(TOP_VIEWS) $(HANDOFF_WORK)
+	rm -f $(TOP_VIEWS)/limpkin_svd_slow.lib
+	for corner in slow fast; do \
+	  view=limpkin_svd_$$corner$$( [ $$corner = slow ] && echo _aged ).lib; \
+	  $(handoff_env) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_SPEF_SOURCE) HANDOFF_WORK=$(HANDOFF_WORK) \
+	    HANDOFF_AGING=$(HANDOFF_AGING) HANDOFF_OUTPUT=$(TOP_VIEWS)/$$view \
+	    $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/handoff_model.tcl || exit 1; \
+	done
+
+handoff-netlist: $(TOP_FINAL)/6_final.v
+	@mkdir -p $(TOP_VIEWS)
+	cp $< $(TOP_VIEWS)/limpkin_svd.v
+
+# ASAP7 has one set of extraction rules, so the three corners' files hold the
+# same extraction.
+handoff-spef: $(TOP_FINAL)/6_final.odb
+	@mkdir -p $(TOP_VIEWS) $(HANDOFF_WORK)
+	rm -f $(TOP_VIEWS)/limpkin_svd.spef
+	$(handoff_env) HANDOFF_OUTPUT=$(HANDOFF_WORK)/limpkin_svd.spef $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/handoff_spef.tcl
+	for corner in slow typical fast; do cp $(HANDOFF_WORK)/limpkin_svd.spef $(TOP_VIEWS)/limpkin_svd_$$corner.spef; done
+
+handoff-sdc: $(TOP_FINAL)/6_final.odb $(HANDOFF_SPEF_SOURCE) $(HANDOFF_SDC)
+	@mkdir -p $(TOP_VIEWS)
+	rm -f $(TOP_VIEWS)/limpkin_svd.sdc
+	for mode in func shift; do \
+	  $(handoff_env) HANDOFF_MODE=$$mode HANDOFF_SPEF=$(HANDOFF_SPEF_SOURCE) HANDOFF_OUTPUT=$(TOP_VIEWS)/limpkin_svd_$$mode.sdc \
+	    $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl || exit 1; \
+	done
+
+handoff-pins: $(TOP_FINAL)/6_final.odb
+	@mkdir -p $(TOP_VIEWS)
+	$(OPENROAD) -python -no_splash -exit scripts/pin_order.py $< $(TOP_VIEWS)/limpkin_svd_pins.csv
+
+# Hand-off checks
+# check-handoff reads build/handoff and runs every check even when one fails.
+HANDOFF_CHECKS := check-handoff-lef check-handoff-pins check-handoff-lib check-handoff-sdc
+.PHONY: check-handoff check-handoff-test $(HANDOFF_CHECKS)
+check-handoff:
+	@passed=0; failed=0; failures=""; \
+	for check in $(HANDOFF_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); echo "== $$check passed"; \
+	  else failed=$$((failed + 1)); failures="$$failures $$check"; echo "== $$check FAILED"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed checks:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+HANDOFF_LEF ?= $(TOP_VIEWS)/limpkin_svd.lef
+HANDOFF_PINS ?= $(TOP_VIEWS)/limpkin_svd_pins.csv
+check-handoff-lef:
+	$(PYTHON) scripts/handoff_check_lef.py --lef $(HANDOFF_LEF) --interface doc/interface.rst
+
+check-handoff-pins:
+	$(PYTHON) scripts/handoff_check_pins.py --lef $(HANDOFF_LEF) --pins $(HANDOFF_PINS)
+
+# Each model against the routed database's own timing in the same settings
+# (compare CORNER, model, work folder)
+define handoff_compare
+	@mkdir -p $(3)
+	$(handoff_env) HANDOFF_SIDE=database HANDOFF_CORNER=$(1) HANDOFF_SPEF=$(HANDOFF_SPEF_SOURCE) \
+	  HANDOFF_OUTPUT=$(3)/$(1)_database.txt $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/handoff_arcs.tcl
+	HANDOFF_ROOT=$(CURDIR) HANDOFF_SIDE=model HANDOFF_CORNER=$(1) HANDOFF_MODEL=$(2) HANDOFF_NETLIST=$(TOP_VIEWS)/limpkin_svd.v \
+	  HANDOFF_CLOCKS=$(3)/$(1)_database.clocks HANDOFF_OUTPUT=$(3)/$(1)_model.txt $(STA) -no_splash -exit scripts/handoff_arcs.tcl
+	$(PYTHON) scripts/handoff_compare.py --corner $(1) --database $(3)/$(1)_database.txt --model $(3)/$(1)_model.txt \
+	  --tolerance doc/integration_model.rst
+endef
+
+HANDOFF_SLOW_LIB ?= $(TOP_VIEWS)/limpkin_svd_slow_aged.lib
+HANDOFF_FAST_LIB ?= $(TOP_VIEWS)/limpkin_svd_fast.lib
+check-handoff-lib:
+	$(call handoff_compare,slow,$(HANDOFF_SLOW_LIB),$(HANDOFF_WORK)/compare)
+	$(call handoff_compare,fast,$(HANDOFF_FAST_LIB),$(HANDOFF_WORK)/compare)
+
+# Each mode's SDC at each corner, in a fresh sta session
+HANDOFF_SDC_DIR ?= $(TOP_VIEWS)
+check-handoff-sdc:
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    model=limpkin_svd_$$corner$$( [ $$corner = slow ] && echo _aged ).lib; \
+	    HANDOFF_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) HANDOFF_CHECK_SDC=$(HANDOFF_SDC_DIR)/limpkin_svd_$$mode.sdc \
+	      HANDOFF_NETLIST=$(TOP_VIEWS)/limpkin_svd.v HANDOFF_MODEL=$(TOP_VIEWS)/$$model HANDOFF_CORNER=$$corner \
+	      HANDOFF_SLICE_VIEWS=$(SLICE_VIEWS) HANDOFF_WORK=$(HANDOFF_WORK)/check_sdc \
+	      $(STA) -no_splash -exit scripts/handoff_check_sdc.tcl || exit 1; \
+	  done; \
+	done
+
+# Damaged views
+# Each is made from the good view by sed and must fail its check:
+#   LEF: row_valid moved from M5 to M3
+#   pin order: the vec_ready row removed
+#   slow model: every setup value from -300 to -399 ps made 100 ps later
+#   func SDC: vec_data[7] without output delay, and a reference register that
+#   is not in the netlist
+HANDOFF_DAMAGED := $(HANDOFF_WORK)/damaged
+
+# Run a check on a damaged view: it must exit non-zero with its own verdict
+# line, so that a crash does not count (target and arguments, log name,
+# verdict)
+handoff_must_fail = $(MAKE) --no-print-directory $(1) > $(HANDOFF_DAMAGED)/$(2).log 2>&1; status=$$?; \
+	grep -v "STA-1212\|^Warning 1212" $(HANDOFF_DAMAGED)/$(2).log | tail -n 15; \
+	[ $$status -ne 0 ] && grep -q "^$(3) FAIL$$" $(HANDOFF_DAMAGED)/$(2).log
+
+check-handoff-test:
+	@mkdir -p $(HANDOFF_DAMAGED)/output_delay $(HANDOFF_DAMAGED)/reference
+	sed '/^  PIN row_valid$$/,/^  END row_valid$$/ s/LAYER M5 ;/LAYER M3 ;/' $(TOP_VIEWS)/limpkin_svd.lef > $(HANDOFF_DAMAGED)/limpkin_svd.lef
+	$(call handoff_must_fail,check-handoff-lef HANDOFF_LEF=$(HANDOFF_DAMAGED)/limpkin_svd.lef,lef,HANDOFF_CHECK_LEF)
+	sed '/,vec_ready,/d' $(TOP_VIEWS)/limpkin_svd_pins.csv > $(HANDOFF_DAMAGED)/limpkin_svd_pins.csv
+	$(call handoff_must_fail,check-handoff-pins HANDOFF_PINS=$(HANDOFF_DAMAGED)/limpkin_svd_pins.csv,pins,HANDOFF_CHECK_PINS)
+	sed '/timing_type : setup_/,/^      }/ s/values("-3/values("-2/' $(TOP_VIEWS)/limpkin_svd_slow_aged.lib > $(HANDOFF_DAMAGED)/limpkin_svd_slow_aged.lib
+	$(call handoff_must_fail,handoff-compare-damaged,model,HANDOFF_COMPARE)
+	sed '/^set_output_delay .*\[get_ports {vec_data\[7\]}\]$$/d' $(TOP_VIEWS)/limpkin_svd_func.sdc > $(HANDOFF_DAMAGED)/output_delay/limpkin_svd_func.sdc
+	cp $(TOP_VIEWS)/limpkin_svd_shift.sdc $(HANDOFF_DAMAGED)/output_delay/
+	$(call handoff_must_fail,check-handoff-sdc HANDOFF_SDC_DIR=$(HANDOFF_DAMAGED)/output_delay,sdc_output_delay,HANDOFF_CHECK_SDC)
+	sed '0,/-reference_pin \[get_pins {[^}]*}\]/ s//-reference_pin [get_pins {u_missing_register\/CLK}]/' \
+	  $(TOP_VIEWS)/limpkin_svd_func.sdc > $(HANDOFF_DAMAGED)/reference/limpkin_svd_func.sdc
+	cp $(TOP_VIEWS)/limpkin_svd_shift.sdc $(HANDOFF_DAMAGED)/reference/
+	$(call handoff_must_fail,check-handoff-sdc HANDOFF_SDC_DIR=$(HANDOFF_DAMAGED)/reference,sdc_reference,HANDOFF_CHECK_SDC)
+	@echo "every hand-off check failed on its damaged view"
+
+.PHONY: handoff-compare-damaged
+handoff-compare-damaged:
+	$(call handoff_compare,slow,$(HANDOFF_DAMAGED)/limpkin_svd_slow_aged.lib,$(HANDOFF_DAMAGED)/compare)
