@@ -21,6 +21,9 @@ SLICE_WORK := build/svd_slice
 TOP_WORK := build/limpkin_svd
 SLICE_VARIANT ?= base
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/svd_slice/$(SLICE_VARIANT)
+# The slice's ECO on its routed database writes the final views of the slice
+SLICE_FINAL_VARIANT := $(SLICE_VARIANT)_eco
+SLICE_FINAL := $(SLICE_WORK)/results/asap7/svd_slice/$(SLICE_FINAL_VARIANT)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/limpkin_svd/base
 # The top's ECO on its routed database writes the final views of the top
 TOP_FINAL := $(TOP_WORK)/results/asap7/limpkin_svd/eco
@@ -237,8 +240,8 @@ scan-top: $(TOP_RESULTS)/3_place.odb scan-slice
 # The same on the final netlists: the routed slice alone, and the top's ECO
 # database with the routed slice's netlist behind each slice's chains.
 .PHONY: scan-final
-scan-final: $(SLICE_RESULTS)/6_final.odb $(TOP_FINAL)/6_final.odb
-	$(SCAN_SHIFT) --odb $(SLICE_RESULTS)/6_final.odb --top svd_slice --chains $(SLICE_RESULTS)/scan_chains.txt \
+scan-final: $(SLICE_FINAL)/6_final.odb $(TOP_FINAL)/6_final.odb
+	$(SCAN_SHIFT) --odb $(SLICE_FINAL)/6_final.odb --top svd_slice --chains $(SLICE_RESULTS)/scan_chains.txt \
 	  --work build/scan/svd_slice_final --threads $(THREADS)
 	$(SCAN_SHIFT) --odb $(TOP_FINAL)/6_final.odb --top limpkin_svd --chains $(TOP_RESULTS)/scan_chains.txt \
 	  --macro svd_slice $(SLICE_RESULTS)/scan_chains.txt build/scan/svd_slice_final/svd_slice.v \
@@ -270,21 +273,65 @@ top-picture: $(TOP_RESULTS)/3_place.odb
 	$(OPENROAD) -python -no_splash -exit flow/limpkin_svd/picture.py $< runs/img/limpkin_svd_place.png
 
 # CI
-# Each step runs even when an earlier one fails, and the closing line counts
-# them, so that one CI run shows every failure.
+# Each step runs even when another one fails, and the closing lines give every
+# step's result and time, so that one CI run shows every failure. A step's
+# output goes to build/ci/STEP.log, and its tail is printed when the step fails.
 CI_STEPS := model-test bench-top bench-slice coverage-top coverage-slice slice-place scan-slice scan-slice-broken signoff-early-slice \
 	top-netlist signoff-early-top check-floorplan-test check-floorplan check-vt-test
+CI_LOGS := build/ci
+
+# CI lanes
+# CI takes 8 cores. taskset holds each step to its CPUs, so signoff run, whose
+# -j is the number of CPUs it may use, and every tool below a step stay within
+# them. Steps and threads:
+#   CPUs 0-2  slice-place, then scan-slice and scan-slice-broken (THREADS=3)
+#   CPUs 3-7  bench-top, bench-slice, coverage-top, coverage-slice (-j 5)
+# and when slice-place and coverage-slice are both done:
+#   CPUs 3-6  signoff-early-slice (-j 4)
+#   CPU 7     check-floorplan, then the small steps (THREADS=1, -j 1)
+# The slice's global placement averages under 2 cores even at THREADS=4, so
+# the mutant checks get the larger share.
+CI_SMALL_STEPS := model-test check-floorplan-test check-vt-test top-netlist signoff-early-top
+
+# The placed slice's checks take slice-place's database as it is (make -o),
+# because makes refreshing the same stamps and results at once would race, and
+# a failed placement would otherwise be run again by each of them.
+CI_PLACED := -o $(SLICE_RESULTS)/3_3_place_gp.odb
+
+# Run steps one after another on the given CPUs, each with its own log
+ci_steps = for step in $(1); do \
+	  echo "== $$step started"; start=$$(date +%s); \
+	  if taskset -c $(2) $(MAKE) --no-print-directory $$step $(3) > $(CI_LOGS)/$$step.log 2>&1; \
+	  then result=passed; else result=FAILED; fi; \
+	  seconds=$$(( $$(date +%s) - start )); echo "$$result $$seconds" > $(CI_LOGS)/$$step.result; \
+	  echo "== $$step $$result ($$seconds s)"; \
+	done
 
 .PHONY: ci
 ci:
-	@passed=0; failed=0; failures=""; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
+	@begin=$$(date +%s); \
+	$(call ci_steps,bench-top bench-slice coverage-top coverage-slice,3-7) & function=$$!; \
+	$(call ci_steps,slice-place,0-2,THREADS=3); \
+	{ $(call ci_steps,scan-slice,0-2,THREADS=3 $(CI_PLACED)); \
+	  $(call ci_steps,scan-slice-broken,0-2,THREADS=3 $(CI_PLACED) -o scan-slice); } & \
+	wait $$function; \
+	$(call ci_steps,signoff-early-slice,3-6,$(CI_PLACED)) & \
+	{ $(call ci_steps,check-floorplan,7,$(CI_PLACED)); $(call ci_steps,$(CI_SMALL_STEPS),7,THREADS=1); } & \
+	wait; \
+	passed=0; failed=0; failures=""; \
+	echo "== CI steps"; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "== $$step FAILED"; fi; \
+	  result="NOT RUN"; seconds=0; \
+	  [ ! -f $(CI_LOGS)/$$step.result ] || read -r result seconds < $(CI_LOGS)/$$step.result; \
+	  printf "  %-22s %-8s %5s s\n" $$step "$$result" $$seconds; \
+	  if [ "$$result" = passed ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
+	for step in $$failures; do echo "== last lines of $(CI_LOGS)/$$step.log"; tail -n 40 $(CI_LOGS)/$$step.log 2>&1; done; \
 	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
+	seconds=$$(( $$(date +%s) - begin )); \
+	echo "$$passed passed, $$failed failed in $$((seconds / 60)) min $$((seconds % 60)) s"; \
 	[ $$failed -eq 0 ]
 
 # Project checks
@@ -293,15 +340,15 @@ ci:
 # hierarchy and utilization. They read the routed levels.
 STA ?= sta
 .PHONY: checks check-reset-x check-clock-tree check-flat-timing check-utilization check-ir-top
-checks: check-reset-x check-clock-tree check-flat-timing check-utilization check-vt check-ir-top
+checks: check-reset-x check-clock-tree check-flat-timing check-utilization check-vt check-ir-top check-handoff
 
-check-reset-x: $(TOP_FINAL)/6_final.odb $(SLICE_RESULTS)/6_final.odb
-	$(PYTHON) scripts/reset_x.py --top-netlist $(TOP_FINAL)/6_final.v --slice-netlist $(SLICE_RESULTS)/6_final.v
+check-reset-x: $(TOP_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.odb
+	$(PYTHON) scripts/reset_x.py --top-netlist $(TOP_FINAL)/6_final.v --slice-netlist $(SLICE_FINAL)/6_final.v
 
 # Both levels run even when the first fails.
-check-clock-tree: $(TOP_FINAL)/6_final.odb $(SLICE_RESULTS)/6_final.odb
+check-clock-tree: $(TOP_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.odb
 	status=0; \
-	CLOCK_TREE_DATABASE=$(SLICE_RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	CLOCK_TREE_DATABASE=$(SLICE_FINAL)/6_final.odb CLOCK_TREE_SPEF=$(SLICE_FINAL)/6_final.spef \
 	CLOCK_TREE_SDC=constraints/svd_slice.sdc CLOCK_TREE_LAYERS="M4 M5" CLOCK_TREE_THREADS=$(THREADS) \
 	$(OPENROAD) -no_splash -exit scripts/clock_tree.tcl || status=1; \
 	CLOCK_TREE_DATABASE=$(TOP_FINAL)/6_final.odb CLOCK_TREE_SPEF=$(TOP_FINAL)/6_final.spef \
@@ -309,9 +356,9 @@ check-clock-tree: $(TOP_FINAL)/6_final.odb $(SLICE_RESULTS)/6_final.odb
 	CLOCK_TREE_THREADS=$(THREADS) $(OPENROAD) -no_splash -exit scripts/clock_tree.tcl || status=1; \
 	exit $$status
 
-check-flat-timing: $(TOP_FINAL)/6_final.odb $(SLICE_RESULTS)/6_final.odb
-	FLAT_TOP_NETLIST=$(TOP_FINAL)/6_final.v FLAT_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v \
-	FLAT_TOP_SPEF=$(TOP_FINAL)/6_final.spef FLAT_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+check-flat-timing: $(TOP_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.odb
+	FLAT_TOP_NETLIST=$(TOP_FINAL)/6_final.v FLAT_SLICE_NETLIST=$(SLICE_FINAL)/6_final.v \
+	FLAT_TOP_SPEF=$(TOP_FINAL)/6_final.spef FLAT_SLICE_SPEF=$(SLICE_FINAL)/6_final.spef \
 	$(STA) -no_splash -exit scripts/flat_timing.tcl
 
 # Stands in for sign-off's IR check of the top, which ties each slice's
@@ -325,7 +372,7 @@ check-utilization:
 
 # SLVT share of each level's final netlist
 .PHONY: check-vt check-vt-test
-check-vt: $(SLICE_RESULTS)/6_final.v $(TOP_FINAL)/6_final.v
+check-vt: $(SLICE_FINAL)/6_final.v $(TOP_FINAL)/6_final.v
 	$(PYTHON) scripts/vt_share.py $^
 
 # The check must fail on a netlist with too many SLVT cells
@@ -335,19 +382,52 @@ check-vt-test:
 # Full sign-off
 # Every level to GDS, the slice's views from its routed database (one
 # openroad run a corner) with its GDS, then a whole run of the command on each
-# level and the project's checks. Each step runs even when an earlier check
-# fails, and the closing lines give each step's time. It takes hours and runs
-# outside CI.
-.PHONY: signoff slice-final slice-final-views top-final
-slice-final:
-	$(MAKE) -C flow/svd_slice place cts global-route detail-route finish THREADS=$(THREADS) VARIANT=$(SLICE_VARIANT)
+# level and the project's checks. scripts/signoff_steps.sh runs each step with
+# its log, time and peak memory under build/signoff_steps, and skips a step
+# that passed on the same commit, so that the sequence resumes after a stop.
+# Each stage has its own thread count. The slice's detailed route holds about
+# 35 GB, so nothing large runs beside it.
+SIGNOFF_THREADS ?= 8
+SLICE_ROUTE_THREADS ?= 8
+SIGNOFF_FLAGS ?=
+SLICE_FLOW_CALL = $(MAKE) -C flow/svd_slice VARIANT=$(SLICE_VARIANT)
+
+.PHONY: signoff slice-final-place slice-final-cts slice-final-grt slice-final-route slice-final-eco \
+	slice-final-views top-final-place top-final-cts top-final-grt top-final-route top-final-finish
+slice-final-place:
+	$(SLICE_FLOW_CALL) place THREADS=$(SIGNOFF_THREADS)
+
+slice-final-cts:
+	$(SLICE_FLOW_CALL) cts THREADS=$(SIGNOFF_THREADS)
+
+slice-final-grt:
+	$(SLICE_FLOW_CALL) global-route THREADS=$(SIGNOFF_THREADS)
+
+slice-final-route:
+	$(SLICE_FLOW_CALL) detail-route THREADS=$(SLICE_ROUTE_THREADS)
+
+# The ECO writes the slice's final database, report and GDS in a variant of
+# its own.
+slice-final-eco:
+	$(SLICE_FLOW_CALL) eco THREADS=$(SIGNOFF_THREADS)
 
 slice-final-views:
-	$(MAKE) -C flow/svd_slice views VIEW_ODB=6_final.odb THREADS=$(THREADS) VARIANT=$(SLICE_VARIANT)
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/svd_slice.gds
+	$(MAKE) -C flow/svd_slice views VIEW_ODB=6_final.odb THREADS=$(SIGNOFF_THREADS) VARIANT=$(SLICE_FINAL_VARIANT)
+	cp $(SLICE_FINAL)/6_final.gds $(SLICE_VIEWS)/svd_slice.gds
 
-top-final: top-detail-place
-	$(call orfs,limpkin_svd) do-cts do-grt do-route do-finish do-gds
+top-final-place: top-detail-place
+
+top-final-cts:
+	$(call orfs,limpkin_svd) NUM_CORES=$(SIGNOFF_THREADS) do-cts
+
+top-final-grt:
+	$(call orfs,limpkin_svd) NUM_CORES=$(SIGNOFF_THREADS) do-grt
+
+top-final-route:
+	$(call orfs,limpkin_svd) NUM_CORES=$(SIGNOFF_THREADS) do-route
+
+top-final-finish:
+	$(call orfs,limpkin_svd) NUM_CORES=$(SIGNOFF_THREADS) do-finish do-gds
 
 # The ECO of flow/limpkin_svd/eco.tcl starts from a copy of the routed top,
 # and its GDS and final report are the top's final views.
@@ -358,55 +438,22 @@ top-eco:
 	$(call orfs,limpkin_svd) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/limpkin_svd/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(call orfs,limpkin_svd) FLOW_VARIANT=eco do-6_report do-gds
 
-SIGNOFF_STEPS := slice-final slice-final-views top-final top-eco signoff-slice signoff-top \
-	check-floorplan check-floorplan-top scan-final checks
+SIGNOFF_STEPS := slice-final-place slice-final-cts slice-final-grt slice-final-route slice-final-eco \
+	slice-final-views top-final-place top-final-cts top-final-grt top-final-route top-final-finish top-eco \
+	signoff-slice signoff-top handoff check-floorplan check-floorplan-top scan-final checks
 
 .PHONY: signoff-slice signoff-top
 signoff-slice:
-	$(SIGNOFF) run signoff/svd_slice.toml -D results=$(SLICE_RESULTS)
+	$(SIGNOFF) run signoff/svd_slice.toml -D results=$(SLICE_FINAL) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/limpkin_svd.toml -D results=$(TOP_FINAL)
+	$(SIGNOFF) run signoff/limpkin_svd.toml -D results=$(TOP_FINAL) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff:
-	@failed=""; times=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  start=$$(date +%s); echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
-	  times="$$times\n  $$step $$result $$(( $$(date +%s) - start )) s"; echo "== $$step $$result"; \
-	done; \
-	printf "signoff steps:$$times\n"; \
-	[ -z "$$failed" ] || { echo "failed steps:$$failed"; exit 1; }
+	scripts/signoff_steps.sh $(SIGNOFF_STEPS)
 
-# Hand-off views
-# These read the top's ECO database, so top-final and top-eco come first.
-.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
-handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
-
-handoff-gds: $(TOP_FINAL)/6_final.gds
-	@mkdir -p $(TOP_VIEWS)
-	cp $< $(TOP_VIEWS)/limpkin_svd.gds
-
-handoff-lef handoff-lib: $(TOP_FINAL)/6_final.odb
-	@mkdir -p $(TOP_VIEWS)
-	$(call orfs,limpkin_svd) FLOW_VARIANT=eco do-generate_abstract
-	cp $(TOP_FINAL)/limpkin_svd.lef $(TOP_FINAL)/limpkin_svd*.lib $(TOP_VIEWS)/
-
-handoff-netlist: $(TOP_FINAL)/6_final.v
-	@mkdir -p $(TOP_VIEWS)
-	cp $< $(TOP_VIEWS)/limpkin_svd.v
-
-handoff-spef: $(TOP_FINAL)/6_final.spef
-	@mkdir -p $(TOP_VIEWS)
-	cp $< $(TOP_VIEWS)/limpkin_svd.spef
-
-handoff-sdc: constraints/limpkin_svd.sdc
-	@mkdir -p $(TOP_VIEWS)
-	cp $< $(TOP_VIEWS)/limpkin_svd.sdc
-
-handoff-pins: $(TOP_FINAL)/6_final.odb
-	@mkdir -p $(TOP_VIEWS)
-	$(OPENROAD) -python -no_splash -exit scripts/pin_order.py $< $(TOP_VIEWS)/limpkin_svd_pins.csv
+include mk/handoff.mk
+include mk/handoff_gds.mk
 
 .PHONY: clean-top
 clean-top:

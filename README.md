@@ -138,7 +138,19 @@ mutant and coverage checks on both levels, the slice's flow through global
 placement with its constraint and supply gate, the scan shift simulation of
 the placed slice (and of a copy with one chain broken, which must fail),
 `signoff run --early` on both levels, the floorplan check's own tests and the
-floorplan check on the placed slice, and the SLVT check on a netlist that must fail it. In a clean clone with an empty HOME it took 52.0 minutes (all 14 steps passed), most of it the two mutant checks and the slice's synthesis and global placement, so it is well over the 20 minutes aimed at. Other targets:
+floorplan check on the placed slice, and the SLVT check on a netlist that must fail it. The steps run side by side on 8 cores, each held to its own CPUs: the
+slice's flow through global placement and then its two scan runs on three,
+the bench, mutant and coverage checks on five, and, when both are done, the
+early sign-off of the placed slice, the floorplan check and the small steps
+(the CI lanes of the Makefile give every step's threads). Each step's output
+is kept in `build/ci/STEP.log`, and its last lines are printed when the step
+fails. In a clean clone with an empty HOME (commit 84f49cf with this layout,
+while other jobs kept 4 to 7 of the machine's 15 cores busy) it took 33.2
+minutes and all 14 steps passed, against 52.0 minutes one step after another.
+It is still over the 20 minutes aimed at, because the slice's flow through
+global placement alone takes 24 minutes (16 of them in global placement, which
+gains nothing from more threads) and the two scan runs of the placed slice
+add 9 minutes after it. Other targets:
 
 | target | what it does |
 |---|---|
