@@ -197,7 +197,47 @@ no signal crosses between it and the other clocks.
 
 All clock wire above the leaf buffers (the trunks) runs on M4 and M5 in a slice
 and on M6 and M7 in the top, and at least 95% of it must lie on those layers at
-each level. The slew limit is 50 ps on clock nets and 100 ps on data nets at
+each level.
+
+Slice clock trunk
+~~~~~~~~~~~~~~~~~
+
+The slice's clock enters at its east pin edge, about mid-height. The entry
+buffers carry it west to the root of the register tree, which the tree builder
+sets at the centre of the registers, under the bank's east half. The trunk
+then splits in an H-tree over the register and clock-gate clusters of the
+engine and the slots, and the SRAMs' clock pins hang on the leaf nets of the
+registers that drive them. Every trunk buffer is a BUFx24 (LVT).
+
+A trunk stage is a BUFx24 driving its wire and the two buffers of the next
+level (4.5 fF). At SS its output slew is about 9.5 ps + 0.63 ps/fF, and a
+wire of length L adds 2.2 r L (c L / 2 + 4.5 fF) at its far end. With the
+34 ohm/um that slice run 13 measured on its routed trunk and 0.18 fF/um, the
+stage length is
+
+=======  ===========  ==========  ==========
+L (um)   drive (ps)   wire (ps)   far end
+=======  ===========  ==========  ==========
+40       16.9         24.2        41.1 ps
+45       17.4         28.8        46.2 ps
+48       17.7         31.7        49.4 ps
+=======  ===========  ==========  ==========
+
+so a trunk buffer drives at most 45 um of wire to each of its loads. On M4
+and M5 alone, about 20 ohm/um, the same stage gives 34 ps. The tree builder
+characterizes its buffers on the M5 wire estimate (``CLOCK_RC_LAYER``) and
+keeps its branches shorter than that, so the stage length is a check on the
+routed tree rather than a setting: the clock report after the global route
+(``flow/svd_slice/clock_report.tcl``) lists every trunk net whose driver is
+more than 45 um from a load.
+
+The trunk is routed before the signal nets. The clock nets are routed
+globally on an empty grid, then in detail, and the signal nets are routed
+around their wires, which the router counts as used tracks and keeps
+(``flow/svd_slice/global_route.tcl``, ``clock_route.tcl`` and
+``global_route_signal.tcl``). Routed with the signal nets instead, the trunk
+was detoured round the congested engine in slice run 13, up to 4.5 times its
+span and partly on M2 and M3. The slew limit is 50 ps on clock nets and 100 ps on data nets at
 every corner. Clock gates are ICGx1 cells, with the test enable driven by
 ``scan_en``.
 

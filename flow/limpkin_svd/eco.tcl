@@ -62,8 +62,9 @@ foreach {pin_name count} $eco_pins {
   puts "eco: $count HB4 ahead of $pin_name"
 }
 # The new nets have no parasitics until they are routed, so the round is
-# judged again at sign-off.
-repair_timing -hold -hold_margin 0.005 -verbose
+# judged again at sign-off. The margin is in the library's unit (ps). Top run
+# 9 gave 0.005, meant as 5 ps, and its routed hold cells left -27.3 ps at FF.
+repair_timing -hold -hold_margin 35 -verbose
 
 set changed [eco_changed]
 eco_place $changed

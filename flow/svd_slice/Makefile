@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(WORK) NUM_CORES=$(THREADS) FLOW_VARIANT=$(VARIANT) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place report place-ci cts route global-route detail-route finish grt views clean
+.PHONY: synth floorplan place report place-ci cts route global-route detail-route finish eco grt views clean
 
 synth:
 	$(ORFS) synth
@@ -44,9 +44,12 @@ cts:
 route:
 	$(ORFS) do-route
 
-# The same in two steps, to look at the global route before detailed routing
+# The same in two steps, to look at the global route before detailed routing.
+# The slice's own global route routes the clock nets first.
 global-route:
-	$(ORFS) do-grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/global_route.tcl RUN_LOG_NAME_STEM=5_0_grt_clock
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/clock_route.tcl RUN_LOG_NAME_STEM=5_0_clock_route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/global_route_signal.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 detail-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -54,6 +57,17 @@ detail-route:
 # Final report with extraction, then the GDS
 finish:
 	$(ORFS) do-finish do-gds
+
+# ECO of eco.tcl on a copy of the routed database, in a variant of its own
+# (base_eco from base), then its final report and GDS
+ECO_VARIANT ?= $(VARIANT)_eco
+ECO_RESULTS := $(WORK)/results/asap7/svd_slice/$(ECO_VARIANT)
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco.tcl ECO_STEP=repair RUN_LOG_NAME_STEM=eco_repair
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco.tcl ECO_STEP=route RUN_LOG_NAME_STEM=eco_route
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 place-ci:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb

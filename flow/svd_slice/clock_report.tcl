@@ -1,0 +1,126 @@
+# Clock trunk and latency on the global route
+
+# Trunk wire comes from the nets' own wires where the clock is routed in
+# detail, and from the global route elsewhere.
+
+# Trunk nets, routed against their span
+# A trunk net drives only clock buffers, inverters and clock gates.
+set dbu [$block getDbUnitsPerMicron]
+set trunk_span 0
+set trunk_routed 0
+set trunk_upper 0
+set long_stages 0
+set rows {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set trunk 1
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm getIoType] eq "INPUT" && ([$master isBlock] || ![regexp {^(BUF|INV|HB\d|ICG)} [$master getName]])} {
+      set trunk 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {!$trunk || [llength $xs] < 2} {
+    continue
+  }
+
+  # Reach of the driver, against the 45 um trunk stage
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} {
+      lassign [$iterm getAvgXY] found driver_x driver_y
+      foreach x $xs y $ys {
+        set reach [expr {max($reach, (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu))}]
+      }
+    }
+  }
+  if {$reach > 45.0} {
+    incr long_stages
+    puts [format "Clock report: %s reaches %.1f um from its driver" [$net getName] $reach]
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set routed 0.0
+  set upper 0.0
+  if {[$net getWire] ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [odb::dbWirePathShape_shape_get $shape]
+        if {[$box isVia]} {
+          continue
+        }
+        set dx [expr {[$box xMax] - [$box xMin]}]
+        set dy [expr {[$box yMax] - [$box yMin]}]
+        set length [expr {(max($dx, $dy) - min($dx, $dy)) / double($dbu)}]
+        set routed [expr {$routed + $length}]
+        if {[[$box getTechLayer] getName] in {M4 M5}} {
+          set upper [expr {$upper + $length}]
+        }
+      }
+    }
+  } else {
+    set layer_number 1
+    foreach length [grt::route_layer_lengths $net] {
+      set routed [expr {$routed + $length / double($dbu)}]
+      if {$layer_number >= 4} {
+        set upper [expr {$upper + $length / double($dbu)}]
+      }
+      incr layer_number
+    }
+  }
+  set trunk_span [expr {$trunk_span + $span}]
+  set trunk_routed [expr {$trunk_routed + $routed}]
+  set trunk_upper [expr {$trunk_upper + $upper}]
+  lappend rows [list [$net getName] $span $routed $upper]
+}
+puts [format "Clock report: trunk nets %d, span %.0f um, routed %.0f um (%.2f), on M4 and M5 %.1f%%" \
+  [llength $rows] $trunk_span $trunk_routed [expr {$trunk_routed / max($trunk_span, 1.0)}] \
+  [expr {100.0 * $trunk_upper / max($trunk_routed, 1.0)}]]
+puts "Clock report: $long_stages trunk nets reach more than 45 um from their driver"
+puts [format "%-40s %9s %9s %9s" net "span um" "routed um" "M4/M5 um"]
+foreach row [lsort -real -decreasing -index 2 $rows] {
+  lassign $row name span routed upper
+  if {$routed > 1.5 * $span + 20 || [string match clknet_\[0-3\]_* $name]} {
+    puts [format "%-40s %9.1f %9.1f %9.1f" $name $span $routed $upper]
+  }
+}
+
+# Register clock latency
+foreach clock [all_clocks] {
+  set latencies {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+      lappend latencies $arrival
+    }
+  }
+  if {[llength $latencies] == 0} {
+    continue
+  }
+  set sorted [lsort -real $latencies]
+  puts [format "Clock report: %s latency %.1f to %.1f ps (mean %.1f) at %d pins" [get_name $clock] \
+    [lindex $sorted 0] [lindex $sorted end] [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] \
+    [llength $latencies]]
+}
+if {![info exists clock_report_slack] || $clock_report_slack} {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}

@@ -1,0 +1,197 @@
+# svd_slice ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] ../common/eco_repair.tcl]
+set nets_file $::env(RESULTS_DIR)/eco_nets.txt
+
+# Progress figures
+proc eco_figures {label} {
+  puts "eco: $label: [sta::max_slew_violation_count] pins over the slew limit,\
+    [sta::max_capacitance_violation_count] over the capacitance limit,\
+    [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints failing"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+
+# Same size and pin shapes
+proc same_layout {master other} {
+  if {[$master getWidth] != [$other getWidth] || [$master getHeight] != [$other getHeight]} {
+    return 0
+  }
+  foreach mterm [$master getMTerms] {
+    set twin [$other findMTerm [$mterm getName]]
+    if {$twin eq "NULL"} {
+      return 0
+    }
+    set box [$mterm getBBox]
+    set twin_box [$twin getBBox]
+    foreach side {xMin yMin xMax yMax} {
+      if {[$box $side] != [$twin_box $side]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Repair and routing run in two sessions (ECO_STEP repair, then route). On
+# slice ECO 13 the repair held 6.5 GB, while the detailed router, which works
+# over the whole routed slice however few nets were released, held 35 GB a
+# fifth of the way through its first pass. The repaired database is written
+# first, so that it can be judged before the router is started.
+if {$::env(ECO_STEP) eq "repair"} {
+  load_design 6_final.odb 6_final.sdc
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(DONT_USE_CELLS)
+  eco_open
+
+  # Read the extraction for each corner
+  # Read once, without a corner, the SPEF left fast-corner hold 6 ps away
+  # from sign-off's. ASAP7 has one set of extraction rules, so both corners
+  # read the same file, as sign-off does. The placement estimate goes first:
+  # nets that the repair makes or changes lose their extracted values and
+  # fall back to it.
+  estimate_parasitics -placement
+  eco_figures "placement estimate"
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+  eco_figures "extracted"
+
+  # Repair slew and capacitance
+  # The margins cover the routed wire of new and changed nets, which only
+  # the placement estimate knows. On slice run 13, of the pins whose
+  # estimate lay between 60 and 70 ps, 5.1% were over the 100 ps limit once
+  # routed, between 50 and 60 ps 2.2%, and under 50 ps less than 1%. Above
+  # 70 ps the share rises to 17.5% and more, because of detours through the
+  # engine. The slew margin of 30% keeps new nets below 70 ps. Routed wire
+  # ran 31% over the tree's estimate (1,326,934 against 1,011,000 um), which
+  # sets the capacitance margin.
+  repair_design -slew_margin 30 -cap_margin 25 -verbose
+  eco_figures "after repair_design"
+
+  # Repair setup
+  # Each move releases the nets on the cell's pins for routing again, so the
+  # repair stops after 2,000 moves. A routed slice that needs more has a
+  # clock tree or placement to rebuild, not an ECO.
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 2000 -verbose
+  eco_figures "after setup repair"
+
+  # Repair hold, with the HB delay cells
+  # The hold cells' own nets keep the placement estimate. Routing them cost
+  # 5 ps on the top (top run 9), and flat timing reads hold inside a slice 4
+  # to 6 ps worse than the slice alone, so hold is repaired to 12 ps. At most
+  # 1% of the cells (about 1,700) may be added, for the same reason as the
+  # cap on setup moves. At the cap the repair stops with RSZ-0060, and the
+  # ECO goes on with the cells placed so far, so that the round can be judged.
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  if {[catch {repair_timing -hold -hold_margin 12 -max_buffer_percent 1 -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "eco: hold repair stopped at its cap ($message)"
+  }
+  eco_figures "after hold repair"
+
+  # Legalize the changed cells
+  set changed [eco_changed]
+  eco_place $changed
+  eco_figures "after eco_place"
+
+  # Choose the nets to route again
+  # eco_route would release every net on a changed cell's pins. A hold cell
+  # ahead of a register's scan input then releases the register's clock net
+  # too, and a Vt swap every net of the cell: on slice run 13 that came to
+  # 1,664 clock nets among the nets of 31,130 changed cells. A cell that is
+  # new, moved or resized to another layout releases all its nets. A cell
+  # that kept its layout (a Vt swap) releases only the nets of pins that
+  # changed net, old and new.
+  set db [ord::get_db]
+  set release [dict create]
+  set whole_cells 0
+  foreach inst $changed {
+    set name [$inst getName]
+    set old_nets {}
+    set whole 1
+    if {[dict exists $::eco_masters $name]} {
+      set old [dict get $::eco_masters $name]
+      set old_master [$db findMaster [lindex $old 0]]
+      foreach mterm [$old_master getMTerms] net_name [lrange $old 4 end] {
+        dict set old_nets [$mterm getName] $net_name
+      }
+      set whole [expr {[lrange $old 1 3] ne [list {*}[$inst getLocation] [$inst getOrient]]
+                       || ![same_layout $old_master [$inst getMaster]]}]
+    }
+    incr whole_cells $whole
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+      set pin_name [[$iterm getMTerm] getName]
+      set old_name [expr {[dict exists $old_nets $pin_name] ? [dict get $old_nets $pin_name] : ""}]
+      if {$whole || $net_name ne $old_name} {
+        dict set release $net_name 1
+        dict set release $old_name 1
+      }
+    }
+  }
+  set out [open $nets_file w]
+  set count 0
+  set clock_nets 0
+  dict for {net_name _} $release {
+    set net [[ord::get_db_block] findNet $net_name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    puts $out $net_name
+    incr count
+    incr clock_nets [expr {[$net getSigType] eq "CLOCK"}]
+  }
+  close $out
+  puts "eco: [llength $changed] cells changed, $whole_cells of them new, moved or of another layout"
+  puts "eco: $count nets to route again, $clock_nets of them clock nets"
+  orfs_write_db $::env(RESULTS_DIR)/6_eco_repair.odb
+} elseif {$::env(ECO_STEP) eq "route"} {
+  load_design 6_eco_repair.odb 6_final.sdc
+  set block [ord::get_db_block]
+
+  # Take the wires off the chosen nets
+  set in [open $nets_file]
+  set nets [split [string trim [read $in]] "\n"]
+  close $in
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "eco: no net $net_name in the repaired database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $nets] nets released"
+
+  # Route the released nets
+  # The global router routes only the nets without wires, around the wires
+  # of all others, which it counts as used tracks, so its guides serve the
+  # released nets alone. Its congestion passes are capped at 5 with the
+  # overflow left to the detailed router. On slice ECO 13 the 24,067 released
+  # nets took 2 min 23 s and kept an overflow of 14,601, mostly on M2 and M4.
+  # Slice run 13's route of all 165,647 nets took 52 minutes for 44 passes.
+  # The slice's own global route, which routes the clock nets first, is not
+  # needed. The trunks keep their wires, and the few leaf nets released (39
+  # on slice ECO 13) belong to leaf cells that were resized or moved.
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -congestion_iterations 5 -allow_congestion -verbose
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+  # Fill and connect the supplies
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+} else {
+  error "eco: ECO_STEP must be repair or route"
+}

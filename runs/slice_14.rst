@@ -1,0 +1,129 @@
+Slice run 14: clock routed first
+================================
+
+Run 14 takes slice run 13's tree (``4_cts.odb``, the same placement and the
+same clock tree) and routes it again in a new order: the clock nets alone,
+globally and then in detail, and the signal nets afterwards around their
+wires. Its variant is ``clk1``.
+
+Why the clock comes first
+-------------------------
+
+In run 13 the global router gave the clock nets no precedence. It detoured
+trunk nets round the congested engine, up to 4.5 times their span and partly
+on M2 and M3, and the routed tree spread from 551 to 2,031 ps at SS
+(``runs/slice_13.rst``). The trunk runs through the band under the SRAMs,
+where the engine is densest: the root ``clkbuf_0_clk_core_regs`` stands at
+(142, 88) and its two loads at (106, 88) and (176, 88), 4 um below the bank.
+``clknet_0_clk_core_regs`` had guides from y = 0 to y = 127 um for pins on
+one row.
+
+The router has no priority for clock nets, but it does two things that serve:
+it routes only the nets named by ``grt::add_net_to_route`` when given any, and
+in a full route it skips nets that already have wires and counts those wires
+as used tracks. The detailed router keeps wires that are clean. The slice's
+global route step is therefore three sessions:
+
+=======================  =============================================  ============
+session                  what it does                                   time
+=======================  =============================================  ============
+``global_route.tcl``     pin access, then the 3,623 clock nets alone    7 min 13 s
+                         on an empty grid (M4 and M5 above the leaf
+                         buffers)
+``clock_route.tcl``      detailed route of the clock nets, which are    about 18 min
+                         the only nets with guides
+``global_route_signal``  full global route of the 162,024 signal nets   78 min
+=======================  =============================================  ============
+
+Two simpler ways failed first. Made dirty for an incremental route after the
+clock pass, the signal nets crashed the router (``addDirtyNet`` on a net it
+had never loaded), and with the clock routes read back as guides it rerouted
+no net at all (GRT-0009, 0 nets).
+
+Clock on the global route
+-------------------------
+
+With the clock nets routed alone, every trunk net ran on M4 and M5, 23,183 um
+for 17,566 um of pin span (multi-pin nets, so a Steiner tree is longer than
+the span). On the global route's parasitics, at SS:
+
+===========================  ===========================  =========================
+                             run 13 (routed with signals) run 14 (clock first)
+===========================  ===========================  =========================
+clk_core latency             up to 2,187.7 ps (GRT)       552.6 to 700.8 ps
+                                                          (mean 596.2), 19,344 pins
+``clknet_0_clk_core_regs``   387 um of guides, y 0-127    71.7 um for 70.2 um span
+trunk on M4 and M5 (guides)  87.7%                        100%
+===========================  ===========================  =========================
+
+Clock detailed route
+--------------------
+
+The detailed router, given guides for the clock nets only, routed only them:
+66,285 um, 5,959 violations after the first pass, then 43, 5 and 0. All
+3,623 clock nets have wires. It held 30.4 GB at 8 threads at the end of its
+first pass, although it laid only 4% of the slice's wire: the router's memory
+follows the area it has worked through, not the wire it lays (the ECO's route
+of slice ECO 13 held 35 GB a fifth of the way through its first pass).
+
+``scripts/clock_tree.tcl`` on the routed clock (``5_0_clock_route.odb``):
+
+=====  ==========  =========
+layer  trunk (um)  leaf (um)
+=====  ==========  =========
+M2     451.2       20,717.1
+M3     1,373.4     18,050.0
+M4     12,289.1    3,702.7
+M5     6,966.0     2,180.0
+=====  ==========  =========
+
+The trunk is 91.3% on M4 and M5 against the required 95%. The rest is the
+access of each trunk buffer's M1 pins, about 1.1 um of M2 and M3 for each of
+the 1,615 trunk nets, which are 13 um long on average. The latency on
+placement estimates is 545.7 to 692.5 ps (146.7 ps of skew).
+
+Signal global route
+-------------------
+
+The signal nets routed with the clock wires as obstructions:
+
+==============================  ====================  ====================
+                                run 13                run 14
+==============================  ====================  ====================
+wire (signal and clock)         1,635,355 um          1,576,080 um (signal)
+extra iterations                42                    50, overflow 2 on M4
+time                            52 min (route only)   78 min
+usage M2 / M3 / M4 / M5         60 / 54 / 47 / 27%    60 / 56 / 46 / 27%
+==============================  ====================  ====================
+
+The parasitics of the global route give, at SS, setup -2,181.8 ps (TNS
+-724 ns) and hold -60.6 ps. The clock nets are routed in detail there and
+get no estimate, so their wire counts as ideal in this figure; the latency
+above is the clock's. The worst path is a data path, which spends 1.77 ns in
+two wires::
+
+   place68616/Y (BUFx5)    94.42 fF   slew   56.5   ->  place68612/A  slew 1,981.8  +664.1 ps
+   place60790/Y (BUFx6f)  127.12 fF   slew   40.8   ->  _229868_/B1   slew 3,308.8  +1,103.3 ps
+
+These are repair buffers of the placement whose nets the global router
+detoured through the engine. The clock is no longer the slice's largest
+miss: the signal detours are, and they come from the engine's congestion,
+which run 14 does not change (``runs/slice_congestion.rst``).
+
+Tree changes tried and not kept
+-------------------------------
+
+A tree built from the same placement with the trunk's derived stage length
+(``-distance_between_buffers 45``, variant ``clk2``) had the same H-tree
+segments as run 13. The same run made the four entry buffers from the clock
+pin BUFx24 in place of the tree builder's BUFx3 and BUFx6f (SLVT), and its
+repair after the tree then added 4,115 hold buffers against 536. Neither
+change is kept.
+
+Detailed route
+--------------
+
+The detailed route of this global route was started at 8 threads with
+jemalloc preloaded for the router (``LD_PRELOAD``), to see whether the
+memory that the first pass holds is the allocator's. Its figures are in
+the section below when it has finished.

@@ -1,0 +1,118 @@
+Slice congestion: where the engine crowds
+=========================================
+
+The slice's global route needs 42 to 50 extra iterations and about an hour to
+reach no overflow, and its detailed route needs eight passes. The nets it
+detours carry the slice's worst data paths (``runs/slice_14.rst``: two wires
+of 664 and 1,103 ps on one path). This record reads the congestion of slice
+run 13's global route (``5_1_grt.odb``) with
+``scripts/congestion_report.py``, which works from the guides of the signal
+nets. The cause is found, and the fix is not yet in.
+
+Layers
+------
+
+The router's own report at the end of run 13's global route:
+
+=====  ===========  ======
+layer  direction    usage
+=====  ===========  ======
+M2     horizontal   60.4%
+M3     vertical     54.2%
+M4     horizontal   47.2%
+M5     vertical     27.2%
+=====  ===========  ======
+
+The slice's data flows east and west, between the SRAM channels in the west
+and the slots, dispatch and result pins in the east, so the horizontal layers
+carry the load. M5 has half of its tracks left, but no wire can turn to it
+for an east-west run.
+
+Where
+-----
+
+Guide length over raw track length on M2 to M5, 10 um bins, north at the
+top. The five SRAMs fill the north-west corner (x 1 to 129 um, y 92 to
+176 um), where only M5 crosses::
+
+   |     .     .  :.--::.. ....  |
+   |             :-=-=+=--:::::: |
+   |             -+++=+====---:. |
+   |             +++=+++===-::-: |
+   |  ..   ..    ***++*++*++----.|
+   | .=-   -::   *###*#***+*=--: |
+   | .=*   ::-   +%%%%%%###++-:: |
+   |  -=   --.   #%%@%*%*#*+=--- |
+   |  -=   =*:...%%%%%%#**+++=-- |
+   | -##+==%@%#%%@@%%@%#%@#*=+== |
+   |.++**++%%@%@%%@@##**##++*++= |
+   |.--+++%**%@@@@@@@%%@@@#*+=+=.|
+   | --=++*##%%#%@#%*%###**=+*==.|
+   |.:--==*####%%@##*###*#*-=-:-.|
+   |.:.:.:=+**#%@%##****++=::-:: |
+   |.:::::-+*+*#*#***++--+=::::. |
+   |.::...:-==+*#*+=+==-:-...... |
+   | .:..:...-=+*=++-=-:-:...... |
+
+Two areas are hot: the band under the bank's east half and the engine south
+of it (x 60 to 190, y 40 to 92 um), and the strip east of ``factor_ram1``'s
+pin edge (x 130 to 190, y 100 to 120 um). The outer rim of the core is light
+because the cells fill 60% of the free core area (25,454 um2 in about
+42,600 um2) and the placer packs them at its target density, which
+timing-driven placement raised to 0.68. Routability-driven placement did not
+reach its target either: its routing congestion estimate stayed at 1.32
+after six inflation rounds (``3_3_place_gp.log``).
+
+What crowds
+-----------
+
+The guides in the hot window x 60 to 190, y 55 to 92 um, by where their nets'
+pins are and how far they spread:
+
+=================  ============  ==========  ======  ======
+pins               pin span      wire (um)   share   nets
+=================  ============  ==========  ======  ======
+all inside         20 to 60 um   85,261      36.4%   2,251
+some inside        20 to 60 um   50,067      21.4%   2,108
+all inside         under 20 um   45,589      19.5%   9,110
+some inside        60 um, over   28,631      12.2%   741
+all inside         60 um, over   14,947      6.4%    259
+some inside        under 20 um   5,910       2.5%    865
+none inside        any           3,724       1.6%    141
+=================  ============  ==========  ======  ======
+
+Nets passing through make 1.6% of the wire, so the crowding is the local
+logic's own wiring: nets of 20 to 60 um among the cells of the window, which
+hold the operand selection (``u_sweep_seq.operand_select``), the factor
+read registers (``u_entry_ram.read_factor``, ``stage_factor_data``) and the
+write selection. 398 nets have guides more than three times their pin span,
+most of them 2-pin repair nets of about 40 um at x 108 to 125, y 87 to
+100 um, with 520 to 690 um of guides (``net62846``: 657 um for 40 um).
+
+The rotators are not laid out as lanes. Their stage registers' centres and
+spreads (um), stage 0 being the input register:
+
+::
+
+   rotator 0: 0:( 24, 36 +-10,17) 1:( 53, 22 +-14, 8) 2:( 70, 13 +-13, 4) 3:( 91, 10 +- 5, 5) 4:(109, 10 +- 4, 5) 5:(131, 11 +- 8, 5) 6:(184, 15 +- 8, 2) 7:(199, 22 +-20, 3) 8:(204, 43 +-21, 3)
+   rotator 1: 0:(146, 20 +-32, 8) 1:(177,  9 +-42, 3) 2:(189,  6 +-44, 3) 3:(206,  5 +-42, 2) 4:(226,  5 +-38, 3) 5:(240,  8 +-30, 4) 6:(243, 16 +-30, 4) 7:(241, 31 +-27, 3) 8:(229, 46 +-17, 3)
+   rotator 2: 0:(175,160 +-23, 4) 1:( 64, 77 +-30,11) 2:( 55, 65 +-33,15) 3:( 62, 44 +-36, 6) 4:( 82, 30 +-42, 4) 5:(138, 23 +-47, 3) 6:(161, 24 +-34, 4) 7:(173, 31 +-21, 6) 8:(189, 44 +- 9, 3)
+   rotator 3: 0:( 44, 44 +-10,14) 1:( 34, 33 +-14,16) 2:( 32, 26 +-19,16) 3:( 35, 19 +-18,14) 4:( 51, 15 +-14,12) 5:( 76, 16 +-19,10) 6:( 92, 20 +-31, 6) 7:(104, 28 +-36, 7) 8:(143, 37 +-26, 6)
+
+The four rotators share the south band, each stage's 88 registers spread
+over 30 to 90 um of the die's width, and rotator 2 starts at its input
+register in the north-east and runs its first stages 190 um away in the
+west. Each stage's wires therefore run east and west across the other
+rotators' stages, on the same horizontal layers that the band needs.
+
+What follows
+------------
+
+The fix has to cut horizontal wire in the engine: each rotator's stages in
+a lane of their own, its input register next to its first stage, and the
+operand selection and factor read registers between the bank's channel
+mouths and the lanes. It needs a placement of its own, which has not been
+run, so there is no after-figure yet. Clock-first routing (slice run 14)
+took the clock out of the competition but left the signal detours as they
+were: 50 extra iterations, 1,576,080 um of signal wire, and an overflow of 2
+on M4 at the end.
