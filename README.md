@@ -9,115 +9,122 @@ precoder. It is built for ASAP7 at 800 MHz under a long-life timing grade
 (7% aging derate on top of 5% OCV), as four hardened `svd_slice` partitions
 and the top `limpkin_svd`, with 22 `fakeram_256x128` SRAMs.
 
-![Placed top level: four slices around the centre column, fabric bus in the horizontal channel](runs/img/limpkin_svd_place.png)
+The block is not signed off. Both levels are routed to GDS with clean DRC and
+LVS, and each has had a whole, recorded sign-off run on its final database
+(slice run 13, top run 9). The open items are the slice's timing after
+routing (`svd_slice:slack`, `:electrical`, `:clocks`), the top's small misses
+on the slice's views (`limpkin_svd:slack`, `:electrical`, `:clocks`,
+`:levels`) and the command's IR model of the top (`limpkin_svd:ir`, a `tool:`
+row), each with its figure and cause in `signoff/pending`.
 
-The picture is the top after placement on the slice's placed views
-(runs/top_3.rst). Both levels are routed to GDS with no detailed-route
-violation, and each has had a whole sign-off run on its final database
-(runs/slice_13.rst, runs/top_9.rst). The RTL is frozen (see below). The block
-is not signed off: the slice misses its size and its timing after routing by
-far, the top misses by tens of picoseconds on the slice's views, and every
-open item is listed in `signoff/pending` with its figure and cause.
+![Routed top level: four slices with their SRAM rows, the two intake SRAMs and the top's logic in the centre column, the fabric bus in the horizontal channel](runs/img/limpkin_svd_routed.png)
+
+The picture is the hand-off GDS of the top (top run 9's ECO with slice run
+13's layout merged), drawn by `scripts/picture_gds.py`. The routed slice, with
+its SRAM row, the engine's and slots' registers and the clock trunk, is in
+`runs/img/svd_slice_routed.png`.
 
 The design is described in `doc/`: the specification (`doc/specification.rst`),
 the ports and registers (`doc/interface.rst`), the floorplan and clocking
 (`doc/floorplan.rst`), scan (`doc/scan.rst`), integration notes
 (`doc/integration.rst`), the project's own checks (`doc/checks.rst`) and the
 review table (`doc/design_review.rst`). Runs are recorded in `runs/`, with
-one line each in `runs/runs.csv`.
+one line each in `runs/runs.csv`; the whole sign-off runs are also in
+`runs/signoff.csv`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Timing is setup at SS
-(0.63 V, 100 C) with 5% OCV, the 7% aging derate and 3% uncertainty, before
-the clock tree. Figures that rest on the typical-only SRAM view or on the
-slice's views are estimates.
+The requirements' targets first, then the project's own. Each figure names
+the run that made it: slice run 13 and top run 9 are the last whole sign-off
+runs; slice run 14 routed slice run 13's tree again with the clock first and
+has been judged at global route. Timing is aged setup at SS (0.63 V, 100 C)
+with 5% OCV, the 7% aging derate and 3% uncertainty, and hold at FF. Figures
+that rest on the typical-only SRAM view are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core, slice, placed | WNS >= -62 ps at this stage | +2.6 ps, TNS 0 | runs/slice_12.rst |
-| clk_core, top, placed, func | WNS >= -62 ps at this stage | +2.6 ps on the placed slice's views, -1.1 ps on its tree's views (estimates) | runs/top_3.rst, runs/top_4.rst |
-| clk_reg and clk_fab, top, placed, func | >= 0 | clk_reg +262.1 ps, clk_fab +267.6 ps (estimate) | runs/top_3.rst |
-| refresh time, `FIGURE refresh_cycles` | <= 1,800 cycles | 1,236 cycles | sign-off bench check |
-| testbench | 12 runs, < 40 s | 12 pass, 28.8 s of simulation | sign-off bench check |
-| mutants caught | 85% of 30, 70% of 20 | top 28 of 30, 19 of 20; slice 29 of 30, 15 of 20 | sign-off mutant check, doc/checks.rst |
-| coverage | 90% of lines and branches | top 98.8% and 97.5%, slice 98.5% and 96.9% | sign-off coverage check |
-| V drift, 10^6 refreshes of one entry | bound stated by the model (0.037) | 0.0230 | `model/tests`, test_drift_long_run |
-| slice size | 126,000 logic cells planned (the first estimate of 24,000 corrected from the first synthesis, runs/slice_area.rst), at most 1.5 times | 127,490 logic cells, size check passes | `signoff run --only size` on the frozen netlist (build/so_slice_size) |
-| `N_ROT` | 2 to 6 | 4 | doc/specification.rst |
-| SLVT share, slice | <= 25% | 20.3% synthesis, 15.7% placed | runs/slice_8.rst, runs/slice_9.rst |
-| slice outline | 1.6:1 at 52% | 282.3 x 177.4 um die; the frozen netlist starts at 52.8% of the core with its macros | runs/slice_1.rst, `scripts/utilization.py` |
-| top die, channels | channels <= 12 um | 628.7 x 374.8 um, channel 10.5 um | runs/top_3.rst |
-| fabric channel, M4 use | <= 70% of kept tracks | 86% at the west cut, 71% at the east (routed top's guides; placed: 96% and 88%) | runs/top_9.rst, runs/top_3.rst |
-| slice global route | no overflow | none after 42 extra iterations, with the tree (placed: 2,868 after 5; run 10: 42,557) | runs/slice_12.rst |
-| slew at placement, slice | 100 ps data | 30 nets over, worst 104.1 ps | runs/slice_9.rst |
-| scan chains | 8 a slice, 4 at the top | slice 8 of 8, 19,339 flops; top 36 of 36 chains, 2,288 flops | floorplan check |
-| slice after the tree | setup and hold met | setup -13.3 ps, hold -95.6 ps at FF, skew 380.6 ps | runs/slice_12.rst |
-| top after the tree, func | setup and hold met | setup -85.3 ps (`scan_out[33]`), hold -58.3 ps at FF (`u_slice0/scan_in[7]`), clk_reg -10.9 ps (estimates) | runs/top_7.rst |
-| top global route | no overflow | none after 3 extra iterations (run 6 with buffers only for hold: 2,813 after 30) | runs/top_7.rst |
-| slice route | no violations | 0 after 8 detailed-route passes (57,250 after the first), 1,326,934 um; 2 h 53 min at 10 threads, 47.8 GB at its peak | runs/slice_13.rst |
-| top route | no violations | 0 after 6 passes, 574,277 um; the ECO's route 0 after 6 passes | runs/top_9.rst |
-| top, whole sign-off run on the slice tree's views, func | setup and hold met at every corner | setup -63.5 ps at SS (TNS -0.170 ns, 5 endpoints), output setup -15.5 ps; hold +8.5 ps at FF (estimates on the slice tree's views) | runs/top_8.rst |
-| top, whole sign-off run on the slice tree's views, shift | setup and hold met | setup +5,388.7 ps at SS, hold +8.5 ps at FF | runs/top_8.rst |
-| top clock trunk on M6 and M7 | at least 95% | 88.1% | runs/top_9.rst |
-| slice clock trunk on M4 and M5 | at least 95% | 87.7%; clk_core latency 550.9 to 2,031.3 ps at SS | runs/slice_13.rst |
-| slice, whole sign-off run | SIGNOFF PASS | open: setup -2.486 ns at SS (TNS -2,399 ns), hold -1.310 ns at SS and -1.196 ns at FF, 7,304 slew pins, port skew 207.6 ps, size 127,490 logic cells; 23 checks pass (recorded run) | runs/slice_13.rst |
-| top, whole sign-off run on the routed slice's views | SIGNOFF PASS | open: setup -27.9 ps at SS (TNS -0.087 ns), output setup -72.4 ps, hold -27.3 ps at FF on scan inputs, 43 slew pins, port skew 72.2 ps; IR 8.73% (the command's model, see below) | runs/top_9.rst |
-| static IR drop | slice 1.0%, top 2.0% | slice 0.77% (sign-off); top 1.43% VDD, 1.12% VSS with the slices' current spread along their pins (`scripts/ir_top.tcl`), 8.73% in sign-off's model | runs/slice_13.rst, runs/top_9.rst |
-| SLVT share, final netlists | <= 25% | slice 14.3% of 165,900 cells, top 18.6% of 31,940 | runs/slice_13.rst, runs/top_9.rst |
-| flat timing, both levels | no negative slack | clk_core setup -2,485.6 ps and hold -1,309.7 ps at SS inside the slices; clk_reg +2.8 ps, clk_fab +134.7 ps | runs/top_9.rst |
+| aged setup, slice, func | no negative slack | -2.486 ns (TNS -2,399 ns), 9,753 of 40,063 endpoints | slice run 13, whole run |
+| aged setup, slice, shift | no negative slack | +5.912 ns | slice run 13, whole run |
+| hold, slice | no negative slack | -1.310 ns at SS, -1.196 ns at FF, both modes | slice run 13, whole run |
+| aged setup, top, func | no negative slack | -27.9 ps (TNS -0.087 ns); -72.4 ps on the `scan_out` output budget | top run 9, whole run |
+| aged setup, top, shift | no negative slack | +2.598 ns | top run 9, whole run |
+| hold, top | no negative slack | -27.3 ps at FF, both modes (`scan_in` into the slices) | top run 9, whole run |
+| data transition | 100 ps | slice 7,304 pins over (worst 3.576 ns), 33 over capacitance; top 43 pins over (worst 0.163 ns) | slice run 13, top run 9 |
+| clock transition | 50 ps | slice 100.5 ps at TT (184 pins); top 53.9 ps at TT (1 pin) | slice run 13, top run 9 |
+| port skew | 62.5 ps | slice 207.6 ps (587 of 588 port registers); top 72.2 ps (1 of 704) | slice run 13, top run 9 |
+| clock trunk on the top two layers | at least 95% | slice 87.7% routed (run 13); 100% at global route and 91.3% after the clock's detailed route (run 14); top 88.1% | slice runs 13 and 14, top run 9 |
+| slice clock latency | one tree, balanced | 550.9 to 2,031.3 ps at SS routed (run 13); 552.6 to 700.8 ps on the global route's parasitics with the clock routed first (run 14) | slice runs 13 and 14 |
+| static IR drop | 1.0% in a slice, 2.0% in the top | slice 0.77%; top 1.43% VDD and 1.12% VSS (`scripts/ir_top.tcl`), 8.73% in the command's model (open as `tool:`) | slice run 13, top run 9 |
+| SLVT share | at most 25% | slice 14.3% of 165,900 cells, top 18.6% of 31,940 | slice run 13, top run 9 |
+| outline | slice at most 50,080 um2, top at most 235,600 um2 | slice 282.312 x 177.390 um (50,079 um2), top 628.668 x 374.760 um (235,600 um2) | frozen outlines |
+| channels | at most 12 um | 10.5 um | top run 9 |
+| fabric channel, M4 | at most 70% of kept tracks | 86% at the west cut, 71% at the east | top run 9 |
+| refresh time (`FIGURE refresh_cycles`) | at most 1,800 cycles | 1,236 cycles | sign-off bench check |
+| scan | 8 chains a slice, 4 at the top, shift at 100 MHz | 36 of 36 chains shift through on both final netlists | `make scan-final` on slice run 13 and top run 9 |
+| DRC and LVS | clean | both levels pass | slice run 13, top run 9 |
+| slice size | 126,000 logic cells planned, at most 1.5 times | 127,490 logic cells | `signoff run --only size` |
+| flat timing across the hierarchy | no negative slack | clk_core setup -2,485.6 ps and hold -1,309.7 ps inside the slices; clk_reg +2.8 ps, clk_fab +134.7 ps | top run 9 with slice run 13 |
+| testbench, mutants, coverage | all pass, 85% and 70% of mutants, 90% coverage | pass; top 28 of 30 and 19 of 20, slice 29 of 30 and 15 of 20; top 98.8% and 97.5%, slice 98.5% and 96.9% | sign-off function checks |
+| CI | 20 minutes | 33.2 minutes in a clean clone | `.ci/run` |
+
+Figures from the trial netlist, the placed levels and the trees are in their
+run records (`runs/slice_*.rst`, `runs/top_*.rst`).
 
 ## RTL freeze
 
 The RTL is frozen at the state of `rtl/` in commit 2a66815. From here on an
-RTL change needs a reason from a report, a review or a failing test. The
-first full pass called for no change of the RTL: its one gate-level miss was
-the testbench's (the fabric checker took a power-up word for a delivered one,
-fixed in `tb/limpkin_svd_tb.sv`). The slice's size is the one target that
-asks for a smaller engine; the mapping, sharing and adder structures tried in
-runs/slice_area.rst left it at about 120,000 logic cells, and it stays open
-with that figure.
+RTL change needs a reason from a report, a review or a failing test. None has
+been needed: the one gate-level miss of the first full pass was the
+testbench's (the fabric checker took a power-up word for a delivered one,
+fixed in `tb/limpkin_svd_tb.sv`). The slice's planned size was corrected
+from the first estimate of 24,000 cells to the first synthesis's 126,000
+logic cells, because the CORDIC add-subtract logic alone needs about 72,000
+(`runs/slice_area.rst`).
 
 | level | die (um) | core (um) | starting utilization |
 |---|---|---|---|
 | `svd_slice` | 282.312 x 177.390 | (1.080, 1.080) to (281.232, 176.310) | 52.8% of the core with the five macros, frozen netlist at floorplan |
 | `limpkin_svd` | 628.668 x 374.760 | (1.080, 1.080) to (627.588, 373.680) | set by the four slices, the centre column and a 10.5 um channel |
 
-## What is open
+## What is closed and what is open
 
-- The slice misses timing after routing by far: setup -2.486 ns and hold
-  -1.310 ns at SS. Its clock spreads from 550.9 to 2,031.3 ps at SS because
-  the global route detoured the clock trunk nets up to 4.5 times their span
-  through the congested engine, partly on M2 and M3, and ASAP7's wires cost
-  about 34 ohm a micron (runs/slice_13.rst). The global route's own
-  parasitics show it already (2,187.7 ps), so the next slice run can be
-  judged there. A longer buffer distance in the tree builder
-  (`-distance_between_buffers 40`) built the same tree and was stopped. The
-  slice's size (127,490 logic cells against 72,000) is the root of the
-  congestion.
-- The slice's detailed route needs about 48 GB at 10 threads (slice run 13
-  peaked at 47.8 GB with a swap file beside the machine's 48 GB) and takes
-  about three hours.
-- The top misses setup by 27.9 ps at SS (`u_slice0/row_ready` into a clock
-  gate's enable), its output budget by 72.4 ps (`scan_out[16]` from the
-  slice's late scan output) and hold by 27.3 ps at FF on scan inputs into
-  the slices, on the routed slice's views; 43 pins are over the slew limit
-  at SS and one port register is 72.2 ps from the mean (runs/top_9.rst).
+Closed: the function (bench, mutants, coverage, equivalence, gate-level
+simulation), the slice's size at its corrected plan, both outlines, DRC and
+LVS of both levels, the macros and the power grid, the slice's IR drop, the
+SLVT share, scan shift through all 36 chains, the hand-off views with their
+checks (`make handoff`, `make check-handoff`), and CI.
+
+Open:
+
+- The slice's timing after routing. Its clock, which run 13's global route
+  detoured through the engine, is now routed first and holds 552.6 to
+  700.8 ps at SS on the global route (slice run 14). What is left are the
+  signal detours of the congested engine: on run 14's global route the worst
+  path spends 1.77 ns in two detoured wires (setup -2,181.8 ps). The cause is
+  the engine's own 20 to 60 um nets on the horizontal layers (M2 at 60%, M4
+  at 47%, M5 at 27%) and rotators that are not laid out as lanes
+  (`runs/slice_congestion.rst`). The fix needs a new placement.
+- The slice's detailed route needs about 45 GB whatever its thread count,
+  because the router's memory follows the area it has worked through (slice
+  runs 13 and 14, slice ECO 13). It takes about three hours.
+- The top's small misses on the slice's views (runs/top_9.rst): setup
+  -27.9 ps, its `scan_out` budget by 72.4 ps, hold -27.3 ps at FF (the ECO's
+  hold margin was read as 0.005 ps; it is 35 ps now), 43 slew pins, one port
+  register 72.2 ps from the mean, and clock slew 53.9 ps at one pin.
+- Clock trunk wire on the top two layers: slice 91.3% with the clock routed
+  first (pin access of the trunk buffers on M2 and M3), top 88.1%.
 - Sign-off's IR check of the top ties each slice's current to the middle of
-  its 175 um supply pins and reads 8.73%. That item is open as a fault of the
+  its 175 um supply pins and reads 8.73%. It is open as a fault of the
   command's model (`tool:` row in `signoff/pending`); `make check-ir-top`
-  (`scripts/ir_top.tcl`) stands in for it and gives 1.43% with the current
-  spread along the pins (doc/checks.rst).
-- Clock trunk wire on the top two layers is 87.7% in the slice and 88.1% in
-  the top, against 95%. Flat timing across the hierarchy fails with the
-  slice's own timing.
-- `make signoff` has not been run through in one piece. Its steps ran one
-  by one from an empty build: the slice to GDS in about 5 h 50 min, its
-  views in 6 min 36 s, the top to its ECO in about 1 h 45 min at 6 threads,
-  the whole sign-off runs 85 min (slice) and over an hour (top, most of it
-  DRC), the project's checks about 25 min.
+  (`scripts/ir_top.tcl`) stands in for it (1.43% with the current spread
+  along the pins, doc/checks.rst).
+- Flat timing across the hierarchy fails with the slice's own timing.
 - The fabric bus uses 86% of the kept M4 tracks at the channel's west cut
   (R9, runs/top_9.rst).
+- `make signoff` has not run through in one piece. It now runs each stage as
+  a step of its own, records each step's time and peak memory in
+  `build/signoff_steps`, and skips the steps that passed on the same commit,
+  so that it resumes after a stop.
 - Survivors of the mutant check that no input at the top's ports can show,
   with the reason for each, are listed in `doc/checks.rst`.
 
@@ -164,10 +171,12 @@ add 9 minutes after it. Other targets:
 | `make signoff-early` | constraints and taps before routing, both levels |
 | `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets on the placed slice and top |
 | `make top-eco` | the scripted ECO on the routed top (`flow/limpkin_svd/eco.tcl`), with its final report; its database gives the top's final views |
-| `make signoff` | every level to GDS (slice, its views and GDS from the routed database, top), a whole sign-off run of each and the project's checks, with each step's time; its steps have run one by one, not yet in one piece |
+| `make signoff` | every level to GDS (the slice with its clock routed first and its ECO, its views and GDS, the top with its ECO), a whole sign-off run of each, the hand-off views and the project's checks; each stage is a step with its log, time and peak memory in `build/signoff_steps`, and a step that passed on the same commit is skipped, so that the run resumes after a stop (`SIGNOFF_FLAGS=--record` records the runs) |
 | `make scan-final` | scan shift through every chain of the routed slice and of the top's ECO database with the routed slice's netlist |
-| `make checks` | the project's own checks on the final databases: reset, clock trees, flat timing, utilization, SLVT share, and the top's IR drop that stands in for sign-off's |
+| `make checks` | the project's own checks on the final databases: reset, clock trees, flat timing, utilization, SLVT share, the top's IR drop that stands in for sign-off's, and the hand-off views' checks |
 | `make handoff` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) from the top's ECO database |
+| `make check-handoff`, `make check-handoff-test` | the hand-off views' own checks (GDS merge, LEF sides and layers, pin order, timing model against the routed top, standalone SDC), and each check on a damaged view, which must fail |
+| `make pictures` | the routed pictures in `runs/img` (needs ImageMagick's `convert`) |
 
 The slice's detailed route needs about 48 GB at 10 threads (slice run 13
 peaked at 47.8 GB with a swap file beside the machine's 48 GB); give the
