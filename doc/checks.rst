@@ -29,7 +29,36 @@ script                        measures                                    target
                               slices' current spread along their pins     each rail
 ============================  ==========================================  =====================
 
-``make checks`` runs all six on the final databases and netlists, and
+The hand-off views have checks of their own (``make check-handoff``), one
+script a view:
+
+================================  ==========================================  =====================
+script                            measures                                    target
+================================  ==========================================  =====================
+``scripts/handoff_gds.py``        the merged GDS: four ``svd_slice``          every cell as in the
+                                  placements, each of the slice's cells with  slice's own GDS, 22
+                                  the shapes of the slice's own GDS, the      SRAM placements
+                                  SRAMs placed
+``scripts/handoff_check_lef.py``  each port's edge and layer against the      all ports; supplies
+                                  Interface, supply pins, obstructions        on M8 and M9 only,
+                                                                              obstructions M1 to M7
+``scripts/handoff_check_pins.py`` the pin order against the LEF               pin for pin
+``scripts/handoff_compare.py``    the aged SS and the FF model's port arcs    within the tolerance
+                                  against the routed top in the same          of the Integration
+                                  settings                                    notes
+``scripts/handoff_check_sdc.tcl`` each mode's SDC read into a fresh STA with  no warning, no
+                                  the netlist and hand-off Liberty            unconstrained
+                                                                              endpoint
+================================  ==========================================  =====================
+
+``make check-handoff-test`` damages each view in a copy (a pin moved to
+another layer, a pin left out of the order, setup values shifted by 100 ps,
+an output delay removed, a reference pin renamed, the slice cell emptied, a
+kit cell's shapes doubled) and requires each check to fail with its own
+message. On top run 9's ECO database every check passed, and every damaged
+copy failed.
+
+``make checks`` runs all of them on the final databases and netlists, and
 ``make signoff`` runs them after the sign-off command.
 
 Control outputs after reset
