@@ -110,6 +110,26 @@ detoured through the engine. The clock is no longer the slice's largest
 miss: the signal detours are, and they come from the engine's congestion,
 which run 14 does not change (``runs/slice_congestion.rst``).
 
+Repair in the global-route step
+-------------------------------
+
+The flow's repair after the global route stalled on slice run 12 (67,000 of
+166,846 nets in 20 minutes) and has been skipped since
+(``SKIP_INCREMENTAL_REPAIR``). The router's code shows why: after a repair,
+``global_route -end_incremental`` routes the nets that the repair touched
+and then, while any overflow is left and congestion is not allowed, adds
+every net that crosses an overflowing edge and routes them again, up to 30
+times. The flow's script calls it without ``-allow_congestion``, so on the
+slice, whose global route ends with an overflow of 0 to 2 after 42 to 50
+iterations, each repair round routes tens of thousands of nets again. The
+slice's ECO stage (``flow/svd_slice/eco.tcl``, slice ECO 13) therefore
+repairs on the extracted parasitics of the routed slice instead, and its
+global route, capped at five passes with ``-allow_congestion``, routes only
+the nets that the repair released (24,067 nets in 2 min 23 s). The repair
+on the global route's parasitics is not run, because the signal detours that
+set the slice's timing come from the placement, which a repair there would
+only buffer.
+
 Tree changes tried and not kept
 -------------------------------
 

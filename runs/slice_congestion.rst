@@ -105,6 +105,33 @@ register in the north-east and runs its first stages 190 um away in the
 west. Each stage's wires therefore run east and west across the other
 rotators' stages, on the same horizontal layers that the band needs.
 
+A first attempt: rotator lanes
+------------------------------
+
+The first fix held each rotator's stage registers in a lane of its own
+during global placement, as the channel registers are held: four lanes
+41 um wide east of the bank's band (x 115 to 279 um, y 3 to 88 um), stages
+0 to 4 down each lane's west half and 5 to 8 back up its east half, so that
+both ends faced the slots that every rotator reads and writes, and the stage
+wires ran north and south on M3 and M5 (3,112 registers held, variant
+``lanes``). The global route was judged after five extra iterations on the
+repaired placement (``make -C flow/svd_slice grt CONGESTION_ITERATIONS=5``),
+against the same on run 13's placement:
+
+==============================  ===============  ===============
+                                run 13 placement lanes
+==============================  ===============  ===============
+placement's congestion estimate 1.32             1.39
+setup after placement repair    +2.6 ps          +2.3 ps
+wire after 5 extra iterations   1,421,023 um     1,539,121 um
+overflow after 5 iterations     2,868            26,774
+==============================  ===============  ===============
+
+The lanes made the congestion nine times worse. A lane 41 um wide holds a
+rotator's registers, but its adders and the operand and write-back wires of
+all four rotators then meet in the 164 um strip east of the band, which the
+slots already crowd from the north. The attempt is not kept.
+
 What follows
 ------------
 
