@@ -34,7 +34,7 @@ for step in "$@"; do
   /usr/bin/time -f "%M" -o "$work/$step.rss" make --no-print-directory "$step" > "$work/$step.log" 2>&1
   status=$?
   seconds=$(( $(date +%s) - start ))
-  peak_gb=$(awk '{printf "%.1f", $1 / 1048576}' "$work/$step.rss" 2>/dev/null)
+  peak_gb=$(awk '/^[0-9]+$/ {kb = $1} END {printf "%.1f", kb / 1048576}' "$work/$step.rss" 2>/dev/null)
   if [ $status -eq 0 ]; then
     echo "$commit ${seconds} s, peak ${peak_gb} GB" > "$marker"
     result=passed
