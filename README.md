@@ -104,7 +104,7 @@ Open:
   the engine's own 20 to 60 um nets on the horizontal layers (M2 at 60%, M4
   at 47%, M5 at 27%) and rotators that are not laid out as lanes
   (`runs/slice_congestion.rst`). The fix needs a new placement.
-- The slice's detailed route needs about 45 GB whatever its thread count,
+- The slice's detailed route peaks at 43.7 GB whatever its thread count,
   because the router's memory follows the area it has worked through (slice
   runs 13 and 14, slice ECO 13). It takes about three hours.
 - The top's small misses on the slice's views (runs/top_9.rst): setup
@@ -178,9 +178,12 @@ add 9 minutes after it. Other targets:
 | `make check-handoff`, `make check-handoff-test` | the hand-off views' own checks (GDS merge, LEF sides and layers, pin order, timing model against the routed top, standalone SDC), and each check on a damaged view, which must fail |
 | `make pictures` | the routed pictures in `runs/img` (needs ImageMagick's `convert`) |
 
-The slice's detailed route needs about 48 GB at 10 threads (slice run 13
-peaked at 47.8 GB with a swap file beside the machine's 48 GB); give the
-machine swap before `make signoff`. The stages of `make slice-place` and
+The slice's detailed route holds up to 43.7 GB at the end of its first pass,
+at 8 threads as at 10 (slice runs 13 and 14), because the router's memory
+follows the area it has worked through, not its threads. It fits the
+machine's 48 GB only when nothing large runs beside it, so `make signoff`
+runs its steps one at a time, and the route runs at 8 threads
+(`SLICE_ROUTE_THREADS`). The stages of `make slice-place` and
 `make scan-slice` follow content stamps: after running the slice through
 `make -C flow/svd_slice` alone, or after any change under `flow/svd_slice`,
 those targets start it again and remove its later databases.
