@@ -143,7 +143,36 @@ change is kept.
 Detailed route
 --------------
 
-The detailed route of this global route was started at 8 threads with
-jemalloc preloaded for the router (``LD_PRELOAD``), to see whether the
-memory that the first pass holds is the allocator's. Its figures are in
-the section below when it has finished.
+``make -C flow/svd_slice detail-route VARIANT=clk1 THREADS=8``, with jemalloc
+preloaded for the router (``LD_PRELOAD``), then ``finish``:
+
+==========================  ==========================  ==========================
+                            run 13 (10 threads)         run 14 (8 threads)
+==========================  ==========================  ==========================
+passes to 0 violations      8 (57,250 after the first)  9 (58,294, 7,821, 5,434,
+                                                        416, 32, 10, 7, 7, 0)
+time                        2 h 53 min                  1 h 48 min
+memory, peak                47.8 GB (swap beside)       44.2 GB, no swap
+wire                        1,326,934 um                1,335,829 um
+final report                12 min 14 s                 11 min 46 s, 6.2 GB
+==========================  ==========================  ==========================
+
+The first pass grew to 43.7 GB at 8 threads as run 13 did at 10, so the
+thread count does not set the route's memory. With jemalloc the memory was
+given back between the pass's stages (15 to 36 GB from 50% on), but the peak
+was the same. Nothing large ran beside the route, and it used no swap.
+
+The clock wires came through the detailed route as they were laid. On the
+extracted route, with ``scripts/clock_tree.tcl``:
+
+=============================  ===========================  ===========================
+                               run 13                       run 14
+=============================  ===========================  ===========================
+clk_core latency at SS         550.9 to 2,031.3 ps          543.8 to 699.1 ps (mean
+                                                            591.0), 155.4 ps of skew
+trunk on M4 and M5             87.7%                        91.3%
+=============================  ===========================  ===========================
+
+The flow's final report gives setup -2,235.8 ps at SS (TNS -830 ns), on
+paths through the detoured signal nets, as on the global route. The slice
+still needs the congestion fix of ``runs/slice_congestion.rst`` and its ECO.
