@@ -71,3 +71,4 @@ slice_14,svd_slice,global_route,-2.182,-724.087,-0.061,2,,,,signal nets around t
 slice_eco13,svd_slice,eco,-1.085,,-1.233,,,,,ECO script on slice run 13: repair_design 7792 buffers; setup capped at 2000 moves; 1796 hold buffers at the 1% cap; 862 slew pins left; route stopped at 20% of its first pass (42.7 GB)
 slice_lanes,svd_slice,place,0.002,0,,26774,,,,rotator stage registers held in four lanes east of the band during global placement; overflow 26774 after 5 extra iterations against 2868 on run 13's placement; not kept
 slice_14,svd_slice,detail_route,-2.236,-829.999,,,0,,,9 passes (58294 7821 5434 416 32 10 7 7 0); 1 h 48 min at 8 threads; 44.2 GB peak without swap; 1335829 um; clock kept: latency 543.8 to 699.1 ps at SS extracted; trunk 91.3% on M4 M5
+slice_14,svd_slice,signoff,-2.236,-829.6,-0.095,,,,,slack clocks electrical checks only: clocks pass; hold -95.3 ps SS -62.7 ps FF; 7013 slew pins; build/so_slice14_timing

@@ -176,3 +176,27 @@ trunk on M4 and M5             87.7%                        91.3%
 The flow's final report gives setup -2,235.8 ps at SS (TNS -830 ns), on
 paths through the detoured signal nets, as on the global route. The slice
 still needs the congestion fix of ``runs/slice_congestion.rst`` and its ECO.
+
+Sign-off checks on the routed slice
+-----------------------------------
+
+``signoff run signoff/svd_slice.toml --only slack,clocks,electrical -j 6``
+on ``clk1`` (``build/so_slice14_timing``, 21 min):
+
+============  ===================================  ===================================
+check         run 13 (whole run)                   run 14
+============  ===================================  ===================================
+setup, SS     -2.486 ns, 9,753 endpoints,          -2.236 ns, 3,131 endpoints,
+              TNS -2,399 ns                        TNS -829.6 ns
+hold          -1.310 ns at SS, -1.196 ns at FF     -95.3 ps at SS, -62.7 ps at FF,
+                                                   on ``scan_in[7]`` into ``u_dispatch``
+clocks        open: port skew 207.6 ps, clock      pass (11 items)
+              slew 100.5 ps at TT
+electrical    7,304 slew pins (worst 3.576 ns),    7,013 slew pins (worst 3.314 ns),
+              33 capacitance pins                  34 capacitance pins
+============  ===================================  ===================================
+
+Routing the clock first closed the slice's clock items and took hold from
+-1.3 ns to under -0.1 ns. Setup and slew are the signal detours' and stay
+open. The ECO stage was not run on this database.
+

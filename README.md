@@ -11,8 +11,9 @@ and the top `limpkin_svd`, with 22 `fakeram_256x128` SRAMs.
 
 The block is not signed off. Both levels are routed to GDS with clean DRC and
 LVS, and each has had a whole, recorded sign-off run on its final database
-(slice run 13, top run 9). The open items are the slice's timing after
-routing (`svd_slice:slack`, `:electrical`, `:clocks`), the top's small misses
+(slice run 13, top run 9); slice run 14 routed the slice again with its
+clock routed first and passes the clocks check. The open items are the slice's timing after
+routing (`svd_slice:slack`, `:electrical`), the top's small misses
 on the slice's views (`limpkin_svd:slack`, `:electrical`, `:clocks`,
 `:levels`) and the command's IR model of the top (`limpkin_svd:ir`, a `tool:`
 row), each with its figure and cause in `signoff/pending`.
@@ -43,17 +44,17 @@ that rest on the typical-only SRAM view are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| aged setup, slice, func | no negative slack | -2.486 ns (TNS -2,399 ns), 9,753 of 40,063 endpoints | slice run 13, whole run |
+| aged setup, slice, func | no negative slack | -2.236 ns (TNS -829.6 ns), 3,131 of 40,063 endpoints (run 13: -2.486 ns, 9,753) | slice run 14, sign-off slack check |
 | aged setup, slice, shift | no negative slack | +5.912 ns | slice run 13, whole run |
-| hold, slice | no negative slack | -1.310 ns at SS, -1.196 ns at FF, both modes | slice run 13, whole run |
+| hold, slice | no negative slack | -95.3 ps at SS, -62.7 ps at FF, both modes (run 13: -1.310 and -1.196 ns) | slice run 14, sign-off slack check |
 | aged setup, top, func | no negative slack | -27.9 ps (TNS -0.087 ns); -72.4 ps on the `scan_out` output budget | top run 9, whole run |
 | aged setup, top, shift | no negative slack | +2.598 ns | top run 9, whole run |
 | hold, top | no negative slack | -27.3 ps at FF, both modes (`scan_in` into the slices) | top run 9, whole run |
-| data transition | 100 ps | slice 7,304 pins over (worst 3.576 ns), 33 over capacitance; top 43 pins over (worst 0.163 ns) | slice run 13, top run 9 |
-| clock transition | 50 ps | slice 100.5 ps at TT (184 pins); top 53.9 ps at TT (1 pin) | slice run 13, top run 9 |
-| port skew | 62.5 ps | slice 207.6 ps (587 of 588 port registers); top 72.2 ps (1 of 704) | slice run 13, top run 9 |
-| clock trunk on the top two layers | at least 95% | slice 87.7% routed (run 13); 100% at global route and 91.3% after the clock's detailed route (run 14); top 88.1% | slice runs 13 and 14, top run 9 |
-| slice clock latency | one tree, balanced | 550.9 to 2,031.3 ps at SS routed (run 13); 552.6 to 700.8 ps on the global route's parasitics with the clock routed first (run 14) | slice runs 13 and 14 |
+| data transition | 100 ps | slice 7,013 pins over (worst 3.314 ns), 34 over capacitance; top 43 pins over (worst 0.163 ns) | slice run 14, top run 9 |
+| clock transition | 50 ps | slice passes (run 13: 100.5 ps at 184 pins); top 53.9 ps at TT (1 pin) | slice run 14 sign-off clocks check, top run 9 |
+| port skew | 62.5 ps | slice passes (run 13: 207.6 ps); top 72.2 ps (1 of 704) | slice run 14 sign-off clocks check, top run 9 |
+| clock trunk on the top two layers | at least 95% | slice 91.3% routed (100% at global route; run 13: 87.7%); top 88.1% | slice run 14, top run 9 |
+| slice clock latency | one tree, balanced | 543.8 to 699.1 ps at SS, extracted, with the clock routed first (run 13: 550.9 to 2,031.3 ps) | slice run 14 |
 | static IR drop | 1.0% in a slice, 2.0% in the top | slice 0.77%; top 1.43% VDD and 1.12% VSS (`scripts/ir_top.tcl`), 8.73% in the command's model (open as `tool:`) | slice run 13, top run 9 |
 | SLVT share | at most 25% | slice 14.3% of 165,900 cells, top 18.6% of 31,940 | slice run 13, top run 9 |
 | outline | slice at most 50,080 um2, top at most 235,600 um2 | slice 282.312 x 177.390 um (50,079 um2), top 628.668 x 374.760 um (235,600 um2) | frozen outlines |
@@ -97,10 +98,11 @@ checks (`make handoff`, `make check-handoff`), and CI.
 Open:
 
 - The slice's timing after routing. Its clock, which run 13's global route
-  detoured through the engine, is now routed first and holds 552.6 to
-  700.8 ps at SS on the global route (slice run 14). What is left are the
-  signal detours of the congested engine: on run 14's global route the worst
-  path spends 1.77 ns in two detoured wires (setup -2,181.8 ps). The cause is
+  detoured through the engine, is now routed first: 543.8 to 699.1 ps at SS
+  extracted, hold -95.3 ps, and port skew and clock slew pass (slice run 14).
+  What is left are the signal detours of the congested engine: setup
+  -2.236 ns, the worst path spending 1.77 ns in two detoured wires, and 7,013
+  slew pins. The cause is
   the engine's own 20 to 60 um nets on the horizontal layers (M2 at 60%, M4
   at 47%, M5 at 27%) and rotators that are not laid out as lanes
   (`runs/slice_congestion.rst`). The fix needs a new placement.
