@@ -420,8 +420,20 @@ top-final-place: top-detail-place
 top-final-cts:
 	$(call orfs,limpkin_svd) NUM_CORES=$(SIGNOFF_THREADS) do-cts
 
+# The top's global route repairs on its own parasitics first (ORFS), then
+# routes the clock's trunk and leaf nets in detail and the signal nets around
+# them, as the slice does (flow/common/global_route_clock.tcl).
+TOP_CLOCK_RUN = $(call orfs,limpkin_svd) NUM_CORES=$(SIGNOFF_THREADS) run
 top-final-grt:
 	$(call orfs,limpkin_svd) NUM_CORES=$(SIGNOFF_THREADS) do-grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_0_grt_repair.odb
+	for pass in trunk leaf; do \
+	  $(TOP_CLOCK_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/global_route_clock.tcl CLOCK_ROUTE_PASS=$$pass \
+	    RUN_LOG_NAME_STEM=5_0_grt_$$pass || exit 1; \
+	  $(TOP_CLOCK_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/clock_route.tcl CLOCK_ROUTE_PASS=$$pass \
+	    RUN_LOG_NAME_STEM=5_0_route_$$pass || exit 1; \
+	done
+	$(TOP_CLOCK_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/global_route_signal.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 top-final-route:
 	$(call orfs,limpkin_svd) NUM_CORES=$(SIGNOFF_THREADS) do-route

@@ -228,13 +228,13 @@ and M5 alone, about 20 ohm/um, the same stage gives 34 ps. The tree builder
 characterizes its buffers on the M5 wire estimate (``CLOCK_RC_LAYER``) and
 keeps its branches shorter than that, so the stage length is a check on the
 routed tree rather than a setting: the clock report after the global route
-(``flow/svd_slice/clock_report.tcl``) lists every trunk net whose driver is
+(``flow/common/clock_report.tcl``) lists every trunk net whose driver is
 more than 45 um from a load.
 
 The trunk is routed before the signal nets. The clock nets are routed
 globally on an empty grid, then in detail, and the signal nets are routed
 around their wires, which the router counts as used tracks and keeps
-(``flow/svd_slice/global_route.tcl``, ``clock_route.tcl`` and
+(``flow/common/global_route_clock.tcl``, ``clock_route.tcl`` and
 ``global_route_signal.tcl``). Routed with the signal nets instead, the trunk
 was detoured round the congested engine in slice run 13, up to 4.5 times its
 span and partly on M2 and M3. The slew limit is 50 ps on clock nets and 100 ps on data nets at

@@ -43,8 +43,8 @@ no net at all (GRT-0009, 0 nets).
 Clock on the global route
 -------------------------
 
-With the clock nets routed alone, every trunk net ran on M4 and M5, 23,183 um
-for 17,566 um of pin span (multi-pin nets, so a Steiner tree is longer than
+With the clock nets routed alone, the trunk nets' global routes came to
+23,183 um for 17,566 um of pin span (multi-pin nets, so a Steiner tree is longer than
 the span). On the global route's parasitics, at SS:
 
 ===========================  ===========================  =========================
@@ -53,8 +53,14 @@ the span). On the global route's parasitics, at SS:
 clk_core latency             up to 2,187.7 ps (GRT)       552.6 to 700.8 ps
                                                           (mean 596.2), 19,344 pins
 ``clknet_0_clk_core_regs``   387 um of guides, y 0-127    71.7 um for 70.2 um span
-trunk on M4 and M5 (guides)  87.7%                        100%
+trunk on M4 and M5 (guides)  87.7%                        not measured (see below)
 ===========================  ===========================  =========================
+
+The clock report first gave 100% on M4 and M5 here. That figure was wrong:
+the report indexed the router's per-layer lengths by routing level, while
+the router lists them by the technology's layer number, so every layer
+counted as M4 or M5 (``runs/top_trunk.rst``). The share after the detailed
+route below comes from the wires' own layers and stands.
 
 Clock detailed route
 --------------------

@@ -132,6 +132,44 @@ rotator's registers, but its adders and the operand and write-back wires of
 all four rotators then meet in the 164 um strip east of the band, which the
 slots already crowd from the north. The attempt is not kept.
 
+A second attempt: no buffers kept during global placement
+---------------------------------------------------------
+
+The placer's own lines show where the density of the engine comes from.
+Timing-driven placement runs a buffering repair at 63% overlap and keeps
+it (``3_3_place_gp.log``, run 13's placement)::
+
+   [INFO GPL-0101]    Iter: 275, overflow: 0.634, keep resizer changes at: 1, HPWL: 826795045
+   [INFO RSZ-0038] Inserted 22731 buffers in 5871 nets.
+   [INFO GPL-0107] Timing-driven: repair_design delta area: 2107.855 um^2 (+10.74%)
+   [INFO GPL-0110] Timing-driven: new target density: 0.6759788
+
+The buffers are placed on a placement that is still far from spread, and
+the placer raises its target density from 0.62 to 0.676 (0.6835 after its
+second timing round) to make room for them, so the cells pack tighter in
+the middle and leave the rim light. The second attempt let the placer
+weigh timing without keeping the repair (``GPL_KEEP_OVERFLOW=0``, variant
+``keep0``), so that the target density stayed at 0.62 and the buffers went
+in after global placement, on the spread cells:
+
+==============================  ===============  ===============
+                                run 13 placement keep0
+==============================  ===============  ===============
+target density at the end       0.6835           0.62
+placement's congestion estimate 1.32             1.28 to 1.30
+buffers of the repair           22,731 kept in   30,374 after
+                                placement        placement
+setup before timing repair      (6 endpoints)    -2,043.9 ps, 20,576 endpoints
+setup after timing repair       +2.6 ps          -215.2 ps, 4,863 endpoints
+wire after 5 extra iterations   1,421,023 um     1,374,597 um
+overflow after 5 iterations     2,868            4,504
+==============================  ===============  ===============
+
+The wire fell by 3%, but the buffers placed after global placement were
+forced into the rows by the legalizer far from where their nets needed
+them: setup after the placement's repair was 218 ps worse, and the
+overflow half as large again. Not kept.
+
 What follows
 ------------
 

@@ -103,6 +103,13 @@ export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 # Global route
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/clock_ndr.tcl
+# After the repair on the global route's parasitics, the clock's trunk nets
+# are routed alone on M6 and M7, then its leaf nets, then the signal nets
+# around both (make top-final-grt). The clock report flags trunk stages
+# longer than the slice's 45 um, a conservative bound on M6 and M7.
+export CLOCK_FIRST_ODB = 5_0_grt_repair.odb
+export CLOCK_TRUNK_LAYERS = M6 M7
+export CLOCK_STAGE_REACH = 45
 # What overflow is left after the extra iterations goes to the detailed
 # router. The step repairs slew and timing on the global route's parasitics:
 # top run 7, which only routed here, left 960 pins over the slew limit at SS

@@ -84,6 +84,14 @@ if {[llength $placement_hold] > 0} {
 }
 puts "Top repair: [llength $placement_hold] hold buffers of the placement taken out"
 
+# Collapse stacked trunk levels
+# Routed with the trunk first, 111 of the top's 209 trunk nets were shorter
+# than 6 um and held 137.9 of the 257.8 um of trunk wire below M6 (top run
+# 9's tree, 94.8% on M6 and M7 against 95%); see clock_collapse.tcl. The
+# gated groups are balanced against the core clock below.
+source [file join $common clock_collapse.tcl]
+puts "Top repair: [clock_collapse 6] stacked trunk buffers taken out"
+
 # Feed the slices' clock pins ahead of the tree, and balance the gated
 # registers and the register clock against the core clock
 set top_dir [file dirname [file normalize [info script]]]

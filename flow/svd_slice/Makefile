@@ -4,6 +4,7 @@ ROOT := $(abspath ../..)
 WORK := $(ROOT)/build/svd_slice
 VARIANT ?= base
 RESULTS := $(WORK)/results/asap7/svd_slice/$(VARIANT)
+COMMON := $(ROOT)/flow/common
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS after reading the
 # design's config, so the whole list is given here on make's command line.
@@ -47,9 +48,13 @@ route:
 # The same in two steps, to look at the global route before detailed routing.
 # The slice's own global route routes the clock nets first.
 global-route:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/global_route.tcl RUN_LOG_NAME_STEM=5_0_grt_clock
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/clock_route.tcl RUN_LOG_NAME_STEM=5_0_clock_route
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/global_route_signal.tcl RUN_LOG_NAME_STEM=5_1_grt
+	for pass in trunk leaf; do \
+	  $(ORFS) run RUN_SCRIPT=$(COMMON)/global_route_clock.tcl CLOCK_ROUTE_PASS=$$pass \
+	    RUN_LOG_NAME_STEM=5_0_grt_$$pass || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(COMMON)/clock_route.tcl CLOCK_ROUTE_PASS=$$pass \
+	    RUN_LOG_NAME_STEM=5_0_route_$$pass || exit 1; \
+	done
+	$(ORFS) run RUN_SCRIPT=$(COMMON)/global_route_signal.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 detail-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -78,6 +78,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_DIR)/post_cts.tcl
 
 # Global route
+# The clock's trunk nets are routed first on M4 and M5, then its leaf nets,
+# then the signal nets around them (flow/common/global_route_clock.tcl). The
+# clock report flags trunk stages longer than the planned 45 um
+# (doc/floorplan.rst).
+export CLOCK_FIRST_ODB = 4_cts.odb
+export CLOCK_TRUNK_LAYERS = M4 M5
+export CLOCK_STAGE_REACH = 45
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/clock_ndr.tcl
 # The placement still overflowed by 2,868 at the bank's south-east corner after
 # five extra iterations (slice run 12), so the router may take up to 50 and

@@ -170,6 +170,17 @@ if {$::env(ECO_STEP) eq "repair"} {
   }
   puts "eco: [llength $nets] nets released"
 
+  # Keep the guides of the released nets alone
+  # The routed database still holds the global route's guides of every net.
+  # With them the detailed router took every net as its own to route again:
+  # on slice ECO 14 it read 1.7 million guides, held 44 GB, and stopped in
+  # its first pass on a pin that it found without access (DRT-1231,
+  # u_dispatch.prefetch_row[60] SE, whose net was released while the
+  # cell's other nets kept theirs). A net with wires and no guides is fixed
+  # for the router, as the clock nets are in the slice's own route.
+  source [file join [file dirname [file normalize [info script]]] ../common/guides.tcl]
+  puts "eco: guides cleared on [clear_guides] nets"
+
   # Route the released nets
   # The global router routes only the nets without wires, around the wires
   # of all others, which it counts as used tracks, so its guides serve the

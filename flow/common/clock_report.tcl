@@ -1,10 +1,27 @@
 # Clock trunk and latency on the global route
 
 # Trunk wire comes from the nets' own wires where the clock is routed in
-# detail, and from the global route elsewhere.
+# detail, and from the global route elsewhere. CLOCK_TRUNK_LAYERS names the
+# trunk's layers, CLOCK_STAGE_REACH the planned stage length in um.
+
+set trunk_layers $::env(CLOCK_TRUNK_LAYERS)
+set stage_reach $::env(CLOCK_STAGE_REACH)
+set tech [[ord::get_db] getTech]
+# The router's per-layer lengths are indexed by the technology's layer
+# number, which counts cut and implant layers too (M4 is 17 in ASAP7).
+set trunk_numbers {}
+set routing_numbers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend routing_numbers [$layer getNumber]
+  }
+  if {[$layer getName] in $trunk_layers} {
+    lappend trunk_numbers [$layer getNumber]
+  }
+}
 
 # Trunk nets, routed against their span
-# A trunk net drives only clock buffers, inverters and clock gates.
+source [file join [file dirname [file normalize [info script]]] clock_nets.tcl]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_span 0
 set trunk_routed 0
@@ -12,18 +29,12 @@ set trunk_upper 0
 set long_stages 0
 set rows {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+  if {![clock_trunk_net $net]} {
     continue
   }
-  set trunk 1
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm getIoType] eq "INPUT" && ([$master isBlock] || ![regexp {^(BUF|INV|HB\d|ICG)} [$master getName]])} {
-      set trunk 0
-      break
-    }
     lassign [$iterm getAvgXY] found x y
     lappend xs $x
     lappend ys $y
@@ -33,11 +44,11 @@ foreach net [$block getNets] {
     lappend xs [$box xCenter]
     lappend ys [$box yCenter]
   }
-  if {!$trunk || [llength $xs] < 2} {
+  if {[llength $xs] < 2} {
     continue
   }
 
-  # Reach of the driver, against the 45 um trunk stage
+  # Reach of the driver, against the planned trunk stage
   set reach 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} {
@@ -47,7 +58,7 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$reach > 45.0} {
+  if {$reach > $stage_reach} {
     incr long_stages
     puts [format "Clock report: %s reaches %.1f um from its driver" [$net getName] $reach]
   }
@@ -70,17 +81,19 @@ foreach net [$block getNets] {
         set dy [expr {[$box yMax] - [$box yMin]}]
         set length [expr {(max($dx, $dy) - min($dx, $dy)) / double($dbu)}]
         set routed [expr {$routed + $length}]
-        if {[[$box getTechLayer] getName] in {M4 M5}} {
+        if {[[$box getTechLayer] getName] in $trunk_layers} {
           set upper [expr {$upper + $length}]
         }
       }
     }
   } else {
-    set layer_number 1
+    set layer_number 0
     foreach length [grt::route_layer_lengths $net] {
-      set routed [expr {$routed + $length / double($dbu)}]
-      if {$layer_number >= 4} {
-        set upper [expr {$upper + $length / double($dbu)}]
+      if {$layer_number in $routing_numbers} {
+        set routed [expr {$routed + $length / double($dbu)}]
+        if {$layer_number in $trunk_numbers} {
+          set upper [expr {$upper + $length / double($dbu)}]
+        }
       }
       incr layer_number
     }
@@ -90,11 +103,11 @@ foreach net [$block getNets] {
   set trunk_upper [expr {$trunk_upper + $upper}]
   lappend rows [list [$net getName] $span $routed $upper]
 }
-puts [format "Clock report: trunk nets %d, span %.0f um, routed %.0f um (%.2f), on M4 and M5 %.1f%%" \
-  [llength $rows] $trunk_span $trunk_routed [expr {$trunk_routed / max($trunk_span, 1.0)}] \
+puts [format "Clock report: trunk nets %d, span %.0f um, routed %.0f um (%.2f), on %s %.1f%%" \
+  [llength $rows] $trunk_span $trunk_routed [expr {$trunk_routed / max($trunk_span, 1.0)}] [join $trunk_layers " and "] \
   [expr {100.0 * $trunk_upper / max($trunk_routed, 1.0)}]]
-puts "Clock report: $long_stages trunk nets reach more than 45 um from their driver"
-puts [format "%-40s %9s %9s %9s" net "span um" "routed um" "M4/M5 um"]
+puts "Clock report: $long_stages trunk nets reach more than $stage_reach um from their driver"
+puts [format "%-40s %9s %9s %9s" net "span um" "routed um" "trunk um"]
 foreach row [lsort -real -decreasing -index 2 $rows] {
   lassign $row name span routed upper
   if {$routed > 1.5 * $span + 20 || [string match clknet_\[0-3\]_* $name]} {

@@ -1,9 +1,9 @@
-# Slice global route, signal nets around the routed clock
+# Global route of the signal nets around the routed clock (both levels)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 5_0_clock_route.odb 4_cts.sdc
-set slice_dir [file dirname [file normalize [info script]]]
+set common_dir [file dirname [file normalize [info script]]]
 set block [ord::get_db_block]
 
 # Route the signal nets
@@ -15,7 +15,7 @@ log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
 # Clock and slack on the global route's parasitics
 set_propagated_clock [all_clocks]
 log_cmd estimate_parasitics -global_routing
-source $slice_dir/clock_report.tcl
+source $common_dir/clock_report.tcl
 
 report_metrics 5 "global route"
 write_guides $::env(RESULTS_DIR)/route.guide

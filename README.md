@@ -53,7 +53,7 @@ that rest on the typical-only SRAM view are estimates.
 | data transition | 100 ps | slice 7,013 pins over (worst 3.314 ns), 34 over capacitance; top 43 pins over (worst 0.163 ns) | slice run 14, top run 9 |
 | clock transition | 50 ps | slice passes (run 13: 100.5 ps at 184 pins); top 53.9 ps at TT (1 pin) | slice run 14 sign-off clocks check, top run 9 |
 | port skew | 62.5 ps | slice passes (run 13: 207.6 ps); top 72.2 ps (1 of 704) | slice run 14 sign-off clocks check, top run 9 |
-| clock trunk on the top two layers | at least 95% | slice 91.3% routed (100% at global route; run 13: 87.7%); top 88.1% | slice run 14, top run 9 |
+| clock trunk on the top two layers | at least 95% | slice 91.3% routed (run 13: 87.7%); top 88.1% | slice run 14, top run 9 |
 | slice clock latency | one tree, balanced | 543.8 to 699.1 ps at SS, extracted, with the clock routed first (run 13: 550.9 to 2,031.3 ps) | slice run 14 |
 | static IR drop | 1.0% in a slice, 2.0% in the top | slice 0.77%; top 1.43% VDD and 1.12% VSS (`scripts/ir_top.tcl`), 8.73% in the command's model (open as `tool:`) | slice run 13, top run 9 |
 | SLVT share | at most 25% | slice 14.3% of 165,900 cells, top 18.6% of 31,940 | slice run 13, top run 9 |
