@@ -339,8 +339,8 @@ ci:
 # clock-trunk share with skew and insertion delay, flat timing across the
 # hierarchy and utilization. They read the routed levels.
 STA ?= sta
-.PHONY: checks check-reset-x check-clock-tree check-flat-timing check-utilization check-ir-top
-checks: check-reset-x check-clock-tree check-flat-timing check-utilization check-vt check-ir-top check-handoff
+.PHONY: checks check-reset-x check-clock-tree check-flat-timing check-utilization
+checks: check-reset-x check-clock-tree check-flat-timing check-utilization check-vt check-handoff
 
 check-reset-x: $(TOP_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.odb
 	$(PYTHON) scripts/reset_x.py --top-netlist $(TOP_FINAL)/6_final.v --slice-netlist $(SLICE_FINAL)/6_final.v
@@ -360,11 +360,6 @@ check-flat-timing: $(TOP_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.odb
 	FLAT_TOP_NETLIST=$(TOP_FINAL)/6_final.v FLAT_SLICE_NETLIST=$(SLICE_FINAL)/6_final.v \
 	FLAT_TOP_SPEF=$(TOP_FINAL)/6_final.spef FLAT_SLICE_SPEF=$(SLICE_FINAL)/6_final.spef \
 	$(STA) -no_splash -exit scripts/flat_timing.tcl
-
-# Stands in for sign-off's IR check of the top, which ties each slice's
-# current to the middle of its 175 um supply pins (doc/checks.rst)
-check-ir-top: $(TOP_FINAL)/6_final.odb
-	IR_DATABASE=$(TOP_FINAL)/6_final.odb $(OPENROAD) -no_splash -exit scripts/ir_top.tcl
 
 check-utilization:
 	$(OPENROAD) -python -no_splash -exit scripts/utilization.py --level svd_slice --database $(SLICE_RESULTS)/2_floorplan.odb

@@ -4,9 +4,7 @@ Project checks
 The sign-off command judges each level on its own. Five scripts cover what
 it does not measure: control outputs after reset, the layers and balance of
 the clock trees, timing across the boundary between the top and its slices,
-the slices' utilization and the SLVT share of each level. A sixth stands in
-for the command's IR check of the top, which cannot serve this design (see
-below). Each script prints its progress and a table,
+the slices' utilization and the SLVT share of each level. Each script prints its progress and a table,
 ends with a line ``NAME PASS`` or ``NAME FAIL``, and exits non-zero on a
 failure. A missing file, tool or report section, or a line that cannot be
 read, is a failure.
@@ -25,8 +23,6 @@ script                        measures                                    target
                                                                           (slices)
 ``scripts/vt_share.py``       SLVT cells over all logic cells of a        at most 25%
                               netlist, taps and fillers left out
-``scripts/ir_top.tcl``        static IR drop of the top's grid with the   at most 2.0% on
-                              slices' current spread along their pins     each rail
 ============================  ==========================================  =====================
 
 The hand-off views have checks of their own (``make check-handoff``), one
@@ -202,38 +198,17 @@ each level's netlist and a SPEF estimated from its placement under
 starts itself, and their figures are not those of sign-off. The table and
 the last lines say so.
 
-Top IR drop with the slices' current spread
--------------------------------------------
+Top IR drop
+-----------
 
-Sign-off's IR check of the top loads each slice at its recorded power on its
-supply pins. The analysis ties an instance's current to the middle of each
-of its pin shapes, and a slice pin is an M5 strap that runs the whole 175 um
-height of the slice. All of a slice's 108 mA then enters the top's grid at
-mid-height, and flows along the 0.12 um straps to the nearest M6 strap. On
-top run 9 this gave 61.1 mV (8.73%) on VDD at the slices, where the slice's
-cells load its straps along their whole length.
-
-The same analysis on the top's floorplan with only the slices and SRAMs
-loaded gave 8.72%. With one slice loaded it gave 8.12%, so the drop is
-local to each slice. With the slice pins cut into 5.94 um pieces, so that the
-current enters along the straps, it gave 1.52%. A denser M6 grid helps much
-less than that (4.86% at half the strap pitch, 3.98% at a quarter, 3.09%
-with M7 at half pitch and M8 and M9 at 2 um as well).
-
-``ir_top.tcl`` therefore repeats the analysis on the final database with the
-slice's supply pins cut into pieces of a quarter of the top's M6 strap
-pitch. It loads each slice at the power of its recorded whole run
-(``runs/signoff.csv``) and each SRAM at 3.5 mW, and feeds each rail at the
-bump sites listed under ``[power]`` in ``signoff/limpkin_svd.toml``. The
-top's own cells are not loaded, which leaves out about 20 mW of the 323 mW.
-The worst drop is read from the analysis's voltage file::
-
-   IR_DATABASE=build/limpkin_svd/results/asap7/limpkin_svd/eco/6_final.odb \
-     openroad -no_splash -exit scripts/ir_top.tcl
-
-On top run 9 it gave 10.0 mV (1.43%) on VDD and 7.9 mV (1.12%) on VSS,
-PASS. With ``IR_SEGMENT_UM=500``, which leaves the pins whole as sign-off
-does, it fails with 60.3 mV (8.61%) on VDD at ``u_slice3``.
+Up to sign-off 1.6c, the command's IR check of the top tied each slice's
+current to the middle of its 175 um M5 supply pins and gave 61.1 mV (8.73%)
+on VDD at the slices of top run 9, where the slice's cells load those
+straps along their whole length. A script of the project's own stood in for
+it then, with the pins cut into pieces. Sign-off 1.6d passes the check on
+the same database (1.88% on VDD, 1.33% on VSS, limit 2.0%,
+``build/so_top9_ir_retry``), so the stand-in and its ``tool:`` row are
+withdrawn and the command's figure is the top's IR drop.
 
 Utilization
 -----------
@@ -288,8 +263,6 @@ flat_timing     both final netlists and SPEFs, six          clk_core setup -2,48
 utilization     slice floorplan                             52.8% with the macros                    PASS
 utilization     same, ``--target 0.45``                     52.8% against 45%                        FAIL
 vt_share        both final netlists                         slice 14.3%, top 18.6%                   PASS
-ir_top          top ECO database                            1.43% VDD, 1.12% VSS                     PASS
-ir_top          same, ``IR_SEGMENT_UM=500`` (pins whole)    8.61% VDD, 8.58% VSS                     FAIL
 ==============  ==========================================  =======================================  =======
 
 The earlier runs, on databases that had not been routed, follow.

@@ -145,22 +145,17 @@ the block's M9 straps comes on top of it.
 level                  share   VDD          VSS          source
 =====================  ======  ===========  ===========  =========================
 slice                  1.0%    0.77%        0.71%        slice run 13, sign-off
-top                    2.0%    1.43%        1.12%        top run 9,
-                                                         ``scripts/ir_top.tcl``
-both levels, added     3.0%    2.20%        1.83%
+top                    2.0%    1.88%        1.33%        top run 9's ECO database,
+                                                         sign-off 1.6d
+both levels, added     3.0%    2.65%        2.04%
 =====================  ======  ===========  ===========  =========================
 
 The worst drops of the two levels lie in different places, so their sum is a
-bound. The 0.80% on VDD and 1.17% on VSS that the sum leaves unused rest on
+bound. The 0.35% on VDD and 0.96% on VSS that the sum leaves unused rest on
 the estimated power above. They are margin, not a share that you can plan
-with.
-
-The sign-off command's own analysis of top run 9 gives 8.73% (61.1 mV) on
-VDD and 60.9 mV on VSS, which is open. It ties each slice's current to the middle of the
-slice's 175 um M5 supply pins, which the slice's cells load along their whole
-length. ``scripts/ir_top.tcl`` cuts those pins into 5.94 um pieces and gives
-the figures in the table. With the pins left whole it gives 8.61%, close to
-the command's figure (`Project checks <checks.html>`__, "What has been run").
+with. The top's figures come from the sign-off command's IR check on top run
+9's ECO database (``build/so_top9_ir_retry``); its worst VDD point is the
+clock buffer of an intake SRAM in the column's north end.
 
 Clocks
 ------
@@ -538,10 +533,6 @@ key                                                 figure and effect
 ``limpkin_svd:clocks:slew/*``                       53.9 ps against 50 ps at TT at one of
                                                     2,288 clock pins
                                                     (``u_fab_pipe.west_valid``)
-``limpkin_svd:ir``                                  8.73% in the command's analysis against
-                                                    2.0%, a fault of its model, and 1.43%
-                                                    VDD and 1.12% VSS by
-                                                    ``scripts/ir_top.tcl``
 ``limpkin_svd:levels``                              the slice does not pass its own whole
                                                     run
 ``svd_slice:slack:*``                               setup -2.486 ns and hold -1.310 ns at

@@ -73,3 +73,4 @@ slice_lanes,svd_slice,place,0.002,0,,26774,,,,rotator stage registers held in fo
 slice_14,svd_slice,detail_route,-2.236,-829.999,,,0,,,9 passes (58294 7821 5434 416 32 10 7 7 0); 1 h 48 min at 8 threads; 44.2 GB peak without swap; 1335829 um; clock kept: latency 543.8 to 699.1 ps at SS extracted; trunk 91.3% on M4 M5
 slice_14,svd_slice,signoff,-2.236,-829.6,-0.095,,,,,slack clocks electrical checks only: clocks pass; hold -95.3 ps SS -62.7 ps FF; 7013 slew pins; build/so_slice14_timing
 slice_keep0,svd_slice,place,-0.215,-453.937,,4504,,22629,,timing-driven placement without keeping its buffering (GPL_KEEP_OVERFLOW=0): density stays 0.62; 30374 buffers after placement; overflow 4504 after 5 extra iterations against 2868 and wire 1374597 um against 1421023; not kept
+top_9_ir,limpkin_svd,signoff,,,,,,,,signoff 1.6d --only ir on top run 9's ECO database: 1.88% VDD 1.33% VSS (limit 2%) PASS; the tool: row and scripts/ir_top.tcl withdrawn; build/so_top9_ir_retry

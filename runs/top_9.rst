@@ -132,3 +132,18 @@ The fabric channel's guides (``channel.py``) use 86% of the kept M4 tracks
 at the west cut and 71% at the east (run 3: 96% and 88%). The guides' M2
 count (301%) includes the pin access of the 602 stage flops and is not a
 track count; the detailed route had no violation there.
+
+IR check again with sign-off 1.6d
+---------------------------------
+
+The ``tool:`` row on the top's IR check was tried again on the same ECO
+database with sign-off 1.6d (``signoff run signoff/limpkin_svd.toml --only
+ir``, ``build/so_top9_ir_retry``, 451 s)::
+
+   PASS  ir           2 of 2 items passed, 451 s
+   drop/VDD  1.8821 % (at most 2), 13.2 mV at sram_clkbuf0_u_intake.intake_ram0.u_ram (311.202, 369.09)
+   drop/VSS  1.333 % (at most 2), 9.33 mV at clkbuf_leaf_12_clk_core_regs (316.548, 355.86)
+
+The command no longer loads each slice at the middle of its supply pins, so
+its figure stands for the top: the ``limpkin_svd:ir`` row and the stand-in
+``scripts/ir_top.tcl`` (1.43% / 1.12% on this database) are withdrawn.
