@@ -155,46 +155,49 @@ if {$::env(ECO_STEP) eq "repair"} {
   load_design 6_eco_repair.odb 6_final.sdc
   set block [ord::get_db_block]
 
-  # Take the wires off the chosen nets
+  # Take the wires off every signal net and the released clock nets
+  # Routing only the released nets around the kept wires failed twice on
+  # slice ECO 14: the detailed router stopped in its first pass with
+  # DRT-1231 on u_dispatch.prefetch_row[60] SE, a pin of an unchanged cell
+  # whose net kept its wires, once with the guides of every net and once
+  # with the released nets' guides alone (runs/slice_eco14.rst). The signal
+  # nets are therefore routed again as the slice's own route does it:
+  # around the clock's wires, which stay, apart from the leaf nets of cells
+  # that the repair resized or moved.
   set in [open $nets_file]
-  set nets [split [string trim [read $in]] "\n"]
+  set released [dict create]
+  foreach net_name [split [string trim [read $in]] "\n"] {
+    dict set released $net_name 1
+  }
   close $in
-  foreach net_name $nets {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
-      error "eco: no net $net_name in the repaired database"
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $released [$net getName]]} {
+      continue
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr unrouted
     }
   }
-  puts "eco: [llength $nets] nets released"
-
-  # Keep the guides of the released nets alone
-  # The routed database still holds the global route's guides of every net.
-  # With them the detailed router took every net as its own to route again:
-  # on slice ECO 14 it read 1.7 million guides, held 44 GB, and stopped in
-  # its first pass on a pin that it found without access (DRT-1231,
-  # u_dispatch.prefetch_row[60] SE, whose net was released while the
-  # cell's other nets kept theirs). A net with wires and no guides is fixed
-  # for the router, as the clock nets are in the slice's own route.
+  puts "eco: wires taken off $unrouted nets, [dict size $released] of them changed by the repair"
   source [file join [file dirname [file normalize [info script]]] ../common/guides.tcl]
   puts "eco: guides cleared on [clear_guides] nets"
 
-  # Route the released nets
-  # The global router routes only the nets without wires, around the wires
-  # of all others, which it counts as used tracks, so its guides serve the
-  # released nets alone. Its congestion passes are capped at 5 with the
-  # overflow left to the detailed router. On slice ECO 13 the 24,067 released
-  # nets took 2 min 23 s and kept an overflow of 14,601, mostly on M2 and M4.
-  # Slice run 13's route of all 165,647 nets took 52 minutes for 44 passes.
-  # The slice's own global route, which routes the clock nets first, is not
-  # needed. The trunks keep their wires, and the few leaf nets released (39
-  # on slice ECO 13) belong to leaf cells that were resized or moved.
+  # Route the signal nets, as the slice's own route does
   source $::env(FASTROUTE_TCL)
   source $::env(PRE_GLOBAL_ROUTE_TCL)
-  global_route -congestion_iterations 5 -allow_congestion -verbose
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  detailed_route {*}$route_args
+  if {[repair_antennas]} {
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
   # Fill and connect the supplies
   filler_placement $::env(FILL_CELLS)

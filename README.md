@@ -15,8 +15,7 @@ LVS, and each has had a whole, recorded sign-off run on its final database
 clock routed first and passes the clocks check. The open items are the slice's timing after
 routing (`svd_slice:slack`, `:electrical`), the top's small misses
 on the slice's views (`limpkin_svd:slack`, `:electrical`, `:clocks`,
-`:levels`) and the command's IR model of the top (`limpkin_svd:ir`, a `tool:`
-row), each with its figure and cause in `signoff/pending`.
+`:levels`), each with its figure and cause in `signoff/pending`.
 
 ![Routed top level: four slices with their SRAM rows, the two intake SRAMs and the top's logic in the centre column, the fabric bus in the horizontal channel](runs/img/limpkin_svd_routed.png)
 
@@ -55,7 +54,7 @@ that rest on the typical-only SRAM view are estimates.
 | port skew | 62.5 ps | slice passes (run 13: 207.6 ps); top 72.2 ps (1 of 704) | slice run 14 sign-off clocks check, top run 9 |
 | clock trunk on the top two layers | at least 95% | slice 91.3% routed (run 13: 87.7%); top 88.1% | slice run 14, top run 9 |
 | slice clock latency | one tree, balanced | 543.8 to 699.1 ps at SS, extracted, with the clock routed first (run 13: 550.9 to 2,031.3 ps) | slice run 14 |
-| static IR drop | 1.0% in a slice, 2.0% in the top | slice 0.77%; top 1.43% VDD and 1.12% VSS (`scripts/ir_top.tcl`), 8.73% in the command's model (open as `tool:`) | slice run 13, top run 9 |
+| static IR drop | 1.0% in a slice, 2.0% in the top | slice 0.77%; top 1.88% VDD and 1.33% VSS | slice run 13, top run 9 (sign-off 1.6d, `build/so_top9_ir_retry`) |
 | SLVT share | at most 25% | slice 14.3% of 165,900 cells, top 18.6% of 31,940 | slice run 13, top run 9 |
 | outline | slice at most 50,080 um2, top at most 235,600 um2 | slice 282.312 x 177.390 um (50,079 um2), top 628.668 x 374.760 um (235,600 um2) | frozen outlines |
 | channels | at most 12 um | 10.5 um | top run 9 |
@@ -115,11 +114,6 @@ Open:
   register 72.2 ps from the mean, and clock slew 53.9 ps at one pin.
 - Clock trunk wire on the top two layers: slice 91.3% with the clock routed
   first (pin access of the trunk buffers on M2 and M3), top 88.1%.
-- Sign-off's IR check of the top ties each slice's current to the middle of
-  its 175 um supply pins and reads 8.73%. It is open as a fault of the
-  command's model (`tool:` row in `signoff/pending`); `make check-ir-top`
-  (`scripts/ir_top.tcl`) stands in for it (1.43% with the current spread
-  along the pins, doc/checks.rst).
 - Flat timing across the hierarchy fails with the slice's own timing.
 - The fabric bus uses 86% of the kept M4 tracks at the channel's west cut
   (R9, runs/top_9.rst).
@@ -175,7 +169,7 @@ add 9 minutes after it. Other targets:
 | `make top-eco` | the scripted ECO on the routed top (`flow/limpkin_svd/eco.tcl`), with its final report; its database gives the top's final views |
 | `make signoff` | every level to GDS (the slice with its clock routed first and its ECO, its views and GDS, the top with its ECO), a whole sign-off run of each, the hand-off views and the project's checks; each stage is a step with its log, time and peak memory in `build/signoff_steps`, and a step that passed on the same commit is skipped, so that the run resumes after a stop (`SIGNOFF_FLAGS=--record` records the runs) |
 | `make scan-final` | scan shift through every chain of the routed slice and of the top's ECO database with the routed slice's netlist |
-| `make checks` | the project's own checks on the final databases: reset, clock trees, flat timing, utilization, SLVT share, the top's IR drop that stands in for sign-off's, and the hand-off views' checks |
+| `make checks` | the project's own checks on the final databases: reset, clock trees, flat timing, utilization, SLVT share, and the hand-off views' checks |
 | `make handoff` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) from the top's ECO database |
 | `make check-handoff`, `make check-handoff-test` | the hand-off views' own checks (GDS merge, LEF sides and layers, pin order, timing model against the routed top, standalone SDC), and each check on a damaged view, which must fail |
 | `make pictures` | the routed pictures in `runs/img` (needs ImageMagick's `convert`) |
