@@ -170,6 +170,37 @@ forced into the rows by the legalizer far from where their nets needed
 them: setup after the placement's repair was 218 ps worse, and the
 overflow half as large again. Not kept.
 
+A third attempt: buffers kept only on the spread placement
+----------------------------------------------------------
+
+Between the two, the repair of the placer's second timing round, at 19%
+overlap, was kept and the first, at 63%, only weighed
+(``GPL_KEEP_OVERFLOW=0.3``, variant ``keep03``), so that the buffers go in
+where the cells have nearly settled::
+
+   [INFO GPL-0101]    Iter: 1367, overflow: 0.193, keep resizer changes at: 0.3, HPWL: 816831004
+   [INFO GPL-0107] Timing-driven: repair_design delta area: 2364.898 um^2 (+10.45%)
+   [INFO GPL-0110] Timing-driven: new target density: 0.6980976
+
+==============================  ===============  ===============
+                                run 13 placement keep03
+==============================  ===============  ===============
+target density at the end       0.6835           0.698
+placement's congestion estimate 1.32             1.30
+setup after placement repair    +2.6 ps          met (no endpoint)
+wire after 5 extra iterations   1,421,023 um     1,415,939 um
+overflow after 5 iterations     2,868            2,713
+==============================  ===============  ===============
+
+Timing held and the overflow fell by 5%, with 0.4% less wire: within what a
+different seed of the same placement gives, and the density at the end is
+higher still. Three attempts at the placer (lanes, no kept buffers, late
+kept buffers) have not moved the engine's congestion; it follows from the
+wire that the engine's selection logic needs on four routing layers
+(``What crowds`` above), not from a setting. The detours it leaves are
+repaired on the routed database by the slice's ECO stage
+(``runs/slice_eco14.rst``). Not kept.
+
 What follows
 ------------
 
