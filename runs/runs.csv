@@ -74,4 +74,4 @@ slice_14,svd_slice,detail_route,-2.236,-829.999,,,0,,,9 passes (58294 7821 5434 
 slice_14,svd_slice,signoff,-2.236,-829.6,-0.095,,,,,slack clocks electrical checks only: clocks pass; hold -95.3 ps SS -62.7 ps FF; 7013 slew pins; build/so_slice14_timing
 slice_keep0,svd_slice,place,-0.215,-453.937,,4504,,22629,,timing-driven placement without keeping its buffering (GPL_KEEP_OVERFLOW=0): density stays 0.62; 30374 buffers after placement; overflow 4504 after 5 extra iterations against 2868 and wire 1374597 um against 1421023; not kept
 top_9_ir,limpkin_svd,signoff,,,,,,,,signoff 1.6d --only ir on top run 9's ECO database: 1.88% VDD 1.33% VSS (limit 2%) PASS; the tool: row and scripts/ir_top.tcl withdrawn; build/so_top9_ir_retry
-slice_keep03,svd_slice,place,0.004,0,,2713,,24419,,buffering of the placer's second timing round kept (GPL_KEEP_OVERFLOW=0.3): density 0.698 at the end; overflow 2713 after 5 extra iterations against 2868 and wire 1415939 um against 1421023; within noise; not kept
+slice_keep03,svd_slice,place,,,,2713,,24419,,buffering of the placer's second timing round kept (GPL_KEEP_OVERFLOW=0.3): density 0.698 at the end; overflow 2713 after 5 extra iterations against 2868 and wire 1415939 um against 1421023; within noise; no setup endpoint failing after the placement repair; not kept
