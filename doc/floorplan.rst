@@ -231,13 +231,24 @@ routed tree rather than a setting: the clock report after the global route
 (``flow/common/clock_report.tcl``) lists every trunk net whose driver is
 more than 45 um from a load.
 
-The trunk is routed before the signal nets. The clock nets are routed
-globally on an empty grid, then in detail, and the signal nets are routed
-around their wires, which the router counts as used tracks and keeps
+The trunk is routed before the signal nets, on both levels and in two
+passes. The trunk nets (those that drive only clock buffers, inverters,
+delay cells and clock gates) are routed globally on an empty grid, held to
+the level's two trunk layers, then in detail; the leaf nets follow on the
+floorplan's layer ranges; the signal nets are then routed around both, and
+the router counts the clock's wires as used tracks and keeps them
 (``flow/common/global_route_clock.tcl``, ``clock_route.tcl`` and
 ``global_route_signal.tcl``). Routed with the signal nets instead, the trunk
 was detoured round the congested engine in slice run 13, up to 4.5 times its
-span and partly on M2 and M3. The slew limit is 50 ps on clock nets and 100 ps on data nets at
+span and partly on M2 and M3. The trunk needs a pass of its own because the
+router holds a net to the clock layers only when no register clock pin is
+among its loads, and a clock gate's clock pin counts as one: in one pass the
+nets into the slots' word clock gates took M2 and M3 (slice run 14, 842 um)
+and the top's nets into its clock gates M2 to M5 (``runs/top_trunk.rst``).
+After the top's tree, buffers of the tree builder that stand within 6 um of
+all their loads are taken out (``flow/common/clock_collapse.tcl``): their
+nets are little more than via stacks below the trunk layers.
+The slew limit is 50 ps on clock nets and 100 ps on data nets at
 every corner. Clock gates are ICGx1 cells, with the test enable driven by
 ``scan_en``.
 
