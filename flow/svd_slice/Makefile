@@ -72,6 +72,7 @@ eco:
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco.tcl ECO_STEP=repair RUN_LOG_NAME_STEM=eco_repair
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco.tcl ECO_STEP=route RUN_LOG_NAME_STEM=eco_route
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco.tcl ECO_STEP=detail RUN_LOG_NAME_STEM=eco_detail
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 place-ci:

@@ -35,7 +35,8 @@ proc same_layout {master other} {
   return 1
 }
 
-# Repair and routing run in two sessions (ECO_STEP repair, then route). On
+# Repair and routing run in three sessions (ECO_STEP repair, route for the
+# global route, then detail). On
 # slice ECO 13 the repair held 6.5 GB, while the detailed router, which works
 # over the whole routed slice however few nets were released, held 35 GB a
 # fifth of the way through its first pass. The repaired database is written
@@ -187,10 +188,15 @@ if {$::env(ECO_STEP) eq "repair"} {
   source [file join [file dirname [file normalize [info script]]] ../common/guides.tcl]
   puts "eco: guides cleared on [clear_guides] nets"
 
-  # Route the signal nets, as the slice's own route does
+  # Route the signal nets globally, as the slice's own route does
+  # The global route alone took over 100 minutes on slice ECO 14, so its
+  # result is written before the detailed route, which starts from it.
   source $::env(FASTROUTE_TCL)
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  orfs_write_db $::env(RESULTS_DIR)/6_eco_grt.odb
+} elseif {$::env(ECO_STEP) eq "detail"} {
+  load_design 6_eco_grt.odb 6_final.sdc
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
   detailed_route {*}$route_args
@@ -207,5 +213,5 @@ if {$::env(ECO_STEP) eq "repair"} {
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 } else {
-  error "eco: ECO_STEP must be repair or route"
+  error "eco: ECO_STEP must be repair, route or detail"
 }
