@@ -68,3 +68,11 @@ The stage now takes the wires off every signal net, and off the clock nets
 of cells that the repair resized or moved, and routes them as the slice's
 own route does: global route with the slice's settings around the clock's
 wires, then the detailed router with one round of antenna repair.
+
+The first such route was stopped after 1 h 39 min, in the global route's
+36th extra iteration, when it was clear that it could not finish with its
+detailed route inside the session: each extra iteration took 1.2 minutes
+at first and 3.7 minutes by then, against 78 minutes for all 50 on slice
+run 14, whose netlist had 16,939 cells fewer. The route now writes its
+global route (``6_eco_grt.odb``) before the detailed route, which is a step
+of its own (``ECO_STEP=detail``), and was started again.
