@@ -5,7 +5,8 @@
 # um long, are mostly the via stacks of their pins below the trunk layers.
 # clock_collapse takes out every buffer of the tree builder's own tree
 # (clkbuf_*) whose loads are all clock buffers or clock gates within reach_um
-# of it, and hangs its loads on its input net. The builder's delay buffers
+# of it and whose input net is driven by a clock buffer, and hangs its loads
+# on its input net. The builder's delay buffers
 # (delaybuf_*) and the flow's balance chains are left as they are.
 # Every branch of such a level is alike, so a group's registers keep their
 # skew; the group as a whole comes one buffer earlier.
@@ -32,6 +33,13 @@ proc clock_collapse {reach_um} {
     }
     if {$input_net in {"" NULL} || $output_net in {"" NULL} || [$input_net getSigType] ne "CLOCK"
         || [llength [$output_net getBTerms]] > 0 || ![clock_trunk_net $output_net]} {
+      continue
+    }
+    # Only a clock buffer may take over the loads. Behind a clock gate the
+    # buffer stays: an ICGx1 that drove four BUFx24 itself gave 155 ps of
+    # clock slew (top run 10).
+    set driver [$input_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     set near 1
