@@ -6,6 +6,16 @@
 # to route again each net on their pins, then place fillers and connect the
 # supplies. Unchanged cells keep their place and their wires.
 
+# Progress figures: design rule misses, failing endpoints and slack
+proc eco_figures {label} {
+  puts "eco: $label: [sta::max_slew_violation_count] pins over the slew limit,\
+    [sta::max_capacitance_violation_count] over the capacitance limit,\
+    [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints failing"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+
 # Master, place and pin nets of every instance before the edits (a pin swap
 # changes only the nets)
 proc eco_key {inst} {

@@ -17,6 +17,14 @@ set_propagated_clock [all_clocks]
 log_cmd estimate_parasitics -global_routing
 source $common_dir/clock_report.tcl
 
+# Repair on these parasitics and route the changed nets again (slice)
+if {[env_var_equals GRT_REPAIR 1]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt_signal.odb
+  source $common_dir/grt_repair.tcl
+  set clock_report_slack 0
+  source $common_dir/clock_report.tcl
+}
+
 report_metrics 5 "global route"
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -103,9 +103,18 @@ export GDS_ALLOW_EMPTY = fakeram_256x128
 export DETAILED_ROUTE_END_ITERATION = 30
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
-# No repair inside the global route step
-# Each net that repair_design buffers after the global route is routed again
-# with the router's congestion passes. On slice run 12 that stalled after
-# 67,000 of 166,846 nets for over 20 minutes, so the step routes only, and
-# what is left of timing is repaired on the routed database.
+# Repair on the global route
+# The flow's repair inside its global-route step stalled on slice run 12
+# (67,000 of 166,846 nets in over 20 minutes): its incremental route ran
+# without -allow_congestion and rerouted every net across an overflowing edge
+# up to 30 times. It stays off. The slice's own signal route repairs on its
+# global route's parasitics instead (flow/common/grt_repair.tcl), with the
+# incremental route capped at five extra iterations, so that the slice is
+# routed in detail once, with its detours already buffered.
 export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_REPAIR = 1
+export GRT_REPAIR_SLEW_MARGIN = 20
+export GRT_REPAIR_CAP_MARGIN = 20
+export GRT_REPAIR_SETUP_MARGIN = 20
+export GRT_REPAIR_HOLD_MARGIN = 15
+export GRT_REPAIR_ITERATIONS = 5

@@ -4,16 +4,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] ../common/eco_repair.tcl]
 set nets_file $::env(RESULTS_DIR)/eco_nets.txt
 
-# Progress figures
-proc eco_figures {label} {
-  puts "eco: $label: [sta::max_slew_violation_count] pins over the slew limit,\
-    [sta::max_capacitance_violation_count] over the capacitance limit,\
-    [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints failing"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-}
-
 # Same size and pin shapes
 proc same_layout {master other} {
   if {[$master getWidth] != [$other getWidth] || [$master getHeight] != [$other getHeight]} {
