@@ -75,3 +75,6 @@ slice_14,svd_slice,signoff,-2.236,-829.6,-0.095,,,,,slack clocks electrical chec
 slice_keep0,svd_slice,place,-0.215,-453.937,,4504,,22629,,timing-driven placement without keeping its buffering (GPL_KEEP_OVERFLOW=0): density stays 0.62; 30374 buffers after placement; overflow 4504 after 5 extra iterations against 2868 and wire 1374597 um against 1421023; not kept
 top_9_ir,limpkin_svd,signoff,,,,,,,,signoff 1.6d --only ir on top run 9's ECO database: 1.88% VDD 1.33% VSS (limit 2%) PASS; the tool: row and scripts/ir_top.tcl withdrawn; build/so_top9_ir_retry
 slice_keep03,svd_slice,place,,,,2713,,24419,,buffering of the placer's second timing round kept (GPL_KEEP_OVERFLOW=0.3): density 0.698 at the end; overflow 2713 after 5 extra iterations against 2868 and wire 1415939 um against 1421023; within noise; no setup endpoint failing after the placement repair; not kept
+top_10,limpkin_svd,global_route,-0.091,,-0.013,,,,,on slice run 14 views; trunk pass 155 nets 95.8% on M6 M7 at global route; leaf pass 96.5%; signal 604531 um; estimate
+top_10,limpkin_svd,detail_route,-0.108,-0.425,,,0,,,0 violations; 53.7 min at 6 threads; 16.0 GB peak; finish 6.8 min; clock_tree.tcl 87.7% on M6 M7 on the routed database
+top_10,limpkin_svd,signoff,-0.050,,-0.195,,,,,slack clocks electrical checks only before the ECO: hold -194.8 ps shift SS at u_reg_reset_sync; port skew 79.4 ps; clock slew 56.0 ps TT; build/so_top10_timing
