@@ -64,15 +64,28 @@ finish:
 	$(ORFS) do-finish do-gds
 
 # ECO of eco.tcl on a copy of the routed database, in a variant of its own
-# (base_eco from base), then its final report and GDS
+# (base_eco from base), then its final report and GDS. A detailed route that
+# stops on a pin without access point adds that cell's nets to
+# eco_access_nets.txt, and the route runs again with them released, up to
+# ECO_ROUTE_TRIES times.
 ECO_VARIANT ?= $(VARIANT)_eco
 ECO_RESULTS := $(WORK)/results/asap7/svd_slice/$(ECO_VARIANT)
+ECO_ROUTE_TRIES ?= 4
+ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco.tcl
 eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco.tcl ECO_STEP=repair RUN_LOG_NAME_STEM=eco_repair
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco.tcl ECO_STEP=route RUN_LOG_NAME_STEM=eco_route
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco.tcl ECO_STEP=detail RUN_LOG_NAME_STEM=eco_detail
+	$(ECO_RUN) ECO_STEP=repair RUN_LOG_NAME_STEM=eco_repair
+	access=$(ECO_RESULTS)/eco_access_nets.txt; \
+	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
+	  $(ECO_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=eco_route_$$try || exit 1; \
+	  before=$$(cat $$access 2>/dev/null | wc -l); \
+	  if $(ECO_RUN) ECO_STEP=detail RUN_LOG_NAME_STEM=eco_detail_$$try; then exit 0; fi; \
+	  after=$$(cat $$access 2>/dev/null | wc -l); \
+	  [ $$after -gt $$before ] || exit 1; \
+	  echo "eco: route try $$try stopped on a pin without access point; $$after nets added in all"; \
+	done; \
+	echo "eco: no clean route in $(ECO_ROUTE_TRIES) tries"; exit 1
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 place-ci:

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] ../common/eco_repair.tcl]
 set nets_file $::env(RESULTS_DIR)/eco_nets.txt
+set access_file $::env(RESULTS_DIR)/eco_access_nets.txt
 
 # Same size and pin shapes
 proc same_layout {master other} {
@@ -26,13 +27,14 @@ proc same_layout {master other} {
 }
 
 # Repair and routing run in three sessions (ECO_STEP repair, route for the
-# global route, then detail). On
+# global route of the released nets, then detail). On
 # slice ECO 13 the repair held 6.5 GB, while the detailed router, which works
 # over the whole routed slice however few nets were released, held 35 GB a
 # fifth of the way through its first pass. The repaired database is written
 # first, so that it can be judged before the router is started.
 if {$::env(ECO_STEP) eq "repair"} {
   load_design 6_final.odb 6_final.sdc
+  file delete $access_file
   set_propagated_clock [all_clocks]
   set_dont_use $::env(DONT_USE_CELLS)
   eco_open
@@ -145,51 +147,84 @@ if {$::env(ECO_STEP) eq "repair"} {
 } elseif {$::env(ECO_STEP) eq "route"} {
   load_design 6_eco_repair.odb 6_final.sdc
   set block [ord::get_db_block]
+  source [file join [file dirname [file normalize [info script]]] ../common/guides.tcl]
 
-  # Take the wires off every signal net and the released clock nets
-  # Routing only the released nets around the kept wires failed twice on
-  # slice ECO 14: the detailed router stopped in its first pass with
-  # DRT-1231 on u_dispatch.prefetch_row[60] SE, a pin of an unchanged cell
-  # whose net kept its wires, once with the guides of every net and once
-  # with the released nets' guides alone (runs/slice_eco14.rst). The signal
-  # nets are therefore routed again as the slice's own route does it:
-  # around the clock's wires, which stay, apart from the leaf nets of cells
-  # that the repair resized or moved.
-  set in [open $nets_file]
+  # Nets to route again: those the repair released, and the nets of each pin
+  # that an earlier detailed route of this ECO found without access
+  # (eco_access_nets.txt, written by the detail step)
   set released [dict create]
-  foreach net_name [split [string trim [read $in]] "\n"] {
-    dict set released $net_name 1
-  }
-  close $in
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+  foreach path [list $nets_file $access_file] {
+    if {![file exists $path]} {
       continue
     }
-    if {[$net getSigType] eq "CLOCK" && ![dict exists $released [$net getName]]} {
-      continue
+    set in [open $path]
+    foreach net_name [split [string trim [read $in]] "\n"] {
+      if {$net_name ne ""} {
+        dict set released $net_name 1
+      }
+    }
+    close $in
+  }
+
+  # Only the released nets get guides and lose their wires. The detailed
+  # router routes every net with guides and keeps a net with wires and no
+  # guides as it is, so the rest of the slice keeps its route.
+  puts "eco: guides cleared on [clear_guides] nets"
+  dict for {net_name _} $released {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "eco: no net $net_name in the repaired database"
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr unrouted
     }
   }
-  puts "eco: wires taken off $unrouted nets, [dict size $released] of them changed by the repair"
-  source [file join [file dirname [file normalize [info script]]] ../common/guides.tcl]
-  puts "eco: guides cleared on [clear_guides] nets"
+  puts "eco: [dict size $released] nets released"
 
-  # Route the signal nets globally, as the slice's own route does
-  # The global route alone took over 100 minutes on slice ECO 14, so its
-  # result is written before the detailed route, which starts from it.
+  # The global router routes only the nets without wires, around the wires of
+  # all others, which it counts as used tracks. Its congestion passes are
+  # capped at 5, the overflow left to the detailed router: on slice ECO 13 the
+  # 24,067 released nets took 2 min 23 s.
   source $::env(FASTROUTE_TCL)
   source $::env(PRE_GLOBAL_ROUTE_TCL)
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  global_route -congestion_iterations 5 -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   orfs_write_db $::env(RESULTS_DIR)/6_eco_grt.odb
 } elseif {$::env(ECO_STEP) eq "detail"} {
   load_design 6_eco_grt.odb 6_final.sdc
+  set block [ord::get_db_block]
+
+  # A pin without access point
+  # The detailed router can stop with DRT-1231 on a pin of an unchanged cell
+  # whose net kept its wires (slice ECO 14: u_dispatch.prefetch_row[60] SE);
+  # the router reaches such a pin only when the net is routed again. The
+  # nets on that cell's pins are added to eco_access_nets.txt, and the step
+  # ends with status 3, so that the route step runs again with them
+  # released (flow/svd_slice/Makefile, target eco).
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  detailed_route {*}$route_args
+  if {[catch {detailed_route {*}$route_args} message]} {
+    if {![regexp {DRT-1231\]? Pin (\S+) does not have access point} $message -> pin_name]} {
+      error $message
+    }
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 on $pin_name, whose cell $inst_name is not in the database"
+    }
+    set out [open $access_file a]
+    set added 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        puts $out [$net getName]
+        incr added
+      }
+    }
+    close $out
+    puts "eco: no access point at $pin_name; $added nets of $inst_name released for the next route"
+    exit 3
+  }
   if {[repair_antennas]} {
     detailed_route {*}$route_args
   }
