@@ -398,8 +398,11 @@ slice-final-cts:
 slice-final-grt:
 	$(SLICE_FLOW_CALL) global-route THREADS=$(SIGNOFF_THREADS)
 
+# The detailed route, then the final report with its extraction (6_final.odb
+# and .spef), from which the ECO starts
 slice-final-route:
 	$(SLICE_FLOW_CALL) detail-route THREADS=$(SLICE_ROUTE_THREADS)
+	$(SLICE_FLOW_CALL) finish THREADS=$(SIGNOFF_THREADS)
 
 # The ECO writes the slice's final database, report and GDS in a variant of
 # its own.
