@@ -433,8 +433,13 @@ top-final-grt:
 	done
 	$(TOP_CLOCK_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/global_route_signal.tcl RUN_LOG_NAME_STEM=5_1_grt
 
+# ORFS's do-route starts with its own global route (do-5_1_grt) from the
+# tree, which would discard the clock passes and the signal route above: top
+# run 10 was routed in detail on that stock global route, and its trunk came
+# out at 87.7% on M6 and M7 against 96.5% after the leaf pass. The detailed
+# route therefore starts from the steps after it.
 top-final-route:
-	$(call orfs,limpkin_svd) NUM_CORES=$(SIGNOFF_THREADS) do-route
+	$(call orfs,limpkin_svd) NUM_CORES=$(SIGNOFF_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final-finish:
 	$(call orfs,limpkin_svd) NUM_CORES=$(SIGNOFF_THREADS) do-finish do-gds
