@@ -47,18 +47,22 @@ electrical      open
 
 The top's ECO (``make top-eco``) was not run on this database.
 
-Clock trunk: two counts that disagree
--------------------------------------
+Clock trunk: the detailed route discarded the clock passes
+----------------------------------------------------------
 
 ``scripts/clock_tree.tcl`` on the routed database read 87.7% of the trunk
 wire on M6 and M7 (155 trunk nets, 169 leaf nets), FAIL, where the clock
-report of the leaf pass had read 96.5% from the same nets' wires. Both count
-the same nets by the same rule (``flow/common/clock_nets.tcl``). The
-difference therefore lies between the leaf pass and the final database: the
-signal nets' detailed route, its antenna repair, or the finish. It was not
-traced before the databases were lost; the next top run measures the check
-on ``5_0_clock_route.odb``, ``5_2_route.odb`` and ``6_final.odb`` to find
-the stage.
+report of the leaf pass had read 96.5% from the same nets' wires. The cause
+was found on the next top layout, on the same steps: ``make
+top-final-route`` called ORFS's ``do-route``, which runs ORFS's own global
+route (``do-5_1_grt``) from the tree before the detailed route. That global
+route, with its repair, overwrote ``5_1_grt.odb``: of its 330 clock nets, 0
+had wires, against 330 in ``5_0_clock_route.odb``, and its log is the stock
+step's (``repair_design``, then the incremental routes). Run 10's detailed
+route therefore routed the stock global route, and neither the clock passes
+nor the signal route around them reached it; its trunk share is the stock
+route's. The step now runs only the stages after the global route
+(``do-5_2_route`` onwards).
 
 Collapse behind clock gates
 ---------------------------
