@@ -437,9 +437,11 @@ top-final-grt:
 # tree, which would discard the clock passes and the signal route above: top
 # run 10 was routed in detail on that stock global route, and its trunk came
 # out at 87.7% on M6 and M7 against 96.5% after the leaf pass. The detailed
-# route therefore starts from the steps after it.
+# route therefore starts from the steps after it, with the project's own
+# detailed-route step (flow/common/detail_route.tcl).
 top-final-route:
-	$(call orfs,limpkin_svd) NUM_CORES=$(SIGNOFF_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_CLOCK_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
+	$(call orfs,limpkin_svd) NUM_CORES=$(SIGNOFF_THREADS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final-finish:
 	$(call orfs,limpkin_svd) NUM_CORES=$(SIGNOFF_THREADS) do-finish do-gds

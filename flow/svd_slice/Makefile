@@ -57,7 +57,8 @@ global-route:
 	$(ORFS) run RUN_SCRIPT=$(COMMON)/global_route_signal.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 detail-route:
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(COMMON)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final report with extraction, then the GDS
 finish:
