@@ -16,6 +16,27 @@ proc eco_figures {label} {
   report_tns -digits 1
 }
 
+# Same size and pin shapes
+proc same_layout {master other} {
+  if {[$master getWidth] != [$other getWidth] || [$master getHeight] != [$other getHeight]} {
+    return 0
+  }
+  foreach mterm [$master getMTerms] {
+    set twin [$other findMTerm [$mterm getName]]
+    if {$twin eq "NULL"} {
+      return 0
+    }
+    set box [$mterm getBBox]
+    set twin_box [$twin getBBox]
+    foreach side {xMin yMin xMax yMax} {
+      if {[$box $side] != [$twin_box $side]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # Master, place and pin nets of every instance before the edits (a pin swap
 # changes only the nets)
 proc eco_key {inst} {

@@ -8,44 +8,40 @@
 # that set the slice's timing are in the global route already. Its ECO on the
 # routed database (slice ECO 14) then buffered them (7,015 slew pins to 201,
 # setup to +0.2 ps) and had to route every signal net again, globally and in
-# detail, to place 16,939 new and moved cells. Repaired here, the changed nets
-# are routed again by the same router, which still holds every other net's
-# route and the clock's wires, and the slice is routed in detail once.
+# detail, to place 16,939 new and moved cells. Repaired here, only the changed
+# nets are routed again, by the router that still holds every other net's
+# route, and the slice is routed in detail once.
+#
+# The repair needs the router's own routes. Read back from a database whose
+# clock nets have wires, the router holds none (grt::have_routes is false
+# and estimate_parasitics stops with EST-0005), and with the guides read back
+# from a file repair_design stopped on RSZ-0074 (a net's route tree did not
+# reach its pins). So the repair runs in the signal route's session.
 #
 # The flow's own repair in its global-route step stalled on slice run 12,
 # because its incremental route ran without -allow_congestion and rerouted
-# every net across an overflowing edge up to 30 times. GLOBAL_ROUTE_ARGS of
-# the slice allow congestion, and the incremental routes here are capped at
-# GRT_REPAIR_ITERATIONS extra iterations; the detailed router clears what
-# overflow is left.
+# every net across an overflowing edge up to 30 times. The slice's
+# GLOBAL_ROUTE_ARGS allow congestion, and the incremental route after the
+# repair is capped at GRT_REPAIR_ITERATIONS extra iterations; the detailed
+# router clears what overflow is left.
 
-source [file join [file dirname [file normalize [info script]]] eco_repair.tcl]
+source $common_dir/eco_repair.tcl
 set block [ord::get_db_block]
 
-# Keep the clock as it is routed
-# The clock nets are routed in detail, and the router skipped them. A cell on
-# a clock net that the repair resized or moved would make a clock net dirty
-# for the incremental route, and the router crashes on a net that it never
-# loaded (addDirtyNet, seen when signal nets were made dirty after the clock
-# pass of slice run 14). The registers, clock gates, SRAMs and tree cells are
-# therefore not touched; the repair buffers and resizes the data path.
-set clock_cells [dict create]
+# Clock nets routed in detail
+# The trunk and leaf passes routed the clock nets in detail. The signal
+# route loaded them too, so a repair that resizes or moves a register makes
+# its clock net dirty without harm; the wire of such a net no longer reaches
+# the moved pin and is taken off below, so that the detailed router routes
+# the net again from its guides. (Held as do-not-touch instead, the
+# registers refused buffers at their D pins, RSZ-3006.)
 set clock_nets {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
     lappend clock_nets [$net getName]
   }
-  foreach iterm [$net getITerms] {
-    dict set clock_cells [[$iterm getInst] getName] 1
-  }
 }
-foreach name [dict keys $clock_cells] {
-  [$block findInst $name] setDoNotTouch 1
-}
-puts "grt repair: [dict size $clock_cells] cells on clock nets kept, [llength $clock_nets] clock nets routed in detail"
+puts "grt repair: [llength $clock_nets] clock nets routed in detail"
 
 # Parasitics
 # The signal nets take the global route's estimate. The clock nets have wires
@@ -60,11 +56,9 @@ proc grt_repair_parasitics {clock_nets clock_spef} {
   if {![file exists $clock_spef]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set nets [get_nets $clock_nets]
-    if {[llength $nets] != [llength $clock_nets]} {
-      error "grt repair: [llength $nets] of [llength $clock_nets] clock nets found by name"
-    }
-    write_spef -nets $nets $clock_spef
+    # Only the clock nets have wires, so the extraction holds them alone
+    # (write_spef -nets crashed in the extractor's name parser)
+    write_spef $clock_spef
   }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $clock_spef
@@ -91,18 +85,11 @@ eco_figures "after repair_design"
 repair_timing -setup -setup_margin $::env(GRT_REPAIR_SETUP_MARGIN) -repair_tns 100 -verbose
 eco_figures "after setup repair"
 
-# Hold, with the HB delay cells, to a margin that routing the hold cells and
-# the slices' place at the top (4 to 6 ps in flat timing) leave met. At most
-# 1% of the cells may be added; at that cap the repair stops with RSZ-0060
-# and the stage goes on with the cells placed so far.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-if {[catch {repair_timing -hold -hold_margin $::env(GRT_REPAIR_HOLD_MARGIN) -max_buffer_percent 1 -verbose} message]} {
-  if {![string match *RSZ-0060* $message]} {
-    error $message
-  }
-  puts "grt repair: hold repair stopped at its cap ($message)"
-}
-eco_figures "after hold repair"
+# Hold is left to the routed slice's ECO, on the extraction. Here a register
+# that the repair touches loses its clock net's extracted parasitics to the
+# router's estimate: on the top's global route, hold read +11.1 ps after a
+# hold repair that the same parasitics, read again after the route, put back
+# at -53.5 ps.
 
 # Legalize the changed cells and route their nets again
 set changed [eco_changed]
@@ -111,10 +98,28 @@ eco_place $changed
 global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_REPAIR_ITERATIONS) \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt -verbose
 puts "grt repair: [llength $changed] cells new, moved or resized"
+set unwired 0
+set db [ord::get_db]
+foreach inst $changed {
+  set name [$inst getName]
+  if {![dict exists $::eco_masters $name]} {
+    continue
+  }
+  set old [dict get $::eco_masters $name]
+  if {[lrange $old 1 3] eq [list {*}[$inst getLocation] [$inst getOrient]]
+      && [same_layout [$db findMaster [lindex $old 0]] [$inst getMaster]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+}
+puts "grt repair: wires taken off $unwired clock nets of moved or resized cells"
 
 # Judge the result on the new routes
 grt_repair_parasitics $clock_nets $clock_spef
 eco_figures "after the incremental route"
-foreach name [dict keys $clock_cells] {
-  [$block findInst $name] setDoNotTouch 0
-}

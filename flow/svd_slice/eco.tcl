@@ -5,27 +5,6 @@ source [file join [file dirname [file normalize [info script]]] ../common/eco_re
 set nets_file $::env(RESULTS_DIR)/eco_nets.txt
 set access_file $::env(RESULTS_DIR)/eco_access_nets.txt
 
-# Same size and pin shapes
-proc same_layout {master other} {
-  if {[$master getWidth] != [$other getWidth] || [$master getHeight] != [$other getHeight]} {
-    return 0
-  }
-  foreach mterm [$master getMTerms] {
-    set twin [$other findMTerm [$mterm getName]]
-    if {$twin eq "NULL"} {
-      return 0
-    }
-    set box [$mterm getBBox]
-    set twin_box [$twin getBBox]
-    foreach side {xMin yMin xMax yMax} {
-      if {[$box $side] != [$twin_box $side]} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
-
 # Repair and routing run in three sessions (ECO_STEP repair, route for the
 # global route of the released nets, then detail). On
 # slice ECO 13 the repair held 6.5 GB, while the detailed router, which works
