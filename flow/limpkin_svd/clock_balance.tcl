@@ -183,4 +183,121 @@ proc clock_balance {} {
   }
   puts [format "Clock balance: %d buffers on clk_reg, mean register latency clk_core %.1f ps, clk_reg %.1f ps" \
     $index $core $reg]
+  clock_balance_ports $master $::env(CLOCK_PORT_TOLERANCE)
+}
+
+# Registers on port paths
+# A register whose D pin an input port reaches, or whose output reaches an
+# output port, through combinational cells only. Slices, SRAMs and clock gates
+# end the search and are left out.
+proc clock_balance_port_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set seen [dict create]
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {($forward && ![$iterm isInputSignal]) || (!$forward && ![$iterm isOutputSignal])} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set next [$other getNet]
+          if {$next ne "NULL" && (($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal]))} {
+            lappend nets $next
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Port registers balanced against their clock's registers
+# Port budgets count from the mean clock arrival at the registers, and a
+# register on a port path may stand at most 62.5 ps from that mean. On top
+# run 11 the core reset synchronizer, at the west edge by its reset pin, was
+# clocked 84.9 ps before the mean at SS, routed: the tree builder balances
+# its leaf against its own subtree, not against the slices' latency that the
+# top's registers are delayed to. For each leaf net whose port registers are
+# early by more than CLOCK_PORT_TOLERANCE, buffers go one at a time ahead of
+# those registers' clock pins until they are within half a buffer's delay.
+proc clock_balance_ports {master tolerance} {
+  set groups [dict create]
+  foreach inst [clock_balance_port_registers] {
+    set clock_pin ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clock_pin $iterm
+      }
+    }
+    if {$clock_pin eq "" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend groups [[$clock_pin getNet] getName] $clock_pin
+  }
+  set added 0
+  foreach clock {clk_core clk_reg clk_fab} {
+    set target [clock_balance_mean $clock]
+    dict for {net_name pins} $groups {
+      set sta_pins [lmap pin $pins {sta::find_pin [$pin getName]}]
+      if {"NULL" in $sta_pins || "" in $sta_pins} {
+        error "clock_balance: a port register's clock pin on $net_name is not in the timing graph"
+      }
+      if {[lsearch -exact [lmap c [get_property [lindex $sta_pins 0] clocks] {get_name $c}] $clock] < 0} {
+        continue
+      }
+      set mean [clock_balance_pin_mean $sta_pins]
+      set index 0
+      set stage 0.0
+      set net [[lindex $pins 0] getNet]
+      set first $mean
+      while {$index < 6 && $target - $mean > max($tolerance, $stage / 2)} {
+        set net [clock_balance_insert $net $master "port_balance_${index}_$net_name" $pins]
+        estimate_parasitics -placement
+        set before $mean
+        set mean [clock_balance_pin_mean $sta_pins]
+        set stage [expr {$mean - $before}]
+        incr index
+        if {$stage <= 0} {
+          error "clock_balance: buffer $index did not delay the port registers on $net_name"
+        }
+      }
+      if {$index > 0} {
+        puts [format "Clock balance: %s port registers on %s %.1f ps against %.1f ps, %d buffers, now %.1f ps" \
+          $clock $net_name $first $target $index $mean]
+        incr added $index
+      }
+    }
+  }
+  puts "Clock balance: $added buffers ahead of early port registers"
+}
+
+proc clock_balance_pin_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
 }

@@ -108,6 +108,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/clock_ndr.tcl
 # around both (make top-final-grt). The clock report flags trunk stages
 # longer than the slice's 45 um, a conservative bound on M6 and M7.
 export CLOCK_FIRST_ODB = 5_0_grt_repair.odb
+# Port registers more than this early against their clock's mean arrival get
+# delay buffers after the tree (flow/limpkin_svd/clock_balance.tcl), in ps;
+# the port skew limit is 62.5 ps
+export CLOCK_PORT_TOLERANCE = 30
 export CLOCK_TRUNK_LAYERS = M6 M7
 export CLOCK_STAGE_REACH = 45
 # What overflow is left after the extra iterations goes to the detailed

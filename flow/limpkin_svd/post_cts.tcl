@@ -9,9 +9,13 @@ source $common/set_rc.tcl
 # Buffer clock leaves far from their driver
 # The tree drove the two flops of the fabric reset synchronizer, placed by
 # their pin at the west edge, from a buffer 112 um away in the channel. The
-# wire gave 124.9 ps of clock slew at TT against 50 ps (top run 8). A BUFx24
-# goes at the centre of the flops more than 40 um from their driver.
+# wire gave 124.9 ps of clock slew at TT against 50 ps (top run 8). The far
+# flops (more than 40 um from their driver) are grouped by place, each group
+# within 40 um of its first flop, and a BUFx24 goes at the centre of each
+# group. One buffer at the centre of all of them stood 88 um from each of
+# two fabric flops 176 um apart on top run 11 (68.6 ps at TT).
 set reach [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set leaf_buffers 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -22,48 +26,59 @@ foreach net [[ord::get_db_block] getNets] {
     continue
   }
   lassign [$driver getAvgXY] found dx dy
-  set far {}
+  set groups {}
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$iterm isInputSignal] || [$master isBlock] || ![$master isSequential]} {
+    set load_master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$load_master isBlock] || ![$load_master isSequential]} {
       continue
     }
     lassign [$iterm getAvgXY] found sx sy
-    if {abs($sx - $dx) + abs($sy - $dy) > $reach} {
-      lappend far $iterm
+    if {abs($sx - $dx) + abs($sy - $dy) <= $reach} {
+      continue
+    }
+    set placed 0
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      lassign [lindex $groups $g] gx gy members
+      if {abs($sx - $gx) + abs($sy - $gy) <= $reach} {
+        lset groups $g 2 [concat $members [list $iterm]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $sx $sy [list $iterm]]
     }
   }
-  if {[llength $far] == 0} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm $far {
-    lassign [$iterm getAvgXY] found sx sy
-    lappend xs $sx
-    lappend ys $sy
-  }
-  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-  set name clk_leaf_reach_$leaf_buffers
-  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
-  set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
-  $output setSigType CLOCK
-  foreach pin [$buffer getITerms] {
-    if {[$pin isInputSignal]} {
-      $pin connect $net
-    } elseif {[$pin isOutputSignal]} {
-      $pin connect $output
+  foreach group $groups {
+    set far [lindex $group 2]
+    set xs {}
+    set ys {}
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] found sx sy
+      lappend xs $sx
+      lappend ys $sy
     }
+    set name clk_leaf_reach_$leaf_buffers
+    set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+    set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $output setSigType CLOCK
+    foreach pin [$buffer getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin connect $net
+      } elseif {[$pin isOutputSignal]} {
+        $pin connect $output
+      }
+    }
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]) - [$master getWidth] / 2)}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]) - [$master getHeight] / 2)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr leaf_buffers
   }
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]) - [$master getWidth] / 2)}]
-  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]) - [$master getHeight] / 2)}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr leaf_buffers
 }
 puts "Top repair: $leaf_buffers clock buffers beside leaves far from their driver"
 
