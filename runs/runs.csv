@@ -78,3 +78,5 @@ slice_keep03,svd_slice,place,,,,2713,,24419,,buffering of the placer's second ti
 top_10,limpkin_svd,global_route,-0.091,,-0.013,,,,,on slice run 14 views; trunk pass 155 nets 95.8% on M6 M7 at global route; leaf pass 96.5%; signal 604531 um; estimate
 top_10,limpkin_svd,detail_route,-0.108,-0.425,,,0,,,0 violations; 53.7 min at 6 threads; 16.0 GB peak; finish 6.8 min; clock_tree.tcl 87.7% on M6 M7 on the routed database
 top_10,limpkin_svd,signoff,-0.050,,-0.195,,,,,slack clocks electrical checks only before the ECO: hold -194.8 ps shift SS at u_reg_reset_sync; port skew 79.4 ps; clock slew 56.0 ps TT; build/so_top10_timing
+top_11,limpkin_svd,detail_route,0.014,0.000,,,0,,,on slice run 15 tree views (estimate); clock passes kept through the detailed route (fixed: do-route reran the stock global route; own detailed-route step); 32 min 31 s at 6 threads 15.0 GB; trunk 96.2% on M6 M7 routed
+top_11,limpkin_svd,signoff,0.015,,-0.180,,,,,slack clocks electrical checks only before the ECO on tree views: port skew 84.9 ps at u_core_reset_sync.stage2_n (early); clock slew 68.6 ps TT at u_fab_pipe.out_valid; 390 slew pins at output ports; build/so_s10_top_tree
