@@ -12,10 +12,14 @@ and the top `limpkin_svd`, with 22 `fakeram_256x128` SRAMs.
 The block is not signed off. Both levels are routed to GDS with clean DRC and
 LVS, and each has had a whole, recorded sign-off run on its final database
 (slice run 13, top run 9); slice run 14 routed the slice again with its
-clock routed first and passes the clocks check. The open items are the slice's timing after
-routing (`svd_slice:slack`, `:electrical`), the top's small misses
-on the slice's views (`limpkin_svd:slack`, `:electrical`, `:clocks`,
-`:levels`), each with its figure and cause in `signoff/pending`.
+clock routed first and passes the clocks check. Slice run 15 rebuilds the
+slice with the clock routed in a trunk pass and a leaf pass and a timing
+repair on its global route, and top run 11 carries the top's clock passes
+through its detailed route (96.2% of the trunk on M6 and M7, on the slice
+tree's views). The open items are the slice's timing after routing
+(`svd_slice:slack`, `:electrical`), the top's small misses on the slice's
+views (`limpkin_svd:slack`, `:electrical`, `:clocks`, `:levels`), each with
+its figure and cause in `signoff/pending`.
 
 ![Routed top level: four slices with their SRAM rows, the two intake SRAMs and the top's logic in the centre column, the fabric bus in the horizontal channel](runs/img/limpkin_svd_routed.png)
 
@@ -52,7 +56,7 @@ that rest on the typical-only SRAM view are estimates.
 | data transition | 100 ps | slice 7,013 pins over (worst 3.314 ns), 34 over capacitance; top 43 pins over (worst 0.163 ns) | slice run 14, top run 9 |
 | clock transition | 50 ps | slice passes (run 13: 100.5 ps at 184 pins); top 53.9 ps at TT (1 pin) | slice run 14 sign-off clocks check, top run 9 |
 | port skew | 62.5 ps | slice passes (run 13: 207.6 ps); top 72.2 ps (1 of 704) | slice run 14 sign-off clocks check, top run 9 |
-| clock trunk on the top two layers | at least 95% | slice 91.3% routed (run 13: 87.7%); top 88.1% | slice run 14, top run 9 |
+| clock trunk on the top two layers | at least 95% | slice 91.3% routed (run 13: 87.7%), 95.2% after run 15's leaf pass (from the wires, before the signal route); top 88.1% (run 9), 96.2% routed on the slice tree's views (run 11) | slice runs 14 and 15, top runs 9 and 11 |
 | slice clock latency | one tree, balanced | 543.8 to 699.1 ps at SS, extracted, with the clock routed first (run 13: 550.9 to 2,031.3 ps) | slice run 14 |
 | static IR drop | 1.0% in a slice, 2.0% in the top | slice 0.77%; top 1.88% VDD and 1.33% VSS | slice run 13, top run 9 (sign-off 1.6d, `build/so_top9_ir_retry`) |
 | SLVT share | at most 25% | slice 14.3% of 165,900 cells, top 18.6% of 31,940 | slice run 13, top run 9 |
@@ -107,13 +111,21 @@ Open:
   (`runs/slice_congestion.rst`). The fix needs a new placement.
 - The slice's detailed route peaks at 43.7 GB whatever its thread count,
   because the router's memory follows the area it has worked through (slice
-  runs 13 and 14, slice ECO 13). It takes about three hours.
+  runs 13 and 14, slice ECO 13). It took 1 h 48 min at 8 threads on slice
+  run 14.
 - The top's small misses on the slice's views (runs/top_9.rst): setup
   -27.9 ps, its `scan_out` budget by 72.4 ps, hold -27.3 ps at FF (the ECO's
   hold margin was read as 0.005 ps; it is 35 ps now), 43 slew pins, one port
-  register 72.2 ps from the mean, and clock slew 53.9 ps at one pin.
-- Clock trunk wire on the top two layers: slice 91.3% with the clock routed
-  first (pin access of the trunk buffers on M2 and M3), top 88.1%.
+  register 72.2 ps from the mean, and clock slew 53.9 ps at one pin. Top
+  run 11 traced the last two to an early leaf at the west edge (the core
+  reset synchronizer, 84.9 ps before the mean) and to one leaf-reach buffer
+  between two fabric flops 176 um apart; the top's tree now delays early
+  port registers and buffers far flops in groups (`runs/top_11.rst`).
+- Clock trunk wire on the top two layers: slice 91.3% routed with the clock
+  routed in one pass (run 14) and 95.2% after run 15's trunk and leaf passes,
+  not yet routed in detail; top 96.2% on the routed top of run 11 (its
+  detailed route had discarded the clock passes until then,
+  `runs/top_10.rst`), not yet on the final views.
 - Flat timing across the hierarchy fails with the slice's own timing.
 - The fabric bus uses 86% of the kept M4 tracks at the channel's west cut
   (R9, runs/top_9.rst).
