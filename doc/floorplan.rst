@@ -162,6 +162,17 @@ only up to M5. The top's M6 straps leave a gap there for the bus. The split
 between M4 and M6 is set so that neither layer passes 70% of its adjusted
 tracks, and it is confirmed by the top's global-route congestion report.
 
+As routed, M4 passes that share at the west cut (a quarter of the die width
+from the west edge). The signal route's guides of top run 11 cross it with
+144 nets on M4, 88% of the 165 tracks that the router keeps in the 10.5 um
+channel after holding back a quarter of them, and the east cut with 122
+(74%); top run 9 gave 86% and 71%. The route holds: both runs routed the
+channel in detail without a violation, and the tracks held back are real
+tracks that the detailed router may use. The margin at the west cut is 21 of
+the kept tracks (12%), or 75 of the channel's 219 M4 tracks (34%). The
+figure is measured again on the closure run (``flow/limpkin_svd/channel.py``
+on the signal route's ``route.guide``).
+
 Clocking
 --------
 

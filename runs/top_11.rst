@@ -108,4 +108,17 @@ Fabric channel
 The signal route's guides (``flow/limpkin_svd/channel.py`` on
 ``route.guide``) use 88% of the kept M4 tracks at the channel's west cut and
 74% at the east (run 9: 86% and 71%); the detailed route has no violation
-there.
+there::
+
+   layer  cut (um)  nets  kept tracks  use
+   M2        157.2   179           59  306%
+   M2        471.5   162           59  277%
+   M4        157.2   144          165   88%
+   M4        471.5   122          165   74%
+   M6        157.2    78          241   32%
+   M6        471.5    25          241   10%
+
+M2 and M6 moved against the earlier runs that reported them (top run 3: M2
+47 and 54 nets, M6 123 and 97): more nets cross the cuts on M2 and fewer on
+M6. The cause is not traced; the clock's wires, which the signal route now
+finds in place, run on M6 and M7 through the channel and are one candidate.
