@@ -167,7 +167,10 @@ Findings
        On the routed top of run 9 the channel's guides use 86% of the kept
        M4 tracks at the west cut and 71% at the east (``runs/top_9.rst``),
        still above the 70% of the plan at the west cut, while the detailed
-       route there has no violation.
+       route there has no violation. Top run 11 (slice tree views) gave 88%
+       and 74% and routed clean; the floorplan notes state why the route
+       holds and the margin left (21 kept tracks at the west cut). Still to
+       be measured on the closure run.
    * - R10
      - With ``scan_en`` held at 1 in the flow's SDC, the timer passes no
        clock through the clock gates, so the gated slot registers are not
