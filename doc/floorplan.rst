@@ -258,7 +258,13 @@ nets into the slots' word clock gates took M2 and M3 (slice run 14, 842 um)
 and the top's nets into its clock gates M2 to M5 (``runs/top_trunk.rst``).
 After the top's tree, buffers of the tree builder that stand within 6 um of
 all their loads are taken out (``flow/common/clock_collapse.tcl``): their
-nets are little more than via stacks below the trunk layers.
+nets are little more than via stacks below the trunk layers, and a buffer
+behind a clock gate stays, since the gate cannot drive its loads itself. The
+detailed route starts from the clock-first global route through the
+project's own step (``flow/common/detail_route.tcl``); ORFS's route step
+either routed its own global route again or refused a database whose clock
+nets have wires (``runs/top_11.rst``). On the top, clock-first routing keeps
+96.2% of the trunk on M6 and M7 through the detailed route (top run 11).
 The slew limit is 50 ps on clock nets and 100 ps on data nets at
 every corner. Clock gates are ICGx1 cells, with the test enable driven by
 ``scan_en``.
