@@ -80,3 +80,4 @@ top_10,limpkin_svd,detail_route,-0.108,-0.425,,,0,,,0 violations; 53.7 min at 6 
 top_10,limpkin_svd,signoff,-0.050,,-0.195,,,,,slack clocks electrical checks only before the ECO: hold -194.8 ps shift SS at u_reg_reset_sync; port skew 79.4 ps; clock slew 56.0 ps TT; build/so_top10_timing
 top_11,limpkin_svd,detail_route,0.014,0.000,,,0,,,on slice run 15 tree views (estimate); clock passes kept through the detailed route (fixed: do-route reran the stock global route; own detailed-route step); 32 min 31 s at 6 threads 15.0 GB; trunk 96.2% on M6 M7 routed
 top_11,limpkin_svd,signoff,0.015,,-0.180,,,,,slack clocks electrical checks only before the ECO on tree views: port skew 84.9 ps at u_core_reset_sync.stage2_n (early); clock slew 68.6 ps TT at u_fab_pipe.out_valid; 390 slew pins at output ports; build/so_s10_top_tree
+top_11_eco,limpkin_svd,signoff,-0.077,,0.018,,,,,slack clocks electrical checks on the ECO database (tree views): setup -36.2 ps u_slice0/row_ready; output setup -76.9 ps scan_out[31]; 252 slew pins SS worst 0.206 ns; hold met; build/so_s10_top_eco

@@ -82,6 +82,31 @@ data slew       390 pins at SS, worst ``scan_out[22]`` 0.47 ns: the output
                 ports' buffers, which the ECO moves to the ports
 ==============  ===============================================================
 
+The top's ECO (``make top-eco``) then ran on this database: 364 output-port
+buffers moved to their ports, seven HB4 cells ahead of the reset
+synchronizers, 7,105 cells new or resized and 13,053 nets routed again (its
+GDS merge stopped, as it must without the slice's GDS). The same checks on
+the ECO database (``build/so_s10_top_eco``):
+
+==============  ===============================================================
+check           run 11 ECO (estimate on the tree's views)
+==============  ===============================================================
+setup, SS       -36.2 ps, ``u_slice0/row_ready`` into ``_11814_/ENA`` (6
+                endpoints); output budget -76.9 ps at ``scan_out[31]`` from
+                ``u_slice3/scan_out[7]`` (5 endpoints)
+hold            +17.8 ps, every mode and corner
+port skew       85.9 ps, as before the ECO
+clock slew      68.6 ps at TT, as before the ECO
+data slew       252 pins at SS (13 at TT, 5 at FF), worst 0.206 ns at
+                ``hold24919/A``
+==============  ===============================================================
+
+The ECO closes hold, the reset synchronizers' shift hold with it, and takes
+the port buffers' slew away, but the nets that its repair made on the
+placement's estimate again exceed the slew limit once routed, and the two
+setup classes of top run 9 come back: the slice's late ``row_ready`` and
+its late scan outputs, which rest on the slice's views.
+
 Causes of the two clock misses
 ------------------------------
 
