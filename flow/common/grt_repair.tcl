@@ -45,27 +45,12 @@ puts "grt repair: [llength $clock_nets] clock nets routed in detail"
 
 # Parasitics
 # The signal nets take the global route's estimate. The clock nets have wires
-# and no route in the router, so that estimate leaves them without wire; they
-# take the extraction of their own wires instead, read for each corner.
-set clock_spef $::env(RESULTS_DIR)/5_1_clock.spef
-proc grt_repair_parasitics {clock_nets clock_spef} {
-  estimate_parasitics -global_routing
-  if {[llength $clock_nets] == 0} {
-    return
-  }
-  if {![file exists $clock_spef]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    # Only the clock nets have wires, so the extraction holds them alone
-    # (write_spef -nets crashed in the extractor's name parser)
-    write_spef $clock_spef
-  }
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $clock_spef
-  }
-}
-file delete $clock_spef
-grt_repair_parasitics $clock_nets $clock_spef
+# and no estimate, so their wire counts as ideal in these figures, as in the
+# signal route's own report. Their extraction cannot be added: read with
+# read_spef after the estimate, it left every other net without parasitics
+# (slice run 15: setup read +165.3 ps where the estimate alone gave
+# -1,643.4 ps; the top's global route +123.4 against -13.1 ps).
+estimate_parasitics -global_routing
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -121,5 +106,5 @@ foreach inst $changed {
 puts "grt repair: wires taken off $unwired clock nets of moved or resized cells"
 
 # Judge the result on the new routes
-grt_repair_parasitics $clock_nets $clock_spef
+estimate_parasitics -global_routing
 eco_figures "after the incremental route"
