@@ -57,6 +57,24 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 eco_open
 eco_figures "global route"
 
+# The repair on a snapshot of those parasitics
+# With the global route as its parasitics source, the repair routes every net
+# that it changes again at once, and on slice run 15 repair_design got through
+# 9,000 of 166,702 nets in 13 minutes, about four hours for one pass. The
+# estimate is therefore written as a SPEF and read back for each corner, with
+# the placement as the source for what the repair changes, as the routed ECO
+# reads its extraction; the changed nets are routed again once, after the
+# repair, by the incremental route below.
+# The estimate writes one file for each corner, named after it
+set grt_spef $::env(RESULTS_DIR)/5_1_grt_estimate.spef
+estimate_parasitics -global_routing -spef_file $grt_spef
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [file rootname $grt_spef]_$corner.spef
+}
+eco_figures "global route, read back"
+global_route -start_incremental
+
 # Slew and capacitance
 # The global route's parasitics follow the detours, so the margins cover the
 # detailed route's own drift and the new nets, which take the router's
@@ -78,7 +96,6 @@ eco_figures "after setup repair"
 
 # Legalize the changed cells and route their nets again
 set changed [eco_changed]
-global_route -start_incremental
 eco_place $changed
 global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_REPAIR_ITERATIONS) \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt -verbose
