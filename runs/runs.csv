@@ -81,3 +81,5 @@ top_10,limpkin_svd,signoff,-0.050,,-0.195,,,,,slack clocks electrical checks onl
 top_11,limpkin_svd,detail_route,0.014,0.000,,,0,,,on slice run 15 tree views (estimate); clock passes kept through the detailed route (fixed: do-route reran the stock global route; own detailed-route step); 32 min 31 s at 6 threads 15.0 GB; trunk 96.2% on M6 M7 routed
 top_11,limpkin_svd,signoff,0.015,,-0.180,,,,,slack clocks electrical checks only before the ECO on tree views: port skew 84.9 ps at u_core_reset_sync.stage2_n (early); clock slew 68.6 ps TT at u_fab_pipe.out_valid; 390 slew pins at output ports; build/so_s10_top_tree
 top_11_eco,limpkin_svd,signoff,-0.077,,0.018,,,,,slack clocks electrical checks on the ECO database (tree views): setup -36.2 ps u_slice0/row_ready; output setup -76.9 ps scan_out[31]; 252 slew pins SS worst 0.206 ns; hold met; build/so_s10_top_eco
+slice_15,svd_slice,place,0.003,,,,,,148301,rebuilt from synthesis; 34 min 35 s at 8 threads; SLVT 15.7%
+slice_15,svd_slice,global_route,-1.643,-837.430,-0.061,4,,,,trunk pass then leaf pass: trunk 95.2% on M4 M5 from the wires; signal route 1574766 um in 75 min; repair on the global route tried three ways and stopped (runs/slice_15.rst); not routed in detail
