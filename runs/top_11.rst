@@ -123,9 +123,10 @@ Causes of the two clock misses
   ``scan_out`` chain end, so both count as port registers. After the tree,
   leaves whose port registers are more than 30 ps early against their
   clock's mean now get delay buffers ahead of those registers' clock pins
-  (``clock_balance_ports`` in ``flow/limpkin_svd/clock_balance.tcl``). On this
-  placement it added 13 buffers on five clk_core leaves, the synchronizer's
-  among them (717.3 to 800.8 ps against 820.4 ps, placement estimate).
+  (``clock_balance_ports`` in ``flow/limpkin_svd/clock_balance.tcl``). On the
+  same placement (top run 12) it added 13 buffers on five clk_core leaves,
+  the synchronizer's among them (717.3 to 800.8 ps against 820.4 ps,
+  placement estimate).
 
 Fabric channel
 --------------

@@ -18,8 +18,9 @@ repair on its global route, and top run 11 carries the top's clock passes
 through its detailed route (96.2% of the trunk on M6 and M7, on the slice
 tree's views). The open items are the slice's timing after routing
 (`svd_slice:slack`, `:electrical`), the top's small misses on the slice's
-views (`limpkin_svd:slack`, `:electrical`, `:clocks`, `:levels`), each with
-its figure and cause in `signoff/pending`.
+views (`limpkin_svd:slack`, `:electrical`, `:levels`), each with its figure
+and cause in `signoff/pending`. The top's clocks check passes since top run
+12, on the slice tree's views; it is judged again on the final views.
 
 ![Routed top level: four slices with their SRAM rows, the two intake SRAMs and the top's logic in the centre column, the fabric bus in the horizontal channel](runs/img/limpkin_svd_routed.png)
 
@@ -54,8 +55,8 @@ that rest on the typical-only SRAM view are estimates.
 | aged setup, top, shift | no negative slack | +2.598 ns | top run 9, whole run |
 | hold, top | no negative slack | -27.3 ps at FF, both modes (`scan_in` into the slices) | top run 9, whole run |
 | data transition | 100 ps | slice 7,013 pins over (worst 3.314 ns), 34 over capacitance; top 43 pins over (worst 0.163 ns) | slice run 14, top run 9 |
-| clock transition | 50 ps | slice passes (run 13: 100.5 ps at 184 pins); top 53.9 ps at TT (1 pin) | slice run 14 sign-off clocks check, top run 9 |
-| port skew | 62.5 ps | slice passes (run 13: 207.6 ps); top 72.2 ps (1 of 704) | slice run 14 sign-off clocks check, top run 9 |
+| clock transition | 50 ps | slice passes (run 13: 100.5 ps at 184 pins); top 53.9 ps at TT (1 pin) on run 9, passes on run 12 (slice tree views, before its ECO) | slice run 14 and top run 12 sign-off clocks checks, top run 9 |
+| port skew | 62.5 ps | slice passes (run 13: 207.6 ps); top 72.2 ps (1 of 704) on run 9, passes on run 12 (slice tree views, before its ECO) | slice run 14 and top run 12 sign-off clocks checks, top run 9 |
 | clock trunk on the top two layers | at least 95% | slice 91.3% routed (run 13: 87.7%), 95.2% after run 15's leaf pass (from the wires, before the signal route); top 88.1% (run 9), 96.2% routed on the slice tree's views (run 11) | slice runs 14 and 15, top runs 9 and 11 |
 | slice clock latency | one tree, balanced | 543.8 to 699.1 ps at SS, extracted, with the clock routed first (run 13: 550.9 to 2,031.3 ps) | slice run 14 |
 | static IR drop | 1.0% in a slice, 2.0% in the top | slice 0.77%; top 1.88% VDD and 1.33% VSS | slice run 13, top run 9 (sign-off 1.6d, `build/so_top9_ir_retry`) |
@@ -120,7 +121,8 @@ Open:
   run 11 traced the last two to an early leaf at the west edge (the core
   reset synchronizer, 84.9 ps before the mean) and to one leaf-reach buffer
   between two fabric flops 176 um apart; the top's tree now delays early
-  port registers and buffers far flops in groups (`runs/top_11.rst`).
+  port registers and buffers far flops in groups, and the routed top of
+  run 12 passes the clocks check (`runs/top_11.rst`, `runs/top_12.rst`).
 - Clock trunk wire on the top two layers: slice 91.3% routed with the clock
   routed in one pass (run 14) and 95.2% after run 15's trunk and leaf passes,
   not yet routed in detail; top 96.2% on the routed top of run 11 (its
