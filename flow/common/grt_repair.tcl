@@ -88,11 +88,9 @@ eco_figures "after repair_design"
 repair_timing -setup -setup_margin $::env(GRT_REPAIR_SETUP_MARGIN) -repair_tns 100 -verbose
 eco_figures "after setup repair"
 
-# Hold is left to the routed slice's ECO, on the extraction. Here a register
-# that the repair touches loses its clock net's extracted parasitics to the
-# router's estimate: on the top's global route, hold read +11.1 ps after a
-# hold repair that the same parasitics, read again after the route, put back
-# at -53.5 ps.
+# Hold is left to the routed slice's ECO, on the extraction: here the clock
+# nets count as ideal wire, which misstates each register's clock arrival,
+# and hold rests on exactly that.
 
 # Legalize the changed cells and route their nets again
 set changed [eco_changed]
