@@ -84,3 +84,4 @@ top_11_eco,limpkin_svd,signoff,-0.077,,0.018,,,,,slack clocks electrical checks 
 slice_15,svd_slice,place,0.003,,,,,,148301,rebuilt from synthesis; 34 min 35 s at 8 threads; SLVT 15.7%
 slice_15,svd_slice,global_route,-1.643,-837.430,-0.061,4,,,,trunk pass then leaf pass: trunk 95.2% on M4 M5 from the wires; signal route 1574766 um in 75 min; repair on the global route tried three ways and stopped (runs/slice_15.rst); not routed in detail
 top_12,limpkin_svd,signoff,-0.0005,,-0.182,,,,,tree views; early port registers delayed (13 buffers) and far flops buffered in groups: clocks check passes; setup -0.5 ps scan_in[31]; shift hold at the reset synchronizers before the ECO; trunk 96.1% on M6 M7; build/so_s10_top12
+top_12,limpkin_svd,eco,0.005,0.000,0.016,,,,,ECO on the extraction then a second round on its own: slew pins 381 -> 32 at SS (worst 0.160 ns); setup and hold met; tree views; build/so_s11_top_eco
