@@ -78,3 +78,64 @@ What is next
 The slice's signal route is repeated with the repair of the fourth form,
 then routed in detail once, then its ECO on the extraction for what is
 left, with hold (the repair on the global route leaves hold to the ECO).
+
+Signal route again, with the repair on its snapshot
+---------------------------------------------------
+
+The signal route was repeated from ``5_0_clock_route.odb`` with
+``GRT_REPAIR = 1`` (``flow/common/global_route_signal.tcl``, 8 threads). The
+route itself repeats the first: 50 extra iterations in 3,752 s, 1,574,766 um,
+overflow 4 (M2 1, M4 3), setup -1,643.4 ps on its estimate. The repair of
+``flow/common/grt_repair.tcl`` then took about 8 minutes, and the step ended
+71 minutes after it started, peaking under 5 GB. Its own figures (``eco:``
+lines; pins over the limits at SS, endpoints failing at SS and FF):
+
+==============================  =====  ===  =======  ====  ===========
+point                           slew   cap  setup    hold  worst setup
+==============================  =====  ===  =======  ====  ===========
+global route, estimate          5,373  30   2,377    144   -1,643.4 ps
+snapshot read back (SPEF)       5,196  30   2,120    167   -1,635.1 ps
+after repair_design             159    0    511      172   -935.1 ps
+after repair_timing -setup      102    0    0        172   +20.2 ps
+after the incremental route     483    0    478      147   -1,073.8 ps
+==============================  =====  ===  =======  ====  ===========
+
+``repair_design`` inserted 3,651 buffers in 3,235 nets and resized 1,274
+cells; ``repair_timing`` resized 468 (414 of them Vt swaps) and inserted 32.
+In all 11,066 cells were new, moved or resized, and the incremental route
+rerouted 7,266 nets with 5 extra iterations, leaving no overflow. The
+snapshot read back within 8.3 ps of the estimate.
+
+The repair's own figures rest on the placement's estimate for the nets it
+makes, and the incremental route gave those nets longer wire than that: the
+worst setup fell back from +20.2 ps to -1,073.8 ps, though far fewer
+endpoints fail than before (478 against 2,377) and the slew misses fell from
+5,373 to 483. The log holds no path after the incremental route, so the
+nets that lost it are not named; the step now prints the worst path there.
+
+The route's detours, read from the guides of every signal net (guide length
+against the half-perimeter of the net's pins):
+
+==============================  ==================  ==================
+                                before the repair   after the repair
+==============================  ==================  ==================
+signal nets                     162,024             165,703
+guide length / half-perimeter   1.365               1.253
+nets detoured (over 2 times,    1,004 (93,245 um    453 (33,822 um
+more than 20 um over)           over)               over)
+==============================  ==================  ==================
+
+The repair's incremental route rerouted many of the detoured nets shorter.
+The 453 left are all nets that the repair did not touch, and none of the
+repair's new nets is among them. They crowd at the bank's south-east corner
+(x 100 to 140 um, y 80 to 100 um; 72 nets and 10,500 um of the excess in
+two 20 um tiles): drivers in the pocket east of ``factor_ram1``'s pin edge
+(x 130 to 143 um, y 95 to 105 um), most of them the placer's BUFx12f and
+BUFx16f repair buffers, feeding loads in the band under the bank 40 to 55 um
+to the south-west (``net69993``: 443.8 um of guides for a 67.7 um
+half-perimeter). The wire has to leave the pocket round the bank's corner,
+where the band's horizontal tracks are full, so it turns back east and
+south. This is the same corner that run 13's record names
+(``runs/slice_congestion.rst``).
+
+The database went on to the detailed route as it is (``5_1_grt.odb``).

@@ -123,3 +123,7 @@ puts "grt repair: wires taken off $unwired clock nets of moved or resized cells"
 # Judge the result on the new routes
 estimate_parasitics -global_routing
 eco_figures "after the incremental route"
+# The worst path on the new routes, with its nets' loads, so that a loss in
+# the incremental route can be traced to its nets (slice run 15 went from
+# +20.2 ps after the repair to -1,073.8 ps after it, and the log held no path)
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
