@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(WORK) NUM_CORES=$(THREADS) FLOW_VARIANT=$(VARIANT) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place report place-ci cts route global-route detail-route finish eco grt views clean
+.PHONY: synth floorplan place report place-ci cts route global-route detail-route finish eco eco-route grt views clean
 
 synth:
 	$(ORFS) synth
@@ -65,29 +65,41 @@ finish:
 	$(ORFS) do-finish do-gds
 
 # ECO of eco.tcl on a copy of the routed database, in a variant of its own
-# (base_eco from base), then its final report and GDS. A detailed route that
-# stops on a pin without access point adds that cell's nets to
-# eco_access_nets.txt, and the route runs again with them released, up to
-# ECO_ROUTE_TRIES times.
+# (base_eco from base), then its final report and GDS. Each round repairs,
+# routes the released nets globally, then in detail (eco-route); the second
+# and later rounds start from the ECO's own route and its extraction, and
+# end the rounds when they find nothing to repair (eco_clean), at most
+# ECO_ROUNDS in all. A detailed route that stops on a pin without access
+# point adds that cell's nets to eco_access_nets.txt, and the round's route
+# runs again with them released, up to ECO_ROUTE_TRIES times.
 ECO_VARIANT ?= $(VARIANT)_eco
 ECO_RESULTS := $(WORK)/results/asap7/svd_slice/$(ECO_VARIANT)
+ECO_ROUNDS ?= 3
 ECO_ROUTE_TRIES ?= 4
 ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco.tcl
 eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
-	$(ECO_RUN) ECO_STEP=repair RUN_LOG_NAME_STEM=eco_repair
+	rm -f $(ECO_RESULTS)/eco_clean $(ECO_RESULTS)/6_1_fill.odb
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  $(ECO_RUN) ECO_STEP=repair ECO_ROUND=$$round RUN_LOG_NAME_STEM=eco_repair_$$round || exit 1; \
+	  [ -e $(ECO_RESULTS)/eco_clean ] && break; \
+	  $(MAKE) --no-print-directory eco-route ECO_ROUND=$$round || exit 1; \
+	done
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+.PHONY: eco-route
+eco-route:
 	access=$(ECO_RESULTS)/eco_access_nets.txt; \
 	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
-	  $(ECO_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=eco_route_$$try || exit 1; \
+	  $(ECO_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=eco_route_$(ECO_ROUND)_$$try || exit 1; \
 	  before=$$(cat $$access 2>/dev/null | wc -l); \
-	  if $(ECO_RUN) ECO_STEP=detail RUN_LOG_NAME_STEM=eco_detail_$$try; then exit 0; fi; \
+	  if $(ECO_RUN) ECO_STEP=detail RUN_LOG_NAME_STEM=eco_detail_$(ECO_ROUND)_$$try; then exit 0; fi; \
 	  after=$$(cat $$access 2>/dev/null | wc -l); \
 	  [ $$after -gt $$before ] || exit 1; \
 	  echo "eco: route try $$try stopped on a pin without access point; $$after nets added in all"; \
 	done; \
 	echo "eco: no clean route in $(ECO_ROUTE_TRIES) tries"; exit 1
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 place-ci:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb

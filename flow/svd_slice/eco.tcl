@@ -11,9 +11,28 @@ set access_file $::env(RESULTS_DIR)/eco_access_nets.txt
 # over the whole routed slice however few nets were released, held 35 GB a
 # fifth of the way through its first pass. The repaired database is written
 # first, so that it can be judged before the router is started.
+#
+# The three steps make a round, and the rounds repeat (ECO_ROUND 1, 2 and so
+# on; flow/svd_slice/Makefile, target eco). The first repairs the routed
+# slice on its final report's extraction. Each later one extracts the ECO's
+# own route first and repairs only what that route left over a limit or
+# failing, because a round's route detours some of the nets it makes: on the
+# top's run 12 the first round's 9,603 rerouted nets left 631 pins over the
+# slew limit (runs/top_12.rst). A later round that finds nothing to repair
+# writes eco_clean and ends the rounds.
+set round [expr {[env_var_exists_and_non_empty ECO_ROUND] ? $::env(ECO_ROUND) : 1}]
 if {$::env(ECO_STEP) eq "repair"} {
-  load_design 6_final.odb 6_final.sdc
-  file delete $access_file
+  file delete $access_file $::env(RESULTS_DIR)/eco_clean
+  if {$round == 1} {
+    load_design 6_final.odb 6_final.sdc
+    set spef $::env(RESULTS_DIR)/6_final.spef
+  } else {
+    load_design 6_1_fill.odb 6_final.sdc
+    set spef $::env(RESULTS_DIR)/6_eco_round[expr {$round - 1}].spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
   set_propagated_clock [all_clocks]
   set_dont_use $::env(DONT_USE_CELLS)
   eco_open
@@ -27,9 +46,23 @@ if {$::env(ECO_STEP) eq "repair"} {
   estimate_parasitics -placement
   eco_figures "placement estimate"
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    read_spef -corner $corner $spef
   }
-  eco_figures "extracted"
+  eco_figures "round $round, extracted"
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                    + [sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
+  if {$round > 1 && $misses == 0} {
+    puts "eco: round $round finds nothing to repair"
+    set out [open $::env(RESULTS_DIR)/eco_clean w]
+    puts $out "round $round"
+    close $out
+    exit 0
+  }
+  # Margins: the first round's cover the routed wire of new and changed
+  # nets (below); a later round touches few nets, and its margins are the
+  # top ECO's later rounds'.
+  set slew_margin [expr {$round == 1 ? 30 : 15}]
+  set cap_margin [expr {$round == 1 ? 25 : 15}]
 
   # Repair slew and capacitance
   # The margins cover the routed wire of new and changed nets, which only
@@ -40,7 +73,7 @@ if {$::env(ECO_STEP) eq "repair"} {
   # engine. The slew margin of 30% keeps new nets below 70 ps. Routed wire
   # ran 31% over the tree's estimate (1,326,934 against 1,011,000 um), which
   # sets the capacitance margin.
-  repair_design -slew_margin 30 -cap_margin 25 -verbose
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
   eco_figures "after repair_design"
 
   # Repair setup
