@@ -201,6 +201,40 @@ wire that the engine's selection logic needs on four routing layers
 repaired on the routed database by the slice's ECO stage
 (``runs/slice_eco14.rst``). Not kept.
 
+A fourth attempt: a keep-out along factor_ram1's pin edge
+---------------------------------------------------------
+
+Slice run 15's global route, repaired, left 453 detoured nets, and most of
+them are driven from the strip along ``factor_ram1``'s pin edge (x 130 to
+143 um, y 95 to 105 um) into the band under the bank (``runs/slice_15.rst``):
+the placer's repair buffers stand where the SRAM's 267 wires leave it. The
+shared channels have a soft blockage for that reason, and ``factor_ram1``,
+which faces the engine alone, had none. The attempt gave its pin edge a soft
+blockage half a channel wide (``PIN_EDGE_KEEPOUT = 11``, x 128.7 to 139.7 um
+over the SRAM's height, ``flow/svd_slice/macros.tcl``; variant ``pocket``).
+Both placements were routed globally with five extra iterations
+(``quick_grt.odb`` of each variant; the script is the congestion script's
+route without its pictures). Run 15's placement repeats run 13's to the
+figure:
+
+==============================  ===============  ===============
+                                run 15 placement pocket
+==============================  ===============  ===============
+placement's congestion estimate 1.32             1.42
+wire after 5 extra iterations   1,421,023 um     1,453,416 um
+overflow after 5 iterations     2,868            3,928
+  of it on M2 / M4              2,092 / 596      2,763 / 1,005
+guide length / half-perimeter   1.250            1.242
+nets detoured (over 2 times,    300 (12,484 um)  250 (10,639 um)
+more than 20 um over)
+==============================  ===============  ===============
+
+The strip's cells moved east and south, into the engine, which was already
+the hottest place: the detours fell by a sixth, but the wire grew by 2.3%
+and the overflow by 37%, on the horizontal layers. Not kept; the setting
+stays in the script at 0 (off). Four attempts at the placement have now
+not moved the engine's congestion.
+
 What follows
 ------------
 

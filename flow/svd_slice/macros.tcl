@@ -62,3 +62,19 @@ foreach {left right} {0 1 2 3} {
   create_blockage -region $box -soft
   puts "Macros: soft blockage over the channel at $box"
 }
+
+# Keep the engine off factor_ram1's pin edge
+# factor_ram1 faces the engine alone, with no channel, and the placer filled
+# the strip along its pins with its repair buffers: on slice run 15 the
+# global route detoured 453 nets, most of them driven from there (x 130 to
+# 143 um, y 95 to 105 um) into the band under the bank, round the bank's
+# south-east corner (runs/slice_15.rst). PIN_EDGE_KEEPOUT (um, 0 for none)
+# gives that edge a soft blockage of half a shared channel's width, as the
+# channels have, for the 267 wires that leave the SRAM there.
+if {[env_var_exists_and_non_empty PIN_EDGE_KEEPOUT] && $::env(PIN_EDGE_KEEPOUT) > 0} {
+  set edge [[dict get $rams factor_ram1] getBBox]
+  set box [list [expr {[$edge xMax] / double($dbu)}] [expr {[$edge yMin] / double($dbu)}] \
+    [expr {[$edge xMax] / double($dbu) + $::env(PIN_EDGE_KEEPOUT)}] [expr {[$edge yMax] / double($dbu)}]]
+  create_blockage -region $box -soft
+  puts "Macros: soft blockage along factor_ram1's pin edge at $box"
+}
