@@ -108,5 +108,29 @@ driving 15 to 25 um of vertical wire (``hold21432/Y`` 0.159 ns). Each round's
 route detours some of the nets it makes, in a falling share: 631 pins after
 a round of 9,603 nets, 32 after one of 2,174. The ECO therefore runs its
 later rounds until its extraction shows nothing to repair, at most four
-(``ECO_ROUNDS``); that loop has not yet run. All figures rest on the slice
-tree's views and are estimates.
+(``ECO_ROUNDS``).
+
+That loop then ran once from run 12's routed database again (same start,
+same first two rounds, figures identical to the table above). Its own
+extraction after the second round counted 32 pins over the limit, as
+sign-off did:
+
+==================================  ==========  ======  ======  ==========
+round                               slew pins   setup   hold    changed
+                                    (ECO's      fails   fails
+                                    extraction)
+==================================  ==========  ======  ======  ==========
+2, routed and extracted             32          0       0
+3, repaired                         5           0       0       157 cells,
+                                                                516 nets
+3, routed and extracted             15          0       0
+==================================  ==========  ======  ======  ==========
+
+The misses halve in each later round, and each round leaves about five pins
+that ``repair_design`` does not mend on the estimate. A later round takes 12
+to 15 minutes, most of it the detailed router's first pass over the whole
+top (about 10 minutes at 6 threads). The fourth round was stopped in its
+repair to free the machine for the slice's detailed route, so this run has
+no database and no sign-off figures of its own; the rounds as written would
+end near 7 pins. All figures rest on the slice tree's views and are
+estimates.
