@@ -17,10 +17,11 @@ slice with the clock routed in a trunk pass and a leaf pass and a timing
 repair on its global route, and top run 11 carries the top's clock passes
 through its detailed route (96.2% of the trunk on M6 and M7, on the slice
 tree's views). The open items are the slice's timing after routing
-(`svd_slice:slack`, `:electrical`), the top's small misses on the slice's
-views (`limpkin_svd:slack`, `:electrical`, `:levels`), each with its figure
-and cause in `signoff/pending`. The top's clocks check passes since top run
-12, on the slice tree's views; it is judged again on the final views.
+(`svd_slice:slack`, `:electrical`) and the top's slew misses and its level
+(`limpkin_svd:electrical`, `:levels`), each with its figure and cause in
+`signoff/pending`. On the slice tree's views the top passes its clocks and
+slack checks since top run 12 and its ECO; it is judged again on the final
+views.
 
 ![Routed top level: four slices with their SRAM rows, the two intake SRAMs and the top's logic in the centre column, the fabric bus in the horizontal channel](runs/img/limpkin_svd_routed.png)
 
@@ -51,10 +52,10 @@ that rest on the typical-only SRAM view are estimates.
 | aged setup, slice, func | no negative slack | -2.236 ns (TNS -829.6 ns), 3,131 of 40,063 endpoints (run 13: -2.486 ns, 9,753) | slice run 14, sign-off slack check |
 | aged setup, slice, shift | no negative slack | +5.912 ns | slice run 13, whole run |
 | hold, slice | no negative slack | -95.3 ps at SS, -62.7 ps at FF, both modes (run 13: -1.310 and -1.196 ns) | slice run 14, sign-off slack check |
-| aged setup, top, func | no negative slack | -27.9 ps (TNS -0.087 ns); -72.4 ps on the `scan_out` output budget | top run 9, whole run |
+| aged setup, top, func | no negative slack | -27.9 ps (TNS -0.087 ns); -72.4 ps on the `scan_out` output budget (top run 9); +5.0 ps, output budgets met, after top run 12's ECO on the slice tree's views (estimate) | top run 9, whole run; top run 12 ECO, sign-off slack check |
 | aged setup, top, shift | no negative slack | +2.598 ns | top run 9, whole run |
-| hold, top | no negative slack | -27.3 ps at FF, both modes (`scan_in` into the slices) | top run 9, whole run |
-| data transition | 100 ps | slice 7,013 pins over (worst 3.314 ns), 34 over capacitance; top 43 pins over (worst 0.163 ns) | slice run 14, top run 9 |
+| hold, top | no negative slack | -27.3 ps at FF, both modes (`scan_in` into the slices) (top run 9); +16.3 ps after top run 12's ECO (slice tree views, estimate) | top run 9, whole run; top run 12 ECO, sign-off slack check |
+| data transition | 100 ps | slice 7,013 pins over (worst 3.314 ns), 34 over capacitance; top 43 pins over (worst 0.163 ns) on run 9, 32 (worst 0.160 ns) after run 12's ECO in two rounds, 15 after a third (the ECO's own extraction) | slice run 14, top runs 9 and 12 |
 | clock transition | 50 ps | slice passes (run 13: 100.5 ps at 184 pins); top 53.9 ps at TT (1 pin) on run 9, passes on run 12 (slice tree views, before its ECO) | slice run 14 and top run 12 sign-off clocks checks, top run 9 |
 | port skew | 62.5 ps | slice passes (run 13: 207.6 ps); top 72.2 ps (1 of 704) on run 9, passes on run 12 (slice tree views, before its ECO) | slice run 14 and top run 12 sign-off clocks checks, top run 9 |
 | clock trunk on the top two layers | at least 95% | slice 91.3% routed (run 13: 87.7%), 95.2% after run 15's leaf pass (from the wires, before the signal route); top 88.1% (run 9), 96.2% routed on the slice tree's views (run 11) | slice runs 14 and 15, top runs 9 and 11 |
@@ -70,7 +71,7 @@ that rest on the typical-only SRAM view are estimates.
 | slice size | 126,000 logic cells planned, at most 1.5 times | 127,490 logic cells | `signoff run --only size` |
 | flat timing across the hierarchy | no negative slack | clk_core setup -2,485.6 ps and hold -1,309.7 ps inside the slices; clk_reg +2.8 ps, clk_fab +134.7 ps | top run 9 with slice run 13 |
 | testbench, mutants, coverage | all pass, 85% and 70% of mutants, 90% coverage | pass; top 28 of 30 and 19 of 20, slice 29 of 30 and 15 of 20; top 98.8% and 97.5%, slice 98.5% and 96.9% | sign-off function checks |
-| CI | 20 minutes | 33.2 minutes in a clean clone | `.ci/run` |
+| CI | 20 minutes | 28.2 minutes in a clean clone with an empty HOME (commit d700699) | `.ci/run` |
 
 Figures from the trial netlist, the placed levels and the trees are in their
 run records (`runs/slice_*.rst`, `runs/top_*.rst`).
@@ -115,14 +116,13 @@ Open:
   runs 13 and 14, slice ECO 13). It took 1 h 48 min at 8 threads on slice
   run 14.
 - The top's small misses on the slice's views (runs/top_9.rst): setup
-  -27.9 ps, its `scan_out` budget by 72.4 ps, hold -27.3 ps at FF (the ECO's
-  hold margin was read as 0.005 ps; it is 35 ps now), 43 slew pins, one port
-  register 72.2 ps from the mean, and clock slew 53.9 ps at one pin. Top
-  run 11 traced the last two to an early leaf at the west edge (the core
-  reset synchronizer, 84.9 ps before the mean) and to one leaf-reach buffer
-  between two fabric flops 176 um apart; the top's tree now delays early
-  port registers and buffers far flops in groups, and the routed top of
-  run 12 passes the clocks check (`runs/top_11.rst`, `runs/top_12.rst`).
+  -27.9 ps, its `scan_out` budget by 72.4 ps, hold -27.3 ps at FF, 43 slew
+  pins, one port register 72.2 ps from the mean, and clock slew 53.9 ps at
+  one pin. On the slice tree's views, top run 12 passes the clocks check,
+  and its ECO, which now repairs on the routed extraction and then in
+  rounds on its own, meets setup (+5.0 ps), the output budgets and hold
+  (+16.3 ps); 32 slew pins were left after two rounds and 15 after a third
+  (`runs/top_12.rst`). All of it is judged again on the final slice's views.
 - Clock trunk wire on the top two layers: slice 91.3% routed with the clock
   routed in one pass (run 14) and 95.2% after run 15's trunk and leaf passes,
   not yet routed in detail; top 96.2% on the routed top of run 11 (its
@@ -161,8 +161,7 @@ the bench, mutant and coverage checks on five, and, when both are done, the
 early sign-off of the placed slice, the floorplan check and the small steps
 (the CI lanes of the Makefile give every step's threads). Each step's output
 is kept in `build/ci/STEP.log`, and its last lines are printed when the step
-fails. In a clean clone with an empty HOME (commit 84f49cf with this layout,
-while other jobs kept 4 to 7 of the machine's 15 cores busy) it took 33.2
+fails. In a clean clone with an empty HOME (commit d700699) it took 28.2
 minutes and all 14 steps passed, against 52.0 minutes one step after another.
 It is still over the 20 minutes aimed at, because the slice's flow through
 global placement alone takes 24 minutes (16 of them in global placement, which
