@@ -56,8 +56,17 @@ global-route:
 	done
 	$(ORFS) run RUN_SCRIPT=$(COMMON)/global_route_signal.tcl RUN_LOG_NAME_STEM=5_1_grt
 
+# The detailed router holds the routed slice in memory, about 45 GB at the
+# end of its first pass whatever its thread count. With glibc's allocator it
+# kept all of it into the second pass and grew past the machine's 48 GB
+# (slice run 15, killed at 49 GB); jemalloc gives memory back between the
+# pass's stages (slice run 14: 15 to 36 GB from the first pass's middle on).
+# The router therefore runs with jemalloc preloaded, and the step stops if
+# the library is missing.
+JEMALLOC ?= $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib64/libjemalloc.so.2))
+ROUTER_ENV = $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC),$(error jemalloc (libjemalloc.so.2) is needed for the slice's detailed route))
 detail-route:
-	$(ORFS) run RUN_SCRIPT=$(COMMON)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
+	$(ROUTER_ENV) $(ORFS) run RUN_SCRIPT=$(COMMON)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final report with extraction, then the GDS
@@ -94,7 +103,7 @@ eco-route:
 	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
 	  $(ECO_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=eco_route_$(ECO_ROUND)_$$try || exit 1; \
 	  before=$$(cat $$access 2>/dev/null | wc -l); \
-	  if $(ECO_RUN) ECO_STEP=detail RUN_LOG_NAME_STEM=eco_detail_$(ECO_ROUND)_$$try; then exit 0; fi; \
+	  if $(ROUTER_ENV) $(ECO_RUN) ECO_STEP=detail RUN_LOG_NAME_STEM=eco_detail_$(ECO_ROUND)_$$try; then exit 0; fi; \
 	  after=$$(cat $$access 2>/dev/null | wc -l); \
 	  [ $$after -gt $$before ] || exit 1; \
 	  echo "eco: route try $$try stopped on a pin without access point; $$after nets added in all"; \

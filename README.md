@@ -143,8 +143,9 @@ Open:
 You need the tools installed on the team's machines: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD with
 OpenROAD-flow-scripts and its ASAP7 platform at `$FLOW_HOME`, Yosys with
-`read_slang`, Verilator 5 and Icarus Verilog, and Python 3.11 with the
-packages in `model/requirements.txt`.
+`read_slang`, Verilator 5 and Icarus Verilog, Python 3.11 with the
+packages in `model/requirements.txt`, and jemalloc (`libjemalloc.so.2`, Debian
+package `libjemalloc2`), which the slice's detailed route preloads.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -187,12 +188,13 @@ add 9 minutes after it. Other targets:
 | `make check-handoff`, `make check-handoff-test` | the hand-off views' own checks (GDS merge, LEF sides and layers, pin order, timing model against the routed top, standalone SDC), and each check on a damaged view, which must fail |
 | `make pictures` | the routed pictures in `runs/img` (needs ImageMagick's `convert`) |
 
-The slice's detailed route holds up to 43.7 GB at the end of its first pass,
-at 8 threads as at 10 (slice runs 13 and 14), because the router's memory
+The slice's detailed route holds up to 45 GB at the end of its first pass,
+at 8 threads as at 10 (slice runs 13 to 15), because the router's memory
 follows the area it has worked through, not its threads. It fits the
-machine's 48 GB only when nothing large runs beside it, so `make signoff`
-runs its steps one at a time, and the route runs at 8 threads
-(`SLICE_ROUTE_THREADS`). The stages of `make slice-place` and
+machine's 48 GB only when nothing large runs beside it and with jemalloc
+preloaded: with glibc's allocator slice run 15's route kept its first pass's
+memory into the second and was killed at 49 GB. `make signoff` runs its
+steps one at a time, and the route runs at 8 threads (`SLICE_ROUTE_THREADS`). The stages of `make slice-place` and
 `make scan-slice` follow content stamps: after running the slice through
 `make -C flow/svd_slice` alone, or after any change under `flow/svd_slice`,
 those targets start it again and remove its later databases.
