@@ -139,3 +139,32 @@ south. This is the same corner that run 13's record names
 (``runs/slice_congestion.rst``).
 
 The database went on to the detailed route as it is (``5_1_grt.odb``).
+
+Detailed route: the first try killed for memory
+-----------------------------------------------
+
+``make slice-final-route`` (``flow/common/detail_route.tcl``, 8 threads,
+glibc's allocator) on ``5_1_grt.odb``. Pin access took 9 min 29 s. The
+first pass grew as run 13's did, 13.2 GB at 10%, 26.5 GB at 20%, 35.2 GB at
+30% and 45.1 GB at 90%, and ended with 124,602 violations, about twice run
+14's 58,294. The second pass started from there and grew again, to 46.9 GB
+at 10%, and the kernel killed the router at 49.0 GB (``Out of memory:
+Killed process ... openroad.bin``, 55 minutes in). Nothing else ran beside
+it.
+
+Slice run 14 had reached its end at 44.2 GB because the router ran with
+jemalloc preloaded, which gives memory back between a pass's stages; this
+try ran without it, because the flow did not preload it. The slice's route
+step now preloads jemalloc and stops if the library is missing
+(``flow/svd_slice/Makefile``, ``ROUTER_ENV``), and the ECO's detailed route
+does the same.
+
+Detailed route with jemalloc, 10 threads
+----------------------------------------
+
+The same route again at 10 threads with jemalloc: the first pass peaked at
+45.3 GB and ended after 33 min with the same 124,602 violations; from its
+middle on the memory fell back to 5 to 18 GB between stages. The second
+pass rose to 44.8 GB at its middle and fell to 17.3 GB after it. The peaks
+come within 3 GB of the machine's memory, so nothing may run beside this
+step.
