@@ -85,3 +85,5 @@ slice_15,svd_slice,place,0.003,,,,,,148301,rebuilt from synthesis; 34 min 35 s a
 slice_15,svd_slice,global_route,-1.643,-837.430,-0.061,4,,,,trunk pass then leaf pass: trunk 95.2% on M4 M5 from the wires; signal route 1574766 um in 75 min; repair on the global route tried three ways and stopped (runs/slice_15.rst); not routed in detail
 top_12,limpkin_svd,signoff,-0.0005,,-0.182,,,,,tree views; early port registers delayed (13 buffers) and far flops buffered in groups: clocks check passes; setup -0.5 ps scan_in[31]; shift hold at the reset synchronizers before the ECO; trunk 96.1% on M6 M7; build/so_s10_top12
 top_12,limpkin_svd,eco,0.005,0.000,0.016,,,,,ECO on the extraction then a second round on its own: slew pins 381 -> 32 at SS (worst 0.160 ns); setup and hold met; tree views; build/so_s11_top_eco
+slice_15,svd_slice,detail_route,,,,,,,,stopped at 40% of pass 3: violations 124602 / 56329 / 53889 (run 14: 58294 / 7821 / 5434); 949 cells of the global-route repair have clock wire over a signal pin; first try killed at 49 GB without jemalloc
+slice_15,svd_slice,global_route_repair,-1.074,-72.883,-0.061,0,,,,repair on the snapshot of the global route: +20.2 ps before its incremental route, -1073.8 ps after; slew misses 5373 -> 483; 3683 cells added

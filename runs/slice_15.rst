@@ -168,3 +168,45 @@ middle on the memory fell back to 5 to 18 GB between stages. The second
 pass rose to 44.8 GB at its middle and fell to 17.3 GB after it. The peaks
 come within 3 GB of the machine's memory, so nothing may run beside this
 step.
+
+The route did not converge, and why
+-----------------------------------
+
+==============================  ===============  ====================
+violations after                run 14           run 15 (repair on
+                                                 the global route)
+==============================  ===============  ====================
+pass 0                          58,294           124,602
+pass 1                          7,821            56,329
+pass 2                          5,434            53,889 at 40%
+==============================  ===============  ====================
+
+The second pass kept nearly all the violations that the first left, where
+run 14's fell to a tenth, so the route was stopped at 40% of its third pass
+(1 h 26 min in), well short of an end within the session. The router wrote
+no violation report (it writes one every fifth pass), so the cause was read
+from the database instead.
+
+The clock's trunk and leaf nets are routed in detail before the signal
+route, and the router keeps their wires. The repair on the global route
+then added 3,683 cells and moved or resized 2,090 others, and legalized
+them among those wires. ``scripts/clock_pin_conflicts.py`` compares
+``5_1_grt_signal.odb`` with ``5_1_grt.odb`` and reads the clock nets' wire
+shapes on M1 to M3 against the changed cells' signal pins:
+
+===============================================  ======
+changed cells (new, moved or of another master)  5,773
+of them under clock wire on M1 to M3             1,067
+with clock wire over one of their signal pins    949
+  overlaps on M2 / M3                            1,153 / 633
+===============================================  ======
+
+A pin under a kept clock wire has its access blocked by a net that the
+router does not rip up, which is the likely cause of the violations that no
+pass removes. The cells crowd where the engine does (x 60 to 140 um,
+y 40 to 80 um). Run 14 had no such cells: every cell stood before its clock
+was routed. The repair on the global route therefore has to release the
+clock leaf nets whose wires cover a changed cell's pins, and route them
+again with the signal nets it changes, before the route is judged again;
+that is not yet done. The first pass's 124,602 violations, twice run 14's,
+fit the same cause.
