@@ -14,7 +14,8 @@ LVS, and each has had a whole, recorded sign-off run on its final database
 (slice run 13, top run 9); slice run 14 routed the slice again with its
 clock routed first and passes the clocks check. Slice run 15 rebuilds the
 slice with the clock routed in a trunk pass and a leaf pass and a timing
-repair on its global route, and top run 11 carries the top's clock passes
+repair on its global route, whose detailed route did not converge (the
+repair's cells under the kept clock wire), and top run 11 carries the top's clock passes
 through its detailed route (96.2% of the trunk on M6 and M7, on the slice
 tree's views). The open items are the slice's timing after routing
 (`svd_slice:slack`, `:electrical`) and the top's slew misses and its level
@@ -107,14 +108,21 @@ Open:
   extracted, hold -95.3 ps, and port skew and clock slew pass (slice run 14).
   What is left are the signal detours of the congested engine: setup
   -2.236 ns, the worst path spending 1.77 ns in two detoured wires, and 7,013
-  slew pins. The cause is
-  the engine's own 20 to 60 um nets on the horizontal layers (M2 at 60%, M4
-  at 47%, M5 at 27%) and rotators that are not laid out as lanes
-  (`runs/slice_congestion.rst`). The fix needs a new placement.
-- The slice's detailed route peaks at 43.7 GB whatever its thread count,
+  slew pins. The cause is the engine's own 20 to 60 um nets on the
+  horizontal layers (M2 at 60%, M4 at 47%, M5 at 27%) and rotators that are
+  not laid out as lanes; four placement attempts have not moved it
+  (`runs/slice_congestion.rst`). Slice run 15 repaired on its global route
+  (setup -1,643.4 to -1,073.8 ps on the estimate, detoured nets 1,004 to
+  453), but its detailed route did not converge: 949 cells that the repair
+  added or moved have the kept clock wire over a signal pin
+  (`runs/slice_15.rst`). The repair has to release those clock leaf nets
+  and route them again before the slice is routed in detail, then the
+  slice's ECO, now in rounds, runs on the routed slice.
+- The slice's detailed route peaks at 45.3 GB whatever its thread count,
   because the router's memory follows the area it has worked through (slice
-  runs 13 and 14, slice ECO 13). It took 1 h 48 min at 8 threads on slice
-  run 14.
+  runs 13 to 15, slice ECO 13), and needs jemalloc to stay under the
+  machine's memory in its later passes. It took 1 h 48 min at 8 threads on
+  slice run 14.
 - The top's small misses on the slice's views (runs/top_9.rst): setup
   -27.9 ps, its `scan_out` budget by 72.4 ps, hold -27.3 ps at FF, 43 slew
   pins, one port register 72.2 ps from the mean, and clock slew 53.9 ps at
