@@ -210,3 +210,27 @@ clock leaf nets whose wires cover a changed cell's pins, and route them
 again with the signal nets it changes, before the route is judged again;
 that is not yet done. The first pass's 124,602 violations, twice run 14's,
 fit the same cause.
+
+The repair now releases those clock nets
+----------------------------------------
+
+``flow/common/grt_repair.tcl`` now finds, after legalizing the changed
+cells, each clock net whose wire on M1 to M3 covers a changed cell's signal
+pin, takes its wire off, and disconnects and connects again one of its sink
+pins, which marks the net for the incremental route; the step stops if a
+released net comes out of that route without guides. It ran once, on the
+top's global route in the variant ``grtt`` (top run 11's placement and
+clock passes, 8 threads; log ``grt_release_test.log``): 11 clock nets
+released, all routed again, and
+``scripts/clock_pin_conflicts.py`` against the signal route's database:
+
+=====================================  ==============  ===============
+                                       repair before   repair with the
+                                       the change      release
+=====================================  ==============  ===============
+changed cells                          53 (22 new)     53 (22 new)
+with clock wire over a signal pin      4               0
+=====================================  ==============  ===============
+
+It has not yet run on the slice, where the repair changes a hundred times
+as many cells.

@@ -95,9 +95,97 @@ eco_figures "after setup repair"
 # Legalize the changed cells and route their nets again
 set changed [eco_changed]
 eco_place $changed
+
+# Clock wire over the changed cells' pins
+# The clock nets are routed in detail before the signal route, and the
+# detailed router keeps their wires. A cell that the repair adds or moves
+# can land with a signal pin under such a wire: on slice run 15, 949 of the
+# repair's 5,773 changed cells did, and its detailed route kept 53,889
+# violations through its second pass (runs/slice_15.rst). Each clock net
+# whose wire on M1 to M3 covers a changed cell's signal pin loses its wire,
+# and one of its sink pins is disconnected and connected again, which marks
+# the net for the incremental route below, so that the global router gives
+# it guides around the new cells and the detailed router routes it again.
+proc grt_clock_conflicts {changed} {
+  set bin 2000
+  set grid [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set itr [odb::dbWirePathItr]
+    $itr begin [$net getWire]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia] || [[$path_shape cget -layer] getName] ni {M1 M2 M3}} {
+          continue
+        }
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $net]
+        for {set gx [expr {[$shape xMin] / $bin}]} {$gx <= [$shape xMax] / $bin} {incr gx} {
+          for {set gy [expr {[$shape yMin] / $bin}]} {$gy <= [$shape yMax] / $bin} {incr gy} {
+            dict lappend grid $gx,$gy $box
+          }
+        }
+      }
+    }
+  }
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      for {set gx [expr {[$pin xMin] / $bin}]} {$gx <= [$pin xMax] / $bin} {incr gx} {
+        for {set gy [expr {[$pin yMin] / $bin}]} {$gy <= [$pin yMax] / $bin} {incr gy} {
+          if {![dict exists $grid $gx,$gy]} {
+            continue
+          }
+          foreach box [dict get $grid $gx,$gy] {
+            lassign $box x0 y0 x1 y1 net
+            if {$x1 > [$pin xMin] && $x0 < [$pin xMax] && $y1 > [$pin yMin] && $y0 < [$pin yMax]} {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+set clock_conflicts [grt_clock_conflicts $changed]
+dict for {name net} $clock_conflicts {
+  odb::dbWire_destroy [$net getWire]
+  set sink ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      set sink $iterm
+      break
+    }
+  }
+  if {$sink eq ""} {
+    error "grt repair: clock net $name has no sink pin"
+  }
+  $sink disconnect
+  $sink connect $net
+}
+puts "grt repair: [dict size $clock_conflicts] clock nets with wire over a changed cell's signal pin released"
+
 global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_REPAIR_ITERATIONS) \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt -verbose
 puts "grt repair: [llength $changed] cells new, moved or resized"
+set unguided {}
+dict for {name net} $clock_conflicts {
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided] > 0} {
+  error "grt repair: [llength $unguided] released clock nets got no route, [lrange $unguided 0 4]"
+}
 set unwired 0
 set db [ord::get_db]
 foreach inst $changed {
