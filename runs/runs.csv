@@ -87,3 +87,4 @@ top_12,limpkin_svd,signoff,-0.0005,,-0.182,,,,,tree views; early port registers 
 top_12,limpkin_svd,eco,0.005,0.000,0.016,,,,,ECO on the extraction then a second round on its own: slew pins 381 -> 32 at SS (worst 0.160 ns); setup and hold met; tree views; build/so_s11_top_eco
 slice_15,svd_slice,detail_route,,,,,,,,stopped at 40% of pass 3: violations 124602 / 56329 / 53889 (run 14: 58294 / 7821 / 5434); 949 cells of the global-route repair have clock wire over a signal pin; first try killed at 49 GB without jemalloc
 slice_15,svd_slice,global_route_repair,-1.074,-72.883,-0.061,0,,,,repair on the snapshot of the global route: +20.2 ps before its incremental route, -1073.8 ps after; slew misses 5373 -> 483; 3683 cells added
+slice_15,svd_slice,global_route_release,,,,,,,,signal route again with the clock release: 1231 clock nets released; 276 got no route and the step stopped (runs/slice_15.rst)

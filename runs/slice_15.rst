@@ -234,3 +234,24 @@ with clock wire over a signal pin      4               0
 
 It has not yet run on the slice, where the repair changes a hundred times
 as many cells.
+
+On the slice the release stopped
+--------------------------------
+
+The slice's signal route was run once more with the release (same route,
+4,008 s for its 50 extra iterations at 8 threads beside a CI run; the
+repair's figures up to the legalization repeat the table above). The
+release found 1,231 clock nets with wire over a changed cell's signal pin,
+and after the incremental route 276 of them had no guides, so the step
+stopped as it is written to::
+
+   grt repair: 1231 clock nets with wire over a changed cell's signal pin released
+   Error: grt repair: 276 released clock nets got no route, clknet_5_25__leaf_clk_core_regs clknet_0__124253_ _124278_ ...
+
+The marking reached 955 nets and missed 276, among them leaf nets of the
+register tree, roots of gated trees and clock-gate outputs; why the router
+did not take those has not been found. ``5_1_grt.odb`` is still the
+database without the release. Next: find which nets the incremental route
+does not hold and mark or route them another way (or route the leaf nets
+with the signal nets instead of in a pass of their own), then route the
+slice in detail.

@@ -115,9 +115,10 @@ Open:
   (setup -1,643.4 to -1,073.8 ps on the estimate, detoured nets 1,004 to
   453), but its detailed route did not converge: 949 cells that the repair
   added or moved have the kept clock wire over a signal pin
-  (`runs/slice_15.rst`). The repair has to release those clock leaf nets
-  and route them again before the slice is routed in detail, then the
-  slice's ECO, now in rounds, runs on the routed slice.
+  (`runs/slice_15.rst`). The repair now releases those clock nets and
+  routes them again (top: 4 conflicts to 0), but on the slice 276 of the
+  1,231 released nets got no route and the step stopped; then the slice's
+  ECO, now in rounds, runs on the routed slice.
 - The slice's detailed route peaks at 45.3 GB whatever its thread count,
   because the router's memory follows the area it has worked through (slice
   runs 13 to 15, slice ECO 13), and needs jemalloc to stay under the
