@@ -174,8 +174,10 @@ dict for {name net} $clock_conflicts {
 }
 puts "grt repair: [dict size $clock_conflicts] clock nets with wire over a changed cell's signal pin released"
 
+# No -congestion_report_file here: the incremental route wrote its report
+# under a garbled name into the working folder (slice run 15, twice).
 global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_REPAIR_ITERATIONS) \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt -verbose
+  -verbose
 puts "grt repair: [llength $changed] cells new, moved or resized"
 set unguided {}
 dict for {name net} $clock_conflicts {
