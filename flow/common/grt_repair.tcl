@@ -96,16 +96,15 @@ eco_figures "after setup repair"
 set changed [eco_changed]
 eco_place $changed
 
-# Clock wire over the changed cells' pins
+# Clock nets to route again
 # The clock nets are routed in detail before the signal route, and the
-# detailed router keeps their wires. A cell that the repair adds or moves
-# can land with a signal pin under such a wire: on slice run 15, 949 of the
-# repair's 5,773 changed cells did, and its detailed route kept 53,889
-# violations through its second pass (runs/slice_15.rst). Each clock net
-# whose wire on M1 to M3 covers a changed cell's signal pin loses its wire,
-# and one of its sink pins is disconnected and connected again, which marks
-# the net for the incremental route below, so that the global router gives
-# it guides around the new cells and the detailed router routes it again.
+# detailed router keeps their wires. Two kinds of clock net need a new route:
+# - a net whose wire on M1 to M3 covers a signal pin of a cell that the
+#   repair added or moved: on slice run 15, 949 of the repair's 5,773 changed
+#   cells had one, and its detailed route kept 53,889 violations through its
+#   second pass (runs/slice_15.rst);
+# - a net on a clock pin of a changed cell (a resized, swapped or moved
+#   register or clock gate): its wire no longer fits the pin.
 proc grt_clock_conflicts {changed} {
   set bin 2000
   set grid [dict create]
@@ -135,7 +134,15 @@ proc grt_clock_conflicts {changed} {
   set nets [dict create]
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] in {POWER GROUND CLOCK}} {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set own [$iterm getNet]
+      if {$own ne "NULL" && [$own getSigType] eq "CLOCK" && [$own getWire] ne "NULL"} {
+        dict set nets [$own getName] $own
+        continue
+      }
+      if {[$iterm getSigType] eq "CLOCK"} {
         continue
       }
       set pin [$iterm getBBox]
@@ -156,8 +163,19 @@ proc grt_clock_conflicts {changed} {
   }
   return $nets
 }
-set clock_conflicts [grt_clock_conflicts $changed]
-dict for {name net} $clock_conflicts {
+
+# The incremental route routes a changed net again only where its pins moved
+# on the router's grid, and takes the wire off every changed net either way.
+# A clock net whose wire is taken off while its pins stay put is left with
+# neither wire nor route: on slice run 15, 276 of 1,231 released nets were
+# (their sinks had been disconnected and connected again, which changes no
+# pin). So the release runs in two incremental routes: in the first each
+# released net has lost one sink pin, so that its pins have changed and it
+# is routed without that pin; in the second the pin is back, the pins have
+# changed again, and the net is routed whole.
+set clock_released [grt_clock_conflicts $changed]
+set released_sinks {}
+dict for {name net} $clock_released {
   odb::dbWire_destroy [$net getWire]
   set sink ""
   foreach iterm [$net getITerms] {
@@ -170,45 +188,33 @@ dict for {name net} $clock_conflicts {
     error "grt repair: clock net $name has no sink pin"
   }
   $sink disconnect
-  $sink connect $net
+  lappend released_sinks $sink $net
 }
-puts "grt repair: [dict size $clock_conflicts] clock nets with wire over a changed cell's signal pin released"
+puts "grt repair: [dict size $clock_released] clock nets released (wire over a changed cell's signal pin, or on a changed cell's clock pin)"
 
 # No -congestion_report_file here: the incremental route wrote its report
 # under a garbled name into the working folder (slice run 15, twice).
 global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_REPAIR_ITERATIONS) \
   -verbose
+global_route -start_incremental
+foreach {sink net} $released_sinks {
+  $sink connect $net
+}
+global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_REPAIR_ITERATIONS) \
+  -verbose
 puts "grt repair: [llength $changed] cells new, moved or resized"
+
+# Every clock net has its wire or a new route
 set unguided {}
-dict for {name net} $clock_conflicts {
-  if {[llength [$net getGuides]] == 0} {
-    lappend unguided $name
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL"
+      && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
   }
 }
 if {[llength $unguided] > 0} {
-  error "grt repair: [llength $unguided] released clock nets got no route, [lrange $unguided 0 4]"
+  error "grt repair: [llength $unguided] clock nets have neither wire nor route, [lrange $unguided 0 4]"
 }
-set unwired 0
-set db [ord::get_db]
-foreach inst $changed {
-  set name [$inst getName]
-  if {![dict exists $::eco_masters $name]} {
-    continue
-  }
-  set old [dict get $::eco_masters $name]
-  if {[lrange $old 1 3] eq [list {*}[$inst getLocation] [$inst getOrient]]
-      && [same_layout [$db findMaster [lindex $old 0]] [$inst getMaster]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr unwired
-    }
-  }
-}
-puts "grt repair: wires taken off $unwired clock nets of moved or resized cells"
 
 # Judge the result on the new routes
 estimate_parasitics -global_routing
