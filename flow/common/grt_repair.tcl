@@ -192,8 +192,13 @@ dict for {name net} $clock_released {
 }
 puts "grt repair: [dict size $clock_released] clock nets released (wire over a changed cell's signal pin, or on a changed cell's clock pin)"
 
-# No -congestion_report_file here: the incremental route wrote its report
-# under a garbled name into the working folder (slice run 15, twice).
+# The incremental route writes a congestion report under the name that the
+# signal route was given, read back from memory that no longer holds it: on
+# slice run 15 it came out under a garbled name in the working folder, three
+# times. The incremental routes therefore run from the reports folder, where
+# such a file does no harm.
+set grt_repair_dir [pwd]
+cd $::env(REPORTS_DIR)
 global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_REPAIR_ITERATIONS) \
   -verbose
 global_route -start_incremental
@@ -202,6 +207,7 @@ foreach {sink net} $released_sinks {
 }
 global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_REPAIR_ITERATIONS) \
   -verbose
+cd $grt_repair_dir
 puts "grt repair: [llength $changed] cells new, moved or resized"
 
 # Every clock net has its wire or a new route
