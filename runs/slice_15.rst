@@ -255,3 +255,69 @@ database without the release. Next: find which nets the incremental route
 does not hold and mark or route them another way (or route the leaf nets
 with the signal nets instead of in a pass of their own), then route the
 slice in detail.
+
+Why 276 released nets got no route
+----------------------------------
+
+The global router routes a net that it is told has changed only where the
+net's pins have moved on its grid: it compares the pins' grid positions
+with those it saved when the net was first marked, and a net whose
+positions match keeps its old route and guides (OpenROAD's global router,
+``updateDirtyNets``). It takes the wire off every marked net either way.
+A sink pin that is disconnected and connected again changes no position, so
+a released net was routed again only if the repair had also moved one of
+its own pins across a grid cell: 955 of 1,231 were, 276 were not, and those
+had neither wire nor guides, since the signal route gives none to a net
+with wires. The same rule takes the wire off the clock net of any register
+that the repair only swaps to another threshold voltage, without a new
+route.
+
+The release therefore runs in two incremental routes now
+(``flow/common/grt_repair.tcl``): before the first, each released net loses
+one sink pin, so that its pins have changed and it is routed without that
+pin; before the second the pin is back, the pins have changed again, and
+the net is routed whole. The clock net on the clock pin of every changed
+cell (a register or clock gate resized, swapped or moved) is released as
+well. The step stops if any clock net has neither wire nor guides after
+the second route; on the top's global route (variant ``grtt``) one wire
+taken off by hand stopped it as written::
+
+   Error: grt repair: 1 clock nets have neither wire nor route, _06158_
+
+Signal route with the two-phase release
+---------------------------------------
+
+The signal route ran a third time from ``5_0_clock_route.odb`` (8 threads,
+66 min 23 s for the route, 77 min for the step; under 5 GB). The repair's
+figures up to the legalization repeat the first table. Then:
+
+==============================  =====  ===  =======  ====  ===========
+point                           slew   cap  setup    hold  worst setup
+==============================  =====  ===  =======  ====  ===========
+after repair_timing -setup      102    0    0        172   +20.2 ps
+after the incremental routes    589    0    441      489   -1,085.7 ps
+==============================  =====  ===  =======  ====  ===========
+
+``grt repair: 1320 clock nets released``; the first incremental route
+rerouted 8,586 nets, the second the 1,320 clock nets, both without
+overflow, and every clock net came out with its wire or guides.
+``scripts/clock_pin_conflicts.py`` against ``5_1_grt_signal.odb``: of the
+5,773 changed cells, 34 stand under clock wire on M1 to M3 and none has
+clock wire over a signal pin (949 before). Clock at SS on the global
+route's parasitics (kept wires count as ideal): clk_core latency 428.9 to
+538.6 ps at 19,344 pins, against 409.5 to 498.1 ps before the repair. The
+trunk read 92.5% on M4 and M5 after the release, from wires where it kept
+them and guides where it was routed again; a guide counts its pin's grid
+cell on the lower layers, so the figure that counts is the routed one.
+
+The worst path after the incremental routes names the net that loses the
+setup the repair won: from ``place69994`` (BUFx16f, x 135.4 um, y 102.6 um,
+in the pocket east of ``factor_ram1``'s pin edge) to ``_168660_`` (x 80.7 um,
+y 90.5 um, in the band under the bank), ``net69993`` has 824.1 um of guides
+(205 um on M2, 239 on M3, 201 on M4, 177 on M5) for 111.8 fF, and its wire
+adds 1.35 ns. Before the repair the same net had 443.8 um. It is the corner
+that the detour analysis above names: the repair's estimate takes the new
+and changed nets as straight, and the incremental route, which routes them
+around every other net's route, sends the pocket's nets round the bank's
+corner again. The database went on to the detailed route as it is; the
+rest is the routed slice's ECO's.
