@@ -321,3 +321,36 @@ and changed nets as straight, and the incremental route, which routes them
 around every other net's route, sends the pocket's nets round the bank's
 corner again. The database went on to the detailed route as it is; the
 rest is the routed slice's ECO's.
+
+Detailed route after the two-phase release: still not converging
+-----------------------------------------------------------------
+
+``make -C flow/svd_slice detail-route THREADS=10`` (jemalloc) on that
+database. With no clock wire over any changed cell's pin, the passes came
+out as before:
+
+==============================  ===============  ===============  ===============
+violations after                run 14           run 15, clock    run 15, clock
+                                                 wire over pins   nets released
+==============================  ===============  ===============  ===============
+pass 0                          58,294           124,602          121,654
+pass 1                          7,821            56,329           53,162
+==============================  ===============  ===============  ===============
+
+After pass 1 (by layer): M2 14,600 shorts and 11,106 end-of-line
+keep-outs, M3 2,295 and 3,698, M4 4,345 and 3,551. The route was stopped
+there (1 h in, peak 45.4 GB). The clock wire over the pins was therefore not
+what kept the violations; the route differs from run 14's by the repair's
+3,683 new and 2,090 moved or resized cells and by the incremental route,
+which routed 8,586 changed nets around every other net's route with five
+extra iterations. Its own congestion report counts only the nets it
+rerouted, so it shows no overflow whatever the grid cells hold.
+
+Next try: the repaired netlist routed again whole
+-------------------------------------------------
+
+The signal route now starts from a database named by ``SIGNAL_ROUTE_ODB``
+and clears every guide first. It runs again on the repaired netlist
+(``5_1_grt_repaired.odb``, the repair's database after the two-phase release),
+so that every signal net and the released clock nets are routed together
+with the signal route's 50 extra iterations, as run 14's were.

@@ -1,10 +1,21 @@
 # Global route of the signal nets around the routed clock (both levels)
 
+# SIGNAL_ROUTE_ODB names the database to route: the clock passes' result
+# (5_0_clock_route.odb) or, for the second route after the repair on the
+# global route, the repaired netlist (5_1_grt_repaired.odb; see
+# grt_repair.tcl).
+
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
-load_design 5_0_clock_route.odb 4_cts.sdc
+set start_odb [expr {[env_var_exists_and_non_empty SIGNAL_ROUTE_ODB] ? $::env(SIGNAL_ROUTE_ODB) : "5_0_clock_route.odb"}]
+load_design $start_odb 4_cts.sdc
 set common_dir [file dirname [file normalize [info script]]]
 set block [ord::get_db_block]
+
+# Forget earlier guides: the router routes every net without wires, and the
+# detailed router every net with guides
+source $common_dir/guides.tcl
+puts "Signal route: from $start_odb, guides cleared on [clear_guides] nets"
 
 # Route the signal nets
 # The clock nets are routed in detail already. The router counts their wires
@@ -18,7 +29,7 @@ log_cmd estimate_parasitics -global_routing
 source $common_dir/clock_report.tcl
 
 # Repair on these parasitics and route the changed nets again (slice)
-if {[env_var_equals GRT_REPAIR 1]} {
+if {[env_var_equals GRT_REPAIR 1] && $start_odb eq "5_0_clock_route.odb"} {
   orfs_write_db $::env(RESULTS_DIR)/5_1_grt_signal.odb
   source $common_dir/grt_repair.tcl
   set clock_report_slack 0
