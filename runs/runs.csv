@@ -88,3 +88,6 @@ top_12,limpkin_svd,eco,0.005,0.000,0.016,,,,,ECO on the extraction then a second
 slice_15,svd_slice,detail_route,,,,,,,,stopped at 40% of pass 3: violations 124602 / 56329 / 53889 (run 14: 58294 / 7821 / 5434); 949 cells of the global-route repair have clock wire over a signal pin; first try killed at 49 GB without jemalloc
 slice_15,svd_slice,global_route_repair,-1.074,-72.883,-0.061,0,,,,repair on the snapshot of the global route: +20.2 ps before its incremental route, -1073.8 ps after; slew misses 5373 -> 483; 3683 cells added
 slice_15,svd_slice,global_route_release,,,,,,,,signal route again with the clock release: 1231 clock nets released; 276 got no route and the step stopped (runs/slice_15.rst)
+slice_15,svd_slice,global_route_release,-1.086,-72.718,-0.070,0,,,,two-phase release: 1320 clock nets released and all routed; clock wire over a changed cell's pin 949 -> 0; net69993 824 um of guides round the bank's corner
+slice_15,svd_slice,detail_route,,,,,,,,after the two-phase release: violations 121654 / 53162 (run 14: 58294 / 7821); stopped after pass 1; the clock conflicts were not the cause
+slice_15,svd_slice,global_route_again,-2.502,-1828.734,-0.563,465,,,,repaired netlist routed again whole (50 extra iterations in 81 min): 1663535 um; clk_core 431.9 to 1091.8 ps at SS; the repair's cells make the engine unroutable; not routed in detail

@@ -354,3 +354,47 @@ and clears every guide first. It runs again on the repaired netlist
 (``5_1_grt_repaired.odb``, the repair's database after the two-phase release),
 so that every signal net and the released clock nets are routed together
 with the signal route's 50 extra iterations, as run 14's were.
+
+The repaired netlist routed again whole: not routable
+-----------------------------------------------------
+
+``flow/common/global_route_signal.tcl`` with ``SIGNAL_ROUTE_ODB =
+5_1_grt_repaired.odb`` (8 threads): every guide cleared, then the signal
+route's 50 extra iterations over all nets without wires (the signal nets and
+the 1,320 released clock nets), 81 min 23 s:
+
+====================  ======================  ======================
+                      first signal route      repaired netlist
+                      (before the repair)     routed again whole
+====================  ======================  ======================
+nets routed           162,024                 167,023
+wire                  1,574,766 um            1,663,535 um
+usage M2 / M3         59.8% / 55.5%           61.4% / 57.1%
+usage M4 / M5         45.6% / 27.0%           47.0% / 29.1%
+overflow at the end   4 (M2 1, M4 3)          465 (M2 47, M3 30,
+                                              M4 292, M5 96)
+setup at SS           -1,643.4 ps             -2,502.0 ps
+hold at SS            -60.6 ps                -563.4 ps
+clk_core latency      409.5 to 498.1 ps       431.9 to 1,091.8 ps
+trunk on M4 and M5    95.2% (wires)           94.2%
+====================  ======================  ======================
+
+The repair's 3,683 new cells and 5.6% more wire leave the engine with more
+demand than the router can place in 50 iterations, and the released clock
+nets, routed now among the signal nets, were detoured like them (latency
+to 1,091.8 ps). The repaired netlist is therefore not routed in detail.
+
+What the route of run 15 shows
+------------------------------
+
+Both ways of routing the repaired netlist fail where the engine is full: the
+incremental route leaves the detailed router violations that its passes do
+not clear, and a whole route overflows. The buffers that the detours need
+stand in the cells' densest place, so a repair at global route, like the
+routed ECO (slice ECO 14, 7,520 buffers), adds to the congestion that made
+the detours. The repair on the global route is off again
+(``GRT_REPAIR = 0``, ``flow/svd_slice/config.mk``); the slice is routed as
+run 14 was, whose detailed route reached 0 violations, and its ECO repairs
+on the extraction. What the slice needs first is a placement that leaves
+the engine room for the repair's cells and shorter horizontal wire, which
+is the work of ``runs/slice_congestion.rst``.

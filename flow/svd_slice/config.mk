@@ -107,12 +107,16 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # The flow's repair inside its global-route step stalled on slice run 12
 # (67,000 of 166,846 nets in over 20 minutes): its incremental route ran
 # without -allow_congestion and rerouted every net across an overflowing edge
-# up to 30 times. It stays off. The slice's own signal route repairs on its
-# global route's parasitics instead (flow/common/grt_repair.tcl), with the
-# incremental route capped at five extra iterations, so that the slice is
-# routed in detail once, with its detours already buffered.
+# up to 30 times. It stays off. The slice's own repair on its global
+# route's parasitics (flow/common/grt_repair.tcl, GRT_REPAIR = 1) buffers the
+# detours before the detailed route, but on slice run 15 the detailed route
+# of its result kept 53,162 violations after its second pass against run
+# 14's 7,821, and the repaired netlist routed again whole overflowed by 465
+# after 50 extra iterations (runs/slice_15.rst): its 3,683 new cells stand
+# where the engine is already full. It is therefore off, and the slice is
+# routed as run 14 was, then repaired by its ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
-export GRT_REPAIR = 1
+export GRT_REPAIR = 0
 export GRT_REPAIR_SLEW_MARGIN = 20
 export GRT_REPAIR_CAP_MARGIN = 20
 export GRT_REPAIR_SETUP_MARGIN = 20
