@@ -13,9 +13,10 @@ The block is not signed off. Both levels are routed to GDS with clean DRC and
 LVS, and each has had a whole, recorded sign-off run on its final database
 (slice run 13, top run 9); slice run 14 routed the slice again with its
 clock routed first and passes the clocks check. Slice run 15 rebuilds the
-slice with the clock routed in a trunk pass and a leaf pass and a timing
-repair on its global route, whose detailed route did not converge (the
-repair's cells under the kept clock wire), and top run 11 carries the top's clock passes
+slice with the clock routed in a trunk pass and a leaf pass and tried a
+timing repair on its global route, which the engine's congestion defeats:
+the repaired netlist's detailed route did not converge and its whole global
+route overflowed, so that repair is off again. Top run 11 carries the top's clock passes
 through its detailed route (96.2% of the trunk on M6 and M7, on the slice
 tree's views). The open items are the slice's timing after routing
 (`svd_slice:slack`, `:electrical`) and the top's slew misses and its level
@@ -112,13 +113,15 @@ Open:
   horizontal layers (M2 at 60%, M4 at 47%, M5 at 27%) and rotators that are
   not laid out as lanes; four placement attempts have not moved it
   (`runs/slice_congestion.rst`). Slice run 15 repaired on its global route
-  (setup -1,643.4 to -1,073.8 ps on the estimate, detoured nets 1,004 to
-  453), but its detailed route did not converge: 949 cells that the repair
-  added or moved have the kept clock wire over a signal pin
-  (`runs/slice_15.rst`). The repair now releases those clock nets and
-  routes them again (top: 4 conflicts to 0), but on the slice 276 of the
-  1,231 released nets got no route and the step stopped; then the slice's
-  ECO, now in rounds, runs on the routed slice.
+  (setup -1,643.4 ps on the estimate, detoured nets 1,004 to 453), but the
+  repaired netlist does not route (`runs/slice_15.rst`): with the clock
+  wire taken off every changed cell's pins (949 conflicts to 0), its
+  detailed route still kept 53,162 violations after the second pass (run
+  14: 7,821), and routed again whole it overflowed by 465 after 50 extra
+  iterations, setup -2,502 ps. The repair's 3,683 cells stand where the
+  engine is already full, as the routed ECO's would. The repair on the
+  global route is off again; the slice needs a placement that leaves the
+  engine room first, then the route of run 14 and its ECO in rounds.
 - The slice's detailed route peaks at 45.3 GB whatever its thread count,
   because the router's memory follows the area it has worked through (slice
   runs 13 to 15, slice ECO 13), and needs jemalloc to stay under the
