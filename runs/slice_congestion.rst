@@ -246,3 +246,34 @@ run, so there is no after-figure yet. Clock-first routing (slice run 14)
 took the clock out of the competition but left the signal detours as they
 were: 50 extra iterations, 1,576,080 um of signal wire, and an overflow of 2
 on M4 at the end.
+
+A fifth attempt: cell padding
+-----------------------------
+
+Slice run 15's repaired netlist did not route, neither in detail nor again
+as a whole (``runs/slice_15.rst``), and most of the detailed router's
+violations after its second pass were shorts and end-of-line keep-outs on
+M2, where the cells' pins are reached. The fifth attempt gave every cell one
+site of padding on each side in global and in detailed placement
+(``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1``,
+``CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1``, ``PLACE_DENSITY = 0.75``;
+variant ``pad``, 8 threads), so that the cells leave room between them for
+pin access and for the repair's buffers. Judged like the others after five
+extra iterations of the global route:
+
+==============================  ===============  ===============
+                                run 15 placement pad
+==============================  ===============  ===============
+placement's congestion estimate 1.32             1.34
+target density at the end       0.676            0.841 (padded)
+setup after placement repair    +2.6 ps          +2.3 ps
+design area                     27,697 um2       27,695 um2
+wire after 5 extra iterations   1,421,023 um     1,461,900 um
+overflow after 5 iterations     2,868            4,388
+  of it on M2 / M4              2,092 / 596      2,430 / 1,584
+==============================  ===============  ===============
+
+Padding spread the cells but raised the wire by 2.9% and the overflow by
+half, most of it on M4: the engine's nets got longer and still cross the
+same band. Whether the gaps ease the detailed router's pin access was not
+measured, since that needs the whole route. Not kept.
