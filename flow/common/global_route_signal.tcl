@@ -17,16 +17,6 @@ set block [ord::get_db_block]
 source $common_dir/guides.tcl
 puts "Signal route: from $start_odb, guides cleared on [clear_guides] nets"
 
-# Give the router the placement's slack
-# With -critical_nets_percentage in GLOBAL_ROUTE_ARGS the router lets the
-# nets of the worst slack go first in its congestion passes, which it reads
-# from the timer.
-if {[lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -critical_nets_percentage] >= 0} {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  report_worst_slack -max -digits 1
-}
-
 # Route the signal nets
 # The clock nets are routed in detail already. The router counts their wires
 # as used tracks, and the detailed route keeps them.
