@@ -91,3 +91,4 @@ slice_15,svd_slice,global_route_release,,,,,,,,signal route again with the clock
 slice_15,svd_slice,global_route_release,-1.086,-72.718,-0.070,0,,,,two-phase release: 1320 clock nets released and all routed; clock wire over a changed cell's pin 949 -> 0; net69993 824 um of guides round the bank's corner
 slice_15,svd_slice,detail_route,,,,,,,,after the two-phase release: violations 121654 / 53162 (run 14: 58294 / 7821); stopped after pass 1; the clock conflicts were not the cause
 slice_15,svd_slice,global_route_again,-2.502,-1828.734,-0.563,465,,,,repaired netlist routed again whole (50 extra iterations in 81 min): 1663535 um; clk_core 431.9 to 1091.8 ps at SS; the repair's cells make the engine unroutable; not routed in detail
+slice_15,svd_slice,global_route_critical,-1.643,-837.430,-0.061,4,,,,signal route again with -critical_nets_percentage 10 and the placement slack: identical to the first route (1574766 um); no effect; the route without the repair, for the detailed route

@@ -398,3 +398,18 @@ run 14 was, whose detailed route reached 0 violations, and its ECO repairs
 on the extraction. What the slice needs first is a placement that leaves
 the engine room for the repair's cells and shorter horizontal wire, which
 is the work of ``runs/slice_congestion.rst``.
+
+Signal route with timing-critical nets first: no effect
+-------------------------------------------------------
+
+The detours land on the slice's worst paths (``net69993`` adds 1.35 ns), so
+the signal route was repeated from ``5_0_clock_route.odb`` without the
+repair, with the placement's parasitics estimated before the route and
+``-critical_nets_percentage 10`` added to the router's arguments, which is
+meant to let the nets of the worst slack go first in the congestion passes
+(8 threads, 3,747 s). The result equals the first route to the figure:
+1,574,766 um, overflow 4, setup -1,643.41 ps and hold -60.57 ps at SS on its
+parasitics, clk_core 409.5 to 498.1 ps. The option changed nothing on this
+database, and why was not found; the flow does not use it. The database
+(``5_1_grt.odb``) is the slice's route without the repair, from which its
+detailed route starts.
