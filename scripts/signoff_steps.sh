@@ -4,27 +4,38 @@
 set -uo pipefail
 
 # Each step runs through make, with its log, time and peak memory in
-# build/signoff_steps. A step that passed on this commit is not run again, so
-# the sequence resumes after a stop from the first step that has not passed.
-# The working tree must be clean, because the record names the commit.
+# build/signoff_steps. A step that passed on the same inputs is not run
+# again, so the sequence resumes after a stop from the first step that has
+# not passed. The inputs are every committed file but the documentation
+# (doc/, runs/ and the README), so that a run which spans sessions can have
+# its records committed between its steps without starting again; a change
+# to any other file runs every step again. The working tree's inputs must
+# match the commit, because the record names it.
 work=${SIGNOFF_STEPS_DIR:-build/signoff_steps}
 mkdir -p "$work"
 commit=$(git rev-parse HEAD)
-if ! git diff --quiet HEAD -- . ':!build'; then
+inputs=(. ':!build' ':!doc' ':!runs' ':!README.md')
+listing=$(git ls-tree -r HEAD | awk -F '\t' '$2 !~ /^(doc|runs)\// && $2 != "README.md"')
+if [ -z "$listing" ]; then
+  echo "signoff steps: no committed inputs found"
+  exit 1
+fi
+key=$(printf '%s\n' "$listing" | sha1sum | cut -c1-16)
+if ! git diff --quiet HEAD -- "${inputs[@]}"; then
   if [ "${SIGNOFF_ALLOW_DIRTY:-0}" != 1 ]; then
-    echo "signoff steps: the working tree differs from $commit; commit first (SIGNOFF_ALLOW_DIRTY=1 to run anyway)"
+    echo "signoff steps: the working tree's inputs differ from $commit; commit first (SIGNOFF_ALLOW_DIRTY=1 to run anyway)"
     exit 1
   fi
-  commit="$commit-dirty"
+  key="$key-dirty"
 fi
 
 summary=$work/summary.txt
-echo "commit $commit, started $(date -u +%FT%TZ)" >> "$summary"
+echo "commit $commit, inputs $key, started $(date -u +%FT%TZ)" >> "$summary"
 failed=""
 for step in "$@"; do
   marker=$work/$step.done
-  if [ -f "$marker" ] && [ "$(cut -d' ' -f1 "$marker")" = "$commit" ]; then
-    echo "== $step passed earlier on this commit: $(cut -d' ' -f2- "$marker")"
+  if [ -f "$marker" ] && [ "$(cut -d' ' -f1 "$marker")" = "$key" ]; then
+    echo "== $step passed earlier on the same inputs: $(cut -d' ' -f2- "$marker")"
     continue
   fi
 
@@ -36,7 +47,7 @@ for step in "$@"; do
   seconds=$(( $(date +%s) - start ))
   peak_gb=$(awk '/^[0-9]+$/ {kb = $1} END {printf "%.1f", kb / 1048576}' "$work/$step.rss" 2>/dev/null)
   if [ $status -eq 0 ]; then
-    echo "$commit ${seconds} s, peak ${peak_gb} GB" > "$marker"
+    echo "$key ${seconds} s, peak ${peak_gb} GB, commit $commit" > "$marker"
     result=passed
   else
     rm -f "$marker"
@@ -48,7 +59,7 @@ for step in "$@"; do
   echo "== $step $result in $seconds s, peak $peak_gb GB (log $work/$step.log)"
 done
 
-echo "signoff steps on $commit:"
+echo "signoff steps on $commit (inputs $key):"
 for step in "$@"; do
   if [ -f "$work/$step.done" ]; then
     echo "  $step passed, $(cut -d' ' -f2- "$work/$step.done")"
