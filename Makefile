@@ -379,9 +379,10 @@ check-vt-test:
 # openroad run a corner) with its GDS, then a whole run of the command on each
 # level and the project's checks. scripts/signoff_steps.sh runs each step with
 # its log, time and peak memory under build/signoff_steps, and skips a step
-# that passed on the same commit, so that the sequence resumes after a stop.
-# Each stage has its own thread count. The slice's detailed route holds about
-# 35 GB, so nothing large runs beside it.
+# that passed on the same inputs (every committed file but the documentation),
+# so that the sequence resumes after a stop. Each stage has its own thread
+# count. The slice's detailed route peaks at about 45 GB, so nothing large
+# runs beside it.
 SIGNOFF_THREADS ?= 8
 SLICE_ROUTE_THREADS ?= 8
 SIGNOFF_FLAGS ?=
