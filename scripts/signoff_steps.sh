@@ -6,34 +6,75 @@ set -uo pipefail
 # Each step runs through make, with its log, time and peak memory in
 # build/signoff_steps. A step that passed on the same inputs is not run
 # again, so the sequence resumes after a stop from the first step that has
-# not passed. The inputs are every committed file but the documentation
-# (doc/, runs/ and the README), so that a run which spans sessions can have
-# its records committed between its steps without starting again; a change
-# to any other file runs every step again. The working tree's inputs must
-# match the commit, because the record names it.
+# not passed. A step's inputs are the committed files that it or an earlier
+# step reads: every file but the documents, except those in the table below,
+# which are read only from the step named on their line on. So a run that
+# spans sessions can have its records committed between steps, and a change
+# to, say, the slice's ECO script runs the ECO and the steps after it again,
+# not the slice's placement. This script is no input. The working tree's
+# inputs must match the commit, because the record names it.
+first_reader='
+^(doc/|runs/|README\.md$|scripts/signoff_steps\.sh$)                            never
+^flow/svd_slice/eco\.tcl$                                                        slice-final-eco
+^flow/svd_slice/views\.tcl$                                                      slice-final-views
+^(flow/limpkin_svd/|constraints/limpkin_svd\.sdc$)                               top-final-place
+^(signoff/|tb/|tests/|model/|\.ci/|flow/cordic_alone/)                           signoff-slice
+^(mk/|scripts/(handoff_|pin_order))                                              handoff
+^doc/(interface|specification|integration_model)\.rst$                           handoff
+^scripts/(check_floorplan|flat_timing|reset_x|scan_shift|utilization|insertion_delay|picture_|congestion_report|clock_pin_conflicts|cell_count|slice_cells) check-floorplan
+'
 work=${SIGNOFF_STEPS_DIR:-build/signoff_steps}
 mkdir -p "$work"
 commit=$(git rev-parse HEAD)
-inputs=(. ':!build' ':!doc' ':!runs' ':!README.md')
-listing=$(git ls-tree -r HEAD | awk -F '\t' '$2 !~ /^(doc|runs)\// && $2 != "README.md"')
+listing=$(git ls-tree -r HEAD)
 if [ -z "$listing" ]; then
-  echo "signoff steps: no committed inputs found"
+  echo "signoff steps: no committed files found"
   exit 1
 fi
-key=$(printf '%s\n' "$listing" | sha1sum | cut -c1-16)
-if ! git diff --quiet HEAD -- "${inputs[@]}"; then
+
+# Each file's first reading step by the table: the last line that matches
+# decides, "never" drops the file, and a file that no line names, or whose
+# step is not in this run, is read from the first step on.
+steps=" $* "
+files=$(printf '%s\n' "$listing" | FIRST_READER=$first_reader awk -F '\t' -v steps="$steps" '
+  BEGIN {
+    n = split(ENVIRON["FIRST_READER"], lines, "\n")
+    for (i = 1; i <= n; i++) if (split(lines[i], f, " ") == 2) { rx[++k] = f[1]; st[k] = f[2] }
+  }
+  {
+    first = ""
+    for (i = 1; i <= k; i++) if ($2 ~ rx[i]) first = st[i]
+    if (first == "never") next
+    if (first != "" && index(steps, " " first " ") == 0) first = ""
+    print (first == "" ? "-" : first) "\t" $0
+  }')
+# The key of step i covers every file whose first reading step is i or earlier.
+step_key() {
+  local target=$1 seen=" -" s
+  for s in $steps; do
+    seen="$seen $s"
+    [ "$s" = "$target" ] && break
+  done
+  printf '%s\n' "$files" | awk -F '\t' -v seen="$seen " 'index(seen, " " $1 " ") > 0 {print}' \
+    | sha1sum | cut -c1-16
+}
+dirty=""
+if ! git diff --quiet HEAD -- . ':!build' ':!doc' ':!runs' ':!README.md' ':!scripts/signoff_steps.sh' \
+   || ! git diff --quiet HEAD -- doc/interface.rst doc/specification.rst doc/integration_model.rst; then
   if [ "${SIGNOFF_ALLOW_DIRTY:-0}" != 1 ]; then
     echo "signoff steps: the working tree's inputs differ from $commit; commit first (SIGNOFF_ALLOW_DIRTY=1 to run anyway)"
     exit 1
   fi
-  key="$key-dirty"
+  dirty="-dirty"
 fi
+key=$(step_key "${@: -1}")$dirty
 
 summary=$work/summary.txt
 echo "commit $commit, inputs $key, started $(date -u +%FT%TZ)" >> "$summary"
 failed=""
 for step in "$@"; do
   marker=$work/$step.done
+  key=$(step_key "$step")$dirty
   if [ -f "$marker" ] && [ "$(cut -d' ' -f1 "$marker")" = "$key" ]; then
     echo "== $step passed earlier on the same inputs: $(cut -d' ' -f2- "$marker")"
     continue
@@ -59,7 +100,7 @@ for step in "$@"; do
   echo "== $step $result in $seconds s, peak $peak_gb GB (log $work/$step.log)"
 done
 
-echo "signoff steps on $commit (inputs $key):"
+echo "signoff steps on $commit:"
 for step in "$@"; do
   if [ -f "$work/$step.done" ]; then
     echo "  $step passed, $(cut -d' ' -f2- "$work/$step.done")"
