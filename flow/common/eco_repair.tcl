@@ -181,6 +181,9 @@ proc eco_route {changed drc_report} {
   if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
     source $::env(FASTROUTE_TCL)
   }
+  if {[env_var_exists_and_non_empty GRT_LAYERS_TCL]} {
+    source $::env(GRT_LAYERS_TCL)
+  }
   if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
     source $::env(PRE_GLOBAL_ROUTE_TCL)
   }

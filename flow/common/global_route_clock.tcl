@@ -22,6 +22,11 @@ if {$pass ni {trunk leaf}} {
 }
 set start [expr {$pass eq "leaf" ? "5_0_trunk_route.odb" : $::env(CLOCK_FIRST_ODB)}]
 load_design $start 4_cts.sdc
+# Route layers of the level's route steps (GRT_LAYERS_TCL, the slice's)
+if {[env_var_exists_and_non_empty GRT_LAYERS_TCL]} {
+  puts "Global route: layer adjustments of $::env(GRT_LAYERS_TCL)"
+  source $::env(GRT_LAYERS_TCL)
+}
 set common_dir [file dirname [file normalize [info script]]]
 source $common_dir/clock_ndr.tcl
 source $common_dir/clock_nets.tcl

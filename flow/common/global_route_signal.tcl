@@ -9,6 +9,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 set start_odb [expr {[env_var_exists_and_non_empty SIGNAL_ROUTE_ODB] ? $::env(SIGNAL_ROUTE_ODB) : "5_0_clock_route.odb"}]
 load_design $start_odb 4_cts.sdc
+# Route layers of the level's route steps (GRT_LAYERS_TCL, the slice's)
+if {[env_var_exists_and_non_empty GRT_LAYERS_TCL]} {
+  puts "Global route: layer adjustments of $::env(GRT_LAYERS_TCL)"
+  source $::env(GRT_LAYERS_TCL)
+}
 set common_dir [file dirname [file normalize [info script]]]
 set block [ord::get_db_block]
 

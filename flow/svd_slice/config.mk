@@ -82,6 +82,9 @@ export POST_CTS_TCL = $(SLICE_DIR)/post_cts.tcl
 # then the signal nets around them (flow/common/global_route_clock.tcl). The
 # clock report flags trunk stages longer than the planned 45 um
 # (doc/floorplan.rst).
+# The route steps keep a quarter of M2 and M3 free for pin access and give
+# the router all of M4 and M5 (grt_layers.tcl, runs/slice_congestion.rst).
+export GRT_LAYERS_TCL = $(SLICE_DIR)/grt_layers.tcl
 export CLOCK_FIRST_ODB = 4_cts.odb
 export CLOCK_TRUNK_LAYERS = M4 M5
 export CLOCK_STAGE_REACH = 45

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(GRT_ODB) 3_place.sdc
 source $::env(FASTROUTE_TCL)
+source $::env(GRT_LAYERS_TCL)
 
 # Route globally and keep the overflow report
 # A congested placement can spend an hour in extra iterations, so a first look

@@ -198,6 +198,7 @@ if {$::env(ECO_STEP) eq "repair"} {
   # capped at 5, the overflow left to the detailed router: on slice ECO 13 the
   # 24,067 released nets took 2 min 23 s.
   source $::env(FASTROUTE_TCL)
+  source $::env(GRT_LAYERS_TCL)
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route -congestion_iterations 5 -allow_congestion -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
