@@ -277,3 +277,50 @@ Padding spread the cells but raised the wire by 2.9% and the overflow by
 half, most of it on M4: the engine's nets got longer and still cross the
 same band. Whether the gaps ease the detailed router's pin access was not
 measured, since that needs the whole route. Not kept.
+
+A sixth attempt: the global router's layer adjustment
+-----------------------------------------------------
+
+The five attempts above moved cells. The router's own report shows another
+cause: it keeps a quarter of every layer's tracks free (the platform's
+layer adjustment of 0.25 on M2 to M5, ``GRT-0053``: 26% to 28% of each
+layer's resources derated), which is meant for the detailed router's pin
+access. Every standard-cell pin of the slice is reached from M2 through M3;
+M4 and M5 carry no cell pins, only vias down to them and the SRAMs' pins in
+the channels. With a quarter of M4 kept free, the router took the engine's
+east-west wire onto M2, the pin-access layer, and round the congested middle:
+2,092 of the 2,868 overflow after five extra iterations was on M2, and most of
+the detailed router's violations on slice run 15 were shorts and end-of-line
+spacing on M2.
+
+The route was repeated on slice run 15's repaired placement with the
+adjustment of M4 and M5 changed and that of M2 and M3 kept, five extra
+iterations, setup on the route's parasitics with ideal clocks (a quick route
+for comparison, not the flow's clock-first route; 3 threads each, scripts in
+the session's build folder):
+
+====================  ===========  ===========  ===========  ===========
+adjustment            0.25 all     M4, M5 0.10  M3 0.15,     M4, M5 0
+                                                M4, M5 0.10
+====================  ===========  ===========  ===========  ===========
+overflow              2,868        1,274        1,220        299
+  on M2               2,092        975          934          134
+  on M4               596          239          246          144
+wire (um)             1,421,023    1,384,237    1,385,951    1,348,158
+M4 / M5 usage         44.1 / 19.5  41.5 / 16.8  41.3 / 14.4  36.3 / 12.8
+setup WNS (ps)        -155.7       -127.0       -122.7       -111.1
+setup TNS (ns)        -29.0        -16.1        -14.1        -7.2
+failing endpoints     586          515          467          332
+====================  ===========  ===========  ===========  ===========
+
+Giving the router the whole of M4 and M5 moved the horizontal wire off M2
+(overflow there 2,092 to 134) and shortened it by 5.1%, so the detours
+that carry the slice's worst paths mostly go. The route steps now set this
+(``flow/svd_slice/grt_layers.tcl``: M2 and M3 at 0.25, M4 and M5 at 0),
+while the floorplan keeps the platform's 0.25 on every layer, which global
+placement's routability mode reads, so that the placement stays the one
+judged here. The floorplan's channel and band table (doc/floorplan.rst)
+keeps its 0.25 yardstick. Whether the detailed router converges with M4 as
+full as the global router now fills it is decided by the next detailed
+route, and whether the slice's timing on the whole clock-first route
+follows the quick route by its signal route (both below, when run).
