@@ -57,9 +57,13 @@ Each macro has 267 signal pins (128 data in, 128 data out, 8 address, chip
 enable, write enable, clock), so a pair of macros that shares a channel sends
 about 520 wires out of it. The macros block M1 to M4, so these wires leave by
 the channel's south mouth on the vertical layers M3 and M5. Under the bank they
-turn east on M2 and M4. The global router keeps 75% of each layer's tracks (layer
-adjustment 0.25), and M2 loses about one track in 7.5 to the M2 follow-pin
-rails.
+turn east on M2 and M4. The widths below are planned on 75% of each layer's
+tracks (layer adjustment 0.25, the platform's), and M2 loses about one track
+in 7.5 to the M2 follow-pin rails. The slice's route steps later give the
+global router the whole of M4 and M5, which carry no cell pins, and keep the
+quarter on M2 and M3 for pin access (``flow/svd_slice/grt_layers.tcl``,
+``runs/slice_congestion.rst``), so the table's 70% target stays the stricter
+yardstick.
 
 =====================  =====  ========  ===============  =====  ===========
 region                 width  layers    adjusted tracks  wires  utilization
