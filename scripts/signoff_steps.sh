@@ -25,56 +25,75 @@ first_reader='
 '
 work=${SIGNOFF_STEPS_DIR:-build/signoff_steps}
 mkdir -p "$work"
-commit=$(git rev-parse HEAD)
-listing=$(git ls-tree -r HEAD)
-if [ -z "$listing" ]; then
-  echo "signoff steps: no committed files found"
-  exit 1
-fi
-
-# Each file's first reading step by the table: the last line that matches
-# decides, "never" drops the file, and a file that no line names, or whose
-# step is not in this run, is read from the first step on.
 steps=" $* "
-files=$(printf '%s\n' "$listing" | FIRST_READER=$first_reader awk -F '\t' -v steps="$steps" '
-  BEGIN {
-    n = split(ENVIRON["FIRST_READER"], lines, "\n")
-    for (i = 1; i <= n; i++) if (split(lines[i], f, " ") == 2) { rx[++k] = f[1]; st[k] = f[2] }
-  }
-  {
-    first = ""
-    for (i = 1; i <= k; i++) if ($2 ~ rx[i]) first = st[i]
-    if (first == "never") next
-    if (first != "" && index(steps, " " first " ") == 0) first = ""
-    print (first == "" ? "-" : first) "\t" $0
-  }')
-# The key of step i covers every file whose first reading step is i or earlier.
-step_key() {
+
+# Read the committed inputs: the commit, each file's first reading step by
+# the table (the last line that matches decides, "never" drops the file, and
+# a file that no line names, or whose step is not in this run, is read from
+# the first step on).
+# They are read again at each step, so that a commit made while the run goes
+# on, which changes only a later step's inputs, leaves the earlier steps'
+# keys as they were and gives the later step its own.
+read_inputs() {
+  commit=$(git rev-parse HEAD)
+  local listing
+  listing=$(git ls-tree -r HEAD)
+  if [ -z "$listing" ]; then
+    echo "signoff steps: no committed files found"
+    exit 1
+  fi
+  files=$(printf '%s\n' "$listing" | FIRST_READER=$first_reader awk -F '\t' -v steps="$steps" '
+    BEGIN {
+      n = split(ENVIRON["FIRST_READER"], lines, "\n")
+      for (i = 1; i <= n; i++) if (split(lines[i], f, " ") == 2) { rx[++k] = f[1]; st[k] = f[2] }
+    }
+    {
+      first = ""
+      for (i = 1; i <= k; i++) if ($2 ~ rx[i]) first = st[i]
+      if (first == "never") next
+      if (first != "" && index(steps, " " first " ") == 0) first = ""
+      print (first == "" ? "-" : first) "\t" $0
+    }')
+}
+
+# The files that step i reads: those whose first reading step is i or
+# earlier. Its key is their hash, marked "-dirty" when the working tree
+# differs from the commit in any of them.
+step_files() {
   local target=$1 seen=" -" s
   for s in $steps; do
     seen="$seen $s"
     [ "$s" = "$target" ] && break
   done
-  printf '%s\n' "$files" | awk -F '\t' -v seen="$seen " 'index(seen, " " $1 " ") > 0 {print}' \
-    | sha1sum | cut -c1-16
+  printf '%s\n' "$files" | awk -F '\t' -v seen="$seen " 'index(seen, " " $1 " ") > 0 {print}'
 }
-dirty=""
-if ! git diff --quiet HEAD -- . ':!build' ':!doc' ':!runs' ':!README.md' ':!scripts/signoff_steps.sh' \
-   || ! git diff --quiet HEAD -- doc/interface.rst doc/specification.rst doc/integration_model.rst; then
-  if [ "${SIGNOFF_ALLOW_DIRTY:-0}" != 1 ]; then
-    echo "signoff steps: the working tree's inputs differ from $commit; commit first (SIGNOFF_ALLOW_DIRTY=1 to run anyway)"
-    exit 1
+step_key() {
+  local list
+  list=$(step_files "$1")
+  dirty=""
+  if ! printf '%s\n' "$list" | cut -f3 | xargs -d '\n' git diff --quiet HEAD --; then
+    dirty="-dirty"
   fi
-  dirty="-dirty"
+  echo "$(printf '%s\n' "$list" | sha1sum | cut -c1-16)$dirty"
+}
+
+read_inputs
+key=$(step_key "${@: -1}")
+if [[ $key == *-dirty ]] && [ "${SIGNOFF_ALLOW_DIRTY:-0}" != 1 ]; then
+  echo "signoff steps: the working tree's inputs differ from $commit; commit first (SIGNOFF_ALLOW_DIRTY=1 to run anyway)"
+  exit 1
 fi
-key=$(step_key "${@: -1}")$dirty
 
 summary=$work/summary.txt
 echo "commit $commit, inputs $key, started $(date -u +%FT%TZ)" >> "$summary"
 failed=""
 for step in "$@"; do
   marker=$work/$step.done
-  key=$(step_key "$step")$dirty
+  read_inputs
+  key=$(step_key "$step")
+  if [[ $key == *-dirty ]]; then
+    echo "== $step: the working tree's inputs differ from $commit; the step runs, and runs again next time"
+  fi
   if [ -f "$marker" ] && [ "$(cut -d' ' -f1 "$marker")" = "$key" ]; then
     echo "== $step passed earlier on the same inputs: $(cut -d' ' -f2- "$marker")"
     continue
