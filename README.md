@@ -145,9 +145,13 @@ Open:
   (R9, runs/top_9.rst).
 - `make signoff` has not run through in one piece. It now runs each stage as
   a step of its own, records each step's time and peak memory in
-  `build/signoff_steps`, and skips the steps that passed on the same inputs
-  (every committed file but `doc/`, `runs/` and this README), so that it
-  resumes after a stop and its records can be committed while it runs.
+  `build/signoff_steps`, and skips the steps that passed on the same inputs,
+  so that it resumes after a stop and its records can be committed while it
+  runs. A step's inputs are the committed files that it or an earlier step
+  reads (the documents are none, save the three that the hand-off checks
+  read); a table in `scripts/signoff_steps.sh` names the files read only
+  from a later step on, so that a change to, say, the slice's ECO script
+  runs the ECO and what follows again, not the placement.
 - Survivors of the mutant check that no input at the top's ports can show,
   with the reason for each, are listed in `doc/checks.rst`.
 
@@ -195,7 +199,7 @@ add 9 minutes after it. Other targets:
 | `make signoff-early` | constraints and taps before routing, both levels |
 | `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets on the placed slice and top |
 | `make top-eco` | the scripted ECO on the routed top (`flow/limpkin_svd/eco.tcl`), with its final report; its database gives the top's final views |
-| `make signoff` | every level to GDS (the slice with its clock routed first and its ECO, its views and GDS, the top with its ECO), a whole sign-off run of each, the hand-off views and the project's checks; each stage is a step with its log, time and peak memory in `build/signoff_steps`, and a step that passed on the same inputs (every committed file but `doc/`, `runs/` and the README) is skipped, so that the run resumes after a stop (`SIGNOFF_FLAGS=--record` records the runs) |
+| `make signoff` | every level to GDS (the slice with its clock routed first and its ECO, its views and GDS, the top with its ECO), a whole sign-off run of each, the hand-off views and the project's checks; each stage is a step with its log, time and peak memory in `build/signoff_steps`, and a step that passed on the same inputs (the committed files that it or an earlier step reads) is skipped, so that the run resumes after a stop (`SIGNOFF_FLAGS=--record` records the runs) |
 | `make scan-final` | scan shift through every chain of the routed slice and of the top's ECO database with the routed slice's netlist |
 | `make checks` | the project's own checks on the final databases: reset, clock trees, flat timing, utilization, SLVT share, and the hand-off views' checks |
 | `make handoff` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) from the top's ECO database |
