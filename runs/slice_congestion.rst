@@ -320,7 +320,39 @@ that carry the slice's worst paths mostly go. The route steps now set this
 while the floorplan keeps the platform's 0.25 on every layer, which global
 placement's routability mode reads, so that the placement stays the one
 judged here. The floorplan's channel and band table (doc/floorplan.rst)
-keeps its 0.25 yardstick. Whether the detailed router converges with M4 as
-full as the global router now fills it is decided by the next detailed
-route, and whether the slice's timing on the whole clock-first route
-follows the quick route by its signal route (both below, when run).
+keeps its 0.25 yardstick.
+
+The flow's own signal route then ran on slice run 15's clock-first database
+(``5_0_clock_route.odb``, the clock's trunk and leaf passes as before) with
+the new adjustment, 6 threads, against the same route with the platform's
+(slice run 15, ``runs/slice_15.rst``), both with the slice's settings
+(up to 50 extra iterations) and the clock propagated on the route's
+parasitics::
+
+   [INFO GRT-0018] Total wirelength: 1367958 um
+   [INFO GRT-0303] Global routing runtime = 00:04:45
+   Clock report: clk_core latency 409.5 to 498.1 ps (mean 423.5) at 19344 pins
+   worst slack max -99.51
+   worst slack min -60.57
+   tns max -11440.47
+
+=======================  ==================  ==================
+signal route             run 15 (0.25 all)   M4, M5 whole
+=======================  ==================  ==================
+extra iterations         50                  12
+overflow at the end      4                   0
+signal route's runtime   about 62 min        4 min 45 s
+wire                     1,574,766 um        1,367,958 um
+setup WNS at SS          -1,643.4 ps         -99.5 ps
+setup TNS at SS          -837.4 ns           -11.4 ns
+hold WNS at SS           -60.6 ps            -60.6 ps
+clk_core latency         409.5 to 498.1 ps   409.5 to 498.1 ps
+=======================  ==================  ==================
+
+The detours that carried the slice's worst paths were the global router's
+answer to a shortage that it made itself by keeping a quarter of M4 and M5
+free: with those layers whole, the router finds room in 12 iterations, the
+wire is 13% shorter, and setup on the route's parasitics is within 100 ps,
+which leaves the slice's ECO a repair of tens of paths rather than
+thousands. Hold is the clock's, as before, and is the ECO's. The detailed
+route of this kind of global route is that of slice run 16, the closure run.
