@@ -16,7 +16,14 @@ clock routed first and passes the clocks check. Slice run 15 rebuilds the
 slice with the clock routed in a trunk pass and a leaf pass and tried a
 timing repair on its global route, which the engine's congestion defeats:
 the repaired netlist's detailed route did not converge and its whole global
-route overflowed, so that repair is off again. Top run 11 carries the top's clock passes
+route overflowed, so that repair is off again. The engine's detours turned
+out to be the global router's own: it kept a quarter of M4 and M5 free,
+though they carry no cell pins, and pushed the engine's wire onto M2 and
+round the middle. Given M4 and M5 whole, the slice's signal route needs 12
+extra iterations instead of 50, has 13% less wire, and setup on its
+parasitics is -99.5 ps instead of -1,643.4 ps
+(`runs/slice_congestion.rst`); the closure run, slice run 16, routes the
+slice that way. Top run 11 carries the top's clock passes
 through its detailed route (96.2% of the trunk on M6 and M7, on the slice
 tree's views). The open items are the slice's timing after routing
 (`svd_slice:slack`, `:electrical`) and the top's slew misses and its level
@@ -73,7 +80,7 @@ that rest on the typical-only SRAM view are estimates.
 | slice size | 126,000 logic cells planned, at most 1.5 times | 127,490 logic cells | `signoff run --only size` |
 | flat timing across the hierarchy | no negative slack | clk_core setup -2,485.6 ps and hold -1,309.7 ps inside the slices; clk_reg +2.8 ps, clk_fab +134.7 ps | top run 9 with slice run 13 |
 | testbench, mutants, coverage | all pass, 85% and 70% of mutants, 90% coverage | pass; top 28 of 30 and 19 of 20, slice 29 of 30 and 15 of 20; top 98.8% and 97.5%, slice 98.5% and 96.9% | sign-off function checks |
-| CI | 20 minutes | 29.3 minutes in a clean clone with an empty HOME (commit 8569a6b, beside a slice global route on one core) | `.ci/run` |
+| CI | 20 minutes | 30.9 minutes in a clean clone with an empty HOME (commit e0a17e3, beside the slice's placement and tree at 8 threads) | `.ci/run` |
 
 Figures from the trial netlist, the placed levels and the trees are in their
 run records (`runs/slice_*.rst`, `runs/top_*.rst`).
@@ -179,9 +186,9 @@ the bench, mutant and coverage checks on five, and, when both are done, the
 early sign-off of the placed slice, the floorplan check and the small steps
 (the CI lanes of the Makefile give every step's threads). Each step's output
 is kept in `build/ci/STEP.log`, and its last lines are printed when the step
-fails. In a clean clone with an empty HOME (commit 8569a6b, beside a slice
-global route on one core) it took 29.3 minutes and all 14 steps passed,
-against 52.0 minutes one step after another.
+fails. In a clean clone with an empty HOME (commit e0a17e3, beside the
+slice's placement and clock tree at 8 threads) it took 30.9 minutes and all
+14 steps passed, against 52.0 minutes one step after another.
 It is still over the 20 minutes aimed at, because the slice's flow through
 global placement alone takes 24 minutes (16 of them in global placement, which
 gains nothing from more threads) and the two scan runs of the placed slice
