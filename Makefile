@@ -381,10 +381,11 @@ check-vt-test:
 # its log, time and peak memory under build/signoff_steps, and skips a step
 # that passed on the same inputs (every committed file but the documentation),
 # so that the sequence resumes after a stop. Each stage has its own thread
-# count. The slice's detailed route peaks at about 45 GB, so nothing large
-# runs beside it.
+# count. The slice's detailed route peaks at about 45 GB whatever its thread
+# count (43.7 GB at 10 threads, 44.2 GB at 8), so nothing large runs beside it,
+# and the slice's route steps take 12 of the 15 cores.
 SIGNOFF_THREADS ?= 8
-SLICE_ROUTE_THREADS ?= 8
+SLICE_ROUTE_THREADS ?= 12
 SIGNOFF_FLAGS ?=
 SLICE_FLOW_CALL = $(MAKE) -C flow/svd_slice VARIANT=$(SLICE_VARIANT)
 
@@ -397,7 +398,7 @@ slice-final-cts:
 	$(SLICE_FLOW_CALL) cts THREADS=$(SIGNOFF_THREADS)
 
 slice-final-grt:
-	$(SLICE_FLOW_CALL) global-route THREADS=$(SIGNOFF_THREADS)
+	$(SLICE_FLOW_CALL) global-route THREADS=$(SLICE_ROUTE_THREADS)
 
 # The detailed route, then the final report with its extraction (6_final.odb
 # and .spef), from which the ECO starts
@@ -408,7 +409,7 @@ slice-final-route:
 # The ECO writes the slice's final database, report and GDS in a variant of
 # its own.
 slice-final-eco:
-	$(SLICE_FLOW_CALL) eco THREADS=$(SIGNOFF_THREADS)
+	$(SLICE_FLOW_CALL) eco THREADS=$(SLICE_ROUTE_THREADS)
 
 slice-final-views:
 	$(MAKE) -C flow/svd_slice views VIEW_ODB=6_final.odb THREADS=$(SIGNOFF_THREADS) VARIANT=$(SLICE_FINAL_VARIANT)
