@@ -92,3 +92,9 @@ slice_15,svd_slice,global_route_release,-1.086,-72.718,-0.070,0,,,,two-phase rel
 slice_15,svd_slice,detail_route,,,,,,,,after the two-phase release: violations 121654 / 53162 (run 14: 58294 / 7821); stopped after pass 1; the clock conflicts were not the cause
 slice_15,svd_slice,global_route_again,-2.502,-1828.734,-0.563,465,,,,repaired netlist routed again whole (50 extra iterations in 81 min): 1663535 um; clk_core 431.9 to 1091.8 ps at SS; the repair's cells make the engine unroutable; not routed in detail
 slice_15,svd_slice,global_route_critical,-1.643,-837.430,-0.061,4,,,,signal route again with -critical_nets_percentage 10 and the placement slack: identical to the first route (1574766 um); no effect; the route without the repair, for the detailed route
+slice_congestion_adj,svd_slice,global_route_quick,-0.156,-29.0,,2868,,,,quick route on run 15's placement with the platform's 0.25 on M2-M5 (5 extra iterations; ideal clock); 1421023 um; 2092 of the overflow on M2
+slice_congestion_adj,svd_slice,global_route_quick,-0.127,-16.1,,1274,,,,same with M4 and M5 at 0.10; 1384237 um
+slice_congestion_adj,svd_slice,global_route_quick,-0.123,-14.1,,1220,,,,same with M3 at 0.15 and M4 and M5 at 0.10; 1385951 um
+slice_congestion_adj,svd_slice,global_route_quick,-0.111,-7.2,,299,,,,same with M4 and M5 at 0 (grt_layers.tcl); 1348158 um; overflow on M2 134
+slice_congestion_adj,svd_slice,global_route_signal,-0.100,-11.440,-0.061,0,,,,flow's signal route on run 15's clock-first database with M4 and M5 whole: 12 extra iterations in 4 min 45 s; 1367958 um; clk_core 409.5 to 498.1 ps
+slice_16a,svd_slice,global_route,-0.171,-15.70,-0.061,0,,,,closure run's first start (commit 0a585a6): signal route 1380927 um in 4 min 59 s; trunk 95.2% on M4/M5; step 4104 s at 8 threads, peak 30.2 GB; build folder lost with the machine during the detailed route
