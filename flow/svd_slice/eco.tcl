@@ -140,6 +140,53 @@ if {$::env(ECO_STEP) eq "repair"} {
       }
     }
   }
+  # Nets in the detailed route's remaining violations
+  # The first round routes again, with the repair's nets, every signal and
+  # clock net that the detailed route left in a violation (its report,
+  # 5_route_drc.rpt of the routed variant), so that the ECO's route can move
+  # both nets of a short. Slice run 16's route kept some 200 after 10 passes,
+  # nearly all shorts on M2 between a signal net and a leaf clock net.
+  if {$round == 1} {
+    regsub {_eco$} $::env(FLOW_VARIANT) {} routed_variant
+    set drc_report [file dirname $::env(REPORTS_DIR)]/$routed_variant/5_route_drc.rpt
+    if {![file readable $drc_report]} {
+      error "eco: no detailed-route report $drc_report"
+    }
+    set in [open $drc_report]
+    set violations 0
+    set violation_nets [dict create]
+    foreach line [split [read $in] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr violations
+      } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source [regexp -all -inline {\S+} $sources] {
+          if {[string match net:* $source]} {
+            dict set violation_nets [string range $source 4 end] 1
+          }
+        }
+      }
+    }
+    close $in
+    set added 0
+    dict for {net_name _} $violation_nets {
+      set net [[ord::get_db_block] findNet $net_name]
+      if {$net eq "NULL"} {
+        set net [[ord::get_db_block] findNet [string map {\\ ""} $net_name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: net $net_name of $drc_report is not in the database"
+      }
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {![dict exists $release [$net getName]]} {
+        dict set release [$net getName] 1
+        incr added
+      }
+    }
+    puts "eco: $violations violations left by the detailed route, $added more nets of theirs to route again"
+  }
+
   set out [open $nets_file w]
   set count 0
   set clock_nets 0
