@@ -11,26 +11,27 @@ and the top `limpkin_svd`, with 22 `fakeram_256x128` SRAMs.
 
 The block is not signed off. Both levels are routed to GDS with clean DRC and
 LVS, and each has had a whole, recorded sign-off run on its final database
-(slice run 13, top run 9); slice run 14 routed the slice again with its
-clock routed first and passes the clocks check. Slice run 15 rebuilds the
-slice with the clock routed in a trunk pass and a leaf pass and tried a
-timing repair on its global route, which the engine's congestion defeats:
-the repaired netlist's detailed route did not converge and its whole global
-route overflowed, so that repair is off again. The engine's detours turned
-out to be the global router's own: it kept a quarter of M4 and M5 free,
-though they carry no cell pins, and pushed the engine's wire onto M2 and
-round the middle. Given M4 and M5 whole, the slice's signal route needs 12
-extra iterations instead of 50, has 13% less wire, and setup on its
-parasitics is -99.5 ps instead of -1,643.4 ps
-(`runs/slice_congestion.rst`); the closure run, slice run 16, routes the
-slice that way. Top run 11 carries the top's clock passes
-through its detailed route (96.2% of the trunk on M6 and M7, on the slice
-tree's views). The open items are the slice's timing after routing
-(`svd_slice:slack`, `:electrical`) and the top's slew misses and its level
-(`limpkin_svd:electrical`, `:levels`), each with its figure and cause in
-`signoff/pending`. On the slice tree's views the top passes its clocks and
-slack checks since top run 12 and its ECO; it is judged again on the final
-views.
+(slice run 13, top run 9). The engine's detours, which held the slice's
+timing after routing, turned out to be the global router's own: it kept a
+quarter of M4 and M5 free, though they carry no cell pins, and pushed the
+engine's wire onto M2 and round the middle. Given M4 and M5 whole, the
+slice's signal route needs 13 extra iterations instead of 50, has 12% less
+wire, and setup on its parasitics is -171.3 ps instead of -1,643.4 ps
+(`runs/slice_congestion.rst`, slice run 16). The closure run, `make signoff`
+from an empty build folder, has routed the slice that way (slice run 16,
+`runs/slice_16.rst`): its clock trunk is 95.2% on M4 and M5 and routed at
+its planned length, its detailed route ended at its 30-pass limit with 24
+violations, every one against a clock net's kept wire, and the flow's final
+report on the extraction gives setup -223.4 ps, hold -104.7 ps and 4,753
+pins over the slew limit. The slice's ECO, which repairs those and routes
+the violations' nets again, and everything after it (the slice's views, the
+top, both sign-off runs, the hand-off views and the project's checks) have
+not yet run in the closure run. The open items are the slice's timing and
+transitions after routing (`svd_slice:slack`, `:electrical`) and the top's
+slew misses and its level (`limpkin_svd:electrical`, `:levels`), each with
+its figure and cause in `signoff/pending`. On the slice tree's views the top
+passes its clocks and slack checks since top run 12 and its ECO; it is
+judged again on the final views.
 
 ![Routed top level: four slices with their SRAM rows, the two intake SRAMs and the top's logic in the centre column, the fabric bus in the horizontal channel](runs/img/limpkin_svd_routed.png)
 
@@ -52,22 +53,24 @@ one line each in `runs/runs.csv`; the whole sign-off runs are also in
 The requirements' targets first, then the project's own. Each figure names
 the run that made it: slice run 13 and top run 9 are the last whole sign-off
 runs; slice run 14 routed slice run 13's tree again with the clock first and
-has been judged at global route. Timing is aged setup at SS (0.63 V, 100 C)
+has been judged by the sign-off slack, clocks and electrical checks; slice
+run 16 is the closure run's slice, routed, before its ECO, with figures from
+the flow's final report on its extraction, not from the sign-off command. Timing is aged setup at SS (0.63 V, 100 C)
 with 5% OCV, the 7% aging derate and 3% uncertainty, and hold at FF. Figures
 that rest on the typical-only SRAM view are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| aged setup, slice, func | no negative slack | -2.236 ns (TNS -829.6 ns), 3,131 of 40,063 endpoints (run 13: -2.486 ns, 9,753) | slice run 14, sign-off slack check |
+| aged setup, slice, func | no negative slack | -2.236 ns (TNS -829.6 ns), 3,131 of 40,063 endpoints (run 13: -2.486 ns, 9,753); -223.4 ps (TNS -38.9 ns, 1,064 endpoints) in the flow's final report on slice run 16 before its ECO | slice run 14, sign-off slack check; slice run 16 |
 | aged setup, slice, shift | no negative slack | +5.912 ns | slice run 13, whole run |
-| hold, slice | no negative slack | -95.3 ps at SS, -62.7 ps at FF, both modes (run 13: -1.310 and -1.196 ns) | slice run 14, sign-off slack check |
+| hold, slice | no negative slack | -95.3 ps at SS, -62.7 ps at FF, both modes (run 13: -1.310 and -1.196 ns); -104.7 ps (717 endpoints) in the flow's final report on slice run 16 before its ECO | slice run 14, sign-off slack check; slice run 16 |
 | aged setup, top, func | no negative slack | -27.9 ps (TNS -0.087 ns); -72.4 ps on the `scan_out` output budget (top run 9); +5.0 ps, output budgets met, after top run 12's ECO on the slice tree's views (estimate) | top run 9, whole run; top run 12 ECO, sign-off slack check |
 | aged setup, top, shift | no negative slack | +2.598 ns | top run 9, whole run |
 | hold, top | no negative slack | -27.3 ps at FF, both modes (`scan_in` into the slices) (top run 9); +16.3 ps after top run 12's ECO (slice tree views, estimate) | top run 9, whole run; top run 12 ECO, sign-off slack check |
-| data transition | 100 ps | slice 7,013 pins over (worst 3.314 ns), 34 over capacitance; top 43 pins over (worst 0.163 ns) on run 9, 32 (worst 0.160 ns) after run 12's ECO in two rounds, 15 after a third (the ECO's own extraction) | slice run 14, top runs 9 and 12 |
+| data transition | 100 ps | slice 7,013 pins over (worst 3.314 ns), 34 over capacitance; slice run 16 before its ECO 4,753 (worst 835.8 ps), none over capacitance, in the flow's final report; top 43 pins over (worst 0.163 ns) on run 9, 32 (worst 0.160 ns) after run 12's ECO in two rounds, 15 after a third (the ECO's own extraction) | slice runs 14 and 16, top runs 9 and 12 |
 | clock transition | 50 ps | slice passes (run 13: 100.5 ps at 184 pins); top 53.9 ps at TT (1 pin) on run 9, passes on run 12 (slice tree views, before its ECO) | slice run 14 and top run 12 sign-off clocks checks, top run 9 |
 | port skew | 62.5 ps | slice passes (run 13: 207.6 ps); top 72.2 ps (1 of 704) on run 9, passes on run 12 (slice tree views, before its ECO) | slice run 14 and top run 12 sign-off clocks checks, top run 9 |
-| clock trunk on the top two layers | at least 95% | slice 91.3% routed (run 13: 87.7%), 95.2% after run 15's leaf pass (from the wires, before the signal route); top 88.1% (run 9), 96.2% routed on the slice tree's views (run 11) | slice runs 14 and 15, top runs 9 and 11 |
+| clock trunk on the top two layers | at least 95% | slice 91.3% routed (run 13: 87.7%), 95.2% after the leaf pass of runs 15 and 16 (from the wires, before the signal route); top 88.1% (run 9), 96.2% routed on the slice tree's views (run 11) | slice runs 14 to 16, top runs 9 and 11 |
 | slice clock latency | one tree, balanced | 543.8 to 699.1 ps at SS, extracted, with the clock routed first (run 13: 550.9 to 2,031.3 ps) | slice run 14 |
 | static IR drop | 1.0% in a slice, 2.0% in the top | slice 0.77%; top 1.88% VDD and 1.33% VSS | slice run 13, top run 9 (sign-off 1.6d, `build/so_top9_ir_retry`) |
 | SLVT share | at most 25% | slice 14.3% of 165,900 cells, top 18.6% of 31,940 | slice run 13, top run 9 |
@@ -111,29 +114,28 @@ checks (`make handoff`, `make check-handoff`), and CI.
 
 Open:
 
-- The slice's timing after routing. Its clock, which run 13's global route
-  detoured through the engine, is now routed first: 543.8 to 699.1 ps at SS
-  extracted, hold -95.3 ps, and port skew and clock slew pass (slice run 14).
-  What is left are the signal detours of the congested engine: setup
-  -2.236 ns, the worst path spending 1.77 ns in two detoured wires, and 7,013
-  slew pins. The cause is the engine's own 20 to 60 um nets on the
-  horizontal layers (M2 at 60%, M4 at 47%, M5 at 27%) and rotators that are
-  not laid out as lanes; four placement attempts have not moved it
-  (`runs/slice_congestion.rst`). Slice run 15 repaired on its global route
-  (setup -1,643.4 ps on the estimate, detoured nets 1,004 to 453), but the
-  repaired netlist does not route (`runs/slice_15.rst`): with the clock
-  wire taken off every changed cell's pins (949 conflicts to 0), its
-  detailed route still kept 53,162 violations after the second pass (run
-  14: 7,821), and routed again whole it overflowed by 465 after 50 extra
-  iterations, setup -2,502 ps. The repair's 3,683 cells stand where the
-  engine is already full, as the routed ECO's would. The repair on the
-  global route is off again; the slice needs a placement that leaves the
-  engine room first, then the route of run 14 and its ECO in rounds.
+- The slice's timing after routing. Its clock is routed first, in a trunk
+  pass and a leaf pass, and its detours through the engine were the global
+  router's (`runs/slice_congestion.rst`). The closure run's routed slice
+  (slice run 16, before its ECO) has setup -223.4 ps (1,064 endpoints), hold
+  -104.7 ps (717) and 4,753 pins over the slew limit in the flow's final
+  report on the extraction, against setup -2,236 ps and 7,013 slew pins on
+  slice run 14 in the sign-off check. Its ECO's first round took the slew
+  pins to 128 on the estimate for new nets (7,009 buffers in 4,930 nets,
+  2,095 cells resized) before its route; the round had not finished, and
+  the slice has no sign-off figures of its own from the closure run yet.
+- The slice's detailed route leaves violations on clock wires. The clock
+  nets keep their wires without guides while the signal nets are routed, so
+  the router cannot move them: slice run 16 ended at its 30-pass limit with
+  24, all against a clock net (slice run 14, with the platform's layer
+  adjustment, reached 0 in 9 passes). The slice's ECO routes those nets
+  again in its first round; whether that clears them is not yet seen.
 - The slice's detailed route peaks at 45.3 GB whatever its thread count,
   because the router's memory follows the area it has worked through (slice
-  runs 13 to 15, slice ECO 13), and needs jemalloc to stay under the
+  runs 13 to 16, slice ECO 13), and needs jemalloc to stay under the
   machine's memory in its later passes. It took 1 h 48 min at 8 threads on
-  slice run 14.
+  slice run 14 (9 passes), and 1 h 48 min at 12 threads on slice run 16 (30
+  passes).
 - The top's small misses on the slice's views (runs/top_9.rst): setup
   -27.9 ps, its `scan_out` budget by 72.4 ps, hold -27.3 ps at FF, 43 slew
   pins, one port register 72.2 ps from the mean, and clock slew 53.9 ps at
@@ -143,14 +145,17 @@ Open:
   (+16.3 ps); 32 slew pins were left after two rounds and 15 after a third
   (`runs/top_12.rst`). All of it is judged again on the final slice's views.
 - Clock trunk wire on the top two layers: slice 91.3% routed with the clock
-  routed in one pass (run 14) and 95.2% after run 15's trunk and leaf passes,
-  not yet routed in detail; top 96.2% on the routed top of run 11 (its
+  routed in one pass (run 14) and 95.2% after the trunk and leaf passes of
+  runs 15 and 16, whose trunk nets are routed at their planned length
+  (median 0.99 of the spanning tree over their pins, none over 1.23); not
+  yet measured after the closure run's ECO; top 96.2% on the routed top of run 11 (its
   detailed route had discarded the clock passes until then,
   `runs/top_10.rst`), not yet on the final views.
 - Flat timing across the hierarchy fails with the slice's own timing.
 - The fabric bus uses 86% of the kept M4 tracks at the channel's west cut
   (R9, runs/top_9.rst).
-- `make signoff` has not run through in one piece. It now runs each stage as
+- `make signoff` has not run through in one piece: the closure run (slice
+  run 16) has reached the slice's ECO. It runs each stage as
   a step of its own, records each step's time and peak memory in
   `build/signoff_steps`, and skips the steps that passed on the same inputs,
   so that it resumes after a stop and its records can be committed while it
@@ -219,7 +224,8 @@ follows the area it has worked through, not its threads. It fits the
 machine's 48 GB only when nothing large runs beside it and with jemalloc
 preloaded: with glibc's allocator slice run 15's route kept its first pass's
 memory into the second and was killed at 49 GB. `make signoff` runs its
-steps one at a time, and the route runs at 8 threads (`SLICE_ROUTE_THREADS`). The stages of `make slice-place` and
+steps one at a time, and the slice's route steps run at 12 threads
+(`SLICE_ROUTE_THREADS`; slice run 16's detailed route peaked at 45.3 GB). The stages of `make slice-place` and
 `make scan-slice` follow content stamps: after running the slice through
 `make -C flow/svd_slice` alone, or after any change under `flow/svd_slice`,
 those targets start it again and remove its later databases.
