@@ -156,3 +156,52 @@ clock wires.
 The slice's ECO therefore routes again, in its first round, every net that
 the detailed route left in a violation (``flow/svd_slice/eco.tcl``), clock
 nets included, so that both nets of each short get guides and may move.
+
+Routed slice before the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``slice-final-route`` (the detailed route, then the flow's fill and final
+report with its extraction) passed in 1 h 58 min 39 s, peak 44.2 GB. The
+flow's final report (``6_finish.rpt``, its own corners and the flow's SDC,
+not the sign-off command) on the extraction::
+
+   tns max -38935.09
+   wns max -223.38
+   max slew violation count 4746
+   max cap violation count 0
+   setup violation count 1064
+   hold violation count 738
+
+The worst slews are up to 835.8 ps (``_237527_/ENA``); on the placement
+estimate the same database has 521 (below). Design area 30,501 um2, 62% of
+the core.
+
+Clock-pin slew at the slots' word clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read on the routed database before the ECO in a session of its own at TT
+(the platform's TT Liberty, the slice's SDC in the func mode, the flow's
+extraction, propagated clocks; a look, not the sign-off command), the clock
+pins of the registers and clock gates: 605 of 20,176 are over the
+specification's 50 ps, worst 137.9 ps at ``_237408_/CLK``. All 605 are
+clock pins of word clock gates (ICGx1; 602, and 3 CKINVDCx20 inputs) on 48
+nets, the four leaf nets of each of the 12 slots' bank clock tree
+(``clknet_2_{0..3}__leaf_g_slot[N].u_bank.gated_clk``). Each is driven by
+one BUFx24 and reaches 10 to 20 word clock gates spread over about 50 by
+60 um; routed as trunk nets on M4 and M5 they are 130 to 230 um long, at
+their planned length, and the worst pin on each net is between 54.9 and
+137.9 ps (median 88.9 ps). At SS the same pins read 3% to 29% slower.
+
+The tree builder clusters the word clock gates as it clusters registers,
+while the 45 um stage length of the floorplan notes (from about 34 ohm/um
+and the 50 ps limit) holds only for one load at a stage's end: a net that
+carries 20 loads along 200 um of wire exceeds it several times over. The
+slice's ECO repairs no clock net. The fix belongs to the tree: split each
+of these nets into clusters of at most about 8 word clock gates within
+about 25 um, either by the tree builder's sink clustering for the gated
+branches or by a split after the tree (``insert_buffer -load_pins`` at
+each cluster's centre), so that the trunk pass routes the new nets on M4
+and M5 like the rest of the trunk. Either rebuilds the slice from the tree
+on. A split inside the ECO would need the ECO's route to route the new
+trunk nets on M4 and M5 first, as the clock passes do, or the trunk share
+falls under 95%. Neither is done in run 16.
