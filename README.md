@@ -23,11 +23,16 @@ from an empty build folder, has routed the slice that way (slice run 16,
 its planned length, its detailed route ended at its 30-pass limit with 24
 violations, every one against a clock net's kept wire, and the flow's final
 report on the extraction gives setup -223.4 ps, hold -104.7 ps and 4,753
-pins over the slew limit. The slice's ECO, which repairs those and routes
-the violations' nets again, and everything after it (the slice's views, the
+pins over the slew limit. Its clock misses the 50 ps clock-pin slew at
+605 word clock gates (worst 137.9 ps at TT), on the 48 leaf nets of the
+slots' bank clock trees, which the tree builds 130 to 230 um long with 10 to
+20 gates each; the tree has to split them, which rebuilds the slice from its
+tree (`runs/slice_16.rst`). The slice's ECO, which repairs the data paths
+and routes the violations' nets again, and everything after it (the slice's views, the
 top, both sign-off runs, the hand-off views and the project's checks) have
 not yet run in the closure run. The open items are the slice's timing and
-transitions after routing (`svd_slice:slack`, `:electrical`) and the top's
+transitions after routing (`svd_slice:slack`, `:electrical`), the slice's
+clock slew at the word clock gates (`svd_slice:clocks`), and the top's
 slew misses and its level (`limpkin_svd:electrical`, `:levels`), each with
 its figure and cause in `signoff/pending`. On the slice tree's views the top
 passes its clocks and slack checks since top run 12 and its ECO; it is
@@ -124,6 +129,11 @@ Open:
   pins to 128 on the estimate for new nets (7,009 buffers in 4,930 nets,
   2,095 cells resized) before its route; the round had not finished, and
   the slice has no sign-off figures of its own from the closure run yet.
+- The slice's clock-pin slew: 605 word clock gate pins over 50 ps at TT
+  (worst 137.9 ps) on the slots' bank tree leaves, read on slice run 16's
+  routed database outside the sign-off command. The tree clusters the word
+  gates like registers, 10 to 20 on a net over about 50 by 60 um, beyond
+  the 45 um stage length of the trunk; the tree must split them.
 - The slice's detailed route leaves violations on clock wires. The clock
   nets keep their wires without guides while the signal nets are routed, so
   the router cannot move them: slice run 16 ended at its 30-pass limit with
