@@ -276,6 +276,89 @@ set layers_ok [expr {$share >= $target}]
 puts [format "clock_tree: trunk wire on %s %.1f%% (at least %.0f%%) %s" [join $trunk_layers " and "] \
   [expr {100 * $share}] [expr {100 * $target}] [expr {$layers_ok ? "PASS" : "FAIL"}]]
 
+# Trunk nets against their plan
+# A trunk stage is planned as the shortest rectilinear tree over its pins;
+# the minimum spanning tree, at most 1.5 times that, stands for it. The
+# report gives the ratio of routed (or guided) length to that length over
+# the trunk nets of 5 um or more, and the five furthest from it.
+proc spanning_length {points} {
+  set rest [lrange $points 1 end]
+  set tree [list [lindex $points 0]]
+  set total 0
+  set best {}
+  foreach point $rest {
+    lappend best [expr {abs([lindex $point 0] - [lindex $points 0 0]) + abs([lindex $point 1] - [lindex $points 0 1])}]
+  }
+  while {[llength $rest] > 0} {
+    set index 0
+    set low [lindex $best 0]
+    for {set i 1} {$i < [llength $best]} {incr i} {
+      if {[lindex $best $i] < $low} {
+        set low [lindex $best $i]
+        set index $i
+      }
+    }
+    incr total $low
+    set added [lindex $rest $index]
+    set rest [lreplace $rest $index $index]
+    set best [lreplace $best $index $index]
+    set i 0
+    foreach point $rest {
+      set distance [expr {abs([lindex $point 0] - [lindex $added 0]) + abs([lindex $point 1] - [lindex $added 1])}]
+      if {$distance < [lindex $best $i]} {
+        lset best $i $distance
+      }
+      incr i
+    }
+  }
+  return $total
+}
+
+set ratios {}
+foreach net $trunk_nets {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend points [list $x $y]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      lappend points [list $x $y]
+    }
+  }
+  if {[llength $points] < 2} {
+    continue
+  }
+  set planned [expr {double([spanning_length $points]) / $dbu}]
+  if {$planned < 5.0} {
+    continue
+  }
+  set source none
+  set length 0
+  dict for {layer value} [net_lengths $net source] {
+    incr length $value
+  }
+  lappend ratios [list [expr {double($length) / $dbu / $planned}] [$net getName] [expr {double($length) / $dbu}] $planned]
+}
+if {[llength $ratios] > 0} {
+  set sorted [lsort -real -index 0 $ratios]
+  set count [llength $sorted]
+  set long 0
+  foreach entry $sorted {
+    if {[lindex $entry 0] > 1.5} {
+      incr long
+    }
+  }
+  puts [format "clock_tree: %d trunk nets of 5 um or more planned; routed over planned median %.2f, 95th percentile %.2f, %d over 1.5" \
+    $count [lindex $sorted [expr {$count / 2}] 0] [lindex $sorted [expr {int(0.95 * ($count - 1))}] 0] $long]
+  foreach entry [lrange [lreverse $sorted] 0 4] {
+    puts [format "  %-44s %7.1f um routed, %6.1f um planned (%.2f)" [lindex $entry 1] [lindex $entry 2] [lindex $entry 3] [lindex $entry 0]]
+  }
+}
+
 # Skew and insertion delay at each corner
 set results {}
 foreach corner $corners {
