@@ -118,6 +118,13 @@ wires where it has them and else from its global-route guides, and prints
 which it used. Each shape counts its length less its width. The share of
 trunk wire on the level's two trunk layers must be at least the target.
 
+The script also sets each trunk net's length against its plan, the
+rectilinear minimum spanning tree over its pins (at most 1.5 times the
+shortest rectilinear tree), for the trunk nets planned at 5 um or more. It
+prints the median and 95th percentile of routed over planned length, the
+number of nets over 1.5, and the five furthest from their plan. This is
+information for the run records; it decides nothing.
+
 For each corner the script starts a session of its own, because the SDC
 sets the aging derate from the corner. The session reads the platform's
 Liberty for the corner, each macro's view for the corner (or the SRAM's only

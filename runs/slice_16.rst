@@ -97,8 +97,9 @@ M5 whole::
 Each trunk net's routed length against its plan, taken as the minimum
 spanning tree over its pins (at most 1.5 times the shortest rectilinear
 tree), on the clock passes' database (``5_0_clock_route.odb``; the trunk
-report of ``scripts/clock_tree.tcl`` in a working copy, to be committed after
-the run, since that script is an input of every step)::
+report of ``scripts/clock_tree.tcl``, added to the script while the run went
+on and committed after it, with the script then counted as read by the
+project's checks only)::
 
    clock_tree: trunk wire on M4 and M5 95.2% (at least 95%) PASS
    clock_tree: 860 trunk nets of 5 um or more planned; routed over planned median 0.99, 95th percentile 1.05, 0 over 1.5
@@ -205,3 +206,31 @@ and M5 like the rest of the trunk. Either rebuilds the slice from the tree
 on. A split inside the ECO would need the ECO's route to route the new
 trunk nets on M4 and M5 first, as the clock passes do, or the trunk share
 falls under 95%. Neither is done in run 16.
+
+ECO, first round
+~~~~~~~~~~~~~~~~
+
+``slice-final-eco`` started at 03:17 on the routed database. Its repair
+(``eco_repair_1.log``, 16 minutes) read the extraction for both corners::
+
+   eco: placement estimate: 521 pins over the slew limit, 0 over the capacitance limit, 458 setup and 2410 hold endpoints failing
+   eco: round 1, extracted: 4753 pins over the slew limit, 0 over the capacitance limit, 1064 setup and 717 hold endpoints failing
+   [INFO RSZ-0038] Inserted 7009 buffers in 4930 nets.
+   eco: after repair_design: 128 pins over the slew limit, 0 over the capacitance limit, 1211 setup and 879 hold endpoints failing
+   eco: after setup repair: 138 pins over the slew limit, 0 over the capacitance limit, 0 setup and 879 hold endpoints failing
+   [INFO RSZ-0032] Inserted 1784 hold buffers.
+   eco: hold repair stopped at its cap (RSZ-0060)
+   eco: after hold repair: 138 pins over the slew limit, 0 over the capacitance limit, 0 setup and 1 hold endpoints failing
+   eco: 24 violations left by the detailed route, 32 more nets of theirs to route again
+   eco: 28029 cells changed, 15084 of them new, moved or of another layout
+   eco: 24723 nets to route again, 47 of them clock nets
+
+The figures after each repair read the new and changed nets on the
+placement estimate and the rest on the extraction. The extraction has nine
+times the estimate's slew misses: the routed wire of the slice's signal
+nets is slower than the placement estimate that the repairs before routing
+worked on, so the ECO's first round is large (7,009 buffers, 2,095 cells
+resized, 1,784 hold buffers at the 1% cap). Its global route of the 24,723
+released nets took 1 min 53 s with 5 congestion passes and left 3,381
+overflow (M4 1,824, M2 1,158) to the detailed router, whose first pass had
+63,274 violations at 70%, about as many as the whole route's first pass.
