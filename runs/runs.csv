@@ -98,3 +98,7 @@ slice_congestion_adj,svd_slice,global_route_quick,-0.123,-14.1,,1220,,,,same wit
 slice_congestion_adj,svd_slice,global_route_quick,-0.111,-7.2,,299,,,,same with M4 and M5 at 0 (grt_layers.tcl); 1348158 um; overflow on M2 134
 slice_congestion_adj,svd_slice,global_route_signal,-0.100,-11.440,-0.061,0,,,,flow's signal route on run 15's clock-first database with M4 and M5 whole: 12 extra iterations in 4 min 45 s; 1367958 um; clk_core 409.5 to 498.1 ps
 slice_16a,svd_slice,global_route,-0.171,-15.70,-0.061,0,,,,closure run's first start (commit 0a585a6): signal route 1380927 um in 4 min 59 s; trunk 95.2% on M4/M5; step 4104 s at 8 threads, peak 30.2 GB; build folder lost with the machine during the detailed route
+slice_16,svd_slice,global_route,-0.171,-15.70,-0.061,0,,,,closure run (commit 7128fb3) at 12 threads: the same route as 16a in 49 min (31.2 GB); 1380927 um; 13 extra iterations
+slice_16,svd_slice,detail_route,,,,,24,,,30 passes in 1 h 48 min at 12 threads (45.3 GB): 67291 / 11670 / ... / 24; every violation against a kept clock wire; 1198017 um
+slice_16,svd_slice,final_report,-0.223,-38.94,-0.105,,24,30501,,flow's final report on the extraction: 1064 setup and 738 hold endpoints; 4746 slew pins; 605 word clock gate pins over 50 ps at TT (worst 137.9 ps)
+slice_16,svd_slice,eco_round_1,0.000,,-0.031,3381,,,,repair on the extraction: slew 4753 -> 138; 7009 buffers and 1784 hold buffers; 24723 nets released; ECO route 108318 violations after pass 1; stopped

@@ -234,3 +234,66 @@ resized, 1,784 hold buffers at the 1% cap). Its global route of the 24,723
 released nets took 1 min 53 s with 5 congestion passes and left 3,381
 overflow (M4 1,824, M2 1,158) to the detailed router, whose first pass had
 63,274 violations at 70%, about as many as the whole route's first pass.
+
+The ECO's detailed route had 108,318 violations after its first pass (the
+whole route's first pass: 67,291), and its second pass reached 44.8 GB. The
+round would have taken about as long as the whole route, on a tree that has
+to be rebuilt for its clock-pin slew (above), so the closure run was stopped
+at 04:05, 48 minutes into ``slice-final-eco``; the steps through
+``slice-final-route`` passed and keep their markers.
+
+=====================  ===========  ========  ======================================
+step                   time         peak      result
+=====================  ===========  ========  ======================================
+``slice-final-route``  1 h 58 min   44.2 GB   24 violations left (above); flow's
+                                              final report and GDS
+``slice-final-eco``    stopped                first round's detailed route in its
+                                              second pass
+=====================  ===========  ========  ======================================
+
+Word clock gates split after the tree: a test at the clock route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/svd_slice/clock_split.tcl`` splits each clock net above the leaf
+buffers whose clock gate loads are more than 4 or lie more than 30 um apart
+(half perimeter): the gates are cut in halves across the longer side of
+their box until each group meets both, and each group gets a BUFx12f at the
+centre of its box. The test applied it to run 16's tree (``4_cts.odb``, no
+repair after it), legalized the 340 new buffers, and ran the slice's trunk
+and leaf clock passes on that database (variant ``split``, 12 threads). The
+clock-pin slew at TT was then read with the clock nets' wires extracted
+(OpenRCX with the platform's rules; the signal nets not yet routed, so
+coupling to them is missing: on run 16's own clock passes this read 443
+gate pins over 50 ps, worst 100.7 ps, where the finished route gave 605 and
+137.9 ps):
+
+==========================  ======================  ======================
+clock passes, TT            run 16                  run 16 with the split
+==========================  ======================  ======================
+nets split                  none                    51, 340 buffers
+clock gate pins             709, worst 100.7 ps,    709, worst 15.3 ps,
+                            443 over 50 ps          none over 50 ps
+register and SRAM pins      19,344, worst 25.1 ps   worst 25.1 ps
+tree buffer inputs          3,935, 108 over 50 ps,  4,275, 200 over 50 ps,
+                            36 over 100 ps          36 over 100 ps
+clk_core latency at TT      347.9 to 440.6 ps       350.1 to 443.1 ps
+trunk nets                  1,615                   1,955
+trunk wire on M4 and M5     95.2%                   95.2%
+routed over planned         median 0.99             median 0.98, none
+                                                    over 1.5
+==========================  ======================  ======================
+
+The split takes every word clock gate under the limit with room, keeps the
+trunk share and the trunk at its planned length, and moves the latency by
+2.5 ps at most. It is now part of the repair after the tree
+(``flow/svd_slice/post_cts.tcl``), so that the repair sees the added buffer
+ahead of the split gates; the slice is rebuilt from its tree on the next
+closure run.
+
+The same reading shows a second, smaller miss that the split does not
+touch: 36 inputs of tree buffers over 100 ps at TT, on three nets of the
+register tree (``clknet_5_31__leaf_clk_core_regs``, one BUFx24 driving 24
+leaf BUFx24 over its branch, worst 149.1 ps; ``clknet_5_15__leaf_clk_core_regs``,
+11 loads, 112.1 ps; ``clknet_2_0__leaf__124901_``, 14 loads, 120.1 ps).
+They are over the 100 ps data and clock transition limit that the
+electrical check applies to every pin, and open.

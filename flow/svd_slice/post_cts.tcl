@@ -6,6 +6,12 @@ source $common/sram_clock.tcl
 sram_clock_attach
 source $common/set_rc.tcl
 
+# Split the word clock gates' nets of the slots' bank trees
+# (clock_split.tcl). The new buffers are legalized with the repair's cells
+# below.
+source [file join [file dirname [file normalize [info script]]] clock_split.tcl]
+clock_split_gate_nets
+
 # Re-read the constraints against the built tree
 # Port delays then count from the mean clock arrival at the registers.
 set ::clock_tree_built 1
