@@ -26,11 +26,16 @@ report on the extraction gives setup -223.4 ps, hold -104.7 ps and 4,753
 pins over the slew limit. Its clock misses the 50 ps clock-pin slew at
 605 word clock gates (worst 137.9 ps at TT), on the 48 leaf nets of the
 slots' bank clock trees, which the tree builds 130 to 230 um long with 10 to
-20 gates each; the tree has to split them, which rebuilds the slice from its
-tree (`runs/slice_16.rst`). The slice's ECO, which repairs the data paths
-and routes the violations' nets again, and everything after it (the slice's views, the
-top, both sign-off runs, the hand-off views and the project's checks) have
-not yet run in the closure run. The open items are the slice's timing and
+20 gates each. The repair after the tree now splits those nets
+(`flow/svd_slice/clock_split.tcl`): on run 16's tree and clock passes the
+gates' worst clock-pin slew fell from 100.7 to 15.3 ps at TT with the trunk
+share kept at 95.2% (`runs/slice_16.rst`). The closure run was stopped in
+the slice's ECO, whose first round repaired the data paths (setup met, one
+hold endpoint left, 138 slew pins on its estimate) but whose route of 24,723
+nets ran like a whole route, on a tree that is now rebuilt. The closure
+starts again from the slice's tree; the slice's views, the top, both
+sign-off runs, the hand-off views and the project's checks have not run in
+it. The open items are the slice's timing and
 transitions after routing (`svd_slice:slack`, `:electrical`), the slice's
 clock slew at the word clock gates (`svd_slice:clocks`), and the top's
 slew misses and its level (`limpkin_svd:electrical`, `:levels`), each with
@@ -129,11 +134,17 @@ Open:
   pins to 128 on the estimate for new nets (7,009 buffers in 4,930 nets,
   2,095 cells resized) before its route; the round had not finished, and
   the slice has no sign-off figures of its own from the closure run yet.
+  The round was stopped in its route (108,318 violations after the first
+  pass) when the tree had to be rebuilt.
 - The slice's clock-pin slew: 605 word clock gate pins over 50 ps at TT
   (worst 137.9 ps) on the slots' bank tree leaves, read on slice run 16's
   routed database outside the sign-off command. The tree clusters the word
   gates like registers, 10 to 20 on a net over about 50 by 60 um, beyond
-  the 45 um stage length of the trunk; the tree must split them.
+  the 45 um stage length of the trunk. The repair after the tree now splits
+  them (worst 15.3 ps on run 16's clock passes), not yet in a whole run.
+  The same reading shows 36 tree buffer inputs over 100 ps (worst 149.1 ps)
+  on three nets of the register tree that drive 11 to 24 leaf buffers each,
+  which nothing repairs yet.
 - The slice's detailed route leaves violations on clock wires. The clock
   nets keep their wires without guides while the signal nets are routed, so
   the router cannot move them: slice run 16 ended at its 30-pass limit with
