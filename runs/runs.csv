@@ -102,3 +102,4 @@ slice_16,svd_slice,global_route,-0.171,-15.70,-0.061,0,,,,closure run (commit 71
 slice_16,svd_slice,detail_route,,,,,24,,,30 passes in 1 h 48 min at 12 threads (45.3 GB): 67291 / 11670 / ... / 24; every violation against a kept clock wire; 1198017 um
 slice_16,svd_slice,final_report,-0.223,-38.94,-0.105,,24,30501,,flow's final report on the extraction: 1064 setup and 738 hold endpoints; 4746 slew pins; 605 word clock gate pins over 50 ps at TT (worst 137.9 ps)
 slice_16,svd_slice,eco_round_1,0.000,,-0.031,3381,,,,repair on the extraction: slew 4753 -> 138; 7009 buffers and 1784 hold buffers; 24723 nets released; ECO route 108318 violations after pass 1; stopped
+slice_16_split,svd_slice,global_route,-0.146,-10.86,-0.061,0,,,,run 16's tree with the word clock gates' nets split (51 nets, 340 buffers), clock passes and signal route: word gate pins worst 15.3 ps at TT on the clock wires (was 100.7); trunk 95.2%; 1390291 um

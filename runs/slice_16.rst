@@ -290,6 +290,21 @@ trunk share and the trunk at its planned length, and moves the latency by
 ahead of the split gates; the slice is rebuilt from its tree on the next
 closure run.
 
+The test's signal route on that database (the same step as run 16's, no
+repair after the split)::
+
+   [INFO GRT-0018] Total wirelength: 1390291 um
+   [INFO GRT-0303] Global routing runtime = 00:05:41
+   Clock report: trunk nets 1955, span 21581 um, routed 24100 um (1.12), on M4 and M5 95.2%
+   Clock report: clk_core latency 410.6 to 498.1 ps (mean 429.3) at 19344 pins
+   worst slack max -145.91
+   worst slack min -60.57
+   tns max -10860.55
+
+against run 16's 1,380,927 um, 409.5 to 498.1 ps, setup -171.25 ps, hold
+-60.57 ps and TNS -15.70 ns: the split costs 0.7% of wire and nothing in
+timing on the global route's parasitics.
+
 The same reading shows a second, smaller miss that the split does not
 touch: 36 inputs of tree buffers over 100 ps at TT, on three nets of the
 register tree (``clknet_5_31__leaf_clk_core_regs``, one BUFx24 driving 24
