@@ -28,24 +28,24 @@ script                        measures                                    target
 The hand-off views have checks of their own (``make check-handoff``), one
 script a view:
 
-================================  ==========================================  =====================
-script                            measures                                    target
-================================  ==========================================  =====================
-``scripts/handoff_gds.py``        the merged GDS: four ``svd_slice``          every cell as in the
-                                  placements, each of the slice's cells with  slice's own GDS, 22
-                                  the shapes of the slice's own GDS, the      SRAM placements
-                                  SRAMs placed
-``scripts/handoff_check_lef.py``  each port's edge and layer against the      all ports; supplies
-                                  Interface, supply pins, obstructions        on M8 and M9 only,
-                                                                              obstructions M1 to M7
-``scripts/handoff_check_pins.py`` the pin order against the LEF               pin for pin
-``scripts/handoff_compare.py``    the aged SS and the FF model's port arcs    within the tolerance
-                                  against the routed top in the same          of the Integration
-                                  settings                                    notes
-``scripts/handoff_check_sdc.tcl`` each mode's SDC read into a fresh STA with  no warning, no
-                                  the netlist and hand-off Liberty            unconstrained
-                                                                              endpoint
-================================  ==========================================  =====================
+==================================  ==========================================  =====================
+script                              measures                                    target
+==================================  ==========================================  =====================
+``scripts/handoff_gds.py``          the merged GDS: four ``svd_slice``          every cell as in the
+                                    placements, each of the slice's cells with  slice's own GDS, 22
+                                    the shapes of the slice's own GDS, the      SRAM placements
+                                    SRAMs placed
+``scripts/handoff_check_lef.py``    each port's edge and layer against the      all ports; supplies
+                                    Interface, supply pins, obstructions        on M8 and M9 only,
+                                                                                obstructions M1 to M7
+``scripts/handoff_check_pins.py``   the pin order against the LEF               pin for pin
+``scripts/handoff_compare.py``      the aged SS and the FF model's port arcs    within the tolerance
+                                    against the routed top in the same          of the Integration
+                                    settings                                    notes
+``scripts/handoff_check_sdc.tcl``   each mode's SDC read into a fresh STA with  no warning, no
+                                    the netlist and hand-off Liberty            unconstrained
+                                                                                endpoint
+==================================  ==========================================  =====================
 
 ``make check-handoff-test`` damages each view in a copy (a pin moved to
 another layer, a pin left out of the order, setup values shifted by 100 ps,
@@ -284,29 +284,29 @@ the target at 93.9%. The top's tree in these runs gives its registers up to
 10.3 ns of insertion delay at SS against 3.6 to 5.1 ns at the slices' clock
 pins, which is where the flat hold miss comes from.
 
-==============  ==========================================  =======================================  =======
-check           input                                       result                                   verdict
-==============  ==========================================  =======================================  =======
-reset_x         pre-scan netlists (1_2_yosys.v)             every control output known from cycle    PASS
+==============  ==========================================  ========================================  =======
+check           input                                       result                                    verdict
+==============  ==========================================  ========================================  =======
+reset_x         pre-scan netlists (1_2_yosys.v)             every control output known from cycle     PASS
                                                             1, ``row_ready`` high from cycle 1,028
-reset_x         same, ``u_regs.s_axi_bvalid`` without       ``s_axi_bvalid`` unknown in all 1,200    FAIL
+reset_x         same, ``u_regs.s_axi_bvalid`` without       ``s_axi_bvalid`` unknown in all 1,200     FAIL
                 its reset                                   samples
-clock_tree      slice after the tree and global routing,    93.4% of 26,761 um of trunk wire on M4   FAIL
+clock_tree      slice after the tree and global routing,    93.4% of 26,761 um of trunk wire on M4    FAIL
                 guides, placement estimate                  and M5, skew 152 ps at SS
-clock_tree      top after the tree and global routing,      23.1% of 5,670 um of trunk wire on M6    FAIL
+clock_tree      top after the tree and global routing,      23.1% of 5,670 um of trunk wire on M6     FAIL
                 guides, placement estimate                  and M7, most of it on M4 and M5
-clock_tree      slice after the tree, not routed            no wires or guides                       FAIL
-clock_tree      routed top, run 7 (routed wires, its SPEF,  88.5% of 4,628 um of trunk wire on M6    FAIL
+clock_tree      slice after the tree, not routed            no wires or guides                        FAIL
+clock_tree      routed top, run 7 (routed wires, its SPEF,  88.5% of 4,628 um of trunk wire on M6     FAIL
                 slice tree views)                           and M7; clk_core mean latency 1,000.4 ps
                                                             at SS
-flat_timing     both levels after the tree, dry run,        99.40% of nets annotated, setup -8.6 ns  FAIL
+flat_timing     both levels after the tree, dry run,        99.40% of nets annotated, setup -8.6 ns   FAIL
                 both modes at three corners                 and hold -9.9 ns on clk_core at SS,
                                                             shift hold -98 ps on clk_fab at SS
-flat_timing     same, slice SPEF cut to 200 nets            3.13% of nets annotated                  FAIL
-utilization     slice floorplan (2_floorplan.odb)           47.5% outside the macros, 55.0% with     FAIL
+flat_timing     same, slice SPEF cut to 200 nets            3.13% of nets annotated                   FAIL
+utilization     slice floorplan (2_floorplan.odb)           47.5% outside the macros, 55.0% with      FAIL
                                                             the macros
-utilization     top placement (3_place.odb)                 9.5% outside the macros                  PASS
-==============  ==========================================  =======================================  =======
+utilization     top placement (3_place.odb)                 9.5% outside the macros                   PASS
+==============  ==========================================  ========================================  =======
 
 Mutant analysis
 ---------------

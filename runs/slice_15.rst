@@ -1,5 +1,5 @@
 Slice run 15: rebuilt to the signal route, repair on the global route tried
-==========================================================================
+===========================================================================
 
 Run 15 builds the slice again from synthesis on the present flow, variant
 ``base``: placement, tree, the clock's trunk pass and leaf pass, and the

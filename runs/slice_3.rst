@@ -10,22 +10,22 @@ look at run 1 (``runs/slice_2.rst``).
 Results
 -------
 
-===================================  ===============  ===============
-figure                               run 1            run 3
-===================================  ===============  ===============
-cells in channel 1 / channel 2       41% / 51%        1.1% / 1.6%
-cells in the band / east of the row  59% / 54%        60% / 60%
-global-route overflow (5 iterations) 24,991           15,012
-overflow on M2 / M3 / M4 / M5        11,877 / 998 /   8,807 / 8 /
-                                     11,935 / 181     6,197 / 0
-overflowing tiles over the SRAMs     10,121           9,797
-setup WNS at SS after repair         -158.2 ps        -209.2 ps
-setup TNS at SS after repair         -2,230 ns        -2,892 ns
-hold WNS at SS / FF                  +10.5 / +0.2 ps  +10.8 / +0.2 ps
-hold buffers                         664              246
-area after repair                    29,921 um2       29,954 um2
-SLVT share                           13.7%            13.2%
-===================================  ===============  ===============
+====================================  ===============  ===============
+figure                                run 1            run 3
+====================================  ===============  ===============
+cells in channel 1 / channel 2        41% / 51%        1.1% / 1.6%
+cells in the band / east of the row   59% / 54%        60% / 60%
+global-route overflow (5 iterations)  24,991           15,012
+overflow on M2 / M3 / M4 / M5         11,877 / 998 /   8,807 / 8 /
+                                      11,935 / 181     6,197 / 0
+overflowing tiles over the SRAMs      10,121           9,797
+setup WNS at SS after repair          -158.2 ps        -209.2 ps
+setup TNS at SS after repair          -2,230 ns        -2,892 ns
+hold WNS at SS / FF                   +10.5 / +0.2 ps  +10.8 / +0.2 ps
+hold buffers                          664              246
+area after repair                     29,921 um2       29,954 um2
+SLVT share                            13.7%            13.2%
+====================================  ===============  ===============
 
 From the capped global route::
 

@@ -118,14 +118,14 @@ wires ran north and south on M3 and M5 (3,112 registers held, variant
 repaired placement (``make -C flow/svd_slice grt CONGESTION_ITERATIONS=5``),
 against the same on run 13's placement:
 
-==============================  ===============  ===============
-                                run 13 placement lanes
-==============================  ===============  ===============
-placement's congestion estimate 1.32             1.39
-setup after placement repair    +2.6 ps          +2.3 ps
-wire after 5 extra iterations   1,421,023 um     1,539,121 um
-overflow after 5 iterations     2,868            26,774
-==============================  ===============  ===============
+===============================  ================  ===============
+                                 run 13 placement  lanes
+===============================  ================  ===============
+placement's congestion estimate  1.32              1.39
+setup after placement repair     +2.6 ps           +2.3 ps
+wire after 5 extra iterations    1,421,023 um      1,539,121 um
+overflow after 5 iterations      2,868             26,774
+===============================  ================  ===============
 
 The lanes made the congestion nine times worse. A lane 41 um wide holds a
 rotator's registers, but its adders and the operand and write-back wires of
@@ -152,18 +152,18 @@ weigh timing without keeping the repair (``GPL_KEEP_OVERFLOW=0``, variant
 ``keep0``), so that the target density stayed at 0.62 and the buffers went
 in after global placement, on the spread cells:
 
-==============================  ===============  ===============
-                                run 13 placement keep0
-==============================  ===============  ===============
-target density at the end       0.6835           0.62
-placement's congestion estimate 1.32             1.28 to 1.30
-buffers of the repair           22,731 kept in   30,374 after
-                                placement        placement
-setup before timing repair      (6 endpoints)    -2,043.9 ps, 20,576 endpoints
-setup after timing repair       +2.6 ps          -215.2 ps, 4,863 endpoints
-wire after 5 extra iterations   1,421,023 um     1,374,597 um
-overflow after 5 iterations     2,868            4,504
-==============================  ===============  ===============
+===============================  ================  ===============
+                                 run 13 placement  keep0
+===============================  ================  ===============
+target density at the end        0.6835            0.62
+placement's congestion estimate  1.32              1.28 to 1.30
+buffers of the repair            22,731 kept in    30,374 after
+                                 placement         placement
+setup before timing repair       (6 endpoints)     -2,043.9 ps, 20,576 endpoints
+setup after timing repair        +2.6 ps           -215.2 ps, 4,863 endpoints
+wire after 5 extra iterations    1,421,023 um      1,374,597 um
+overflow after 5 iterations      2,868             4,504
+===============================  ================  ===============
 
 The wire fell by 3%, but the buffers placed after global placement were
 forced into the rows by the legalizer far from where their nets needed
@@ -182,15 +182,15 @@ where the cells have nearly settled::
    [INFO GPL-0107] Timing-driven: repair_design delta area: 2364.898 um^2 (+10.45%)
    [INFO GPL-0110] Timing-driven: new target density: 0.6980976
 
-==============================  ===============  ===============
-                                run 13 placement keep03
-==============================  ===============  ===============
-target density at the end       0.6835           0.698
-placement's congestion estimate 1.32             1.30
-setup after placement repair    +2.6 ps          met (no endpoint)
-wire after 5 extra iterations   1,421,023 um     1,415,939 um
-overflow after 5 iterations     2,868            2,713
-==============================  ===============  ===============
+===============================  ================  ===============
+                                 run 13 placement  keep03
+===============================  ================  ===============
+target density at the end        0.6835            0.698
+placement's congestion estimate  1.32              1.30
+setup after placement repair     +2.6 ps           met (no endpoint)
+wire after 5 extra iterations    1,421,023 um      1,415,939 um
+overflow after 5 iterations      2,868             2,713
+===============================  ================  ===============
 
 Timing held and the overflow fell by 5%, with 0.4% less wire: within what a
 different seed of the same placement gives, and the density at the end is
@@ -217,17 +217,17 @@ Both placements were routed globally with five extra iterations
 route without its pictures). Run 15's placement repeats run 13's to the
 figure:
 
-==============================  ===============  ===============
-                                run 15 placement pocket
-==============================  ===============  ===============
-placement's congestion estimate 1.32             1.42
-wire after 5 extra iterations   1,421,023 um     1,453,416 um
-overflow after 5 iterations     2,868            3,928
-  of it on M2 / M4              2,092 / 596      2,763 / 1,005
-guide length / half-perimeter   1.250            1.242
-nets detoured (over 2 times,    300 (12,484 um)  250 (10,639 um)
+===============================  ================  ===============
+                                 run 15 placement  pocket
+===============================  ================  ===============
+placement's congestion estimate  1.32              1.42
+wire after 5 extra iterations    1,421,023 um      1,453,416 um
+overflow after 5 iterations      2,868             3,928
+  of it on M2 / M4               2,092 / 596       2,763 / 1,005
+guide length / half-perimeter    1.250             1.242
+nets detoured (over 2 times,     300 (12,484 um)   250 (10,639 um)
 more than 20 um over)
-==============================  ===============  ===============
+===============================  ================  ===============
 
 The strip's cells moved east and south, into the engine, which was already
 the hottest place: the detours fell by a sixth, but the wire grew by 2.3%
@@ -261,17 +261,17 @@ variant ``pad``, 8 threads), so that the cells leave room between them for
 pin access and for the repair's buffers. Judged like the others after five
 extra iterations of the global route:
 
-==============================  ===============  ===============
-                                run 15 placement pad
-==============================  ===============  ===============
-placement's congestion estimate 1.32             1.34
-target density at the end       0.676            0.841 (padded)
-setup after placement repair    +2.6 ps          +2.3 ps
-design area                     27,697 um2       27,695 um2
-wire after 5 extra iterations   1,421,023 um     1,461,900 um
-overflow after 5 iterations     2,868            4,388
-  of it on M2 / M4              2,092 / 596      2,430 / 1,584
-==============================  ===============  ===============
+===============================  ================  ===============
+                                 run 15 placement  pad
+===============================  ================  ===============
+placement's congestion estimate  1.32              1.34
+target density at the end        0.676             0.841 (padded)
+setup after placement repair     +2.6 ps           +2.3 ps
+design area                      27,697 um2        27,695 um2
+wire after 5 extra iterations    1,421,023 um      1,461,900 um
+overflow after 5 iterations      2,868             4,388
+  of it on M2 / M4               2,092 / 596       2,430 / 1,584
+===============================  ================  ===============
 
 Padding spread the cells but raised the wire by 2.9% and the overflow by
 half, most of it on M4: the engine's nets got longer and still cross the

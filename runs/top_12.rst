@@ -63,16 +63,16 @@ the first round; the second judges them on their new one.
 The ECO's own figures (``eco:`` lines of its log, build folder
 ``limpkin_svd/logs/.../eco/eco.log``; slew counted at SS against the limit):
 
-====================================  ==========  ========  ======  ======
-point                                 slew pins   cap pins  setup   hold
-                                                            fails   fails
-====================================  ==========  ========  ======  ======
-routed, extracted                     381         0         1       1
-after repair_design (20% margins)     253         0         1       22
-after setup and hold repair           253         0         0       0
-round 1 routed (9,603 nets), extracted 631        0         0       0
-round 2 repaired (15% margins)        5           0         0       0
-====================================  ==========  ========  ======  ======
+======================================  ==========  ========  ======  ======
+point                                   slew pins   cap pins  setup   hold
+                                                              fails   fails
+======================================  ==========  ========  ======  ======
+routed, extracted                       381         0         1       1
+after repair_design (20% margins)       253         0         1       22
+after setup and hold repair             253         0         0       0
+round 1 routed (9,603 nets), extracted   631        0         0       0
+round 2 repaired (15% margins)          5           0         0       0
+======================================  ==========  ========  ======  ======
 
 The 253 pins left after the first repair are the moved port buffers' nets,
 which still carried their old route's extraction, and the ports' own nets,
@@ -115,16 +115,16 @@ same first two rounds, figures identical to the table above). Its own
 extraction after the second round counted 32 pins over the limit, as
 sign-off did:
 
-==================================  ==========  ======  ======  ==========
-round                               slew pins   setup   hold    changed
-                                    (ECO's      fails   fails
+==================================  ===========  ======  ======  ==========
+round                               slew pins    setup   hold    changed
+                                    (ECO's       fails   fails
                                     extraction)
-==================================  ==========  ======  ======  ==========
-2, routed and extracted             32          0       0
-3, repaired                         5           0       0       157 cells,
-                                                                516 nets
-3, routed and extracted             15          0       0
-==================================  ==========  ======  ======  ==========
+==================================  ===========  ======  ======  ==========
+2, routed and extracted             32           0       0
+3, repaired                         5            0       0       157 cells,
+                                                                 516 nets
+3, routed and extracted             15           0       0
+==================================  ===========  ======  ======  ==========
 
 The misses halve in each later round, and each round leaves about five pins
 that ``repair_design`` does not mend on the estimate. A later round takes 12

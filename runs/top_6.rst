@@ -33,16 +33,16 @@ Timing by mode
 
 ``make top-modes MODE_ODB=4_cts.odb`` (estimates on the slice's tree views):
 
-=============================  ===========  ===========
-figure                         run 5b       run 6
-=============================  ===========  ===========
-func, clk_core setup (SS)      -214.7 ps    -85.3 ps (``scan_out[33]``)
-func, clk_core hold (FF)       -113.8 ps    -58.3 ps (``u_slice0/scan_in[7]``)
-func, clk_reg setup (SS)       +31.6 ps     +54.7 ps
-func, clk_reg hold (FF)        -51.6 ps     +10.6 ps
-func, clk_fab setup / hold     +207.2 / +9.4 ps  +207.5 / +10.0 ps
-shift, worst hold (SS)         -209.9 ps    -168.4 ps (``u_reg_reset_sync.stage1_n``)
-=============================  ===========  ===========
+=============================  =============  ===========
+figure                         run 5b         run 6
+=============================  =============  ===========
+func, clk_core setup (SS)      -214.7 ps      -85.3 ps (``scan_out[33]``)
+func, clk_core hold (FF)       -113.8 ps      -58.3 ps (``u_slice0/scan_in[7]``)
+func, clk_reg setup (SS)       +31.6 ps       +54.7 ps
+func, clk_reg hold (FF)        -51.6 ps       +10.6 ps
+func, clk_fab setup / hold     +207.2 / +9.4   ps  +207.5 / +10.0 ps
+shift, worst hold (SS)         -209.9 ps      -168.4 ps (``u_reg_reset_sync.stage1_n``)
+=============================  =============  ===========
 
 The flow's session loads both corners with the slow corner's aging derate,
 so its FF hold figures are more pessimistic than sign-off's, which times FF

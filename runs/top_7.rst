@@ -31,19 +31,19 @@ Results
 ``make top-modes MODE_ODB=4_cts.odb`` (placement parasitics, slice tree
 views: estimates):
 
-================================  ==========  ==========
-figure                            run 6       run 7
-================================  ==========  ==========
-hold cells after the tree         4,919       2,088 (1,791 HB4, 297 BUFx2)
-of them at the column's north     3,737       1,436
-func, clk_core setup (SS)         -85.3 ps    -85.3 ps (``scan_out[33]``)
-func, clk_core hold (FF)          -58.3 ps    -58.3 ps (``u_slice0/scan_in[7]``)
-func, clk_core hold (SS)          -13.0 ps    -16.6 ps (``u_intake.in_entry``)
-func, clk_reg setup (SS)          +54.7 ps    -10.9 ps (``u_regs.wready_q``)
-func, clk_reg hold (FF)           +10.6 ps    -1.3 ps
-func, clk_fab setup / hold        +207.5 / +10.0 ps  +202.0 / +10.0 ps
-shift, worst hold (SS)            -168.4 ps   -168.4 ps (``u_reg_reset_sync``)
-================================  ==========  ==========
+================================  ============  ==========
+figure                            run 6         run 7
+================================  ============  ==========
+hold cells after the tree         4,919         2,088 (1,791 HB4, 297 BUFx2)
+of them at the column's north     3,737         1,436
+func, clk_core setup (SS)         -85.3 ps      -85.3 ps (``scan_out[33]``)
+func, clk_core hold (FF)          -58.3 ps      -58.3 ps (``u_slice0/scan_in[7]``)
+func, clk_core hold (SS)          -13.0 ps      -16.6 ps (``u_intake.in_entry``)
+func, clk_reg setup (SS)          +54.7 ps      -10.9 ps (``u_regs.wready_q``)
+func, clk_reg hold (FF)           +10.6 ps      -1.3 ps
+func, clk_fab setup / hold        +207.5 / +10  .0 ps  +202.0 / +10.0 ps
+shift, worst hold (SS)            -168.4 ps     -168.4 ps (``u_reg_reset_sync``)
+================================  ============  ==========
 
 The global and detailed route of this database were started at 4 threads.
 

@@ -25,19 +25,19 @@ Stages and times
 
 At 6 threads, by ``make top-final`` and then ``make top-eco``:
 
-==================================  ===========  ====================================================
-stage                               time         result
-==================================  ===========  ====================================================
-synthesis to repaired placement     about 13 min 17,362 repair buffers in 3,323 nets (run 8: 13,645)
-clock tree                          3 min 45 s   chain of 12 buffers, top registers at 1,012.9 ps
-                                                 against 999.8 ps; 783 hold buffers
-global route with repair            8 min 9 s    no overflow; 173 buffers for 545 slew violations
-detailed route                      32 min 12 s  7,585 / 1,644 / 1,076 / 17 / 4 / 4 / 0 violations;
-                                                 15.8 GB; 574,277 um
+==================================  ============  ====================================================
+stage                               time          result
+==================================  ============  ====================================================
+synthesis to repaired placement     about 13 min  17,362 repair buffers in 3,323 nets (run 8: 13,645)
+clock tree                          3 min 45 s    chain of 12 buffers, top registers at 1,012.9 ps
+                                                  against 999.8 ps; 783 hold buffers
+global route with repair            8 min 9 s     no overflow; 173 buffers for 545 slew violations
+detailed route                      32 min 12 s   7,585 / 1,644 / 1,076 / 17 / 4 / 4 / 0 violations;
+                                                  15.8 GB; 574,277 um
 final report and GDS                about 7 min
-ECO                                 33 min 24 s  364 port buffers moved; 1,391 slew buffers; 40 hold
-                                                 cells; 5,162 nets routed again, 0 violations
-==================================  ===========  ====================================================
+ECO                                 33 min 24 s   364 port buffers moved; 1,391 slew buffers; 40 hold
+                                                  cells; 5,162 nets routed again, 0 violations
+==================================  ============  ====================================================
 
 The ECO's detailed route went 9,186 / 544 / 342 / 11 / 2 / 2 / 0. The final
 netlist has 31,940 cells (``scripts/vt_share.py``: 18.6% SLVT).

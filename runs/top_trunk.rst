@@ -39,14 +39,14 @@ trunk's detailed route::
 
    Clock report: trunk nets 209, span 4754 um, routed 4926 um (1.04), on M6 and M7 94.8%
 
-=====================  ========  ========  ========
-trunk wire             run 9     cf        cf2
-=====================  ========  ========  ========
-on M6 and M7           88.1%     86.6%     94.8%
-M2 / M3 / M4 / M5 (um) (guides)  51 / 119  56 / 123
-                                 / 227     / 51
-                                 / 257     / 28
-=====================  ========  ========  ========
+======================  ========  ========  ========
+trunk wire              run 9     cf        cf2
+======================  ========  ========  ========
+on M6 and M7            88.1%     86.6%     94.8%
+M2 / M3 / M4 / M5 (um)  (guides)  51 / 119  56 / 123
+                                  / 227     / 51
+                                  / 257     / 28
+======================  ========  ========  ========
 
 The rest is short nets. 111 of the 209 trunk nets are under 6 um long and
 hold 137.9 of the 257.8 um below M6: a small gated group gets an H-tree of
