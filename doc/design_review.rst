@@ -157,7 +157,14 @@ Findings
        the band's east half, where nets that only pass through carry 1.6% of
        the wire (``runs/slice_congestion.rst``). It sets the slice's open
        timing after routing, and the netlist that slice run 15 repaired on
-       its global route did not route (``runs/slice_15.rst``).
+       its global route did not route (``runs/slice_15.rst``). Its cause was
+       the global router's own reserve of a quarter of M4 and M5: with those
+       layers whole in the route steps, slice run 16's signal route needed
+       13 extra iterations without overflow (1,380,927 um, against
+       1,574,766 um and 50 iterations on run 15), and its detailed route
+       ended at the 30-pass limit with 24 violations, all against the
+       clock's kept wires (``runs/slice_16.rst``). Open until a finished
+       route of the closure run has none.
    * - R8
      - The slice estimate of 24,000 cells (4,300 um2) was smaller than its
        own flops. The 12 slots, the CORDIC pipelines and the channel
@@ -222,8 +229,12 @@ Findings
        1.310 ns at SS in both modes, from the routed clock's spread
        (``runs/slice_13.rst``). With its clock routed first, slice run 14
        misses hold by 95.3 ps at SS and 62.7 ps at FF, on ``scan_in[7]``
-       into ``u_dispatch`` (``runs/slice_14.rst``). Open: the slice's hold
-       (``svd_slice:slack`` in ``signoff/pending``).
+       into ``u_dispatch`` (``runs/slice_14.rst``). Slice run 16's routed
+       slice, before its ECO, has hold -104.7 ps on 738 endpoints in the
+       flow's final report; the first round of its ECO left one endpoint
+       on its estimate and was stopped before its route finished
+       (``runs/slice_16.rst``). Open: the slice's hold (``svd_slice:slack``
+       in ``signoff/pending``).
    * - R11
      - A burst of one row a cycle was counted at half rate in ``clk_reg``,
        and a command pulse of one ``clk_reg`` cycle acted twice in
