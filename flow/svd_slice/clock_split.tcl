@@ -11,11 +11,12 @@
 # most clock_split_loads gates within clock_split_reach um (half perimeter),
 # and each group gets a buffer at its centre. Every gate of a split net then
 # has one buffer more to its clock, so the branches of a net stay equal; the
-# repair after the tree sees the added latency.
+# repair after the tree sees the added latency. ORFS sources the hook that
+# reads this file inside a procedure, so the settings are global by name.
 
-set clock_split_loads 4
-set clock_split_reach 30.0
-set clock_split_cell BUFx12f_ASAP7_75t_L
+set ::clock_split_loads 4
+set ::clock_split_reach 30.0
+set ::clock_split_cell BUFx12f_ASAP7_75t_L
 
 proc clock_split_groups {points} {
   global clock_split_loads clock_split_reach
