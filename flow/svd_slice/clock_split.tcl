@@ -109,3 +109,144 @@ proc clock_split_gate_nets {} {
   puts "clock_split: $split_nets clock nets split, $added buffers added"
   return $added
 }
+
+# Split the register tree's nets that drive too many tree buffers
+#
+# The tree builder's H-tree ends each branch with one BUFx24 that drives all
+# leaf buffers of its branch. On slice run 16 three such nets left 36 tree
+# buffer inputs over the 100 ps transition limit at TT on the extracted clock
+# wires (clknet_5_31__leaf_clk_core_regs: 24 leaf BUFx24 from one BUFx24 at
+# the corner of their box, worst 149.1 ps; runs/slice_16.rst); the wire
+# estimate on the trunk layer gave the same worst figure (151.1 ps) before
+# routing. An added stage would make the split branches later than the rest
+# of the tree, so here the driver is cloned instead: the loads of a net whose
+# worst buffer input is over clock_split_slew ps on the estimate (both
+# corners) are cut in halves across the longer side of their box, the driver
+# keeps one half, and a copy of it at the centre of the other half, fed from
+# the driver's own input net, takes that half. The parent net gains one load
+# and is itself checked in the next round. Returns the number of copies.
+set ::clock_split_slew 80.0
+set ::clock_split_rounds 4
+set ::clock_split_copies 0
+
+proc clock_split_clone {net loads round} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq {}} {
+    error "clock_split: [$net getName] has no driving cell"
+  }
+  set points {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "clock_split: no location for [[$iterm getInst] getName]"
+    }
+    lappend points [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $points]
+  set half [expr {[llength $sorted] / 2}]
+  # The copy takes the half further from the driver
+  lassign [$driver getLocation] dx dy
+  set first [lrange $sorted 0 [expr {$half - 1}]]
+  set second [lrange $sorted $half end]
+  set axis [expr {($index == 1 ? $dx : $dy) / double($dbu)}]
+  set mid [lindex $sorted $half $index]
+  set moved [expr {$axis < $mid ? $second : $first}]
+  set master [$driver getMaster]
+  set name "clksplit_copy_[incr ::clock_split_copies]"
+  set copy [odb::dbInst_create $block $master $name]
+  if {$copy eq "NULL"} {
+    error "clock_split: could not create $name"
+  }
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  foreach pin [$copy getITerms] {
+    if {[$pin isInputSignal]} {
+      set source [[$driver findITerm [[$pin getMTerm] getName]] getNet]
+      $pin connect $source
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $output
+    }
+  }
+  set mxs [lmap point $moved {lindex $point 1}]
+  set mys [lmap point $moved {lindex $point 2}]
+  set x [expr {([tcl::mathfunc::max {*}$mxs] + [tcl::mathfunc::min {*}$mxs]) / 2.0}]
+  set y [expr {([tcl::mathfunc::max {*}$mys] + [tcl::mathfunc::min {*}$mys]) / 2.0}]
+  $copy setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] \
+    [expr {round($y * $dbu - [$master getHeight] / 2)}]
+  $copy setPlacementStatus PLACED
+  foreach point $moved {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+
+proc clock_split_tree_buffers {} {
+  global clock_split_slew clock_split_rounds
+  set block [ord::get_db_block]
+  set copies 0
+  for {set round 1} {$round <= $clock_split_rounds} {incr round} {
+    estimate_parasitics -placement
+    set over {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set loads {}
+      set buffers 1
+      set driven 0
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+          set driven [regexp {^BUF} [$master getName]]
+        } elseif {[$iterm isInputSignal]} {
+          if {[$master isBlock] || ![regexp {^(BUF|INV|CKINV|HB\d)} [$master getName]]} {
+            set buffers 0
+          }
+          lappend loads $iterm
+        }
+      }
+      if {!$buffers || !$driven || [llength $loads] < 2} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm $loads {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+        }
+      }
+      if {$worst > $clock_split_slew} {
+        lappend over [list $net $loads $worst]
+      }
+    }
+    if {[llength $over] == 0} {
+      break
+    }
+    foreach entry $over {
+      lassign $entry net loads worst
+      puts [format "clock_split: round %d, %s: %d buffer loads, worst input %.1f ps" \
+              $round [$net getName] [llength $loads] $worst]
+      clock_split_clone $net $loads $round
+      incr copies
+    }
+  }
+  if {$copies > 0} {
+    estimate_parasitics -placement
+  }
+  puts "clock_split: $copies tree buffers copied"
+  return $copies
+}

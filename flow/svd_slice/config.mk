@@ -66,6 +66,21 @@ export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/supply.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(SLICE_DIR)/supply.tcl
 
+# Repair after placement, with margins from the routed slice
+# On slice run 16 the extraction of the routed slice had 4,746 pins over the
+# 100 ps slew limit where the placement estimate of the same netlist had 521;
+# the routed slew of those pins was a median of 1.9 times their estimate,
+# and 58% of them were over 70 ps on the estimate (runs/slice_17.rst). The
+# ECO's first round then buffered 4,930 nets in the routed slice. The repair
+# after placement therefore aims 30% below the slew limit and 20% below the
+# capacitance limit, as the ECO's first round does, so that most of that
+# buffering is placed and routed with the rest; the pins whose wire was
+# detoured to several times its length are left to the ECO.
+# On run 16's global placement this repairs 2,961 nets with 6,615 buffers
+# (1,377 buffers in 619 nets without margins).
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+
 # Scan
 export SCAN_CHAINS = 8
 export SCAN_FIRST_BIT = 0

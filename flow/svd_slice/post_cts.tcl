@@ -18,6 +18,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 estimate_parasitics -placement
 
+# Copy the register tree's buffers whose nets drive too many tree buffers
+# (clock_split.tcl); this reads the propagated clocks' slews on the estimate.
+clock_split_tree_buffers
+
 # Allow the delay cells for hold repair
 # The platform bars every *xp* cell, the HB delay cells too. Run 11's hold
 # repair after the tree, with buffers only, added 14,377 of them and still left
