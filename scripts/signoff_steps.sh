@@ -15,6 +15,10 @@ set -uo pipefail
 # inputs must match the commit, because the record names it.
 first_reader='
 ^(doc/|runs/|README\.md$|scripts/signoff_steps\.sh$)                            never
+^flow/svd_slice/(pre_cts|post_cts|clock_split)\.tcl$                             slice-final-cts
+^flow/svd_slice/grt_layers\.tcl$                                                 slice-final-grt
+^flow/common/(global_route_(clock|signal)|clock_(route|nets|report|ndr)|guides|grt_repair|eco_repair)\.tcl$ slice-final-grt
+^flow/common/detail_route\.tcl$                                                  slice-final-route
 ^flow/svd_slice/eco\.tcl$                                                        slice-final-eco
 ^flow/svd_slice/views\.tcl$                                                      slice-final-views
 ^(flow/limpkin_svd/|constraints/limpkin_svd\.sdc$)                               top-final-place

@@ -18,20 +18,25 @@ set ::clock_split_loads 4
 set ::clock_split_reach 30.0
 set ::clock_split_cell BUFx12f_ASAP7_75t_L
 
-proc clock_split_groups {points} {
-  global clock_split_loads clock_split_reach
+proc clock_split_groups {points {loads ""} {reach ""}} {
+  if {$loads eq ""} {
+    set loads $::clock_split_loads
+  }
+  if {$reach eq ""} {
+    set reach $::clock_split_reach
+  }
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $points] <= $clock_split_loads && $width + $height <= $clock_split_reach} {
+  if {[llength $points] <= $loads && $width + $height <= $reach} {
     return [list $points]
   }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $index $points]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [clock_split_groups [lrange $sorted 0 [expr {$half - 1}]]] \
-                 [clock_split_groups [lrange $sorted $half end]]]
+  return [concat [clock_split_groups [lrange $sorted 0 [expr {$half - 1}]] $loads $reach] \
+                 [clock_split_groups [lrange $sorted $half end] $loads $reach]]
 }
 
 # Split every clock net with more than clock_split_loads clock gate loads,
@@ -110,143 +115,94 @@ proc clock_split_gate_nets {} {
   return $added
 }
 
-# Split the register tree's nets that drive too many tree buffers
+# Split the tree's nets whose buffer loads see too slow a transition
 #
 # The tree builder's H-tree ends each branch with one BUFx24 that drives all
 # leaf buffers of its branch. On slice run 16 three such nets left 36 tree
 # buffer inputs over the 100 ps transition limit at TT on the extracted clock
 # wires (clknet_5_31__leaf_clk_core_regs: 24 leaf BUFx24 from one BUFx24 at
-# the corner of their box, worst 149.1 ps; runs/slice_16.rst); the wire
-# estimate on the trunk layer gave the same worst figure (151.1 ps) before
-# routing. An added stage would make the split branches later than the rest
-# of the tree, so here the driver is cloned instead: the loads of a net whose
-# worst buffer input is over clock_split_slew ps on the estimate (both
-# corners) are cut in halves across the longer side of their box, the driver
-# keeps one half, and a copy of it at the centre of the other half, fed from
-# the driver's own input net, takes that half. The parent net gains one load
-# and is itself checked in the next round. Returns the number of copies.
-set ::clock_split_slew 80.0
-set ::clock_split_rounds 4
-set ::clock_split_copies 0
-
-proc clock_split_clone {net loads round} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set driver {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq {}} {
-    error "clock_split: [$net getName] has no driving cell"
-  }
-  set points {}
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      error "clock_split: no location for [[$iterm getInst] getName]"
-    }
-    lappend points [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set index [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -real -index $index $points]
-  set half [expr {[llength $sorted] / 2}]
-  # The copy takes the half further from the driver
-  lassign [$driver getLocation] dx dy
-  set first [lrange $sorted 0 [expr {$half - 1}]]
-  set second [lrange $sorted $half end]
-  set axis [expr {($index == 1 ? $dx : $dy) / double($dbu)}]
-  set mid [lindex $sorted $half $index]
-  set moved [expr {$axis < $mid ? $second : $first}]
-  set master [$driver getMaster]
-  set name "clksplit_copy_[incr ::clock_split_copies]"
-  set copy [odb::dbInst_create $block $master $name]
-  if {$copy eq "NULL"} {
-    error "clock_split: could not create $name"
-  }
-  set output [odb::dbNet_create $block "${name}_net"]
-  $output setSigType CLOCK
-  foreach pin [$copy getITerms] {
-    if {[$pin isInputSignal]} {
-      set source [[$driver findITerm [[$pin getMTerm] getName]] getNet]
-      $pin connect $source
-    } elseif {[$pin isOutputSignal]} {
-      $pin connect $output
-    }
-  }
-  set mxs [lmap point $moved {lindex $point 1}]
-  set mys [lmap point $moved {lindex $point 2}]
-  set x [expr {([tcl::mathfunc::max {*}$mxs] + [tcl::mathfunc::min {*}$mxs]) / 2.0}]
-  set y [expr {([tcl::mathfunc::max {*}$mys] + [tcl::mathfunc::min {*}$mys]) / 2.0}]
-  $copy setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] \
-    [expr {round($y * $dbu - [$master getHeight] / 2)}]
-  $copy setPlacementStatus PLACED
-  foreach point $moved {
-    set iterm [lindex $point 0]
-    $iterm disconnect
-    $iterm connect $output
-  }
-}
+# the corner of their box, worst 149.1 ps; clknet_5_15__leaf_clk_core_regs:
+# nine leaf buffers in a column 45 to 80 um from their driver;
+# runs/slice_16.rst). The wire estimate on the trunk layer gave the same worst
+# figure (151.1 ps) before routing, so the estimate finds them. Each net with
+# a buffer, inverter or delay cell input over clock_split_slew ps on the
+# estimate (both corners) is split as the word gates' nets are: its loads are
+# cut in halves until a group has at most clock_split_tree_loads within
+# clock_split_reach um, and each group, a single one too, gets a buffer at
+# its centre, so that the long wire from the driver carries one input per
+# group. Copying the driver instead moved the long wire onto the parent net
+# (first start of slice run 17, runs/slice_17.rst). Every load of a split
+# net gets one buffer more, so its branches stay equal. Returns the number of
+# buffers added.
+set ::clock_split_slew 90.0
+set ::clock_split_tree_loads 6
 
 proc clock_split_tree_buffers {} {
-  global clock_split_slew clock_split_rounds
+  global clock_split_slew clock_split_tree_loads clock_split_reach clock_split_cell
   set block [ord::get_db_block]
-  set copies 0
-  for {set round 1} {$round <= $clock_split_rounds} {incr round} {
-    estimate_parasitics -placement
-    set over {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK"} {
-        continue
-      }
-      set loads {}
-      set buffers 1
-      set driven 0
-      foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isOutputSignal]} {
-          set driven [regexp {^BUF} [$master getName]]
-        } elseif {[$iterm isInputSignal]} {
-          if {[$master isBlock] || ![regexp {^(BUF|INV|CKINV|HB\d)} [$master getName]]} {
-            set buffers 0
-          }
-          lappend loads $iterm
+  set dbu [$block getDbUnitsPerMicron]
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set points {}
+    set buffers 1
+    set driven 0
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driven [regexp {^BUF} [$master getName]]
+      } elseif {[$iterm isInputSignal]} {
+        if {[$master isBlock] || ![regexp {^(BUF|INV|CKINV|HB\d)} [$master getName]]} {
+          set buffers 0
+          break
         }
-      }
-      if {!$buffers || !$driven || [llength $loads] < 2} {
-        continue
-      }
-      set worst 0.0
-      foreach iterm $loads {
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set slew [get_property $pin slew_max]
+        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set slew [get_property [get_pins $pin_name] slew_max]
         if {$slew > $worst} {
           set worst $slew
         }
-      }
-      if {$worst > $clock_split_slew} {
-        lappend over [list $net $loads $worst]
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          error "clock_split: no location for $pin_name"
+        }
+        lappend points [list $pin_name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       }
     }
-    if {[llength $over] == 0} {
-      break
-    }
-    foreach entry $over {
-      lassign $entry net loads worst
-      puts [format "clock_split: round %d, %s: %d buffer loads, worst input %.1f ps" \
-              $round [$net getName] [llength $loads] $worst]
-      clock_split_clone $net $loads $round
-      incr copies
+    if {$buffers && $driven && [llength $points] > 0 && $worst > $clock_split_slew} {
+      lappend candidates [list [$net getName] $points $worst]
     }
   }
-  if {$copies > 0} {
+  set added 0
+  foreach candidate $candidates {
+    lassign $candidate net_name points worst
+    set groups [clock_split_groups $points $clock_split_tree_loads $clock_split_reach]
+    puts [format "clock_split: %s: %d buffer loads, worst input %.1f ps, %d groups" \
+            $net_name [llength $points] $worst [llength $groups]]
+    foreach group $groups {
+      set pins [lmap point $group {get_pins [lindex $point 0]}]
+      set xs [lmap point $group {lindex $point 1}]
+      set ys [lmap point $group {lindex $point 2}]
+      set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}]
+      set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]
+      insert_buffer -buffer_cell $clock_split_cell -net [get_nets $net_name] -load_pins $pins \
+        -location [list $x $y] -buffer_name clksplit -net_name clksplit_net
+      set load_pin [lindex $group 0 0]
+      set inst_name [string range $load_pin 0 [expr {[string last / $load_pin] - 1}]]
+      set pin_name [string range $load_pin [expr {[string last / $load_pin] + 1}] end]
+      set out [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+      if {$out eq "NULL" || [$out getName] eq $net_name} {
+        error "clock_split: no buffer was inserted on $net_name"
+      }
+      $out setSigType CLOCK
+      incr added
+    }
+  }
+  puts "clock_split: [llength $candidates] tree nets split, $added buffers added"
+  if {$added > 0} {
     estimate_parasitics -placement
   }
-  puts "clock_split: $copies tree buffers copied"
-  return $copies
+  return $added
 }

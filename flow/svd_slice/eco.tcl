@@ -241,13 +241,16 @@ if {$::env(ECO_STEP) eq "repair"} {
   puts "eco: [dict size $released] nets released"
 
   # The global router routes only the nets without wires, around the wires of
-  # all others, which it counts as used tracks. Its congestion passes are
-  # capped at 5, the overflow left to the detailed router: on slice ECO 13 the
-  # 24,067 released nets took 2 min 23 s.
+  # all others, which it counts as used tracks. With its congestion passes
+  # capped at 5, slice run 16's first round left 3,381 overflow (M4 1,824,
+  # M2 1,158) to the detailed router, whose first pass then had 108,318
+  # violations, more than the whole route's first pass. The same released
+  # nets with 40 passes came to 115 overflow in 48 min 31 s (runs/slice_17.rst),
+  # so the ECO's global route gets 40, with a congestion report every 5.
   source $::env(FASTROUTE_TCL)
   source $::env(GRT_LAYERS_TCL)
   source $::env(PRE_GLOBAL_ROUTE_TCL)
-  global_route -congestion_iterations 5 -allow_congestion -verbose \
+  global_route -congestion_iterations 40 -congestion_report_iter_step 5 -allow_congestion -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   orfs_write_db $::env(RESULTS_DIR)/6_eco_grt.odb
 } elseif {$::env(ECO_STEP) eq "detail"} {

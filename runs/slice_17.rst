@@ -1,0 +1,176 @@
+Slice run 17: the closure run's slice, second attempt
+=====================================================
+
+Run 17 is the slice's part of the closure run on commit 2d2ae39: ``make
+signoff SIGNOFF_FLAGS=--record`` from an empty build folder, through
+``scripts/signoff_steps.sh``, started at 06:19. It differs from slice run 16
+in the tree and in the repair after placement, both read from slice run 16's
+databases as below. The route steps are those of run 16 (all of M4 and M5 to
+the global router, 12 threads).
+
+Why run 16's routed slice needed so large an ECO
+------------------------------------------------
+
+Slice run 16's extraction of the routed slice had 4,746 pins over the 100 ps
+slew limit where the placement estimate of the same netlist had 521, and
+the ECO's first round buffered 4,930 nets of the routed slice. Each of the
+4,746 pins was read in one session at SS on both, the extraction first
+(``report_check_types -max_slew -violators`` on the flow's SPEF), then the
+placement estimate with the platform's wire values:
+
+==========================================  ==================================
+4,746 pins over the limit once routed       figure
+==========================================  ==================================
+routed slew over estimated slew             10th percentile 1.19, median 1.87,
+                                            90th percentile 3.12
+estimated slew                              10th percentile 50.4 ps, median
+                                            74.0 ps, 90th percentile 94.0 ps
+over the limit on the estimate too          172 (4%)
+over 80 / 70 / 60 ps on the estimate        1,779 (37%) / 2,731 (58%) /
+                                            3,567 (75%)
+==========================================  ==================================
+
+The worst are short nets detoured to several times their length: the
+router's wire on ``net61337`` (a BUFx2 driving a BUFx2 55 um away, from the
+band under the SRAM row into the channel between two SRAMs) is 199 um on
+M2 to M5, and its load's slew is 673.2 ps against 72.2 ps on the estimate;
+``net57460``, ``net65697``, ``net58512`` and ``net58958`` have the same
+shape (44 to 56 um apart, 153 to 167 um of wire, 380 to 460 ps). Most of
+the worst nets run from about (90, 90) um into the channels of the SRAM row
+at x of about 130 um, where the channel's tracks are shared with the
+channel registers' nets. The repair after placement chose the buffer
+strength for the estimated length, so a net detoured threefold misses by
+far; below those, the routed wire is systematically slower than the
+estimate.
+
+The repair after placement (``3_4_place_resized``) now aims 30% under the
+slew limit and 20% under the capacitance limit (``SLEW_MARGIN`` and
+``CAP_MARGIN`` in ``flow/svd_slice/config.mk``), the margins of the ECO's
+first round. A trial on slice run 16's global placement
+(``3_3_place_gp.odb``, the flow's resize step alone, variant ``margin``):
+
+=====================  ======================  ======================
+repair after placement  run 16 (no margins)     30% slew, 20% cap.
+=====================  ======================  ======================
+nets repaired           619                     2,961
+buffers added           1,377                   6,615
+cells resized           55                      685
+design area after       (as run 16)             28,142 um2, 57%
+=====================  ======================  ======================
+
+The 58% of the routed misses whose estimate was over 70 ps are then
+buffered before routing; the detoured ones are left to the ECO. Whether the
+5,200 added buffers crowd the engine is judged at the run's global route.
+
+Tree buffers over the transition limit
+--------------------------------------
+
+Slice run 16 left 36 tree buffer inputs over 100 ps at TT on three nets of
+the register tree (``runs/slice_16.rst``), each a branch's last BUFx24
+driving every leaf buffer of its branch:
+
+=====================================  ======  =========================
+net                                    loads   box of the loads
+=====================================  ======  =========================
+``clknet_5_31__leaf_clk_core_regs``    24      27 x 29 um, driver at a
+                                               corner
+``clknet_5_15__leaf_clk_core_regs``    11      58 x 81 um (two SRAM
+                                               clock buffers far off)
+``clknet_2_0__leaf__124901_``          14      31 x 13 um, driver 14 to
+                                               44 um away
+=====================================  ======  =========================
+
+On run 16's tree the placement estimate with the clock wire on the trunk
+layer gives the same worst figure as the extracted clock route (151.1 ps
+against 149.1 ps at TT), so the estimate can judge a change here.
+
+The first form tried copied the driver: the loads were cut in halves, a copy
+of the driver at the centre of the far half drove it, and the parent net was
+checked again in the next round. On run 16's tree it looked right (16
+copies, worst 78.6 ps), but on the first start's own tree (below, variant
+``ctstest``) it did not converge: the copies of ``clkbuf_5_15__f`` landed in
+the leaf buffers' column 45 to 80 um from the parent's driver, the parent
+net ``clknet_4_7_0_clk_core_regs`` grew to eleven loads over that span, and
+its loads read 128.8 to 144.9 ps after four rounds. Copying moves the long
+wire up a level instead of taking the loads off it.
+
+The form in the run adds a stage, as the word gates' split does:
+``clock_split_tree_buffers`` in ``flow/svd_slice/clock_split.tcl``, run in
+the repair after the tree after the word gates' split, takes each clock net
+whose loads are all buffers, inverters or delay cells and whose worst load
+input is over 90 ps on the estimate (both corners), cuts its loads in halves
+until each group has at most 6 within 30 um (half perimeter), and gives each
+group, a single one too, a BUFx12f at its centre. The long wire from the
+driver then carries one input per group, and every load of a split net has
+one buffer more, so its branches stay equal. On run 16's tree, with the word
+gates' split first:
+
+====================================  ==============  ==============
+tree buffer inputs, estimate          before          with the split
+====================================  ==============  ==============
+nets split (SS corners / TT)          none            4 / 3
+buffers added (SS corners / TT)       none            18 / 12
+worst at SS                           139.8 ps        89.6 ps
+over 100 ps at SS                     21              0
+worst at TT                           141.1 ps        87.6 ps
+clk_core latency at SS                504.5 to        504.5 to
+                                      638.5 ps        650.8 ps
+clk_core latency at TT                377.6 to        377.6 to
+                                      493.1 ps        498.3 ps
+====================================  ==============  ==============
+
+The four nets are ``clknet_5_15__leaf_clk_core_regs`` (4 groups),
+``clknet_5_31__leaf_clk_core_regs`` (4), ``clknet_2_0__leaf__124901_`` (4)
+and, at SS, one net of a slot's bank tree whose loads are now the word
+gates' split buffers (6). The latest register is 12 ps later at SS; the
+repair after the tree times the paths with the added stage.
+
+The ECO's global route
+----------------------
+
+Slice run 16's ECO, first round, routed its 24,723 released nets globally
+with 5 congestion passes in 1 min 53 s and left 3,381 overflow (M2 1,158,
+M3 289, M4 1,824, M5 110) to the detailed router, whose first pass ended
+with 108,318 violations, more than the whole route's first pass (67,291).
+The same step on the same repaired database (``6_eco_repair.odb`` of run 16,
+variant ``base_eco2``, 4 threads) with 40 passes:
+
+=======================  ==================  ==================
+ECO global route         5 passes (run 16)   40 passes
+=======================  ==================  ==================
+overflow                 3,381               115 (M2 15, M3 20,
+                                             M4 67, M5 13)
+wire of released nets    505,444 um          635,528 um
+run time                 1 min 53 s          48 min 31 s
+=======================  ==================  ==================
+
+The released nets find room at the cost of 26% more wire, which the ECO's
+later rounds read on their extraction. ``flow/svd_slice/eco.tcl`` now gives
+the ECO's global route 40 passes, with a congestion report every 5; the
+detailed route of that result was not run on run 16's database, since it
+needs the machine to itself.
+
+First start (17a): stopped in the tree step
+-------------------------------------------
+
+The first start on commit 2d2ae39 passed the placement in 31 min 40 s
+(peak 2.5 GB; the repair after placement inserted 6,615 buffers in 2,961
+nets as in the trial, design area 28,142 um2). The tree step stopped in the
+repair after the tree::
+
+   SRAM clock: u_entry_ram.vector_ram2.u_ram/clk driven by 4 BUFx24_ASAP7_75t_L from clknet_5_15__leaf_clk_core_regs over 140.5 um, nearest leaf driver 79.1 um away
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: cts.tcl, 90 EST-0104
+
+The word gates' split (``insert_buffer``) was then the first change to the
+netlist after the SRAM clock buffers, on the tree step's wire estimate from
+before them; on a database read afresh the same split runs. The repair after
+the tree now estimates the wires again after the SRAM clock buffers, before
+the split. The step runner went on with the later steps after the failure;
+the run was stopped during the top's global route.
+
+Each step's key counted every file of the slice's flow, so a change to the
+repair after the tree placed the slice again. The step table
+(``scripts/signoff_steps.sh``) now lists the tree's scripts under the tree
+step, the route scripts under the global and detailed route steps, and the
+rest of the slice's flow as before, from the first step.
