@@ -91,8 +91,20 @@ fi
 summary=$work/summary.txt
 echo "commit $commit, inputs $key, started $(date -u +%FT%TZ)" >> "$summary"
 failed=""
+# A failed build step (a level's place, tree, route, ECO or views) leaves no
+# database for the steps after it, which are then skipped; the first start
+# of slice run 17 ran the top's steps for 10 minutes after the slice's tree
+# step had failed. A failed check (sign-off, hand-off, the project's
+# scripts) does not stop the others.
+broken=""
 for step in "$@"; do
   marker=$work/$step.done
+  if [ -n "$broken" ]; then
+    echo "== $step skipped: $broken failed"
+    echo "$step skipped" >> "$summary"
+    failed="$failed $step"
+    continue
+  fi
   read_inputs
   key=$(step_key "$step")
   if [[ $key == *-dirty ]]; then
@@ -118,6 +130,9 @@ for step in "$@"; do
     result=FAILED
     failed="$failed $step"
     tail -n 20 "$work/$step.log"
+    case $step in
+      slice-final-*|top-final-*|top-eco) broken=$step ;;
+    esac
   fi
   echo "$step $result $seconds s peak $peak_gb GB" >> "$summary"
   echo "== $step $result in $seconds s, peak $peak_gb GB (log $work/$step.log)"
