@@ -25,7 +25,7 @@ top_3,limpkin_svd,place_repaired,0.003,0.00,0.000,,,3049,34026,func mode at SS o
 top_3,limpkin_svd,global route after placement,0.005,0.00,,0,,3049,34026,flow SDC; fabric channel M4 96% and M2 92% of kept tracks at the cuts
 slice_11,svd_slice,place_gp,,,,,,,,region for the channel write registers: GPL-0305 (placement diverged)
 slice_11,svd_slice,place_repaired,-0.001,-0.00,0.000,,,27480,151294,channel write registers held under the mouths in global placement; 97 hold buffers; SLVT 15.9%
-slice_11,svd_slice,global_route,,,,9285,,,,5 extra iterations; 178 nets cross the SRAMs, 147 of them read buses
+slice_11,svd_slice,global_route,,,,9285,,,,"5 extra iterations; 178 nets cross the SRAMs, 147 of them read buses"
 slice_12,svd_slice,place_repaired,0.003,0.00,0.000,,,27697,153655,channel write and read registers held under the mouths; 197 hold buffers; SLVT 15.7%
 slice_12,svd_slice,global_route,,,,2868,,,,5 extra iterations; 61 nets touch SRAM tiles; overflow at the bank's south-east corner
 slice_11,svd_slice,cts,0.000,0.00,-0.063,,,29964,,14377 hold buffers (RSZ-0064); skew 348 ps setup (clock gates early); 142 pins over the slew limit
@@ -86,20 +86,23 @@ slice_15,svd_slice,global_route,-1.643,-837.430,-0.061,4,,,,trunk pass then leaf
 top_12,limpkin_svd,signoff,-0.0005,,-0.182,,,,,tree views; early port registers delayed (13 buffers) and far flops buffered in groups: clocks check passes; setup -0.5 ps scan_in[31]; shift hold at the reset synchronizers before the ECO; trunk 96.1% on M6 M7; build/so_s10_top12
 top_12,limpkin_svd,eco,0.005,0.000,0.016,,,,,ECO on the extraction then a second round on its own: slew pins 381 -> 32 at SS (worst 0.160 ns); setup and hold met; tree views; build/so_s11_top_eco
 slice_15,svd_slice,detail_route,,,,,,,,stopped at 40% of pass 3: violations 124602 / 56329 / 53889 (run 14: 58294 / 7821 / 5434); 949 cells of the global-route repair have clock wire over a signal pin; first try killed at 49 GB without jemalloc
-slice_15,svd_slice,global_route_repair,-1.074,-72.883,-0.061,0,,,,repair on the snapshot of the global route: +20.2 ps before its incremental route, -1073.8 ps after; slew misses 5373 -> 483; 3683 cells added
+slice_15,svd_slice,global_route_repair,-1.074,-72.883,-0.061,0,,,,"repair on the snapshot of the global route: +20.2 ps before its incremental route, -1073.8 ps after; slew misses 5373 -> 483; 3683 cells added"
 slice_15,svd_slice,global_route_release,,,,,,,,signal route again with the clock release: 1231 clock nets released; 276 got no route and the step stopped (runs/slice_15.rst)
 slice_15,svd_slice,global_route_release,-1.086,-72.718,-0.070,0,,,,two-phase release: 1320 clock nets released and all routed; clock wire over a changed cell's pin 949 -> 0; net69993 824 um of guides round the bank's corner
 slice_15,svd_slice,detail_route,,,,,,,,after the two-phase release: violations 121654 / 53162 (run 14: 58294 / 7821); stopped after pass 1; the clock conflicts were not the cause
 slice_15,svd_slice,global_route_again,-2.502,-1828.734,-0.563,465,,,,repaired netlist routed again whole (50 extra iterations in 81 min): 1663535 um; clk_core 431.9 to 1091.8 ps at SS; the repair's cells make the engine unroutable; not routed in detail
-slice_15,svd_slice,global_route_critical,-1.643,-837.430,-0.061,4,,,,signal route again with -critical_nets_percentage 10 and the placement slack: identical to the first route (1574766 um); no effect; the route without the repair, for the detailed route
+slice_15,svd_slice,global_route_critical,-1.643,-837.430,-0.061,4,,,,"signal route again with -critical_nets_percentage 10 and the placement slack: identical to the first route (1574766 um); no effect; the route without the repair, for the detailed route"
 slice_congestion_adj,svd_slice,global_route_quick,-0.156,-29.0,,2868,,,,quick route on run 15's placement with the platform's 0.25 on M2-M5 (5 extra iterations; ideal clock); 1421023 um; 2092 of the overflow on M2
 slice_congestion_adj,svd_slice,global_route_quick,-0.127,-16.1,,1274,,,,same with M4 and M5 at 0.10; 1384237 um
 slice_congestion_adj,svd_slice,global_route_quick,-0.123,-14.1,,1220,,,,same with M3 at 0.15 and M4 and M5 at 0.10; 1385951 um
 slice_congestion_adj,svd_slice,global_route_quick,-0.111,-7.2,,299,,,,same with M4 and M5 at 0 (grt_layers.tcl); 1348158 um; overflow on M2 134
 slice_congestion_adj,svd_slice,global_route_signal,-0.100,-11.440,-0.061,0,,,,flow's signal route on run 15's clock-first database with M4 and M5 whole: 12 extra iterations in 4 min 45 s; 1367958 um; clk_core 409.5 to 498.1 ps
-slice_16a,svd_slice,global_route,-0.171,-15.70,-0.061,0,,,,closure run's first start (commit 0a585a6): signal route 1380927 um in 4 min 59 s; trunk 95.2% on M4/M5; step 4104 s at 8 threads, peak 30.2 GB; build folder lost with the machine during the detailed route
+slice_16a,svd_slice,global_route,-0.171,-15.70,-0.061,0,,,,"closure run's first start (commit 0a585a6): signal route 1380927 um in 4 min 59 s; trunk 95.2% on M4/M5; step 4104 s at 8 threads, peak 30.2 GB; build folder lost with the machine during the detailed route"
 slice_16,svd_slice,global_route,-0.171,-15.70,-0.061,0,,,,closure run (commit 7128fb3) at 12 threads: the same route as 16a in 49 min (31.2 GB); 1380927 um; 13 extra iterations
 slice_16,svd_slice,detail_route,,,,,24,,,30 passes in 1 h 48 min at 12 threads (45.3 GB): 67291 / 11670 / ... / 24; every violation against a kept clock wire; 1198017 um
 slice_16,svd_slice,final_report,-0.223,-38.94,-0.105,,24,30501,,flow's final report on the extraction: 1064 setup and 738 hold endpoints; 4746 slew pins; 605 word clock gate pins over 50 ps at TT (worst 137.9 ps)
 slice_16,svd_slice,eco_round_1,0.000,,-0.031,3381,,,,repair on the extraction: slew 4753 -> 138; 7009 buffers and 1784 hold buffers; 24723 nets released; ECO route 108318 violations after pass 1; stopped
-slice_16_split,svd_slice,global_route,-0.146,-10.86,-0.061,0,,,,run 16's tree with the word clock gates' nets split (51 nets, 340 buffers), clock passes and signal route: word gate pins worst 15.3 ps at TT on the clock wires (was 100.7); trunk 95.2%; 1390291 um
+slice_16_split,svd_slice,global_route,-0.146,-10.86,-0.061,0,,,,"run 16's tree with the word clock gates' nets split (51 nets, 340 buffers), clock passes and signal route: word gate pins worst 15.3 ps at TT on the clock wires (was 100.7); trunk 95.2%; 1390291 um"
+slice_16_margin,svd_slice,place_resized,,,,,,28142,,run 16's global placement repaired with 30% slew and 20% capacitance margins: 6615 buffers in 2961 nets (1377 in 619 without margins)
+slice_16_eco40,svd_slice,eco_global_route,,,,115,,,,run 16's ECO first round (24723 released nets) routed globally with 40 congestion passes: overflow 115 (3381 with 5); 635528 um; 48 min 31 s
+slice_17a,svd_slice,place,,,,,,28142,,closure run first start (commit 2d2ae39): placement 1900 s at 8 threads 2.5 GB; tree step stopped on EST-0104 in the repair after the tree
