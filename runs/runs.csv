@@ -106,3 +106,4 @@ slice_16_split,svd_slice,global_route,-0.146,-10.86,-0.061,0,,,,"run 16's tree w
 slice_16_margin,svd_slice,place_resized,,,,,,28142,,run 16's global placement repaired with 30% slew and 20% capacitance margins: 6615 buffers in 2961 nets (1377 in 619 without margins)
 slice_16_eco40,svd_slice,eco_global_route,,,,115,,,,run 16's ECO first round (24723 released nets) routed globally with 40 congestion passes: overflow 115 (3381 with 5); 635528 um; 48 min 31 s
 slice_17a,svd_slice,place,,,,,,28142,,closure run first start (commit 2d2ae39): placement 1900 s at 8 threads 2.5 GB; tree step stopped on EST-0104 in the repair after the tree
+top_13,limpkin_svd,global_route,-0.024,-0.024,-0.005,0,,,,"trial on slice run 16's routed views (before its ECO), commit b022187, 4 threads: u_slice0/row_ready into a clock gate enable; trunk 96.2% on M6/M7; 600767 um"
