@@ -174,3 +174,69 @@ repair after the tree placed the slice again. The step table
 (``scripts/signoff_steps.sh``) now lists the tree's scripts under the tree
 step, the route scripts under the global and detailed route steps, and the
 rest of the slice's flow as before, from the first step.
+
+Second start (17)
+-----------------
+
+The second start began from an empty build folder on commit c94a0f1 at
+07:47, with the tree's split and the step table as above; the commits after
+it touch only records, the pending list and the step runner, which no step
+reads.
+
+=====================  ===========  ========  =============================================
+step                   time         peak      result
+=====================  ===========  ========  =============================================
+``slice-final-place``  32 min 47 s  2.5 GB    repair after placement: 6,615 buffers in
+                                              2,961 nets, design area 28,142 um2 (57%)
+``slice-final-cts``    27 min 21 s  3.8 GB    word gates' split: 49 nets, 329 buffers;
+                                              tree nets split: 5, 26 buffers; setup met
+                                              on the estimate; hold -53.1 ps (TNS
+                                              -3.79 ns) at a scan input, RSZ-0064
+``slice-final-grt``    55 min 33 s  31.6 GB   trunk 95.3% on M4 and M5, 1,968 trunk
+                                              nets routed at 1.11 times their span;
+                                              leaf pass 0 violations; signal route
+                                              1,403,867 um, 19 extra iterations,
+                                              no overflow; setup -149.7 ps (TNS
+                                              -15.74 ns), hold -64.1 ps at SS and FF
+                                              on the global route's parasitics
+=====================  ===========  ========  =============================================
+
+The tree step's split, from its log::
+
+   clock_split: 49 clock nets split, 329 buffers added
+   clock_split: clknet_2_0__leaf__124901_: 14 buffer loads, worst input 95.2 ps, 4 groups
+   clock_split: clknet_2_0__leaf_g_slot\[4\].u_bank.gated_clk: 9 buffer loads, worst input 94.0 ps, 8 groups
+   clock_split: clknet_2_0__leaf_g_slot\[9\].u_bank.gated_clk: 8 buffer loads, worst input 95.6 ps, 6 groups
+   clock_split: clknet_5_31__leaf_clk_core_regs: 24 buffer loads, worst input 96.5 ps, 4 groups
+   clock_split: clknet_5_15__leaf_clk_core_regs: 11 buffer loads, worst input 145.0 ps, 4 groups
+   clock_split: 5 tree nets split, 26 buffers added
+
+The global route against slice run 16's (both on the global route's
+parasitics, the flow's corners):
+
+=============================  ======================  ======================
+global route                   slice run 16            slice run 17
+=============================  ======================  ======================
+trunk wire on M4 and M5        95.2%                   95.3%
+trunk nets                     1,615                   1,968
+clk_core latency at SS         409.5 to 498.1 ps       410.2 to 507.0 ps
+signal route                   1,380,927 um, 13        1,403,867 um, 19
+                               extra iterations        extra iterations
+setup (TNS)                    -171.25 ps (-15.70 ns)  -149.72 ps (-15.74 ns)
+hold                           -60.57 ps               -64.10 ps
+step                           49 min, 31.2 GB         55 min 33 s, 31.6 GB
+=============================  ======================  ======================
+
+The 5,200 more buffers of the repair after placement cost 1.7% of wire and
+six more congestion passes, and left the route without overflow. The
+detailed route started at 09:43.
+
+The repair after the tree stopped short of its hold margin (RSZ-0064): 13,252
+endpoints were within 10 ps of a hold miss after the setup repair, and the
+last, ``u_dispatch.prefetch_tone[8]`` SI, stayed at -53.1 ps for the last
+13,000 iterations. On slice run 16's extraction, 702 of the 717 hold misses
+were scan inputs (SI), 526 of them launched by the slots' word registers,
+and the worst was a scan input port into ``u_dispatch.older[2][6]``, whose
+clock came late through the overloaded branch that the tree split now
+relieves (the leaf buffer's delay was 72.8 ps there). The ECO repairs hold
+on the extraction.
