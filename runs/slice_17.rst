@@ -240,3 +240,17 @@ and the worst was a scan input port into ``u_dispatch.older[2][6]``, whose
 clock came late through the overloaded branch that the tree split now
 relieves (the leaf buffer's delay was 72.8 ps there). The ECO repairs hold
 on the extraction.
+
+``slice-final-route`` ran its detailed route at 12 threads from 09:43
+(peak 45.9 GB, in its first pass, as on run 16). Violations after each pass::
+
+   73215 13737 9889 3430 1766 1190 893 764 674 570 452 341 320 314 263 247 246
+
+slower to fall than run 16's (67,291, 11,670, 8,578, 2,086, 862, ... 24
+after 30), with passes of about four minutes from the tenth on. After the
+sixteenth pass, 170 of the 246 were shorts on M2. The route would have run
+its 30 passes until about 12:15, past the end of the session, so the run was
+stopped at 11:20 during the seventeenth; the markers of the place, tree and
+global-route steps stand, and a resume on the same inputs starts again from
+the detailed route. Not yet read: whether the shorts are against kept clock
+wires, as all 24 of run 16's were.

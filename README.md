@@ -12,36 +12,29 @@ and the top `limpkin_svd`, with 22 `fakeram_256x128` SRAMs.
 The block is not signed off. Both levels are routed to GDS with clean DRC and
 LVS, and each has had a whole, recorded sign-off run on its final database
 (slice run 13, top run 9). The engine's detours, which held the slice's
-timing after routing, turned out to be the global router's own: it kept a
-quarter of M4 and M5 free, though they carry no cell pins, and pushed the
-engine's wire onto M2 and round the middle. Given M4 and M5 whole, the
-slice's signal route needs 13 extra iterations instead of 50, has 12% less
-wire, and setup on its parasitics is -171.3 ps instead of -1,643.4 ps
-(`runs/slice_congestion.rst`, slice run 16). The closure run, `make signoff`
-from an empty build folder, has routed the slice that way (slice run 16,
-`runs/slice_16.rst`): its clock trunk is 95.2% on M4 and M5 and routed at
-its planned length, its detailed route ended at its 30-pass limit with 24
-violations, every one against a clock net's kept wire, and the flow's final
-report on the extraction gives setup -223.4 ps, hold -104.7 ps and 4,753
-pins over the slew limit. Its clock misses the 50 ps clock-pin slew at
-605 word clock gates (worst 137.9 ps at TT), on the 48 leaf nets of the
-slots' bank clock trees, which the tree builds 130 to 230 um long with 10 to
-20 gates each. The repair after the tree now splits those nets
-(`flow/svd_slice/clock_split.tcl`): on run 16's tree and clock passes the
-gates' worst clock-pin slew fell from 100.7 to 15.3 ps at TT with the trunk
-share kept at 95.2% (`runs/slice_16.rst`). The closure run was stopped in
-the slice's ECO, whose first round repaired the data paths (setup met, one
-hold endpoint left, 138 slew pins on its estimate) but whose route of 24,723
-nets ran like a whole route, on a tree that is now rebuilt. The closure
-starts again from the slice's tree; the slice's views, the top, both
-sign-off runs, the hand-off views and the project's checks have not run in
-it. The open items are the slice's timing and
+timing after routing, were the global router's own: it kept a quarter of M4
+and M5 free and pushed the engine's wire onto M2; with them whole, setup on
+the global route's parasitics went from -1,643.4 to -171.3 ps
+(`runs/slice_congestion.rst`). The closure run, `make signoff` from an empty
+build folder, started again on commit c94a0f1 (slice run 17,
+`runs/slice_17.rst`), after slice run 16's routed slice had shown three
+causes of its large ECO and its clock misses: its routed slews were a median
+1.9 times their placement estimate, and the repair after placement now
+keeps a 30% slew margin; the tree had clustered 10 to 20 word clock gates on
+nets 130 to 230 um long (605 gate pins over the 50 ps clock-pin slew at TT),
+and ended three branches with one buffer driving 11 to 24 leaf buffers (36
+inputs over 100 ps), and the repair after the tree now splits both kinds of
+net (`flow/svd_slice/clock_split.tcl`). Slice run 17's global route has its
+clock trunk 95.3% on M4 and M5, no overflow, and setup -149.7 ps and hold
+-64.1 ps on its parasitics; its detailed route reached 246 violations in 16 passes (peak 45.9 GB) and was stopped there, unfinished, to end the session. The slice's ECO, its views, the
+top, both sign-off runs, the hand-off views and the project's checks have
+not yet run in it. A trial of the top on views of slice run 16's routed
+database reached setup -23.7 ps and hold -5.4 ps at its global route (top
+run 13, `runs/top_13.rst`). The open items are the slice's timing and
 transitions after routing (`svd_slice:slack`, `:electrical`), the slice's
-clock slew at the word clock gates (`svd_slice:clocks`), and the top's
-slew misses and its level (`limpkin_svd:electrical`, `:levels`), each with
-its figure and cause in `signoff/pending`. On the slice tree's views the top
-passes its clocks and slack checks since top run 12 and its ECO; it is
-judged again on the final views.
+clock-pin slew (`svd_slice:clocks`), and the top's slew misses and its level
+(`limpkin_svd:electrical`, `:levels`), each with its figure and cause in
+`signoff/pending`.
 
 ![Routed top level: four slices with their SRAM rows, the two intake SRAMs and the top's logic in the centre column, the fabric bus in the horizontal channel](runs/img/limpkin_svd_routed.png)
 
@@ -80,7 +73,7 @@ that rest on the typical-only SRAM view are estimates.
 | data transition | 100 ps | slice 7,013 pins over (worst 3.314 ns), 34 over capacitance; slice run 16 before its ECO 4,753 (worst 835.8 ps), none over capacitance, in the flow's final report; top 43 pins over (worst 0.163 ns) on run 9, 32 (worst 0.160 ns) after run 12's ECO in two rounds, 15 after a third (the ECO's own extraction) | slice runs 14 and 16, top runs 9 and 12 |
 | clock transition | 50 ps | slice passes (run 13: 100.5 ps at 184 pins); top 53.9 ps at TT (1 pin) on run 9, passes on run 12 (slice tree views, before its ECO) | slice run 14 and top run 12 sign-off clocks checks, top run 9 |
 | port skew | 62.5 ps | slice passes (run 13: 207.6 ps); top 72.2 ps (1 of 704) on run 9, passes on run 12 (slice tree views, before its ECO) | slice run 14 and top run 12 sign-off clocks checks, top run 9 |
-| clock trunk on the top two layers | at least 95% | slice 91.3% routed (run 13: 87.7%), 95.2% after the leaf pass of runs 15 and 16 (from the wires, before the signal route); top 88.1% (run 9), 96.2% routed on the slice tree's views (run 11) | slice runs 14 to 16, top runs 9 and 11 |
+| clock trunk on the top two layers | at least 95% | slice 91.3% routed (run 13: 87.7%), 95.2% after the leaf pass of runs 15 and 16 and 95.3% on run 17's global route (from the wires); top 88.1% (run 9), 96.2% routed on the slice tree's views (run 11) | slice runs 14 to 17, top runs 9 and 11 |
 | slice clock latency | one tree, balanced | 543.8 to 699.1 ps at SS, extracted, with the clock routed first (run 13: 550.9 to 2,031.3 ps) | slice run 14 |
 | static IR drop | 1.0% in a slice, 2.0% in the top | slice 0.77%; top 1.88% VDD and 1.33% VSS | slice run 13, top run 9 (sign-off 1.6d, `build/so_top9_ir_retry`) |
 | SLVT share | at most 25% | slice 14.3% of 165,900 cells, top 18.6% of 31,940 | slice run 13, top run 9 |
@@ -137,14 +130,13 @@ Open:
   The round was stopped in its route (108,318 violations after the first
   pass) when the tree had to be rebuilt.
 - The slice's clock-pin slew: 605 word clock gate pins over 50 ps at TT
-  (worst 137.9 ps) on the slots' bank tree leaves, read on slice run 16's
-  routed database outside the sign-off command. The tree clusters the word
-  gates like registers, 10 to 20 on a net over about 50 by 60 um, beyond
-  the 45 um stage length of the trunk. The repair after the tree now splits
-  them (worst 15.3 ps on run 16's clock passes), not yet in a whole run.
-  The same reading shows 36 tree buffer inputs over 100 ps (worst 149.1 ps)
-  on three nets of the register tree that drive 11 to 24 leaf buffers each,
-  which nothing repairs yet.
+  (worst 137.9 ps) on the slots' bank tree leaves, and 36 tree buffer inputs
+  over 100 ps (worst 149.1 ps) on three register-tree nets, read on slice
+  run 16's routed database outside the sign-off command. The repair after
+  the tree now splits both kinds of net; on run 16's tree the gates' worst
+  fell to 15.3 ps on its clock passes and the buffer inputs' worst to 89.6
+  ps at SS on the estimate. Slice run 17 is built with the split and has
+  not yet been read after routing.
 - The slice's detailed route leaves violations on clock wires. The clock
   nets keep their wires without guides while the signal nets are routed, so
   the router cannot move them: slice run 16 ended at its 30-pass limit with
@@ -175,8 +167,8 @@ Open:
 - Flat timing across the hierarchy fails with the slice's own timing.
 - The fabric bus uses 86% of the kept M4 tracks at the channel's west cut
   (R9, runs/top_9.rst).
-- `make signoff` has not run through in one piece: the closure run (slice
-  run 16) has reached the slice's ECO. It runs each stage as
+- `make signoff` has not run through in one piece: the closure run's second
+  start (slice run 17) has reached the slice's detailed route. It runs each stage as
   a step of its own, records each step's time and peak memory in
   `build/signoff_steps`, and skips the steps that passed on the same inputs,
   so that it resumes after a stop and its records can be committed while it
