@@ -107,3 +107,7 @@ slice_16_margin,svd_slice,place_resized,,,,,,28142,,run 16's global placement re
 slice_16_eco40,svd_slice,eco_global_route,,,,115,,,,run 16's ECO first round (24723 released nets) routed globally with 40 congestion passes: overflow 115 (3381 with 5); 635528 um; 48 min 31 s
 slice_17a,svd_slice,place,,,,,,28142,,closure run first start (commit 2d2ae39): placement 1900 s at 8 threads 2.5 GB; tree step stopped on EST-0104 in the repair after the tree
 top_13,limpkin_svd,global_route,-0.024,-0.024,-0.005,0,,,,"trial on slice run 16's routed views (before its ECO), commit b022187, 4 threads: u_slice0/row_ready into a clock gate enable; trunk 96.2% on M6/M7; 600767 um"
+slice_17,svd_slice,place,,,,,,28142,,"closure run second start (commit c94a0f1) at 8 threads: 1967 s, 2.5 GB; repair after placement with 30% slew margin: 6615 buffers in 2961 nets"
+slice_17,svd_slice,cts,,,-0.053,,,29575,,"1641 s, 3.8 GB; word gates' split 49 nets 329 buffers; tree nets split 5, 26 buffers; hold repair stopped at -53.1 ps (RSZ-0064) on a scan input"
+slice_17,svd_slice,global_route,-0.150,-15.74,-0.064,0,,,,"3333 s at 12 threads, 31.6 GB; trunk 95.3% on M4/M5; 1403867 um; 19 extra iterations"
+slice_17,svd_slice,detail_route,,,,,246,,,"stopped after 16 passes at 12 threads (peak 45.9 GB): 73215 / 13737 / 9889 / ... / 246; 170 shorts on M2"

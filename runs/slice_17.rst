@@ -249,8 +249,8 @@ on the extraction.
 slower to fall than run 16's (67,291, 11,670, 8,578, 2,086, 862, ... 24
 after 30), with passes of about four minutes from the tenth on. After the
 sixteenth pass, 170 of the 246 were shorts on M2. The route would have run
-its 30 passes until about 12:15, past the end of the session, so the run was
-stopped at 11:20 during the seventeenth; the markers of the place, tree and
+its 30 passes until about 12:15, and the run was stopped at 11:20 during
+the seventeenth; the markers of the place, tree and
 global-route steps stand, and a resume on the same inputs starts again from
 the detailed route. Not yet read: whether the shorts are against kept clock
 wires, as all 24 of run 16's were.

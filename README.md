@@ -9,24 +9,26 @@ precoder. It is built for ASAP7 at 800 MHz under a long-life timing grade
 (7% aging derate on top of 5% OCV), as four hardened `svd_slice` partitions
 and the top `limpkin_svd`, with 22 `fakeram_256x128` SRAMs.
 
-The block is not signed off. Both levels are routed to GDS with clean DRC and
-LVS, and each has had a whole, recorded sign-off run on its final database
-(slice run 13, top run 9). The engine's detours, which held the slice's
-timing after routing, were the global router's own: it kept a quarter of M4
-and M5 free and pushed the engine's wire onto M2; with them whole, setup on
-the global route's parasitics went from -1,643.4 to -171.3 ps
-(`runs/slice_congestion.rst`). The closure run, `make signoff` from an empty
-build folder, started again on commit c94a0f1 (slice run 17,
+The block is not signed off. Both levels are routed to GDS with clean DRC
+and LVS, and each has had a whole, recorded sign-off run on its final
+database (slice run 13, top run 9). The engine's detours, which held the
+slice's timing after routing, were the global router's own: it kept a
+quarter of M4 and M5 free and pushed the engine's wire onto M2; with them
+whole, setup on the global route's parasitics went from -1,643.4 to -171.3
+ps (`runs/slice_congestion.rst`). The closure run, `make signoff` from an
+empty build folder, started again on commit c94a0f1 (slice run 17,
 `runs/slice_17.rst`), after slice run 16's routed slice had shown three
 causes of its large ECO and its clock misses: its routed slews were a median
-1.9 times their placement estimate, and the repair after placement now
-keeps a 30% slew margin; the tree had clustered 10 to 20 word clock gates on
-nets 130 to 230 um long (605 gate pins over the 50 ps clock-pin slew at TT),
-and ended three branches with one buffer driving 11 to 24 leaf buffers (36
+1.9 times their placement estimate, and the repair after placement now keeps
+a 30% slew margin; the tree had clustered 10 to 20 word clock gates on nets
+130 to 230 um long (605 gate pins over the 50 ps clock-pin slew at TT), and
+ended three branches with one buffer driving 11 to 24 leaf buffers (36
 inputs over 100 ps), and the repair after the tree now splits both kinds of
 net (`flow/svd_slice/clock_split.tcl`). Slice run 17's global route has its
 clock trunk 95.3% on M4 and M5, no overflow, and setup -149.7 ps and hold
--64.1 ps on its parasitics; its detailed route reached 246 violations in 16 passes (peak 45.9 GB) and was stopped there, unfinished, to end the session. The slice's ECO, its views, the
+-64.1 ps on its parasitics; its detailed route reached 246 violations in 16
+passes (peak 45.9 GB) and was stopped there, before its 30-pass limit; a
+resume starts again from the detailed route. The slice's ECO, its views, the
 top, both sign-off runs, the hand-off views and the project's checks have
 not yet run in it. A trial of the top on views of slice run 16's routed
 database reached setup -23.7 ps and hold -5.4 ps at its global route (top
