@@ -228,7 +228,13 @@ step                           49 min, 31.2 GB         55 min 33 s, 31.6 GB
 =============================  ======================  ======================
 
 The 5,200 more buffers of the repair after placement cost 1.7% of wire and
-six more congestion passes, and left the route without overflow. The
+six more congestion passes, and left the route without overflow. Read on
+each global route's own guides (``read_guides``, ``estimate_parasitics
+-global_routing``, the SS Liberty alone, in a session of its own), run 16
+has 221 pins over the slew limit and run 17 has 49, none over the
+capacitance limit on either. The global route's wire is still shorter than
+the detailed route's detours (run 16's extraction had 4,746), so this shows
+the direction, not the ECO's size. The
 detailed route started at 09:43.
 
 The repair after the tree stopped short of its hold margin (RSZ-0064): 13,252
