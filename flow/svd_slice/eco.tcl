@@ -21,6 +21,90 @@ set access_file $::env(RESULTS_DIR)/eco_access_nets.txt
 # slew limit (runs/top_12.rst). A later round that finds nothing to repair
 # writes eco_clean and ends the rounds.
 set round [expr {[env_var_exists_and_non_empty ECO_ROUND] ? $::env(ECO_ROUND) : 1}]
+
+# Resume after a stop
+# A round of the slice takes about two hours (repair, a global route of 40
+# congestion passes, a detailed route over the whole slice), and a stop
+# inside the ECO would otherwise run every finished round again, since the
+# target copies the routed database afresh. Each step that ends keeps its
+# results under the round's name (6_eco_repair_r1.odb and so on) with a
+# marker that holds the hash of the routed database and of the ECO's
+# scripts. A step whose marker holds the same hash puts its kept results
+# back in place and ends; any other hash runs it. A step cut by a stop
+# writes no marker.
+set ::eco_dir [file dirname [file normalize [info script]]]
+set ::eco_outputs [dict create \
+  repair {6_eco_repair.odb eco_nets.txt} \
+  route {6_eco_grt.odb} \
+  detail {6_1_fill.odb 6_1_fill.sdc}]
+
+proc eco_key {} {
+  set paths [list $::env(RESULTS_DIR)/6_final.odb $::eco_dir/eco.tcl \
+    $::eco_dir/../common/eco_repair.tcl $::eco_dir/../common/guides.tcl]
+  foreach path $paths {
+    if {![file readable $path]} {
+      error "eco: cannot read $path for the resume key"
+    }
+  }
+  set sums [exec md5sum {*}$paths]
+  return [lindex [exec md5sum << [regsub -all -line {\s+\S+$} $sums ""]] 0]
+}
+
+proc eco_kept {step round name} {
+  return $::env(RESULTS_DIR)/[file rootname $name]_r$round[file extension $name]
+}
+
+proc eco_marker {step round} {
+  return $::env(RESULTS_DIR)/eco_done_r${round}_$step
+}
+
+# Keep a finished step's results; "clean" marks a round that found nothing
+proc eco_keep {step round {state done}} {
+  if {$state eq "done"} {
+    foreach name [dict get $::eco_outputs $step] {
+      file copy -force $::env(RESULTS_DIR)/$name [eco_kept $step $round $name]
+    }
+  }
+  set out [open [eco_marker $step $round] w]
+  puts $out "[eco_key] $state"
+  close $out
+}
+
+# Put a finished step's results back and end, when its marker holds this
+# run's hash
+proc eco_resume {step round} {
+  set marker [eco_marker $step $round]
+  if {![file exists $marker]} {
+    return
+  }
+  set in [open $marker]
+  lassign [split [string trim [read $in]]] key state
+  close $in
+  if {$key ne [eco_key]} {
+    puts "eco: $marker is from another routed database or script; the step runs"
+    file delete $marker
+    return
+  }
+  if {$step eq "repair"} {
+    file delete $::env(RESULTS_DIR)/eco_access_nets.txt $::env(RESULTS_DIR)/eco_clean
+  }
+  if {$state eq "clean"} {
+    set out [open $::env(RESULTS_DIR)/eco_clean w]
+    puts $out "round $round"
+    close $out
+  } else {
+    foreach name [dict get $::eco_outputs $step] {
+      set kept [eco_kept $step $round $name]
+      if {![file readable $kept]} {
+        error "eco: $marker stands but $kept is missing"
+      }
+      file copy -force $kept $::env(RESULTS_DIR)/$name
+    }
+  }
+  puts "eco: round $round, step $step finished earlier on the same routed database ($state); its results are put back"
+  exit 0
+}
+eco_resume $::env(ECO_STEP) $round
 if {$::env(ECO_STEP) eq "repair"} {
   file delete $access_file $::env(RESULTS_DIR)/eco_clean
   if {$round == 1} {
@@ -56,6 +140,7 @@ if {$::env(ECO_STEP) eq "repair"} {
     set out [open $::env(RESULTS_DIR)/eco_clean w]
     puts $out "round $round"
     close $out
+    eco_keep repair $round clean
     exit 0
   }
   # Margins: the first round's cover the routed wire of new and changed
@@ -203,6 +288,7 @@ if {$::env(ECO_STEP) eq "repair"} {
   puts "eco: [llength $changed] cells changed, $whole_cells of them new, moved or of another layout"
   puts "eco: $count nets to route again, $clock_nets of them clock nets"
   orfs_write_db $::env(RESULTS_DIR)/6_eco_repair.odb
+  eco_keep repair $round
 } elseif {$::env(ECO_STEP) eq "route"} {
   load_design 6_eco_repair.odb 6_final.sdc
   set block [ord::get_db_block]
@@ -253,6 +339,7 @@ if {$::env(ECO_STEP) eq "repair"} {
   global_route -congestion_iterations 40 -congestion_report_iter_step 5 -allow_congestion -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   orfs_write_db $::env(RESULTS_DIR)/6_eco_grt.odb
+  eco_keep route $round
 } elseif {$::env(ECO_STEP) eq "detail"} {
   load_design 6_eco_grt.odb 6_final.sdc
   set block [ord::get_db_block]
@@ -300,6 +387,7 @@ if {$::env(ECO_STEP) eq "repair"} {
 
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  eco_keep detail $round
 } else {
   error "eco: ECO_STEP must be repair, route or detail"
 }
