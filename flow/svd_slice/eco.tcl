@@ -22,6 +22,59 @@ set access_file $::env(RESULTS_DIR)/eco_access_nets.txt
 # writes eco_clean and ends the rounds.
 set round [expr {[env_var_exists_and_non_empty ECO_ROUND] ? $::env(ECO_ROUND) : 1}]
 
+# HB4 delay cells ahead of register inputs that still fail hold
+# The endpoints are read first and their pins after: a slack query on a pin
+# can start a new search that frees the path ends of the first.
+proc eco_hold_leftovers {setup_floor} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set added 0
+  set refused [dict create]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 \
+                        -endpoint_path_count 1 -sort_by_slack] {
+      lappend ends [get_full_name [get_property $path_end endpoint]]
+    }
+    set inserted 0
+    foreach name $ends {
+      if {[dict exists $refused $name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        dict set refused $name "an output port"
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup < $setup_floor} {
+        dict set refused $name [format "setup slack %.1f ps" $setup]
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      if {!$found} {
+        dict set refused $name "no pin shape"
+        continue
+      }
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${::eco_hold_prefix}$::eco_hold_index -net_name ${::eco_hold_prefix}net_$::eco_hold_index
+      incr ::eco_hold_index
+      incr inserted
+    }
+    puts "eco: leftover hold, pass $pass: [llength $ends] endpoints failing, $inserted HB4 added"
+    incr added $inserted
+    if {$inserted == 0} {
+      break
+    }
+  }
+  dict for {name reason} $refused {
+    puts "eco: leftover hold at $name not mended: $reason"
+  }
+  return $added
+}
+set ::eco_hold_index 0
+set ::eco_hold_prefix eco_hold_r${round}_
+
 # Resume after a stop
 # A round of the slice takes about two hours (repair, a global route of 40
 # congestion passes, a detailed route over the whole slice), and a stop
@@ -38,7 +91,7 @@ set ::eco_outputs [dict create \
   route {6_eco_grt.odb} \
   detail {6_1_fill.odb 6_1_fill.sdc}]
 
-proc eco_key {} {
+proc eco_resume_key {} {
   set paths [list $::env(RESULTS_DIR)/6_final.odb $::eco_dir/eco.tcl \
     $::eco_dir/../common/eco_repair.tcl $::eco_dir/../common/guides.tcl]
   foreach path $paths {
@@ -66,7 +119,7 @@ proc eco_keep {step round {state done}} {
     }
   }
   set out [open [eco_marker $step $round] w]
-  puts $out "[eco_key] $state"
+  puts $out "[eco_resume_key] $state"
   close $out
 }
 
@@ -80,7 +133,7 @@ proc eco_resume {step round} {
   set in [open $marker]
   lassign [split [string trim [read $in]]] key state
   close $in
-  if {$key ne [eco_key]} {
+  if {$key ne [eco_resume_key]} {
     puts "eco: $marker is from another routed database or script; the step runs"
     file delete $marker
     return
@@ -183,6 +236,17 @@ if {$::env(ECO_STEP) eq "repair"} {
     puts "eco: hold repair stopped at its cap ($message)"
   }
   eco_figures "after hold repair"
+
+  # Hold endpoints that the repair left
+  # repair_timing -hold can leave a few endpoints it cannot mend (RSZ-0064:
+  # slice run 17's tree step left u_dispatch.prefetch_tone[8] SI at -53.1 ps
+  # through its last 13,000 iterations), or stop at its cap (RSZ-0060, one
+  # endpoint left on slice run 16's first round). Each register input that
+  # still fails gets an HB4 delay cell of its own beside its register, in up
+  # to four passes, while the pin's setup slack exceeds 200 ps (an HB4 with
+  # its wire takes about 80 ps at SS).
+  eco_hold_leftovers 200
+  eco_figures "after the leftover hold cells"
 
   # Legalize the changed cells
   set changed [eco_changed]
