@@ -260,3 +260,40 @@ the seventeenth; the markers of the place, tree and
 global-route steps stand, and a resume on the same inputs starts again from
 the detailed route. Not yet read: whether the shorts are against kept clock
 wires, as all 24 of run 16's were.
+
+Third start (resume)
+--------------------
+
+The run was started again on the same inputs at 12:27 with ``make signoff
+SIGNOFF_FLAGS=--record``. The step runner found the place, tree and
+global-route steps passed on the same inputs and began with
+``slice-final-route``. At the same 12 threads the detailed route repeated
+the second start's passes exactly (73,215 after the first, 246 after the
+sixteenth), which shows that a resume on the same commit gives the same
+database. Violations after each of its 30 passes::
+
+   73215 13737 9889 3430 1766 1190 893 764 674 570 452 341 320 314 263 247
+   246 528 200 190 189 186 172 89 86 97 83 83 53 53
+
+The route took 2 h 27 min to its last pass (peak 45.9 GB, in its third
+pass). Of the 53 violations left, 40 are shorts on M2 between a signal net
+and a kept leaf or gated-tree clock wire, one a short between two signal
+nets on M2, seven M3 spacing misses against the supply rails and one an M4
+spacing miss. The ECO's first round routes both nets of each again.
+
+Before the ECO started, two changes went into its script, which only the
+ECO step reads:
+
+* Each of a round's three sessions (repair, global route, detailed route)
+  keeps its results under the round's name with a marker holding the hash
+  of the routed database and of the ECO's scripts, and a session whose
+  marker matches puts them back and ends. A round on the slice takes about
+  two hours, so a stop inside the ECO resumes at its last finished session
+  instead of at the first round. The markers were seen to resume, and to
+  refuse a changed routed database, on a scratch folder.
+* Register inputs that still fail hold after ``repair_timing -hold`` (the
+  tree step's repair had left ``u_dispatch.prefetch_tone[8]`` SI at -53.1
+  ps, RSZ-0064) get an HB4 delay cell of their own beside the pin, in up to
+  four passes, while the pin's setup slack exceeds 200 ps. On the top's
+  tree database, as a trial of the procedure, the passes took 835 failing
+  endpoints to 82, of which 72 were held back by their setup slack.
