@@ -297,3 +297,48 @@ ECO step reads:
   four passes, while the pin's setup slack exceeds 200 ps. On the top's
   tree database, as a trial of the procedure, the passes took 835 failing
   endpoints to 82, of which 72 were held back by their setup slack.
+
+``slice-final-route`` passed in 2 h 39 min 38 s (peak 44.8 GB as GNU time
+reads the step), the final report included. Its figures on the routed
+slice's extraction (``6_finish.rpt``, the flow's corners), against run 16's
+routed slice:
+
+=============================  ======================  ======================
+routed, before the ECO         slice run 16            slice run 17
+=============================  ======================  ======================
+detailed-route violations      24 after 30 passes      53 after 30 passes
+setup (TNS, endpoints)         -223.4 ps (-38.9 ns,    -225.8 ps (-46.6 ns,
+                               1,064)                  1,273)
+hold (endpoints)               -104.7 ps (717)         -49.3 ps (552)
+pins over the slew limit       4,746                   2,793
+pins over the cap limit        0                       1
+design area                    --                      31,045 um2 (63%)
+=============================  ======================  ======================
+
+The worst setup path runs from ``u_givens.turn_copy[1][19]`` to
+``u_givens.operand[4][15]`` inside the engine. The repair after placement
+with its 30% slew margin took the routed slew misses down by 41%, and hold
+halved; setup on the extraction is where run 16's was.
+
+ECO, first round
+----------------
+
+``slice-final-eco`` started at 15:06. Its repair (``eco_repair_1.log``, 23
+minutes) on the routed slice's extraction for both corners::
+
+   eco: round 1, extracted: 2793 pins over the slew limit, 1 over the capacitance limit, 1273 setup and 534 hold endpoints failing
+   eco: after repair_design: 91 pins over the slew limit, 0 over the capacitance limit, 985 setup and 669 hold endpoints failing
+   eco: after setup repair: 139 pins over the slew limit, 0 over the capacitance limit, 0 setup and 670 hold endpoints failing
+   [ERROR RSZ-0060] Max buffer count reached.
+   eco: hold repair stopped at its cap (RSZ-0060)
+   eco: after hold repair: 139 pins over the slew limit, 0 over the capacitance limit, 0 setup and 0 hold endpoints failing
+   eco: leftover hold, pass 1: 0 endpoints failing, 0 HB4 added
+   eco: 49 violations left by the detailed route, 61 more nets of theirs to route again
+   eco: 19067 cells changed, 9157 of them new, moved or of another layout
+   eco: 16097 nets to route again, 146 of them clock nets
+
+Setup came to +0.1 ps and hold to +9.4 ps on the extraction, with the new
+nets on the placement estimate. The hold repair reached its cap of 1% of
+the cells with no endpoint failing (its margin is 12 ps), so the leftover
+passes had nothing to do. The round releases 16,097 nets, against run 16's
+24,723.
