@@ -312,7 +312,7 @@ setup (TNS, endpoints)         -223.4 ps (-38.9 ns,    -225.8 ps (-46.6 ns,
 hold (endpoints)               -104.7 ps (717)         -49.3 ps (552)
 pins over the slew limit       4,746                   2,793
 pins over the cap limit        0                       1
-design area                    --                      31,045 um2 (63%)
+design area                    30,501 um2 (62%)        31,045 um2 (63%)
 =============================  ======================  ======================
 
 The worst setup path runs from ``u_givens.turn_copy[1][19]`` to
