@@ -22,6 +22,43 @@ set access_file $::env(RESULTS_DIR)/eco_access_nets.txt
 # writes eco_clean and ends the rounds.
 set round [expr {[env_var_exists_and_non_empty ECO_ROUND] ? $::env(ECO_ROUND) : 1}]
 
+# Nets in a detailed route's violations
+# Returns the number of violations and the signal and clock nets named in
+# them (supply nets left out).
+proc eco_violation_nets {drc_report} {
+  if {![file readable $drc_report]} {
+    error "eco: no detailed-route report $drc_report"
+  }
+  set block [ord::get_db_block]
+  set in [open $drc_report]
+  set violations 0
+  set nets [dict create]
+  foreach line [split [read $in] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {![string match net:* $source]} {
+          continue
+        }
+        set net_name [string range $source 4 end]
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ ""} $net_name]]
+        }
+        if {$net eq "NULL"} {
+          error "eco: net $net_name of $drc_report is not in the database"
+        }
+        if {[$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] 1
+        }
+      }
+    }
+  }
+  close $in
+  return [list $violations [dict keys $nets]]
+}
+
 # HB4 delay cells ahead of register inputs that still fail hold
 # The endpoints are read first and their pins after: a slack query on a pin
 # can start a new search that frees the path ends of the first.
@@ -89,7 +126,7 @@ set ::eco_dir [file dirname [file normalize [info script]]]
 set ::eco_outputs [dict create \
   repair {6_eco_repair.odb eco_nets.txt} \
   route {6_eco_grt.odb} \
-  detail {6_1_fill.odb 6_1_fill.sdc}]
+  detail {6_1_fill.odb 6_1_fill.sdc eco_route_drc.rpt}]
 
 proc eco_resume_key {} {
   set paths [list $::env(RESULTS_DIR)/6_final.odb $::eco_dir/eco.tcl \
@@ -186,8 +223,27 @@ if {$::env(ECO_STEP) eq "repair"} {
     read_spef -corner $corner $spef
   }
   eco_figures "round $round, extracted"
+
+  # Nets in the detailed route's remaining violations
+  # Each round routes again, with the repair's nets, every signal and clock
+  # net that the last detailed route left in a violation, so that the ECO's
+  # route can move both nets of a short: the first round those of the routed
+  # slice (5_route_drc.rpt of the routed variant), a later one those of the
+  # round before (its report, kept with its results). Slice run 16's route
+  # kept some 200 after 10 passes, nearly all shorts on M2 between a signal
+  # net and a leaf clock net; slice run 17's 53 after 30, 40 of them such
+  # shorts. A round is clean only with no violation left as well.
+  if {$round == 1} {
+    regsub {_eco$} $::env(FLOW_VARIANT) {} routed_variant
+    set drc_report [file dirname $::env(REPORTS_DIR)]/$routed_variant/5_route_drc.rpt
+  } else {
+    set drc_report [eco_kept detail [expr {$round - 1}] eco_route_drc.rpt]
+  }
+  lassign [eco_violation_nets $drc_report] violations violation_nets
+  puts "eco: $violations violations left by the last detailed route ($drc_report), on [llength $violation_nets] nets"
   set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-                    + [sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
+                    + [sta::endpoint_violation_count max] + [sta::endpoint_violation_count min] \
+                    + $violations}]
   if {$round > 1 && $misses == 0} {
     puts "eco: round $round finds nothing to repair"
     set out [open $::env(RESULTS_DIR)/eco_clean w]
@@ -289,52 +345,15 @@ if {$::env(ECO_STEP) eq "repair"} {
       }
     }
   }
-  # Nets in the detailed route's remaining violations
-  # The first round routes again, with the repair's nets, every signal and
-  # clock net that the detailed route left in a violation (its report,
-  # 5_route_drc.rpt of the routed variant), so that the ECO's route can move
-  # both nets of a short. Slice run 16's route kept some 200 after 10 passes,
-  # nearly all shorts on M2 between a signal net and a leaf clock net.
-  if {$round == 1} {
-    regsub {_eco$} $::env(FLOW_VARIANT) {} routed_variant
-    set drc_report [file dirname $::env(REPORTS_DIR)]/$routed_variant/5_route_drc.rpt
-    if {![file readable $drc_report]} {
-      error "eco: no detailed-route report $drc_report"
+  # Nets in the last detailed route's violations (above)
+  set added 0
+  foreach net_name $violation_nets {
+    if {![dict exists $release $net_name]} {
+      dict set release $net_name 1
+      incr added
     }
-    set in [open $drc_report]
-    set violations 0
-    set violation_nets [dict create]
-    foreach line [split [read $in] "\n"] {
-      if {[string match "violation type:*" $line]} {
-        incr violations
-      } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        foreach source [regexp -all -inline {\S+} $sources] {
-          if {[string match net:* $source]} {
-            dict set violation_nets [string range $source 4 end] 1
-          }
-        }
-      }
-    }
-    close $in
-    set added 0
-    dict for {net_name _} $violation_nets {
-      set net [[ord::get_db_block] findNet $net_name]
-      if {$net eq "NULL"} {
-        set net [[ord::get_db_block] findNet [string map {\\ ""} $net_name]]
-      }
-      if {$net eq "NULL"} {
-        error "eco: net $net_name of $drc_report is not in the database"
-      }
-      if {[$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {![dict exists $release [$net getName]]} {
-        dict set release [$net getName] 1
-        incr added
-      }
-    }
-    puts "eco: $violations violations left by the detailed route, $added more nets of theirs to route again"
   }
+  puts "eco: $added more nets of the detailed route's violations to route again"
 
   set out [open $nets_file w]
   set count 0
@@ -415,6 +434,8 @@ if {$::env(ECO_STEP) eq "repair"} {
   # nets on that cell's pins are added to eco_access_nets.txt, and the step
   # ends with status 3, so that the route step runs again with them
   # released (flow/svd_slice/Makefile, target eco).
+  # A report left by an earlier round or try must not stand for this route.
+  file delete $::env(REPORTS_DIR)/eco_route_drc.rpt
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
   if {[catch {detailed_route {*}$route_args} message]} {
@@ -443,6 +464,19 @@ if {$::env(ECO_STEP) eq "repair"} {
     detailed_route {*}$route_args
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+  # Keep the route's violations for the next round
+  # The router writes its report only where it has violations to list.
+  set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+  set left [detailed_route_num_drvs]
+  if {[file exists $drc_report]} {
+    file copy -force $drc_report $::env(RESULTS_DIR)/eco_route_drc.rpt
+  } elseif {$left == 0} {
+    close [open $::env(RESULTS_DIR)/eco_route_drc.rpt w]
+  } else {
+    error "eco: the detailed route left $left violations and no report $drc_report"
+  }
+  puts "eco: round $round's detailed route left $left violations"
 
   # Fill and connect the supplies
   filler_placement $::env(FILL_CELLS)
