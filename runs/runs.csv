@@ -111,3 +111,6 @@ slice_17,svd_slice,place,,,,,,28142,,"closure run second start (commit c94a0f1) 
 slice_17,svd_slice,cts,,,-0.053,,,29575,,"1641 s, 3.8 GB; word gates' split 49 nets 329 buffers; tree nets split 5, 26 buffers; hold repair stopped at -53.1 ps (RSZ-0064) on a scan input"
 slice_17,svd_slice,global_route,-0.150,-15.74,-0.064,0,,,,"3333 s at 12 threads, 31.6 GB; trunk 95.3% on M4/M5; 1403867 um; 19 extra iterations"
 slice_17,svd_slice,detail_route,,,,,246,,,"stopped after 16 passes at 12 threads (peak 45.9 GB): 73215 / 13737 / 9889 / ... / 246; 170 shorts on M2"
+slice_17,svd_slice,route,-0.226,-46.61,-0.049,,53,31045,,"resumed on the same inputs: 30 passes at 12 threads repeating the second start's exactly; step 9578 s with the final report, 44.8 GB; 2793 slew pins and 1 capacitance pin on the extraction; 40 of the 53 violations shorts against kept clock wires on M2"
+slice_17,svd_slice,eco_repair_1,0.000,0.000,0.009,,,,,"first ECO round's repair on the extraction, 23 min: 19067 cells changed; hold at its 1% cap with none failing; 139 slew pins on the estimate; 16097 nets to route again"
+slice_17,svd_slice,eco_global_route_1,,,,1461,,,,"first round's 16099 nets with 40 congestion passes, 44 min: overflow 1461 (M2 499, M3 300, M4 525, M5 137), 538672 um; hot spot x 80 to 140 um, y 40 to 100 um"
