@@ -439,11 +439,31 @@ if {$::env(ECO_STEP) eq "repair"} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
   if {[catch {detailed_route {*}$route_args} message]} {
-    if {![regexp {DRT-1231\]? Pin (\S+) does not have access point} $message -> pin_name]} {
+    # The Tcl error holds only the message's code ("DRT-1231"); the pin is
+    # named in the router's own line, read back from this session's log
+    # (slice run 17's first ECO round stopped so in its third pass, on
+    # g_slot[0].u_bank.g_word[6].value[6] SE, and the step failed).
+    if {![string match "*DRT-1231*" $message]} {
       error $message
+    }
+    foreach name {LOG_DIR RUN_LOG_NAME_STEM} {
+      if {![env_var_exists_and_non_empty $name]} {
+        error "eco: DRT-1231, and no $name to find the pin in the log"
+      }
+    }
+    set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+    after 1000
+    set in [open $log_file]
+    set lines [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} [read $in]]
+    close $in
+    if {![regexp {Pin (\S+) does not have access point} [lindex $lines end] -> pin_name]} {
+      error "eco: DRT-1231, and no pin named in $log_file"
     }
     set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "eco: DRT-1231 on $pin_name, whose cell $inst_name is not in the database"
     }
