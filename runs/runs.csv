@@ -114,3 +114,4 @@ slice_17,svd_slice,detail_route,,,,,246,,,"stopped after 16 passes at 12 threads
 slice_17,svd_slice,route,-0.226,-46.61,-0.049,,53,31045,,"resumed on the same inputs: 30 passes at 12 threads repeating the second start's exactly; step 9578 s with the final report, 44.8 GB; 2793 slew pins and 1 capacitance pin on the extraction; 40 of the 53 violations shorts against kept clock wires on M2"
 slice_17,svd_slice,eco_repair_1,0.000,0.000,0.009,,,,,"first ECO round's repair on the extraction, 23 min: 19067 cells changed; hold at its 1% cap with none failing; 139 slew pins on the estimate; 16097 nets to route again"
 slice_17,svd_slice,eco_global_route_1,,,,1461,,,,"first round's 16099 nets with 40 congestion passes, 44 min: overflow 1461 (M2 499, M3 300, M4 525, M5 137), 538672 um; hot spot x 80 to 140 um, y 40 to 100 um"
+slice_17,svd_slice,eco_detail_route_1,,,,,14800,,,"first round's detailed route at 12 threads: 108493 / 14800, stopped in its third pass by DRT-1231 on g_slot[0].u_bank.g_word[6].value[6] SE; the script's catch missed it (the pin is named only in the log)"

@@ -342,3 +342,28 @@ nets on the placement estimate. The hold repair reached its cap of 1% of
 the cells with no endpoint failing (its margin is 12 ps), so the leftover
 passes had nothing to do. The round releases 16,097 nets, against run 16's
 24,723.
+
+The round's global route of the 16,099 released nets ran its 40 congestion
+passes in 44 min (``eco_route_1_1.log``) and ended with 1,461 overflow (M2
+499, M3 300, M4 525, M5 137) and 538,672 um of wire; run 16's released nets
+had reached 115 in the same passes. The congestion report's overflowing
+cells lie between x of 80 and 140 um and y of 40 and 100 um, the band under
+the SRAM row where run 16's detours ran (above), and 463 of the 1,334
+reported cells have no free track at all.
+
+Its detailed route (``eco_detail_1_1.log``, 12 threads, from 16:09) had
+108,493 violations after its first pass and 14,800 after the second, as
+run 16's ECO had (108,318 after the first), against the whole route's
+73,215 and 13,737. In its third pass it stopped::
+
+   [ERROR DRT-1231] Pin g_slot\[0\].u_bank.g_word\[6\].value\[6\]$_DFFE_PP_/SE does not have access point
+   Error: eco.tcl, 457 DRT-1231
+
+The ECO script catches DRT-1231 to release that cell's nets and route again,
+but it looked for the pin in the Tcl error, which holds only the code, so
+the step failed and the runner skipped the steps after it. The script now
+reads the pin from the router's own line in the session's log. The change,
+and the round-by-round routing of violation nets above, alter the ECO's
+script, so the resume markers of the first round's repair and global route
+no longer matched, and the ECO step was started again at 16:56 on the same
+routed slice.
