@@ -25,15 +25,22 @@ a 30% slew margin; the tree had clustered 10 to 20 word clock gates on nets
 ended three branches with one buffer driving 11 to 24 leaf buffers (36
 inputs over 100 ps), and the repair after the tree now splits both kinds of
 net (`flow/svd_slice/clock_split.tcl`). Slice run 17's global route has its
-clock trunk 95.3% on M4 and M5, no overflow, and setup -149.7 ps and hold
--64.1 ps on its parasitics; its detailed route reached 246 violations in 16
-passes (peak 45.9 GB) and was stopped there, before its 30-pass limit; a
-resume starts again from the detailed route. The slice's ECO, its views, the
-top, both sign-off runs, the hand-off views and the project's checks have
-not yet run in it. A trial of the top on views of slice run 16's routed
-database reached setup -23.7 ps and hold -5.4 ps at its global route (top
-run 13, `runs/top_13.rst`). The open items are the slice's timing and
-transitions after routing (`svd_slice:slack`, `:electrical`), the slice's
+clock trunk 95.3% on M4 and M5 and no overflow. Resumed on the same inputs,
+its detailed route repeated the earlier start's passes exactly and ended at
+53 violations after 30 (40 of them shorts against kept clock wires); on its
+extraction the routed slice has setup -225.8 ps, hold -49.3 ps and 2,793
+pins over the slew limit (run 16: 4,746). The ECO's first repair took setup
+to +0.1 ps and hold to +9.4 ps with 16,097 nets to route again; its global
+route of them left 1,461 overflow in the band under the SRAM row, and its
+detailed route (108,493 violations after the first pass, 14,800 after the
+second) stopped on a pin without access point, which the ECO script failed
+to catch. The ECO now resumes at its last finished session and routes each
+round's violation nets again; it was started again on the same routed slice.
+The slice's views, the top, both sign-off runs, the hand-off views and the
+project's checks have not yet run in the closure run. A trial of the top on
+views of slice run 16's routed database reached setup -23.7 ps and hold
+-5.4 ps at its global route (top run 13, `runs/top_13.rst`). The open items
+are the slice's timing and transitions after routing (`svd_slice:slack`, `:electrical`), the slice's
 clock-pin slew (`svd_slice:clocks`), and the top's slew misses and its level
 (`limpkin_svd:electrical`, `:levels`), each with its figure and cause in
 `signoff/pending`.
