@@ -367,3 +367,15 @@ and the round-by-round routing of violation nets above, alter the ECO's
 script, so the resume markers of the first round's repair and global route
 no longer matched, and the ECO step was started again at 16:56 on the same
 routed slice.
+
+The cell that stopped the route, ``g_slot[0].u_bank.g_word[6].value[6]``
+(SDFHx1), kept its place in the ECO; its neighbours within a few sites
+include five new HB4 hold cells, a tree-split buffer and a repair buffer.
+Its SE net (``net71111``, 22 pins) was not among the released nets. The
+router's pin access alone (``pin_access`` on the repaired database before
+its route, 4 threads, 938 s) found an access point on each of the cell's
+pins, and on every signal pin of the slice, so the stop comes from the
+detailed route's later passes, when it rips up and routes again a kept net
+next to a released one. Releasing the cell's nets, as the ECO script now
+does, is the remedy that the ECO on slice run 14 used for DRT-1231; whether
+it serves here is not yet known.
