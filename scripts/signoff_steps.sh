@@ -19,7 +19,7 @@ first_reader='
 ^flow/svd_slice/grt_layers\.tcl$                                                 slice-final-grt
 ^flow/common/(global_route_(clock|signal)|clock_(route|nets|report|ndr)|guides|grt_repair|eco_repair)\.tcl$ slice-final-grt
 ^flow/common/detail_route\.tcl$                                                  slice-final-route
-^flow/svd_slice/eco\.tcl$                                                        slice-final-eco
+^flow/svd_slice/eco(_step_(repair|route|detail))?\.tcl$                          slice-final-eco
 ^flow/svd_slice/views\.tcl$                                                      slice-final-views
 ^(flow/limpkin_svd/|constraints/limpkin_svd\.sdc$)                               top-final-place
 ^(signoff/|tb/|tests/|model/|\.ci/|flow/cordic_alone/)                           signoff-slice

@@ -1,0 +1,81 @@
+# svd_slice ECO: global route of the released nets
+#
+# Sourced by eco.tcl (ECO_STEP route), which sets round, nets_file and
+# access_file.
+
+load_design 6_eco_repair.odb 6_final.sdc
+set block [ord::get_db_block]
+source [file join [file dirname [file normalize [info script]]] ../common/guides.tcl]
+
+# Nets to route again: those the repair released, and the nets of each pin
+# that an earlier detailed route of this ECO found without access
+# (eco_access_nets.txt, written by the detail step)
+set released [dict create]
+foreach path [list $nets_file $access_file] {
+  if {![file exists $path]} {
+    continue
+  }
+  set in [open $path]
+  foreach net_name [split [string trim [read $in]] "\n"] {
+    if {$net_name ne ""} {
+      dict set released $net_name 1
+    }
+  }
+  close $in
+}
+
+# Scan-enable nets
+# Twice an ECO's detailed route stopped with DRT-1231 on the SE pin of an
+# unchanged scan flop whose SE net kept its wires (the ECO on slice run 14,
+# and slice run 17's first round in its third pass), though the router's
+# pin access found an access point on that pin before the route. The router
+# reaches such a pin only when it rips the kept net up over a violation
+# nearby. Every net on an SE pin is therefore routed again with the
+# released nets: on slice run 17, 1,607 nets with 23,152 pins, 440 of them
+# released by the repair already.
+set scan_enable 0
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  if {![dict exists $released [$net getName]]} {
+    dict set released [$net getName] 1
+    incr scan_enable
+  }
+}
+puts "eco: $scan_enable more scan-enable nets to route again"
+
+# Only the released nets get guides and lose their wires. The detailed
+# router routes every net with guides and keeps a net with wires and no
+# guides as it is, so the rest of the slice keeps its route.
+puts "eco: guides cleared on [clear_guides] nets"
+dict for {net_name _} $released {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "eco: no net $net_name in the repaired database"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $released] nets released"
+
+# The global router routes only the nets without wires, around the wires of
+# all others, which it counts as used tracks. With its congestion passes
+# capped at 5, slice run 16's first round left 3,381 overflow (M4 1,824,
+# M2 1,158) to the detailed router, whose first pass then had 108,318
+# violations, more than the whole route's first pass. The same released
+# nets with 40 passes came to 115 overflow in 48 min 31 s (runs/slice_17.rst),
+# so the ECO's global route gets 40, with a congestion report every 5.
+source $::env(FASTROUTE_TCL)
+source $::env(GRT_LAYERS_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -congestion_iterations 40 -congestion_report_iter_step 5 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+orfs_write_db $::env(RESULTS_DIR)/6_eco_grt.odb
+eco_keep route $round
