@@ -379,3 +379,14 @@ detailed route's later passes, when it rips up and routes again a kept net
 next to a released one. Releasing the cell's nets, as the ECO script now
 does, is the remedy that the ECO on slice run 14 used for DRT-1231; whether
 it serves here is not yet known.
+
+Since two of two ECO routes on the slice stopped so, on an SE pin of a kept
+net, the global route of each round now routes every net on an SE pin again
+with the released nets (1,167 more nets on run 17's repaired slice, with
+the 440 that the repair released already). The ECO script was split into a
+script a session (``eco_step_repair.tcl``, ``eco_step_route.tcl``,
+``eco_step_detail.tcl``), and each session's resume marker covers its own
+script and those of the sessions before it, so that a change to the
+detailed route's handling no longer runs the repair and the global route
+again. With these changes the ECO step was started again at 17:15 on the
+same routed slice; its first repair repeats the one above.

@@ -34,8 +34,9 @@ to +0.1 ps and hold to +9.4 ps with 16,097 nets to route again; its global
 route of them left 1,461 overflow in the band under the SRAM row, and its
 detailed route (108,493 violations after the first pass, 14,800 after the
 second) stopped on a pin without access point, which the ECO script failed
-to catch. The ECO now resumes at its last finished session and routes each
-round's violation nets again; it was started again on the same routed slice.
+to catch. The ECO now resumes at its last finished session, routes each
+round's violation nets and every scan-enable net again, and was started
+again on the same routed slice.
 The slice's views, the top, both sign-off runs, the hand-off views and the
 project's checks have not yet run in the closure run. A trial of the top on
 views of slice run 16's routed database reached setup -23.7 ps and hold
