@@ -96,7 +96,7 @@ that rest on the typical-only SRAM view are estimates.
 | slice size | 126,000 logic cells planned, at most 1.5 times | 127,490 logic cells | `signoff run --only size` |
 | flat timing across the hierarchy | no negative slack | clk_core setup -2,485.6 ps and hold -1,309.7 ps inside the slices; clk_reg +2.8 ps, clk_fab +134.7 ps | top run 9 with slice run 13 |
 | testbench, mutants, coverage | all pass, 85% and 70% of mutants, 90% coverage | pass; top 28 of 30 and 19 of 20, slice 29 of 30 and 15 of 20; top 98.8% and 97.5%, slice 98.5% and 96.9% | sign-off function checks |
-| CI | 20 minutes | 26.6 minutes in a clean clone with an empty HOME (commit 7128fb3, beside the slice's placement and tree at 8 threads) | `.ci/run` |
+| CI | 20 minutes | 26.6 minutes in a clean clone with an empty HOME (commit 7128fb3, beside the slice's placement and tree at 8 threads); 30.3 minutes on commit 879effa beside the slice's ECO | `.ci/run` |
 
 Figures from the trial netlist, the placed levels and the trees are in their
 run records (`runs/slice_*.rst`, `runs/top_*.rst`).
@@ -216,7 +216,8 @@ early sign-off of the placed slice, the floorplan check and the small steps
 is kept in `build/ci/STEP.log`, and its last lines are printed when the step
 fails. In a clean clone with an empty HOME (commit 7128fb3, beside the
 slice's placement and clock tree at 8 threads) it took 26.6 minutes and all
-14 steps passed (30.9 minutes on commit e0a17e3), against 52.0 minutes one
+14 steps passed (30.9 minutes on commit e0a17e3, and 30.3 minutes on commit
+879effa beside the slice's ECO repair and global route), against 52.0 minutes one
 step after another. It is still over the 20 minutes aimed at, because the
 slice's flow through global placement alone takes 18 to 24 minutes (16 of them in global placement, which
 gains nothing from more threads) and the two scan runs of the placed slice
