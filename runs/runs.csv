@@ -115,3 +115,4 @@ slice_17,svd_slice,route,-0.226,-46.61,-0.049,,53,31045,,"resumed on the same in
 slice_17,svd_slice,eco_repair_1,0.000,0.000,0.009,,,,,"first ECO round's repair on the extraction, 23 min: 19067 cells changed; hold at its 1% cap with none failing; 139 slew pins on the estimate; 16097 nets to route again"
 slice_17,svd_slice,eco_global_route_1,,,,1461,,,,"first round's 16099 nets with 40 congestion passes, 44 min: overflow 1461 (M2 499, M3 300, M4 525, M5 137), 538672 um; hot spot x 80 to 140 um, y 40 to 100 um"
 slice_17,svd_slice,eco_detail_route_1,,,,,14800,,,"first round's detailed route at 12 threads: 108493 / 14800, stopped in its third pass by DRT-1231 on g_slot[0].u_bank.g_word[6].value[6] SE; the script's catch missed it (the pin is named only in the log)"
+slice_17,svd_slice,eco_global_route_1b,,,,1538,,,,"ECO restarted with the split script: the same repair, then 17266 nets (with 1167 more scan-enable nets) in 45 min 46 s: overflow 1538 (M2 481, M3 316, M4 607, M5 134), 575442 um; stopped at 18:21 as the detailed route began"

@@ -390,3 +390,12 @@ script and those of the sessions before it, so that a change to the
 detailed route's handling no longer runs the repair and the global route
 again. With these changes the ECO step was started again at 17:15 on the
 same routed slice; its first repair repeats the one above.
+
+The restarted repair (23 min) gave the same figures as the first. The
+global route of its released nets with the scan-enable nets (17,266 nets,
+``eco_route_1_1.log``) took 45 min 46 s and left 1,538 overflow (M2 481,
+M3 316, M4 607, M5 134) and 575,442 um of wire, against 1,461 and 538,672
+um without the scan-enable nets. The repair and global-route markers of the
+first round stand. The run was stopped at 18:21, as the round's detailed
+route began, to end the session; a resume on the same inputs starts at that
+detailed route, which needs the machine alone.

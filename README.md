@@ -36,7 +36,8 @@ detailed route (108,493 violations after the first pass, 14,800 after the
 second) stopped on a pin without access point, which the ECO script failed
 to catch. The ECO now resumes at its last finished session, routes each
 round's violation nets and every scan-enable net again, and was started
-again on the same routed slice.
+again on the same routed slice; its first round's repair and global route
+(1,538 overflow) stand, and its detailed route is next.
 The slice's views, the top, both sign-off runs, the hand-off views and the
 project's checks have not yet run in the closure run. A trial of the top on
 views of slice run 16's routed database reached setup -23.7 ps and hold
