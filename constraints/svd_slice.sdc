@@ -83,8 +83,8 @@ set_output_delay {*}$core -max $near [get_ports row_ready]
 set_output_delay {*}$core -min 0 [get_ports row_ready]
 
 # Result interface
-set_input_delay {*}$core -max $near [get_ports res_ready]
-set_input_delay {*}$core -min 0 [get_ports res_ready]
+set_input_delay {*}$core -max $near [get_ports {res_ready res_sent}]
+set_input_delay {*}$core -min 0 [get_ports {res_ready res_sent}]
 set_output_delay {*}$core -max $near [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {res_valid res_data[*]}]
 

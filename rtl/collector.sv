@@ -12,7 +12,8 @@ module collector (
   input  logic             vec_ready,
   output logic [399:0]     vec_data,
 
-  output logic             vec_sent
+  output logic             vec_sent,
+  output logic [3:0]       res_sent
 );
 
   logic [3:0]   grant;
@@ -110,11 +111,16 @@ module collector (
       spare_data <= take_data;
   end
 
+  // Tell each slice, in the next cycle, that one of its results was sent
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       vec_sent <= 1'b0;
-    else
+      res_sent <= 4'd0;
+    end else begin
       vec_sent <= main_pop;
+      for (int k = 0; k < 4; k++)
+        res_sent[k] <= main_pop && main_data[391:390] == 2'(k);
+    end
   end
 
   assign vec_valid = main_valid;

@@ -21,6 +21,10 @@ module dispatch
   input  logic [SLOTS-1:0]          slot_accepting,
   input  logic [ENTRY_BITS-1:0]     slot_entry [SLOTS],
 
+  // Refresh results not yet sent on vec_*
+  input  logic [2:0]                waiting_valid,
+  input  logic [ENTRY_BITS-1:0]     waiting_entry [3],
+
   // Prefetch register
   output logic                      read_request,
   output logic [ENTRY_BITS-1:0]     read_entry,
@@ -69,6 +73,7 @@ module dispatch
   logic [8*SAMPLE_BITS-1:0] samples;
   logic                     in_prefetch;
   logic [SLOTS-1:0]         slot_match;
+  logic [2:0]               waiting_match;
   logic                     stale;
   logic                     pending;
   logic                     late;
@@ -132,9 +137,14 @@ module dispatch
       slot_match[s] = slot_busy[s] && slot_entry[s] == entry;
   end
 
+  always_comb begin
+    for (int k = 0; k < 3; k++)
+      waiting_match[k] = waiting_valid[k] && waiting_entry[k] == entry;
+  end
+
   assign stale = lookup_gen != generation;
   assign pending = !stale && (in_prefetch || |(slot_match & slot_accepting));
-  assign late = !stale && !pending && |slot_match;
+  assign late = !stale && !pending && (|slot_match || |waiting_match);
   assign fetch = !stale && !pending && !late;
   assign insert = row_held && pending && !pending_full;
   assign consume = row_held && (stale || pending || late || (fetch && prefetch_state == PREFETCH_EMPTY));

@@ -58,6 +58,7 @@ module limpkin_svd (
   logic [3:0]       res_ready;
   logic [3:0][399:0] res_data;
   logic             vec_sent;
+  logic [3:0]       res_sent;
 
   logic [2:0]       cfg_ff_shift;
   logic             cfg_sweeps;
@@ -116,6 +117,7 @@ module limpkin_svd (
     .res_valid        (res_valid[0]),
     .res_ready        (res_ready[0]),
     .res_data         (res_data[0]),
+    .res_sent         (res_sent[0]),
     .cfg_ff_shift     (cfg_ff_shift),
     .cfg_sweeps       (cfg_sweeps),
     .sts_row_accepted (sts_row_accepted[0]),
@@ -139,6 +141,7 @@ module limpkin_svd (
     .res_valid        (res_valid[1]),
     .res_ready        (res_ready[1]),
     .res_data         (res_data[1]),
+    .res_sent         (res_sent[1]),
     .cfg_ff_shift     (cfg_ff_shift),
     .cfg_sweeps       (cfg_sweeps),
     .sts_row_accepted (sts_row_accepted[1]),
@@ -162,6 +165,7 @@ module limpkin_svd (
     .res_valid        (res_valid[2]),
     .res_ready        (res_ready[2]),
     .res_data         (res_data[2]),
+    .res_sent         (res_sent[2]),
     .cfg_ff_shift     (cfg_ff_shift),
     .cfg_sweeps       (cfg_sweeps),
     .sts_row_accepted (sts_row_accepted[2]),
@@ -185,6 +189,7 @@ module limpkin_svd (
     .res_valid        (res_valid[3]),
     .res_ready        (res_ready[3]),
     .res_data         (res_data[3]),
+    .res_sent         (res_sent[3]),
     .cfg_ff_shift     (cfg_ff_shift),
     .cfg_sweeps       (cfg_sweeps),
     .sts_row_accepted (sts_row_accepted[3]),
@@ -209,7 +214,8 @@ module limpkin_svd (
     .vec_valid (vec_valid),
     .vec_ready (vec_ready),
     .vec_data  (vec_data),
-    .vec_sent  (vec_sent)
+    .vec_sent  (vec_sent),
+    .res_sent  (res_sent)
   );
 
   // Registers

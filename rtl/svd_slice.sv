@@ -11,6 +11,7 @@ module svd_slice
   output logic                   res_valid,
   input  logic                   res_ready,
   output logic [RESULT_BITS-1:0] res_data,
+  input  logic                   res_sent,
   input  logic [2:0]             cfg_ff_shift,
   input  logic                   cfg_sweeps,
   output logic                   sts_row_accepted,
@@ -36,6 +37,8 @@ module svd_slice
   logic                     clear_result;
   logic [ENTRY_BITS-1:0]    clear_entry;
   logic                     result_free;
+  logic [2:0]               waiting_valid;
+  logic [ENTRY_BITS-1:0]    waiting_entry [3];
 
   logic [ENTRY_BITS-1:0]    lookup_entry;
   logic [GEN_BITS-1:0]      lookup_gen;
@@ -113,6 +116,8 @@ module svd_slice
     .slot_busy        (slot_busy),
     .slot_accepting   (slot_accepting),
     .slot_entry       (slot_entry),
+    .waiting_valid    (waiting_valid),
+    .waiting_entry    (waiting_entry),
     .read_request     (read_request),
     .read_entry       (read_entry),
     .read_grant       (read_grant),
@@ -266,14 +271,17 @@ module svd_slice
   end
 
   result_reg u_result (
-    .clk       (clk_core),
-    .rst_n     (rst_n),
-    .load      (result_load),
-    .load_data (result_data),
-    .free      (result_free),
-    .res_valid (res_valid),
-    .res_ready (res_ready),
-    .res_data  (res_data)
+    .clk           (clk_core),
+    .rst_n         (rst_n),
+    .load          (result_load),
+    .load_data     (result_data),
+    .free          (result_free),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .res_data      (res_data),
+    .res_sent      (res_sent),
+    .waiting_valid (waiting_valid),
+    .waiting_entry (waiting_entry)
   );
 
   // Status

@@ -653,6 +653,10 @@ module sweep_seq
 
   logic                         run_now;
   logic                         writeback;
+  logic [SLOTS-1:0]             done_slots;
+  logic [SLOTS-1:0]             write_first;
+  logic [SLOTS-1:0]             write_ahead;
+  logic                         write_blocked;
   logic                         load_now;
   pipe_t                        pipe [PIPE_STAGES];
   step_t                        write_step;
@@ -737,9 +741,35 @@ module sweep_seq
     ff_shift <= fetch_shift;
   end
 
+  // Write-back order. The result register goes to the first finished slot in
+  // ring order from write_first, the slot after the last one that wrote back.
+  // write_ahead holds the slots from write_first up to the turn slot, which
+  // have had their turn since then; a finished one among them blocks the turn
+  // slot, so a slot waits for at most 11 other write-backs.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_first <= SLOTS'(1);
+      write_ahead <= '0;
+    end else if (writeback) begin
+      write_first <= fetch_slot;
+      write_ahead <= '0;
+    end else if (|(fetch_slot & write_first)) begin
+      write_ahead <= '0;
+    end else begin
+      write_ahead <= write_ahead | turn;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++)
+      done_slots[s] = state[s] == DONE;
+  end
+
+  assign write_blocked = |(write_ahead & done_slots);
+
   // Turn decisions
   assign run_now = cur_state == RUN;
-  assign writeback = cur_state == DONE && result_free;
+  assign writeback = cur_state == DONE && result_free && !write_blocked;
   assign load_now = prefetch_ready && (cur_state == IDLE || writeback);
   assign prefetch_take = load_now;
   assign search_enable = run_now && cur_address == STEP_ADDRESS_BITS'(FOLD_LAST);

@@ -22,9 +22,10 @@ first_reader='
 ^flow/svd_slice/eco(_step_(repair|route|detail))?\.tcl$                          slice-final-eco
 ^flow/svd_slice/views\.tcl$                                                      slice-final-views
 ^(flow/limpkin_svd/|constraints/limpkin_svd\.sdc$)                               top-final-place
+^design\.json$                                                                   top-final-place
 ^(signoff/|tb/|tests/|model/|\.ci/|flow/cordic_alone/)                           signoff-slice
 ^(mk/|scripts/(handoff_|pin_order))                                              handoff
-^doc/(interface|specification|integration_model)\.rst$                           handoff
+^doc/(interface|specification|integration)\.rst$                                 handoff
 ^scripts/(check_floorplan|clock_tree|flat_timing|reset_x|scan_shift|utilization|insertion_delay|picture_|congestion_report|clock_pin_conflicts|cell_count|slice_cells) check-floorplan
 '
 work=${SIGNOFF_STEPS_DIR:-build/signoff_steps}
