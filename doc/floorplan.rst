@@ -296,9 +296,9 @@ modes hold them by case analysis.
 Power grid
 ----------
 
-A slice has M1 and M2 follow-pin rails and M4 and M5 straps. The M5 straps run
-over the macros and join their M4 power pins, and they are also the slice's
-power pins. The top adds M6 and M7 straps that reach down to the slices and the
+A slice has M1 and M2 follow-pin rails and M5 straps. M4 carries the SRAMs'
+own power pins, which the M5 straps join where they cross the macros. The M5
+straps are also the slice's power pins. The top adds M6 and M7 straps that reach down to the slices and the
 column, and an M8 and M9 mesh fed at the SoC's bump sites (see the
 `Integration notes <integration.html>`__).
 

@@ -176,8 +176,10 @@ the +-50 ps window as 50 ps of extra setup and hold uncertainty on the paths
 between the two clocks, in both directions. A larger offset at the pins
 violates setup or hold between the register file and the core.
 ``clk_fab`` clocks only the two fabric pipeline stages, and no signal crosses
-between it and the other clocks. In the ``shift`` mode all three clocks run
-at 10 ns.
+between it and the other clocks. You can stop it, or never start it, without
+effect on the other domains. ``fab_out_*`` is then unknown until a fabric
+reset with the clock running. In the ``shift`` mode all three clocks run at
+10 ns.
 
 Drive each clock pin with a transition of at most 50 ps, the limit that the
 block holds on its own clock nets. It was closed with a
@@ -507,51 +509,10 @@ is the same at every corner (106.2 pF in top run 9's sign-off).
 Open items
 ----------
 
-The block is not signed off. Every item below stands in ``signoff/pending``
-under the key given, with the figure from top run 9's whole sign-off run (on
-the views and layout of the routed slice) or from slice run 13's recorded
-whole run.
-
-==================================================  ==========================================
-key                                                 figure and effect
-==================================================  ==========================================
-``limpkin_svd:slack:setup/func/SS``                 -27.9 ps at 8 endpoints (TNS -0.087 ns),
-                                                    from ``u_slice0/row_ready`` into the
-                                                    intake's clock-gate enables, inside the
-                                                    block
-``limpkin_svd:slack:output_setup/*``                -72.4 ps at SS on ``scan_out[16]``,
-                                                    from the late clock of ``u_slice2``'s
-                                                    scan outputs, in the ``func`` mode only
-``limpkin_svd:slack:hold/*``                        -27.3 ps at FF on ``scan_in[18]`` into
-                                                    ``u_slice2``, in both modes, so shift
-                                                    too
-``limpkin_svd:electrical:slew/*``                   43 pins over 100 ps at SS, worst
-                                                    0.163 ns
-``limpkin_svd:clocks:port_skew/func/SS/clk_core``   72.2 ps against 62.5 ps at one of 704
-                                                    port registers
-                                                    (``u_core_reset_sync.stage2_n``)
-``limpkin_svd:clocks:slew/*``                       53.9 ps against 50 ps at TT at one of
-                                                    2,288 clock pins
-                                                    (``u_fab_pipe.west_valid``)
-``limpkin_svd:levels``                              the slice does not pass its own whole
-                                                    run
-``svd_slice:slack:*``                               setup -2.486 ns and hold -1.310 ns at
-                                                    SS, hold -1.196 ns at FF, because the
-                                                    slice's routed clock tree spreads from
-                                                    551 to 2,031 ps
-``svd_slice:electrical:*``                          7,304 pins over the slew limit at SS, 33
-                                                    over the capacitance limit
-``svd_slice:clocks:*``                              port skew 207.6 ps against 62.5 ps, and
-                                                    clock slew 100.5 ps at TT at 184 clock
-                                                    pins
-==================================================  ==========================================
-
-The project's own checks on the same databases also fail in two places
-(`Project checks <checks.html>`__, "What has been run"). The clock trunks lie
-on the top two layers of their level for 88.1% of their wire in the top and
-87.7% in a slice, against 95%. Timed flat across the hierarchy, ``clk_core``
-misses setup by 2,485.6 ps and hold by 1,309.7 ps at SS inside the slices,
-while ``clk_reg`` (+2.8 ps) and ``clk_fab`` (+134.7 ps) meet.
+The block is not signed off until both levels pass a whole sign-off run. The
+items still open are listed in ``signoff/pending``, each with its key, figure
+and cause, and are not repeated here. The project's own checks and their
+latest results are in `Project checks <checks.html>`__.
 
 The following were not run or are covered only in part:
 

@@ -104,11 +104,14 @@ res_valid           out    1     result to the collector
 res_ready           in     1
 res_data            out    400   as vec_data; tone[5:4] is zero in clear results
                                  and the collector fills it with the slice index
+res_sent            in     1     pulse, one cycle after the transfer on vec_* of
+                                 the oldest result that the collector took from
+                                 this slice
 cfg_ff_shift        in     3     forgetting-factor shift m
 cfg_sweeps          in     1     0: one sweep, 1: two sweeps
 sts_row_accepted    out    1     pulse: a row was taken from row_*
 sts_row_stale       out    1     pulse: a stale row was dropped
-sts_row_late        out    1     pulse: a row for a sweeping entry was dropped
+sts_row_late        out    1     pulse: a late row was dropped
 sts_row_overflow    out    1     pulse: a row found the pending buffer full
 sts_result          out    1     pulse: a refresh result was handed on
 sts_clearing        out    1     level: the post-reset clear is running
@@ -130,11 +133,14 @@ offset   name         mode  fields
 =======  ===========  ====  =======================================================
 0x000    ID           RO    0x4C53_5644
 0x004    CONFIG       RW    [2:0] ff_shift (reset 4), [8] two_sweeps (reset 0)
-0x008    COMMAND      WO    [0] clear_counters: writing 1 clears every counter once
+0x008    COMMAND      WO    [0] clear_counters: writing 1 clears every counter
+                              once; reads 0
 0x00C    STATUS       RO    [0] core in reset, [1] clear running
-0x010    ROWS_IN      RO    rows accepted from the PHY
+0x010    ROWS_IN      RO    rows transferred on row_* (stale, late and
+                              overflowed rows included)
 0x014    ROWS_STALE   RO    stale rows dropped
-0x018    ROWS_LATE    RO    rows dropped because their entry was sweeping
+0x018    ROWS_LATE    RO    late rows dropped (entry sweeping, or its result
+                              waiting to be sent)
 0x01C    ROWS_OVFL    RO    rows dropped because the pending buffer was full
 0x020    VECS_OUT     RO    transfers on vec_* (clear results included)
 =======  ===========  ====  =======================================================
@@ -158,8 +164,13 @@ A row can arrive while its entry is already in flight. If the entry is in the
 prefetch register, or in a slot that has not begun its sweep, the row goes to
 the pending-row buffer and is folded into that entry before the sweep, so the
 result reflects both rows. If the slot has begun its sweep, or the entry's
-result is waiting to be sent, the row is late. It is dropped and counted in
-ROWS_LATE, because the new V will make it stale.
+refresh result is waiting to be sent, the row is late. It is dropped and
+counted in ROWS_LATE, because the new V will make it stale. A result waits
+from its write-back until its transfer on ``vec_*``, in the slice's result
+register or in the collector, and a row that the slice takes in the cycle
+of that transfer is still late. Results of the post-reset clear never make a
+row late, because their generation 0 always stands for V = I, so a row with
+generation 0 is measured correctly whatever the clear result's state.
 
 The pending-row buffer holds 8 rows shared by the 12 slots of a slice. A row
 that finds it full is dropped and counted in ROWS_OVFL. No row is ever held in
@@ -169,9 +180,12 @@ Intake
 ~~~~~~
 
 The intake stages rows in a 256-row FIFO and sends them to the slices in
-arrival order. ``row_ready`` is low while the FIFO is full, during a core
-reset and the cycle after it, and until every slice has finished its
-post-reset clear. A row waits at the head of the FIFO while its slice is not
+arrival order. It holds up to 260 rows (two in its input buffer, 256 in the
+FIFO and two in its output stage). ``row_ready`` is low while the input
+buffer is full, during a core reset and the cycle after it, and until the
+post-reset clear ends. The clear ends once every slice has handed its last
+clear result to its result register, so up to six clear results can still
+wait for ``vec_ready`` when ``row_ready`` rises. A row waits at the head of the FIFO while its slice is not
 ready, which also holds the rows behind it. The FIFO writes and reads one
 single-port SRAM pair on alternate cycles when both are due, so it takes 0.5
 rows a cycle sustained. A row reaches its slice 4 cycles after its transfer at
@@ -180,15 +194,19 @@ the earliest.
 Results
 ~~~~~~~
 
-The collector takes results from the four slices round-robin. After it
-sends a result of slice k, it offers the next transfer to slices k+1, k+2,
-k+3 and k, in that order (modulo 4), and takes the first that has a result.
-After a core reset it behaves as if slice 0 had sent last. During the
+The collector takes results from the four slices round-robin and holds two
+of them, the one on ``vec_*`` and one behind it. After it takes a result of
+slice k, it offers the next take to slices k+1, k+2, k+3 and k, in that order
+(modulo 4), and takes the first that has a result. After a core reset it
+behaves as if slice 0 had been taken last. During the
 post-reset clear every slice always has a result waiting when its turn
 comes, so the clear results come from slices 1, 2, 3, 0, 1, 2 and so on. Otherwise the
 order of results from different slices depends on their timing. Results from one slice leave in the
 order in which that slice hands them on, which is the order of its slots'
-write-backs and need not be the order of the rows.
+write-backs and need not be the order of the rows. Among finished slots the
+result register goes to the first in ring order after the slot that wrote
+back last, so a finished entry waits for at most 11 other results of its
+slice.
 
 Fabric bus
 ~~~~~~~~~~
@@ -206,19 +224,24 @@ then is lost.
 Registers and traffic
 ~~~~~~~~~~~~~~~~~~~~~
 
-A write to CONFIG during traffic applies to entries loaded after it. Entries
-already in the prefetch register or in a slot finish with the values they
-copied when they were loaded. A reset of ``clk_reg`` alone acts in the same
-way with the reset values.
+A write to CONFIG during traffic applies to entries that enter a slot after
+it. Entries already in a slot finish with the values they copied when they
+entered it. An entry in the prefetch register takes the values current when
+it moves into a slot. A reset of ``clk_reg`` alone acts in the same way with
+the reset values.
 
-The address and data channels of a write are accepted separately, and one
-write is outstanding at a time. ``s_axi_bvalid`` rises one ``clk_reg`` cycle
-after the later of the two write handshakes, and the write takes effect at
-that edge. ``s_axi_rvalid`` rises one cycle after the read address handshake,
-and the read returns the register's value at that edge. When both rise at the
-same edge on one register, the read returns the value before the write. A
-counter read sees a COMMAND clear only if its ``s_axi_rvalid`` rises at least
-two ``clk_reg`` cycles after the write's ``s_axi_bvalid``.
+The address and data channels of a write are accepted separately. Behind a
+response that waits, the slave holds one more write (its address and data)
+and one more read address, and takes no further request until that response
+has been taken. ``s_axi_bvalid`` rises, and the write takes effect, one
+``clk_reg`` cycle after the later of the two write handshakes, or at the edge
+where the previous write response is taken if that is later.
+``s_axi_rvalid`` rises one cycle after the read address handshake, or at the
+edge where the previous read response is taken if that is later, and the read
+returns the register's value at that edge. When both rise at the same edge on
+one register, the read returns the value before the write. A counter read
+sees a COMMAND clear if and only if its ``s_axi_rvalid`` rises at least two
+``clk_reg`` cycles after the write's ``s_axi_bvalid``.
 
 Byte strobes apply. CONFIG bits 2:0 need ``wstrb[0]`` and bit 8 needs
 ``wstrb[1]``. COMMAND needs ``wstrb[0]``.
@@ -230,6 +253,7 @@ While the core is in reset (STATUS bit 0 set) and in the cycle after,
 ``s_axi_awready`` and ``s_axi_wready`` stay low, so a write, including a
 command, waits and takes effect once the core is out of reset. Because the
 hold-off passes through a ``clk_reg`` register, a write can still be accepted
-in the first ``clk_reg`` cycle of a core reset. Such a write is held and takes
-effect after the reset ends. A reset of either domain alone never
+in the first ``clk_reg`` cycle of a core reset. Such a write is held. It takes
+effect, and its ``s_axi_bvalid`` rises, at the first ``clk_reg`` edge after
+the core cycle that follows the reset. A reset of either domain alone never
 issues a command.

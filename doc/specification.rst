@@ -6,8 +6,11 @@ a 160 MHz channel. For each station and tone group (an *entry*) it holds the
 upper-triangular factor R of the 4x4 effective channel and its right singular
 vectors V. Rows of decision-directed channel estimates arrive from the PHY.
 Each row is folded into R with a forgetting factor, one or two two-sided
-Jacobi sweeps then diagonalize R and rotate V, and the new V goes out to the
-precoder. The block runs at 800 MHz on ASAP7 with the long-life timing grade.
+Jacobi sweeps then reduce the off-diagonal part of R and rotate V, and the new
+V goes out to the precoder. One sweep does not diagonalize R from a far
+start. V converges over successive refreshes instead, because each row is
+measured with the V last sent (see `Convergence`_). The block runs at 800 MHz
+on ASAP7 with the long-life timing grade.
 
 The ports and registers are given in the `Interface <interface.html>`__, and
 the outlines, clocks and timing margins in
@@ -352,6 +355,49 @@ asserted bound                                  0.037
 without the pass, after 20,000 refreshes        0.59
 ==============================================  ==========
 
+Convergence
+~~~~~~~~~~~
+
+Each refresh folds one row and runs one or two sweeps from the V of the
+previous refresh, so V tracks the right singular vectors of the channel over
+successive refreshes rather than within one. The table gives, for each m and
+sweep count, how far V stays from them in closed loop. The figure is the
+off-diagonal part of ``(H V)^H (H V)`` against the whole, in Frobenius norm,
+which is 0 when V holds the right singular vectors of H. Each run refreshes
+one entry 512 times from the post-reset state (R = 0, V = I), with one row a
+refresh cycling through the four rows of a fixed random channel at about a
+quarter of full scale, noise of +-16 LSB and the re-orthonormalization pass.
+The settled figures are the largest over refreshes 256 to 511, as the median
+and the worst of 20 channels. The table is printed by
+``python3 -m model.convergence``.
+
+===  ======  ==============  =============  =============================
+m    sweeps  settled median  settled worst  refreshes to stay under 0.1
+===  ======  ==============  =============  =============================
+0    1       0.605           0.771          never
+0    2       0.567           0.678          never
+1    1       0.517           0.656          never
+1    2       0.485           0.592          never
+2    1       0.335           0.443          never
+2    2       0.341           0.410          never
+3    1       0.187           0.246          never
+3    2       0.195           0.245          never
+4    1       0.097           0.138          239 (worst never)
+4    2       0.106           0.139          509 (worst never)
+5    1       0.052           0.075          11 (worst 18)
+5    2       0.056           0.082          11 (worst 22)
+6    1       0.032           0.042          10 (worst 15)
+6    2       0.035           0.054          11 (worst 18)
+7    1       0.028           0.040          10 (worst 15)
+7    2       0.031           0.039          11 (worst 15)
+===  ======  ==============  =============  =============================
+
+The block supports m = 4 (the reset value) and above, with one sweep or two. Below
+4, R forgets a row within a few refreshes, before the four rows that span the
+channel carry comparable weight, and V stays far from the singular vectors.
+A second sweep does not improve the settled figure, because each refresh
+already starts close to the answer.
+
 Entry life cycle
 ----------------
 
@@ -359,7 +405,7 @@ Rows are estimates of the precoded channel, measured with the V that the
 block last sent for their entry. Each entry has a 2-bit generation. Generation
 0 means V = I, and every refresh moves it to 1 if it was 0 or 2, and to 2 if
 it was 1. The generation is sent in the output tag and echoed by the PHY in
-the row tag, and a row is accepted only if its generation equals its entry's.
+the row tag, and a row is folded only if its generation equals its entry's.
 
 Dispatch classifies each row by the first rule that applies.
 
@@ -369,9 +415,12 @@ Dispatch classifies each row by the first rule that applies.
    begun its sweep, goes to the pending-row buffer (8 rows shared by the
    slots) and is folded by that slot before it sweeps. If the buffer is full,
    the row is dropped and counted as an *overflow*.
-3. A row whose entry is in a slot that has begun its sweep, or whose result
-   is waiting to be sent, is *late*. It is dropped and counted, because the
-   new V will make it stale.
+3. A row whose entry is in a slot that has begun its sweep, or whose refresh
+   result is waiting to be sent, is *late*. It is dropped and counted,
+   because the new V will make it stale. A result waits from its write-back
+   until its transfer on ``vec_*``, in the slice's result register or in the
+   collector. Results of the post-reset clear never make a row late, because
+   their generation 0 always stands for V = I.
 4. Any other row loads its entry from the RAMs into the prefetch register,
    and from there into the next free slot.
 
@@ -380,14 +429,18 @@ there is one, and folds it too. Only then does it sweep.
 
 The generation is updated in the write-back cycle, when the slot writes R and
 V to the RAMs and hands the result to the result register. A slot whose
-result register is full waits. No row is ever held inside the slice.
+result register is full waits. When the register is free, it goes to the
+first finished slot in ring order after the slot that wrote back last, so a
+finished slot waits for at most 11 other write-backs. No row is ever held
+inside the slice.
 
 Configuration snapshot
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each slot copies the forgetting-factor shift m (0 to 7) and the sweep count
-(1 or 2) when it loads an entry. A register write, or a reset of ``clk_reg``
-alone, changes only entries loaded afterwards.
+(1 or 2) when it loads an entry from the prefetch register. A register write,
+or a reset of ``clk_reg`` alone, changes only entries that enter a slot
+afterwards.
 
 Resets
 ------
@@ -425,7 +478,9 @@ After ``rst_core_n`` ends, each slice writes R = 0 (with refresh count 0),
 V = I and generation 0 to its 256 entries in address order. It also sends
 each entry's V = I with generation 0 and tone ``{group, 4'b0000}``, so that the
 PHY and the block agree on all entries after any reset. ``row_ready`` is low
-until the clear has finished. With ``vec_ready`` high the clear takes 1,024
+until the clear has finished, and rises once every slice has handed its last
+clear result to its result register, so up to six clear results can still
+wait for ``vec_ready``. With ``vec_ready`` high the clear takes 1,024
 results, about 1,030 core cycles.
 
 Main sizes
