@@ -93,7 +93,7 @@ define handoff_compare
 	HANDOFF_ROOT=$(CURDIR) HANDOFF_SIDE=model HANDOFF_CORNER=$(1) HANDOFF_MODEL=$(2) HANDOFF_NETLIST=$(TOP_VIEWS)/limpkin_svd.v \
 	  HANDOFF_CLOCKS=$(3)/$(1)_database.clocks HANDOFF_OUTPUT=$(3)/$(1)_model.txt $(STA) -no_splash -exit scripts/handoff_arcs.tcl
 	$(PYTHON) scripts/handoff_compare.py --corner $(1) --database $(3)/$(1)_database.txt --model $(3)/$(1)_model.txt \
-	  --tolerance doc/integration_model.rst
+	  --tolerance doc/integration.rst
 endef
 
 HANDOFF_SLOW_LIB ?= $(TOP_VIEWS)/limpkin_svd_slow_aged.lib
@@ -125,11 +125,16 @@ check-handoff-sdc:
 HANDOFF_DAMAGED := $(HANDOFF_WORK)/damaged
 
 # Run a check on a damaged view: it must exit non-zero with its own verdict
-# line, so that a crash does not count (target and arguments, log name,
-# verdict)
+# line, so that a crash does not count, and with the line that names the
+# damage where one is given (target and arguments, log name, verdict, line)
 handoff_must_fail = $(MAKE) --no-print-directory $(1) > $(HANDOFF_DAMAGED)/$(2).log 2>&1; status=$$?; \
 	grep -v "STA-1212\|^Warning 1212" $(HANDOFF_DAMAGED)/$(2).log | tail -n 15; \
-	[ $$status -ne 0 ] && grep -q "^$(3) FAIL$$" $(HANDOFF_DAMAGED)/$(2).log
+	[ $$status -ne 0 ] && grep -q "^$(3) FAIL$$" $(HANDOFF_DAMAGED)/$(2).log \
+	$(if $(4),&& { grep -Eq '$(4)' $(HANDOFF_DAMAGED)/$(2).log || { echo "no line matching '$(4)' in $(2).log"; false; }; })
+
+# The compare's own line for a setup arc that the damage moved out of the
+# tolerance
+HANDOFF_ARC_FAILURE := ^FAIL setup +[a-z_]+ +clk_[a-z]+ +database .* difference +\+[0-9.]+ ps \(allowed [0-9.]+\)$$
 
 check-handoff-test:
 	@mkdir -p $(HANDOFF_DAMAGED)/output_delay $(HANDOFF_DAMAGED)/reference
@@ -138,7 +143,7 @@ check-handoff-test:
 	sed '/,vec_ready,/d' $(TOP_VIEWS)/limpkin_svd_pins.csv > $(HANDOFF_DAMAGED)/limpkin_svd_pins.csv
 	$(call handoff_must_fail,check-handoff-pins HANDOFF_PINS=$(HANDOFF_DAMAGED)/limpkin_svd_pins.csv,pins,HANDOFF_CHECK_PINS)
 	sed '/timing_type : setup_/,/^      }/ s/values("-3/values("-2/' $(TOP_VIEWS)/limpkin_svd_slow_aged.lib > $(HANDOFF_DAMAGED)/limpkin_svd_slow_aged.lib
-	$(call handoff_must_fail,handoff-compare-damaged,model,HANDOFF_COMPARE)
+	$(call handoff_must_fail,handoff-compare-damaged,model,HANDOFF_COMPARE,$(HANDOFF_ARC_FAILURE))
 	sed '/^set_output_delay .*\[get_ports {vec_data\[7\]}\]$$/d' $(TOP_VIEWS)/limpkin_svd_func.sdc > $(HANDOFF_DAMAGED)/output_delay/limpkin_svd_func.sdc
 	cp $(TOP_VIEWS)/limpkin_svd_shift.sdc $(HANDOFF_DAMAGED)/output_delay/
 	$(call handoff_must_fail,check-handoff-sdc HANDOFF_SDC_DIR=$(HANDOFF_DAMAGED)/output_delay,sdc_output_delay,HANDOFF_CHECK_SDC)
@@ -151,3 +156,28 @@ check-handoff-test:
 .PHONY: handoff-compare-damaged
 handoff-compare-damaged:
 	$(call handoff_compare,slow,$(HANDOFF_DAMAGED)/limpkin_svd_slow_aged.lib,$(HANDOFF_DAMAGED)/compare)
+
+# The compare alone on arcs of tests/cases: a matching model passes, a model
+# with one setup arc 100 ps late fails on that arc, and a tolerance table with
+# an unreadable row fails before any arc is compared.
+HANDOFF_COMPARE_CASES := build/handoff_compare_cases
+handoff_compare_case = $(PYTHON) scripts/handoff_compare.py --corner slow --database tests/cases/handoff_arcs_database.txt \
+	--model tests/cases/handoff_arcs_$(1).txt --tolerance $(2) > $(HANDOFF_COMPARE_CASES)/$(3).log 2>&1; status=$$?; \
+	tail -n 4 $(HANDOFF_COMPARE_CASES)/$(3).log
+
+.PHONY: check-handoff-compare-test
+check-handoff-compare-test:
+	@mkdir -p $(HANDOFF_COMPARE_CASES)
+	@echo "== matching model"
+	@$(call handoff_compare_case,model,doc/integration.rst,matching); \
+	[ $$status -eq 0 ] && grep -q "^HANDOFF_COMPARE PASS$$" $(HANDOFF_COMPARE_CASES)/matching.log
+	@echo "== damaged model"
+	@$(call handoff_compare_case,model_damaged,doc/integration.rst,damaged); \
+	[ $$status -ne 0 ] && grep -q "^HANDOFF_COMPARE FAIL$$" $(HANDOFF_COMPARE_CASES)/damaged.log && \
+	grep -Eq '^FAIL setup +row_in +clk_core +database .* difference +\+101\.2 ps \(allowed 5\.0\)$$' $(HANDOFF_COMPARE_CASES)/damaged.log && \
+	[ $$(grep -c "^FAIL " $(HANDOFF_COMPARE_CASES)/damaged.log) -eq 1 ]
+	@echo "== unreadable tolerance table"
+	@$(call handoff_compare_case,model,tests/cases/handoff_tolerance_unreadable.rst,unreadable); \
+	[ $$status -ne 0 ] && grep -q "unreadable tolerance row 'clock to output" $(HANDOFF_COMPARE_CASES)/unreadable.log && \
+	! grep -q "^PASS " $(HANDOFF_COMPARE_CASES)/unreadable.log
+	@echo "the compare passed the matching model and failed the damaged model and the unreadable table"

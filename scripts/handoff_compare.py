@@ -17,18 +17,39 @@ def fail(message):
 
 
 def tolerances(path):
-    """The allowed difference each way, from the table in the model's notes."""
+    """The allowed difference each way, from the accuracy table of the integration notes."""
     try:
-        text = open(path).read()
+        lines = open(path).read().splitlines()
     except OSError:
         fail(f"{path} is missing")
+
+    # Find the table by its header, between its rules
+    header = [index for index, line in enumerate(lines)
+              if re.fullmatch(r"arc\s{2,}model earlier by\s{2,}model later by\s*", line)]
+    if len(header) != 1:
+        fail(f"{path} has {len(header)} tolerance tables (arc, model earlier by, model later by), expected 1")
+    rows = []
+    for line in lines[header[0] + 2:]:
+        if re.fullmatch(r"=+(\s+=+)*\s*", line):
+            break
+        rows.append(line)
+    else:
+        fail(f"{path}: the tolerance table has no closing rule")
+
+    # Read every row, and fail on one that is not understood
     found = {}
     amount = r"(\d+(?:\.\d+)?)\s*(ps|%)"
+    for line in rows:
+        row = re.fullmatch(rf"(\S+(?: \S+)*)\s{{2,}}{amount}\s{{2,}}{amount}\s*", line)
+        if not row or row[1] not in ROWS:
+            fail(f"{path}: unreadable tolerance row '{line}'")
+        found[ROWS[row[1]]] = ((float(row[2]), row[3]), (float(row[4]), row[5]))
     for label, key in ROWS.items():
-        row = re.search(rf"^{label}\s{{2,}}{amount}\s{{2,}}{amount}\s*$", text, re.M)
-        if not row:
+        if key not in found:
             fail(f"{path} gives no tolerance for {label}")
-        found[key] = ((float(row[1]), row[2]), (float(row[3]), row[4]))
+    print(f"handoff_compare: tolerances from {path}: "
+          + ", ".join(f"{label} -{found[key][0][0]:g} {found[key][0][1]} +{found[key][1][0]:g} {found[key][1][1]}"
+                      for label, key in ROWS.items()))
     return found
 
 
