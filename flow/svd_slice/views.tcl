@@ -7,7 +7,35 @@ if {[llength $::env(CORNERS)] != 1} {
   error "views.tcl: give exactly one corner in CORNERS"
 }
 set view_corner $::env(CORNERS)
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Scale a copy of the SRAM's Liberty
+# write_timing_model sets set_timing_derate aside, so the SRAM's spread for
+# its typical-only view goes into a copy under the work folder, whose cell
+# delays scale by 0.90 at the operating condition fresh and 1.10 at aged.
+set sram_spread {0.90 1.10}
+set sram_liberty fakeram_256x128.lib
+set scaled $::env(OBJECTS_DIR)/views_liberty_$view_corner
+lassign [dict get {slow {0.63 100} typical {0.7 25} fast {0.77 0}} $view_corner] voltage temperature
+set libraries $::env([string toupper $view_corner]_LIB_FILES)
+set sram [lsearch -inline -all $libraries */$sram_liberty]
+if {[llength $sram] != 1} {
+  error "views.tcl: [llength $sram] copies of $sram_liberty in the $view_corner libraries"
+}
+file delete -force $scaled
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+lassign $sram_spread sram_early sram_late
+set scaler [file dirname [file normalize [info script]]]/../../scripts/handoff_liberty.py
+puts [exec $python $scaler --early $sram_early --late $sram_late \
+  --voltage $voltage --temperature $temperature --out $scaled $sram 2>@1]
+
+# Read the corner's libraries with the scaled SRAM
+define_corners $view_corner
+foreach library $libraries {
+  if {$library eq $sram} {
+    set library $scaled/$sram_liberty
+  }
+  read_liberty -corner $view_corner $library
+}
 read_db $::env(RESULTS_DIR)/$::env(VIEW_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -23,14 +51,17 @@ if {![string match 3_* $::env(VIEW_ODB)]} {
 read_sdc $::env(SLICE_SDC)
 
 # Leave OCV and aging to the top
-# The top derates the slice's arcs as a whole, so the views carry only the
-# SRAMs' extra 10% for their typical-only model, which the top cannot see.
+# The top's cell derates reach the views' delay arcs but not their setup and
+# hold values, which are check arcs. check-boundary therefore holds the top's
+# arrival at each slice input to the slice's own budgets. Derates built into
+# the views would miss the slice's wires and count twice at the top.
 set_timing_derate -early -cell_delay 1.0
 set_timing_derate -late -cell_delay 1.0
 set_timing_derate -early -net_delay 1.0
 set_timing_derate -late -net_delay 1.0
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_delay 1.0 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.0 [get_lib_cells */fakeram_256x128]
+set_operating_conditions -analysis_type on_chip_variation -library fakeram_256x128 -min fresh -max aged
 
 # Parasitics
 # The routed database's views read its extracted SPEF; earlier ones estimate
