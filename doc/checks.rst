@@ -1,29 +1,33 @@
 Project checks
 ==============
 
-The sign-off command judges each level on its own. Five scripts cover what
+The sign-off command judges each level on its own. Six scripts cover what
 it does not measure: control outputs after reset, the layers and balance of
 the clock trees, timing across the boundary between the top and its slices,
-the slices' utilization and the SLVT share of each level. Each script prints its progress and a table,
-ends with a line ``NAME PASS`` or ``NAME FAIL``, and exits non-zero on a
-failure. A missing file, tool or report section, or a line that cannot be
+the top's side of each slice input against the slice's own budgets, the
+slices' utilization and the SLVT share of each level. Each script prints its
+progress and a table, ends with a line ``NAME PASS`` or ``NAME FAIL``, and
+exits non-zero on a failure. A missing file, tool or report section, or a line that cannot be
 read, is a failure.
 
-============================  ==========================================  =====================
-script                        measures                                    target
-============================  ==========================================  =====================
-``scripts/reset_x.py``        every control output of ``limpkin_svd``     known (0 or 1) in
-                              after each reset of minimum length          every sampled cycle
-``scripts/clock_tree.tcl``    share of the clock trunk wire on the        at least 95%
-                              level's top two layers, skew and
-                              insertion delay per clock and corner
-``scripts/flat_timing.tcl``   setup and hold of the four slices and the   no negative slack,
-                              top in one netlist                          99% of nets annotated
-``scripts/utilization.py``    cell and macro area over the core area      52% at the start
-                                                                          (slices)
-``scripts/vt_share.py``       SLVT cells over all logic cells of a        at most 25%
-                              netlist, taps and fillers left out
-============================  ==========================================  =====================
+================================  ==========================================  =====================
+script                            measures                                    target
+================================  ==========================================  =====================
+``scripts/reset_x.py``            every control output of ``limpkin_svd``     known (0 or 1) in
+                                  after each reset of minimum length          every sampled cycle
+``scripts/clock_tree.tcl``        share of the clock trunk wire on the        at least 95%
+                                  level's top two layers, skew and
+                                  insertion delay per clock and corner
+``scripts/flat_timing.tcl``       setup and hold of the four slices and the   no negative slack,
+                                  top in one netlist, and of the paths into   99% of nets annotated
+                                  and out of each slice
+``scripts/boundary_budgets.tcl``  the top's arrival at every slice input      no negative slack
+                                  against the slice's own input budgets
+``scripts/utilization.py``        cell and macro area over the core area      52% at the start
+                                                                              (slices)
+``scripts/vt_share.py``           SLVT cells over all logic cells of a        at most 25%
+                                  netlist, taps and fillers left out
+================================  ==========================================  =====================
 
 The hand-off views have checks of their own (``make check-handoff``), one
 script a view:
@@ -51,8 +55,24 @@ script                              measures                                    
 another layer, a pin left out of the order, setup values shifted by 100 ps,
 an output delay removed, a reference pin renamed, the slice cell emptied, a
 kit cell's shapes doubled) and requires each check to fail with its own
-message. On top run 9's ECO database every check passed, and every damaged
-copy failed.
+message. The damaged model must also give the compare's own line for a setup
+arc outside the tolerance, so that a compare that stops before its first arc
+does not count.
+
+The compare reads its tolerances from the table under "Timing model
+accuracy" in the `Integration notes <integration.html>`__, which it finds by
+the table's header. A missing table, a row it cannot read or a missing arc
+type fails. ``make check-handoff-compare-test`` runs the compare alone on
+arcs in ``tests/cases``: a model within the tolerance must pass, the same
+model with one setup arc 100 ps late must fail on that arc's line and no
+other, and a copy of the table with an unreadable row must fail before any
+arc is compared.
+
+On top run 9's ECO database every other check passed and every other
+damaged copy failed. As committed for that run, the compare was given a
+tolerance file that did not exist, so it could not compare an arc, and its
+damaged copy failed on the missing file alone. The compare has not run on a
+routed database since.
 
 ``make checks`` runs all of them on the final databases and netlists, and
 ``make signoff`` runs them after the sign-off command.
@@ -167,11 +187,28 @@ timed in a session of its own, and ``FLAT_JOBS`` sessions run side by side,
 each writing its log under ``FLAT_WORK``. The slow corner carries the aging
 derate, as the SDC sets it for the slow role.
 
-Setup is judged at the slow corner and hold at the slow and fast corners. The
-typical corner is reported only. A session fails when the SPEFs leave more
-than 1% of the nets unannotated (``report_parasitic_annotation``). The
-total negative slack counts at most 100,000 endpoints of each clock. On the
-placed levels a session took 5 to 10 minutes.
+Each session also gives, for every slice, the worst setup and hold slack of
+the paths that cross into it and of those that cross out of it. A path into
+a slice passes a leaf pin on the inside of one of the slice's inputs, and a
+path out of it a leaf pin or port on the outside of one of its outputs, so
+the worst slack at those pins is the worst of the crossing paths. The
+slice's clock input is left out. A second table gives these figures, and the
+script fails when a session reports another number of boundaries than two a
+slice.
+
+Setup is judged at the slow corner and hold at the slow and fast corners,
+for the clocks and for the slice boundaries alike. The typical corner is
+reported only. A boundary with no timed path at a judged corner fails. A
+session fails when the SPEFs leave more than 1% of the nets unannotated
+(``report_parasitic_annotation``). The total negative slack counts at most
+100,000 endpoints of each clock. On the placed levels a session took 5 to
+10 minutes.
+
+In the ``shift`` mode ``test_mode`` holds the SE pin of every clock gate at 1,
+and OpenSTA passes no clock edge through such a gate, so the registers behind
+it would go untimed. Each ``shift`` session therefore holds those SE pins at 0
+and prints how many it released. The gate's clock arc is the same, and ENA
+is then left free.
 
 ========================  ==============================================  ========================
 variable                  meaning                                         default
@@ -185,6 +222,7 @@ variable                  meaning                                         defaul
 ``FLAT_CORNERS``          corners                                         slow typical fast
 ``FLAT_ANNOTATED``        least share of annotated nets                   0.99
 ``FLAT_PARASITICS``       ``spef``, or ``placement`` for a dry run        spef
+``FLAT_CLOCKS``           ``propagated``, or ``ideal`` in a dry run        propagated
 ``FLAT_TOOL``             the timer of each session                       sta
 ``FLAT_JOBS``             sessions run side by side                       3
 ``FLAT_WORK``             session logs and dry-run files                  build/flat_timing
@@ -201,9 +239,94 @@ For sign-off::
 Before the routed databases exist, ``FLAT_PARASITICS=placement`` with
 ``FLAT_TOP_DATABASE`` and ``FLAT_SLICE_DATABASE`` gives a dry run. It writes
 each level's netlist and a SPEF estimated from its placement under
-``FLAT_WORK`` (``build/flat_timing``), then times those. The estimates need ``openroad``, which the script
-starts itself, and their figures are not those of sign-off. The table and
-the last lines say so.
+``FLAT_WORK`` (``build/flat_timing``), then times those. The estimates need
+``openroad``, which the script starts itself, and their figures are not those
+of sign-off. The table and the last lines say so. Levels without a clock
+tree can be timed with ``FLAT_CLOCKS=ideal``. A session of four placed slices
+and the top holds about 4 GB, so run such a dry run with ``FLAT_JOBS=1``
+beside other work.
+
+Slice input budgets
+-------------------
+
+``boundary_budgets.tcl`` holds the top's side of every slice input to the
+slice's own port budgets. At the top each slice is a macro with its Liberty
+view, and the setup and hold values of the view's inputs keep their library
+values, so the top's own checks there carry no OCV or aging on the slice's
+side (`Integration notes <integration.html>`__, "Timing at the slice
+boundaries"). The slice closes its side of each input against the ``-max``
+and ``-min`` input delays of ``constraints/svd_slice.sdc`` with its full
+derates. The check closes the other side. At every slice input the latest
+arrival at SS must come no later than the ``-max`` budget after the slice's
+reference, and the earliest arrival at SS and FF no earlier than the ``-min``
+budget after it. The reference is the slice's clock edge at its clock pin
+plus the slice's mean clock arrival at its registers, which the views write
+beside each Liberty file (``svd_slice_CORNER.arrival``). The slice's own
+budgets count from the same point.
+
+The script times the top's database as sign-off does, in one session for
+each mode and corner, with the platform's Liberty, the slice's view of the
+corner, the top's SPEF and SDC, and propagated clocks. The Liberty check at
+each slice input gives the capture edge at the slice's clock pin, with the
+top's derates and with the common clock path's pessimism removed. Its slack
+is converted as follows.
+
+=====  ==============================================================
+check  budget slack
+=====  ==============================================================
+setup  slack + setup value - period + mean arrival + ``-max`` budget
+hold   slack + hold value - mean arrival - ``-min`` budget
+=====  ==============================================================
+
+The clock uncertainty is set to zero, because the slice charges its own,
+except for the 50 ps window between ``clk_reg`` and ``clk_core``, which the
+``cfg_*`` inputs see. OpenSTA's output delays and data checks with a
+reference pin are not used for this. The first take the late clock at the
+pin for setup and remove no common path, and the second check hold against
+the launching clock's next edge. In ``shift`` the clock gates are released
+as in flat timing.
+
+The budgets are read from the slice's SDC in each mode, which the script
+evaluates with stand-ins for its commands. An unknown command, or a
+``set_input_delay`` with an option other than ``-clock``, ``-reference_pin``,
+``-max`` and ``-min``, stops the check. The clock pin and the pins that the
+slice holds by case analysis (``scan_en``, ``test_mode``) are left out.
+Every other input must have a budget, and every input with a check in the
+view must have a timed path or be constant. Inputs without a check in the
+view are listed and left out, such as the 32 ``row_data`` bits of each slice
+that the slice does not read. A budget group in which no pin has a check
+fails.
+
+=========================  ============================================  ===========================
+variable                   meaning                                       default
+=========================  ============================================  ===========================
+``BOUNDARY_DATABASE``      the top's database                            (required)
+``BOUNDARY_SPEF``          the top's SPEF                                (required)
+``BOUNDARY_VIEWS``         the slice's views and mean arrivals           build/svd_slice/views
+``BOUNDARY_SDC``           the top's SDC                                 constraints/limpkin_svd.sdc
+``BOUNDARY_SLICE_SDC``     the slice's SDC                               constraints/svd_slice.sdc
+``BOUNDARY_MODES``         modes                                         func shift
+``BOUNDARY_CORNERS``       corners                                       slow fast
+``BOUNDARY_PARASITICS``    ``spef``, or ``placement`` for a dry run      spef
+``BOUNDARY_CLOCKS``        ``propagated``, or ``ideal`` in a dry run     propagated
+``BOUNDARY_SLICE_ARRIVAL`` the slice's mean arrival in ps, in place of   from the views
+                           the views' files
+``BOUNDARY_THREADS``       threads of each session                       1
+``BOUNDARY_WORK``          session logs                                  build/boundary_budgets
+=========================  ============================================  ===========================
+
+``make check-boundary`` runs it on the top's ECO database with the slice's
+final views. ``make check-boundary-test`` runs it with a copy of the slice's
+SDC whose near budget is -1,000 ps and whose result handshake has a hold
+budget of 2,000 ps. It must fail with a setup line for ``row_data`` at SS
+and a hold line for ``res_ready`` at FF.
+
+A dry run needs ``BOUNDARY_PARASITICS=placement``. Views written before the
+slice has a tree have no mean arrival, and their budgets count from the
+ideal clock, so give ``BOUNDARY_SLICE_ARRIVAL=0`` with them. A top without a
+tree can be timed with ``BOUNDARY_CLOCKS=ideal``. OpenSTA then takes the
+view's clock tree path off each capture edge at a macro, which the script
+puts back.
 
 Top IR drop
 -----------
@@ -271,6 +394,56 @@ utilization     slice floorplan                             52.8% with the macro
 utilization     same, ``--target 0.45``                     52.8% against 45%                        FAIL
 vt_share        both final netlists                         slice 14.3%, top 18.6%                   PASS
 ==============  ==========================================  =======================================  =======
+
+Slice boundaries before the final databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice boundary checks have not run on a routed database. They were
+tried on databases built for them at three threads: a slice placed by
+``make slice-place`` (global placement, no tree), its views written from
+that placement (``make -C flow/svd_slice views VIEW_ODB=3_3_place_gp.odb``),
+and the top placed on those views by ``make top-detail-place``. Every figure
+below comes from placement parasitics and ideal clocks, so none of them is a
+sign-off figure.
+
+================  ==========================================  ========================================  =======
+check             input                                       result                                    verdict
+================  ==========================================  ========================================  =======
+boundary_budgets  placed top and slice views, dry run with    setup at SS in ``func``: ``row_data``     FAIL
+                  ideal clocks and a slice arrival of 0,      -71.4 ps, ``res_ready`` -353.3,
+                  four sessions, 39 s                         ``rst_core_n`` -296.3, ``scan_in``
+                                                              -246.1; in ``shift``: ``res_ready``
+                                                              -720.5, ``rst_core_n`` -913.5,
+                                                              ``scan_in`` -346.1; hold at least
+                                                              +33.2 ps
+boundary_budgets  same, budgets of ``check-boundary-test``    ``row_data`` setup -1,421.4 ps at SS,     FAIL
+                                                              ``res_ready`` hold -1,904.5 ps at FF
+boundary_budgets  same, without the slice's mean arrival      stopped: ``svd_slice_slow.arrival`` is    FAIL
+                                                              missing
+flat_timing       placed slice and top, dry run with ideal    out of ``u_slice0`` and ``u_slice1``      FAIL
+                  clocks, slow and fast, one session at a     setup -79.1 and -73.2 ps at SS in
+                  time, 11 min 15 s                           ``func``, every other boundary met,
+                                                              hold at least +58.7 ps; ``clk_core``
+                                                              setup -145.7 ps, hold -16.4 ps at FF
+flat_timing       same, ``shift`` at SS with the clock gates  hold into ``u_slice0`` +151.0 ps,         PASS
+                  left held                                   against +125.8 ps with 2,851 gates
+                                                              released
+handoff_compare   arcs of ``tests/cases``                     matching model passed, damaged model      PASS
+                  (``make check-handoff-compare-test``)       failed on ``setup row_in`` (+101.2 ps),
+                                                              unreadable table failed
+================  ==========================================  ========================================  =======
+
+In ``shift``, the tester's ``rst_core_n`` and ``scan_in`` ports reach the
+slices' inputs through the reset bypass and the scan wiring with their whole
+3 ns input delay, and the slice gives those inputs 3 ns as well, so any wire
+between the two fails the check. ``res_ready`` follows ``rst_core_n`` there
+through the reset gating. In ``func``, ``scan_in`` has 500 ps at the block's
+pin and 600 ps at the slice's, which leaves 100 ps for the top's wiring.
+These misses come from the budgets rather than from the layout, and they
+will stand on the final databases until the budgets change. The misses in
+``func`` on ``rst_core_n`` and ``res_ready`` come from the placed top's reset
+wiring (896 ps from the reset synchronizer to ``u_slice3``), and the flat
+run's ``clk_core`` figures from a slice without a tree.
 
 The earlier runs, on databases that had not been routed, follow.
 

@@ -381,6 +381,35 @@ copies of the cell Liberty files with a process scale factor on cell delays
 operating condition ``fresh`` and late paths at ``aged``. Slews and timing
 checks keep their library values, as under ``set_timing_derate -cell_delay``.
 
+Timing at the slice boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the block, the top level is timed with each slice as a macro, from
+the slice's own Liberty views. These are written from the routed slice, one
+corner a session, and carry no OCV or aging. The top's cell derates apply to
+their delay arcs, such as a slice's clock to output, but the setup and hold
+value of a slice input is a timing check, which keeps its library value
+under ``-cell_delay``. That value contains the slice's internal data path and
+capture clock, so the top's own checks at the slice inputs carry no OCV or
+aging on the slice's side. At SS this makes setup optimistic by about 5% of
+the slice's capture latency plus 12.35% of its internal data delay, and hold
+at FF by about 5% of both.
+
+The top's side of every slice input is therefore held to the slice's own
+port budgets (``make check-boundary``, see `Project checks <checks.html>`__),
+and the slice closes its side of the same budgets with its full derates.
+The derates are not built into the views instead, because a scaled Liberty
+copy carries a derate through ``write_timing_model`` on cell delays only.
+That would leave the slice's wires without their 5%, and the top would then
+need derates of 1.0 on the slices. Flat timing of the top with its four
+slices also gives the worst slack of the paths into and out of each slice.
+
+The views carry the SRAMs' spread for their typical-only view (0.90 early,
+1.10 late) through a scaled copy of the SRAM's Liberty, as the hand-off
+models do. No port arc of the slice passes through an SRAM delay arc, so the
+spread does not change the views' values. On a placed slice, the slow view
+came out the same with and without it.
+
 Timing model accuracy
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -390,8 +419,9 @@ every port's input or output delay at 0 against its own clock, no
 uncertainty, no input transition and 10 fF on each output. It compares, for
 each port group and capture or launch clock, the worst setup, hold and
 clock-to-output value, and each clock's earliest and latest insertion delay.
-The model may differ from the database by no more than the table below. A
-later (larger) value is pessimistic for setup and clock to output.
+The model may differ from the database by no more than the table below,
+which the check reads from this page. A later (larger) value is pessimistic
+for setup and clock to output.
 
 ===============  ================  ==============
 arc              model earlier by  model later by
@@ -402,9 +432,12 @@ clock to output  5 ps              3%
 clock insertion  5 ps              5 ps
 ===============  ================  ==============
 
-The table below gives the worst differences that ``make check-handoff``
-measured on the ECO database of top run 9, across the four port groups on each
-side and the three clocks.
+The table below gives the worst differences measured on the ECO database of
+top run 9, across the four port groups on each side and the three clocks.
+Note that the check as committed for that run named a tolerance file that
+did not exist, and it stopped before comparing an arc. These figures
+therefore have no passing ``make check-handoff-lib`` behind them, and the
+run on the final database repeats the comparison.
 
 ===============  ==================  ==================
 arc              SS, aged model      FF model

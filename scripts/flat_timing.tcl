@@ -30,6 +30,7 @@ set slices [setting FLAT_SLICE_INSTANCES "u_slice0 u_slice1 u_slice2 u_slice3"]
 set corners [setting FLAT_CORNERS "slow typical fast"]
 set modes [setting FLAT_MODES "func shift"]
 set parasitics [setting FLAT_PARASITICS spef]
+set clocks [setting FLAT_CLOCKS propagated]
 set least_annotated [setting FLAT_ANNOTATED 0.99]
 set work [setting FLAT_WORK build/flat_timing]
 set tool [setting FLAT_TOOL sta]
@@ -100,13 +101,33 @@ if {[info exists ::env(FLAT_CORNER)]} {
   # Constraints and parasitics
   set ::SIGNOFF_MODE $mode
   set ::SIGNOFF_ROLE $corner
-  set ::clock_tree_built 1
+  if {$clocks eq "propagated"} {
+    set ::clock_tree_built 1
+  }
   read_sdc $sdc
   read_spef $top_spef
   foreach slice $slices {
     read_spef -path $slice $slice_spef
   }
-  set_propagated_clock [all_clocks]
+  if {$clocks eq "propagated"} {
+    set_propagated_clock [all_clocks]
+  }
+
+  # Release the clock gates in shift
+  # OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
+  # which leaves every register behind one untimed in shift. Their SE is held
+  # at 0 here instead, so the clock passes with ENA free.
+  set gates {}
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] \
+                 -filter "lib_pin_name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      lappend gates $pin
+    }
+  }
+  if {[llength $gates]} {
+    set_case_analysis 0 $gates
+  }
+  puts "flat_timing: clock gates [llength $gates] released from SE at 1, $clocks clocks"
 
   # Parasitic annotation
   # OpenSTA counts the drivers of nets that have no parasitics, and the share
@@ -144,6 +165,62 @@ if {[info exists ::env(FLAT_CORNER)]} {
     }
     puts "flat_timing: result $mode $corner $name [join $figures { }] $annotated"
   }
+
+  # Slack across each slice's boundary
+  # A path into a slice passes one of the slice's leaf pins on the inside of
+  # an input, and a path out of it one of the leaf pins or ports on the
+  # outside of an output, so the worst slack at those pins is the worst of
+  # the paths that cross. Clock inputs are left out.
+  foreach slice $slices {
+    set into {}
+    set out_of {}
+    foreach boundary [get_pins -quiet $slice/*] {
+      set direction [get_property $boundary direction]
+      set loads {}
+      set clock 0
+      set iterator [$boundary connected_pin_iterator]
+      while {[$iterator has_next]} {
+        set pin [$iterator next]
+        if {![$pin is_load] || !([$pin is_leaf] || [$pin is_top_level_port])} {
+          continue
+        }
+        set inside [string match $slice/* [get_full_name $pin]]
+        if {[sta::is_clock $pin]} {
+          set clock 1
+        }
+        if {($direction eq "input" && $inside) || ($direction eq "output" && !$inside)} {
+          lappend loads $pin
+        }
+      }
+      $iterator finish
+      if {$clock} {
+        continue
+      }
+      if {$direction eq "input"} {
+        lappend into {*}$loads
+      } elseif {$direction eq "output"} {
+        lappend out_of {*}$loads
+      }
+    }
+    foreach side {into out_of} {
+      set pins [set $side]
+      if {![llength $pins]} {
+        fail "no leaf pin on the [expr {$side eq "into" ? "inside of an input" : "outside of an output"}] of $slice"
+      }
+      set figures {}
+      foreach property {slack_max slack_min} {
+        set worst INF
+        foreach pin $pins {
+          set slack [get_property $pin $property]
+          if {[string is double -strict $slack] && abs($slack) < 1e20 && ($worst eq "INF" || $slack < $worst)} {
+            set worst $slack
+          }
+        }
+        lappend figures $worst
+      }
+      puts "flat_timing: boundary $mode $corner $slice $side [join $figures { }] [llength $pins]"
+    }
+  }
   exit 0
 }
 
@@ -170,6 +247,9 @@ if {$parasitics eq "placement"} {
   puts "flat_timing: DRY RUN with parasitics estimated from placement, not the sign-off configuration"
 } elseif {$parasitics ne "spef"} {
   fail "FLAT_PARASITICS is $parasitics, expected spef or placement"
+}
+if {$clocks ni {propagated ideal} || ($clocks eq "ideal" && $parasitics ne "placement")} {
+  fail "FLAT_CLOCKS is $clocks, expected propagated, or ideal in a dry run"
 }
 foreach name {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF} what {
   "top netlist" "slice netlist" "top SPEF" "slice SPEF"
@@ -202,6 +282,7 @@ foreach mode $modes {
 set sessions $waiting
 set running {}
 set session_rows {}
+set boundary_rows {}
 set failed 0
 while {[llength $waiting] > 0 || [llength $running] > 0} {
   while {[llength $running] < $jobs && [llength $waiting] > 0} {
@@ -228,11 +309,15 @@ while {[llength $waiting] > 0 || [llength $running] > 0} {
     fail "the $mode $corner session failed"
   }
   set found 0
+  set crossings 0
   foreach line [split $output "\n"] {
     if {[regexp {^flat_timing: result (.*)$} $line -> fields]} {
       dict lappend session_rows "$mode $corner" $fields
       incr found
-    } elseif {[regexp {^flat_timing: annotation} $line]} {
+    } elseif {[regexp {^flat_timing: boundary (.*)$} $line -> fields]} {
+      dict lappend boundary_rows "$mode $corner" $fields
+      incr crossings
+    } elseif {[regexp {^flat_timing: (annotation|clock gates)} $line]} {
       puts "  $mode $corner [string range $line 13 end]"
     }
   }
@@ -240,6 +325,11 @@ while {[llength $waiting] > 0 || [llength $running] > 0} {
     puts $output
     stop_sessions $running
     fail "the $mode $corner session reported no clock"
+  }
+  if {$crossings != 2 * [llength $slices]} {
+    puts $output
+    stop_sessions $running
+    fail "the $mode $corner session reported $crossings slice boundaries, expected [expr {2 * [llength $slices]}]"
   }
   puts "flat_timing: $mode at $corner done"
   flush stdout
@@ -273,9 +363,31 @@ foreach row $results {
     [expr {$hold_wns eq "INF" ? "-" : [format %.1f $hold_wns]}] $hold_tns \
     [expr {$marks eq "" ? "" : "  FAIL:$marks"}]]
 }
+
+# Slack across the slices' boundaries
+# The same corners are judged. A boundary with no timed path at a judged
+# corner fails, because every slice has clocked inputs and outputs.
+puts [format "%-6s %-8s %-9s %-7s %6s %11s %11s" mode corner slice side pins "setup WNS" "hold WNS"]
+foreach session $sessions {
+  foreach row [dict get $boundary_rows [join $session]] {
+    lassign $row mode corner slice side setup hold pins
+    set marks ""
+    if {$corner eq "slow" && ($setup eq "INF" || $setup < 0)} {
+      append marks [expr {$setup eq "INF" ? " no setup path" : " setup"}]
+      set failed 1
+    }
+    if {$corner in {slow fast} && ($hold eq "INF" || $hold < 0)} {
+      append marks [expr {$hold eq "INF" ? " no hold path" : " hold"}]
+      set failed 1
+    }
+    puts [format "%-6s %-8s %-9s %-7s %6d %11s %11s%s" $mode $corner $slice [string map {_ " "} $side] $pins \
+      [expr {$setup eq "INF" ? "-" : [format %.1f $setup]}] [expr {$hold eq "INF" ? "-" : [format %.1f $hold]}] \
+      [expr {$marks eq "" ? "" : "  FAIL:$marks"}]]
+  }
+}
 puts "flat_timing: slack in ps"
 if {$parasitics eq "placement"} {
-  puts "flat_timing: DRY RUN with parasitics estimated from placement, not the sign-off configuration"
+  puts "flat_timing: DRY RUN with parasitics estimated from placement and $clocks clocks, not the sign-off configuration"
 }
 puts [expr {$failed ? "FLAT_TIMING FAIL" : "FLAT_TIMING PASS"}]
 exit $failed
