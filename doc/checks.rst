@@ -398,8 +398,8 @@ vt_share        both final netlists                         slice 14.3%, top 18.
 Slice boundaries before the final databases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slice boundary checks have not run on a routed database. They were
-tried on databases built for them at three threads: a slice placed by
+The slice boundary checks and the model compare have not run on a routed
+database. They were tried on databases built for them at three threads: a slice placed by
 ``make slice-place`` (global placement, no tree), its views written from
 that placement (``make -C flow/svd_slice views VIEW_ODB=3_3_place_gp.odb``),
 and the top placed on those views by ``make top-detail-place``. Every figure
@@ -431,6 +431,13 @@ flat_timing       same, ``shift`` at SS with the clock gates  hold into ``u_slic
 handoff_compare   arcs of ``tests/cases``                     matching model passed, damaged model      PASS
                   (``make check-handoff-compare-test``)       failed on ``setup row_in`` (+101.2 ps),
                                                               unreadable table failed
+handoff_compare   models of the placed top with its SPEF      FF: 18 of 18 arcs within the tolerance;   FAIL
+                  estimated from placement, against the       SS: 17 of 18, ``setup vec_in`` +12.5 ps
+                  same database (``make handoff-lib``,        where the unbuffered clock arrives
+                  ``make check-handoff-lib``)                 after 63 ns
+handoff_compare   same, SS model with every setup value       four ``FAIL setup`` lines, +100.4 to      FAIL
+                  100 ps later (``check-handoff-test``'s      +112.5 ps, as the test requires
+                  damage)
 ================  ==========================================  ========================================  =======
 
 In ``shift``, the tester's ``rst_core_n`` and ``scan_in`` ports reach the

@@ -116,10 +116,10 @@ check-handoff-sdc:
 	done
 
 # Damaged views
-# Each is made from the good view by sed and must fail its check:
+# Each is made from the good view by sed or a script and must fail its check:
 #   LEF: row_valid moved from M5 to M3
 #   pin order: the vec_ready row removed
-#   slow model: every setup value from -300 to -399 ps made 100 ps later
+#   slow model: every setup value made 100 ps later
 #   func SDC: vec_data[7] without output delay, and a reference register that
 #   is not in the netlist
 HANDOFF_DAMAGED := $(HANDOFF_WORK)/damaged
@@ -142,7 +142,7 @@ check-handoff-test:
 	$(call handoff_must_fail,check-handoff-lef HANDOFF_LEF=$(HANDOFF_DAMAGED)/limpkin_svd.lef,lef,HANDOFF_CHECK_LEF)
 	sed '/,vec_ready,/d' $(TOP_VIEWS)/limpkin_svd_pins.csv > $(HANDOFF_DAMAGED)/limpkin_svd_pins.csv
 	$(call handoff_must_fail,check-handoff-pins HANDOFF_PINS=$(HANDOFF_DAMAGED)/limpkin_svd_pins.csv,pins,HANDOFF_CHECK_PINS)
-	sed '/timing_type : setup_/,/^      }/ s/values("-3/values("-2/' $(TOP_VIEWS)/limpkin_svd_slow_aged.lib > $(HANDOFF_DAMAGED)/limpkin_svd_slow_aged.lib
+	$(PYTHON) scripts/handoff_damage_setup.py --later 100 $(TOP_VIEWS)/limpkin_svd_slow_aged.lib $(HANDOFF_DAMAGED)/limpkin_svd_slow_aged.lib
 	$(call handoff_must_fail,handoff-compare-damaged,model,HANDOFF_COMPARE,$(HANDOFF_ARC_FAILURE))
 	sed '/^set_output_delay .*\[get_ports {vec_data\[7\]}\]$$/d' $(TOP_VIEWS)/limpkin_svd_func.sdc > $(HANDOFF_DAMAGED)/output_delay/limpkin_svd_func.sdc
 	cp $(TOP_VIEWS)/limpkin_svd_shift.sdc $(HANDOFF_DAMAGED)/output_delay/
