@@ -297,23 +297,25 @@ view are listed and left out, such as the 32 ``row_data`` bits of each slice
 that the slice does not read. A budget group in which no pin has a check
 fails.
 
-=========================  ============================================  ===========================
-variable                   meaning                                       default
-=========================  ============================================  ===========================
-``BOUNDARY_DATABASE``      the top's database                            (required)
-``BOUNDARY_SPEF``          the top's SPEF                                (required)
-``BOUNDARY_VIEWS``         the slice's views and mean arrivals           build/svd_slice/views
-``BOUNDARY_SDC``           the top's SDC                                 constraints/limpkin_svd.sdc
-``BOUNDARY_SLICE_SDC``     the slice's SDC                               constraints/svd_slice.sdc
-``BOUNDARY_MODES``         modes                                         func shift
-``BOUNDARY_CORNERS``       corners                                       slow fast
-``BOUNDARY_PARASITICS``    ``spef``, or ``placement`` for a dry run      spef
-``BOUNDARY_CLOCKS``        ``propagated``, or ``ideal`` in a dry run     propagated
-``BOUNDARY_SLICE_ARRIVAL`` the slice's mean arrival in ps, in place of   from the views
-                           the views' files
-``BOUNDARY_THREADS``       threads of each session                       1
-``BOUNDARY_WORK``          session logs                                  build/boundary_budgets
-=========================  ============================================  ===========================
+============================  ==========================================  ===========================
+variable                      meaning                                     default
+============================  ==========================================  ===========================
+``BOUNDARY_DATABASE``         the top's database                          (required)
+``BOUNDARY_SPEF``             the top's SPEF                              (required)
+``BOUNDARY_VIEWS``            the slice's views and mean arrivals         build/svd_slice/views
+``BOUNDARY_SDC``              the top's SDC                               constraints/limpkin_svd.sdc
+``BOUNDARY_SLICE_SDC``        the slice's SDC                             constraints/svd_slice.sdc
+``BOUNDARY_SLICES``           slice instances                             u_slice0 to u_slice3
+``BOUNDARY_WINDOW_CLOCKS``    the two clocks with the 50 ps window        clk_reg clk_core
+``BOUNDARY_MODES``            modes                                       func shift
+``BOUNDARY_CORNERS``          corners                                     slow fast
+``BOUNDARY_PARASITICS``       ``spef``, or ``placement`` for a dry run    spef
+``BOUNDARY_CLOCKS``           ``propagated``, or ``ideal`` in a dry run   propagated
+``BOUNDARY_SLICE_ARRIVAL``    the slice's mean arrival in ps, in place    from the views
+                              of the views' files
+``BOUNDARY_THREADS``          threads of each session                     1
+``BOUNDARY_WORK``             session logs                                build/boundary_budgets
+============================  ==========================================  ===========================
 
 ``make check-boundary`` runs it on the top's ECO database with the slice's
 final views. ``make check-boundary-test`` runs it with a copy of the slice's

@@ -360,10 +360,9 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
   # taken off:
   #   setup  slack + setup value - period + mean + max budget
   #   hold   slack + hold value - mean - min budget
-  # OpenSTA's output delays and data checks were no substitute: with a
-  # reference pin the first take the late clock for setup and remove no
-  # common path, and the second check hold against the launching clock's
-  # next edge.
+  # Output delays or data checks on the pin would not do. With a reference
+  # pin the first take the late clock for setup and remove no common path,
+  # and the second check hold against the launching clock's next edge.
   set pins [get_pins [dict keys $checked]]
   foreach side {max min} {
     set worst {}
@@ -433,7 +432,7 @@ foreach mode $modes {
     set output [read $handle]
     close $handle
     if {$status} {
-      puts $output
+      puts [join [lrange [split $output \n] end-30 end] \n]
       fail "the $mode $corner session failed"
     }
     set found 0
@@ -446,7 +445,7 @@ foreach mode $modes {
       }
     }
     if {$found == 0} {
-      puts $output
+      puts [join [lrange [split $output \n] end-30 end] \n]
       fail "the $mode $corner session reported no pin"
     }
   }
