@@ -10,24 +10,24 @@ progress and a table, ends with a line ``NAME PASS`` or ``NAME FAIL``, and
 exits non-zero on a failure. A missing file, tool or report section, or a line that cannot be
 read, is a failure.
 
-================================  ==========================================  =====================
-script                            measures                                    target
-================================  ==========================================  =====================
-``scripts/reset_x.py``            every control output of ``limpkin_svd``     known (0 or 1) in
-                                  after each reset of minimum length          every sampled cycle
-``scripts/clock_tree.tcl``        share of the clock trunk wire on the        at least 95%
-                                  level's top two layers, skew and
-                                  insertion delay per clock and corner
-``scripts/flat_timing.tcl``       setup and hold of the four slices and the   no negative slack,
-                                  top in one netlist, and of the paths into   99% of nets annotated
-                                  and out of each slice
-``scripts/boundary_budgets.tcl``  the top's arrival at every slice input      no negative slack
-                                  against the slice's own input budgets
-``scripts/utilization.py``        cell and macro area over the core area      52% at the start
-                                                                              (slices)
-``scripts/vt_share.py``           SLVT cells over all logic cells of a        at most 25%
-                                  netlist, taps and fillers left out
-================================  ==========================================  =====================
+===================================  ==========================================  =====================
+script                               measures                                    target
+===================================  ==========================================  =====================
+``scripts/reset_x.py``               every control output of ``limpkin_svd``     known (0 or 1) in
+                                     after each reset of minimum length          every sampled cycle
+``scripts/clock_tree.tcl``           share of the clock trunk wire on the        at least 95%
+                                     level's top two layers, skew and
+                                     insertion delay per clock and corner
+``scripts/flat_timing.tcl``          setup and hold of the four slices and the   no negative slack,
+                                     top in one netlist, and of the paths into   99% of nets annotated
+                                     and out of each slice
+``scripts/flat_timing_budgets.tcl``  the top's arrival at every slice input      no negative slack
+                                     against the slice's own input budgets
+``scripts/utilization.py``           cell and macro area over the core area      52% at the start
+                                                                                 (slices)
+``scripts/vt_share.py``              SLVT cells over all logic cells of a        at most 25%
+                                     netlist, taps and fillers left out
+===================================  ==========================================  =====================
 
 The hand-off views have checks of their own (``make check-handoff``), one
 script a view:
@@ -249,7 +249,7 @@ beside other work.
 Slice input budgets
 -------------------
 
-``boundary_budgets.tcl`` holds the top's side of every slice input to the
+``flat_timing_budgets.tcl`` holds the top's side of every slice input to the
 slice's own port budgets. At the top each slice is a macro with its Liberty
 view, and the setup and hold values of the view's inputs keep their library
 values, so the top's own checks there carry no OCV or aging on the slice's
@@ -401,46 +401,47 @@ Slice boundaries before the final databases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice boundary checks and the model compare have not run on a routed
-database. They were tried on databases built for them at three threads: a slice placed by
-``make slice-place`` (global placement, no tree), its views written from
-that placement (``make -C flow/svd_slice views VIEW_ODB=3_3_place_gp.odb``),
-and the top placed on those views by ``make top-detail-place``. Every figure
+database. They were tried on databases built for them at three threads: a
+slice placed by ``make slice-place`` (global placement, no tree), its views
+written from that placement
+(``make -C flow/svd_slice views VIEW_ODB=3_3_place_gp.odb``), and the top
+placed on those views by ``make top-detail-place``. Every figure
 below comes from placement parasitics and ideal clocks, so none of them is a
 sign-off figure.
 
-================  ==========================================  ========================================  =======
-check             input                                       result                                    verdict
-================  ==========================================  ========================================  =======
-boundary_budgets  placed top and slice views, dry run with    setup at SS in ``func``: ``row_data``     FAIL
-                  ideal clocks and a slice arrival of 0,      -71.4 ps, ``res_ready`` -353.3,
-                  four sessions, 39 s                         ``rst_core_n`` -296.3, ``scan_in``
-                                                              -246.1; in ``shift``: ``res_ready``
-                                                              -720.5, ``rst_core_n`` -913.5,
-                                                              ``scan_in`` -346.1; hold at least
-                                                              +33.2 ps
-boundary_budgets  same, budgets of ``check-boundary-test``    ``row_data`` setup -1,421.4 ps at SS,     FAIL
-                                                              ``res_ready`` hold -1,904.5 ps at FF
-boundary_budgets  same, without the slice's mean arrival      stopped: ``svd_slice_slow.arrival`` is    FAIL
-                                                              missing
-flat_timing       placed slice and top, dry run with ideal    out of ``u_slice0`` and ``u_slice1``      FAIL
-                  clocks, slow and fast, one session at a     setup -79.1 and -73.2 ps at SS in
-                  time, 11 min 15 s                           ``func``, every other boundary met,
-                                                              hold at least +58.7 ps; ``clk_core``
-                                                              setup -145.7 ps, hold -16.4 ps at FF
-flat_timing       same, ``shift`` at SS with the clock gates  hold into ``u_slice0`` +151.0 ps,         PASS
-                  left held                                   against +125.8 ps with 2,851 gates
-                                                              released
-handoff_compare   arcs of ``tests/cases``                     matching model passed, damaged model      PASS
-                  (``make check-handoff-compare-test``)       failed on ``setup row_in`` (+101.2 ps),
-                                                              unreadable table failed
-handoff_compare   models of the placed top with its SPEF      FF: 18 of 18 arcs within the tolerance;   FAIL
-                  estimated from placement, against the       SS: 17 of 18, ``setup vec_in`` +12.5 ps
-                  same database (``make handoff-lib``,        where the unbuffered clock arrives
-                  ``make check-handoff-lib``)                 after 63 ns
-handoff_compare   same, SS model with every setup value       four ``FAIL setup`` lines, +100.4 to      FAIL
-                  100 ps later (``check-handoff-test``'s      +112.5 ps, as the test requires
-                  damage)
-================  ==========================================  ========================================  =======
+===================  ==========================================  ========================================  =======
+check                input                                       result                                    verdict
+===================  ==========================================  ========================================  =======
+flat_timing_budgets  placed top and slice views, dry run with    setup at SS in ``func``: ``row_data``     FAIL
+                     ideal clocks and a slice arrival of 0,      -71.4 ps, ``res_ready`` -353.3,
+                     four sessions, 39 s                         ``rst_core_n`` -296.3, ``scan_in``
+                                                                 -246.1; in ``shift``: ``res_ready``
+                                                                 -720.5, ``rst_core_n`` -913.5,
+                                                                 ``scan_in`` -346.1; hold at least
+                                                                 +33.2 ps
+flat_timing_budgets  same, budgets of ``check-boundary-test``    ``row_data`` setup -1,421.4 ps at SS,     FAIL
+                                                                 ``res_ready`` hold -1,904.5 ps at FF
+flat_timing_budgets  same, without the slice's mean arrival      stopped: ``svd_slice_slow.arrival`` is    FAIL
+                                                                 missing
+flat_timing          placed slice and top, dry run with ideal    out of ``u_slice0`` and ``u_slice1``      FAIL
+                     clocks, slow and fast, one session at a     setup -79.1 and -73.2 ps at SS in
+                     time, 11 min 15 s                           ``func``, every other boundary met,
+                                                                 hold at least +58.7 ps; ``clk_core``
+                                                                 setup -145.7 ps, hold -16.4 ps at FF
+flat_timing          same, ``shift`` at SS with the clock gates  hold into ``u_slice0`` +151.0 ps,         PASS
+                     left held                                   against +125.8 ps with 2,851 gates
+                                                                 released
+handoff_compare      arcs of ``tests/cases``                     matching model passed, damaged model      PASS
+                     (``make check-handoff-compare-test``)       failed on ``setup row_in`` (+101.2 ps),
+                                                                 unreadable table failed
+handoff_compare      models of the placed top with its SPEF      FF: 18 of 18 arcs within the tolerance;   FAIL
+                     estimated from placement, against the       SS: 17 of 18, ``setup vec_in`` +12.5 ps
+                     same database (``make handoff-lib``,        where the unbuffered clock arrives
+                     ``make check-handoff-lib``)                 after 63 ns
+handoff_compare      same, SS model with every setup value       four ``FAIL setup`` lines, +100.4 to      FAIL
+                     100 ps later (``check-handoff-test``'s      +112.5 ps, as the test requires
+                     damage)
+===================  ==========================================  ========================================  =======
 
 In ``shift``, the tester's ``rst_core_n`` and ``scan_in`` ports reach the
 slices' inputs through the reset bypass and the scan wiring with their whole

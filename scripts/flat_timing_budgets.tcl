@@ -12,8 +12,8 @@ proc setting {name {default ""}} {
 }
 
 proc fail {message} {
-  puts "boundary_budgets: $message"
-  puts "BOUNDARY_BUDGETS FAIL"
+  puts "flat_timing_budgets: $message"
+  puts "FLAT_TIMING_BUDGETS FAIL"
   exit 1
 }
 
@@ -185,14 +185,14 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
   # states with BOUNDARY_SLICE_ARRIVAL=0.
   if {[info exists ::env(BOUNDARY_SLICE_ARRIVAL)]} {
     set mean $::env(BOUNDARY_SLICE_ARRIVAL)
-    puts "boundary_budgets: slice mean clock arrival $mean ps as given, not from the views"
+    puts "flat_timing_budgets: slice mean clock arrival $mean ps as given, not from the views"
   } else {
     set path $views/svd_slice_$corner.arrival
     need_file $path "slice mean clock arrival"
     set handle [open $path]
     set mean [string trim [read $handle]]
     close $handle
-    puts "boundary_budgets: slice mean clock arrival $mean ps from $path"
+    puts "flat_timing_budgets: slice mean clock arrival $mean ps from $path"
   }
   if {![string is double -strict $mean]} {
     fail "the slice's mean clock arrival '$mean' is no number"
@@ -203,12 +203,12 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
   if {$parasitics eq "placement"} {
     source $platform/setRC.tcl
     estimate_parasitics -placement
-    puts "boundary_budgets: parasitics estimated from placement (dry run)"
+    puts "flat_timing_budgets: parasitics estimated from placement (dry run)"
   } else {
     set spef [setting BOUNDARY_SPEF]
     need_file $spef SPEF
     read_spef $spef
-    puts "boundary_budgets: parasitics from $spef"
+    puts "flat_timing_budgets: parasitics from $spef"
   }
   set ::SIGNOFF_MODE $mode
   set ::SIGNOFF_ROLE $corner
@@ -221,7 +221,7 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
   if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
   }
-  puts "boundary_budgets: $clocks clocks"
+  puts "flat_timing_budgets: $clocks clocks"
 
   # Release the clock gates in shift
   # OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
@@ -237,7 +237,7 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
   if {[llength $gates]} {
     set_case_analysis 0 $gates
   }
-  puts "boundary_budgets: [llength $gates] clock gates released from SE at 1"
+  puts "flat_timing_budgets: [llength $gates] clock gates released from SE at 1"
 
   # Uncertainty on the top's side
   # The slice charges its own capture clock's uncertainty inside its budgets,
@@ -255,7 +255,7 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
   lassign $window_clocks first second
   set_clock_uncertainty -from [get_clocks $first] -to [get_clocks $second] $::window
   set_clock_uncertainty -from [get_clocks $second] -to [get_clocks $first] $::window
-  puts "boundary_budgets: uncertainty 0, $::window ps between $first and $second"
+  puts "flat_timing_budgets: uncertainty 0, $::window ps between $first and $second"
 
   # Budgets of the slice in this mode
   set budgets [slice_budgets $slice_sdc $mode]
@@ -325,10 +325,10 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
       fail "$slice_sdc gives no budget in $mode to [join [dict keys $inputs] {, }]"
     }
   }
-  puts "boundary_budgets: [dict size $checked] slice inputs with budgets in $mode,\
+  puts "flat_timing_budgets: [dict size $checked] slice inputs with budgets in $mode,\
  [llength $unread] without a check in the view"
   foreach name $unread {
-    puts "boundary_budgets: no check at $name"
+    puts "flat_timing_budgets: no check at $name"
   }
 
   # Macro clock tree delay with ideal clocks
@@ -348,7 +348,7 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
       }
       dict set tree $side $value
     }
-    puts "boundary_budgets: view clock tree [dict get $tree min] to [dict get $tree max] ps put back"
+    puts "flat_timing_budgets: view clock tree [dict get $tree min] to [dict get $tree max] ps put back"
   }
 
   # Worst budget slack at each pin
@@ -396,8 +396,8 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
       } else {
         set slack untimed
       }
-      puts "boundary_budgets: pin $mode $corner $side $name $slack"
-      puts "boundary_budgets: result $mode $corner $side $slice $group $budget_max $budget_min $name $slack"
+      puts "flat_timing_budgets: pin $mode $corner $side $name $slack"
+      puts "flat_timing_budgets: result $mode $corner $side $slice $group $budget_max $budget_min $name $slack"
     }
   }
   exit 0
@@ -409,7 +409,7 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
 # A database without a clock tree can be timed with ideal clocks, as a dry
 # run only.
 if {$parasitics eq "placement"} {
-  puts "boundary_budgets: DRY RUN with parasitics estimated from placement, not the sign-off configuration"
+  puts "flat_timing_budgets: DRY RUN with parasitics estimated from placement, not the sign-off configuration"
 } elseif {$parasitics ne "spef"} {
   fail "BOUNDARY_PARASITICS is $parasitics, expected spef or placement"
 } else {
@@ -423,7 +423,7 @@ set results {}
 foreach mode $modes {
   foreach corner $corners {
     set log $work/session_${mode}_$corner.log
-    puts "boundary_budgets: timing $mode at $corner ($log)"
+    puts "flat_timing_budgets: timing $mode at $corner ($log)"
     flush stdout
     set ::env(BOUNDARY_MODE) $mode
     set ::env(BOUNDARY_CORNER) $corner
@@ -437,11 +437,11 @@ foreach mode $modes {
     }
     set found 0
     foreach line [split $output \n] {
-      if {[regexp {^boundary_budgets: result (.*)$} $line -> fields]} {
+      if {[regexp {^flat_timing_budgets: result (.*)$} $line -> fields]} {
         lappend results $fields
         incr found
-      } elseif {[regexp {^boundary_budgets: (slice mean|parasitics|uncertainty|\d+ slice inputs|\d+ clock gates|\w+ clocks$|view clock tree)} $line]} {
-        puts "  $mode $corner [string range $line 18 end]"
+      } elseif {[regexp {^flat_timing_budgets: (slice mean|parasitics|uncertainty|\d+ slice inputs|\d+ clock gates|\w+ clocks$|view clock tree)} $line]} {
+        puts "  $mode $corner [string range $line 21 end]"
       }
     }
     if {$found == 0} {
@@ -487,9 +487,9 @@ dict for {key row} $rows {
   puts [format "%-6s %-6s %-14s %8s %8s  %-30s %10s  %-30s %10s%s" $mode $corner $group \
     [dict get $row budget_max] [dict get $row budget_min] {*}$cells [expr {$marks eq "" ? "" : "  FAIL:$marks"}]]
 }
-puts "boundary_budgets: budgets and slack in ps; setup judged at slow, hold at slow and fast"
+puts "flat_timing_budgets: budgets and slack in ps; setup judged at slow, hold at slow and fast"
 if {$parasitics eq "placement"} {
-  puts "boundary_budgets: DRY RUN with parasitics estimated from placement and $clocks clocks, not the sign-off configuration"
+  puts "flat_timing_budgets: DRY RUN with parasitics estimated from placement and $clocks clocks, not the sign-off configuration"
 }
-puts [expr {$failed ? "BOUNDARY_BUDGETS FAIL" : "BOUNDARY_BUDGETS PASS"}]
+puts [expr {$failed ? "FLAT_TIMING_BUDGETS FAIL" : "FLAT_TIMING_BUDGETS PASS"}]
 exit $failed
