@@ -262,7 +262,11 @@ reference, and the earliest arrival at SS and FF no earlier than the ``-min``
 budget after it. The reference is the slice's clock edge at its clock pin
 plus the slice's mean clock arrival at its registers, which the views write
 beside each Liberty file (``svd_slice_CORNER.arrival``). The slice's own
-budgets count from the same point.
+budgets count from the same point. Note that the views write the mean
+without derates, whereas the slice's own session takes its reference
+register's late arrival for ``-max`` and its early arrival for ``-min``, with
+the slice's derates. The check is therefore stricter than the slice needs,
+by up to about 12% of the mean arrival for setup at SS and 5% for hold.
 
 The script times the top's database as sign-off does, in one session for
 each mode and corner, with the platform's Liberty, the slice's view of the
