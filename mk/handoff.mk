@@ -93,7 +93,7 @@ define handoff_compare
 	HANDOFF_ROOT=$(CURDIR) HANDOFF_SIDE=model HANDOFF_CORNER=$(1) HANDOFF_MODEL=$(2) HANDOFF_NETLIST=$(TOP_VIEWS)/limpkin_svd.v \
 	  HANDOFF_CLOCKS=$(3)/$(1)_database.clocks HANDOFF_OUTPUT=$(3)/$(1)_model.txt $(STA) -no_splash -exit scripts/handoff_arcs.tcl
 	$(PYTHON) scripts/handoff_compare.py --corner $(1) --database $(3)/$(1)_database.txt --model $(3)/$(1)_model.txt \
-	  --tolerance doc/integration_model.rst
+	  --tolerance doc/integration.rst
 endef
 
 HANDOFF_SLOW_LIB ?= $(TOP_VIEWS)/limpkin_svd_slow_aged.lib
@@ -116,20 +116,25 @@ check-handoff-sdc:
 	done
 
 # Damaged views
-# Each is made from the good view by sed and must fail its check:
+# Each is made from the good view by sed or a script and must fail its check:
 #   LEF: row_valid moved from M5 to M3
 #   pin order: the vec_ready row removed
-#   slow model: every setup value from -300 to -399 ps made 100 ps later
+#   slow model: every setup value made 100 ps later
 #   func SDC: vec_data[7] without output delay, and a reference register that
 #   is not in the netlist
 HANDOFF_DAMAGED := $(HANDOFF_WORK)/damaged
 
 # Run a check on a damaged view: it must exit non-zero with its own verdict
-# line, so that a crash does not count (target and arguments, log name,
-# verdict)
+# line, so that a crash does not count, and with the line that names the
+# damage where one is given (target and arguments, log name, verdict, line)
 handoff_must_fail = $(MAKE) --no-print-directory $(1) > $(HANDOFF_DAMAGED)/$(2).log 2>&1; status=$$?; \
 	grep -v "STA-1212\|^Warning 1212" $(HANDOFF_DAMAGED)/$(2).log | tail -n 15; \
-	[ $$status -ne 0 ] && grep -q "^$(3) FAIL$$" $(HANDOFF_DAMAGED)/$(2).log
+	[ $$status -ne 0 ] && grep -q "^$(3) FAIL$$" $(HANDOFF_DAMAGED)/$(2).log \
+	$(if $(4),&& { grep -Eq '$(4)' $(HANDOFF_DAMAGED)/$(2).log || { echo "no line matching '$(4)' in $(2).log"; false; }; })
+
+# The compare's own line for a setup arc that the damage moved out of the
+# tolerance
+HANDOFF_ARC_FAILURE := ^FAIL setup +[a-z_]+ +clk_[a-z]+ +database .* difference +\+[0-9.]+ ps \(allowed [0-9.]+\)$$
 
 check-handoff-test:
 	@mkdir -p $(HANDOFF_DAMAGED)/output_delay $(HANDOFF_DAMAGED)/reference
@@ -137,8 +142,8 @@ check-handoff-test:
 	$(call handoff_must_fail,check-handoff-lef HANDOFF_LEF=$(HANDOFF_DAMAGED)/limpkin_svd.lef,lef,HANDOFF_CHECK_LEF)
 	sed '/,vec_ready,/d' $(TOP_VIEWS)/limpkin_svd_pins.csv > $(HANDOFF_DAMAGED)/limpkin_svd_pins.csv
 	$(call handoff_must_fail,check-handoff-pins HANDOFF_PINS=$(HANDOFF_DAMAGED)/limpkin_svd_pins.csv,pins,HANDOFF_CHECK_PINS)
-	sed '/timing_type : setup_/,/^      }/ s/values("-3/values("-2/' $(TOP_VIEWS)/limpkin_svd_slow_aged.lib > $(HANDOFF_DAMAGED)/limpkin_svd_slow_aged.lib
-	$(call handoff_must_fail,handoff-compare-damaged,model,HANDOFF_COMPARE)
+	$(PYTHON) scripts/handoff_damage_setup.py --later 100 $(TOP_VIEWS)/limpkin_svd_slow_aged.lib $(HANDOFF_DAMAGED)/limpkin_svd_slow_aged.lib
+	$(call handoff_must_fail,handoff-compare-damaged,model,HANDOFF_COMPARE,$(HANDOFF_ARC_FAILURE))
 	sed '/^set_output_delay .*\[get_ports {vec_data\[7\]}\]$$/d' $(TOP_VIEWS)/limpkin_svd_func.sdc > $(HANDOFF_DAMAGED)/output_delay/limpkin_svd_func.sdc
 	cp $(TOP_VIEWS)/limpkin_svd_shift.sdc $(HANDOFF_DAMAGED)/output_delay/
 	$(call handoff_must_fail,check-handoff-sdc HANDOFF_SDC_DIR=$(HANDOFF_DAMAGED)/output_delay,sdc_output_delay,HANDOFF_CHECK_SDC)
@@ -151,3 +156,62 @@ check-handoff-test:
 .PHONY: handoff-compare-damaged
 handoff-compare-damaged:
 	$(call handoff_compare,slow,$(HANDOFF_DAMAGED)/limpkin_svd_slow_aged.lib,$(HANDOFF_DAMAGED)/compare)
+
+# The compare alone on arcs of tests/cases: a matching model passes, a model
+# with one setup arc 100 ps late fails on that arc, and a tolerance table with
+# an unreadable row fails before any arc is compared.
+HANDOFF_COMPARE_CASES := build/handoff_compare_cases
+handoff_compare_case = $(PYTHON) scripts/handoff_compare.py --corner slow --database tests/cases/handoff_arcs_database.txt \
+	--model tests/cases/handoff_arcs_$(1).txt --tolerance $(2) > $(HANDOFF_COMPARE_CASES)/$(3).log 2>&1; status=$$?; \
+	tail -n 4 $(HANDOFF_COMPARE_CASES)/$(3).log
+
+.PHONY: check-handoff-compare-test
+check-handoff-compare-test:
+	@mkdir -p $(HANDOFF_COMPARE_CASES)
+	@echo "== matching model"
+	@$(call handoff_compare_case,model,doc/integration.rst,matching); \
+	[ $$status -eq 0 ] && grep -q "^HANDOFF_COMPARE PASS$$" $(HANDOFF_COMPARE_CASES)/matching.log
+	@echo "== damaged model"
+	@$(call handoff_compare_case,model_damaged,doc/integration.rst,damaged); \
+	[ $$status -ne 0 ] && grep -q "^HANDOFF_COMPARE FAIL$$" $(HANDOFF_COMPARE_CASES)/damaged.log && \
+	grep -Eq '^FAIL setup +row_in +clk_core +database .* difference +\+101\.2 ps \(allowed 5\.0\)$$' $(HANDOFF_COMPARE_CASES)/damaged.log && \
+	[ $$(grep -c "^FAIL " $(HANDOFF_COMPARE_CASES)/damaged.log) -eq 1 ]
+	@echo "== unreadable tolerance table"
+	@$(call handoff_compare_case,model,tests/cases/handoff_tolerance_unreadable.rst,unreadable); \
+	[ $$status -ne 0 ] && grep -q "unreadable tolerance row 'clock to output" $(HANDOFF_COMPARE_CASES)/unreadable.log && \
+	! grep -q "^PASS " $(HANDOFF_COMPARE_CASES)/unreadable.log
+	@echo "the compare passed the matching model and failed the damaged model and the unreadable table"
+
+# Slice input budgets
+# The top's arrival at each slice input against the slice's own budgets, on
+# the top's ECO database with the slice's final views. The rules are kept
+# here with the other checks that read those views, and make checks takes
+# the check from here, so that a change to them reruns no build step of a
+# sign-off run.
+BOUNDARY_WORK := build/boundary_budgets
+boundary_env = BOUNDARY_DATABASE=$(TOP_FINAL)/6_final.odb BOUNDARY_SPEF=$(TOP_FINAL)/6_final.spef \
+	BOUNDARY_VIEWS=$(SLICE_VIEWS) BOUNDARY_THREADS=$(THREADS) OPENROAD=$(OPENROAD) FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: check-boundary check-boundary-test
+checks: check-boundary
+
+check-boundary: $(TOP_FINAL)/6_final.odb
+	$(boundary_env) BOUNDARY_WORK=$(BOUNDARY_WORK) $(OPENROAD) -no_splash -exit scripts/flat_timing_budgets.tcl
+
+# The check must fail on a copy of the slice's constraints whose near budget
+# is -1,000 ps (setup of the row and result inputs) and whose result
+# handshake has a hold budget of 2,000 ps, with its own line for each
+BOUNDARY_DAMAGED := $(BOUNDARY_WORK)/damaged
+check-boundary-test: $(TOP_FINAL)/6_final.odb
+	@mkdir -p $(BOUNDARY_DAMAGED)
+	sed -e 's/\$$shift ? 3000 : 350}/$$shift ? 3000 : -1000}/' \
+	  -e 's/-min 0 \[get_ports {res_ready res_sent}\]/-min 2000 [get_ports {res_ready res_sent}]/' \
+	  constraints/svd_slice.sdc > $(BOUNDARY_DAMAGED)/svd_slice.sdc
+	! cmp -s constraints/svd_slice.sdc $(BOUNDARY_DAMAGED)/svd_slice.sdc
+	$(boundary_env) BOUNDARY_WORK=$(BOUNDARY_DAMAGED) BOUNDARY_SLICE_SDC=$(BOUNDARY_DAMAGED)/svd_slice.sdc \
+	  $(OPENROAD) -no_splash -exit scripts/flat_timing_budgets.tcl > $(BOUNDARY_DAMAGED)/check.log 2>&1; status=$$?; \
+	tail -n 40 $(BOUNDARY_DAMAGED)/check.log; \
+	[ $$status -ne 0 ] && grep -q "^FLAT_TIMING_BUDGETS FAIL$$" $(BOUNDARY_DAMAGED)/check.log && \
+	grep -Eq "^func +slow +row_data +-1000 .*FAIL: setup" $(BOUNDARY_DAMAGED)/check.log && \
+	grep -Eq "^func +fast +res_ready +-1000 +2000 .*FAIL:.* hold" $(BOUNDARY_DAMAGED)/check.log
+	@echo "check-boundary failed on the damaged budgets"
