@@ -4,7 +4,7 @@
 # hierarchy and utilization. They read the routed levels.
 STA ?= sta
 .PHONY: checks check-reset-x check-clock-tree check-flat-timing check-utilization
-checks: check-reset-x check-clock-tree check-flat-timing check-utilization check-vt check-handoff
+checks: check-reset-x check-clock-tree check-flat-timing check-boundary check-utilization check-vt check-handoff
 
 check-reset-x: $(TOP_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.odb
 	$(PYTHON) scripts/reset_x.py --top-netlist $(TOP_FINAL)/6_final.v --slice-netlist $(SLICE_FINAL)/6_final.v
@@ -37,3 +37,36 @@ check-vt: $(SLICE_FINAL)/6_final.v $(TOP_FINAL)/6_final.v
 # The check must fail on a netlist with too many SLVT cells
 check-vt-test:
 	! $(PYTHON) scripts/vt_share.py tests/cases/vt_share_slvt_heavy.v
+
+# Slice input budgets
+# The top's arrival at each slice input against the slice's own budgets, on
+# the top's ECO database with the slice's final views
+BOUNDARY_WORK := build/boundary_budgets
+boundary_env = BOUNDARY_DATABASE=$(TOP_FINAL)/6_final.odb BOUNDARY_SPEF=$(TOP_FINAL)/6_final.spef \
+	BOUNDARY_VIEWS=$(SLICE_VIEWS) BOUNDARY_THREADS=$(THREADS) OPENROAD=$(OPENROAD) FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: check-boundary check-boundary-test
+check-boundary: $(TOP_FINAL)/6_final.odb
+	$(boundary_env) BOUNDARY_WORK=$(BOUNDARY_WORK) $(OPENROAD) -no_splash -exit scripts/flat_timing_budgets.tcl
+
+# The check must fail on a copy of the slice's constraints whose near budget
+# is -1,000 ps (setup of the row and result inputs) and whose result
+# handshake has a hold budget of 2,000 ps, with its own line for each
+BOUNDARY_DAMAGED := $(BOUNDARY_WORK)/damaged
+check-boundary-test: $(TOP_FINAL)/6_final.odb
+	@mkdir -p $(BOUNDARY_DAMAGED)
+	sed -e 's/\$$shift ? 3000 : 350}/$$shift ? 3000 : -1000}/' \
+	  -e 's/-min 0 \[get_ports {res_ready res_sent}\]/-min 2000 [get_ports {res_ready res_sent}]/' \
+	  constraints/svd_slice.sdc > $(BOUNDARY_DAMAGED)/svd_slice.sdc
+	! cmp -s constraints/svd_slice.sdc $(BOUNDARY_DAMAGED)/svd_slice.sdc
+	$(boundary_env) BOUNDARY_WORK=$(BOUNDARY_DAMAGED) BOUNDARY_SLICE_SDC=$(BOUNDARY_DAMAGED)/svd_slice.sdc \
+	  $(OPENROAD) -no_splash -exit scripts/flat_timing_budgets.tcl > $(BOUNDARY_DAMAGED)/check.log 2>&1; status=$$?; \
+	tail -n 40 $(BOUNDARY_DAMAGED)/check.log; \
+	[ $$status -ne 0 ] && grep -q "^FLAT_TIMING_BUDGETS FAIL$$" $(BOUNDARY_DAMAGED)/check.log && \
+	grep -Eq "^func +slow +row_data +-1000 .*FAIL: setup" $(BOUNDARY_DAMAGED)/check.log && \
+	grep -Eq "^func +fast +res_ready +-1000 +2000 .*FAIL:.* hold" $(BOUNDARY_DAMAGED)/check.log
+	@echo "check-boundary failed on the damaged budgets"
+
+# Run the hand-off compare's fixture test in CI too
+CI_STEPS += check-handoff-compare-test
+CI_SMALL_STEPS += check-handoff-compare-test

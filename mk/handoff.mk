@@ -181,37 +181,3 @@ check-handoff-compare-test:
 	[ $$status -ne 0 ] && grep -q "unreadable tolerance row 'clock to output" $(HANDOFF_COMPARE_CASES)/unreadable.log && \
 	! grep -q "^PASS " $(HANDOFF_COMPARE_CASES)/unreadable.log
 	@echo "the compare passed the matching model and failed the damaged model and the unreadable table"
-
-# Slice input budgets
-# The top's arrival at each slice input against the slice's own budgets, on
-# the top's ECO database with the slice's final views. The rules are kept
-# here with the other checks that read those views, and make checks takes
-# the check from here, so that a change to them reruns no build step of a
-# sign-off run.
-BOUNDARY_WORK := build/boundary_budgets
-boundary_env = BOUNDARY_DATABASE=$(TOP_FINAL)/6_final.odb BOUNDARY_SPEF=$(TOP_FINAL)/6_final.spef \
-	BOUNDARY_VIEWS=$(SLICE_VIEWS) BOUNDARY_THREADS=$(THREADS) OPENROAD=$(OPENROAD) FLOW_HOME=$(FLOW_HOME)
-
-.PHONY: check-boundary check-boundary-test
-checks: check-boundary
-
-check-boundary: $(TOP_FINAL)/6_final.odb
-	$(boundary_env) BOUNDARY_WORK=$(BOUNDARY_WORK) $(OPENROAD) -no_splash -exit scripts/flat_timing_budgets.tcl
-
-# The check must fail on a copy of the slice's constraints whose near budget
-# is -1,000 ps (setup of the row and result inputs) and whose result
-# handshake has a hold budget of 2,000 ps, with its own line for each
-BOUNDARY_DAMAGED := $(BOUNDARY_WORK)/damaged
-check-boundary-test: $(TOP_FINAL)/6_final.odb
-	@mkdir -p $(BOUNDARY_DAMAGED)
-	sed -e 's/\$$shift ? 3000 : 350}/$$shift ? 3000 : -1000}/' \
-	  -e 's/-min 0 \[get_ports {res_ready res_sent}\]/-min 2000 [get_ports {res_ready res_sent}]/' \
-	  constraints/svd_slice.sdc > $(BOUNDARY_DAMAGED)/svd_slice.sdc
-	! cmp -s constraints/svd_slice.sdc $(BOUNDARY_DAMAGED)/svd_slice.sdc
-	$(boundary_env) BOUNDARY_WORK=$(BOUNDARY_DAMAGED) BOUNDARY_SLICE_SDC=$(BOUNDARY_DAMAGED)/svd_slice.sdc \
-	  $(OPENROAD) -no_splash -exit scripts/flat_timing_budgets.tcl > $(BOUNDARY_DAMAGED)/check.log 2>&1; status=$$?; \
-	tail -n 40 $(BOUNDARY_DAMAGED)/check.log; \
-	[ $$status -ne 0 ] && grep -q "^FLAT_TIMING_BUDGETS FAIL$$" $(BOUNDARY_DAMAGED)/check.log && \
-	grep -Eq "^func +slow +row_data +-1000 .*FAIL: setup" $(BOUNDARY_DAMAGED)/check.log && \
-	grep -Eq "^func +fast +res_ready +-1000 +2000 .*FAIL:.* hold" $(BOUNDARY_DAMAGED)/check.log
-	@echo "check-boundary failed on the damaged budgets"
