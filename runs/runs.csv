@@ -116,3 +116,8 @@ slice_17,svd_slice,eco_repair_1,0.000,0.000,0.009,,,,,"first ECO round's repair 
 slice_17,svd_slice,eco_global_route_1,,,,1461,,,,"first round's 16099 nets with 40 congestion passes, 44 min: overflow 1461 (M2 499, M3 300, M4 525, M5 137), 538672 um; hot spot x 80 to 140 um, y 40 to 100 um"
 slice_17,svd_slice,eco_detail_route_1,,,,,14800,,,"first round's detailed route at 12 threads: 108493 / 14800, stopped in its third pass by DRT-1231 on g_slot[0].u_bank.g_word[6].value[6] SE; the script's catch missed it (the pin is named only in the log)"
 slice_17,svd_slice,eco_global_route_1b,,,,1538,,,,"ECO restarted with the split script: the same repair, then 17266 nets (with 1167 more scan-enable nets) in 45 min 46 s: overflow 1538 (M2 481, M3 316, M4 607, M5 134), 575442 um; stopped at 18:21 as the detailed route began"
+slice_18,svd_slice,synth,,,,,,24334,,"closure run on the mended RTL (write-back in ring order, late rows behind a waiting result, res_sent port), commit b5346e7; Yosys chip area"
+slice_18,svd_slice,place,,,,,,28516,,"second start on commit 7f7184f (the first stopped in placement to move the check rules out of the Makefile): 1715 s at 8 threads, 2.5 GB"
+slice_18,svd_slice,cts,,,-0.070,,,29985,,"2132 s, 3.7 GB; word gates' split 74 nets 316 buffers; tree nets split 7, 40 buffers; hold repair stopped at -69.8 ps on u_result.res_data[367] SI (RSZ-0064)"
+slice_18,svd_slice,global_route,-0.303,-84.75,-0.083,0,,31477,,"3597 s at 12 threads, 32.6 GB; trunk 95.5% on M4/M5; 1383359 um; 14 extra iterations; worst path through net64880 (BUFx24 to a load 160 um away, 59.2 fF, 674 ps slew)"
+slice_18,svd_slice,detail_route,,,,,,,,"started 05:16 at 12 threads; killed by the kernel's OOM killer at 41.5 GB 25 min into its first pass while a testbench run (7.5 GB) ran beside it"

@@ -1,0 +1,79 @@
+Slice run 18: the closure run's slice on the mended RTL
+=======================================================
+
+Run 18 is the slice's part of the closure run after two RTL mends: the
+result register now goes to the finished slots in ring order, and a row
+whose entry's refresh result waits to be sent is dropped as late, with the
+new slice input ``res_sent`` (commit b5346e7). Both change the slice's
+netlist, so every step ran again from synthesis: ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder. The flow's scripts and
+settings are those of slice run 17 (``runs/slice_17.rst``). The first start
+on commit b5346e7 was stopped in its placement at 03:12, because the project
+checks' rules were then moved from the Makefile, which every step reads, to
+``mk/checks.mk``, which only the hand-off and later steps read. The second
+start began at 03:12 on commit 7f7184f and kept the first start's
+synthesis and floorplan, whose content stamps were unchanged.
+
+=====================  ===========  ========  =============================================
+step                   time         peak      result
+=====================  ===========  ========  =============================================
+synthesis                                     24,333.9 um2 (Yosys)
+``slice-final-place``  28 min 35 s  2.5 GB    design area 28,516 um2 (58%)
+``slice-final-cts``    35 min 32 s  3.7 GB    word gates' split: 74 nets, 316 buffers;
+                                              tree nets split: 7, 40 buffers; hold
+                                              repair stopped at -69.8 ps on
+                                              ``u_result.res_data[367]`` SI (RSZ-0064)
+                                              with 91 hold buffers; 29,985 um2 (61%)
+``slice-final-grt``    59 min 57 s  32.6 GB   trunk 95.5% on M4 and M5 after the leaf
+                                              pass (2,019 trunk nets), leaf pass 0
+                                              violations; signal route 1,383,359 um,
+                                              14 extra iterations, no overflow; setup
+                                              -302.65 ps (TNS -84.75 ns), hold -82.71
+                                              ps on the global route's parasitics
+=====================  ===========  ========  =============================================
+
+The global route against slice run 17's (both on the global route's
+parasitics, the flow's corners):
+
+=============================  ======================  ======================
+global route                   slice run 17            slice run 18
+=============================  ======================  ======================
+trunk wire on M4 and M5        95.3%                   95.5%
+clk_core latency at SS         410.2 to 507.0 ps       393.5 to 511.2 ps
+signal route                   1,403,867 um, 19        1,383,359 um, 14
+                               extra iterations        extra iterations
+setup (TNS)                    -149.72 ps (-15.74 ns)  -302.65 ps (-84.75 ns)
+hold                           -64.10 ps               -82.71 ps
+step                           55 min 33 s, 31.6 GB    59 min 57 s, 32.6 GB
+=============================  ======================  ======================
+
+The worst setup path is again inside the engine, from
+``u_givens.turn_copy[0][36]`` to ``u_givens.operand[5][9]``. Two of its
+stages carry most of the loss on the global route's wire: a BUFx4f
+(``place76083``, 166 ps) and an AO22x1 (``_232202_``, 151 ps, with 224 ps of
+wire delay at its input). That input is on ``net64880``, which a BUFx24
+(``place64881``) at (208, 89) um drives to four loads, one of them at (45,
+86) um. The router takes it down to the band at y = 27 to 30 um under the
+SRAM row and back, so the net carries 59.2 fF and a slew of 674 ps at the
+AO22x1. The repair after the tree had left -26.3 ps on the placement
+estimate. The worst hold path is a scan input port into
+``u_result.res_data[367]``, the one that the tree step's hold repair could
+not mend. Setup is twice as far from closure as run 17's at the same step,
+with no change to the engine or the flow, so the loss comes from where this
+placement put the engine's operand selection.
+
+The same net read back from the written guides (``read_guides``, then
+``estimate_parasitics -global_routing``, in a session of its own) carries
+3.5 fF, and the whole slice then shows setup -8.9 ps. Parasitics estimated
+from guides read back from a file therefore miss the router's detours, and
+the slew counts that slice run 17's record gives for the two global routes
+(221 and 49 pins), which were read that way, understate them in the same
+manner. Only the route's own session, or the extraction after the detailed
+route, gives the detours.
+
+The detailed route started at 05:16 at 12 threads. At 05:41, 25 minutes into
+its first pass (19,664 violations at half of it), the kernel's OOM killer
+ended it at 41.5 GB of resident memory, while a testbench run with its
+mutant proofs (about 7.5 GB) ran beside it. The step failed, and the markers
+of the place, tree and global-route steps stand, so the next start on the
+same inputs begins with the detailed route. It needs the machine alone.

@@ -9,43 +9,30 @@ precoder. It is built for ASAP7 at 800 MHz under a long-life timing grade
 (7% aging derate on top of 5% OCV), as four hardened `svd_slice` partitions
 and the top `limpkin_svd`, with 22 `fakeram_256x128` SRAMs.
 
-The block is not signed off. Both levels are routed to GDS with clean DRC
-and LVS, and each has had a whole, recorded sign-off run on its final
-database (slice run 13, top run 9). The engine's detours, which held the
-slice's timing after routing, were the global router's own: it kept a
-quarter of M4 and M5 free and pushed the engine's wire onto M2; with them
-whole, setup on the global route's parasitics went from -1,643.4 to -171.3
-ps (`runs/slice_congestion.rst`). The closure run, `make signoff` from an
-empty build folder, started again on commit c94a0f1 (slice run 17,
-`runs/slice_17.rst`), after slice run 16's routed slice had shown three
-causes of its large ECO and its clock misses: its routed slews were a median
-1.9 times their placement estimate, and the repair after placement now keeps
-a 30% slew margin; the tree had clustered 10 to 20 word clock gates on nets
-130 to 230 um long (605 gate pins over the 50 ps clock-pin slew at TT), and
-ended three branches with one buffer driving 11 to 24 leaf buffers (36
-inputs over 100 ps), and the repair after the tree now splits both kinds of
-net (`flow/svd_slice/clock_split.tcl`). Slice run 17's global route has its
-clock trunk 95.3% on M4 and M5 and no overflow. Resumed on the same inputs,
-its detailed route repeated the earlier start's passes exactly and ended at
-53 violations after 30 (40 of them shorts against kept clock wires); on its
-extraction the routed slice has setup -225.8 ps, hold -49.3 ps and 2,793
-pins over the slew limit (run 16: 4,746). The ECO's first repair took setup
-to +0.1 ps and hold to +9.4 ps with 16,097 nets to route again; its global
-route of them left 1,461 overflow in the band under the SRAM row, and its
-detailed route (108,493 violations after the first pass, 14,800 after the
-second) stopped on a pin without access point, which the ECO script failed
-to catch. The ECO now resumes at its last finished session, routes each
-round's violation nets and every scan-enable net again, and was started
-again on the same routed slice; its first round's repair and global route
-(1,538 overflow) stand, and its detailed route is next.
-The slice's views, the top, both sign-off runs, the hand-off views and the
-project's checks have not yet run in the closure run. A trial of the top on
-views of slice run 16's routed database reached setup -23.7 ps and hold
--5.4 ps at its global route (top run 13, `runs/top_13.rst`). The open items
-are the slice's timing and transitions after routing (`svd_slice:slack`, `:electrical`), the slice's
-clock-pin slew (`svd_slice:clocks`), and the top's slew misses and its level
-(`limpkin_svd:electrical`, `:levels`), each with its figure and cause in
-`signoff/pending`.
+The block is not signed off. The last whole, recorded sign-off runs were
+made on slice run 13 and top run 9, and the RTL has changed since: the
+slice's result register now goes to its finished slots in ring order, so
+that no finished entry waits without bound, and a row whose entry's refresh
+result still waits to be sent is dropped as late, for which the collector
+tells each slice when its results leave (the slice input `res_sent`). Both
+mends have testbench cases that fail on the earlier RTL. The closure run,
+`make signoff` from an empty build folder, started again on them (slice run
+18, `runs/slice_18.rst`). Its slice is placed, has its clock tree (word
+gates split, trunk 95.5% on M4 and M5) and its global route without
+overflow, where setup is -302.7 ps and hold -82.7 ps on the route's
+parasitics. The worst paths cross the engine on nets that the router
+detours under the SRAM row (one of 59.2 fF and 674 ps of slew). Its detailed
+route was ended by the kernel's OOM killer in the first pass, because a
+testbench run shared the machine's memory; the step runner resumes there on
+the same inputs. The slice's ECO, its views, the top, both sign-off runs,
+the hand-off views and the project's checks have not yet run on the mended
+RTL. Slice run 17, before the mends, routed at setup -225.8 ps, and its
+ECO's first repair took setup and hold to +0.1 and +9.4 ps before its
+route of the repaired cells stopped (`runs/slice_17.rst`). The open items
+are the slice's timing and transitions after routing (`svd_slice:slack`,
+`:electrical`), the slice's clock-pin slew (`svd_slice:clocks`), and the
+top's slew misses and its level (`limpkin_svd:electrical`, `:levels`), each
+with its figure and cause in `signoff/pending`.
 
 ![Routed top level: four slices with their SRAM rows, the two intake SRAMs and the top's logic in the centre column, the fabric bus in the horizontal channel](runs/img/limpkin_svd_routed.png)
 
@@ -104,9 +91,14 @@ run records (`runs/slice_*.rst`, `runs/top_*.rst`).
 
 ## RTL freeze
 
-The RTL is frozen at the state of `rtl/` in commit 2a66815. From here on an
-RTL change needs a reason from a report, a review or a failing test. None has
-been needed: the one gate-level miss of the first full pass was the
+The RTL was frozen at the state of `rtl/` in commit 2a66815. Since then an
+RTL change needs a reason from a report, a review or a failing test. Two
+have been made, in commit b5346e7, each with a testbench case that fails on
+the earlier RTL: finished slots could wait without bound for the result
+register when `vec_ready` freed it at the same phase of the slot ring each
+time (`+test=starve`), and a row for an entry whose refresh result was
+still waiting to be sent loaded the entry again instead of being dropped as
+late (`+test=late`). The one gate-level miss of the first full pass was the
 testbench's (the fabric checker took a power-up word for a delivered one,
 fixed in `tb/limpkin_svd_tb.sv`). The slice's planned size was corrected
 from the first estimate of 24,000 cells to the first synthesis's 126,000
