@@ -87,13 +87,12 @@ set_timing_derate -early -cell_delay [expr {0.95 * 0.90}] [get_lib_cells */faker
 set_timing_derate -late -cell_delay [expr {1.05 * 1.10 * $aging}] [get_lib_cells */fakeram_256x128]
 
 # Port budgets
-# Shift mode gives every port 2 ns each way. A slice's ports have 3 ns there,
-# so the top's wiring between a pin and a slice gets the other 1 ns.
+# Shift mode gives every port 3 ns each way.
 set budget [dict create row_in 500 row_out 550 vec_in 550 vec_out 600 \
   axi 1000 fab_in 700 fab_out 650 scan_in 500 scan_out 550]
 if {$shift} {
   dict for {name value} $budget {
-    dict set budget $name 2000
+    dict set budget $name 3000
   }
 }
 source /opt/signoff/sdc.tcl
@@ -153,11 +152,11 @@ set_output_delay {*}$fab -min 0 [get_ports {scan_out[35]}]
 # test_mode bypasses the reset synchronizers, so the tester drives each reset
 # as a data input of its own clock.
 if {$shift} {
-  set_input_delay {*}$core -max 2000 [get_ports rst_core_n]
+  set_input_delay {*}$core -max 3000 [get_ports rst_core_n]
   set_input_delay {*}$core -min 0 [get_ports rst_core_n]
-  set_input_delay {*}$reg -max 2000 [get_ports rst_reg_n]
+  set_input_delay {*}$reg -max 3000 [get_ports rst_reg_n]
   set_input_delay {*}$reg -min 0 [get_ports rst_reg_n]
-  set_input_delay {*}$fab -max 2000 [get_ports rst_fab_n]
+  set_input_delay {*}$fab -max 3000 [get_ports rst_fab_n]
   set_input_delay {*}$fab -min 0 [get_ports rst_fab_n]
 }
 

@@ -70,9 +70,10 @@ set_timing_derate -late -cell_delay [expr {1.05 * 1.10 * $aging}] [get_lib_cells
 # Configuration, status, reset and scan come from regs, the counters, the reset
 # synchronizer or the top's west pins, up to 150 um away and, for cfg_*, on
 # clk_reg with its 50 ps source-latency window, so they get 600 ps. Shift mode
-# gives every port 3 ns.
-set near [expr {$shift ? 3000 : 350}]
-set far [expr {$shift ? 3000 : 600}]
+# gives every port 4 ns, the block's 3 ns at its pins and 1 ns for the top's
+# wiring to the slice.
+set near [expr {$shift ? 4000 : 350}]
+set far [expr {$shift ? 4000 : 600}]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 

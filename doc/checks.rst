@@ -449,9 +449,9 @@ handoff_compare      same, SS model with every setup value       four ``FAIL set
 
 In ``shift``, the tester's ``rst_core_n`` and ``scan_in`` ports reach the
 slices' inputs through the reset bypass and the scan wiring. The block's
-shift budget is 2 ns at its pins and the slice's is 3 ns, so the top's wiring
-has 1 ns there. The dry run above still had the earlier 3 ns at the block's
-pins, which left nothing. ``res_ready`` follows ``rst_core_n`` there through
+shift budget is 3 ns at its pins and the slice's is 4 ns, so the top's wiring
+has 1 ns there. The dry run above still had 3 ns at the slice, which left
+nothing. ``res_ready`` follows ``rst_core_n`` there through
 the reset gating. In ``func``, ``scan_in`` has 500 ps at the block's pin and
 600 ps at the slice's, which leaves 100 ps for the top's wiring. The misses in
 ``func`` on ``rst_core_n`` and ``res_ready`` come from the placed top's reset

@@ -106,8 +106,8 @@ a port come to about 135 ps at SS with the derates.
 =============================================  ========  ======
 ports                                          func      shift
 =============================================  ========  ======
-``row_*``, ``res_*``                           350 ps    3 ns
-``cfg_*``, ``sts_*``, ``rst_core_n``, scan     600 ps    3 ns
+``row_*``, ``res_*``                           350 ps    4 ns
+``cfg_*``, ``sts_*``, ``rst_core_n``, scan     600 ps    4 ns
 =============================================  ========  ======
 
 The row and result budget of 350 ps covers that path with room for the top's

@@ -325,9 +325,9 @@ resets                west              ``rst_*_n``                  1,250 ps to
                                                                      synchronizer stage
 ====================  ======  ========  ===========================  ==========================
 
-In the ``shift`` mode every port gets 2 ns each way at 10 ns. The
+In the ``shift`` mode every port gets 3 ns each way at 10 ns. The
 synchronizers are bypassed there, so each reset pin is timed as an input of
-its own clock with the same 2 ns. ``scan_en`` and ``test_mode`` are held
+its own clock with the same 3 ns. ``scan_en`` and ``test_mode`` are held
 constant in both modes and are not timed.
 
 Timing model

@@ -55,7 +55,7 @@ check-boundary: $(TOP_FINAL)/6_final.odb
 BOUNDARY_DAMAGED := $(BOUNDARY_WORK)/damaged
 check-boundary-test: $(TOP_FINAL)/6_final.odb
 	@mkdir -p $(BOUNDARY_DAMAGED)
-	sed -e 's/\$$shift ? 3000 : 350}/$$shift ? 3000 : -1000}/' \
+	sed -e 's/\$$shift ? 4000 : 350}/$$shift ? 4000 : -1000}/' \
 	  -e 's/-min 0 \[get_ports {res_ready res_sent}\]/-min 2000 [get_ports {res_ready res_sent}]/' \
 	  constraints/svd_slice.sdc > $(BOUNDARY_DAMAGED)/svd_slice.sdc
 	! cmp -s constraints/svd_slice.sdc $(BOUNDARY_DAMAGED)/svd_slice.sdc
