@@ -19,6 +19,7 @@ module slice_tb;
   logic               res_valid [SLICES];
   logic               res_ready [SLICES];
   logic [399:0]       res_data [SLICES];
+  logic               res_sent [SLICES];
   logic [SLICES-1:0]  sts_row_accepted;
   logic [SLICES-1:0]  sts_row_stale;
   logic [SLICES-1:0]  sts_row_late;
@@ -47,6 +48,7 @@ module slice_tb;
   int                 sent_rows;
   int                 result_pulses;
   int                 refresh_results;
+  int                 clears [SLICES];
   int                 cycle;
   bit                 backpressure;
   bit                 inject_stale;
@@ -68,6 +70,7 @@ module slice_tb;
       .res_valid        (res_valid[s]),
       .res_ready        (res_ready[s]),
       .res_data         (res_data[s]),
+      .res_sent         (res_sent[s]),
       .cfg_ff_shift     (cfg_ff_shift),
       .cfg_sweeps       (cfg_sweeps),
       .sts_row_accepted (sts_row_accepted[s]),
@@ -185,52 +188,68 @@ module slice_tb;
     return value;
   endfunction
 
-  // Check every transfer on res_*
-  for (genvar s = 0; s < SLICES; s++) begin : g_monitor
-    int clears = 0;
-
-    always @(posedge clk_core) begin
-      if (rst_core_n && res_valid[s] && res_ready[s]) begin
-        logic [15:0] tag;
-        int entry;
-        tag = res_data[s][399:384];
-        if (clears < 256) begin
-          entry = (clears >> 5) * 128 + (clears % 32) * SLICES + s;
-          if (res_data[s] !== clear_output(clears)) begin
-            $display("slice_tb: slice %0d clear %0d wrong: %h", s, clears, res_data[s]);
-            errors++;
-          end
-          clears++;
-          outputs[entry]++;
-        end else begin
-          entry = int'(tag[15:13]) * 128 + int'(tag[12:6]);
-          refresh_results++;
-          if (entry % SLICES != s) begin
-            $display("slice_tb: slice %0d sent entry %0d", s, entry);
-            errors++;
-          end else if (expected[entry].size() == 0) begin
-            $display("slice_tb: entry %0d output %0d not expected: %h", entry, outputs[entry], res_data[s]);
-            errors++;
-          end else begin
-            logic [399:0] want;
-            want = expected[entry].pop_front();
-            if (res_data[s] !== want) begin
-              $display("slice_tb: entry %0d output %0d at cycle %0d", entry, outputs[entry], cycle);
-              $display("  got  %h", res_data[s]);
-              $display("  want %h", want);
-              errors++;
-            end
-            received_total++;
-            if (received_total % 256 == 0)
-              $display("slice_tb: %0d of %0d outputs checked at cycle %0d", received_total, expected_total, cycle);
-          end
-          outputs[entry]++;
-        end
+  // Check a result as it is sent
+  function automatic void check_output(input int s, input logic [399:0] result);
+    logic [15:0] tag;
+    int entry;
+    tag = result[399:384];
+    if (clears[s] < 256) begin
+      entry = (clears[s] >> 5) * 128 + (clears[s] % 32) * SLICES + s;
+      if (result !== clear_output(clears[s])) begin
+        $display("slice_tb: slice %0d clear %0d wrong: %h", s, clears[s], result);
+        errors++;
       end
+      clears[s]++;
+      outputs[entry]++;
+    end else begin
+      entry = int'(tag[15:13]) * 128 + int'(tag[12:6]);
+      refresh_results++;
+      if (entry % SLICES != s) begin
+        $display("slice_tb: slice %0d sent entry %0d", s, entry);
+        errors++;
+      end else if (expected[entry].size() == 0) begin
+        $display("slice_tb: entry %0d output %0d not expected: %h", entry, outputs[entry], result);
+        errors++;
+      end else begin
+        logic [399:0] want;
+        want = expected[entry].pop_front();
+        if (result !== want) begin
+          $display("slice_tb: entry %0d output %0d at cycle %0d", entry, outputs[entry], cycle);
+          $display("  got  %h", result);
+          $display("  want %h", want);
+          errors++;
+        end
+        received_total++;
+        if (received_total % 256 == 0)
+          $display("slice_tb: %0d of %0d outputs checked at cycle %0d", received_total, expected_total, cycle);
+      end
+      outputs[entry]++;
+    end
+  endfunction
+
+  // Collector model
+  // Each slice hands its results to two places of its own, which send them in
+  // order, at random under backpressure. res_sent pulses in the cycle after a
+  // send, as the collector does, and ready holds while both places are full.
+  for (genvar s = 0; s < SLICES; s++) begin : g_monitor
+    logic [399:0] held [$];
+
+    initial begin
+      res_ready[s] = 1'b0;
+      res_sent[s] = 1'b0;
     end
 
     always @(posedge clk_core) begin
-      res_ready[s] <= backpressure ? 1'($urandom_range(0, 3) != 0) : 1'b1;
+      bit send;
+      send = rst_core_n && held.size() > 0 && (!backpressure || $urandom_range(0, 3) != 0);
+      if (send)
+        check_output(s, held.pop_front());
+      if (!rst_core_n)
+        held.delete();
+      else if (res_valid[s] && res_ready[s])
+        held.push_back(res_data[s]);
+      res_sent[s] <= send;
+      res_ready[s] <= rst_core_n && held.size() < 2 && (backpressure ? 1'($urandom_range(0, 3) != 0) : 1'b1);
     end
 
     // The engine's copies of the turn ring equal the sequencer's ring

@@ -13,6 +13,7 @@ module collector_tb;
   logic             vec_ready;
   logic [399:0]     vec_data;
   logic             vec_sent;
+  logic [3:0]       res_sent;
 
   logic [399:0] expected [4][$];
   int           errors = 0;
@@ -27,6 +28,8 @@ module collector_tb;
   int           first_out_cycle = -1;
   int           sent_pulses = 0;
   logic [3:0]   res_taken = 4'd0;
+  logic [3:0]   sent_expected = 4'd0;
+  int           sent_checked = 0;
 
   always #0.625 clk = ~clk;
 
@@ -39,7 +42,8 @@ module collector_tb;
     .vec_valid (vec_valid),
     .vec_ready (vec_ready),
     .vec_data  (vec_data),
-    .vec_sent  (vec_sent)
+    .vec_sent  (vec_sent),
+    .res_sent  (res_sent)
   );
 
   task automatic fail(input string message);
@@ -79,6 +83,15 @@ module collector_tb;
       if (rst_n && res_valid[k] && res_ready[k])
         expected[k].push_back(stamp(res_data[k], k));
     end
+  end
+
+  // Expect res_sent[k] in exactly the cycle after a transfer of slice k
+  always @(posedge clk) begin
+    if (cycle > 0 && res_sent !== sent_expected)
+      fail($sformatf("res_sent %b, expected %b", res_sent, sent_expected));
+    else if (sent_expected != 4'd0)
+      sent_checked++;
+    sent_expected <= (rst_n && vec_valid && vec_ready) ? 4'(1) << vec_data[391:390] : 4'd0;
   end
 
   // Drive the slices and the precoder between edges, holding valid until taken
@@ -219,7 +232,9 @@ module collector_tb;
     repeat (1000) @(posedge clk);
     drain();
 
-    $display("collector: %0d results delivered", consumed);
+    $display("collector: %0d results delivered, res_sent checked after %0d of them", consumed, sent_checked);
+    if (sent_checked == 0)
+      fail("no res_sent pulse was checked");
     if (errors == 0)
       $display("TEST PASS");
     else
