@@ -70,7 +70,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
+      "+test=backpressure,starve",
       "+test=resets",
       "+test=reset_min",
       "+test=command",

@@ -198,6 +198,11 @@ module limpkin_svd_tb;
   always @(posedge clk_core) cycle <= cycle + 1;
   always @(posedge clk_fab) fab_cycle <= fab_cycle + 1;
 
+  // First edge that sees the core reset pin high
+  longint core_release_edge = 0;
+
+  always @(posedge rst_core_n) core_release_edge = cycle;
+
   // Error reporting
   int errors = 0;
 
@@ -523,11 +528,16 @@ module limpkin_svd_tb;
   bit early_ready_seen = 1'b0;
   int vec_ready_mode = 0;
   int vec_ready_percent = 60;
+  int vec_ready_period = 1;
+  longint vec_ready_start = 0;
 
+  // Mode 3 raises vec_ready for exactly one cycle in vec_ready_period, with a
+  // transfer edge at vec_ready_start, and holds it high before that edge
   always @(posedge clk_core)
     case (vec_ready_mode)
       0: vec_ready <= 1'b1;
       1: vec_ready <= ($urandom % 100) < vec_ready_percent;
+      3: vec_ready <= cycle + 1 < vec_ready_start || (cycle + 1 - vec_ready_start) % vec_ready_period == 0;
       default: vec_ready <= 1'b0;
     endcase
 
@@ -1788,12 +1798,207 @@ module limpkin_svd_tb;
     write_case_config();
   endtask
 
+  // Closed-loop refresh
+  // Each entry of loop_entries holds one row at a time, and its next row goes
+  // out as soon as its result is taken on vec_*.
+  int      loop_entries[$];
+  bit      loop_stop = 1'b0;
+  bit      loop_done = 1'b1;
+  longint  loop_row_edge[ENTRIES];
+  bit      loop_overdue[ENTRIES];
+  int      loop_counted[ENTRIES];
+  longint  loop_bound = 0;
+  longint  loop_longest = 0;
+  longint  loop_count_from = 0;
+
+  // Note the result of an entry whose row has been answered
+  function automatic void loop_account(int entry);
+    longint latency;
+    if (loop_row_edge[entry] < 0 || free_outputs[entry] > 0) return;
+    latency = last_output_edge[entry] - loop_row_edge[entry];
+    if (latency > loop_longest) loop_longest = latency;
+    if (last_output_edge[entry] >= loop_count_from) loop_counted[entry]++;
+    loop_row_edge[entry] = -1;
+  endfunction
+
+  task automatic closed_loop();
+    logic [143:0] row;
+    longint edge_number;
+    int next;
+    int entry;
+    bit sent;
+
+    loop_done = 1'b0;
+    next = 0;
+    @(posedge clk_core);
+    while (!loop_stop) begin
+      sent = 1'b0;
+      for (int step = 0; step < loop_entries.size() && !sent; step++) begin
+        entry = loop_entries[(next + step) % loop_entries.size()];
+        if (free_outputs[entry] > 0) continue;
+        loop_account(entry);
+        row = make_row(entry, last_gen[entry]);
+        last_tone[entry] = row[140:130];
+        free_outputs[entry]++;
+        send_row(row, 1'b0, edge_number);
+        loop_row_edge[entry] = edge_number;
+        next = (next + step + 1) % loop_entries.size();
+        sent = 1'b1;
+      end
+      if (!sent) @(posedge clk_core);
+    end
+    loop_done = 1'b1;
+  endtask
+
+  // Flag every entry whose result is later than the bound
+  always @(posedge clk_core)
+    if (loop_bound > 0)
+      foreach (loop_entries[i]) begin
+        int entry;
+        entry = loop_entries[i];
+        if (loop_row_edge[entry] >= 0 && free_outputs[entry] > 0 && !loop_overdue[entry]
+            && cycle - loop_row_edge[entry] > loop_bound) begin
+          loop_overdue[entry] = 1'b1;
+          flag_error($sformatf("entry %0d: no result %0d cycles after its row (refresh %0d), bound %0d",
+                               entry, cycle - loop_row_edge[entry], out_count[entry], loop_bound));
+        end
+      end
+
+  // Result wait under periodic backpressure
+  // A row waits in the intake for at most one slot turn for each loop row
+  // ahead of it, and for one write-back of its slice when all 12 slots are
+  // busy. STARVE_REFRESH then covers the load and one sweep (a lone refresh
+  // takes 479 cycles from row to result). A finished slot waits for at most
+  // 11 other write-backs of its slice, and its result waits in the result
+  // register for the next one. Each write-back needs the collector to take
+  // the slice's previous result, which round-robin does at least once in 4
+  // transfers, and a result taken passes at most 2 places. With one transfer
+  // every period cycles that gives (1 + 12 + 1) * 4 + 2 periods.
+  localparam int STARVE_REFRESH = 500;
+  localparam int STARVE_MIN_RESULTS = 3;
+
+  function automatic longint starve_bound(int entries, int period);
+    return STARVE_REFRESH + entries * TURN_CYCLES + ((1 + 12 + 1) * 4 + 2) * period;
+  endfunction
+
+  task automatic starve_workload(int per_slice, int period, int run_cycles);
+    longint waited;
+    longint start;
+    int entry;
+    int fewest;
+
+    // Pick the entries, spread over stations and tone groups
+    loop_entries.delete();
+    for (int slice_index = 0; slice_index < 4; slice_index++)
+      for (int k = 0; k < per_slice; k++) begin
+        entry = (k % 8) * 128 + 4 * ((7 * k + 3 * slice_index + 1) % 32) + slice_index;
+        loop_entries.push_back(entry);
+      end
+    foreach (loop_entries[i]) begin
+      loop_row_edge[loop_entries[i]] = -1;
+      loop_overdue[loop_entries[i]] = 1'b0;
+      loop_counted[loop_entries[i]] = 0;
+    end
+
+    // Start the loop, then the backpressure 1,500 cycles after the reset
+    vec_ready_period = period;
+    vec_ready_start = core_release_edge + 1500;
+    vec_ready_mode = 3;
+    loop_count_from = vec_ready_start;
+    loop_bound = starve_bound(loop_entries.size(), period);
+    loop_longest = 0;
+    loop_stop = 1'b0;
+    $display("starve: %0d entries a slice, vec_ready high one cycle in %0d from cycle %0d, bound %0d cycles",
+             per_slice, period, vec_ready_start, loop_bound);
+    start = cycle;
+    fork
+      closed_loop();
+    join_none
+    while (cycle < vec_ready_start + run_cycles) begin
+      wait_cycles(1000);
+      $display("starve: cycle %0d, %0d outputs, longest wait so far %0d cycles", cycle, outputs_total, loop_longest);
+    end
+
+    // Stop the rows and drain the results
+    loop_stop = 1'b1;
+    wait (loop_done);
+    vec_ready_mode = 0;
+    waited = 0;
+    foreach (loop_entries[i]) begin
+      while (free_outputs[loop_entries[i]] > 0 && waited <= loop_bound) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      loop_account(loop_entries[i]);
+    end
+    loop_bound = 0;
+    foreach (loop_entries[i])
+      if (free_outputs[loop_entries[i]] > 0)
+        flag_error($sformatf("entry %0d: no result after the stream was released", loop_entries[i]));
+
+    // Every entry must keep refreshing
+    fewest = 1 << 30;
+    foreach (loop_entries[i]) begin
+      entry = loop_entries[i];
+      if (loop_counted[entry] < fewest) fewest = loop_counted[entry];
+      if (loop_counted[entry] < STARVE_MIN_RESULTS)
+        flag_error($sformatf("entry %0d: %0d results after cycle %0d, expected at least %0d",
+                             entry, loop_counted[entry], loop_count_from, STARVE_MIN_RESULTS));
+    end
+    $display("starve: longest wait %0d cycles, fewest results an entry %0d, %0d outputs in %0d cycles",
+             loop_longest, fewest, outputs_total, cycle - start);
+    wait_idle();
+    check_counters(0, 0, $sformatf("starve %0d a slice", per_slice));
+  endtask
+
+  task automatic test_starve();
+    axi_write(ADDR_CONFIG, 32'h0000_0004);
+    starve_workload(6, 96, 12000);
+
+    // Second workload after a core reset
+    pulse_core_reset(8);
+    wait_clear();
+    starve_workload(13, 24, 8000);
+  endtask
+
+  // Tests of one run
+  // A run may name several tests, separated by commas. Each test after the
+  // first starts from a core reset and its clear.
+  string tests[$];
+
+  function automatic void split_tests(string list);
+    int first;
+    first = 0;
+    for (int k = 0; k <= list.len(); k++)
+      if (k == list.len() || list[k] == ",") begin
+        tests.push_back(list.substr(first, k - 1));
+        first = k + 1;
+      end
+  endfunction
+
+  task automatic restart_core(string next);
+    vec_ready_mode = 0;
+    row_idle_percent = 0;
+    wait_idle();
+
+    // Forget the case, whose expected outputs would claim the next test's
+    case_rows.delete();
+    exp_data.delete();
+    foreach (entry_in_case[e]) entry_in_case[e] = 1'b0;
+    exp_total = 0;
+    loaded_case = "";
+    $display("test %s from a core reset at cycle %0d", next, cycle);
+    pulse_core_reset(8);
+    wait_clear();
+  endtask
+
   // Main sequence
   initial begin
     #0;
     void'($urandom(seed));
+    split_tests(test_name);
     if (case_name == "") begin
-      case (test_name)
+      case (tests[0])
         "workload":     case_name = "workload";
         "reorth":       case_name = "reorth";
         "stale":        case_name = "twosweeps";
@@ -1808,25 +2013,30 @@ module limpkin_svd_tb;
     $display("test %s, case %s, seed %0d, clk_core period %0.3f ns", test_name, case_name, seed, period_ns);
     scoreboard_reset();
     progress_monitor();
-    if (test_name == "backpressure") begin
+    if (tests[0] == "backpressure") begin
       vec_ready_mode = 1;
       vec_ready_percent = 30 + (seed * 17) % 50;
       $display("vec_ready high in %0d%% of cycles", vec_ready_percent);
     end
     power_up();
 
-    case (test_name)
-      "workload":     test_workload();
-      "backpressure": test_backpressure();
-      "resets":       test_resets();
-      "reset_min":    test_reset_min();
-      "command":      test_command();
-      "stale":        test_stale();
-      "regs":         test_regs();
-      "fabric":       test_fabric();
-      "pair", "burst", "twosweeps", "reorth": test_case();
-      default: flag_error($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[t]) begin
+      if (t > 0) restart_core(tests[t]);
+      test_name = tests[t];
+      case (test_name)
+        "workload":     test_workload();
+        "backpressure": test_backpressure();
+        "resets":       test_resets();
+        "reset_min":    test_reset_min();
+        "command":      test_command();
+        "stale":        test_stale();
+        "regs":         test_regs();
+        "fabric":       test_fabric();
+        "starve":       test_starve();
+        "pair", "burst", "twosweeps", "reorth": test_case();
+        default: flag_error($sformatf("unknown test %s", test_name));
+      endcase
+    end
 
     if (fab_words == 0) flag_error("no fabric word was sent");
     finish_run();
