@@ -77,7 +77,7 @@
       "+test=stale",
       "+test=regs",
       "+test=fabric",
-      "+test=pair",
+      "+test=pair,late",
       "+test=burst",
       "+test=twosweeps",
       "+test=reorth"

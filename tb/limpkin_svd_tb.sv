@@ -645,6 +645,12 @@ module limpkin_svd_tb;
         @(posedge clk_core);
       end
 
+      // Check that a late row still finds its entry in the sweep or its result
+      // waiting, since after the transfer the row would load the entry again
+      if (case_rows[i].late && out_count[entry] > case_rows[i].after + 1)
+        flag_error($sformatf("row %0d for entry %0d is counted late, but result %0d was already sent",
+                             i, entry, case_rows[i].after + 1));
+
       // Echo the generation of the last V received
       row = case_rows[i].data;
       if (row[129:128] != last_gen[entry])
@@ -1961,6 +1967,182 @@ module limpkin_svd_tb;
     starve_workload(13, 24, 8000);
   endtask
 
+  // Late rows behind a waiting result
+  // A refresh result waits from its write-back until its transfer on vec_*,
+  // in the slice's result register or in either place of the collector, and a
+  // row for its entry in that time is late. Each row below is sent at least
+  // 100 cycles away from any transfer of its entry's result, and every refresh
+  // has finished (479 cycles) before the next step.
+  localparam int LATE_SETTLE = 700;
+
+  int late_expected = 0;
+  int late_entries[$];
+
+  // Send a row with a chosen tone, which either refreshes or must be late
+  task automatic tone_row(int entry, int tone_low, logic [1:0] generation, bit refresh);
+    logic [143:0] row;
+    longint edge_number;
+    row = make_row(entry, generation);
+    row[133:130] = 4'(tone_low);
+    if (refresh) begin
+      free_outputs[entry]++;
+      last_tone[entry] = row[140:130];
+    end else begin
+      late_expected++;
+    end
+    @(posedge clk_core);
+    send_row(row, 1'b0, edge_number);
+    $display("late: cycle %0d, row for entry %0d, tone 0x%03h, generation %0d, %s", edge_number, entry,
+             row[140:130], generation, refresh ? "must refresh" : "must be late");
+  endtask
+
+  // Raise vec_ready for one cycle
+  task automatic one_transfer();
+    int outputs_before;
+    outputs_before = outputs_total;
+    @(posedge clk_core);
+    #(DRIVE);
+    vec_ready_mode = 0;
+    @(posedge clk_core);
+    #(DRIVE);
+    vec_ready_mode = 2;
+    wait_cycles(4);
+    if (outputs_total != outputs_before + 1)
+      flag_error($sformatf("late: %0d outputs in one cycle of vec_ready", outputs_total - outputs_before));
+  endtask
+
+  // Release the stream and wait for every expected result
+  task automatic late_release(string what);
+    longint start;
+    vec_ready_mode = 0;
+    start = cycle;
+    foreach (late_entries[i])
+      while (free_outputs[late_entries[i]] > 0) begin
+        @(posedge clk_core);
+        if (cycle - start > 4000) begin
+          flag_error($sformatf("%s: entry %0d has no result", what, late_entries[i]));
+          finish_run();
+        end
+      end
+
+    // Leave time for a second result to show
+    wait_cycles(LATE_SETTLE);
+    expect_register(ADDR_ROWS_LATE, 32'(late_expected), {what, ": ROWS_LATE"});
+    $display("%s: done at cycle %0d, %0d late rows so far", what, cycle, late_expected);
+  endtask
+
+  // Entry of clear output n, which comes from slice (n + 1) % 4
+  function automatic int clear_entry_of(int n);
+    int slice_index;
+    int count;
+    slice_index = (n + 1) % 4;
+    count = n / 4;
+    return (count / 32) * 128 + (count % 32) * 4 + slice_index;
+  endfunction
+
+  task automatic test_late();
+    int first;
+    int second;
+    int last;
+    int held;
+    longint start;
+
+    // Entries named by their slice
+    int slice1_entry = 2 * 128 + 'h31;
+    int slice1_other = 3 * 128 + 'h31;
+    int slice2_entry = 5 * 128 + 'h32;
+    int slice3_entry = 6 * 128 + 'h33;
+    int slice0_entry = 7 * 128 + 'h30;
+    late_entries = '{slice1_entry, slice1_other, slice2_entry, slice3_entry, slice0_entry};
+    axi_write(ADDR_CONFIG, 32'h0000_0004);
+
+    // Result on vec_*
+    vec_ready_mode = 2;
+    tone_row(slice1_entry, 0, 2'd0, 1'b1);
+    wait_cycles(1200);
+    tone_row(slice1_entry, 1, 2'd1, 1'b0);
+    wait_cycles(200);
+    late_release("late: result on vec_*");
+
+    // Both places of the collector hold results of slice 1, then one is sent
+    vec_ready_mode = 2;
+    tone_row(slice1_other, 2, 2'd0, 1'b1);
+    wait_cycles(100);
+    tone_row(slice1_entry, 2, 2'd1, 1'b1);
+    wait_cycles(LATE_SETTLE);
+    tone_row(slice1_entry, 3, 2'd2, 1'b0);
+    tone_row(slice1_other, 3, 2'd1, 1'b0);
+    wait_cycles(100);
+    one_transfer();
+    wait_cycles(100);
+    tone_row(slice1_entry, 4, 2'd2, 1'b0);
+    tone_row(slice1_other, 4, 2'd1, 1'b1);
+    wait_cycles(LATE_SETTLE);
+    late_release("late: results in both places of the collector");
+
+    // Result registers of slices 1 and 0, behind results of slices 2 and 3
+    vec_ready_mode = 2;
+    tone_row(slice2_entry, 5, 2'd0, 1'b1);
+    wait_cycles(100);
+    tone_row(slice3_entry, 5, 2'd0, 1'b1);
+    wait_cycles(100);
+    tone_row(slice1_entry, 5, 2'd2, 1'b1);
+    tone_row(slice0_entry, 5, 2'd0, 1'b1);
+    wait_cycles(LATE_SETTLE);
+    tone_row(slice1_entry, 6, 2'd1, 1'b0);
+    tone_row(slice0_entry, 6, 2'd1, 1'b0);
+    tone_row(slice3_entry, 6, 2'd1, 1'b0);
+    tone_row(slice2_entry, 6, 2'd1, 1'b0);
+    wait_cycles(100);
+    late_release("late: results in the slices' result registers");
+
+    // Rows after the transfer refresh, in every slice
+    tone_row(slice0_entry, 7, 2'd1, 1'b1);
+    tone_row(slice1_entry, 7, 2'd1, 1'b1);
+    tone_row(slice2_entry, 7, 2'd1, 1'b1);
+    tone_row(slice3_entry, 7, 2'd1, 1'b1);
+    late_release("late: rows after the transfer");
+    check_counters(late_expected, 0, "late");
+
+    // Hold back the end of the clear, so that clear results wait
+    pulse_core_reset(8);
+    late_expected = 0;
+    start = cycle;
+    while (clear_seen < ENTRIES - 7) begin
+      @(posedge clk_core);
+      #(DRIVE);
+      if (cycle - start > 8 * ENTRIES) begin
+        flag_error("late: the clear did not reach its end");
+        finish_run();
+      end
+    end
+    vec_ready_mode = 2;
+    while (!row_ready) begin
+      @(posedge clk_core);
+      if (cycle - start > 10 * ENTRIES) begin
+        flag_error($sformatf("late: row_ready stays low with %0d clear results waiting", ENTRIES - clear_seen));
+        finish_run();
+      end
+    end
+    held = ENTRIES - clear_seen;
+    $display("late: %0d clear results wait at cycle %0d", held, cycle);
+    if (held < 3)
+      flag_error($sformatf("late: only %0d clear results wait, so none is in a result register", held));
+
+    // Rows with generation 0 for the clear results on vec_*, behind it, and
+    // the last one, which is in slice 0's result register
+    first = clear_entry_of(clear_seen);
+    second = clear_entry_of(clear_seen + 1);
+    last = clear_entry_of(ENTRIES - 1);
+    late_entries = '{first, second, last};
+    tone_row(first, 8, 2'd0, 1'b1);
+    tone_row(second, 8, 2'd0, 1'b1);
+    tone_row(last, 8, 2'd0, 1'b1);
+    wait_cycles(100);
+    late_release("late: generation 0 behind a clear result");
+    check_counters(0, 0, "late after the clear");
+  endtask
+
   // Tests of one run
   // A run may name several tests, separated by commas. Each test after the
   // first starts from a core reset and its clear.
@@ -2033,6 +2215,7 @@ module limpkin_svd_tb;
         "regs":         test_regs();
         "fabric":       test_fabric();
         "starve":       test_starve();
+        "late":         test_late();
         "pair", "burst", "twosweeps", "reorth": test_case();
         default: flag_error($sformatf("unknown test %s", test_name));
       endcase
