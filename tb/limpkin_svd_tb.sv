@@ -1887,7 +1887,7 @@ module limpkin_svd_tb;
     return STARVE_REFRESH + entries * TURN_CYCLES + ((1 + 12 + 1) * 4 + 2) * period;
   endfunction
 
-  task automatic starve_workload(int per_slice, int period, int run_cycles);
+  task automatic starve_workload(int per_slice, int period, int phases, int phase_cycles);
     longint waited;
     longint start;
     int entry;
@@ -1914,15 +1914,21 @@ module limpkin_svd_tb;
     loop_bound = starve_bound(loop_entries.size(), period);
     loop_longest = 0;
     loop_stop = 1'b0;
-    $display("starve: %0d entries a slice, vec_ready high one cycle in %0d from cycle %0d, bound %0d cycles",
-             per_slice, period, vec_ready_start, loop_bound);
+    $display("starve: %0d entries a slice, vec_ready high one cycle in %0d from cycle %0d, %0d phases, bound %0d cycles",
+             per_slice, period, vec_ready_start, phases, loop_bound);
     start = cycle;
     fork
       closed_loop();
     join_none
-    while (cycle < vec_ready_start + run_cycles) begin
-      wait_cycles(1000);
-      $display("starve: cycle %0d, %0d outputs, longest wait so far %0d cycles", cycle, outputs_total, loop_longest);
+
+    // Delay the pattern by one cycle for each further phase
+    for (int phase = 0; phase < phases; phase++) begin
+      if (phase > 0) vec_ready_start++;
+      while (cycle < vec_ready_start + (phase + 1) * phase_cycles) begin
+        wait_cycles(1);
+        if ((cycle - start) % 1000 == 0)
+          $display("starve: cycle %0d, %0d outputs, longest wait so far %0d cycles", cycle, outputs_total, loop_longest);
+      end
     end
 
     // Stop the rows and drain the results
@@ -1959,12 +1965,19 @@ module limpkin_svd_tb;
 
   task automatic test_starve();
     axi_write(ADDR_CONFIG, 32'h0000_0004);
-    starve_workload(6, 96, 12000);
+    starve_workload(6, 96, 1, 12000);
 
     // Second workload after a core reset
     pulse_core_reset(8);
     wait_clear();
-    starve_workload(13, 24, 8000);
+    starve_workload(13, 24, 1, 6000);
+
+    // Free the four slices at ring phases 3 cycles apart, and step the phase
+    // three times, so that every slot in turn is the last one that the ring
+    // reaches after a free
+    pulse_core_reset(8);
+    wait_clear();
+    starve_workload(13, 15, 4, 2500);
   endtask
 
   // Late rows behind a waiting result
