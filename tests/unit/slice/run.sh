@@ -1,5 +1,5 @@
 #!/bin/sh
-# Slice development test: step table, then every case in tests/cases
+# Slice development test: step table, every case in tests/cases, handshake
 set -e
 cd "$(dirname "$0")/../../.."
 BUILD=build/slice/unit
@@ -30,5 +30,13 @@ for case in ${CASES:-tests/cases/*.txt}; do
     grep -q "^BENCH PASS" "$log" || { status=1; grep -m 12 "slice_tb:" "$log"; }
   done
 done
+
+# The last cycle of a result's wait, with directed rows
+echo "run: handshake"
+log="$BUILD/handshake.log"
+"$BUILD/obj/Vslice_tb" +handshake > "$log" 2>&1 || true
+grep -E "^slice_tb: row taken|BENCH" "$log" || true
+grep -q "^BENCH PASS" "$log" || { status=1; grep -m 12 "slice_tb:" "$log"; }
+
 if [ $status = 0 ]; then echo "run: all cases pass"; else echo "run: FAIL"; fi
 exit $status

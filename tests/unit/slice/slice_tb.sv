@@ -49,9 +49,14 @@ module slice_tb;
   int                 result_pulses;
   int                 refresh_results;
   int                 clears [SLICES];
+  int                 held_count [SLICES];
+  logic [10:0]        free_tones [1024][$];
+  bit                 hold_results;
+  int                 send_edge = -1;
   int                 cycle;
   bit                 backpressure;
   bit                 inject_stale;
+  bit                 handshake;
   int                 injected;
   bit                 drivers_done [SLICES];
 
@@ -207,6 +212,14 @@ module slice_tb;
       if (entry % SLICES != s) begin
         $display("slice_tb: slice %0d sent entry %0d", s, entry);
         errors++;
+      end else if (expected[entry].size() == 0 && free_tones[entry].size() > 0) begin
+        logic [10:0] tone;
+        tone = free_tones[entry].pop_front();
+        if (result[396:386] !== tone) begin
+          $display("slice_tb: entry %0d output %0d has tone %h, its row %h", entry, outputs[entry],
+                   result[396:386], tone);
+          errors++;
+        end
       end else if (expected[entry].size() == 0) begin
         $display("slice_tb: entry %0d output %0d not expected: %h", entry, outputs[entry], result);
         errors++;
@@ -241,13 +254,17 @@ module slice_tb;
 
     always @(posedge clk_core) begin
       bit send;
-      send = rst_core_n && held.size() > 0 && (!backpressure || $urandom_range(0, 3) != 0);
+      if (hold_results)
+        send = rst_core_n && held.size() > 0 && cycle == send_edge;
+      else
+        send = rst_core_n && held.size() > 0 && (!backpressure || $urandom_range(0, 3) != 0);
       if (send)
         check_output(s, held.pop_front());
       if (!rst_core_n)
         held.delete();
       else if (res_valid[s] && res_ready[s])
         held.push_back(res_data[s]);
+      held_count[s] = held.size();
       res_sent[s] <= send;
       res_ready[s] <= rst_core_n && held.size() < 2 && (backpressure ? 1'($urandom_range(0, 3) != 0) : 1'b1);
     end
@@ -275,6 +292,97 @@ module slice_tb;
     end
   end
 
+  // Last cycle of a result's wait
+  // A row that reaches the dispatch in the cycle of its entry's transfer is
+  // late, and one that reaches it in the next cycle, while res_sent is high,
+  // loads the entry again. The model sends at the edge where cycle reads
+  // send_edge, and a row offered just after the edge where cycle becomes X
+  // is taken at the edge where cycle reads X.
+  task automatic directed_row(input int entry, input logic [1:0] generation, input int tone_low, input bit refresh,
+                              input int taken_at);
+    logic [143:0] row;
+    row = {$urandom, $urandom, $urandom, $urandom, 16'd0};
+    row[143:141] = 3'(entry / 128);
+    row[140:130] = {7'(entry % 128), 4'(tone_low)};
+    row[129:128] = generation;
+    if (refresh)
+      free_tones[entry].push_back(row[140:130]);
+    if (taken_at >= 0) begin
+      do begin
+        @(posedge clk_core);
+        #0.1;
+      end while (cycle != taken_at);
+    end else begin
+      @(posedge clk_core);
+      #0.1;
+    end
+    send(entry % SLICES, row);
+  endtask
+
+  task automatic wait_held(input int s, input int count);
+    int waited;
+    waited = 0;
+    while (held_count[s] != count) begin
+      @(posedge clk_core);
+      if (++waited > 5000) begin
+        $display("slice_tb: slice %0d holds %0d results, expected %0d", s, held_count[s], count);
+        errors++;
+        return;
+      end
+    end
+  endtask
+
+  task automatic handshake_check();
+    int entry;
+    int late_before;
+    entry = 2 * 128 + 4 * 5;
+
+    // Finish the clear
+    while (clears[0] + clears[1] + clears[2] + clears[3] < 1024 || held_count[0] != 0)
+      @(posedge clk_core);
+    repeat (20)
+      @(posedge clk_core);
+    hold_results = 1'b1;
+
+    // Row in the transfer's own cycle
+    directed_row(entry, 2'd0, 1, 1'b1, -1);
+    wait_held(0, 1);
+    send_edge = cycle + 20;
+    late_before = late_rows;
+    directed_row(entry, 2'd1, 2, 1'b0, send_edge - 1);
+    repeat (4)
+      @(posedge clk_core);
+    $display("slice_tb: row taken one cycle before the transfer: %0d late", late_rows - late_before);
+    if (late_rows - late_before != 1) begin
+      $display("slice_tb: a row in the transfer's cycle was not dropped as late");
+      errors++;
+    end
+
+    // Row in the cycle after the transfer
+    directed_row(entry, 2'd1, 3, 1'b1, -1);
+    wait_held(0, 1);
+    send_edge = cycle + 20;
+    late_before = late_rows;
+    directed_row(entry, 2'd2, 4, 1'b1, send_edge);
+    repeat (4)
+      @(posedge clk_core);
+    $display("slice_tb: row taken at the transfer's edge: %0d late", late_rows - late_before);
+    if (late_rows != late_before) begin
+      $display("slice_tb: a row in the cycle after the transfer was dropped as late");
+      errors++;
+    end
+
+    // Release the results
+    hold_results = 1'b0;
+    while (free_tones[entry].size() > 0 && cycle < send_edge + 5000)
+      @(posedge clk_core);
+    if (free_tones[entry].size() > 0) begin
+      $display("slice_tb: entry %0d is missing %0d results", entry, free_tones[entry].size());
+      errors++;
+    end
+    drivers_done = '{default: 1'b1};
+  endtask
+
   initial begin
     string path;
     int limit;
@@ -283,8 +391,13 @@ module slice_tb;
       path = "tests/cases/pair.txt";
     backpressure = $test$plusargs("backpressure");
     inject_stale = $test$plusargs("stale");
-    read_case(path);
-    $display("slice_tb: %s, %0d records, %0d outputs expected", path, record_kind.size(), expected_total);
+    handshake = $test$plusargs("handshake");
+    if (handshake) begin
+      $display("slice_tb: handshake, directed rows");
+    end else begin
+      read_case(path);
+      $display("slice_tb: %s, %0d records, %0d outputs expected", path, record_kind.size(), expected_total);
+    end
     for (int s = 0; s < SLICES; s++) begin
       row_valid[s] = 1'b0;
       row_data[s] = '0;
@@ -297,12 +410,15 @@ module slice_tb;
     rst_core_n = 1'b1;
     start = cycle;
 
-    fork
-      drive(0);
-      drive(1);
-      drive(2);
-      drive(3);
-    join_none
+    if (handshake)
+      handshake_check();
+    else
+      fork
+        drive(0);
+        drive(1);
+        drive(2);
+        drive(3);
+      join_none
 
     limit = 20000 + 200 * record_kind.size();
     while (cycle - start < limit && !(drivers_done[0] && drivers_done[1] && drivers_done[2] && drivers_done[3]
