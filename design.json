@@ -70,14 +70,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
+      "+test=backpressure,starve",
       "+test=resets",
       "+test=reset_min",
       "+test=command",
       "+test=stale",
       "+test=regs",
       "+test=fabric",
-      "+test=pair",
+      "+test=pair,late",
       "+test=burst",
       "+test=twosweeps",
       "+test=reorth"

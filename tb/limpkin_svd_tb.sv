@@ -198,6 +198,11 @@ module limpkin_svd_tb;
   always @(posedge clk_core) cycle <= cycle + 1;
   always @(posedge clk_fab) fab_cycle <= fab_cycle + 1;
 
+  // First edge that sees the core reset pin high
+  longint core_release_edge = 0;
+
+  always @(posedge rst_core_n) core_release_edge = cycle;
+
   // Error reporting
   int errors = 0;
 
@@ -523,11 +528,16 @@ module limpkin_svd_tb;
   bit early_ready_seen = 1'b0;
   int vec_ready_mode = 0;
   int vec_ready_percent = 60;
+  int vec_ready_period = 1;
+  longint vec_ready_start = 0;
 
+  // Mode 3 raises vec_ready for exactly one cycle in vec_ready_period, with a
+  // transfer edge at vec_ready_start, and holds it high before that edge
   always @(posedge clk_core)
     case (vec_ready_mode)
       0: vec_ready <= 1'b1;
       1: vec_ready <= ($urandom % 100) < vec_ready_percent;
+      3: vec_ready <= cycle + 1 < vec_ready_start || (cycle + 1 - vec_ready_start) % vec_ready_period == 0;
       default: vec_ready <= 1'b0;
     endcase
 
@@ -634,6 +644,12 @@ module limpkin_svd_tb;
         end
         @(posedge clk_core);
       end
+
+      // Check that a late row still finds its entry in the sweep or its result
+      // waiting, since after the transfer the row would load the entry again
+      if (case_rows[i].late && out_count[entry] > case_rows[i].after + 1)
+        flag_error($sformatf("row %0d for entry %0d is counted late, but result %0d was already sent",
+                             i, entry, case_rows[i].after + 1));
 
       // Echo the generation of the last V received
       row = case_rows[i].data;
@@ -1788,12 +1804,396 @@ module limpkin_svd_tb;
     write_case_config();
   endtask
 
+  // Closed-loop refresh
+  // Each entry of loop_entries holds one row at a time, and its next row goes
+  // out as soon as its result is taken on vec_*.
+  int      loop_entries[$];
+  bit      loop_stop = 1'b0;
+  bit      loop_done = 1'b1;
+  longint  loop_row_edge[ENTRIES];
+  bit      loop_overdue[ENTRIES];
+  int      loop_counted[ENTRIES];
+  longint  loop_bound = 0;
+  longint  loop_longest = 0;
+  longint  loop_count_from = 0;
+
+  // Note the result of an entry whose row has been answered
+  function automatic void loop_account(int entry);
+    longint latency;
+    if (loop_row_edge[entry] < 0 || free_outputs[entry] > 0) return;
+    latency = last_output_edge[entry] - loop_row_edge[entry];
+    if (latency > loop_longest) loop_longest = latency;
+    if (last_output_edge[entry] >= loop_count_from) loop_counted[entry]++;
+    loop_row_edge[entry] = -1;
+  endfunction
+
+  task automatic closed_loop();
+    logic [143:0] row;
+    longint edge_number;
+    int next;
+    int entry;
+    bit sent;
+
+    loop_done = 1'b0;
+    next = 0;
+    @(posedge clk_core);
+    while (!loop_stop) begin
+      sent = 1'b0;
+      for (int step = 0; step < loop_entries.size() && !sent; step++) begin
+        entry = loop_entries[(next + step) % loop_entries.size()];
+        if (free_outputs[entry] > 0) continue;
+        loop_account(entry);
+        row = make_row(entry, last_gen[entry]);
+        last_tone[entry] = row[140:130];
+        free_outputs[entry]++;
+        send_row(row, 1'b0, edge_number);
+        loop_row_edge[entry] = edge_number;
+        next = (next + step + 1) % loop_entries.size();
+        sent = 1'b1;
+      end
+      if (!sent) @(posedge clk_core);
+    end
+    loop_done = 1'b1;
+  endtask
+
+  // Flag every entry whose result is later than the bound
+  always @(posedge clk_core)
+    if (loop_bound > 0)
+      foreach (loop_entries[i]) begin
+        int entry;
+        entry = loop_entries[i];
+        if (loop_row_edge[entry] >= 0 && free_outputs[entry] > 0 && !loop_overdue[entry]
+            && cycle - loop_row_edge[entry] > loop_bound) begin
+          loop_overdue[entry] = 1'b1;
+          flag_error($sformatf("entry %0d: no result %0d cycles after its row (refresh %0d), bound %0d",
+                               entry, cycle - loop_row_edge[entry], out_count[entry], loop_bound));
+        end
+      end
+
+  // Result wait under periodic backpressure
+  // A row waits in the intake for at most one slot turn for each loop row
+  // ahead of it, and for one write-back of its slice when all 12 slots are
+  // busy. STARVE_REFRESH then covers the load and one sweep (a lone refresh
+  // takes 479 cycles from row to result). A finished slot waits for at most
+  // 11 other write-backs of its slice, and its result waits in the result
+  // register for the next one. Each write-back needs the collector to take
+  // the slice's previous result, which round-robin does at least once in 4
+  // transfers, and a result taken passes at most 2 places. With one transfer
+  // every period cycles that gives (1 + 12 + 1) * 4 + 2 periods.
+  localparam int STARVE_REFRESH = 500;
+  localparam int STARVE_MIN_RESULTS = 3;
+
+  function automatic longint starve_bound(int entries, int period);
+    return STARVE_REFRESH + entries * TURN_CYCLES + ((1 + 12 + 1) * 4 + 2) * period;
+  endfunction
+
+  task automatic starve_workload(int per_slice, int period, int phases, int phase_cycles);
+    longint waited;
+    longint start;
+    int entry;
+    int fewest;
+
+    // Pick the entries, spread over stations and tone groups
+    loop_entries.delete();
+    for (int slice_index = 0; slice_index < 4; slice_index++)
+      for (int k = 0; k < per_slice; k++) begin
+        entry = (k % 8) * 128 + 4 * ((7 * k + 3 * slice_index + 1) % 32) + slice_index;
+        loop_entries.push_back(entry);
+      end
+    foreach (loop_entries[i]) begin
+      loop_row_edge[loop_entries[i]] = -1;
+      loop_overdue[loop_entries[i]] = 1'b0;
+      loop_counted[loop_entries[i]] = 0;
+    end
+
+    // Start the loop, then the backpressure 1,500 cycles after the reset
+    vec_ready_period = period;
+    vec_ready_start = core_release_edge + 1500;
+    vec_ready_mode = 3;
+    loop_count_from = vec_ready_start;
+    loop_bound = starve_bound(loop_entries.size(), period);
+    loop_longest = 0;
+    loop_stop = 1'b0;
+    $display("starve: %0d entries a slice, vec_ready high one cycle in %0d from cycle %0d, %0d phases, bound %0d cycles",
+             per_slice, period, vec_ready_start, phases, loop_bound);
+    start = cycle;
+    fork
+      closed_loop();
+    join_none
+
+    // Delay the pattern by one cycle for each further phase
+    for (int phase = 0; phase < phases; phase++) begin
+      if (phase > 0) vec_ready_start++;
+      while (cycle < vec_ready_start + (phase + 1) * phase_cycles) begin
+        wait_cycles(1);
+        if ((cycle - start) % 1000 == 0)
+          $display("starve: cycle %0d, %0d outputs, longest wait so far %0d cycles", cycle, outputs_total, loop_longest);
+      end
+    end
+
+    // Stop the rows and drain the results
+    loop_stop = 1'b1;
+    wait (loop_done);
+    vec_ready_mode = 0;
+    waited = 0;
+    foreach (loop_entries[i]) begin
+      while (free_outputs[loop_entries[i]] > 0 && waited <= loop_bound) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      loop_account(loop_entries[i]);
+    end
+    loop_bound = 0;
+    foreach (loop_entries[i])
+      if (free_outputs[loop_entries[i]] > 0)
+        flag_error($sformatf("entry %0d: no result after the stream was released", loop_entries[i]));
+
+    // Every entry must keep refreshing
+    fewest = 1 << 30;
+    foreach (loop_entries[i]) begin
+      entry = loop_entries[i];
+      if (loop_counted[entry] < fewest) fewest = loop_counted[entry];
+      if (loop_counted[entry] < STARVE_MIN_RESULTS)
+        flag_error($sformatf("entry %0d: %0d results after cycle %0d, expected at least %0d",
+                             entry, loop_counted[entry], loop_count_from, STARVE_MIN_RESULTS));
+    end
+    $display("starve: longest wait %0d cycles, fewest results an entry %0d, %0d outputs in %0d cycles",
+             loop_longest, fewest, outputs_total, cycle - start);
+    wait_idle();
+    check_counters(0, 0, $sformatf("starve %0d a slice", per_slice));
+  endtask
+
+  task automatic test_starve();
+    axi_write(ADDR_CONFIG, 32'h0000_0004);
+    starve_workload(6, 96, 1, 12000);
+
+    // Second workload after a core reset
+    pulse_core_reset(8);
+    wait_clear();
+    starve_workload(13, 24, 1, 6000);
+
+    // Free the four slices at ring phases 3 cycles apart, and step the phase
+    // three times, so that every slot in turn is the last one that the ring
+    // reaches after a free
+    pulse_core_reset(8);
+    wait_clear();
+    starve_workload(13, 15, 4, 2500);
+  endtask
+
+  // Late rows behind a waiting result
+  // A refresh result waits from its write-back until its transfer on vec_*,
+  // in the slice's result register or in either place of the collector, and a
+  // row for its entry in that time is late. Each row below is sent at least
+  // 100 cycles away from any transfer of its entry's result, and every refresh
+  // has finished (479 cycles) before the next step.
+  localparam int LATE_SETTLE = 700;
+
+  int late_expected = 0;
+  int late_entries[$];
+
+  // Send a row with a chosen tone, which either refreshes or must be late
+  task automatic tone_row(int entry, int tone_low, logic [1:0] generation, bit refresh);
+    logic [143:0] row;
+    longint edge_number;
+    row = make_row(entry, generation);
+    row[133:130] = 4'(tone_low);
+    if (refresh) begin
+      free_outputs[entry]++;
+      last_tone[entry] = row[140:130];
+    end else begin
+      late_expected++;
+    end
+    @(posedge clk_core);
+    send_row(row, 1'b0, edge_number);
+    $display("late: cycle %0d, row for entry %0d, tone 0x%03h, generation %0d, %s", edge_number, entry,
+             row[140:130], generation, refresh ? "must refresh" : "must be late");
+  endtask
+
+  // Raise vec_ready for one cycle
+  task automatic one_transfer();
+    int outputs_before;
+    outputs_before = outputs_total;
+    @(posedge clk_core);
+    #(DRIVE);
+    vec_ready_mode = 0;
+    @(posedge clk_core);
+    #(DRIVE);
+    vec_ready_mode = 2;
+    wait_cycles(4);
+    if (outputs_total != outputs_before + 1)
+      flag_error($sformatf("late: %0d outputs in one cycle of vec_ready", outputs_total - outputs_before));
+  endtask
+
+  // Release the stream and wait for every expected result
+  task automatic late_release(string what);
+    longint start;
+    vec_ready_mode = 0;
+    start = cycle;
+    foreach (late_entries[i])
+      while (free_outputs[late_entries[i]] > 0) begin
+        @(posedge clk_core);
+        if (cycle - start > 4000) begin
+          flag_error($sformatf("%s: entry %0d has no result", what, late_entries[i]));
+          finish_run();
+        end
+      end
+
+    // Leave time for a second result to show
+    wait_cycles(LATE_SETTLE);
+    expect_register(ADDR_ROWS_LATE, 32'(late_expected), {what, ": ROWS_LATE"});
+    $display("%s: done at cycle %0d, %0d late rows so far", what, cycle, late_expected);
+  endtask
+
+  // Entry of clear output n, which comes from slice (n + 1) % 4
+  function automatic int clear_entry_of(int n);
+    int slice_index;
+    int count;
+    slice_index = (n + 1) % 4;
+    count = n / 4;
+    return (count / 32) * 128 + (count % 32) * 4 + slice_index;
+  endfunction
+
+  task automatic test_late();
+    int first;
+    int second;
+    int last;
+    int held;
+    longint start;
+
+    // Entries named by their slice
+    int slice1_entry = 2 * 128 + 'h31;
+    int slice1_other = 3 * 128 + 'h31;
+    int slice2_entry = 5 * 128 + 'h32;
+    int slice3_entry = 6 * 128 + 'h33;
+    int slice0_entry = 7 * 128 + 'h30;
+    late_entries = '{slice1_entry, slice1_other, slice2_entry, slice3_entry, slice0_entry};
+    axi_write(ADDR_CONFIG, 32'h0000_0004);
+
+    // Result on vec_*
+    vec_ready_mode = 2;
+    tone_row(slice1_entry, 0, 2'd0, 1'b1);
+    wait_cycles(1200);
+    tone_row(slice1_entry, 1, 2'd1, 1'b0);
+    wait_cycles(200);
+    late_release("late: result on vec_*");
+
+    // Both places of the collector hold results of slice 1, then one is sent
+    vec_ready_mode = 2;
+    tone_row(slice1_other, 2, 2'd0, 1'b1);
+    wait_cycles(100);
+    tone_row(slice1_entry, 2, 2'd1, 1'b1);
+    wait_cycles(LATE_SETTLE);
+    tone_row(slice1_entry, 3, 2'd2, 1'b0);
+    tone_row(slice1_other, 3, 2'd1, 1'b0);
+    wait_cycles(100);
+    one_transfer();
+    wait_cycles(100);
+    tone_row(slice1_entry, 4, 2'd2, 1'b0);
+    tone_row(slice1_other, 4, 2'd1, 1'b1);
+    wait_cycles(LATE_SETTLE);
+    late_release("late: results in both places of the collector");
+
+    // Result registers of slices 1 and 0, behind results of slices 2 and 3
+    vec_ready_mode = 2;
+    tone_row(slice2_entry, 5, 2'd0, 1'b1);
+    wait_cycles(100);
+    tone_row(slice3_entry, 5, 2'd0, 1'b1);
+    wait_cycles(100);
+    tone_row(slice1_entry, 5, 2'd2, 1'b1);
+    tone_row(slice0_entry, 5, 2'd0, 1'b1);
+    wait_cycles(LATE_SETTLE);
+    tone_row(slice1_entry, 6, 2'd1, 1'b0);
+    tone_row(slice0_entry, 6, 2'd1, 1'b0);
+    tone_row(slice3_entry, 6, 2'd1, 1'b0);
+    tone_row(slice2_entry, 6, 2'd1, 1'b0);
+    wait_cycles(100);
+    late_release("late: results in the slices' result registers");
+
+    // Rows after the transfer refresh, in every slice
+    tone_row(slice0_entry, 7, 2'd1, 1'b1);
+    tone_row(slice1_entry, 7, 2'd1, 1'b1);
+    tone_row(slice2_entry, 7, 2'd1, 1'b1);
+    tone_row(slice3_entry, 7, 2'd1, 1'b1);
+    late_release("late: rows after the transfer");
+    check_counters(late_expected, 0, "late");
+
+    // Hold back the end of the clear, so that clear results wait
+    pulse_core_reset(8);
+    late_expected = 0;
+    start = cycle;
+    while (clear_seen < ENTRIES - 7) begin
+      @(posedge clk_core);
+      #(DRIVE);
+      if (cycle - start > 8 * ENTRIES) begin
+        flag_error("late: the clear did not reach its end");
+        finish_run();
+      end
+    end
+    vec_ready_mode = 2;
+    while (!row_ready) begin
+      @(posedge clk_core);
+      if (cycle - start > 10 * ENTRIES) begin
+        flag_error($sformatf("late: row_ready stays low with %0d clear results waiting", ENTRIES - clear_seen));
+        finish_run();
+      end
+    end
+    held = ENTRIES - clear_seen;
+    $display("late: %0d clear results wait at cycle %0d", held, cycle);
+    if (held < 3)
+      flag_error($sformatf("late: only %0d clear results wait, so none is in a result register", held));
+
+    // Rows with generation 0 for the clear results on vec_*, behind it, and
+    // the last one, which is in slice 0's result register
+    first = clear_entry_of(clear_seen);
+    second = clear_entry_of(clear_seen + 1);
+    last = clear_entry_of(ENTRIES - 1);
+    late_entries = '{first, second, last};
+    tone_row(first, 8, 2'd0, 1'b1);
+    tone_row(second, 8, 2'd0, 1'b1);
+    tone_row(last, 8, 2'd0, 1'b1);
+    wait_cycles(100);
+    late_release("late: generation 0 behind a clear result");
+    check_counters(0, 0, "late after the clear");
+  endtask
+
+  // Tests of one run
+  // A run may name several tests, separated by commas. Each test after the
+  // first starts from a core reset and its clear.
+  string tests[$];
+
+  function automatic void split_tests(string list);
+    int first;
+    first = 0;
+    for (int k = 0; k <= list.len(); k++)
+      if (k == list.len() || list[k] == ",") begin
+        tests.push_back(list.substr(first, k - 1));
+        first = k + 1;
+      end
+  endfunction
+
+  task automatic restart_core(string next);
+    vec_ready_mode = 0;
+    row_idle_percent = 0;
+    wait_idle();
+
+    // Forget the case, whose expected outputs would claim the next test's
+    case_rows.delete();
+    exp_data.delete();
+    foreach (entry_in_case[e]) entry_in_case[e] = 1'b0;
+    exp_total = 0;
+    loaded_case = "";
+    $display("test %s from a core reset at cycle %0d", next, cycle);
+    pulse_core_reset(8);
+    wait_clear();
+  endtask
+
   // Main sequence
   initial begin
     #0;
     void'($urandom(seed));
+    split_tests(test_name);
     if (case_name == "") begin
-      case (test_name)
+      case (tests[0])
         "workload":     case_name = "workload";
         "reorth":       case_name = "reorth";
         "stale":        case_name = "twosweeps";
@@ -1808,25 +2208,31 @@ module limpkin_svd_tb;
     $display("test %s, case %s, seed %0d, clk_core period %0.3f ns", test_name, case_name, seed, period_ns);
     scoreboard_reset();
     progress_monitor();
-    if (test_name == "backpressure") begin
+    if (tests[0] == "backpressure") begin
       vec_ready_mode = 1;
       vec_ready_percent = 30 + (seed * 17) % 50;
       $display("vec_ready high in %0d%% of cycles", vec_ready_percent);
     end
     power_up();
 
-    case (test_name)
-      "workload":     test_workload();
-      "backpressure": test_backpressure();
-      "resets":       test_resets();
-      "reset_min":    test_reset_min();
-      "command":      test_command();
-      "stale":        test_stale();
-      "regs":         test_regs();
-      "fabric":       test_fabric();
-      "pair", "burst", "twosweeps", "reorth": test_case();
-      default: flag_error($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[t]) begin
+      if (t > 0) restart_core(tests[t]);
+      test_name = tests[t];
+      case (test_name)
+        "workload":     test_workload();
+        "backpressure": test_backpressure();
+        "resets":       test_resets();
+        "reset_min":    test_reset_min();
+        "command":      test_command();
+        "stale":        test_stale();
+        "regs":         test_regs();
+        "fabric":       test_fabric();
+        "starve":       test_starve();
+        "late":         test_late();
+        "pair", "burst", "twosweeps", "reorth": test_case();
+        default: flag_error($sformatf("unknown test %s", test_name));
+      endcase
+    end
 
     if (fab_words == 0) flag_error("no fabric word was sent");
     finish_run();
