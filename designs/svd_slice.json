@@ -49,14 +49,14 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
+      "+test=backpressure,starve",
       "+test=resets",
       "+test=reset_min",
       "+test=command",
       "+test=stale",
       "+test=regs",
       "+test=fabric",
-      "+test=pair",
+      "+test=pair,late",
       "+test=burst",
       "+test=twosweeps",
       "+test=reorth"
