@@ -511,29 +511,25 @@ level  number  mutant                                          result
 =====  ======  ==============================================  ================================
 top    2       ``givens.sv:106``, bit 8 of the V word          cannot be observed (V bound)
                saturation constant 2,047, ``u_slice2``
-top    13      ``cordic_vec.sv:34``, bit 18 of ``-y_in``       caught by the ``reorth`` case
-               stuck at 0, ``u_slice1``
 top    28      ``givens.sv:211``, ``source_q[0]`` stuck at 1   cannot be observed (operand is
                in the replay decode of rotator 3,              always zero)
                ``u_slice3``
-top    91      ``dispatch.sv:239``, ``insert`` stuck at 1 in   cannot be observed (free place)
+top    91      ``dispatch.sv:249``, ``insert`` stuck at 1 in   cannot be observed (free place)
                the entry write of pending place 3,
                ``u_slice2``
-slice  28      ``sweep_seq.sv:854``, ``slot_accepting`` of     caught by the ``pair`` and
-               slot 1 reads the step address of slot 5         ``burst`` cases
-slice  30      ``dispatch.sv:200``, ``older[5][7]`` stuck at   caught by the ``burst`` case
-               0 in the search for the oldest row
-slice  33      ``givens.sv:106``, bit 1 of the V word          cannot be observed (V bound)
-               saturation constant 2,047
-slice  94      ``sweep_seq.sv:734``, ``ROT_OFF`` of an idle    cannot be observed (idle turn)
+slice  8       ``result_reg.sv:61``, the oldest handed         caught by the ``late`` case
+               result's place empties in every cycle
+slice  29      ``sweep_seq.sv:768``, a finished slot 3 never   caught by the ``starve`` case
+               blocks the write-back of a later slot
+slice  94      ``sweep_seq.sv:738``, ``ROT_OFF`` of an idle    cannot be observed (idle turn)
                turn becomes follow-pos
-slice  98      ``svd_slice.sv:283``, ``sts_result`` stuck at   not at the top's ports, caught
+slice  99      ``svd_slice.sv:291``, ``sts_result`` stuck at   not at the top's ports, caught
                0                                               by the slice development test
 slice  102     ``entry_ram.sv:85``, ``stage_vector`` stuck at  cannot be observed (overwritten
                1                                               before any read)
-slice  103     ``dispatch.sv:259``, ``sts_row_overflow``       not at the top's ports
+slice  103     ``dispatch.sv:269``, ``sts_row_overflow``       not at the top's ports
                loses its reset
-slice  104     ``svd_slice.sv:283``, ``sts_clearing`` loses    not at the top's ports
+slice  104     ``svd_slice.sv:291``, ``sts_clearing`` loses    not at the top's ports
                its reset
 =====  ======  ==============================================  ================================
 
@@ -546,6 +542,19 @@ failed.
 
 Mutants caught by directed cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slice 8 empties the oldest handed result's place in every cycle, so a
+result stops counting as waiting once the collector has taken it, and a row
+behind it loads the entry again. The ``late`` case sends rows behind results
+that wait in either place of the collector. Slice 29 keeps a finished slot 3
+from blocking a later slot's write-back, so slot 3 can lose its turn for
+good when the result register is freed at the same phase of the ring each
+time. The
+``starve`` case steps the phase at which ``vec_ready`` frees the register,
+so that each slot in turn is the one that would starve.
+
+Top 13, slice 28 and slice 30 below are numbers of the draws on the RTL
+before commit b5346e7. Their cases stay in the bench.
 
 Top 13 changes the vectoring pre-rotation for x < 0 and y < 0, and only
 where bit 18 of -y is set. For a V word that bit is 1.0, so the mutant acts
@@ -611,7 +620,7 @@ select follows the same run condition one cycle later, and each rotator
 stage carries the mode of its own step, so the wrong mode never reaches a
 later step.
 
-Slice 98 stops the ``sts_result`` pulses. The top leaves ``sts_result`` and
+Slice 99 stops the ``sts_result`` pulses. The top leaves ``sts_result`` and
 ``sts_row_accepted`` unconnected, because VECS_OUT counts the transfers on
 ``vec_*`` and ROWS_IN the rows taken by the intake, so no run of the
 top-level testbench can see them. The slice development test
@@ -631,12 +640,15 @@ registers, its counters and ``row_ready`` in reset then, because the reset
 lasts at least 4 cycles (`Specification <specification.html>`__, "Resets"),
 so the pins are not visible at the top's ports.
 
-The directed cases raise the caught counts as follows. Every mutant left is
-one that no input at the top's ports can show.
+The current draws, from the CI run on commit f7551e5, leave the counts
+below. Every mutant left is one that no input at the top's ports can show.
+The slice's mutants 8 and 29, in the result-wait and write-back logic,
+survived a draw in which the slice's run list did not yet hold the ``late``
+and ``starve`` cases.
 
-=====  ======================  ======================
-level  before (all, control)   after (all, control)
-=====  ======================  ======================
-top    27 of 30, 19 of 20      28 of 30, 19 of 20
-slice  27 of 30, 15 of 20      29 of 30, 15 of 20
-=====  ======================  ======================
+=====  ======================
+level  caught (all, control)
+=====  ======================
+top    28 of 30, 19 of 20
+slice  30 of 30, 15 of 20
+=====  ======================

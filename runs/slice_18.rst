@@ -77,3 +77,16 @@ ended it at 41.5 GB of resident memory, while a testbench run with its
 mutant proofs (about 7.5 GB) ran beside it. The step failed, and the markers
 of the place, tree and global-route steps stand, so the next start on the
 same inputs begins with the detailed route. It needs the machine alone.
+
+Third and fourth starts
+-----------------------
+
+Two changes that every step reads followed. The block's shift budgets went
+back to 3 ns at its pins, which the sign-off limits require, and a slice's
+shift budget rose from 3 to 4 ns instead (``constraints/svd_slice.sdc``), so
+that the top's wiring between a pin and a slice has 1 ns in shift. The
+slice's run list for the sign-off bench took the two new testbench cases
+(``designs/svd_slice.json``). Neither changes the slice's netlist or its
+constraints in the flow's mode, but both are inputs of every step, so the
+run started again from synthesis at 06:29 on commit f338da3 and, once more,
+at 06:50 on commit f7551e5.

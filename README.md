@@ -78,12 +78,12 @@ that rest on the typical-only SRAM view are estimates.
 | outline | slice at most 50,080 um2, top at most 235,600 um2 | slice 282.312 x 177.390 um (50,079 um2), top 628.668 x 374.760 um (235,600 um2) | frozen outlines |
 | channels | at most 12 um | 10.5 um | top run 9 |
 | fabric channel, M4 | at most 70% of kept tracks | 86% at the west cut, 71% at the east | top run 9 |
-| refresh time (`FIGURE refresh_cycles`) | at most 1,800 cycles | 1,236 cycles | sign-off bench check |
+| refresh time (`FIGURE refresh_cycles`) | at most 1,800 cycles | 1,236 cycles | sign-off bench check, CI run on commit f7551e5 |
 | scan | 8 chains a slice, 4 at the top, shift at 100 MHz | 36 of 36 chains shift through on both final netlists | `make scan-final` on slice run 13 and top run 9 |
 | DRC and LVS | clean | both levels pass | slice run 13, top run 9 |
 | slice size | 126,000 logic cells planned, at most 1.5 times | 127,490 logic cells | `signoff run --only size` |
 | flat timing across the hierarchy | no negative slack | clk_core setup -2,485.6 ps and hold -1,309.7 ps inside the slices; clk_reg +2.8 ps, clk_fab +134.7 ps | top run 9 with slice run 13 |
-| testbench, mutants, coverage | all pass, 85% and 70% of mutants, 90% coverage | pass; top 28 of 30 and 19 of 20, slice 29 of 30 and 15 of 20; top 98.8% and 97.5%, slice 98.5% and 96.9% | sign-off function checks |
+| testbench, mutants, coverage | all pass, 85% and 70% of mutants, 90% coverage | pass; top 28 of 30 and 19 of 20, slice 30 of 30 and 15 of 20; lines and branches top 98.9% and 97.6%, slice 98.6% and 97.1% | sign-off function checks, CI run on commit f7551e5 |
 | CI | 20 minutes | 26.6 minutes in a clean clone with an empty HOME (commit 7128fb3, beside the slice's placement and tree at 8 threads); 30.3 minutes on commit 879effa beside the slice's ECO | `.ci/run` |
 
 Figures from the trial netlist, the placed levels and the trees are in their
