@@ -84,7 +84,7 @@ that rest on the typical-only SRAM view are estimates.
 | slice size | 126,000 logic cells planned, at most 1.5 times | 127,490 logic cells | `signoff run --only size` |
 | flat timing across the hierarchy | no negative slack | clk_core setup -2,485.6 ps and hold -1,309.7 ps inside the slices; clk_reg +2.8 ps, clk_fab +134.7 ps | top run 9 with slice run 13 |
 | testbench, mutants, coverage | all pass, 85% and 70% of mutants, 90% coverage | pass; top 28 of 30 and 19 of 20, slice 30 of 30 and 15 of 20; lines and branches top 98.9% and 97.6%, slice 98.6% and 97.1% | sign-off function checks, CI run on commit f7551e5 |
-| CI | 20 minutes | 26.6 minutes in a clean clone with an empty HOME (commit 7128fb3, beside the slice's placement and tree at 8 threads); 30.3 minutes on commit 879effa beside the slice's ECO | `.ci/run` |
+| CI | 20 minutes | 42.1 minutes in a clean clone with an empty HOME (commit f7551e5, beside the slice's placement at 8 threads, 15 of 15 steps); 26.6 minutes on commit 7128fb3 | `.ci/run` |
 
 Figures from the trial netlist, the placed levels and the trees are in their
 run records (`runs/slice_*.rst`, `runs/top_*.rst`).
@@ -201,18 +201,18 @@ mutant and coverage checks on both levels, the slice's flow through global
 placement with its constraint and supply gate, the scan shift simulation of
 the placed slice (and of a copy with one chain broken, which must fail),
 `signoff run --early` on both levels, the floorplan check's own tests and the
-floorplan check on the placed slice, and the SLVT check on a netlist that must fail it. The steps run side by side on 8 cores, each held to its own CPUs: the
+floorplan check on the placed slice, the SLVT check on a netlist that must fail it, and the hand-off compare on its fixtures (a matching model, a damaged one and an unreadable tolerance table). The steps run side by side on 8 cores, each held to its own CPUs: the
 slice's flow through global placement and then its two scan runs on three,
 the bench, mutant and coverage checks on five, and, when both are done, the
 early sign-off of the placed slice, the floorplan check and the small steps
 (the CI lanes of the Makefile give every step's threads). Each step's output
 is kept in `build/ci/STEP.log`, and its last lines are printed when the step
-fails. In a clean clone with an empty HOME (commit 7128fb3, beside the
-slice's placement and clock tree at 8 threads) it took 26.6 minutes and all
-14 steps passed (30.9 minutes on commit e0a17e3, and 30.3 minutes on commit
-879effa beside the slice's ECO repair and global route), against 52.0 minutes one
+fails. In a clean clone with an empty HOME (commit f7551e5, beside the
+slice's placement at 8 threads) it took 42.1 minutes and all 15 steps
+passed, with the top's and the slice's bench and mutant runs at 15.0 and 9.4 minutes (26.6
+minutes on commit 7128fb3 with 14 steps), against 52.0 minutes one
 step after another. It is still over the 20 minutes aimed at, because the
-slice's flow through global placement alone takes 18 to 24 minutes (16 of them in global placement, which
+slice's flow through global placement alone takes 18 to 30 minutes (16 of them in global placement, which
 gains nothing from more threads) and the two scan runs of the placed slice
 add 9 minutes after it. Other targets:
 
