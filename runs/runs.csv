@@ -121,3 +121,4 @@ slice_18,svd_slice,place,,,,,,28516,,"second start on commit 7f7184f (the first 
 slice_18,svd_slice,cts,,,-0.070,,,29985,,"2132 s, 3.7 GB; word gates' split 74 nets 316 buffers; tree nets split 7, 40 buffers; hold repair stopped at -69.8 ps on u_result.res_data[367] SI (RSZ-0064)"
 slice_18,svd_slice,global_route,-0.303,-84.75,-0.083,0,,31477,,"3597 s at 12 threads, 32.6 GB; trunk 95.5% on M4/M5; 1383359 um; 14 extra iterations; worst path through net64880 (BUFx24 to a load 160 um away, 59.2 fF, 674 ps slew)"
 slice_18,svd_slice,detail_route,,,,,,,,"started 05:16 at 12 threads; killed by the kernel's OOM killer at 41.5 GB 25 min into its first pass while a testbench run (7.5 GB) ran beside it"
+slice_18,svd_slice,cts,,,-0.070,,,29985,,"fourth start on commit f7551e5 (shift budgets, slice bench list): synthesis and placement repeated the first start's (28516 um2), place step 2127 s; tree step 2337 s, 3.7 GB, the same splits and hold repair (91 hold buffers, -69.8 ps); global route stopped at 08:09 as the session ended"

@@ -90,3 +90,13 @@ slice's run list for the sign-off bench took the two new testbench cases
 constraints in the flow's mode, but both are inputs of every step, so the
 run started again from synthesis at 06:29 on commit f338da3 and, once more,
 at 06:50 on commit f7551e5.
+
+The fourth start repeated the first's synthesis (24,333.9 um2), placement
+(28,516 um2) and tree (29,985 um2, the same splits, hold repair ending at
+-69.8 ps with 91 hold buffers): ``slice-final-place`` passed in 35 min 27 s
+with synthesis and ``slice-final-cts`` in 38 min 57 s, both beside a CI run.
+Its global route started at 08:04 and was stopped at 08:09, because the
+session ended before it could finish. The markers of the place and tree
+steps stand on commit f7551e5's inputs, so the next start on the same
+inputs begins with the global route and then the detailed route, which
+needs the machine alone.

@@ -17,19 +17,19 @@ result still waits to be sent is dropped as late, for which the collector
 tells each slice when its results leave (the slice input `res_sent`). Both
 mends have testbench cases that fail on the earlier RTL. The closure run,
 `make signoff` from an empty build folder, started again on them (slice run
-18, `runs/slice_18.rst`). Its slice is placed, has its clock tree (word
-gates split, trunk 95.5% on M4 and M5) and its global route without
-overflow, where setup is -302.7 ps and hold -82.7 ps on the route's
-parasitics. The worst paths cross the engine on nets that the router
-detours under the SRAM row (one of 59.2 fF and 674 ps of slew). Its detailed
-route was ended by the kernel's OOM killer in the first pass, because a
-testbench run shared the machine's memory; the step runner resumes there on
-the same inputs. The slice's ECO, its views, the top, both sign-off runs,
-the hand-off views and the project's checks have not yet run on the mended
-RTL. Slice run 17, before the mends, routed at setup -225.8 ps, and its
-ECO's first repair took setup and hold to +0.1 and +9.4 ps before its
-route of the repaired cells stopped (`runs/slice_17.rst`). The open items
-are the slice's timing and transitions after routing (`svd_slice:slack`,
+18, `runs/slice_18.rst`). Its first start reached the slice's global route
+without overflow, with setup -302.7 ps and hold -82.7 ps on the route's
+parasitics; the worst paths cross the engine on nets that the router detours
+under the SRAM row (one of 59.2 fF and 674 ps of slew). Its detailed route
+was ended by the kernel's OOM killer in the first pass, because a testbench
+run shared the machine's memory. The run then started again from synthesis
+for the slice's shift budgets and bench list, which every step reads, and
+repeated the first start's synthesis and placement exactly. Its clock tree
+also repeated the first start's, and the run was stopped as its global route
+began; the step runner resumes there on the same inputs. The slice's route
+and ECO, its views, the top, both sign-off runs, the hand-off views and the
+project's checks have not yet run on the mended RTL. The open items are the
+slice's timing and transitions after routing (`svd_slice:slack`,
 `:electrical`), the slice's clock-pin slew (`svd_slice:clocks`), and the
 top's slew misses and its level (`limpkin_svd:electrical`, `:levels`), each
 with its figure and cause in `signoff/pending`.
@@ -37,7 +37,7 @@ with its figure and cause in `signoff/pending`.
 ![Routed top level: four slices with their SRAM rows, the two intake SRAMs and the top's logic in the centre column, the fabric bus in the horizontal channel](runs/img/limpkin_svd_routed.png)
 
 The picture is the hand-off GDS of the top (top run 9's ECO with slice run
-13's layout merged), drawn by `scripts/picture_gds.py`. The routed slice, with
+13's layout merged, before the RTL mends), drawn by `scripts/picture_gds.py`. The routed slice, with
 its SRAM row, the engine's and slots' registers and the clock trunk, is in
 `runs/img/svd_slice_routed.png`.
 
@@ -112,74 +112,79 @@ logic cells, because the CORDIC add-subtract logic alone needs about 72,000
 
 ## What is closed and what is open
 
-Closed: the function (bench, mutants, coverage, equivalence, gate-level
-simulation), the slice's size at its corrected plan, both outlines, DRC and
-LVS of both levels, the macros and the power grid, the slice's IR drop, the
-SLVT share, scan shift through all 36 chains, the hand-off views with their
-checks (`make handoff`, `make check-handoff`), and CI.
+Closed on the present RTL: the bench, mutant and coverage checks (CI run on
+commit f7551e5) and the slice's size at its corrected plan. Closed on the
+layouts before the RTL mends (slice run 13, top run 9), and to be shown
+again on the closure run's: equivalence and gate-level simulation, both
+outlines, DRC and LVS of both levels, the macros and the power grid, the
+slice's IR drop, the SLVT share, scan shift through all 36 chains, and the
+hand-off views' GDS, LEF and pin-order checks. CI passes (15 of 15 steps).
 
 Open:
 
-- The slice's timing after routing. Its clock is routed first, in a trunk
-  pass and a leaf pass, and its detours through the engine were the global
-  router's (`runs/slice_congestion.rst`). The closure run's routed slice
-  (slice run 16, before its ECO) has setup -223.4 ps (1,064 endpoints), hold
-  -104.7 ps (717) and 4,753 pins over the slew limit in the flow's final
-  report on the extraction, against setup -2,236 ps and 7,013 slew pins on
-  slice run 14 in the sign-off check. Its ECO's first round took the slew
-  pins to 128 on the estimate for new nets (7,009 buffers in 4,930 nets,
-  2,095 cells resized) before its route; the round had not finished, and
-  the slice has no sign-off figures of its own from the closure run yet.
-  The round was stopped in its route (108,318 violations after the first
-  pass) when the tree had to be rebuilt.
-- The slice's clock-pin slew: 605 word clock gate pins over 50 ps at TT
-  (worst 137.9 ps) on the slots' bank tree leaves, and 36 tree buffer inputs
-  over 100 ps (worst 149.1 ps) on three register-tree nets, read on slice
-  run 16's routed database outside the sign-off command. The repair after
-  the tree now splits both kinds of net; on run 16's tree the gates' worst
-  fell to 15.3 ps on its clock passes and the buffer inputs' worst to 89.6
-  ps at SS on the estimate. Slice run 17 is built with the split and has
-  not yet been read after routing.
-- The slice's detailed route leaves violations on clock wires. The clock
-  nets keep their wires without guides while the signal nets are routed, so
-  the router cannot move them: slice run 16 ended at its 30-pass limit with
-  24, all against a clock net (slice run 14, with the platform's layer
-  adjustment, reached 0 in 9 passes). The slice's ECO routes those nets
-  again in its first round; whether that clears them is not yet seen.
-- The slice's detailed route peaks at 45.3 GB whatever its thread count,
-  because the router's memory follows the area it has worked through (slice
-  runs 13 to 16, slice ECO 13), and needs jemalloc to stay under the
-  machine's memory in its later passes. It took 1 h 48 min at 8 threads on
-  slice run 14 (9 passes), and 1 h 48 min at 12 threads on slice run 16 (30
-  passes).
-- The top's small misses on the slice's views (runs/top_9.rst): setup
-  -27.9 ps, its `scan_out` budget by 72.4 ps, hold -27.3 ps at FF, 43 slew
-  pins, one port register 72.2 ps from the mean, and clock slew 53.9 ps at
-  one pin. On the slice tree's views, top run 12 passes the clocks check,
-  and its ECO, which now repairs on the routed extraction and then in
-  rounds on its own, meets setup (+5.0 ps), the output budgets and hold
-  (+16.3 ps); 32 slew pins were left after two rounds and 15 after a third
-  (`runs/top_12.rst`). All of it is judged again on the final slice's views.
-- Clock trunk wire on the top two layers: slice 91.3% routed with the clock
-  routed in one pass (run 14) and 95.2% after the trunk and leaf passes of
-  runs 15 and 16, whose trunk nets are routed at their planned length
-  (median 0.99 of the spanning tree over their pins, none over 1.23); not
-  yet measured after the closure run's ECO; top 96.2% on the routed top of run 11 (its
-  detailed route had discarded the clock passes until then,
-  `runs/top_10.rst`), not yet on the final views.
+- The slice's timing after routing. On the mended RTL the slice has reached
+  its global route (slice run 18, `runs/slice_18.rst`): no overflow, setup
+  -302.7 ps and hold -82.7 ps on the route's parasitics, the worst paths on
+  engine nets that the router detours under the SRAM row. Before the mends,
+  slice run 17 routed at setup -225.8 ps, hold -49.3 ps and 2,793 slew pins
+  on its extraction, and its ECO's first repair took setup and hold to +0.1
+  and +9.4 ps before the ECO's route stopped on a pin without access point
+  (DRT-1231). The ECO now routes every scan-enable net again with the
+  released nets and resumes by session; its route has not yet run.
+- The slice's detailed route needs the machine alone. It peaks at about 45
+  GB whatever its thread count, and slice run 18's was ended by the OOM
+  killer at 41.5 GB while a testbench run with its mutant proofs shared the
+  memory. It takes about 2 h 40 min at 12 threads, the final report
+  included.
+- The slice's clock-pin slew: 605 word clock gate pins over 50 ps at TT on
+  slice run 16's routed tree, read outside the sign-off command. The tree
+  step now splits those nets (slice run 18: 74 nets, 316 buffers); the
+  routed result has not been read.
+- The slice's detailed route leaves violations on clock wires: the clock
+  nets keep their wires while the signal nets are routed, and slice runs 16
+  and 17 ended at their 30-pass limit with 24 and 53 violations, most
+  against a clock net. The slice's ECO routes those nets again in its first
+  round.
+- The top has not been laid out on the mended RTL. Its latest figures are
+  top run 12's ECO on the slice tree's views (`runs/top_12.rst`): setup
+  +5.0 ps, hold +16.3 ps, 32 slew pins after two rounds (estimates).
+- The slice boundary at the top. The slice's views time the top's paths to
+  a slice's inputs without OCV or aging on the slice's side, because a
+  view's setup and hold values are check arcs, which the top's cell derates
+  do not reach. `make check-boundary` holds the top's arrival at every slice
+  input to the slice's own budgets, and flat timing now reports the worst
+  slack into and out of each slice by mode and corner. Both have run only
+  on placed levels with ideal clocks (`doc/checks.rst`), not on routed ones.
+  A slice's shift budget is now 4 ns, against the block's 3 ns at its pins,
+  so that the top's wiring has 1 ns there.
+- The hand-off model's accuracy check now reads its tolerance table from the
+  integration notes (it named a file that never existed, so it could not
+  pass before); it has run on fixtures and on a placed top, not on a final
+  database.
+- Clock trunk wire on the top two layers: slice 95.5% on slice run 18's
+  global route, top 96.2% on the routed top of run 11; not yet measured on
+  routed closure databases.
 - Flat timing across the hierarchy fails with the slice's own timing.
 - The fabric bus uses 86% of the kept M4 tracks at the channel's west cut
   (R9, runs/top_9.rst).
-- `make signoff` has not run through in one piece: the closure run's second
-  start (slice run 17) has reached the slice's detailed route. It runs each stage as
-  a step of its own, records each step's time and peak memory in
+- `make signoff` has not run through in one piece. It runs each stage as a
+  step of its own, records each step's time and peak memory in
   `build/signoff_steps`, and skips the steps that passed on the same inputs,
   so that it resumes after a stop and its records can be committed while it
   runs. A step's inputs are the committed files that it or an earlier step
   reads (the documents are none, save the three that the hand-off checks
   read); a table in `scripts/signoff_steps.sh` names the files read only
   from a later step on, so that a change to, say, the slice's ECO script
-  runs the ECO and what follows again, not the placement.
+  runs the ECO and what follows again, not the placement. Any change to the
+  RTL, the slice's constraints, the Makefile or a flow setting starts it
+  again from synthesis.
+- The `starve` case's bound on a result's wait is tight at short
+  `vec_ready` periods (398 cycles of margin at one cycle in 24), and the
+  rule that a row taken in the transfer cycle of its entry's result is
+  still late is checked to the cycle only in the slice's unit bench, not in
+  the sign-off bench. The sign-off bench's runs take 43 s in all, over the
+  40 s above which the tool notes that gate-level simulation and mutants
+  slow down.
 - Survivors of the mutant check that no input at the top's ports can show,
   with the reason for each, are listed in `doc/checks.rst`.
 
