@@ -122,3 +122,5 @@ slice_18,svd_slice,cts,,,-0.070,,,29985,,"2132 s, 3.7 GB; word gates' split 74 n
 slice_18,svd_slice,global_route,-0.303,-84.75,-0.083,0,,31477,,"3597 s at 12 threads, 32.6 GB; trunk 95.5% on M4/M5; 1383359 um; 14 extra iterations; worst path through net64880 (BUFx24 to a load 160 um away, 59.2 fF, 674 ps slew)"
 slice_18,svd_slice,detail_route,,,,,,,,"started 05:16 at 12 threads; killed by the kernel's OOM killer at 41.5 GB 25 min into its first pass while a testbench run (7.5 GB) ran beside it"
 slice_18,svd_slice,cts,,,-0.070,,,29985,,"fourth start on commit f7551e5 (shift budgets, slice bench list): synthesis and placement repeated the first start's (28516 um2), place step 2127 s; tree step 2337 s, 3.7 GB, the same splits and hold repair (91 hold buffers, -69.8 ps); global route stopped at 08:09 as the session ended"
+slice_18,svd_slice,global_route,-0.303,-84.75,-0.083,0,,31477,,"fifth start on commit e299345 (the inputs of f7551e5): the first start's figures repeated; 3582 s at 12 threads, 32.3 GB"
+slice_18,svd_slice,route,-0.378,-205.66,-0.058,,21,31477,,"30 passes at 12 threads: 71132 / 12621 / 8957 / ... / 21 (13 shorts, 4 metal spacing, 4 end-of-line); step 11678 s with the final report, 44.8 GB; on the extraction 2326 slew pins (worst 782.9 ps), none over capacitance, 4050 setup and 1550 hold endpoints failing"

@@ -100,3 +100,105 @@ session ended before it could finish. The markers of the place and tree
 steps stand on commit f7551e5's inputs, so the next start on the same
 inputs begins with the global route and then the detailed route, which
 needs the machine alone.
+
+Fifth start: global and detailed route
+--------------------------------------
+
+The run resumed at 08:47 on commit e299345, whose inputs for every step up
+to the ECO are those of f7551e5, so it began with the global route. The
+global route repeated the first start's to the figure (1,383,359 um, setup
+-302.65 ps, TNS -84.75 ns, hold -82.71 ps) in 59 min 42 s at a peak of
+32.3 GB. The detailed route at 12 threads had the machine to itself for its
+first passes:
+
+==========================  ==================  ==================
+detailed route              slice run 17        slice run 18
+==========================  ==================  ==================
+violations after pass 1     73,215              71,132
+after passes 2, 3, 4        13,737, 9,889,      12,621, 8,957,
+                            3,430               2,573
+after 30 passes             53                  21
+left in the report          40 shorts on M2     13 shorts, 4 metal
+                            against clock       spacing, 3 end-of-line
+                            wires, 7 M3         keep-out, 1 end-of-line
+                            spacing, 6 more     spacing
+antenna violations          0                   0
+signal wire                 not recorded        1,201,263 um
+step with final report      2 h 40 min,         3 h 15 min,
+                            44.8 GB             44.8 GB
+==========================  ==================  ==================
+
+The last 40 minutes of the step shared the machine with a CI run in a clean
+clone, which slowed the late passes.
+
+The flow's final report on the routed slice's extraction:
+
+======================  ============================  ============================
+routed slice            slice run 17                  slice run 18
+======================  ============================  ============================
+setup (TNS)             -225.8 ps (-46.6 ns),         -378.0 ps (-205.7 ns),
+                        1,273 endpoints               4,050 endpoints
+hold (TNS)              -49.3 ps, 552 endpoints       -58.4 ps (-19.4 ns),
+                                                      1,550 endpoints
+pins over the slew      2,793                         2,326 (worst 782.9 ps)
+limit
+pins over capacitance   1                             0
+design area             31,045 um2 (63%)              31,477 um2 (64%)
+======================  ============================  ============================
+
+The worst setup path is the one of the global route, from
+``u_givens.turn_copy[0][36]`` to ``u_givens.operand[5][9]``, and the worst
+hold path the scan input into ``u_result.res_data[367]`` SI that the tree
+step's hold repair left. Fewer pins are over the slew limit than on run 17,
+but setup misses at three times as many endpoints, so more of the engine's
+paths carry a detoured net.
+
+Where the routed slice fails setup
+----------------------------------
+
+The failing endpoints of the extraction, by the unit that launches and the
+unit that captures (slow corner, read in a session of its own on the routed
+database, ``6_final.spef`` for both corners):
+
+===========================  =========  ============  ==========
+launch to capture            endpoints  median slack  worst
+===========================  =========  ============  ==========
+engine to slots' words       3,002      -36.4 ps      -196.6 ps
+result register to entry     484        -41.0 ps      -78.1 ps
+SRAMs
+engine to engine             374        -109.7 ps     -378.0 ps
+engine to result register    89         -90.7 ps      -373.5 ps
+sweep sequencer, other       101        -9.6 to       -102.9 ps
+                                        -18.5 ps
+===========================  =========  ============  ==========
+
+Three quarters of the misses are the engine's write-back into the slots'
+word registers. The launch and capture clocks of such a path arrive within
+2 ps of each other at their late values (about 607 ps), but they part at the
+third buffer after the clock port: the engine's registers hang on the
+register tree (``clk_core_regs``, behind three delay buffers), the slots'
+words on the gated bank trees. The OCV and aging derates therefore act on
+almost the whole of both latencies, and the reconvergence credit is only
+16.7 ps. On the worst slot path the capture clock counts 470.3 ps early
+against a launch at 603.9 ps late, and the data path itself, from a rotation
+stage's output through 15 gates and a buffered wire of about 200 ps to the
+bank, takes 1,104 ps. The placement estimate failed setup at only 155
+endpoints, so the routed wire on these long nets and the derated clock
+difference between the two trees together make the loss.
+
+ECO, first round: repair
+------------------------
+
+``slice-final-eco`` started at 13:01. Its repair (``eco_repair_1.log``) on
+the routed extraction for both corners::
+
+   eco: round 1, extracted: 2347 pins over the slew limit, 0 over the capacitance limit, 4050 setup and 1520 hold endpoints failing
+   eco: 21 violations left by the last detailed route (.../base/5_route_drc.rpt), on 30 nets
+   eco: after repair_design: 138 pins over the slew limit, 0 over the capacitance limit, 3219 setup and 1803 hold endpoints failing
+
+``repair_design`` inserted 3,573 buffers in 3,110 nets and resized 1,434
+cells. The setup repair then held the worst slack at -54.3 ps (at
+``g_slot[8].u_bank.g_word[46].value[4]``) through its first 1,670 moves and
+took the total only from -34.8 to -34.4 ns: buffering and sizing on the data
+path do not recover a loss that sits in the clock derates and in wire
+between the engine and the banks. The ECO cannot close this slice.

@@ -17,17 +17,13 @@ result still waits to be sent is dropped as late, for which the collector
 tells each slice when its results leave (the slice input `res_sent`). Both
 mends have testbench cases that fail on the earlier RTL. The closure run,
 `make signoff` from an empty build folder, started again on them (slice run
-18, `runs/slice_18.rst`). Its first start reached the slice's global route
-without overflow, with setup -302.7 ps and hold -82.7 ps on the route's
-parasitics; the worst paths cross the engine on nets that the router detours
-under the SRAM row (one of 59.2 fF and 674 ps of slew). Its detailed route
-was ended by the kernel's OOM killer in the first pass, because a testbench
-run shared the machine's memory. The run then started again from synthesis
-for the slice's shift budgets and bench list, which every step reads, and
-repeated the first start's synthesis and placement exactly. Its clock tree
-also repeated the first start's, and the run was stopped as its global route
-began; the step runner resumes there on the same inputs. The slice's route
-and ECO, its views, the top, both sign-off runs, the hand-off views and the
+18, `runs/slice_18.rst`). The slice's detailed route ended its 30 passes with
+21 violations and no antenna violation. On its extraction, the flow's final
+report gives setup -378.0 ps (TNS -205.7 ns, 4,050 endpoints), hold -58.4 ps
+(1,550 endpoints) and 2,326 pins over the slew limit. The worst paths cross
+the engine on nets that the router detours under the SRAM row, which the
+slice's ECO repairs on the routed database. The slice's ECO,
+its views, the top, both sign-off runs, the hand-off views and the
 project's checks have not yet run on the mended RTL. The open items are the
 slice's timing and transitions after routing (`svd_slice:slack`,
 `:electrical`), the slice's clock-pin slew (`svd_slice:clocks`), and the
@@ -55,20 +51,21 @@ The requirements' targets first, then the project's own. Each figure names
 the run that made it: slice run 13 and top run 9 are the last whole sign-off
 runs; slice run 14 routed slice run 13's tree again with the clock first and
 has been judged by the sign-off slack, clocks and electrical checks; slice
-run 16 is the closure run's slice, routed, before its ECO, with figures from
-the flow's final report on its extraction, not from the sign-off command. Timing is aged setup at SS (0.63 V, 100 C)
+run 18 is the closure run's slice on the mended RTL, routed, before its ECO,
+with figures from the flow's final report on its extraction, not from the
+sign-off command. Timing is aged setup at SS (0.63 V, 100 C)
 with 5% OCV, the 7% aging derate and 3% uncertainty, and hold at FF. Figures
 that rest on the typical-only SRAM view are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| aged setup, slice, func | no negative slack | -2.236 ns (TNS -829.6 ns), 3,131 of 40,063 endpoints (run 13: -2.486 ns, 9,753); -223.4 ps (TNS -38.9 ns, 1,064 endpoints) in the flow's final report on slice run 16 before its ECO | slice run 14, sign-off slack check; slice run 16 |
+| aged setup, slice, func | no negative slack | -2.236 ns (TNS -829.6 ns), 3,131 of 40,063 endpoints (run 13: -2.486 ns, 9,753); -378.0 ps (TNS -205.7 ns, 4,050 endpoints) in the flow's final report on slice run 18 before its ECO | slice run 14, sign-off slack check; slice run 18 |
 | aged setup, slice, shift | no negative slack | +5.912 ns | slice run 13, whole run |
-| hold, slice | no negative slack | -95.3 ps at SS, -62.7 ps at FF, both modes (run 13: -1.310 and -1.196 ns); -104.7 ps (717 endpoints) in the flow's final report on slice run 16 before its ECO | slice run 14, sign-off slack check; slice run 16 |
+| hold, slice | no negative slack | -95.3 ps at SS, -62.7 ps at FF, both modes (run 13: -1.310 and -1.196 ns); -58.4 ps at SS (1,550 endpoints) in the flow's final report on slice run 18 before its ECO | slice run 14, sign-off slack check; slice run 18 |
 | aged setup, top, func | no negative slack | -27.9 ps (TNS -0.087 ns); -72.4 ps on the `scan_out` output budget (top run 9); +5.0 ps, output budgets met, after top run 12's ECO on the slice tree's views (estimate) | top run 9, whole run; top run 12 ECO, sign-off slack check |
 | aged setup, top, shift | no negative slack | +2.598 ns | top run 9, whole run |
 | hold, top | no negative slack | -27.3 ps at FF, both modes (`scan_in` into the slices) (top run 9); +16.3 ps after top run 12's ECO (slice tree views, estimate) | top run 9, whole run; top run 12 ECO, sign-off slack check |
-| data transition | 100 ps | slice 7,013 pins over (worst 3.314 ns), 34 over capacitance; slice run 16 before its ECO 4,753 (worst 835.8 ps), none over capacitance, in the flow's final report; top 43 pins over (worst 0.163 ns) on run 9, 32 (worst 0.160 ns) after run 12's ECO in two rounds, 15 after a third (the ECO's own extraction) | slice runs 14 and 16, top runs 9 and 12 |
+| data transition | 100 ps | slice 7,013 pins over (worst 3.314 ns), 34 over capacitance; slice run 18 before its ECO 2,326 (worst 782.9 ps), none over capacitance, in the flow's final report; top 43 pins over (worst 0.163 ns) on run 9, 32 (worst 0.160 ns) after run 12's ECO in two rounds, 15 after a third (the ECO's own extraction) | slice runs 14 and 18, top runs 9 and 12 |
 | clock transition | 50 ps | slice passes (run 13: 100.5 ps at 184 pins); top 53.9 ps at TT (1 pin) on run 9, passes on run 12 (slice tree views, before its ECO) | slice run 14 and top run 12 sign-off clocks checks, top run 9 |
 | port skew | 62.5 ps | slice passes (run 13: 207.6 ps); top 72.2 ps (1 of 704) on run 9, passes on run 12 (slice tree views, before its ECO) | slice run 14 and top run 12 sign-off clocks checks, top run 9 |
 | clock trunk on the top two layers | at least 95% | slice 91.3% routed (run 13: 87.7%), 95.2% after the leaf pass of runs 15 and 16 and 95.3% on run 17's global route (from the wires); top 88.1% (run 9), 96.2% routed on the slice tree's views (run 11) | slice runs 14 to 17, top runs 9 and 11 |
@@ -84,7 +81,7 @@ that rest on the typical-only SRAM view are estimates.
 | slice size | 126,000 logic cells planned, at most 1.5 times | 127,490 logic cells | `signoff run --only size` |
 | flat timing across the hierarchy | no negative slack | clk_core setup -2,485.6 ps and hold -1,309.7 ps inside the slices; clk_reg +2.8 ps, clk_fab +134.7 ps | top run 9 with slice run 13 |
 | testbench, mutants, coverage | all pass, 85% and 70% of mutants, 90% coverage | pass; top 28 of 30 and 19 of 20, slice 30 of 30 and 15 of 20; lines and branches top 98.9% and 97.6%, slice 98.6% and 97.1% | sign-off function checks, CI run on commit f7551e5 |
-| CI | 20 minutes | 42.1 minutes in a clean clone with an empty HOME (commit f7551e5, beside the slice's placement at 8 threads, 15 of 15 steps); 26.6 minutes on commit 7128fb3 | `.ci/run` |
+| CI | 20 minutes | 43.4 minutes in a clean clone with an empty HOME (commit 977561a, beside the end of the slice's detailed route and the start of its ECO, 15 of 15 steps); 26.6 minutes on commit 7128fb3 | `.ci/run` |
 
 Figures from the trial netlist, the placed levels and the trees are in their
 run records (`runs/slice_*.rst`, `runs/top_*.rst`).
@@ -122,29 +119,32 @@ hand-off views' GDS, LEF and pin-order checks. CI passes (15 of 15 steps).
 
 Open:
 
-- The slice's timing after routing. On the mended RTL the slice has reached
-  its global route (slice run 18, `runs/slice_18.rst`): no overflow, setup
-  -302.7 ps and hold -82.7 ps on the route's parasitics, the worst paths on
-  engine nets that the router detours under the SRAM row. Before the mends,
-  slice run 17 routed at setup -225.8 ps, hold -49.3 ps and 2,793 slew pins
-  on its extraction, and its ECO's first repair took setup and hold to +0.1
-  and +9.4 ps before the ECO's route stopped on a pin without access point
-  (DRT-1231). The ECO now routes every scan-enable net again with the
-  released nets and resumes by session; its route has not yet run.
+- The slice's timing after routing. Slice run 18, the closure run's slice
+  on the mended RTL, routed with 21 violations left, and its extraction
+  fails setup at 4,050 endpoints (-378.0 ps, TNS -205.7 ns) and hold at
+  1,550 (-58.4 ps), with 2,326 pins over the slew limit
+  (`runs/slice_18.rst`). Three quarters of the setup misses are the
+  engine's write-back into the slots' word registers. Their launch and
+  capture clocks part at the third buffer after the clock port (the
+  engine's registers on the register tree, the words on the gated bank
+  trees), so the OCV and aging derates act on nearly all of both
+  latencies and the reconvergence credit is 16.7 ps. The ECO's first
+  repair cleared the slew misses (138 left) but held the worst setup at
+  -54.3 ps through its moves, because the loss lies in the clock derates
+  and the wire to the banks, not in the data path's cells. The clock tree's
+  structure, which would let the engine and the banks share more of their
+  clock path, is the next step, not a larger ECO.
 - The slice's detailed route needs the machine alone. It peaks at about 45
-  GB whatever its thread count, and slice run 18's was ended by the OOM
-  killer at 41.5 GB while a testbench run with its mutant proofs shared the
-  memory. It takes about 2 h 40 min at 12 threads, the final report
-  included.
+  GB whatever its thread count, and takes 2 h 40 min to 3 h 15 min at 12
+  threads with the final report.
 - The slice's clock-pin slew: 605 word clock gate pins over 50 ps at TT on
   slice run 16's routed tree, read outside the sign-off command. The tree
   step now splits those nets (slice run 18: 74 nets, 316 buffers); the
   routed result has not been read.
-- The slice's detailed route leaves violations on clock wires: the clock
-  nets keep their wires while the signal nets are routed, and slice runs 16
-  and 17 ended at their 30-pass limit with 24 and 53 violations, most
-  against a clock net. The slice's ECO routes those nets again in its first
-  round.
+- The slice's detailed route leaves violations: the clock nets keep their
+  wires while the signal nets are routed, and slice runs 16, 17 and 18 ended
+  at their 30-pass limit with 24, 53 and 21 violations (run 18: 13 shorts,
+  8 spacing). The slice's ECO routes those nets again in its first round.
 - The top has not been laid out on the mended RTL. Its latest figures are
   top run 12's ECO on the slice tree's views (`runs/top_12.rst`): setup
   +5.0 ps, hold +16.3 ps, 32 slew pins after two rounds (estimates).
@@ -212,9 +212,9 @@ the bench, mutant and coverage checks on five, and, when both are done, the
 early sign-off of the placed slice, the floorplan check and the small steps
 (the CI lanes of the Makefile give every step's threads). Each step's output
 is kept in `build/ci/STEP.log`, and its last lines are printed when the step
-fails. In a clean clone with an empty HOME (commit f7551e5, beside the
-slice's placement at 8 threads) it took 42.1 minutes and all 15 steps
-passed, with the top's and the slice's bench and mutant runs at 15.0 and 9.4 minutes (26.6
+fails. In a clean clone with an empty HOME (commit 977561a, beside the
+end of the slice's detailed route and the start of its ECO at 12 threads)
+it took 43.4 minutes and all 15 steps passed, with the top's and the slice's bench and mutant runs at 15.0 and 9.4 minutes (26.6
 minutes on commit 7128fb3 with 14 steps), against 52.0 minutes one
 step after another. It is still over the 20 minutes aimed at, because the
 slice's flow through global placement alone takes 18 to 30 minutes (16 of them in global placement, which
