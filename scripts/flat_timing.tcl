@@ -1,27 +1,8 @@
 # Flat timing across the slices and the top
 
 # Settings
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    fail "$name is not set"
-  }
-  return $default
-}
-
-proc fail {message} {
-  puts "flat_timing: $message"
-  puts "FLAT_TIMING FAIL"
-  exit 1
-}
-
-proc need_file {path what} {
-  if {![file readable $path]} {
-    fail "$what $path is missing"
-  }
-}
+set check_name flat_timing
+source [file join [file dirname [file normalize [info script]]] flat_timing_common.tcl]
 
 set flow_home [setting FLOW_HOME /opt/orfs/flow]
 set platform $flow_home/platforms/asap7
@@ -114,20 +95,8 @@ if {[info exists ::env(FLAT_CORNER)]} {
   }
 
   # Release the clock gates in shift
-  # OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
-  # which leaves every register behind one untimed in shift. Their SE is held
-  # at 0 here instead, so the clock passes with ENA free.
-  set gates {}
-  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] \
-                 -filter "lib_pin_name == SE"] {
-    if {[sta::pin_sim_logic_value $pin] eq "1"} {
-      lappend gates $pin
-    }
-  }
-  if {[llength $gates]} {
-    set_case_analysis 0 $gates
-  }
-  puts "flat_timing: clock gates [llength $gates] released from SE at 1, $clocks clocks"
+  set gates [release_scan_gates]
+  puts "flat_timing: clock gates $gates released from SE at 1, $clocks clocks"
 
   # Parasitic annotation
   # OpenSTA counts the drivers of nets that have no parasitics, and the share
