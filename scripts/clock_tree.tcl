@@ -1,27 +1,8 @@
 # Clock trunk layers, skew and insertion delay
 
 # Settings
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    fail "$name is not set"
-  }
-  return $default
-}
-
-proc fail {message} {
-  puts "clock_tree: $message"
-  puts "CLOCK_TREE FAIL"
-  exit 1
-}
-
-proc need_file {path what} {
-  if {![file readable $path]} {
-    fail "$what $path is missing"
-  }
-}
+set check_name clock_tree
+source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 
 set database [setting CLOCK_TREE_DATABASE]
 set sdc [setting CLOCK_TREE_SDC]

@@ -2,7 +2,7 @@
 
 # Settings
 set check_name flat_timing_budgets
-source [file join [file dirname [file normalize [info script]]] flat_timing_common.tcl]
+source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 
 set flow_home [setting FLOW_HOME /opt/orfs/flow]
 set platform $flow_home/platforms/asap7

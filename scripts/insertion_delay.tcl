@@ -1,27 +1,8 @@
 # Clock insertion delay at the block's pins
 
 # Settings
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    fail "$name is not set"
-  }
-  return $default
-}
-
-proc fail {message} {
-  puts "insertion_delay: $message"
-  puts "INSERTION_DELAY FAIL"
-  exit 1
-}
-
-proc need_file {path what} {
-  if {![file readable $path]} {
-    fail "$what $path is missing"
-  }
-}
+set check_name insertion_delay
+source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 
 set results [setting INSERTION_RESULTS build/limpkin_svd/results/asap7/limpkin_svd/eco]
 set database [setting INSERTION_DATABASE $results/6_final.odb]

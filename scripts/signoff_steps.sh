@@ -26,7 +26,7 @@ first_reader='
 ^(signoff/|tb/|tests/|model/|\.ci/|flow/cordic_alone/)                           signoff-slice
 ^(mk/|scripts/(handoff_|pin_order))                                              handoff
 ^doc/(interface|specification|integration)\.rst$                                 handoff
-^scripts/(check_floorplan|clock_tree|flat_timing|reset_x|scan_shift|utilization|insertion_delay|picture_|congestion_report|clock_pin_conflicts|cell_count|slice_cells) check-floorplan
+^scripts/(check_floorplan|check_common|clock_tree|flat_timing|reset_x|scan_shift|utilization|insertion_delay|picture_|congestion_report|clock_pin_conflicts|cell_count|slice_cells) check-floorplan
 '
 work=${SIGNOFF_STEPS_DIR:-build/signoff_steps}
 mkdir -p "$work"

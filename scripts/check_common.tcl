@@ -1,4 +1,4 @@
-# Shared procedures of the flat timing checks
+# Shared procedures of the timing checks
 
 # Each check sets check_name before it sources this file.
 proc setting {name {default ""}} {
