@@ -198,7 +198,22 @@ the routed extraction for both corners::
 
 ``repair_design`` inserted 3,573 buffers in 3,110 nets and resized 1,434
 cells. The setup repair then held the worst slack at -54.3 ps (at
-``g_slot[8].u_bank.g_word[46].value[4]``) through its first 1,670 moves and
-took the total only from -34.8 to -34.4 ns: buffering and sizing on the data
-path do not recover a loss that sits in the clock derates and in wire
-between the engine and the banks. The ECO cannot close this slice.
+``g_slot[8].u_bank.g_word[46].value[4]``) for most of its 2,000 moves, but
+took the failing endpoints from 3,219 to 153 and the total from -34.8 to
+-1.4 ns. The rest of the round::
+
+   eco: after setup repair: 163 pins over the slew limit, 0 over the capacitance limit, 153 setup and 1803 hold endpoints failing
+   eco: hold repair stopped at its cap (RSZ-0060)
+   eco: after hold repair: 163 pins over the slew limit, 0 over the capacitance limit, 162 setup and 0 hold endpoints failing
+   eco: leftover hold, pass 1: 0 endpoints failing, 0 HB4 added
+   eco: 25 more nets of the detailed route's violations to route again
+   eco: 21661 cells changed, 11685 of them new, moved or of another layout
+   eco: 19854 nets to route again, 79 of them clock nets
+
+On the extraction, with the changed nets on the placement estimate, setup
+ends at -34.3 ps (TNS -1.57 ns, 162 endpoints) and hold at +7.3 ps, after
+1,824 hold buffers at the repair's 1% cap. The round releases 19,854 nets,
+against run 17's 16,097. Run 17's first repair had reached +0.1 ps; the
+endpoints left here are slot words fed from the engine, whose loss sits in
+the clock derates between the two trees (above) more than in the data
+path's cells.

@@ -129,11 +129,11 @@ Open:
   engine's registers on the register tree, the words on the gated bank
   trees), so the OCV and aging derates act on nearly all of both
   latencies and the reconvergence credit is 16.7 ps. The ECO's first
-  repair cleared the slew misses (138 left) but held the worst setup at
-  -54.3 ps through its moves, because the loss lies in the clock derates
-  and the wire to the banks, not in the data path's cells. The clock tree's
-  structure, which would let the engine and the banks share more of their
-  clock path, is the next step, not a larger ECO.
+  repair took the slice to setup -34.3 ps (162 endpoints) and hold
+  +7.3 ps with 163 slew pins, the changed nets on the placement estimate,
+  and releases 19,854 nets; its global and detailed route have not
+  finished. A clock tree in which the engine and the banks share more of
+  their clock path attacks that loss at its cause, and has not been tried.
 - The slice's detailed route needs the machine alone. It peaks at about 45
   GB whatever its thread count, and takes 2 h 40 min to 3 h 15 min at 12
   threads with the final report.
