@@ -217,3 +217,25 @@ against run 17's 16,097. Run 17's first repair had reached +0.1 ps; the
 endpoints left here are slot words fed from the engine, whose loss sits in
 the clock derates between the two trees (above) more than in the data
 path's cells.
+
+ECO, first round: global route
+------------------------------
+
+The round's global route (``eco_route_1_1.log``) took the 19,854 released
+nets and 1,174 more scan-enable nets, 21,028 in all, through its 40
+congestion passes in 30 min 26 s:
+
+=======================  ======================  ======================
+ECO global route         slice run 17            slice run 18
+=======================  ======================  ======================
+nets                     16,099                  21,028
+overflow                 1,461 (M2 499, M3 300,  42 (M2 15, M4 25,
+                         M4 525, M5 137)         M5 2)
+wire of released nets    538,672 um              525,832 um
+run time                 44 min                  30 min 26 s
+=======================  ======================  ======================
+
+The markers of the round's repair and global route stand
+(``eco_done_r1_repair``, ``eco_done_r1_route``). The run was stopped by
+process group at 14:18 as the round's detailed route began, which needs the
+machine alone, so the next start on the same inputs resumes there.

@@ -131,8 +131,8 @@ Open:
   latencies and the reconvergence credit is 16.7 ps. The ECO's first
   repair took the slice to setup -34.3 ps (162 endpoints) and hold
   +7.3 ps with 163 slew pins, the changed nets on the placement estimate,
-  and releases 19,854 nets; its global and detailed route have not
-  finished. A clock tree in which the engine and the banks share more of
+  and releases 19,854 nets. Its global route ended with 42 overflow
+  (run 17's had 1,461), and its detailed route has not run. A clock tree in which the engine and the banks share more of
   their clock path attacks that loss at its cause, and has not been tried.
 - The slice's detailed route needs the machine alone. It peaks at about 45
   GB whatever its thread count, and takes 2 h 40 min to 3 h 15 min at 12
