@@ -22,8 +22,9 @@ mends have testbench cases that fail on the earlier RTL. The closure run,
 report gives setup -378.0 ps (TNS -205.7 ns, 4,050 endpoints), hold -58.4 ps
 (1,550 endpoints) and 2,326 pins over the slew limit. The worst paths cross
 the engine on nets that the router detours under the SRAM row, which the
-slice's ECO repairs on the routed database. The slice's ECO,
-its views, the top, both sign-off runs, the hand-off views and the
+slice's ECO repairs on the routed database. The ECO's first
+round has finished its repair and global route. Its detailed route, the
+slice's views, the top, both sign-off runs, the hand-off views and the
 project's checks have not yet run on the mended RTL. The open items are the
 slice's timing and transitions after routing (`svd_slice:slack`,
 `:electrical`), the slice's clock-pin slew (`svd_slice:clocks`), and the
