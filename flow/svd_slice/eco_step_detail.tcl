@@ -9,7 +9,9 @@ set block [ord::get_db_block]
 # The detailed router can stop with DRT-1231 on a pin of an unchanged cell
 # whose net kept its wires (slice ECO 14: u_dispatch.prefetch_row[60] SE);
 # the router reaches such a pin only when the net is routed again. The
-# nets on that cell's pins are added to eco_access_nets.txt, and the step
+# nets on that cell's pins are added to eco_access_nets.txt and to its copy
+# named by the round's repair (eco_step_route.tcl), the round's
+# global-route marker is removed, and the step
 # ends with status 3, so that the route step runs again with them
 # released (flow/svd_slice/Makefile, target eco).
 # A report left by an earlier round or try must not stand for this route.
@@ -45,17 +47,23 @@ if {[catch {detailed_route {*}$route_args} message]} {
   if {$inst eq "NULL"} {
     error "eco: DRT-1231 on $pin_name, whose cell $inst_name is not in the database"
   }
-  set out [open $access_file a]
-  set added 0
+  set names {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-      puts $out [$net getName]
-      incr added
+      lappend names [$net getName]
     }
   }
-  close $out
-  puts "eco: no access point at $pin_name; $added nets of $inst_name released for the next route"
+  set access_kept $::env(RESULTS_DIR)/eco_access_nets_r${round}_[eco_resume_key repair $round].txt
+  foreach path [list $access_file $access_kept] {
+    set out [open $path a]
+    puts $out [join $names "\n"]
+    close $out
+  }
+  # The round's global route must run again with these nets: its marker
+  # would otherwise put back the route that the router just stopped on.
+  file delete [eco_marker route $round]
+  puts "eco: no access point at $pin_name; [llength $names] nets of $inst_name released for the next route"
   exit 3
 }
 if {[repair_antennas]} {

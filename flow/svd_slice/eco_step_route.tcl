@@ -9,9 +9,13 @@ source [file join [file dirname [file normalize [info script]]] ../common/guides
 
 # Nets to route again: those the repair released, and the nets of each pin
 # that an earlier detailed route of this ECO found without access
-# (eco_access_nets.txt, written by the detail step)
+# (eco_access_nets.txt, written by the detail step). A resumed repair
+# removes that file, so the detail step also writes a copy named by the
+# repair's resume key, which outlasts a stop between a detail try and the
+# route after it, and which a new repair does not find.
+set access_kept $::env(RESULTS_DIR)/eco_access_nets_r${round}_[eco_resume_key repair $round].txt
 set released [dict create]
-foreach path [list $nets_file $access_file] {
+foreach path [list $nets_file $access_file $access_kept] {
   if {![file exists $path]} {
     continue
   }
