@@ -239,3 +239,26 @@ The markers of the round's repair and global route stand
 (``eco_done_r1_repair``, ``eco_done_r1_route``). The run was stopped by
 process group at 14:18 as the round's detailed route began, which needs the
 machine alone, so the next start on the same inputs resumes there.
+
+ECO, first round: detailed route
+--------------------------------
+
+The run resumed at 15:30 on commit 56c1bed with the same step inputs; the
+round's repair and global route were put back from their markers. The
+detailed route's pin access took 4 min, its first pass 13 min (112,469
+violations, peak 46.5 GB) and its second 12 min (9,879, peak 46.8 GB). In
+its third pass the router stopped with DRT-1231 on
+``u_givens.u_vec.g_stage[5].u_stage.x_out[19]$_DFF_P_/D``, a register that
+the repair had not changed. The step released the four nets of that cell,
+but the next try's global route found its marker standing and put back the
+route without them, so the second and third tries ran the same route into
+the same stop (15:31 to 17:06, 31 min a try). The run was stopped in the
+fourth try.
+
+The detail step now removes the round's global-route marker when it adds
+nets, and writes them also to a copy named by the repair's resume key,
+which a resumed repair leaves in place (commit 7942f82). The copy for this
+round was written by hand from ``eco_access_nets.txt`` (the same four nets)
+and the route marker removed, and the run started again at 17:11: the
+global route took 21,031 nets (21,028 and the three of the four not
+released already).
