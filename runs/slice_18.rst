@@ -259,6 +259,26 @@ The detail step now removes the round's global-route marker when it adds
 nets, and writes them also to a copy named by the repair's resume key,
 which a resumed repair leaves in place (commit 7942f82). The copy for this
 round was written by hand from ``eco_access_nets.txt`` (the same four nets)
-and the route marker removed, and the run started again at 17:11: the
-global route took 21,031 nets (21,028 and the three of the four not
-released already).
+and the route marker removed, and the run started again at 17:11. The
+tries since then:
+
+====  ==========  ==============================  =========================================
+try   global      detailed route                  stop
+      route
+====  ==========  ==============================  =========================================
+1     21,031      112,194 / 9,773 / ...           pass 3, DRT-1231 on
+      nets, 43    (pin access and two passes      ``u_givens.g_rot[3].u_rot.g_stage[3].``
+      overflow    in 30 min)                      ``u_stage.x1_out[12]$_DFF_P_/SI``
+2     20 min      111,720 / 10,112 / 6,420 /      pass 7, DRT-1231 on
+                  2,532 / 1,740 / 1,386           ``u_givens.g_rot[3].u_rot.``
+                                                  ``angle_stage[0][118]$_DFF_P_/SI``
+====  ==========  ==============================  =========================================
+
+Each try's route step released the stopped cell's four nets with the
+others, so the route changed and the router went further each time. Every
+stop so far is on an input (D, SI or SE) of an SDFHx1 scan register that
+the repair did not change and whose neighbours it did not change either:
+within 3 um and the rows on either side of the first two, only the fillers
+differ between the routed slice and the ECO's repaired database (the ECO
+removes them before it routes). Before the route, both registers' pins held
+one preferred access point in the database.
