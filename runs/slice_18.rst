@@ -276,9 +276,9 @@ try   global      detailed route                  stop
 
 Each try's route step released the stopped cell's four nets with the
 others, so the route changed and the router went further each time. Every
-stop so far is on an input (D, SI or SE) of an SDFHx1 scan register that
-the repair did not change and whose neighbours it did not change either:
-within 3 um and the rows on either side of the first two, only the fillers
-differ between the routed slice and the ECO's repaired database (the ECO
-removes them before it routes). Before the route, both registers' pins held
-one preferred access point in the database.
+stop so far is on an input (D or SI) of an SDFHx1 scan register in the
+engine. Around the first two, within 3 um and in the rows on either side,
+the routed slice and the ECO's repaired database differ only in the fillers
+(the ECO removes them before it routes), so neither the registers nor their
+neighbours were changed; before the route, both pins held one preferred
+access point in the database.
