@@ -272,13 +272,28 @@ try   global      detailed route                  stop
 2     20 min      111,720 / 10,112 / 6,420 /      pass 7, DRT-1231 on
                   2,532 / 1,740 / 1,386           ``u_givens.g_rot[3].u_rot.``
                                                   ``angle_stage[0][118]$_DFF_P_/SI``
+3     20 min      110,766 / 9,866 / 5,989 /       pass 16, DRT-1231 on
+                  2,384 / 1,555 / 1,300 / ...     ``g_slot[6].u_bank.g_word[6].``
+                  / 864 / 859                     ``value[0]$_DFFE_PP_/SI``
 ====  ==========  ==============================  =========================================
 
 Each try's route step released the stopped cell's four nets with the
 others, so the route changed and the router went further each time. Every
-stop so far is on an input (D or SI) of an SDFHx1 scan register in the
-engine. Around the first two, within 3 um and in the rows on either side,
+stop so far is on the D or SI input of a scan register, the first three in
+the engine, the fourth in a slot's bank. Around the first two, within 3 um and in the rows on either side,
 the routed slice and the ECO's repaired database differ only in the fillers
 (the ECO removes them before it routes), so neither the registers nor their
 neighbours were changed; before the route, both pins held one preferred
 access point in the database.
+
+The ECO's route also converges more slowly than the whole route did. After
+15 passes the third try held 859 violations, falling by 5 to 25 a pass;
+the slice's own detailed route held 190 after 15 passes and 21 after 30.
+Its global route left 43 overflow (the whole route's none); the nets that
+keep their wires, the clock nets among them, likely fix where the released
+ones can go, which has not been measured.
+
+The run was stopped at 21:17 by process group, in the fourth try's detailed
+route, after that try's global route had kept its marker (the third try's
+stopped cell's nets included). A start on the same inputs resumes at that
+detailed route, with four tries of its own.

@@ -23,7 +23,9 @@ report gives setup -378.0 ps (TNS -205.7 ns, 4,050 endpoints), hold -58.4 ps
 (1,550 endpoints) and 2,326 pins over the slew limit. The worst paths cross
 the engine on nets that the router detours under the SRAM row, which the
 slice's ECO repairs on the routed database. The ECO's first
-round has finished its repair and global route. Its detailed route, the
+round has finished its repair and global route; its detailed route stopped
+three times on a pin without access point (DRT-1231), each time further in,
+and is to run again from the fourth try's global route. The
 slice's views, the top, both sign-off runs, the hand-off views and the
 project's checks have not yet run on the mended RTL. The open items are the
 slice's timing and transitions after routing (`svd_slice:slack`,
@@ -133,8 +135,12 @@ Open:
   repair took the slice to setup -34.3 ps (162 endpoints) and hold
   +7.3 ps with 163 slew pins, the changed nets on the placement estimate,
   and releases 19,854 nets. Its global route ended with 42 overflow
-  (run 17's had 1,461), and its detailed route has not run. A clock tree in which the engine and the banks share more of
-  their clock path attacks that loss at its cause, and has not been tried.
+  (run 17's had 1,461). Its detailed route stopped in its 3rd, 7th and
+  16th passes on scan register inputs without access point (DRT-1231),
+  each try routing the stopped cell's nets again, and held 859
+  violations after 15 passes where the whole route had 190. A clock tree
+  in which the engine and the banks share more of their clock path
+  attacks the setup loss at its cause, and has not been tried.
 - The slice's detailed route needs the machine alone. It peaks at about 45
   GB whatever its thread count, and takes 2 h 40 min to 3 h 15 min at 12
   threads with the final report.
