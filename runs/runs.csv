@@ -126,4 +126,4 @@ slice_18,svd_slice,global_route,-0.303,-84.75,-0.083,0,,31477,,"fifth start on c
 slice_18,svd_slice,route,-0.378,-205.66,-0.058,,21,31477,,"30 passes at 12 threads: 71132 / 12621 / 8957 / ... / 21 (13 shorts, 4 metal spacing, 4 end-of-line); step 11678 s with the final report, 44.8 GB; on the extraction 2326 slew pins (worst 782.9 ps), none over capacitance, 4050 setup and 1550 hold endpoints failing"
 slice_18,svd_slice,eco_repair_1,-0.034,-1.57,0.007,,,,,"first ECO round's repair on the extraction, 49 min: repair_design 3573 buffers in 3110 nets, setup repair 3219 to 153 endpoints, 1824 hold buffers at the 1% cap; 21661 cells changed; 163 slew pins on the estimate; 19854 nets to route again"
 slice_18,svd_slice,eco_global_route_1,,,,42,,,,"first round's 21028 nets (19854 released, 1174 scan-enable) with 40 congestion passes, 30 min 26 s: overflow 42 (M2 15, M4 25, M5 2), 525832 um; the run was stopped as the round's detailed route began"
-slice_18,svd_slice,eco_detail_route_1,,,,43,859,,,"first round's detailed route, resumed on commit 56c1bed: three tries stopped by DRT-1231 on the same pin while the route marker stood (fixed in 7942f82), then three tries on new scan register pins in passes 3, 7 and 16 (859 violations after 15 passes); run stopped in the fourth try"
+slice_18,svd_slice,eco_detail_route_1,,,,43,859,,,"first round's detailed route, resumed on commit 56c1bed: three tries stopped by DRT-1231 on the same pin while the route marker stood (fixed in 7942f82), then three tries on new scan register pins in passes 3, 7 and 16 (859 violations after 15 passes); the fourth try's global route (21040 nets, 47 overflow) kept its marker, and the run was stopped at 21:02 as its detailed route began"

@@ -293,7 +293,7 @@ Its global route left 43 overflow (the whole route's none); the nets that
 keep their wires, the clock nets among them, likely fix where the released
 ones can go, which has not been measured.
 
-The run was stopped at 21:17 by process group, in the fourth try's detailed
-route, after that try's global route had kept its marker (the third try's
-stopped cell's nets included). A start on the same inputs resumes at that
+The fourth try's global route took 21,040 nets (the third try's stopped
+cell's nets included) and left 47 overflow; its marker stands. The run was
+stopped by process group at 21:02, as that try's detailed route began. A start on the same inputs resumes at that
 detailed route, with four tries of its own.
