@@ -24,7 +24,8 @@ report gives setup -378.0 ps (TNS -205.7 ns, 4,050 endpoints), hold -58.4 ps
 the engine on nets that the router detours under the SRAM row, which the
 slice's ECO repairs on the routed database. The ECO's first
 round has finished its repair and global route; its detailed route stopped
-three times on a pin without access point (DRT-1231), each time further in,
+three times on scan register pins without access point (DRT-1231), each
+time further in,
 and is to run again from the fourth try's global route. The
 slice's views, the top, both sign-off runs, the hand-off views and the
 project's checks have not yet run on the mended RTL. The open items are the
