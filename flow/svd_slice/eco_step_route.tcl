@@ -54,9 +54,10 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $scan_enable more scan-enable nets to route again"
 
-# Only the released nets get guides and lose their wires. The detailed
-# router routes every net with guides and keeps a net with wires and no
-# guides as it is, so the rest of the slice keeps its route.
+# Only the released nets lose their wires and get guides here, so that the
+# global router routes them around the wires of all others. The detail step
+# then gives every other signal net back its guides and takes its wires off
+# (eco_step_detail.tcl).
 puts "eco: guides cleared on [clear_guides] nets"
 dict for {net_name _} $released {
   set net [$block findNet $net_name]
