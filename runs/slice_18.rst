@@ -297,3 +297,18 @@ The fourth try's global route took 21,040 nets (the third try's stopped
 cell's nets included) and left 47 overflow; its marker stands. The run was
 stopped by process group at 21:02, as that try's detailed route began. A start on the same inputs resumes at that
 detailed route, with four tries of its own.
+
+ECO, first round: every signal net routed from guides
+-----------------------------------------------------
+
+From commit 259066e the detail step routes every signal net from guides:
+each signal net that kept its wires takes back the guides of the slice's
+own global route from the repaired database (``6_eco_repair.odb``) and
+loses its wires, and the clock nets keep theirs, as in the whole route. On
+this round's ``6_eco_grt.odb``, 155,027 nets took back 1,175,268 guides and
+3,980 clock nets kept their wires; no net of two or more pins was left
+without either. The route step's script changed only in a comment, so its
+marker was rewritten by hand with the new resume key
+(``5c7e8a98055484041af7e1f28de31923``; ``6_eco_grt.odb`` is the same file
+as the kept ``6_eco_grt_r1.odb``), and the run started again at 21:42 with
+the fourth try's global route in place.
