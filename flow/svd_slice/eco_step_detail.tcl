@@ -70,6 +70,15 @@ if {$kept == 0 || $copied == 0 || $unrouted > 0} {
   error "eco: $copied nets with guides taken back, $kept with wires kept, $unrouted nets of two or more pins with neither"
 }
 
+# Threads
+# At the slice's 12 threads this route held 5.3 GB before its first pass
+# (the whole route 3.6 GB) and 2 to 3 GB more than the whole route at each
+# tenth of that pass; at 90% it held 28.5 GB, and the kernel then stopped it
+# for want of memory at 49.0 GB resident (machine of 47 GB, runs/slice_18.rst).
+# The router's memory grows with the number of regions it routes at once, so
+# this route runs at 10 threads.
+set_thread_count 10
+
 # A pin without access point
 # Should the router still stop with DRT-1231 (slice ECO 14, when the kept
 # nets' wires stood: u_dispatch.prefetch_row[60] SE), the
