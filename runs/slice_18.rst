@@ -312,3 +312,11 @@ marker was rewritten by hand with the new resume key
 (``5c7e8a98055484041af7e1f28de31923``; ``6_eco_grt.odb`` is the same file
 as the kept ``6_eco_grt_r1.odb``), and the run started again at 21:42 with
 the fourth try's global route in place.
+
+The first start of that route, at 12 threads, was stopped by the kernel for
+want of memory at 21:59, near the end of its first pass (49.0 GB resident;
+at 90% of the pass it held 28.5 GB and had 46,077 violations). At each tenth
+of the pass it held 2 to 3 GB more than the whole route of slice run 18 at
+the same point, and 5.3 GB against 3.6 GB before the pass began; the whole
+route peaked at 44.8 GB. From commit ea82cea the detail step routes at 10
+threads, and the run started again at 22:12.
