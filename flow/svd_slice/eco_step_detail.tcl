@@ -5,7 +5,7 @@
 load_design 6_eco_grt.odb 6_final.sdc
 set block [ord::get_db_block]
 
-# Every signal net is routed again
+# The first round routes every signal net again
 # The global route gave guides to the released nets only, and the rest kept
 # their wires. A detailed route that keeps those wires stopped with DRT-1231
 # on the pin of an unchanged cell each time it ripped up a kept net nearby:
@@ -18,6 +18,10 @@ set block [ord::get_db_block]
 # and loses its wires, and the router routes every signal net from guides,
 # as the whole route does. The clock nets have no guides there and keep
 # their wires, as in the whole route.
+# Only the first round does so, as it repairs the routed slice as a whole.
+# A route of every net ends with violations left (the whole route 21 after
+# 30 passes); a later round releases their nets and those of its own small
+# repair and routes only those, so that it can end with none left.
 proc eco_guides_from {path} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -56,18 +60,20 @@ proc eco_guides_from {path} {
   odb::dbDatabase_destroy $source_db
   return [list $copied $guides $kept]
 }
-lassign [eco_guides_from $::env(RESULTS_DIR)/6_eco_repair.odb] copied guides kept
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]
-      && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0
-      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
+if {$round == 1} {
+  lassign [eco_guides_from $::env(RESULTS_DIR)/6_eco_repair.odb] copied guides kept
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]
+        && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
   }
-}
-puts "eco: $copied nets take back $guides guides of the slice's global route and lose their wires; $kept clock nets keep theirs"
-if {$kept == 0 || $copied == 0 || $unrouted > 0} {
-  error "eco: $copied nets with guides taken back, $kept with wires kept, $unrouted nets of two or more pins with neither"
+  puts "eco: $copied nets take back $guides guides of the slice's global route and lose their wires; $kept clock nets keep theirs"
+  if {$kept == 0 || $copied == 0 || $unrouted > 0} {
+    error "eco: $copied nets with guides taken back, $kept with wires kept, $unrouted nets of two or more pins with neither"
+  }
 }
 
 # Threads
