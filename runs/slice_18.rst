@@ -320,3 +320,9 @@ of the pass it held 2 to 3 GB more than the whole route of slice run 18 at
 the same point, and 5.3 GB against 3.6 GB before the pass began; the whole
 route peaked at 44.8 GB. From commit ea82cea the detail step routes at 10
 threads, and the run started again at 22:12.
+
+Commit ba456a1, pulled into the run's checkout during that route, limits
+the route of every signal net to the first round; later rounds route only
+their released nets. The first round's route runs the script of commit
+ea82cea, whose first round does the same, and its marker, written when it
+ends, carries the resume key of ba456a1's scripts.
