@@ -76,14 +76,14 @@ if {$round == 1} {
   }
 }
 
-# Threads
-# At the slice's 12 threads this route held 5.3 GB before its first pass
-# (the whole route 3.6 GB) and 2 to 3 GB more than the whole route at each
-# tenth of that pass; at 90% it held 28.5 GB, and the kernel then stopped it
-# for want of memory at 49.0 GB resident (machine of 47 GB, runs/slice_18.rst).
-# The router's memory grows with the number of regions it routes at once, so
-# this route runs at 10 threads.
-set_thread_count 10
+# Memory
+# The route of every signal net held 28.5 GB at 90% of its first pass and
+# was stopped by the kernel near that pass's end at 46.7 GiB resident, at 12
+# threads and again at 10 (runs/slice_18.rst): the router keeps a batch of
+# routed regions in memory until the batch ends, however many threads route
+# it, and this slice's whole route peaked at 45.3 GB already. The step needs
+# more than the machine's 47 GiB of memory, so the machine that runs it has
+# swap (README, Requirements); the router runs at the slice's 12 threads.
 
 # A pin without access point
 # Should the router still stop with DRT-1231 (slice ECO 14, when the kept

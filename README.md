@@ -144,7 +144,8 @@ Open:
   attacks the setup loss at its cause, and has not been tried.
 - The slice's detailed route needs the machine alone. It peaks at about 45
   GB whatever its thread count, and takes 2 h 40 min to 3 h 15 min at 12
-  threads with the final report.
+  threads with the final report. The ECO's route of every signal net needs
+  more than the machine's memory and runs with swap (Using the repository).
 - The slice's clock-pin slew: 605 word clock gate pins over 50 ps at TT on
   slice run 16's routed tree, read outside the sign-off command. The tree
   step now splits those nets (slice run 18: 74 nets, 316 buffers); the
@@ -203,7 +204,12 @@ You need the tools installed on the team's machines: the `signoff` command
 OpenROAD-flow-scripts and its ASAP7 platform at `$FLOW_HOME`, Yosys with
 `read_slang`, Verilator 5 and Icarus Verilog, Python 3.11 with the
 packages in `model/requirements.txt`, and jemalloc (`libjemalloc.so.2`, Debian
-package `libjemalloc2`), which the slice's detailed route preloads.
+package `libjemalloc2`), which the slice's detailed route preloads. The
+slice's ECO, whose first round routes every signal net again, needs more
+memory than the machine's 47 GiB: at the end of its first pass the router
+was stopped by the kernel at 46.7 GiB resident (slice run 18). The machine
+that runs `make signoff` therefore has 16 GiB of swap (for example
+`fallocate -l 16G FILE; chmod 600 FILE; mkswap FILE; swapon FILE`).
 
 The test command, which CI runs through `.ci/run`, is:
 
