@@ -326,3 +326,11 @@ the route of every signal net to the first round; later rounds route only
 their released nets. The first round's route runs the script of commit
 ea82cea, whose first round does the same, and its marker, written when it
 ends, carries the resume key of ba456a1's scripts.
+
+At 10 threads the route held the same memory at each tenth of its first
+pass (28.4 GB at 90%) and was stopped by the kernel again at 22:34, at
+46.7 GiB resident: the router keeps a batch of routed regions in memory
+until the batch ends, whatever its thread count, as the slice's whole
+routes had shown. The machine was given 16 GiB of swap (a swap file), the
+detail step went back to 12 threads (commit 8efc3ef), and the run started
+again at 22:45.
