@@ -5,90 +5,42 @@
 load_design 6_eco_grt.odb 6_final.sdc
 set block [ord::get_db_block]
 
-# The first round routes every signal net again
-# The global route gave guides to the released nets only, and the rest kept
-# their wires. A detailed route that keeps those wires stopped with DRT-1231
-# on the pin of an unchanged cell each time it ripped up a kept net nearby:
-# slice run 18's first round stopped so in passes 3, 7 and 16 of three tries,
-# each time on a different scan register, and had 859 violations after 15
-# passes where the whole route had 190 (runs/slice_18.rst). The whole route
-# of the same slice ran 30 passes without such a stop. Each signal net that
-# kept its wires therefore takes back its guides from the repaired database
-# (those of the slice's own global route; the global-route step clears them)
-# and loses its wires, and the router routes every signal net from guides,
-# as the whole route does. The clock nets have no guides there and keep
-# their wires, as in the whole route.
-# Only the first round does so, as it repairs the routed slice as a whole.
-# A route of every net ends with violations left (the whole route 21 after
-# 30 passes); a later round releases their nets and those of its own small
-# repair and routes only those, so that it can end with none left.
-proc eco_guides_from {path} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set source_db [odb::dbDatabase_create]
-  odb::read_db $source_db $path
-  set source_block [[$source_db getChip] getBlock]
-  set copied 0
-  set guides 0
-  set kept 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]
-        || [llength [$net getGuides]] > 0} {
-      continue
-    }
-    set source_net [$source_block findNet [$net getName]]
-    if {$source_net eq "NULL" || [llength [$source_net getGuides]] == 0} {
-      incr kept [expr {[$net getWire] ne "NULL"}]
-      continue
-    }
-    foreach guide [$source_net getGuides] {
-      set via_layer [$guide getViaLayer]
-      if {$via_layer ne "NULL"} {
-        set via_layer [$tech findLayer [$via_layer getName]]
-      }
-      set copy [odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] \
-        $via_layer [$guide getBox] [$guide isCongested]]
-      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-      $copy setIsJumper [$guide isJumper]
-      incr guides
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr copied
+# Every signal net of two or more pins must have either guides (routed here)
+# or wires (kept); the route step gives the first round's guides to every
+# signal net and later rounds' to their released nets only.
+set unrouted 0
+set guided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
   }
-  odb::dbDatabase_destroy $source_db
-  return [list $copied $guides $kept]
+  if {[llength [$net getGuides]] > 0} {
+    incr guided
+  } elseif {[$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
 }
-if {$round == 1} {
-  lassign [eco_guides_from $::env(RESULTS_DIR)/6_eco_repair.odb] copied guides kept
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]
-        && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unrouted
-    }
-  }
-  puts "eco: $copied nets take back $guides guides of the slice's global route and lose their wires; $kept clock nets keep theirs"
-  if {$kept == 0 || $copied == 0 || $unrouted > 0} {
-    error "eco: $copied nets with guides taken back, $kept with wires kept, $unrouted nets of two or more pins with neither"
-  }
+puts "eco: $guided nets to route"
+if {$guided == 0 || $unrouted > 0} {
+  error "eco: $guided nets with guides, $unrouted nets of two or more pins with neither guides nor wires"
 }
 
 # Memory
-# The route of every signal net held 28.5 GB at 90% of its first pass and
-# was stopped by the kernel near that pass's end at 46.7 GiB resident, at 12
-# threads and again at 10 (runs/slice_18.rst): the router keeps a batch of
-# routed regions in memory until the batch ends, however many threads route
-# it, and this slice's whole route peaked at 45.3 GB already. The step needs
-# more than the machine's 47 GiB of memory, so the machine that runs it has
-# swap (README, Requirements); the router runs at the slice's 12 threads.
+# The first round's route of every signal net held 28.5 GB at 90% of its
+# first pass and was stopped by the kernel near that pass's end at 46.7 GiB
+# resident, at 12 threads and again at 10 (runs/slice_18.rst): the router
+# keeps a batch of routed regions in memory until the batch ends, however
+# many threads route it, and this slice's whole route peaked at 45.3 GB
+# already. The step needs more than the machine's 47 GiB of memory, so the
+# machine that runs it has swap (README, Using the repository); the router
+# runs at the slice's 12 threads.
 
 # A pin without access point
-# Should the router still stop with DRT-1231 (slice ECO 14, when the kept
-# nets' wires stood: u_dispatch.prefetch_row[60] SE), the
-# nets on that cell's pins are added to eco_access_nets.txt and to its copy
+# The detailed router can stop with DRT-1231 on a pin of an unchanged cell
+# whose net kept its wires, when it rips that net up (slice ECO 14:
+# u_dispatch.prefetch_row[60] SE; slice run 18's first round, three times).
+# The nets on that cell's pins are added to eco_access_nets.txt and to its copy
 # named by the round's repair (eco_step_route.tcl), the round's
 # global-route marker is removed, and the step
 # ends with status 3, so that the route step runs again with them

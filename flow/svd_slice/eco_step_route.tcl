@@ -1,4 +1,4 @@
-# svd_slice ECO: global route of the released nets
+# svd_slice ECO: global route of the released nets (of every signal net in the first round)
 #
 # Sourced by eco.tcl (ECO_STEP route), which sets round, nets_file and
 # access_file.
@@ -54,33 +54,71 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $scan_enable more scan-enable nets to route again"
 
-# Only the released nets lose their wires and get guides here, so that the
-# global router routes them around the wires of all others. The detail step
-# then gives every other signal net back its guides and takes its wires off
-# (eco_step_detail.tcl).
+# The first round: every signal net routed again
+# The first round repairs the routed slice as a whole, and its route of the
+# released nets alone left the others' wires in place, among which the
+# global router found room for the released ones only by detours: slice run
+# 18's first round left 47 overflow, and its guides took net70944 (three
+# pins within 56 by 43 um) over 664 um of guides from y 3 to 177 um, which
+# made 108 fF and 634 ps of wire on the worst extracted setup path (-1,091.5
+# ps, where the whole route's extraction had -378.0 ps; runs/slice_18.rst).
+# The detailed route that kept the others' wires also stopped with DRT-1231
+# on unchanged scan registers, in three tries. So the first round takes the
+# wires off every signal net, keeps the clock nets' wires as the whole route
+# does, and routes all signal nets with the whole route's global-route
+# settings (GLOBAL_ROUTE_ARGS of the slice's config.mk; the whole route took
+# 6 min 13 s for 169,106 nets). Later rounds release only their own nets and
+# those of the last route's violations, and route those alone.
 puts "eco: guides cleared on [clear_guides] nets"
-dict for {net_name _} $released {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    error "eco: no net $net_name in the repaired database"
-  }
-  if {[$net getWire] ne "NULL"} {
+if {$round == 1} {
+  set cleared 0
+  set clock_kept 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_kept
+      continue
+    }
     odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
+  puts "eco: round 1 routes every signal net again: wires taken off $cleared nets, $clock_kept clock nets keep theirs"
+  if {$cleared == 0 || $clock_kept == 0} {
+    error "eco: round 1 found $cleared signal nets and $clock_kept clock nets with wires"
+  }
+} else {
+  # Only the released nets lose their wires and get guides, so that the
+  # global router routes them around the wires of all others.
+  dict for {net_name _} $released {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "eco: no net $net_name in the repaired database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $released] nets released"
 }
-puts "eco: [dict size $released] nets released"
 
 # The global router routes only the nets without wires, around the wires of
-# all others, which it counts as used tracks. With its congestion passes
-# capped at 5, slice run 16's first round left 3,381 overflow (M4 1,824,
-# M2 1,158) to the detailed router, whose first pass then had 108,318
-# violations, more than the whole route's first pass. The same released
-# nets with 40 passes came to 115 overflow in 48 min 31 s (runs/slice_17.rst),
-# so the ECO's global route gets 40, with a congestion report every 5.
+# all others, which it counts as used tracks. In a later round, with its
+# congestion passes capped at 5, slice run 16's first round left 3,381
+# overflow (M4 1,824, M2 1,158) to the detailed router, whose first pass then
+# had 108,318 violations, more than the whole route's first pass. The same
+# released nets with 40 passes came to 115 overflow in 48 min 31 s
+# (runs/slice_17.rst), so a later round's global route gets 40, with a
+# congestion report every 5.
 source $::env(FASTROUTE_TCL)
 source $::env(GRT_LAYERS_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -congestion_iterations 40 -congestion_report_iter_step 5 -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+if {$round == 1} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+} else {
+  global_route -congestion_iterations 40 -congestion_report_iter_step 5 -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+}
 orfs_write_db $::env(RESULTS_DIR)/6_eco_grt.odb
 eco_keep route $round
