@@ -334,3 +334,31 @@ until the batch ends, whatever its thread count, as the slice's whole
 routes had shown. The machine was given 16 GiB of swap (a swap file), the
 detail step went back to 12 threads (commit 8efc3ef), and the run started
 again at 22:45.
+
+ECO, first round: the route of every net from the kept guides
+-------------------------------------------------------------
+
+With swap, the detailed route of every signal net from guides (the
+released nets' from the ECO's global route, the others' taken back from
+the slice's own) ran from 22:45 to 23:58 and ended with 2 violations after
+30 passes (pass 0: 71,387 violations in 13 min 47 s, peak 47.7 GB; 40 after
+8 passes, 3 after 29). Its total wire length was 1,331,323 um against the
+whole route's 1,205,571 um, 81,000 um of the difference on M5.
+
+The second round's repair read its extraction: setup -1,091.5 ps (TNS
+-463.1 ns, 4,224 endpoints), hold -36.9 ps (119 endpoints), 2,826 pins
+over the slew limit, where the same database on the placement estimate had
+-35.0 ps (95 endpoints). The worst path, into u_givens.g_rot[2].u_rot's
+x1_stage, runs through net70944, driven by place70945 (BUFx24): 108.1 fF,
+634 ps of wire and 1.9 ns of slew at its sink. That net is one of the
+released ones; its three pins lie within 56 by 43 um, but the ECO's global
+route gave it 158 guides over 664 um, from y 3 to 177 um. The global route
+had routed the 21,040 released nets around the wires of all others (47
+overflow), and detoured them where the kept wires left no room. The run
+was stopped at 00:12 in the second round's repair.
+
+From commit b550dc3 the first round's global route takes the wires off
+every signal net, keeps the clock nets' wires, and routes all signal nets
+with the whole route's settings, and the detailed route routes them all;
+later rounds route their released nets alone. The run started again at
+00:13 with the repair's marker standing.
