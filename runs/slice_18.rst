@@ -355,10 +355,10 @@ released ones; its three pins lie within 56 by 43 um, but the ECO's global
 route gave it 158 guides over 664 um, from y 3 to 177 um. The global route
 had routed the 21,040 released nets around the wires of all others (47
 overflow), and detoured them where the kept wires left no room. The run
-was stopped at 00:12 in the second round's repair.
+was stopped at 00:03 in the second round's repair.
 
 From commit b550dc3 the first round's global route takes the wires off
 every signal net, keeps the clock nets' wires, and routes all signal nets
 with the whole route's settings, and the detailed route routes them all;
 later rounds route their released nets alone. The run started again at
-00:13 with the repair's marker standing.
+00:04 with the repair's marker standing.
