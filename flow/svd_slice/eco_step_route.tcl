@@ -64,11 +64,12 @@ puts "eco: $scan_enable more scan-enable nets to route again"
 # ps, where the whole route's extraction had -378.0 ps; runs/slice_18.rst).
 # The detailed route that kept the others' wires also stopped with DRT-1231
 # on unchanged scan registers, in three tries. So the first round takes the
-# wires off every signal net, keeps the clock nets' wires as the whole route
-# does, and routes all signal nets with the whole route's global-route
-# settings (GLOBAL_ROUTE_ARGS of the slice's config.mk; the whole route took
-# 6 min 13 s for 169,106 nets). Later rounds release only their own nets and
-# those of the last route's violations, and route those alone.
+# wires off every signal net, keeps the wires of the clock nets that the
+# repair did not release, as the whole route does, and routes all other nets
+# with the whole route's global-route settings (GLOBAL_ROUTE_ARGS of the
+# slice's config.mk; the whole route took 6 min 13 s for 169,106 nets).
+# Later rounds release only their own nets and those of the last route's
+# violations, and route those alone.
 puts "eco: guides cleared on [clear_guides] nets"
 if {$round == 1} {
   set cleared 0
@@ -77,14 +78,19 @@ if {$round == 1} {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
-    if {[$net getSigType] eq "CLOCK"} {
+    # A clock net that the repair released (a cell on it was moved or
+    # changed) is routed again with the signal nets, as in later rounds.
+    # Slice run 18's first round once kept _124575_'s wires after the
+    # repair had moved its ICGx1 by 1.35 um, and the detailed router
+    # stopped with DRT-0206 (a pin its wires no longer reached).
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $released [$net getName]]} {
       incr clock_kept
       continue
     }
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
-  puts "eco: round 1 routes every signal net again: wires taken off $cleared nets, $clock_kept clock nets keep theirs"
+  puts "eco: round 1 routes every signal net and every released clock net again: wires taken off $cleared nets, $clock_kept clock nets keep theirs"
   if {$cleared == 0 || $clock_kept == 0} {
     error "eco: round 1 found $cleared signal nets and $clock_kept clock nets with wires"
   }
