@@ -362,3 +362,12 @@ every signal net, keeps the clock nets' wires, and routes all signal nets
 with the whole route's settings, and the detailed route routes them all;
 later rounds route their released nets alone. The run started again at
 00:04 with the repair's marker standing.
+
+The first start on b550dc3 (00:04) routed 175,988 nets globally in 3 min
+47 s with no overflow (1,416,942 um; the whole route 1,383,359 um), and its
+detailed route ended its first pass with 64,417 violations in 13 min 55 s,
+then stopped with DRT-0206 (checkConnectivity) on _124575_, a clock net
+whose wires it had kept although the repair had released it: the repair
+had moved the net's ICGx1 by 1.35 um, and the wires no longer reached its
+GCLK pin. From commit 11f8328 the released clock nets (79) lose their wires
+and are routed with the signal nets; the run started again at 00:43.
