@@ -371,3 +371,9 @@ whose wires it had kept although the repair had released it: the repair
 had moved the net's ICGx1 by 1.35 um, and the wires no longer reached its
 GCLK pin. From commit 11f8328 the released clock nets (79) lose their wires
 and are routed with the signal nets; the run started again at 00:43.
+
+On 11f8328 the global route took 176,067 nets in 3 min 40 s with no
+overflow (1,418,006 um). The detailed route's first pass ended with 76,553
+violations, and the passes after it with 15,207, 10,805, 4,247, 2,341,
+1,639, 1,227, 1,012, 843, 683, 488, 382, 285, 258, 237 and 193 (16 passes
+by 02:30; the first three took 12 to 14 min each, the later ones 2 to 5).

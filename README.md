@@ -135,13 +135,18 @@ Open:
   latencies and the reconvergence credit is 16.7 ps. The ECO's first
   repair took the slice to setup -34.3 ps (162 endpoints) and hold
   +7.3 ps with 163 slew pins, the changed nets on the placement estimate,
-  and releases 19,854 nets. Its global route ended with 42 overflow
-  (run 17's had 1,461). Its detailed route stopped in its 3rd, 7th and
-  16th passes on scan register inputs without access point (DRT-1231),
-  each try routing the stopped cell's nets again, and held 859
-  violations after 15 passes where the whole route had 190. A clock tree
-  in which the engine and the banks share more of their clock path
-  attacks the setup loss at its cause, and has not been tried.
+  and releases 19,854 nets. Routing only those nets globally failed
+  twice: with the other nets' wires kept in detail too, the detailed route
+  stopped on scan register inputs without access point (DRT-1231) in three
+  tries; with every signal net routed again in detail from the guides it
+  had, it ended clean (2 violations), but
+  the released nets' guides, found around the kept wires, detoured them,
+  and the extraction failed setup by -1,091.5 ps. The first round now
+  routes every signal net again, globally and in detail, with the clock
+  nets that it did not release kept; that route was in its 17th pass with
+  193 violations at 02:30 (`runs/slice_18.rst`). A clock tree in which
+  the engine and the banks share more of their clock path attacks the
+  setup loss at its cause, and has not been tried.
 - The slice's detailed route needs the machine alone. It peaks at about 45
   GB whatever its thread count, and takes 2 h 40 min to 3 h 15 min at 12
   threads with the final report. The ECO's route of every signal net needs
@@ -153,7 +158,8 @@ Open:
 - The slice's detailed route leaves violations: the clock nets keep their
   wires while the signal nets are routed, and slice runs 16, 17 and 18 ended
   at their 30-pass limit with 24, 53 and 21 violations (run 18: 13 shorts,
-  8 spacing). The slice's ECO routes those nets again in its first round.
+  8 spacing). Each round of the slice's ECO after the first routes the
+  last route's violation nets again.
 - The top has not been laid out on the mended RTL. Its latest figures are
   top run 12's ECO on the slice tree's views (`runs/top_12.rst`): setup
   +5.0 ps, hold +16.3 ps, 32 slew pins after two rounds (estimates).
