@@ -376,7 +376,8 @@ On 11f8328 the global route took 176,067 nets in 3 min 40 s with no
 overflow (1,418,006 um). The detailed route's first pass ended with 76,553
 violations, and the passes after it with 15,207, 10,805, 4,247, 2,341,
 1,639, 1,227, 1,012, 843, 683, 488, 382, 285, 258, 237 and 193 (16 passes
-by 02:30; the first three took 12 to 14 min each, the later ones 2 to 5).
+by 02:30; the first three took 12 to 14 min each, the later ones 2 to 5;
+the first pass peaked at 46.8 GB, with swap in use).
 
 Passes 17 to 23 left 171, 209, 143, 129, 127, 126 and 122 violations; by
 03:07 each pass took about 7 minutes. The route's end, its violations and
