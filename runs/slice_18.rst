@@ -379,6 +379,8 @@ violations, and the passes after it with 15,207, 10,805, 4,247, 2,341,
 by 02:30; the first three took 12 to 14 min each, the later ones 2 to 5;
 the first pass peaked at 46.8 GB, with swap in use).
 
-Passes 17 to 23 left 171, 209, 143, 129, 127, 126 and 122 violations; by
-03:07 each pass took about 7 minutes. The route's end, its violations and
-its extraction are not part of this record yet.
+Passes 17 to 30 left 171, 209, 143, 129, 127, 126, 122, 106, 99, 97, 63,
+61, 61 and 38 violations, and the route ended with 36 after antenna repair
+at 03:37 (the slice's whole route: 21), with no antenna violation; passes
+from the 23rd took about 7 minutes each. Its extraction is read by the
+second round's repair, which had not reported when this record was written.

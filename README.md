@@ -143,9 +143,9 @@ Open:
   the released nets' guides, found around the kept wires, detoured them,
   and the extraction failed setup by -1,091.5 ps. The first round now
   routes every signal net again, globally and in detail, with the clock
-  nets that it did not release kept; that route's detailed route had 122
-  violations after 23 passes at 03:07, its passes then taking about 7
-  minutes each (`runs/slice_18.rst`). A clock tree in which
+  nets that it did not release kept; that route ended its 30 passes with
+  36 violations, which the second round routes again, and its extraction
+  has not been read (`runs/slice_18.rst`). A clock tree in which
   the engine and the banks share more of their clock path attacks the
   setup loss at its cause, and has not been tried.
 - The slice's detailed route needs the machine alone. It peaks at about 45
