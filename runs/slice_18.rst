@@ -382,5 +382,10 @@ the first pass peaked at 46.8 GB, with swap in use).
 Passes 17 to 30 left 171, 209, 143, 129, 127, 126, 122, 106, 99, 97, 63,
 61, 61 and 38 violations, and the route ended with 36 after antenna repair
 at 03:37 (the slice's whole route: 21), with no antenna violation; passes
-from the 23rd took about 7 minutes each. Its extraction is read by the
-second round's repair, which had not reported when this record was written.
+from the 23rd took about 7 minutes each. The second round's repair read
+its extraction at 03:44: setup -276.1 ps (TNS -108.3 ns, 2,051 endpoints),
+hold -30.0 ps (89 endpoints), 1,215 pins over the slew limit, where the
+routed slice's extraction had -378.0 ps (4,050), -58.4 ps (1,550) and 2,326
+and the same database on the placement estimate -35.0 ps (95 endpoints).
+The run was stopped at 03:44 in that repair; the first round's markers
+stand (``eco_done_r1_detail`` at 03:36).

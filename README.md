@@ -145,7 +145,9 @@ Open:
   routes every signal net again, globally and in detail, with the clock
   nets that it did not release kept; that route ended its 30 passes with
   36 violations, which the second round routes again, and its extraction
-  has not been read (`runs/slice_18.rst`). A clock tree in which
+  fails setup by -276.1 ps (2,051 endpoints) and hold by -30.0 ps (89),
+  with 1,215 pins over the slew limit (`runs/slice_18.rst`); the second
+  round's repair has not finished. A clock tree in which
   the engine and the banks share more of their clock path attacks the
   setup loss at its cause, and has not been tried.
 - The slice's detailed route needs the machine alone. It peaks at about 45
