@@ -6,36 +6,32 @@ set nets_file $::env(RESULTS_DIR)/eco_nets.txt
 set access_file $::env(RESULTS_DIR)/eco_access_nets.txt
 
 # Repair and routing run in three sessions (ECO_STEP repair, route for the
-# global route of the released nets, then detail). On
-# slice ECO 13 the repair held 6.5 GB, while the detailed router, which works
-# over the whole routed slice however few nets were released, held 35 GB a
-# fifth of the way through its first pass. The repaired database is written
-# first, so that it can be judged before the router is started.
+# global route, then detail): the detailed router works over the whole
+# routed slice however few nets are released and holds over 35 GB, the
+# repair about 6.5 GB, and the repaired database is written first, so that
+# it can be judged before the router starts.
 #
 # The three steps make a round, and the rounds repeat (ECO_ROUND 1, 2 and so
 # on; flow/svd_slice/Makefile, target eco). The first repairs the routed
-# slice on its final report's extraction. Each later one extracts the ECO's
-# own route first and repairs only what that route left over a limit or
-# failing, because a round's route detours some of the nets it makes: on the
-# top's run 12 the first round's 9,603 rerouted nets left 631 pins over the
-# slew limit (runs/top_12.rst). A later round that finds nothing to repair
-# writes eco_clean and ends the rounds.
+# slice on its final report's extraction, setup included, and routes every
+# signal net again. Each later one extracts the ECO's own route first,
+# mends the slew, capacitance and hold misses and the route violations that
+# it left, and routes only those nets again. A later round that finds none
+# of these writes eco_clean and ends the rounds.
 set round [expr {[env_var_exists_and_non_empty ECO_ROUND] ? $::env(ECO_ROUND) : 1}]
 
 # Resume after a stop
-# A round of the slice takes about two hours (repair, a global route of 40
-# congestion passes, a detailed route over the whole slice), and a stop
-# inside the ECO would otherwise run every finished round again, since the
-# target copies the routed database afresh. Each step that ends keeps its
-# results under the round's name (6_eco_repair_r1.odb and so on) with a
-# marker that holds the hash of the routed database and of the scripts
-# that the step and the steps before it run: this file, the helpers, and
-# each step's own script (eco_step_repair.tcl, eco_step_route.tcl,
-# eco_step_detail.tcl; a later round depends on all three). A change to the
-# detailed route's script so leaves the first round's repair and global
-# route standing. A step whose marker holds the same hash puts its kept
-# results back in place and ends; any other hash runs it. A step cut by a
-# stop writes no marker.
+# A round takes hours (the first round's detailed route of every signal net
+# nearly three), and the target copies the routed database afresh. Each step
+# that ends keeps its results under the round's name (6_eco_repair_r1.odb
+# and so on) with a marker that holds the hash of the routed database and of
+# the scripts that the step and the steps before it run: this file, the
+# helpers, and each step's own script (eco_step_repair.tcl,
+# eco_step_route.tcl, eco_step_detail.tcl; a later round depends on all
+# three). A change to the detailed route's script so leaves the first
+# round's repair and global route standing. A step whose marker holds the
+# same hash puts its kept results back in place and ends; any other hash
+# runs it. A step cut by a stop writes no marker.
 set ::eco_dir [file dirname [file normalize [info script]]]
 set ::eco_outputs [dict create \
   repair {6_eco_repair.odb eco_nets.txt} \

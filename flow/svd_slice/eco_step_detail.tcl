@@ -27,33 +27,26 @@ if {$guided == 0 || $unrouted > 0} {
 }
 
 # Memory
-# The first round's route of every signal net held 28.5 GB at 90% of its
-# first pass and was stopped by the kernel near that pass's end at 46.7 GiB
-# resident, at 12 threads and again at 10 (runs/slice_18.rst): the router
-# keeps a batch of routed regions in memory until the batch ends, however
-# many threads route it, and this slice's whole route peaked at 45.3 GB
-# already. The step needs more than the machine's 47 GiB of memory, so the
-# machine that runs it has swap (README, Using the repository); the router
-# runs at the slice's 12 threads.
+# The router keeps a batch of routed regions in memory until the batch
+# ends, however many threads route it. The first round's route of every
+# signal net peaks near 47 GB at the end of its first pass, more than the
+# machine's 47 GiB, so the machine that runs it has swap (README, Using the
+# repository); the router runs at the slice's 12 threads.
 
 # A pin without access point
 # The detailed router can stop with DRT-1231 on a pin of an unchanged cell
-# whose net kept its wires, when it rips that net up (slice ECO 14:
-# u_dispatch.prefetch_row[60] SE; slice run 18's first round, three times).
-# The nets on that cell's pins are added to eco_access_nets.txt and to its copy
-# named by the round's repair (eco_step_route.tcl), the round's
-# global-route marker is removed, and the step
-# ends with status 3, so that the route step runs again with them
-# released (flow/svd_slice/Makefile, target eco).
+# whose net kept its wires, when it rips that net up. The nets on that
+# cell's pins are added to eco_access_nets.txt and to its copy named by the
+# round's repair (eco_step_route.tcl), the round's global-route marker is
+# removed, and the step ends with status 3, so that the route step runs
+# again with them released (flow/svd_slice/Makefile, target eco).
 # A report left by an earlier round or try must not stand for this route.
 file delete $::env(REPORTS_DIR)/eco_route_drc.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 if {[catch {detailed_route {*}$route_args} message]} {
   # The Tcl error holds only the message's code ("DRT-1231"); the pin is
-  # named in the router's own line, read back from this session's log
-  # (slice run 17's first ECO round stopped so in its third pass, on
-  # g_slot[0].u_bank.g_word[6].value[6] SE, and the step failed).
+  # named in the router's own line, read back from this session's log.
   if {![string match "*DRT-1231*" $message]} {
     error $message
   }

@@ -126,10 +126,9 @@ eco_figures "round $round, extracted"
 # net that the last detailed route left in a violation, so that the ECO's
 # route can move both nets of a short: the first round those of the routed
 # slice (5_route_drc.rpt of the routed variant), a later one those of the
-# round before (its report, kept with its results). Slice run 16's route
-# kept some 200 after 10 passes, nearly all shorts on M2 between a signal
-# net and a leaf clock net; slice run 17's 53 after 30, 40 of them such
-# shorts. A round is clean only with no violation left as well.
+# round before (its report, kept with its results). Most of what the
+# slice's route leaves are M2 shorts between a signal net and a leaf clock
+# net. A round is clean only with no violation left as well.
 if {$round == 1} {
   regsub {_eco$} $::env(FLOW_VARIANT) {} routed_variant
   set drc_report [file dirname $::env(REPORTS_DIR)]/$routed_variant/5_route_drc.rpt
@@ -138,11 +137,13 @@ if {$round == 1} {
 }
 lassign [eco_violation_nets $drc_report] violations violation_nets
 puts "eco: $violations violations left by the last detailed route ($drc_report), on [llength $violation_nets] nets"
+# Setup is repaired in the first round only (below), so a later round is
+# clean when no slew, capacitance or hold miss and no route violation is
+# left, whatever setup shows.
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-                  + [sta::endpoint_violation_count max] + [sta::endpoint_violation_count min] \
-                  + $violations}]
+                  + [sta::endpoint_violation_count min] + $violations}]
 if {$round > 1 && $misses == 0} {
-  puts "eco: round $round finds nothing to repair"
+  puts "eco: round $round finds nothing to repair ([sta::endpoint_violation_count max] setup endpoints failing)"
   set out [open $::env(RESULTS_DIR)/eco_clean w]
   puts $out "round $round"
   close $out
@@ -157,27 +158,38 @@ set cap_margin [expr {$round == 1 ? 25 : 15}]
 
 # Repair slew and capacitance
 # The margins cover the routed wire of new and changed nets, which only
-# the placement estimate knows. On slice run 13, of the pins whose
-# estimate lay between 60 and 70 ps, 5.1% were over the 100 ps limit once
-# routed, between 50 and 60 ps 2.2%, and under 50 ps less than 1%. Above
-# 70 ps the share rises to 17.5% and more, because of detours through the
-# engine. The slew margin of 30% keeps new nets below 70 ps. Routed wire
-# ran 31% over the tree's estimate (1,326,934 against 1,011,000 um), which
-# sets the capacitance margin.
+# the placement estimate knows. Of the routed slice's pins whose estimate
+# lay between 60 and 70 ps, 5.1% were over the 100 ps limit once routed,
+# between 50 and 60 ps 2.2%, and under 50 ps less than 1%; above 70 ps the
+# share rises to 17.5% and more, because of detours through the engine
+# (runs/slice_eco13.rst). The slew margin of 30% keeps new nets below 70 ps.
+# Routed wire ran 31% over the tree's estimate, which sets the capacitance
+# margin.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 eco_figures "after repair_design"
 
-# Repair setup
+# Repair setup, in the first round only
 # Each move releases the nets on the cell's pins for routing again, so the
 # repair stops after 2,000 moves. A routed slice that needs more has a
-# clock tree or placement to rebuild, not an ECO.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 2000 -verbose
-eco_figures "after setup repair"
+# clock tree or placement to rebuild, not an ECO. The first round's route
+# takes every signal net again (eco_step_route.tcl). A later round routes
+# only its own nets, around the kept wires of all others, where the global
+# router finds room for them by detours; setup moves release the nets of
+# the failing paths themselves, whose detours then cost more than the move
+# gained (the released nets of the first round, routed so, failed setup by
+# 1,091.5 ps; runs/slice_18.rst). A later round therefore mends slew,
+# capacitance, hold and the last route's violations only.
+if {$round == 1} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 2000 -verbose
+  eco_figures "after setup repair"
+} else {
+  puts "eco: round $round leaves setup as routed: [sta::endpoint_violation_count max] endpoints failing"
+}
 
 # Repair hold, with the HB delay cells
-# The hold cells' own nets keep the placement estimate. Routing them cost
-# 5 ps on the top (top run 9), and flat timing reads hold inside a slice 4
-# to 6 ps worse than the slice alone, so hold is repaired to 12 ps. At most
+# The hold cells' own nets keep the placement estimate, and routing them
+# costs about 5 ps; flat timing reads hold inside a slice 4 to 6 ps worse
+# than the slice alone. So hold is repaired to 12 ps. At most
 # 1% of the cells (about 1,700) may be added, for the same reason as the
 # cap on setup moves. At the cap the repair stops with RSZ-0060, and the
 # ECO goes on with the cells placed so far, so that the round can be judged.
@@ -191,13 +203,11 @@ if {[catch {repair_timing -hold -hold_margin 12 -max_buffer_percent 1 -verbose} 
 eco_figures "after hold repair"
 
 # Hold endpoints that the repair left
-# repair_timing -hold can leave a few endpoints it cannot mend (RSZ-0064:
-# slice run 17's tree step left u_dispatch.prefetch_tone[8] SI at -53.1 ps
-# through its last 13,000 iterations), or stop at its cap (RSZ-0060, one
-# endpoint left on slice run 16's first round). Each register input that
-# still fails gets an HB4 delay cell of its own beside its register, in up
-# to four passes, while the pin's setup slack exceeds 200 ps (an HB4 with
-# its wire takes about 80 ps at SS).
+# repair_timing -hold can leave a few endpoints that it cannot mend
+# (RSZ-0064) or stop at its cap (RSZ-0060). Each register input that still
+# fails gets an HB4 delay cell of its own beside its register, in up to
+# four passes, while the pin's setup slack exceeds 200 ps (an HB4 with its
+# wire takes about 80 ps at SS).
 eco_hold_leftovers 200
 eco_figures "after the leftover hold cells"
 
@@ -209,8 +219,8 @@ eco_figures "after eco_place"
 # Choose the nets to route again
 # eco_route would release every net on a changed cell's pins. A hold cell
 # ahead of a register's scan input then releases the register's clock net
-# too, and a Vt swap every net of the cell: on slice run 13 that came to
-# 1,664 clock nets among the nets of 31,130 changed cells. A cell that is
+# too, and a Vt swap every net of the cell, which once released 1,664
+# clock nets among the nets of 31,130 changed cells. A cell that is
 # new, moved or resized to another layout releases all its nets. A cell
 # that kept its layout (a Vt swap) releases only the nets of pins that
 # changed net, old and new.

@@ -29,14 +29,11 @@ foreach path [list $nets_file $access_file $access_kept] {
 }
 
 # Scan-enable nets
-# Twice an ECO's detailed route stopped with DRT-1231 on the SE pin of an
-# unchanged scan flop whose SE net kept its wires (the ECO on slice run 14,
-# and slice run 17's first round in its third pass), though the router's
-# pin access found an access point on that pin before the route. The router
-# reaches such a pin only when it rips the kept net up over a violation
-# nearby. Every net on an SE pin is therefore routed again with the
-# released nets: on slice run 17, 1,607 nets with 23,152 pins, 440 of them
-# released by the repair already.
+# The detailed router can stop with DRT-1231 on the SE pin of an unchanged
+# scan flop whose SE net kept its wires, though pin access found a point on
+# that pin before the route: it reaches the pin only when it rips the kept
+# net up over a violation nearby. Every net on an SE pin is therefore
+# routed again with the released nets (some 1,600 nets with 23,000 pins).
 set scan_enable 0
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm SE]
@@ -55,19 +52,13 @@ foreach inst [$block getInsts] {
 puts "eco: $scan_enable more scan-enable nets to route again"
 
 # The first round: every signal net routed again
-# The first round repairs the routed slice as a whole, and its route of the
-# released nets alone left the others' wires in place, among which the
-# global router found room for the released ones only by detours: slice run
-# 18's first round left 47 overflow, and its guides took net70944 (three
-# pins within 56 by 43 um) over 664 um of guides from y 3 to 177 um, which
-# made 108 fF and 634 ps of wire on the worst extracted setup path (-1,091.5
-# ps, where the whole route's extraction had -378.0 ps; runs/slice_18.rst).
-# The detailed route that kept the others' wires also stopped with DRT-1231
-# on unchanged scan registers, in three tries. So the first round takes the
-# wires off every signal net, keeps the wires of the clock nets that the
-# repair did not release, as the whole route does, and routes all other nets
-# with the whole route's global-route settings (GLOBAL_ROUTE_ARGS of the
-# slice's config.mk; the whole route took 6 min 13 s for 169,106 nets).
+# The first round's repair changes nets all over the slice. Routed alone,
+# around the kept wires of all others, they found room only by detours
+# (runs/slice_18.rst: three pins within 56 by 43 um got 664 um of guides,
+# and setup failed by 1,091.5 ps). So the first round takes the wires off
+# every signal net, keeps the wires of the clock nets that the repair did
+# not release, as the whole route does, and routes all other nets with the
+# whole route's settings (GLOBAL_ROUTE_ARGS of the slice's config.mk).
 # Later rounds release only their own nets and those of the last route's
 # violations, and route those alone.
 puts "eco: guides cleared on [clear_guides] nets"
@@ -79,10 +70,8 @@ if {$round == 1} {
       continue
     }
     # A clock net that the repair released (a cell on it was moved or
-    # changed) is routed again with the signal nets, as in later rounds.
-    # Slice run 18's first round once kept _124575_'s wires after the
-    # repair had moved its ICGx1 by 1.35 um, and the detailed router
-    # stopped with DRT-0206 (a pin its wires no longer reached).
+    # changed) is routed again with the signal nets: its kept wires would
+    # no longer reach a moved pin (DRT-0206).
     if {[$net getSigType] eq "CLOCK" && ![dict exists $released [$net getName]]} {
       incr clock_kept
       continue
@@ -110,13 +99,10 @@ if {$round == 1} {
 }
 
 # The global router routes only the nets without wires, around the wires of
-# all others, which it counts as used tracks. In a later round, with its
-# congestion passes capped at 5, slice run 16's first round left 3,381
-# overflow (M4 1,824, M2 1,158) to the detailed router, whose first pass then
-# had 108,318 violations, more than the whole route's first pass. The same
-# released nets with 40 passes came to 115 overflow in 48 min 31 s
-# (runs/slice_17.rst), so a later round's global route gets 40, with a
-# congestion report every 5.
+# all others, which it counts as used tracks. A later round's route gets 40
+# congestion passes, with a report every 5: with 5, a round once left 3,381
+# overflow to the detailed router, whose first pass then had more violations
+# than the whole route's (runs/slice_17.rst).
 source $::env(FASTROUTE_TCL)
 source $::env(GRT_LAYERS_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
