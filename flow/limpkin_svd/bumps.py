@@ -1,16 +1,16 @@
 """Supply feed points of limpkin_svd"""
 
 # Run with: openroad -python -no_splash -exit bumps.py FLOORPLAN.odb
-#
-# Prints the [power] sources for signoff/limpkin_svd.toml. The SoC's bumps are
-# 16 um pads on a 50 um grid for each rail, VSS offset from VDD by half a
-# pitch in both directions. Each pad lies over every other M9 strap of its
-# rail and feeds that strap at three points.
+# Print the [power] sources for signoff/limpkin_svd.toml
 
 import sys
 
 import odb
 
+# Model the SoC's bumps
+# Each rail has 16 um pads on a 50 um grid, VSS offset from VDD by half a
+# pitch in both directions. A pad lies over every other M9 strap of its rail
+# and feeds that strap at three points.
 BUMP_PITCH = 50.0
 PAD_POINTS = (-6.0, 0.0, 6.0)
 

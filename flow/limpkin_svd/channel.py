@@ -1,13 +1,14 @@
 """Fabric channel track use from global-route guides"""
 
-# Counts the nets that cross the horizontal channel's cut lines at a quarter
-# and three quarters of the die width, per horizontal layer, against the
-# tracks that the router keeps there. M6 counts over the channel and 5 um of
-# each slice edge beside it, where the slices leave M6 free.
+# Run with: channel.py GUIDES DIE_WIDTH DIE_HEIGHT CHANNEL_LOW CHANNEL_HIGH
 
 import re
 import sys
 
+# Count nets crossing at a quarter and three quarters of the die width
+# M6 is counted over the channel and 5 um of each slice edge beside it, where
+# the slices leave M6 free. Tracks are counted after the router's layer
+# adjustments (fastroute.tcl).
 PITCH = {"M2": 0.036, "M4": 0.048, "M6": 0.064}
 ADJUSTMENT = {"M2": 0.8, "M4": 0.25, "M6": 0.25}
 SPREAD = {"M2": 0.0, "M4": 0.0, "M6": 5.0}

@@ -1,17 +1,10 @@
 # Register clock balanced against the core clock
 
-# clk_reg is the SoC's divide-by-2 of clk_core with aligned rising edges at
-# the ports, and paths between the two are timed as related. The tree builder
-# balances each clock on its own. The core clock's registers carry the slices'
-# insertion delay, so the register clock's tree came out about 600 ps earlier
-# at SS (top run 4: clk_reg registers 563 to 582 ps, clk_core registers 1,127
-# to 1,216 ps), and the command toggle from clk_reg into clk_core missed setup
-# by 286.8 ps. A chain of buffers on the register clock's input net delays the
-# whole clk_reg tree until its mean register latency is that of clk_core.
+# Latency and buffer helpers
 
-# Mean latency of a clock's registers, clock gates, slices and SRAMs left out
-# With gate, only the registers behind that clock gate; with gate "free",
-# only those behind none.
+# Average a clock's register latency
+# Clock gates, slices and SRAMs are left out. A gate name limits the mean to
+# the registers behind that gate, and "free" to those behind none.
 proc clock_balance_mean {clock {gate ""}} {
   set sum 0.0
   set count 0
@@ -36,7 +29,7 @@ proc clock_balance_mean {clock {gate ""}} {
   return [expr {$sum / $count}]
 }
 
-# Put one buffer between a net and its loads, all of them unless listed
+# Buffer a net's loads, or only the listed ones
 proc clock_balance_insert {net master name {loads {}}} {
   set block [ord::get_db_block]
   if {[llength $loads] == 0} {
@@ -49,7 +42,7 @@ proc clock_balance_insert {net master name {loads {}}} {
   if {[llength $loads] == 0} {
     error "clock_balance: net [$net getName] has no load"
   }
-  # The buffer stands at the first load
+# Place the buffer at the first load
   set box [[[lindex $loads 0] getInst] getBBox]
   set buffer [odb::dbInst_create $block $master $name]
   set output [odb::dbNet_create $block "${name}_net"]
@@ -70,8 +63,9 @@ proc clock_balance_insert {net master name {loads {}}} {
   return $output
 }
 
-# The clock gate ahead of a register's clock pin, through buffers and
-# inverters, or "free"; ::clock_balance_gate_inst keeps each gate's instance
+# Find the clock gate ahead of a register
+# Buffers, inverters and delay cells are traced through, and "free" means no
+# gate. ::clock_balance_gate_inst keeps each gate's instance.
 proc clock_balance_gate_of {pin} {
   set pin_name [get_full_name $pin]
   if {[info exists ::clock_balance_gate($pin_name)]} {
@@ -106,13 +100,12 @@ proc clock_balance_gate_of {pin} {
   return $gate
 }
 
-# Gated registers balanced against the free ones
-# The tree builder balances each clock gate as a sink and builds the tree
-# behind it on its own, so the registers behind a gate came out up to 175 ps
-# at FF ahead of the free registers of the same clock (top run 5: the intake's
-# entry registers 585 ps, the free leaf that clocks its SRAMs 761 ps). A chain
-# of buffers ahead of each early gate's clock pin brings its registers to the
-# free registers' mean, within half a buffer.
+# Balance gated registers against free ones
+# The tree builder treats each clock gate as a sink and builds the tree
+# behind it on its own, which left gated registers up to 175 ps ahead of the
+# free registers of the same clock at FF (runs/top_5.rst). A buffer chain
+# ahead of each early gate's clock pin brings its registers to the mean of
+# the free registers, within half a buffer.
 proc clock_balance_gates {clock master} {
   set block [ord::get_db_block]
   set target [clock_balance_mean $clock free]
@@ -148,6 +141,14 @@ proc clock_balance_gates {clock master} {
   puts [format "Clock balance: %s, %d buffers ahead of %d gates" $clock $added [dict size $gates]]
 }
 
+# Delay clk_reg to the core clock's latency
+# clk_reg is the SoC's divide-by-2 of clk_core with rising edges aligned at
+# the ports, and paths between the two are timed as related. The tree builder
+# balances each clock on its own, while the clk_core registers are delayed to
+# the slice insertion delay. Unbalanced, the clk_reg tree is about 600 ps
+# early at SS and the command toggle into clk_core misses setup by 286.8 ps
+# (runs/top_5.rst). A buffer chain on the clk_reg input net delays the whole
+# tree until its mean register latency is that of clk_core.
 proc clock_balance {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
@@ -186,10 +187,10 @@ proc clock_balance {} {
   clock_balance_ports $master $::env(CLOCK_PORT_TOLERANCE)
 }
 
-# Registers on port paths
-# A register whose D pin an input port reaches, or whose output reaches an
-# output port, through combinational cells only. Slices, SRAMs and clock gates
-# end the search and are left out.
+# Find the registers on port paths
+# A register counts when an input port reaches one of its inputs, or its
+# output reaches an output port, through combinational cells only. Slices,
+# SRAMs and clock gates end the search and are left out.
 proc clock_balance_port_registers {} {
   set block [ord::get_db_block]
   set found [dict create]
@@ -233,15 +234,15 @@ proc clock_balance_port_registers {} {
   return [dict values $found]
 }
 
-# Port registers balanced against their clock's registers
+# Balance port registers against their clock
 # Port budgets count from the mean clock arrival at the registers, and a
-# register on a port path may stand at most 62.5 ps from that mean. On top
-# run 11 the core reset synchronizer, at the west edge by its reset pin, was
-# clocked 84.9 ps before the mean at SS, routed: the tree builder balances
-# its leaf against its own subtree, not against the slices' latency that the
-# top's registers are delayed to. For each leaf net whose port registers are
-# early by more than CLOCK_PORT_TOLERANCE, buffers go one at a time ahead of
-# those registers' clock pins until they are within half a buffer's delay.
+# register on a port path may stand at most 62.5 ps from that mean. The tree
+# builder balances a leaf against its own subtree, not against the slice
+# latency that the top registers are delayed to, which left the core reset
+# synchronizer by its west-edge pin 84.9 ps early at SS (runs/top_11.rst).
+# Each leaf net whose port registers are early by more than the tolerance
+# gets buffers ahead of their clock pins, one at a time and at most six, until
+# they are within half a buffer's delay.
 proc clock_balance_ports {master tolerance} {
   set groups [dict create]
   foreach inst [clock_balance_port_registers] {
@@ -294,6 +295,7 @@ proc clock_balance_ports {master tolerance} {
   puts "Clock balance: $added buffers ahead of early port registers"
 }
 
+# Average the arrival at a list of pins
 proc clock_balance_pin_mean {pins} {
   set sum 0.0
   foreach pin $pins {

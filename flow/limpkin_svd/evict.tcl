@@ -1,8 +1,9 @@
 # limpkin_svd cells off the slices
 
-# Move every standard cell that sits over a slice to the nearest slice edge.
+# Move cells off the slices
 # Repair buffers of long nets land on their Steiner points, some in the middle
-# of a slice where no row reaches within the legalizer's displacement limit.
+# of a slice, out of the legalizer's reach from any row. Each cell over a
+# slice moves to the nearest slice edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr {round(0.5 * $dbu)}]
@@ -47,10 +48,10 @@ foreach inst [$block getInsts] {
 }
 puts "evict: $moved cells moved off the slices"
 
-# Drop the fences once global placement has used them
-# The legalizer keeps cells that belong to no group out of a region, so the
-# buffers that resizing put among the fabric stages and beside regs would find
-# no site. The stages only move locally from here.
+# Drop the fences before legalization
+# The legalizer keeps cells of no group out of a region, and the buffers that
+# resizing put among the fabric stages and beside regs would find no site.
+# The stages only move locally from here.
 set fences [llength [$block getRegions]]
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group

@@ -4,9 +4,9 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Keep M2 in the fabric channel for the stage flops
-# The channel is the die's middle 10 um. Taking most of M2 there sends the
-# bus's long segments to M4 and M6 and leaves M2 to pin access.
+# Reserve channel M2 for the stage flops
+# The channel is the middle 10 um of the die. Taking 80% of its M2 sends the
+# long bus segments to M4 and M6 and leaves M2 to pin access.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]

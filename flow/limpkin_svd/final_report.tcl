@@ -6,11 +6,9 @@
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# No instance may share a net's name
-# Verilog has one name space for both, and Yosys refuses the final netlist
-# where an instance and a net share a name. The scan-enable tree of top run 7
-# named each buffer like the net it drives (net600_tree_*); those 32 nets also
-# lost their parasitics at sign-off. Such instances get a suffix here.
+# Rename instances that share a net's name
+# Verilog has one name space for both, so Yosys rejects a final netlist with
+# such a pair, and sign-off loses the parasitics of those nets.
 set renamed 0
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {

@@ -36,10 +36,9 @@ set ram_width [expr {double([$ram_master getWidth]) / $dbu}]
 set ram_height [expr {double([$ram_master getHeight]) / $dbu}]
 
 # Place the slices around the centre column
-# The west pair keeps R0 and the east pair is mirrored, so every pin edge
-# faces the column. Locations are on a 0.432 x 2.16 um grid, the common
-# multiple of the site and the M4/M5 track pitches, so that place_macro keeps
-# them on track, and -exact keeps them where they are asked for.
+# The east pair is mirrored (MY), so every pin edge faces the column.
+# Locations snap to a 0.432 x 2.16 um grid, the common multiple of the site
+# and the M4 and M5 track pitches, and -exact stops place_macro moving them.
 set west_x [on_grid $margin 0.432]
 set east_x [on_grid [expr {$die_width - $margin - $slice_width}] 0.432]
 set south_y [on_grid $margin 2.16]
@@ -57,8 +56,8 @@ dict for {index spot} $placements {
 }
 
 # Place the intake SRAMs under the PHY pins
-# They stand flush with the column's edges, pin edges facing each other over
-# a shared channel.
+# They stand flush with the column edges, their pin edges facing each other
+# across a shared channel.
 set column_west [expr {$west_x + $slice_width + $margin}]
 set column_east [expr {$east_x - $margin}]
 set ram_y [on_grid [expr {$die_height - $margin - $ram_height}] 0.27]

@@ -5,8 +5,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(MODE_ODB)
 
 # Read the constraints in the chosen mode
-# The flow's own SDC leaves scan_en and test_mode free, so the sign-off modes
-# are read from the source file with SIGNOFF_MODE set.
+# The source SDC is read with SIGNOFF_MODE set, because the flow's own copy
+# leaves scan_en and test_mode free.
 set ::SIGNOFF_MODE $::env(TIMING_MODE)
 if {![string match 3_* $::env(MODE_ODB)]} {
   set ::clock_tree_built 1

@@ -28,30 +28,30 @@ proc pin_span {pattern edge low high} {
   set_io_pin_constraint -pin_names $names -region $edge:$low-$high
 }
 
-# PHY rows, north edge over the intake
+# Place the PHY rows north over the intake
 pin_span {^row_} top [expr {$middle_x - 50}] [expr {$middle_x + 50}]
 
-# Precoder stream, south edge under the collector
+# Place the precoder stream south under the collector
 pin_span {^vec_} bottom [expr {$middle_x - 100}] [expr {$middle_x + 100}]
 
-# Fabric bus at the height of the horizontal channel
+# Place the fabric bus at the channel height
 pin_span {^fab_in_} left [expr {$middle_y - 45}] [expr {$middle_y + 45}]
 pin_span {^fab_out_} right [expr {$middle_y - 45}] [expr {$middle_y + 45}]
 
-# AXI4-Lite, west edge below the fabric bus
+# Place AXI4-Lite west below the fabric bus
 pin_span {^s_axi_} left [expr {$middle_y - 100}] [expr {$middle_y - 48}]
 
-# Clocks and resets, west edge above the fabric bus
+# Place clocks and resets west above the bus
 pin_span {^(clk|rst)_} left [expr {$middle_y + 48}] [expr {$middle_y + 56}]
 
-# Slices' scan ports, beside the rows and the precoder stream
-# Each slice's chains begin and end at its pin edge, next to the column, so
-# their ports sit at the column's ends. From the west edge, the scan data
-# crossed the die and missed the slices' views by 169 ps in func mode.
+# Place slice scan ports at the column ends
+# Each slice's chains begin and end at its pin edge, next to the column. From
+# the west edge the scan data would cross the die and miss the slice views by
+# 169 ps in func mode.
 pin_span {^scan_(in|out)\[[0-7]\]$} top [expr {$middle_x - 72}] [expr {$middle_x - 52}]
 pin_span {^scan_(in|out)\[([89]|1[0-5])\]$} top [expr {$middle_x + 52}] [expr {$middle_x + 72}]
 pin_span {^scan_(in|out)\[(1[6-9]|2[0-3])\]$} bottom [expr {$middle_x - 122}] [expr {$middle_x - 102}]
 pin_span {^scan_(in|out)\[(2[4-9]|3[01])\]$} bottom [expr {$middle_x + 102}] [expr {$middle_x + 122}]
 
-# Test controls and the top's own chains, west edge above the clocks
+# Place test controls and top chains above the clocks
 pin_span {^(scan_en|test_mode|scan_(in|out)\[3[2-5]\])$} left [expr {$middle_y + 58}] [expr {$middle_y + 110}]

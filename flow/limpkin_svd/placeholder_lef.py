@@ -1,12 +1,13 @@
 """Placeholder abstract of svd_slice"""
 
-# This writes a LEF of the slice's planned size with its ports on the east
-# edge, so that the top's floorplan scripts can be developed before the slice
-# abstract exists. Its output goes under build/ and is never committed.
+# Run from the project root with: placeholder_lef.py rtl/svd_slice.sv OUTPUT.lef
 
 import re
 import sys
 
+# Match the planned slice size
+# The placeholder lets the top floorplan be developed before the slice
+# abstract exists. It is written under build/ and never committed.
 WIDTH = 207.36
 HEIGHT = 129.6
 PIN_LAYER = "M4"

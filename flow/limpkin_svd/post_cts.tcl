@@ -7,13 +7,12 @@ sram_clock_attach
 source $common/set_rc.tcl
 
 # Buffer clock leaves far from their driver
-# The tree drove the two flops of the fabric reset synchronizer, placed by
-# their pin at the west edge, from a buffer 112 um away in the channel. The
-# wire gave 124.9 ps of clock slew at TT against 50 ps (top run 8). The far
-# flops (more than 40 um from their driver) are grouped by place, each group
-# within 40 um of its first flop, and a BUFx24 goes at the centre of each
-# group. One buffer at the centre of all of them stood 88 um from each of
-# two fabric flops 176 um apart on top run 11 (68.6 ps at TT).
+# A leaf 112 um from its buffer gave 124.9 ps of clock slew at TT against
+# 50 ps (runs/top_8.rst). Sequential loads more than 40 um from their driver
+# are grouped by place, each group within 40 um of its first flop, and a
+# BUFx24 goes at the centre of each group. A single buffer for all of them
+# would stand 88 um from each of two flops 176 um apart (68.6 ps at TT,
+# runs/top_11.rst).
 set reach [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set leaf_buffers 0
@@ -82,11 +81,11 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "Top repair: $leaf_buffers clock buffers beside leaves far from their driver"
 
-# Take out the hold buffers of the placement's repair
-# Placement repairs hold against ideal clocks. Behind the tree those buffers
-# are no longer where hold needs them: on top run 5 a row input carried 12 of
-# them (580 ps at SS) and missed setup by 143.6 ps with 124.7 ps of hold to
-# spare at FF. The repair below puts back what the tree needs.
+# Remove the placement's hold buffers
+# Placement repairs hold against ideal clocks, so behind the tree its buffers
+# are no longer where hold needs them. A row input carried 12 of them (580 ps
+# at SS) and missed setup by 143.6 ps with 124.7 ps of hold to spare at FF
+# (runs/top_5.rst). The repair below puts back what the tree needs.
 set placement_hold {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match hold* [$inst getName]]} {
@@ -100,15 +99,16 @@ if {[llength $placement_hold] > 0} {
 puts "Top repair: [llength $placement_hold] hold buffers of the placement taken out"
 
 # Collapse stacked trunk levels
-# Routed with the trunk first, 111 of the top's 209 trunk nets were shorter
-# than 6 um and held 137.9 of the 257.8 um of trunk wire below M6 (top run
-# 9's tree, 94.8% on M6 and M7 against 95%); see clock_collapse.tcl. The
+# With the trunk routed first, 111 of the 209 trunk nets were shorter than
+# 6 um and held 137.9 of the 257.8 um of trunk wire below M6, which kept the
+# trunk share on M6 and M7 at 94.8% against 95% (runs/top_trunk.rst). The
 # gated groups are balanced against the core clock below.
 source [file join $common clock_collapse.tcl]
 puts "Top repair: [clock_collapse 6] stacked trunk buffers taken out"
 
-# Feed the slices' clock pins ahead of the tree, and balance the gated
-# registers and the register clock against the core clock
+# Feed the slice clock pins and balance the clocks
+# The slice clock pins are fed ahead of the tree, and the gated registers and
+# the register clock are balanced against the core clock.
 set top_dir [file dirname [file normalize [info script]]]
 source $top_dir/clock_balance.tcl
 source $top_dir/slice_clock.tcl
@@ -123,14 +123,13 @@ clock_balance
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# Allow the delay cells for hold repair
-# The platform bars every *xp* cell, the HB delay cells too. With buffers
-# alone, top run 6 ended with 4,919 hold buffers, 3,737 of them in the
-# 80 x 55 um north end of the column, where the row inputs meet the intake
-# and its SRAMs, and its global route overflowed by 2,813 there after 30
-# extra iterations. (On top run 4 hold repair had put seven HB4 cells on an
-# SRAM's write data, 1.2 ns at SS, but that tree clocked the SRAM 175 ps
-# after its data registers at FF; the tree of run 6 balances them.)
+# Allow the HB delay cells for hold repair
+# The platform bars every *xp* cell, the HB cells too. With buffers alone,
+# hold repair placed 4,919 hold buffers, 3,737 of them in the 80 x 55 um north
+# end of the column where the row inputs meet the intake and its SRAMs, and
+# the global route overflowed by 2,813 there (runs/top_7.rst). HB cells
+# stacked on an SRAM's write data point to an SRAM clocked late against its
+# data registers (seven HB4 cells, 1.2 ns at SS, runs/top_4.rst).
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # Repair timing and legalize

@@ -1,7 +1,7 @@
 # limpkin_svd scan enable tree
 
-# Build a two-level buffer tree for scan_en before repair. Left to
-# repair_design, the net of some 2,300 loads becomes one chain of 40
+# Build a two-level scan_en tree before repair
+# Left to repair_design, the net of some 2,300 loads becomes one chain of 40
 # repeaters, 2.1 ns long, against the flow's 1.25 ns bound.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,20 +1,14 @@
 # Slice clock pins fed ahead of the top's tree
 
-# The tree builder balances the top's registers against each slice's
-# insertion delay by delay chains on the roots of its subtrees: on top run 4
-# and 5, 27 buffers ahead of the free registers and 19 ahead of the clock
-# gates, which split from each other about 100 ps after the clock input. The
-# registers on either side then shared none of their 1.1 ns of clock path at
-# SS, and the derates charged each path between them for all of it.
-#
-# Here the slices' clock pins are taken off the clock net before the tree is
-# built, so that the tree builds the top's registers alone. Afterwards one
-# chain of buffers on the clock input delays the whole tree, and a trunk of
-# its own, one buffer every 80 um at most, carries the clock from the input
-# to the slices' pins. The chain is as long as it takes the top's registers
-# to reach the slices' registers: the arrival at a slice pin plus the mean
-# clock arrival at the slice's registers.
 
+# Take the slice clock pins off the clock net
+# The pins are detached before the tree is built, so that the tree balances
+# the top registers alone. Left on the net, they make the tree builder meet
+# the slice insertion delay with delay chains at the roots of its subtrees
+# (27 buffers ahead of the free registers, 19 ahead of the clock gates). The
+# registers on either side then share none of their 1.1 ns of clock path at
+# SS, and the derates charge each path between them for all of it
+# (runs/top_4.rst).
 proc slice_clock_detach {} {
   set block [ord::get_db_block]
   set ::slice_clock_pins {}
@@ -36,7 +30,7 @@ proc slice_clock_detach {} {
   puts "Slice clock: [llength $::slice_clock_pins] slice clock pins taken off the clock net"
 }
 
-# A buffer of the given master at (x, y) from net source; returns its output net
+# Add a clock buffer at (x, y) and return its output net
 proc slice_clock_buffer {master name source x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
@@ -54,11 +48,11 @@ proc slice_clock_buffer {master name source x y} {
   return $output
 }
 
-# Mean clock arrival at the slice's registers at the slow corner, in ps
-# The slice's views give it beside the Liberty. Their latest register path
-# (max_clock_tree_path) would push the top's tree to the slice's slowest
-# leaf: on top run 9 that was 1,860 ps against a mean of about 700 ps, and the
-# hold repair after the tree stopped at its buffer limit with -1,028 ps left.
+# Read the mean slice register arrival at SS, in ps
+# The slice views give it beside the Liberty. Their latest register path
+# (max_clock_tree_path) would pull the top tree to the slowest slice leaf,
+# 1,860 ps against a mean of about 700 ps, and leave hold repair at its buffer
+# limit with -1,028 ps (runs/top_9.rst).
 proc slice_clock_insertion {} {
   set path [file dirname $::env(SLICE_LEF)]/svd_slice_slow.arrival
   if {![file readable $path]} {
@@ -73,6 +67,11 @@ proc slice_clock_insertion {} {
   return $value
 }
 
+# Attach the slice clock pins after the tree
+# One buffer chain on the clock input delays the whole top tree, and a trunk
+# of its own carries the clock from the input to the slice pins. The chain
+# grows until the top registers reach the slice registers, that is the
+# arrival at a slice pin plus the mean clock arrival inside the slice.
 proc slice_clock_attach {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -86,7 +85,7 @@ proc slice_clock_attach {} {
   set px [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
   set py [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 
-  # The tree's loads on the clock input move behind a chain, first empty
+  # Move the tree behind a one-buffer chain
   set loads {}
   foreach iterm [$root getITerms] {
     if {[$iterm isInputSignal]} {
@@ -101,9 +100,9 @@ proc slice_clock_attach {} {
   set chain_end $first
   set chain_count 1
 
-  # Trunk from the input to the slices' pins
-  # One buffer every 80 um at most along the input's row to the slices'
-  # mean x, then along the column to each pin, with a buffer beside the pin.
+  # Run a trunk from the input to the slice pins
+  # Its buffers stand at most 80 um apart along the input's row to the mean
+  # slice x, then along the column to each pin, the last one beside the pin.
   set reach [expr {80.0 * $dbu}]
   set xs {}
   foreach entry $::slice_clock_pins {
@@ -114,9 +113,9 @@ proc slice_clock_attach {} {
   set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
 
   # Start the trunk beside the input
-  # With the first trunk buffer up to 80 um out, the input's own net carried
-  # 32 fF and reached 0.281 ns of slew at SS (top run 8), and repair_design
-  # does not buffer a port's net.
+  # repair_design does not buffer a port's net. A first trunk buffer up to
+  # 80 um out left 32 fF on the input net and 0.281 ns of slew at SS
+  # (runs/top_8.rst).
   set trunk [slice_clock_buffer $master slice_clk_trunk_0 $root [expr {$px + 2 * $dbu}] [expr {$py - 2 * $dbu}]]
   set run [expr {abs($cx - $px)}]
   set count [expr {max(1, int(ceil(double($run) / $reach)))}]
