@@ -1,7 +1,4 @@
 # Project checks
-# What the sign-off command does not measure: the four-state reset run, the
-# clock-trunk share with skew and insertion delay, flat timing across the
-# hierarchy and utilization. They read the routed levels.
 STA ?= sta
 .PHONY: checks check-reset-x check-clock-tree check-flat-timing check-utilization
 checks: check-reset-x check-clock-tree check-flat-timing check-boundary check-utilization check-vt check-handoff
@@ -9,7 +6,7 @@ checks: check-reset-x check-clock-tree check-flat-timing check-boundary check-ut
 check-reset-x: $(TOP_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.odb
 	$(PYTHON) scripts/reset_x.py --top-netlist $(TOP_FINAL)/6_final.v --slice-netlist $(SLICE_FINAL)/6_final.v
 
-# Both levels run even when the first fails.
+# Run both levels even when the first fails
 check-clock-tree: $(TOP_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.odb
 	status=0; \
 	CLOCK_TREE_DATABASE=$(SLICE_FINAL)/6_final.odb CLOCK_TREE_SPEF=$(SLICE_FINAL)/6_final.spef \
@@ -29,18 +26,18 @@ check-utilization:
 	$(OPENROAD) -python -no_splash -exit scripts/utilization.py --level svd_slice --database $(SLICE_RESULTS)/2_floorplan.odb
 	$(OPENROAD) -python -no_splash -exit scripts/utilization.py --level limpkin_svd --database $(TOP_FINAL)/6_final.odb
 
-# SLVT share of each level's final netlist
+# Check the SLVT share of each level
 .PHONY: check-vt check-vt-test
 check-vt: $(SLICE_FINAL)/6_final.v $(TOP_FINAL)/6_final.v
 	$(PYTHON) scripts/vt_share.py $^
 
-# The check must fail on a netlist with too many SLVT cells
+# Expect failure on an SLVT-heavy netlist
 check-vt-test:
 	! $(PYTHON) scripts/vt_share.py tests/cases/vt_share_slvt_heavy.v
 
-# Slice input budgets
-# The top's arrival at each slice input against the slice's own budgets, on
-# the top's ECO database with the slice's final views
+# Check the slice input budgets
+# The top's arrival at each slice input is held against the slice's own
+# budgets, on the top's ECO database with the slice's final views.
 BOUNDARY_WORK := build/boundary_budgets
 boundary_env = BOUNDARY_DATABASE=$(TOP_FINAL)/6_final.odb BOUNDARY_SPEF=$(TOP_FINAL)/6_final.spef \
 	BOUNDARY_VIEWS=$(SLICE_VIEWS) BOUNDARY_THREADS=$(THREADS) OPENROAD=$(OPENROAD) FLOW_HOME=$(FLOW_HOME)
@@ -49,9 +46,10 @@ boundary_env = BOUNDARY_DATABASE=$(TOP_FINAL)/6_final.odb BOUNDARY_SPEF=$(TOP_FI
 check-boundary: $(TOP_FINAL)/6_final.odb
 	$(boundary_env) BOUNDARY_WORK=$(BOUNDARY_WORK) $(OPENROAD) -no_splash -exit scripts/flat_timing_budgets.tcl
 
-# The check must fail on a copy of the slice's constraints whose near budget
-# is -1,000 ps (setup of the row and result inputs) and whose result
-# handshake has a hold budget of 2,000 ps, with its own line for each
+# Expect failure on damaged slice budgets
+# The copy of the slice constraints has a near budget of -1,000 ps (setup of
+# the row and result inputs) and a hold budget of 2,000 ps on the result
+# handshake, and each must be reported on its own line.
 BOUNDARY_DAMAGED := $(BOUNDARY_WORK)/damaged
 check-boundary-test: $(TOP_FINAL)/6_final.odb
 	@mkdir -p $(BOUNDARY_DAMAGED)

@@ -1,21 +1,21 @@
 # Hand-off views
-# These read the top's ECO database, so top-final and top-eco come first. The
-# timing model and the SDC count from its own SPEF, and the hand-off SPEF is
-# extracted afresh from it.
 HANDOFF_WORK := build/handoff_work
 HANDOFF_SDC := constraints/limpkin_svd.sdc
+# Time the model and the SDC on the ECO's own SPEF
+# The hand-off SPEF is extracted again from the database.
 HANDOFF_SPEF_SOURCE := $(TOP_FINAL)/6_final.spef
-# End-of-life factor of the setup corner. The model's session stops when the
-# constraints give another.
+# Age late cell delays at the setup corner by this factor
+# The model session stops when the constraints give a different factor.
 HANDOFF_AGING := 1.07
 handoff_env = HANDOFF_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) PYTHON=$(PYTHON) HANDOFF_SDC=$(HANDOFF_SDC) \
 	HANDOFF_DATABASE=$(TOP_FINAL)/6_final.odb HANDOFF_SLICE_VIEWS=$(SLICE_VIEWS)
 
+# Run top-final and top-eco first, because every view reads the ECO database
 .PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
 handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
 
-# The flow's merge doubles every shape of the cells that both levels use, so
-# the hand-off GDS is written again with one copy of each.
+# Write the hand-off GDS with one copy of each cell
+# The flow's merge doubles every shape of the cells that both levels use.
 handoff-gds: $(TOP_FINAL)/6_final.gds
 	@mkdir -p $(TOP_VIEWS)
 	$(or $(PYTHON_EXE),python3) scripts/handoff_merge.py $< $(SLICE_VIEWS)/svd_slice.gds $(TOP_VIEWS)/limpkin_svd.gds
@@ -24,9 +24,10 @@ handoff-lef: $(TOP_FINAL)/6_final.odb
 	@mkdir -p $(TOP_VIEWS)
 	$(handoff_env) HANDOFF_OUTPUT=$(TOP_VIEWS)/limpkin_svd.lef $(OPENROAD) -no_splash -exit scripts/handoff_lef.tcl
 
-# One openroad session a corner, because with both corners loaded the fast
-# view gets the slow delays. Views of earlier names are removed, so that no
-# model without aging is left beside the aged one.
+# Run one openroad session per corner
+# With both corners loaded, the fast view gets the slow delays. Views under
+# earlier names are removed, so that no model without aging is left beside
+# the aged one.
 handoff-lib: $(TOP_FINAL)/6_final.odb $(HANDOFF_SPEF_SOURCE)
 	@mkdir -p $(TOP_VIEWS) $(HANDOFF_WORK)
 	rm -f $(TOP_VIEWS)/limpkin_svd_slow.lib
@@ -41,8 +42,8 @@ handoff-netlist: $(TOP_FINAL)/6_final.v
 	@mkdir -p $(TOP_VIEWS)
 	cp $< $(TOP_VIEWS)/limpkin_svd.v
 
-# ASAP7 has one set of extraction rules, so the three corners' files hold the
-# same extraction.
+# Copy one extraction to all three corners
+# ASAP7 has one set of extraction rules.
 handoff-spef: $(TOP_FINAL)/6_final.odb
 	@mkdir -p $(TOP_VIEWS) $(HANDOFF_WORK)
 	rm -f $(TOP_VIEWS)/limpkin_svd.spef
@@ -62,7 +63,7 @@ handoff-pins: $(TOP_FINAL)/6_final.odb
 	$(OPENROAD) -python -no_splash -exit scripts/pin_order.py $< $(TOP_VIEWS)/limpkin_svd_pins.csv
 
 # Hand-off checks
-# check-handoff reads build/handoff and runs every check even when one fails.
+# Run every check on build/handoff, even when one fails
 HANDOFF_CHECKS := check-handoff-lef check-handoff-pins check-handoff-lib check-handoff-sdc
 .PHONY: check-handoff check-handoff-test $(HANDOFF_CHECKS)
 check-handoff:
@@ -84,8 +85,8 @@ check-handoff-lef:
 check-handoff-pins:
 	$(PYTHON) scripts/handoff_check_pins.py --lef $(HANDOFF_LEF) --pins $(HANDOFF_PINS)
 
-# Each model against the routed database's own timing in the same settings
-# (compare CORNER, model, work folder)
+# Compare a model with the routed database's own timing
+# Both sides use the same settings. Arguments: corner, model, work folder.
 define handoff_compare
 	@mkdir -p $(3)
 	$(handoff_env) HANDOFF_SIDE=database HANDOFF_CORNER=$(1) HANDOFF_SPEF=$(HANDOFF_SPEF_SOURCE) \
@@ -102,7 +103,7 @@ check-handoff-lib:
 	$(call handoff_compare,slow,$(HANDOFF_SLOW_LIB),$(HANDOFF_WORK)/compare)
 	$(call handoff_compare,fast,$(HANDOFF_FAST_LIB),$(HANDOFF_WORK)/compare)
 
-# Each mode's SDC at each corner, in a fresh sta session
+# Check each mode's SDC at each corner in a fresh sta session
 HANDOFF_SDC_DIR ?= $(TOP_VIEWS)
 check-handoff-sdc:
 	for mode in func shift; do \
@@ -124,16 +125,16 @@ check-handoff-sdc:
 #   is not in the netlist
 HANDOFF_DAMAGED := $(HANDOFF_WORK)/damaged
 
-# Run a check on a damaged view: it must exit non-zero with its own verdict
-# line, so that a crash does not count, and with the line that names the
-# damage where one is given (target and arguments, log name, verdict, line)
+# Expect a check to fail on a damaged view
+# It must exit non-zero with its own verdict line, so that a crash does not
+# count, and with the line naming the damage where one is given. Arguments:
+# target and arguments, log name, verdict, line.
 handoff_must_fail = $(MAKE) --no-print-directory $(1) > $(HANDOFF_DAMAGED)/$(2).log 2>&1; status=$$?; \
 	grep -v "STA-1212\|^Warning 1212" $(HANDOFF_DAMAGED)/$(2).log | tail -n 15; \
 	[ $$status -ne 0 ] && grep -q "^$(3) FAIL$$" $(HANDOFF_DAMAGED)/$(2).log \
 	$(if $(4),&& { grep -Eq '$(4)' $(HANDOFF_DAMAGED)/$(2).log || { echo "no line matching '$(4)' in $(2).log"; false; }; })
 
-# The compare's own line for a setup arc that the damage moved out of the
-# tolerance
+# Match the compare's line for a setup arc out of tolerance
 HANDOFF_ARC_FAILURE := ^FAIL setup +[a-z_]+ +clk_[a-z]+ +database .* difference +\+[0-9.]+ ps \(allowed [0-9.]+\)$$
 
 check-handoff-test:
@@ -157,9 +158,10 @@ check-handoff-test:
 handoff-compare-damaged:
 	$(call handoff_compare,slow,$(HANDOFF_DAMAGED)/limpkin_svd_slow_aged.lib,$(HANDOFF_DAMAGED)/compare)
 
-# The compare alone on arcs of tests/cases: a matching model passes, a model
-# with one setup arc 100 ps late fails on that arc, and a tolerance table with
-# an unreadable row fails before any arc is compared.
+# Test the compare alone on the arcs in tests/cases
+# A matching model passes, a model with one setup arc 100 ps late fails on
+# that arc, and a tolerance table with an unreadable row fails before any arc
+# is compared.
 HANDOFF_COMPARE_CASES := build/handoff_compare_cases
 handoff_compare_case = $(PYTHON) scripts/handoff_compare.py --corner slow --database tests/cases/handoff_arcs_database.txt \
 	--model tests/cases/handoff_arcs_$(1).txt --tolerance $(2) > $(HANDOFF_COMPARE_CASES)/$(3).log 2>&1; status=$$?; \

@@ -9,15 +9,18 @@ SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
 .PHONY: check-handoff-gds check-handoff-gds-test pictures
 
-# Slices in place, each cell as in the slice's own GDS, SRAMs placed
+# Check the hand-off GDS
+# The slices must be in place with every cell as in the slice's own GDS, and
+# the SRAMs placed.
 check-handoff-gds:
 	@[ -f $(HANDOFF_GDS) ] || { echo "check-handoff-gds: no $(HANDOFF_GDS), run make handoff-gds"; exit 1; }
 	$(GDS_PYTHON) scripts/handoff_gds.py --gds $(HANDOFF_GDS) --slice-gds $(SLICE_GDS)
 
-# The check must fail on two damaged copies of the hand-off GDS, which this
-# target writes to build/handoff_gds: one with the svd_slice cell emptied, one
-# with every shape of a kit cell doubled, as the flow's own merge leaves the
-# cells that both levels use. Each must fail for its own reason.
+# Expect failure on two damaged copies
+# This target writes them to build/handoff_gds: one with the svd_slice cell
+# emptied, and one with every shape of a kit cell doubled, as the flow's own
+# merge leaves the cells that both levels use. Each must fail for its own
+# reason.
 define GDS_DAMAGE
 import sys
 import klayout.db as db
@@ -56,8 +59,8 @@ check-handoff-gds-test:
 	done; \
 	[ $$status -eq 0 ] && echo "check-handoff-gds-test: PASS"; exit $$status
 
-# Pictures of both routed levels
-# The slice's picture is cut to 16 colours, because its M2 texture takes about
+# Draw both routed levels
+# The slice picture is cut to 16 colours, because its M2 texture takes about
 # 700 kB as a full-colour PNG.
 pictures:
 	@mkdir -p $(GDS_WORK) runs/img

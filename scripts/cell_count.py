@@ -4,7 +4,7 @@
 import re
 import sys
 
-# Buffers and ties are left out of the logic count, as the size check does
+# Leave buffers, delay cells and ties out of the logic count, as the size check does
 NOT_LOGIC = re.compile(r"^(BUF|HB\d|TIEHI|TIELO)")
 CELL = re.compile(r"^\s+(\d+)\s+(?:[\d.E+-]+\s+)?(\w+_ASAP7_75t_\w+|fakeram\w*)\s*$", re.M)
 

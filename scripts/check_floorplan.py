@@ -235,7 +235,7 @@ def check_slice(report, block, tech, settings):
     low, high = SLICE["utilization"]
     report.item("outline/utilization", low <= fill <= high, f"{fill:.1%} of the core, target {low:.0%} to {high:.0%}")
 
-    # Macro row along the north edge
+    # Check the macro row along the north edge
     rams = {}
     for inst in block.getInsts():
         match = re.search(r"(vector_ram\d|factor_ram\d)", inst.getName())
@@ -270,7 +270,7 @@ def check_top(report, block, tech, settings):
     fill = utilization(block)
     report.item("outline/utilization", fill <= TOP["utilization"][1], f"{fill:.1%} of the core")
 
-    # Slices in a 2x2 array, pin edges to the centre
+    # Check the 2x2 slice array, pin edges inward
     slices = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName() == "svd_slice"}
     report.item("macros/found", sorted(slices) == sorted(TOP["slices"]), f"slices {sorted(slices)}")
     if sorted(slices) != sorted(TOP["slices"]):
@@ -287,21 +287,21 @@ def check_top(report, block, tech, settings):
     low, high = TOP["channel_um"]
     report.item("macros/channel", low <= channel <= high, f"horizontal channel {channel:.2f} um, target {low} to {high} um")
 
-    # Intake SRAMs in the north half of the column
+    # Check the intake SRAMs in the column's north half
     rams = [inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x128"]
     column = (slices["u_slice0"].getBBox().xMax(), slices["u_slice1"].getBBox().xMin())
     good = [ram for ram in rams if column[0] <= ram.getBBox().xMin() and ram.getBBox().xMax() <= column[1]
             and ram.getBBox().yMin() > middle_y]
     report.item("macros/intake", len(rams) == 2 and len(good) == 2, f"{len(good)} of {len(rams)} intake SRAMs in the column's north half")
 
-    # Fabric stages in their halves of the channel
+    # Check the fabric stages in their channel halves
     for stage, half in (("west_", "west"), ("out_", "east")):
         cells = [inst for inst in block.getInsts() if re.match(rf"u_fab_pipe[./]{stage}", inst.getName())]
         outside = [inst for inst in cells if (inst.getBBox().xMin() < middle_x) != (half == "west")
                    or abs((inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 - middle_y) > channel * dbu / 2]
         report.item(f"fabric/{half}_stage", cells and not outside, f"{len(cells) - len(outside)} of {len(cells)} cells in the {half} half of the channel")
 
-    # Supply mesh on M8 and M9 only
+    # Check the supply mesh reaches M8 and M9
     layers = set()
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):

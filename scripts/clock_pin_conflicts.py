@@ -30,7 +30,7 @@ def main(before_path, after_path):
         before[inst.getName()] = (inst.getMaster().getName(), tuple(inst.getLocation()))
     block = load(after_path)
 
-    # Clock wire shapes on the lower layers, on a grid
+    # Grid the clock wire shapes on the lower layers
     grid = collections.defaultdict(list)
     shapes = 0
     for net in block.getNets():

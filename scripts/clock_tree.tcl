@@ -1,6 +1,6 @@
 # Clock trunk layers, skew and insertion delay
 
-# Settings
+# Read the settings
 set check_name clock_tree
 source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 
@@ -29,9 +29,9 @@ foreach layer $trunk_layers {
   }
 }
 
-# Liberty for one corner
-# Every cell flavour of the platform, and for each macro its own view of the
-# corner or else the platform's only view.
+# Read the Liberty of one corner
+# Every cell flavour of the platform is read, and for each macro its own view
+# of the corner or else the platform's only view.
 proc read_corner {corner} {
   global platform views block
   set code [dict get {slow SS typical TT fast FF} $corner]
@@ -69,9 +69,9 @@ proc read_corner {corner} {
   }
 }
 
-# Timing of one corner
+# Time one corner
 # The SDC sets the aging derate from the corner's role, so each corner runs in
-# a session of its own, started below by the first session.
+# its own session, started below by the first session.
 if {[info exists ::env(CLOCK_TREE_CORNER)]} {
   set corner $::env(CLOCK_TREE_CORNER)
   if {$corner ni {slow typical fast}} {
@@ -119,9 +119,10 @@ if {[info exists ::env(CLOCK_TREE_CORNER)]} {
   exit 0
 }
 
-# Clock nets, trunk or leaf
-# A trunk net drives only clock buffers, inverters and clock gates. A net
-# with any flop, SRAM or slice clock pin among its loads is a leaf net.
+# Sort clock nets into trunk and leaf
+# A trunk net drives only clock buffers, inverters, delay cells and clock
+# gates. A net with any flop, SRAM or slice clock pin among its loads is a
+# leaf net.
 set trunk_nets {}
 set leaf_nets {}
 foreach net [$block getNets] {
@@ -153,7 +154,7 @@ if {[llength $trunk_nets] == 0} {
   fail "no clock trunk nets in $database: run the check after clock tree synthesis"
 }
 
-# Wire length per layer
+# Measure wire length per layer
 # Each wire shape counts its length less its width, which is the centre line
 # between its ends. Guides count the same way, one global-route cell short at
 # each end.
@@ -231,7 +232,7 @@ if {[dict size $sources] > 1} {
   set from "routed wires ([dict get $sources routed] nets) and global-route guides ([dict get $sources guides] nets)"
 }
 
-# Trunk share on the trunk layers
+# Report the trunk share on the trunk layers
 puts "clock_tree: $database, [llength $trunk_nets] trunk nets and [llength $leaf_nets] leaf nets, lengths from $from"
 puts [format "%-6s %12s %12s" layer "trunk (um)" "leaf (um)"]
 set layers {}
@@ -257,11 +258,11 @@ set layers_ok [expr {$share >= $target}]
 puts [format "clock_tree: trunk wire on %s %.1f%% (at least %.0f%%) %s" [join $trunk_layers " and "] \
   [expr {100 * $share}] [expr {100 * $target}] [expr {$layers_ok ? "PASS" : "FAIL"}]]
 
-# Trunk nets against their plan
-# A trunk stage is planned as the shortest rectilinear tree over its pins;
-# the minimum spanning tree, at most 1.5 times that, stands for it. The
-# report gives the ratio of routed (or guided) length to that length over
-# the trunk nets of 5 um or more, and the five furthest from it.
+# Compare trunk nets with their plan
+# A trunk stage is planned as the shortest rectilinear tree over its pins, and
+# the minimum spanning tree, at most 1.5 times that, stands for it. The report
+# gives the ratio of routed (or guided) length to that length over the trunk
+# nets of 5 um or more, and the five furthest from it.
 proc spanning_length {points} {
   set rest [lrange $points 1 end]
   set tree [list [lindex $points 0]]
@@ -340,7 +341,7 @@ if {[llength $ratios] > 0} {
   }
 }
 
-# Skew and insertion delay at each corner
+# Report skew and insertion delay at each corner
 set results {}
 foreach corner $corners {
   puts "clock_tree: timing at $corner"

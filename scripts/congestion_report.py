@@ -80,7 +80,7 @@ if guided == 0:
     sys.exit(f"congestion_report: {args.database} has no global-route guides")
 print(f"congestion_report: {args.database}, {guided} signal nets with guides")
 
-# Layer totals against their tracks
+# Compare layer totals with their tracks
 width = die.xMax() / dbu
 height = die.yMax() / dbu
 print("layer  guide length (um)  of raw track length")
@@ -113,7 +113,7 @@ print(f"nets with guides over 3 times their pin span (span over 15 um): {len(det
 for ratio, length, span, name, x, y in detours[:10]:
     print(f"  {ratio:5.1f} x  {length:6.1f} um for {span:5.1f} um  {name} at ({x:.0f}, {y:.0f})")
 
-# Place the rotators' stage registers
+# Locate the rotator stage registers
 stages = collections.defaultdict(list)
 for inst in block.getInsts():
     name = inst.getName().replace("\\", "")

@@ -1,6 +1,6 @@
 # Flat timing across the slices and the top
 
-# Settings
+# Read the settings
 set check_name flat_timing
 source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 
@@ -17,7 +17,7 @@ set work [setting FLAT_WORK build/flat_timing]
 set tool [setting FLAT_TOOL sta]
 need_file $sdc SDC
 
-# Liberty for one corner
+# Read the Liberty of one corner
 proc read_corner {corner} {
   global platform
   set code [dict get {slow SS typical TT fast FF} $corner]
@@ -30,16 +30,15 @@ proc read_corner {corner} {
       read_liberty $path
     }
   }
-  # The SRAM has a typical view only, which the SDC derates at every corner
+  # Read the SRAM's typical view, which the SDC derates at every corner
   set path $platform/lib/NLDM/fakeram_256x128.lib
   need_file $path "SRAM liberty"
   read_liberty $path
 }
 
-# Estimate one level's parasitics from its placement
-# This serves a dry run before the routed databases exist. It writes the
-# level's netlist and an estimated SPEF, which then stand in for the final
-# ones.
+# Estimate one level's parasitics from placement
+# This serves a dry run before the routed databases exist. The level's
+# netlist and estimated SPEF are written and stand in for the final ones.
 if {[info exists ::env(FLAT_ESTIMATE_DATABASE)]} {
   set database $::env(FLAT_ESTIMATE_DATABASE)
   set name $::env(FLAT_ESTIMATE_NAME)
@@ -79,7 +78,7 @@ if {[info exists ::env(FLAT_CORNER)]} {
     }
   }
 
-  # Constraints and parasitics
+  # Read the constraints and parasitics
   set ::SIGNOFF_MODE $mode
   set ::SIGNOFF_ROLE $corner
   if {$clocks eq "propagated"} {
@@ -98,9 +97,9 @@ if {[info exists ::env(FLAT_CORNER)]} {
   set gates [release_scan_gates]
   puts "flat_timing: clock gates $gates released from SE at 1, $clocks clocks"
 
-  # Parasitic annotation
-  # OpenSTA counts the drivers of nets that have no parasitics, and the share
-  # is taken over the nets of the linked hierarchy.
+  # Measure the parasitic annotation
+  # OpenSTA counts the drivers of nets without parasitics, and the share is
+  # taken over the nets of the linked hierarchy.
   with_output_to_variable report {
     report_parasitic_annotation
   }
@@ -117,7 +116,7 @@ if {[info exists ::env(FLAT_CORNER)]} {
   puts [format "flat_timing: annotation %d nets, %d drivers unannotated, %d partly, %.2f%%" \
     $nets $unannotated $partial [expr {100 * $annotated}]]
 
-  # Slack by clock
+  # Sum the slack by clock
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set figures {}
@@ -135,11 +134,11 @@ if {[info exists ::env(FLAT_CORNER)]} {
     puts "flat_timing: result $mode $corner $name [join $figures { }] $annotated"
   }
 
-  # Slack across each slice's boundary
-  # A path into a slice passes one of the slice's leaf pins on the inside of
-  # an input, and a path out of it one of the leaf pins or ports on the
-  # outside of an output, so the worst slack at those pins is the worst of
-  # the paths that cross. Clock inputs are left out.
+  # Find the slack across each slice boundary
+  # A path into a slice passes a leaf pin inside one of its inputs, and a path
+  # out of it a leaf pin or port outside one of its outputs. The worst slack
+  # at those pins is therefore that of the crossing paths. Clock inputs are
+  # left out.
   foreach slice $slices {
     set into {}
     set out_of {}
@@ -193,7 +192,7 @@ if {[info exists ::env(FLAT_CORNER)]} {
   exit 0
 }
 
-# Inputs of every session
+# Prepare the inputs of every session
 if {$parasitics eq "placement"} {
   set top_database [setting FLAT_TOP_DATABASE]
   set slice_database [setting FLAT_SLICE_DATABASE]
@@ -227,10 +226,10 @@ foreach name {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF}
   puts "flat_timing: $what [setting $name]"
 }
 
-# Sessions, one for each mode and corner
+# Run one session for each mode and corner
 # The SDC sets the aging derate from the corner's role, so each corner is
-# timed alone, as sign-off does. FLAT_JOBS sessions run side by side, each
-# with its own log in the work folder.
+# timed alone, as in sign-off. FLAT_JOBS sessions run side by side, each with
+# its own log in the work folder.
 set jobs [setting FLAT_JOBS 3]
 
 proc stop_sessions {running} {
@@ -308,9 +307,9 @@ foreach session $sessions {
   lappend results {*}[dict get $session_rows [join $session]]
 }
 
-# Verdict
-# Setup is judged at the slow corner and hold at slow and fast, as sign-off
-# does. The typical corner is reported only.
+# Judge the clocks
+# Setup is judged at the slow corner and hold at slow and fast, as in
+# sign-off. The typical corner is reported only.
 puts [format "%-6s %-8s %-9s %11s %13s %11s %13s" mode corner clock "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
 foreach row $results {
   lassign $row mode corner clock setup_wns setup_tns hold_wns hold_tns annotated
@@ -333,8 +332,8 @@ foreach row $results {
     [expr {$marks eq "" ? "" : "  FAIL:$marks"}]]
 }
 
-# Slack across the slices' boundaries
-# The same corners are judged. A boundary with no timed path at a judged
+# Judge the slice boundaries
+# The same corners are judged. A boundary without a timed path at a judged
 # corner fails, because every slice has clocked inputs and outputs.
 puts [format "%-6s %-8s %-9s %-7s %6s %11s %11s" mode corner slice side pins "setup WNS" "hold WNS"]
 foreach session $sessions {

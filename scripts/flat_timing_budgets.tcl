@@ -1,6 +1,6 @@
 # Slice input budgets at the top
 
-# Settings
+# Read the settings
 set check_name flat_timing_budgets
 source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 
@@ -23,9 +23,9 @@ need_file $sdc SDC
 need_file $slice_sdc "slice SDC"
 
 # Read the slice's port budgets in one mode
-# The slice's SDC is evaluated in an interpreter of its own, in which the
-# commands that give budgets, clocks and case analysis record their
-# arguments and the rest do nothing. Any other command, or a form of
+# The slice SDC is evaluated in a separate interpreter. The commands that
+# give budgets, clocks and case analysis record their arguments, and the other
+# SDC commands that it uses do nothing. Any other command, or a form of
 # set_input_delay that the check does not model, stops the check.
 proc slice_budgets {path mode} {
   set reader [interp create]
@@ -145,7 +145,7 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
   set mode $::env(BOUNDARY_MODE)
   set code [dict get {slow SS typical TT fast FF} $corner]
 
-  # Libraries and the slice's view of the corner
+  # Read the libraries and the slice view
   foreach flavour {LVT RVT SLVT} {
     foreach name [list AO_${flavour}_${code}_nldm_211120.lib.gz INVBUF_${flavour}_${code}_nldm_220122.lib.gz \
                     OA_${flavour}_${code}_nldm_211120.lib.gz SIMPLE_${flavour}_${code}_nldm_211120.lib.gz \
@@ -160,10 +160,10 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
   need_file $view "slice view"
   read_liberty $view
 
-  # Mean clock arrival at the slice's registers
-  # The slice's budgets count from it. Views written before the slice's tree
-  # have none, and their budgets count from the ideal clock, which a dry run
-  # states with BOUNDARY_SLICE_ARRIVAL=0.
+  # Read the mean slice register arrival
+  # The slice budgets count from it. Views written before the slice tree have
+  # none, and their budgets count from the ideal clock, which a dry run gives
+  # as BOUNDARY_SLICE_ARRIVAL=0.
   if {[info exists ::env(BOUNDARY_SLICE_ARRIVAL)]} {
     set mean $::env(BOUNDARY_SLICE_ARRIVAL)
     puts "flat_timing_budgets: slice mean clock arrival $mean ps as given, not from the views"
@@ -179,7 +179,7 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
     fail "the slice's mean clock arrival '$mean' is no number"
   }
 
-  # Top with its parasitics
+  # Load the top with its parasitics
   read_db $database
   if {$parasitics eq "placement"} {
     source $platform/setRC.tcl
@@ -208,10 +208,10 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
   set gates [release_scan_gates]
   puts "flat_timing_budgets: $gates clock gates released from SE at 1"
 
-  # Uncertainty on the top's side
-  # The slice charges its own capture clock's uncertainty inside its budgets,
-  # so only the window between clk_reg and clk_core, a real offset of the
-  # clocks at the block's pins, stays on the paths between the two.
+  # Keep only the clk_reg to clk_core window
+  # The slice charges its own capture clock's uncertainty inside its budgets.
+  # The window between clk_reg and clk_core is a real offset of the clocks at
+  # the block's pins, and it stays on the paths between the two.
   if {![info exists ::window] || ![string is double -strict $::window]} {
     fail "$sdc sets no window between [join $window_clocks { and }]"
   }
@@ -226,7 +226,7 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
   set_clock_uncertainty -from [get_clocks $second] -to [get_clocks $first] $::window
   puts "flat_timing_budgets: uncertainty 0, $::window ps between $first and $second"
 
-  # Budgets of the slice in this mode
+  # Read the slice budgets in this mode
   set budgets [slice_budgets $slice_sdc $mode]
   if {[llength [dict get $budgets clocks]] != 1} {
     fail "$slice_sdc creates [llength [dict get $budgets clocks]] clocks in $mode, expected 1"
@@ -237,7 +237,7 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
     fail "$slice_clock has a period of $period ps in the slice and $top_period ps in the top"
   }
 
-  # Budgeted inputs of each slice
+  # Collect the budgeted inputs of each slice
   set checked {}
   set unread {}
   foreach slice $slices {
@@ -245,8 +245,8 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
     if {[llength $cell] != 1 || [get_property $cell ref_name] ne "svd_slice"} {
       fail "$slice is not an svd_slice instance in $database"
     }
-    # The views give the supply pins as plain inputs, so the LEF's use picks
-    # them out.
+    # Pick out supply pins by their LEF use
+    # The views give them as plain inputs.
     set instance [[ord::get_db_block] findInst $slice]
     set inputs {}
     foreach pin [get_pins -quiet $slice/*] {
@@ -271,8 +271,9 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
       if {![llength $pins]} {
         fail "$slice has no pin $pattern"
       }
-      # Leave out pins without a check in the view, which nothing inside the
-      # slice reads, but fail a group of which no pin has one
+      # Skip pins without a check in the view
+      # Nothing inside the slice reads them, but a group in which no pin has a
+      # check fails.
       set group [regsub {\[\*\]$} $pattern {}]
       set clock_pin [get_pins $slice/[lindex $clock_ports 0]]
       set found 0
@@ -300,9 +301,9 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
     puts "flat_timing_budgets: no check at $name"
   }
 
-  # Macro clock tree delay with ideal clocks
+  # Restore the macro clock tree delay
   # With an ideal clock OpenSTA takes the view's clock tree path off the
-  # capture edge at a macro (the minimum for setup, the maximum for hold), so
+  # capture edge at a macro (the minimum for setup, the maximum for hold), and
   # a dry run puts it back.
   set tree {min 0.0 max 0.0}
   if {$clocks eq "ideal"} {
@@ -320,18 +321,17 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
     puts "flat_timing_budgets: view clock tree [dict get $tree min] to [dict get $tree max] ps put back"
   }
 
-  # Worst budget slack at each pin
-  # The Liberty check at a slice input gives the capture edge at the slice's
-  # clock pin, with the top's derates and without the common clock path's
-  # pessimism. The slice's budgets count from its mean clock arrival after the
-  # launch edge, which is one period before that capture edge for setup and
-  # the same edge for hold, so the check value is put back and the budget
-  # taken off:
+  # Find the worst budget slack at each pin
+  # The Liberty check at a slice input gives the capture edge at the slice
+  # clock pin, with the top's derates and without common-path pessimism. The
+  # slice budgets count from its mean clock arrival after the launch edge,
+  # which is one period before that capture edge for setup and the same edge
+  # for hold. The check value is therefore put back and the budget taken off:
   #   setup  slack + setup value - period + mean + max budget
   #   hold   slack + hold value - mean - min budget
-  # Output delays or data checks on the pin would not do. With a reference
-  # pin the first take the late clock for setup and remove no common path,
-  # and the second check hold against the launching clock's next edge.
+  # Output delays or data checks on the pin would not work. With a reference
+  # pin, output delays take the late clock for setup and remove no common
+  # path, and data checks test hold against the launching clock's next edge.
   set pins [get_pins [dict keys $checked]]
   foreach side {max min} {
     set worst {}
@@ -355,7 +355,7 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
       }
     }
 
-    # A pin with no timed path must be constant
+    # Require a pin with no timed path to be constant
     foreach name [dict keys $checked] {
       lassign [dict get $checked $name] slice group budget_max budget_min
       if {[dict exists $worst $name]} {
@@ -372,11 +372,10 @@ if {[info exists ::env(BOUNDARY_CORNER)]} {
   exit 0
 }
 
-# Sessions, one for each mode and corner
+# Run one session for each mode and corner
 # The SDC sets the aging derate from the corner's role, so each corner is
-# timed alone, as sign-off does.
-# A database without a clock tree can be timed with ideal clocks, as a dry
-# run only.
+# timed alone, as in sign-off. A database without a clock tree can be timed
+# with ideal clocks, as a dry run only.
 if {$parasitics eq "placement"} {
   puts "flat_timing_budgets: DRY RUN with parasitics estimated from placement, not the sign-off configuration"
 } elseif {$parasitics ne "spef"} {
@@ -420,9 +419,9 @@ foreach mode $modes {
   }
 }
 
-# Worst pin of each group
+# Report the worst pin of each group
 # Setup is judged at the slow corner and hold at the slow and fast corners,
-# as sign-off does. A pin left untimed fails.
+# as in sign-off. A pin left untimed fails.
 set rows {}
 foreach row $results {
   lassign $row mode corner side slice group budget_max budget_min pin slack

@@ -9,9 +9,9 @@ set output [handoff_setting HANDOFF_OUTPUT]
 set load [handoff_setting HANDOFF_LOAD 10]
 set sram_spread [handoff_setting HANDOFF_SRAM_SPREAD "0.90 1.10"]
 
-# Port groups of the func mode and the clock of each
-# Scan ports and test controls are held or unused in func, and the resets
-# have no clocked arc.
+# List the func-mode port groups and their clocks
+# Scan ports and test controls are held or unused in func mode, and the
+# resets have no clocked arc.
 set groups {
   row_in   input  clk_core {row_valid row_data[*]}
   vec_in   input  clk_core {vec_ready}
@@ -124,9 +124,9 @@ foreach {group direction clock ports} $groups {
 }
 
 # Measure each group's worst arc for each capture clock
-# A setup or hold value is the model's: data arrival against the capture
-# clock's latency plus the check. A clock-to-output value is the arrival at the
-# port from the launch edge.
+# A setup or hold value is the one the model gives, data arrival against the
+# capture clock's latency plus the check. A clock-to-output value is the
+# arrival at the port from the launch edge.
 set handle [open $output w]
 foreach {group direction clock ports} $groups {
   set found 0
@@ -156,7 +156,7 @@ foreach {group direction clock ports} $groups {
   puts "handoff_arcs: $group, $found arcs"
 }
 
-# Insertion delay of each clock, earliest and latest
+# Read each clock's earliest and latest insertion delay
 # The model gives them as clock tree paths, which no latency report of a
 # session with the model reads, so they are taken from its text.
 if {$side eq "model"} {

@@ -8,11 +8,10 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from handoff_lef import LefError, port_bits, read_lef, side_of  # noqa: E402
 
-# Edges by interface
+# Map each interface to its edge
 # The groups follow the port budgets of the integration notes and the scan
 # ports of the floorplan (Floorplan and clocking, Scan chains). The pin placer
-# puts pins on the west and east edges on M4 and those on the north and south
-# edges on M5.
+# puts west and east pins on M4 and north and south pins on M5.
 EDGES = [
     (r"row_(valid|ready|data)", None, "north"),
     (r"vec_(valid|ready|data)", None, "south"),
@@ -76,7 +75,7 @@ def main():
         sys.exit(1)
     print(f"handoff_check_lef: {size[0]} x {size[1]} um, {len(pins)} pins, {len(ports)} ports in the interface")
 
-    # Signal pins: each bit of each port once, on its edge and layer
+    # Check each signal bit once, on its edge and layer
     wanted = {}
     for port, (direction, width) in ports.items():
         for bit in range(width):
@@ -110,7 +109,7 @@ def main():
     for (group, edge), count in sorted(checked.items(), key=lambda item: (item[0][1], item[0][0])):
         print(f"handoff_check_lef: {group:16} {count:4} pins, {edge}")
 
-    # Supply pins on the mesh layers only
+    # Check the supply pins are on the mesh layers only
     for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         pin = pins.get(net)
         if pin is None or pin["use"] != use:
@@ -124,7 +123,7 @@ def main():
         counts = ", ".join(f"{sum(1 for shape in pin['shapes'] if shape[0] == layer)} on {layer}" for layer in sorted(layers))
         print(f"handoff_check_lef: {net} {counts}")
 
-    # Obstructions below the mesh, none on it
+    # Require obstructions below the mesh and none on it
     for layer in OBSTRUCTION_LAYERS:
         if not obstructions.get(layer):
             failures.append(f"no obstruction on {layer}")

@@ -62,14 +62,14 @@ def main():
             failures.append(f"{name}: {row['direction']} {row['use']} in the order, "
                             f"{pin['direction']} {pin['use']} in the LEF")
 
-        # A supply row names one strap, which must be one of the pin's shapes
+        # Find a supply row's strap among the pin's shapes
         if pin["use"] in ("POWER", "GROUND"):
             if not any(layer == row["layer"] and box[0] - PLACES <= x <= box[2] + PLACES
                        and box[1] - PLACES <= y <= box[3] + PLACES for layer, box in pin["shapes"]):
                 failures.append(f"{name}: no {row['layer']} shape of the LEF holds ({x}, {y})")
             continue
 
-        # A signal row matches the pin's one shape
+        # Match a signal row to the pin's one shape
         layer, box = pin["shapes"][0]
         side, centre_x, centre_y = side_of(box, size)
         if row["side"] != side or row["layer"] != layer:
@@ -79,7 +79,7 @@ def main():
     for name in sorted(set(pins) - set(listed)):
         failures.append(f"{name}: in the LEF, not in the order")
 
-    # Each side runs along its edge in index order
+    # Check each side runs along its edge in index order
     by_side = {}
     for row in rows:
         if row["use"] == "SIGNAL":

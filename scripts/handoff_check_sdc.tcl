@@ -15,8 +15,8 @@ handoff_need $netlist netlist
 # Mend the clock gates' Liberty
 # The kit's ICG gives its falling clock arc the condition (ENA) + (!ENA * SE).
 # With SE held at 1 in shift, OpenSTA then passes no clock edge through the
-# gate and reads every register behind it as unclocked. Sign-off's timer drops
-# that condition from a copy of the Liberty, and so does this check.
+# gate and reads every register behind it as unclocked. The sign-off timer
+# drops that condition from a copy of the Liberty, and this check does too.
 file mkdir $work
 set libraries {}
 foreach path [handoff_kit_liberty $corner] {

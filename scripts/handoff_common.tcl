@@ -22,7 +22,7 @@ proc handoff_need {path what} {
   }
 }
 
-# Kit Liberty of one corner
+# List the kit Liberty of one corner
 # The SRAM has a typical view only, which the constraints derate at every
 # corner.
 proc handoff_kit_liberty {corner} {
@@ -74,7 +74,7 @@ proc handoff_read_constraints {sdc mode role {skip {}}} {
   set_propagated_clock [all_clocks]
 }
 
-# Aging and the SRAM spread only
+# Set the aging and SRAM derates only
 # The model carries the end-of-life factor on late cell delays and the SRAM's
 # extra spread for its typical-only view. OCV and uncertainty are left to the
 # integrator.

@@ -86,7 +86,7 @@ def main():
     model = measured(arguments.model)
     print(f"handoff_compare: {arguments.corner} model {arguments.model} against {arguments.database}")
 
-    # Every group must have arcs on the database's side
+    # Require database arcs in every group
     failures = 0
     for kind, groups in GROUPS.items():
         for group in groups:

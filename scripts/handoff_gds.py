@@ -1,11 +1,6 @@
 """Hand-off GDS check"""
 
 # Run with: $PYTHON_EXE handoff_gds.py --gds GDS --slice-gds SLICE_GDS
-#
-# Every cell of the slice's own GDS must appear in the hand-off GDS with the
-# same shapes on each layer and the same instances. The SRAM macros are the
-# kit's abstract, which has no layout, so those cells only have to be present
-# and placed.
 
 import argparse
 import collections
@@ -70,7 +65,7 @@ def main():
     block = db.Layout()
     block.read(args.slice_gds)
 
-    # Top cell and slice placements
+    # Check the top cell and the slice placements
     top = layout.cell(args.top)
     tops = [cell.name for cell in layout.top_cells()]
     others = [name for name in tops if name != args.top]
@@ -89,7 +84,9 @@ def main():
         if placed != args.slices:
             failures.append(f"{placed} instances of {args.slice} in {args.top}, {args.slices} expected")
 
-    # Slice layout against the slice's own GDS
+    # Compare the slice layout with the slice's own GDS
+    # Every cell must have the same shapes on each layer and the same
+    # instances.
     reference = block.cell(args.slice)
     if reference is None:
         failures.append(f"no cell {args.slice} in {args.slice_gds}")
@@ -127,7 +124,9 @@ def main():
         if differing:
             failures.append(f"{len(differing)} differences from the slice's own GDS")
 
-    # SRAM macros
+    # Count the SRAM placements
+    # The SRAMs are the kit's abstract, which has no layout, so their cells
+    # only have to be present and placed.
     placed = 0
     for name in srams:
         cell = layout.cell(name)
@@ -141,7 +140,7 @@ def main():
     if placed != args.sram_placements:
         failures.append(f"{placed} SRAM placements below {args.top}, {args.sram_placements} expected")
 
-    # Verdict
+    # Report the verdict
     for line in failures:
         print(f"handoff_gds: {line}")
     print(f"handoff_gds: {'FAIL' if failures else 'PASS'}")

@@ -1,11 +1,6 @@
 """Scaled Liberty copies for the timing model"""
 
-# write_timing_model sets the SDC's derates aside while it times the block,
-# so the derates that the model must contain are written into copies of the
-# cell libraries instead. Each copy gets a process scale factor on its cell
-# delays, chosen so that the operating condition "fresh" (process 1) gives the
-# early factor and "aged" (process 2) the late one. Slews and timing checks
-# keep their own values, as under set_timing_derate -cell_delay.
+# Run with: handoff_liberty.py --early E --late L --voltage V --temperature T --out FOLDER LIBERTY...
 
 import argparse
 import gzip
@@ -20,6 +15,13 @@ def fail(message):
     sys.exit(1)
 
 
+# Add process scaling for the early and late factors
+# write_timing_model ignores the SDC's derates, so the derates that the model
+# must contain go into copies of the cell libraries. Each copy gets a process
+# scale factor on its cell delays, chosen so that the operating condition
+# "fresh" (process 1) gives the early factor and "aged" (process 2) the late
+# one. Slews and timing checks keep their own values, as under
+# set_timing_derate -cell_delay.
 def scaled(text, early, late, voltage, temperature):
     header = re.search(r"^\s*library\s*\(\s*\"?([\w.]+)\"?\s*\)\s*\{", text, re.M)
     nominal = re.search(r"^(\s*)nom_process\s*:\s*[\d.]+\s*;", text, re.M)

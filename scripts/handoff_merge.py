@@ -1,12 +1,6 @@
 """Hand-off GDS of limpkin_svd"""
 
 # Run with: $PYTHON_EXE handoff_merge.py FLOW_GDS SLICE_GDS OUTPUT_GDS
-#
-# The flow's merge reads the slice's GDS into a layout that already holds the
-# kit's cells and the top's vias, and KLayout adds the content of a cell of the
-# same name to the one it has. Every cell that both levels use therefore comes
-# out with each shape twice. This step keeps one copy of each, and stops when a
-# shared cell differs from the slice's own in any other way.
 
 import argparse
 import collections
@@ -50,6 +44,11 @@ def main():
         return 1
 
     # Drop the second copy in every shared cell
+    # The flow's merge reads the slice GDS into a layout that already holds the
+    # kit's cells and the top's vias, and KLayout adds the content of a cell of
+    # the same name to the one it has. Every cell that both levels use
+    # therefore holds each shape twice. A shared cell that differs from the
+    # slice's own in any other way stops the merge.
     single = doubled = 0
     conflicts = []
     for reference in block.each_cell():

@@ -55,8 +55,9 @@ if {abs($::aging - $aging) > 1e-6} {
 }
 
 # Carry the derates in the libraries
-# write_timing_model sets every set_timing_derate aside, so the scaled copies
-# hold them: "fresh" gives each library its early factor, "aged" its late one.
+# write_timing_model ignores set_timing_derate, so the scaled copies hold the
+# derates. The fresh condition gives each library its early factor, and aged
+# its late one.
 set_timing_derate -early -cell_delay 1.0
 set_timing_derate -late -cell_delay 1.0
 set_timing_derate -early -net_delay 1.0

@@ -14,7 +14,7 @@ read_db $database
 
 # Give the cut layers their resistance
 # The kit's technology LEF has none, so vias would extract as shorts. The
-# platform's RC settings give one a cut in kilohm.
+# platform's RC settings give each cut's value in kilohms.
 set handle [open $platform/setRC.tcl]
 set settings [read $handle]
 close $handle

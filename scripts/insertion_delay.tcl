@@ -1,6 +1,6 @@
 # Clock insertion delay at the block's pins
 
-# Settings
+# Read the settings
 set check_name insertion_delay
 source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 
@@ -16,7 +16,7 @@ need_file $database database
 need_file $spef SPEF
 need_file $sdc SDC
 
-# Slice clock tree from its view
+# Read the slice clock tree from its view
 # The view gives the earliest and latest register as clock tree path arcs on
 # clk_core and the mean in a file beside it, all without OCV or aging.
 proc slice_tree {corner} {
@@ -47,9 +47,9 @@ proc slice_tree {corner} {
   return $tree
 }
 
-# Timing of one corner
+# Time one corner
 # The SDC sets the aging derate from the corner's role, so each corner runs in
-# a session of its own, started below by the first session.
+# its own session, started below by the first session.
 if {[info exists ::env(INSERTION_CORNER)]} {
   set corner $::env(INSERTION_CORNER)
   set code [dict get {slow SS typical TT fast FF} $corner]

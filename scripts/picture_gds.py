@@ -1,11 +1,6 @@
 """Routed top picture"""
 
 # Run with: $PYTHON_EXE picture_gds.py --gds GDS --def DEF --macro-lef LEF --output PNG
-#
-# The picture is drawn from a copy of the layout in memory. The SRAM cells are
-# empty in the GDS (the kit's abstract), so their outlines are added from the
-# LEF, and the labels and legend go on layers of their own. Nothing is written
-# back to the GDS.
 
 import argparse
 import re
@@ -14,6 +9,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+# Draw marks, labels and legend on layers of their own
 MARK = (1000, 0)
 LABEL = (1001, 0)
 LEGEND = 1100
@@ -24,7 +20,7 @@ TOP_MIDDLE = 0xf0d040
 TOP_HIGH = 0x2f6f78
 SRAM = (0x3060d0, 0x90b0ff)
 
-# Layer views as source, fill and frame, each drawn over the ones before it
+# Stack the layer views as source, fill and frame, later over earlier
 # Level 0 is the top's own layout and the levels from 1 on are the slices'.
 VIEWS = [
     ("20/0 #1..*", SLICE, SLICE),
@@ -97,7 +93,9 @@ def main():
         print(f"picture_gds: FAIL, no cell {args.top} or {args.slice}")
         return 1
 
-    # Outline the SRAM cells
+    # Outline the SRAM cells from the LEF
+    # The SRAMs are the kit's abstract, whose cells are empty in the GDS. Only
+    # the copy in memory is changed, never the GDS.
     mark = layout.layer(*MARK)
     sizes = {}
     for path in args.macro_lef:
@@ -124,8 +122,8 @@ def main():
     print(f"picture_gds: labelled {' '.join(name for name, _, _ in slices)}")
 
     # Add the legend strip below the die
-    # Each entry has a layer of its own, so that its text takes the colour of
-    # its swatch.
+    # Each entry has its own layer, so that its text takes the colour of its
+    # swatch.
     die = top.dbbox()
     strip = 0.07 * die.height()
     step = die.width() / len(LEGEND_ENTRIES)

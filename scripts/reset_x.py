@@ -15,7 +15,7 @@ TOP_NETLIST = "build/limpkin_svd/results/asap7/limpkin_svd/base/1_2_yosys.v"
 SLICE_NETLIST = "build/svd_slice/results/asap7/svd_slice/base/1_2_yosys.v"
 BENCH = "tests/reset_x/reset_x_tb.sv"
 
-# Outputs that carry data or scan shift data, so they are left out
+# Leave out outputs that carry data or scan shift data
 EXCLUDED = {
     "vec_data": "data, qualified by vec_valid",
     "s_axi_rdata": "data, qualified by s_axi_rvalid",
@@ -109,9 +109,10 @@ def split_blocks(text, keyword):
 
 def untimed(source):
     """A kit model without its specify block, its delayed copies of the pins tied to the pins"""
-    # The kit's functions read delayed copies of the pins, which only the
-    # timing checks drive. Icarus 12 leaves them floating, so every flop
-    # would stay unknown.
+    # Tie the delayed pin copies to the pins
+    # The kit's functions read delayed copies of the pins that only the timing
+    # checks drive. Icarus 12 leaves them floating, and every flop would stay
+    # unknown.
     source = re.sub(r"^\s*specify\b.*?^\s*endspecify\b", "", source, flags=re.M | re.S)
     delayed = sorted(set(re.findall(r"\bdelayed_(\w+)", source)))
     ties = "".join(f"\tassign delayed_{pin} = {pin};\n" for pin in delayed)
@@ -202,7 +203,7 @@ def main():
     count = write_cells(netlists, args.models, cells)
     print(f"reset_x: {count} cell types written to {cells}")
 
-    # Compile
+    # Compile the bench
     program = work / "reset_x.vvp"
     command = ["iverilog", "-g2012", "-o", str(program), "-s", "reset_x_tb",
                args.bench, str(cells), args.slice_netlist, args.top_netlist]
@@ -215,7 +216,7 @@ def main():
         print("\n".join(messages[:20]))
         fail(f"iverilog failed (exit {result.returncode}), log in {work / 'compile.log'}")
 
-    # Simulate
+    # Run the simulation
     plusargs = [f"+core_reset_cycles={lengths['clk_core']}", f"+reg_reset_cycles={lengths['clk_reg']}",
                 f"+fab_reset_cycles={lengths['clk_fab']}", f"+check_cycles={args.check_cycles}"]
     print("reset_x: simulating " + " ".join(plusargs))
@@ -231,7 +232,7 @@ def main():
     if process.returncode != 0:
         fail(f"vvp failed (exit {process.returncode})")
 
-    # Hold the bench's list to the interface document
+    # Match the bench's list to the interface document
     checked = {}
     for line in output:
         match = re.match(r"reset_x: checking (clk_\w+): (.*)", line)

@@ -263,7 +263,7 @@ def main():
             stream.write(macro_model(macro, module_ports(macro_netlist, macro), block_chains))
         sources.append(path)
 
-        # Chain i of the n-th block sits on top bit 8 n + i, in instance name order
+        # Map chain i of block n to top bit 8 n + i, blocks in instance name order
         width = max(chain["in"] for chain in block_chains) + 1
         for number, instance in enumerate(instances):
             for chain in block_chains:
@@ -325,7 +325,7 @@ def main():
         sys.exit(f"scan_shift: Verilator failed, see {args.work}/build.log")
     say(f"built in {built - start:.0f} s")
 
-    # Shift
+    # Run the shift
     result = subprocess.run([os.path.join(build, "scan_shift_tb"), f"+seed={args.seed}",
                              f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2"],
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)

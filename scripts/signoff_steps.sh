@@ -3,16 +3,15 @@
 
 set -uo pipefail
 
-# Each step runs through make, with its log, time and peak memory in
-# build/signoff_steps. A step that passed on the same inputs is not run
-# again, so the sequence resumes after a stop from the first step that has
-# not passed. A step's inputs are the committed files that it or an earlier
-# step reads: every file but the documents, except those in the table below,
-# which are read only from the step named on their line on. So a run that
-# spans sessions can have its records committed between steps, and a change
-# to, say, the slice's ECO script runs the ECO and the steps after it again,
-# not the slice's placement. This script is no input. The working tree's
-# inputs must match the commit, because the record names it.
+# List the step that first reads each file
+# A step that passed on the same inputs is not run again, so the sequence
+# resumes after a stop from the first step that has not passed. A step's
+# inputs are the committed files that it or an earlier step reads. That is
+# every file but the documents, except the files below, which are read only
+# from the named step on. Records can therefore be committed between the
+# steps of a run, and a change to the slice's ECO script runs the ECO and the
+# later steps again, not the slice placement. The working tree's inputs must
+# match the commit, because the record names it.
 first_reader='
 ^(doc/|runs/|README\.md$|scripts/signoff_steps\.sh$)                            never
 ^flow/svd_slice/(pre_cts|post_cts|clock_split)\.tcl$                             slice-final-cts
@@ -28,17 +27,17 @@ first_reader='
 ^doc/(interface|specification|integration)\.rst$                                 handoff
 ^scripts/(check_floorplan|check_common|clock_tree|flat_timing|reset_x|scan_shift|utilization|insertion_delay|picture_|congestion_report|clock_pin_conflicts|cell_count|slice_cells) check-floorplan
 '
+# Keep each step's log, time and peak memory in the work folder
 work=${SIGNOFF_STEPS_DIR:-build/signoff_steps}
 mkdir -p "$work"
 steps=" $* "
 
-# Read the committed inputs: the commit, each file's first reading step by
-# the table (the last line that matches decides, "never" drops the file, and
-# a file that no line names, or whose step is not in this run, is read from
-# the first step on).
-# They are read again at each step, so that a commit made while the run goes
-# on, which changes only a later step's inputs, leaves the earlier steps'
-# keys as they were and gives the later step its own.
+# Read the committed inputs
+# Each file's first reading step comes from the table. The last matching line
+# decides, "never" drops the file, and a file that no line names, or whose
+# step is not in this run, is read from the first step on. The inputs are
+# read again at each step, so that a commit made during the run that changes
+# only a later step's inputs leaves the earlier steps' keys as they were.
 read_inputs() {
   commit=$(git rev-parse HEAD)
   local listing
@@ -61,9 +60,10 @@ read_inputs() {
     }')
 }
 
-# The files that step i reads: those whose first reading step is i or
-# earlier. Its key is their hash, marked "-dirty" when the working tree
-# differs from the commit in any of them.
+# List the files that a step reads
+# They are the files whose first reading step is this step or an earlier one.
+# The step key is their hash, marked "-dirty" when the working tree differs
+# from the commit in any of them.
 step_files() {
   local target=$1 seen=" -" s
   for s in $steps; do
@@ -92,11 +92,10 @@ fi
 summary=$work/summary.txt
 echo "commit $commit, inputs $key, started $(date -u +%FT%TZ)" >> "$summary"
 failed=""
+# Skip the steps after a failed build step
 # A failed build step (a level's place, tree, route, ECO or views) leaves no
-# database for the steps after it, which are then skipped; the first start
-# of slice run 17 ran the top's steps for 10 minutes after the slice's tree
-# step had failed. A failed check (sign-off, hand-off, the project's
-# scripts) does not stop the others.
+# database for the steps after it. A failed check (sign-off, hand-off, the
+# project's scripts) does not stop the others.
 broken=""
 for step in "$@"; do
   marker=$work/$step.done

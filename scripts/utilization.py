@@ -9,7 +9,8 @@ import sys
 
 import odb
 
-# Starting utilization of the slices from the requirements. The top has none.
+# Take the slice starting utilization from the requirements
+# The top has no target.
 TARGETS = {"svd_slice": 0.52, "limpkin_svd": None}
 
 

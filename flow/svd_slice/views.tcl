@@ -9,9 +9,9 @@ if {[llength $::env(CORNERS)] != 1} {
 set view_corner $::env(CORNERS)
 
 # Scale a copy of the SRAM's Liberty
-# write_timing_model sets set_timing_derate aside, so the SRAM's spread for
-# its typical-only view goes into a copy under the work folder, whose cell
-# delays scale by 0.90 at the operating condition fresh and 1.10 at aged.
+# write_timing_model ignores set_timing_derate, so the spread of the SRAM's
+# typical-only view goes into a copy under the work folder. Its cell delays
+# scale by 0.90 at the fresh operating condition and 1.10 at aged.
 set sram_spread {0.90 1.10}
 set sram_liberty fakeram_256x128.lib
 set scaled $::env(OBJECTS_DIR)/views_liberty_$view_corner
@@ -63,9 +63,9 @@ set_timing_derate -early -cell_delay 1.0 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.0 [get_lib_cells */fakeram_256x128]
 set_operating_conditions -analysis_type on_chip_variation -library fakeram_256x128 -min fresh -max aged
 
-# Parasitics
-# The routed database's views read its extracted SPEF; earlier ones estimate
-# the wires from placement.
+# Read or estimate parasitics
+# Views of the routed database read its extracted SPEF, and earlier views
+# estimate the wires from placement.
 if {[string match 6_* $::env(VIEW_ODB)]} {
   set spef $::env(RESULTS_DIR)/6_final.spef
   if {![file readable $spef]} {
