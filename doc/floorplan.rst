@@ -5,9 +5,9 @@ Limpkin-SVD is built as four hardened ``svd_slice`` partitions in a 2x2 array
 around a centre column that holds the top's logic. Each slice keeps its
 five SRAMs in one row along its north edge and its Givens engine next to its
 pin edge, and all pin edges face the centre column. The sizes below are
-derived from the cell inventory in the `Specification <specification.html>`__
-and from the ASAP7 track pitches, and they are recomputed from the first
-synthesis before the outline is frozen at RTL freeze.
+derived from the first synthesis (`Specification <specification.html>`__,
+"Cell inventory") and from the ASAP7 track pitches, and the outline is
+frozen with the RTL.
 
 Slice outline
 -------------
@@ -17,13 +17,13 @@ utilization of 52%. Its core area is
 
    A = (cell area + 5 x 1,404 um2) / 0.52
 
-where 1,404 um2 is the area of one ``fakeram_256x128`` (16.72 x 84 um). With
-the planned cell area of about 6,900 um2 before scan, A is about 26,800 um2,
-which gives 207 x 129 um. The height also has a lower limit, because the
-macros are 84 um tall and the routing band under them must be at least 45 um
-(see below), so the slice is at least 129 um tall. You should replace
-6,900 um2 with the cell area of the first synthesis and keep the larger of the
-two heights.
+where 1,404 um2 is the outline of one ``fakeram_256x128`` (16.72 x 84 um).
+With the 18,485 um2 of standard cells of the first synthesis, A is about
+49,050 um2. This gives a core of 280.152 x 175.230 um and a die of
+282.312 x 177.390 um. The height also has a lower limit, because the macros
+are 84 um tall and the routing band under them must be at least 45 um (see
+below). The slice must therefore be at least 129 um tall, and the frozen
+outline is well above that.
 
 Macro row
 ~~~~~~~~~
@@ -46,7 +46,7 @@ factor_ram1      MY           110.9       the engine, to the east
 
 The bank is 5 x 16.72 + 2 x 22 = 127.6 um wide. The engine, the 12 slots, the
 dispatch logic and the result register are placed east of it, in a region
-about 79 x 129 um next to the pin edge, and in the 45 um band under the bank.
+about 155 x 177 um next to the pin edge, and in the 45 um band under the bank.
 The slot bits that belong to one macro are placed in the band directly under
 that macro, which keeps the read-modify-write wires short.
 
@@ -77,21 +77,21 @@ band                   45 um  M2, M4    1,515            1,040  69%
 The pitches are 36 nm on M2 and M3 and 48 nm on M4 and M5. The target is at
 most 70% of the adjusted tracks, so the channels are 22 um wide and the band
 at least 45 um tall. The slice's global-route congestion report confirms both
-widths before the outline is frozen.
+widths.
 
 The read and write registers of a pair are set down in rows just under its
 channel's mouth, 40 um deep, and held there during global placement
 (``flow/svd_slice/channel_registers.tcl``). Global placement estimates a net
-as if the bank were not there. Left free, it placed the write registers
-beside the slots east of the bank, and their buses ran straight over the
-SRAMs, where no horizontal layer is left. The channel itself keeps the SRAMs'
+as if the bank were not there. Left free, it places the write registers
+beside the slots east of the bank, and their buses then run over the SRAMs,
+where no horizontal layer is left. The channel itself keeps the SRAMs'
 clock buffers and the hold buffers of their inputs.
 
 Slice pins and layers
 ~~~~~~~~~~~~~~~~~~~~~
 
-All signal pins are on the east edge: about 580 pins (row, result,
-configuration, status, scan, clock and reset) on 129 um, which is about 4.6
+All signal pins are on the east edge, about 580 pins (row, result,
+configuration, status, scan, clock and reset) on 177 um, which is about 6.4
 M4 tracks a pin. The slice routes on M1 to M5 and its power pins are M5
 straps.
 
@@ -113,9 +113,11 @@ ports                                          func      shift
 The row and result budget of 350 ps covers that path with room for the top's
 hold buffers. The other ports come from ``regs``, the counters, the reset
 synchronizer or the top's west pins, up to 150 um away. The ``cfg_*`` ports
-also start on ``clk_reg`` with its 50 ps window, so they get 600 ps. The flat
-timing check across the hierarchy confirms that the two sides of each
-boundary add up.
+also start on ``clk_reg`` with its 50 ps window, so they get 600 ps. In
+``shift`` a slice's ports get 4 ns against the block's 3 ns at its pins
+(`Integration notes <integration.html>`__, "Port budgets"), which leaves the
+top's wiring between a pin and a slice 1 ns. The flat timing check across the
+hierarchy confirms that the two sides of each boundary add up.
 
 Top outline
 -----------
@@ -127,14 +129,18 @@ slice's pin edge faces the centre column.
 =========================  =================================================
 dimension                  derivation
 =========================  =================================================
-die width, 478 um          2 x 207 (slices) + 44 (column) + 20 (four gaps of
-                           5 um, between the die edge, the slices and the
-                           column)
-die height, 278 um         2 x 129 (slices) + 10 (horizontal channel) + 10
-                           (5 um margins at the north and south edges)
+die width, 628.668 um      2 x 282.312 (slices) + 44 (column) + 20 (four
+                           gaps of 5 um, between the die edge, the slices
+                           and the column), on the site grid
+die height, 374.760 um     2 x 177.390 (slices) + 10 (horizontal channel) +
+                           10 (5 um margins at the north and south edges),
+                           on the row grid
 centre column, 44 um       two intake macros side by side (33.4 um) and
                            their shared channel
 =========================  =================================================
+
+The slices are placed on a 0.432 x 2.16 um grid, which widens the horizontal
+channel to 10.5 um.
 
 Each channel between slices is a plain channel of at most 12 um. The column
 holds the intake and its two macros in its north half, under the PHY pins on
@@ -145,8 +151,8 @@ height of the horizontal channel, next to the AXI4-Lite pins on the west edge.
 The two intake macros stand side by side with their pin edges facing a shared
 channel of about 10.5 um. Only 16 bits of ``intake_ram1`` carry data, so the
 channel carries about 300 wires. Using both of its mouths it stays at about
-40% of its adjusted tracks. The column's logic (about 11,000 cells) takes
-a small part of the 9,400 um2 that the column has left beside its macros.
+40% of its adjusted tracks. The column's logic takes a small part of the
+13,700 um2 that the column has left beside its macros.
 
 The top routes on M1 to M7 and keeps M8 and M9 for power.
 
@@ -156,7 +162,7 @@ Fabric bus
 The 300-bit fabric bus enters on the west edge and leaves on the east edge at
 the height of the horizontal channel. Its first pipeline stage is placed in
 the west half of the channel and its second in the east half, so each of the
-three segments is about a third of the die width (160 um).
+three segments is about a third of the die width (210 um).
 
 In a 10 um channel, M2 and M4 give 336 adjusted tracks, so the bus alone would
 use 89% of them while M2 also serves the pin access of the 602 stage flops.
@@ -167,12 +173,12 @@ between M4 and M6 is set so that neither layer passes 70% of its adjusted
 tracks, and it is confirmed by the top's global-route congestion report.
 
 As routed, M4 passes that share at the west cut (a quarter of the die width
-from the west edge). The signal route's guides of top run 11 cross it with
-144 nets on M4, 88% of the 165 tracks that the router keeps in the 10.5 um
-channel after holding back a quarter of them, and the east cut with 122
-(74%); top run 9 gave 86% and 71%. The route holds: both runs routed the
-channel in detail without a violation, and the tracks held back are real
-tracks that the detailed router may use. The margin at the west cut is 21 of
+from the west edge). On the signal route's guides of top run 11, 144 nets
+cross it on M4, which is 88% of the 165 tracks that the router keeps in the
+10.5 um channel after holding back a quarter of them. At the east cut 122
+nets cross (74%). The route holds, because the tracks held back are real
+tracks that the detailed router may use, and the channel routes in detail
+without a violation (top runs 9 and 11). The margin at the west cut is 21 of
 the kept tracks (12%), or 75 of the channel's 219 M4 tracks (34%). The
 figure is measured again on the closure run (``flow/limpkin_svd/channel.py``
 on the signal route's ``route.guide``).
@@ -249,25 +255,26 @@ more than 45 um from a load.
 The trunk is routed before the signal nets, on both levels and in two
 passes. The trunk nets (those that drive only clock buffers, inverters,
 delay cells and clock gates) are routed globally on an empty grid, held to
-the level's two trunk layers, then in detail; the leaf nets follow on the
-floorplan's layer ranges; the signal nets are then routed around both, and
-the router counts the clock's wires as used tracks and keeps them
+the level's two trunk layers, and then in detail. The leaf nets follow on
+the floorplan's layer ranges. The signal nets are then routed around both,
+and the router counts the clock's wires as used tracks and keeps them
 (``flow/common/global_route_clock.tcl``, ``clock_route.tcl`` and
-``global_route_signal.tcl``). Routed with the signal nets instead, the trunk
-was detoured round the congested engine in slice run 13, up to 4.5 times its
-span and partly on M2 and M3. The trunk needs a pass of its own because the
-router holds a net to the clock layers only when no register clock pin is
-among its loads, and a clock gate's clock pin counts as one: in one pass the
-nets into the slots' word clock gates took M2 and M3 (slice run 14, 842 um)
-and the top's nets into its clock gates M2 to M5 (``runs/top_trunk.rst``).
+``global_route_signal.tcl``). Routed together with the signal nets, the
+trunk detours round the congested engine (up to 4.5 times its span, partly
+on M2 and M3, in slice run 13). The trunk needs a pass of its own because
+the router holds a net to the clock layers only when no register clock pin
+is among its loads, and a clock gate's clock pin counts as one. In a single
+pass the nets into the slots' word clock gates therefore leave the trunk
+layers (842 um on M2 and M3 in slice run 14), as do the top's nets into its
+clock gates (``runs/top_trunk.rst``).
 After the top's tree, buffers of the tree builder that stand within 6 um of
 all their loads are taken out (``flow/common/clock_collapse.tcl``): their
 nets are little more than via stacks below the trunk layers, and a buffer
 behind a clock gate stays, since the gate cannot drive its loads itself. The
 detailed route starts from the clock-first global route through the
-project's own step (``flow/common/detail_route.tcl``); ORFS's route step
-either routed its own global route again or refused a database whose clock
-nets have wires (``runs/top_11.rst``). On the top, clock-first routing keeps
+project's own step (``flow/common/detail_route.tcl``), because ORFS's route
+step either routes its own global route again or refuses a database whose
+clock nets have wires. On the top, clock-first routing keeps
 96.2% of the trunk on M6 and M7 through the detailed route (top run 11).
 The slew limit is 50 ps on clock nets and 100 ps on data nets at
 every corner. Clock gates are ICGx1 cells, with the test enable driven by
@@ -302,25 +309,17 @@ straps are also the slice's power pins. The top adds M6 and M7 straps that reach
 column, and an M8 and M9 mesh fed at the SoC's bump sites (see the
 `Integration notes <integration.html>`__).
 
-The static IR-drop limit of 3% per rail is shared between the levels, because
-their drops add. A slice is allowed 1.0% and the top 2.0%, and each SRAM is
-counted at 3.5 mW (17.5 mW in a slice, 77 mW in the block).
+A slice is allowed 1.0% static IR drop and the top 2.0% (`Integration notes
+<integration.html>`__, "IR drop"), and each SRAM is counted at 3.5 mW
+(17.5 mW in a slice, 77 mW in the block).
 
 Scan
 ----
 
-All flops are on scan chains, and chains are kept within one clock domain.
-They are stitched by location with a project script, because the
-flow's scan insertion does not work on ASAP7. A slice has 8 chains. The top's
-``scan_in[35:0]`` carries the slices' chains on bits 0 to 31 (8 each) and the
-top's chains on bits 32 to 35 (``clk_core`` twice, then ``clk_reg`` and
-``clk_fab``). In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and
-every clock runs at 10 ns.
-
-Each chain takes a strip of its domain's flops and walks it in an even number
-of bands, so that it begins and ends on the side of its scan ports. A slice's
-chains therefore start and end at its pin edge. The top's ports for the
-north slices' chains (bits 0 to 15) are on the north edge beside the PHY pins,
-those for the south slices (bits 16 to 31) on the south edge beside the
-precoder pins, and ``scan_en``, ``test_mode`` and the top's own chains are on
-the west edge above the clocks.
+All flops are on scan chains, stitched by location with a project script
+because the flow's scan insertion does not work on ASAP7 (see `Scan
+<scan.html>`__). A slice's chains start and end at its pin edge. The top's
+ports for the north slices' chains (bits 0 to 15) are on the north edge beside
+the PHY pins, and those for the south slices (bits 16 to 31) are on the south
+edge beside the precoder pins. ``scan_en``, ``test_mode`` and the top's own
+chains are on the west edge above the clocks.
