@@ -29,8 +29,9 @@ script                               measures                                   
                                      netlist, taps and fillers left out
 ===================================  ==========================================  =====================
 
-The hand-off views have checks of their own (``make check-handoff``), one
-script a view:
+The hand-off views have checks of their own, one script a view.
+``make check-handoff`` runs all but the GDS check, which is
+``make check-handoff-gds``.
 
 ==================================  ==========================================  =====================
 script                              measures                                    target
@@ -53,10 +54,11 @@ script                              measures                                    
 
 ``make check-handoff-test`` damages each view in a copy (a pin moved to
 another layer, a pin left out of the order, setup values shifted by 100 ps,
-an output delay removed, a reference pin renamed, the slice cell emptied, a
-kit cell's shapes doubled) and requires each check to fail with its own
-message. The damaged model must also give the compare's own line for a setup
-arc outside the tolerance, so that a compare that stops before its first arc
+an output delay removed, a reference pin renamed) and requires each check to
+fail with its own message. ``make check-handoff-gds-test`` does the same for
+the GDS check, with the slice cell emptied and a kit cell's shapes doubled.
+The damaged model must also give the compare's own line for a setup arc
+outside the tolerance, so that a compare that stops before its first arc
 does not count.
 
 The compare reads its tolerances from the table under "Timing model
@@ -68,14 +70,12 @@ model with one setup arc 100 ps late must fail on that arc's line and no
 other, and a copy of the table with an unreadable row must fail before any
 arc is compared.
 
-On top run 9's ECO database every other check passed and every other
-damaged copy failed. As committed for that run, the compare was given a
-tolerance file that did not exist, so it could not compare an arc, and its
-damaged copy failed on the missing file alone. The compare has not run on a
-routed database since.
+On top run 9's ECO database the GDS, LEF, pin-order and SDC checks passed,
+and each failed on its damaged copies. The compare has not run on a routed
+database.
 
-``make checks`` runs all of them on the final databases and netlists, and
-``make signoff`` runs them after the sign-off command.
+``make checks`` runs all of them but the GDS check on the final databases and
+netlists, and ``make signoff`` runs them after the sign-off command.
 
 Control outputs after reset
 ---------------------------
@@ -111,7 +111,7 @@ the stricter test, because its gates propagate unknowns where an ``if`` in
 RTL would take one branch. The script writes ``build/reset_x/cells.v`` from
 the ASAP7 models, which exist for RVT only, by renaming each cell for the
 LVT and SLVT names that the netlists use. The models' timing checks are left
-out and their delayed pin copies tied to the pins, because Icarus 12 leaves
+out and their delayed pin copies tied to the pins, because Icarus leaves
 those copies floating. The SRAM and the clock gate come from ``tb/models``.
 The simulation has no delays, and the pre-scan netlists have no clock
 buffers. A final netlist can be given in their place.
@@ -334,18 +334,6 @@ tree can be timed with ``BOUNDARY_CLOCKS=ideal``. OpenSTA then takes the
 view's clock tree path off each capture edge at a macro, which the script
 puts back.
 
-Top IR drop
------------
-
-Up to sign-off 1.6c, the command's IR check of the top tied each slice's
-current to the middle of its 175 um M5 supply pins and gave 61.1 mV (8.73%)
-on VDD at the slices of top run 9, where the slice's cells load those
-straps along their whole length. A script of the project's own stood in for
-it then, with the pins cut into pieces. Sign-off 1.6d passes the check on
-the same database (1.88% on VDD, 1.33% on VSS, limit 2.0%,
-``build/so_top9_ir_retry``), so the stand-in and its ``tool:`` row are
-withdrawn and the command's figure is the top's IR drop.
-
 Utilization
 -----------
 
@@ -360,11 +348,9 @@ utilization target and is reported only::
    openroad -python -no_splash -exit scripts/utilization.py --level svd_slice \
      --database build/svd_slice/results/asap7/svd_slice/base/2_floorplan.odb
 
-Up to slice run 13 the script judged the cells' share outside the macros,
-which the outline's formula cannot bring to 52% because it counts the macros
-in both the area and the core. It read 45.0% on the floorplan of run 13 and
-failed. It now judges the formula's own ratio, 52.8% on the same database.
-With ``--target 0.45`` the same database fails (52.8% against 45% +- 2%).
+The share outside the macros cannot reach 52%, because the outline's formula
+counts the macros in both the area and the core. With ``--target 0.45`` the
+floorplan of slice run 13 fails (52.8% against 45% +- 2%).
 
 SLVT share
 ----------
@@ -448,50 +434,32 @@ handoff_compare      same, SS model with every setup value       four ``FAIL set
 ===================  ==========================================  ========================================  =======
 
 In ``shift``, the tester's ``rst_core_n`` and ``scan_in`` ports reach the
-slices' inputs through the reset bypass and the scan wiring. The block's
-shift budget is 3 ns at its pins and the slice's is 4 ns, so the top's wiring
-has 1 ns there. The dry run above still had 3 ns at the slice, which left
-nothing. ``res_ready`` follows ``rst_core_n`` there through
-the reset gating. In ``func``, ``scan_in`` has 500 ps at the block's pin and
-600 ps at the slice's, which leaves 100 ps for the top's wiring. The misses in
-``func`` on ``rst_core_n`` and ``res_ready`` come from the placed top's reset
-wiring (896 ps from the reset synchronizer to ``u_slice3``), and the flat
-run's ``clk_core`` figures from a slice without a tree.
+slices' inputs through the reset bypass and the scan wiring. The top's wiring
+there has the 1 ns between the block's budget and the slice's (`Floorplan and
+clocking <floorplan.html>`__, "Slice port budgets"). The shift figures above
+were measured with a slice budget of 3 ns. ``res_ready`` follows
+``rst_core_n`` there through the reset gating. In ``func``, ``scan_in`` has
+500 ps at the block's pin and 600 ps at the slice's, which leaves 100 ps for
+the top's wiring. The misses in ``func`` on ``rst_core_n`` and ``res_ready``
+come from the placed top's reset wiring (896 ps from the reset synchronizer
+to ``u_slice3``), and the flat run's ``clk_core`` figures from a slice
+without a tree.
 
-The earlier runs, on databases that had not been routed, follow.
+On inputs that must fail
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-
-Only the top has a routed database (run 7), so each check was run on the
-latest database of its level, and some of the figures below are estimates. The
-trees were built for these runs from the placed levels with the flow's own
-settings, without the repair after the tree. The routed-wire path of the
-clock check was tried on the flow's routed ``gcd`` example, where it failed
-the target at 93.9%. The top's tree in these runs gives its registers up to
-10.3 ns of insertion delay at SS against 3.6 to 5.1 ns at the slices' clock
-pins, which is where the flat hold miss comes from.
+These runs were made on the development databases, before either level was
+routed.
 
 ==============  ==========================================  ========================================  =======
 check           input                                       result                                    verdict
 ==============  ==========================================  ========================================  =======
-reset_x         pre-scan netlists (1_2_yosys.v)             every control output known from cycle     PASS
-                                                            1, ``row_ready`` high from cycle 1,028
-reset_x         same, ``u_regs.s_axi_bvalid`` without       ``s_axi_bvalid`` unknown in all 1,200     FAIL
-                its reset                                   samples
-clock_tree      slice after the tree and global routing,    93.4% of 26,761 um of trunk wire on M4    FAIL
-                guides, placement estimate                  and M5, skew 152 ps at SS
-clock_tree      top after the tree and global routing,      23.1% of 5,670 um of trunk wire on M6     FAIL
-                guides, placement estimate                  and M7, most of it on M4 and M5
+reset_x         pre-scan netlists (1_2_yosys.v), the top's  ``s_axi_bvalid`` unknown in all 1,200     FAIL
+                without the reset of                        samples
+                ``u_regs.s_axi_bvalid``
 clock_tree      slice after the tree, not routed            no wires or guides                        FAIL
-clock_tree      routed top, run 7 (routed wires, its SPEF,  88.5% of 4,628 um of trunk wire on M6     FAIL
-                slice tree views)                           and M7; clk_core mean latency 1,000.4 ps
-                                                            at SS
-flat_timing     both levels after the tree, dry run,        99.40% of nets annotated, setup -8.6 ns   FAIL
-                both modes at three corners                 and hold -9.9 ns on clk_core at SS,
-                                                            shift hold -98 ps on clk_fab at SS
-flat_timing     same, slice SPEF cut to 200 nets            3.13% of nets annotated                   FAIL
-utilization     slice floorplan (2_floorplan.odb)           47.5% outside the macros, 55.0% with      FAIL
-                                                            the macros
-utilization     top placement (3_place.odb)                 9.5% outside the macros                   PASS
+flat_timing     both levels after the tree, dry run, slice  3.13% of nets annotated                   FAIL
+                SPEF cut to 200 nets
 ==============  ==========================================  ========================================  =======
 
 Mutant analysis
@@ -553,13 +521,13 @@ time. The
 ``starve`` case steps the phase at which ``vec_ready`` frees the register,
 so that each slot in turn is the one that would starve.
 
-Top 13, slice 28 and slice 30 below are numbers of the draws on the RTL
-before commit b5346e7. Their cases stay in the bench.
+Three further cases catch faults that no current draw holds. They are
+described below by the fault.
 
-Top 13 changes the vectoring pre-rotation for x < 0 and y < 0, and only
-where bit 18 of -y is set. For a V word that bit is 1.0, so the mutant acts
-only on a V element whose imaginary part is at or below -1.0 while its real
-part is negative. R words and row samples do not get there, since the
+A fault that changes the vectoring pre-rotation for x < 0 and y < 0, only
+where bit 18 of -y is set, acts only on a V element whose imaginary part is
+at or below -1.0 while its real part is negative, because that bit is 1.0 in
+a V word. R words and row samples do not get there, since the
 vectorings of P2, P3 and the fold's magnitude steps have a y or an x that is
 never negative, and no vectoring of the 4,000 channels that were run through
 the model for 34 refreshes took the path outside the re-orthonormalization
@@ -567,38 +535,39 @@ pass. The last decompose step of that pass vectors V[3][3], which has
 magnitude 1.0 with whatever phase is left over, and about one channel in a
 hundred puts that phase just past -90 degrees. The ``reorth`` case
 therefore has a second entry in each slice whose channel seed (160, 1923,
-2193 and 2264) does this in both passes. With the mutant, entry 405 of slice
+2193 and 2264) does this in both passes. With the fault, entry 405 of slice
 1 differs from its 16th output on.
 
-Slice 28 makes slot 1 take a row into its fold only while slot 5 folds. A
-second row that reaches an entry while the entry is still in the prefetch
-register never asks the slots, so the ``pair`` case now sends 24 blocks in
-which each slice gets a row and, 48 cycles later, a second row for the same
-entry, when the entry has left the prefetch register and its slot folds.
+A fault that makes slot 1 take a row into its fold only while slot 5 folds
+is caught by the ``pair`` case. A second row that reaches an entry while the
+entry is still in the prefetch register never asks the slots, so the case
+sends 24 blocks in which each slice gets a row and, 48 cycles later, a
+second row for the same entry, when the entry has left the prefetch register
+and its slot folds.
 A block starts 271 cycles after the previous one, 7 cycles past a multiple
 of the 12-cycle turn, so the loads step through every slot of each slice
-twice. With the mutant, both rows that reach slot 1 are dropped as late.
+twice. With the fault, both rows that reach slot 1 are dropped as late.
 The last wave of the ``burst`` case also sends rows into a fold, and it
-fails as well when the mutant is in every slice.
+fails as well when the fault is in every slice.
 
-Slice 30 lets a pending row at place 7 pass for the oldest of its entry
-although a row of the same entry at place 5 is older. The ``burst`` case now
-ends with a wave in each slice in which the last wave entry holds places 0 to
-4 and 6 of the pending-row buffer and a new entry holds places 5 and 7. With
-the mutant the new entry folds its rows in the wrong order, and its result
-carries the tone of the wrong row.
+A fault that lets a pending row at place 7 pass for the oldest of its entry,
+although a row of the same entry at place 5 is older, is caught by the
+``burst`` case. It ends with a wave in each slice in which the last wave
+entry holds places 0 to 4 and 6 of the pending-row buffer and a new entry
+holds places 5 and 7. With the fault the new entry folds its rows in the
+wrong order, and its result carries the tone of the wrong row.
 
 Mutants that cannot be observed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The V word saturation (top 2, slice 33) is never reached. V starts as the
+The V word saturation (top 2) is never reached. V starts as the
 identity, rows enter only R, and every operation on V is a rotation, which
 keeps the length of each column of V within the drift bound of the
 `Specification <specification.html>`__, "Re-orthonormalization". A V word
 is at most the length of its column, about 1.02, or 1,045 in Q1.10. The
 largest V word after any step in the model, over 1,000 channels and 34
-refreshes each, was 1,035. The mutants move the limit from 2,047 to 1,791
-and 2,045, which no V word comes near.
+refreshes each, was 1,035. The mutant moves the limit from 2,047 to 1,791,
+which no V word comes near.
 
 Rotator 3 follows with positive polarity in one step only, P1 of pivot
 (1,2), where it turns r23 by the phase of r12 (top 28 makes that step a
@@ -642,9 +611,6 @@ so the pins are not visible at the top's ports.
 
 The current draws, from the CI run on commit f7551e5, leave the counts
 below. Every mutant left is one that no input at the top's ports can show.
-The slice's mutants 8 and 29, in the result-wait and write-back logic,
-survived a draw in which the slice's run list did not yet hold the ``late``
-and ``starve`` cases.
 
 =====  ======================
 level  caught (all, control)

@@ -13,18 +13,9 @@ written.
 The last column names the test or run that covers each row and says whether
 it passed. The model tests pass (``python3 -m pytest model/tests``, the
 10^6-refresh run included), and all 12 testbench runs pass in CI and in the
-bench check of sign-off on both levels. Both levels have been routed to GDS,
-and each has had a whole, recorded sign-off run on its routed database (slice
-run 13 and top run 9, with their figures in ``runs/signoff.csv``). In those
-runs the gate-level check passes on both final netlists, and DRC and LVS
-pass. Neither level passes its whole run. The slice's setup, hold and slew
-after routing are open, and so are the top's slew and its level check, each
-with its figure in ``signoff/pending``. The top's setup and hold misses of
-run 9 were met by the ECO of top run 12 on the slice tree's views, an
-estimate. The project's own checks ran on the same final databases
-(`Project checks <checks.html>`__, "What has been run"). The reset, scan
-shift, utilization and SLVT checks pass there, and the clock trunk and flat
-timing checks fail. ``make signoff`` has not yet run through in one piece.
+bench check of sign-off on both levels (CI run on commit f7551e5). The
+block's sign-off state and its open items are given in the README, under
+"What is closed and what is open", and in ``signoff/pending``.
 
 Three kinds of place are named in the last column:
 
@@ -129,7 +120,7 @@ Findings
    * - R7
      - The 640-bit read-modify-write wiring did not fit. The macros block M1
        to M4, so a 15 um channel had to carry about 520 wires out of its
-       south mouth (96% of the adjusted M3 and M5 tracks), and the 33 um
+       south mouth (95% of the adjusted M3 and M5 tracks), and the 33 um
        band under the bank about 1,040 (94% of M2 and M4).
      - serious
      - Shared channels of about 22 um and a band of at least 45 um, which
@@ -155,16 +146,13 @@ Findings
        clock routed first, after nine (``runs/slice_14.rst``). Pass. The
        congestion left is the engine's own wiring east of the bank and in
        the band's east half, where nets that only pass through carry 1.6% of
-       the wire (``runs/slice_congestion.rst``). It sets the slice's open
-       timing after routing, and the netlist that slice run 15 repaired on
-       its global route did not route (``runs/slice_15.rst``). Its cause was
-       the global router's own reserve of a quarter of M4 and M5: with those
-       layers whole in the route steps, slice run 16's signal route needed
-       13 extra iterations without overflow (1,380,927 um, against
-       1,574,766 um and 50 iterations on run 15), and its detailed route
-       ended at the 30-pass limit with 24 violations, all against the
-       clock's kept wires (``runs/slice_16.rst``). Open until a finished
-       route of the closure run has none.
+       the wire (``runs/slice_congestion.rst``). The route steps give the
+       global router the whole of M4 and M5
+       (``flow/svd_slice/grt_layers.tcl``). The slice's detailed route still
+       ends at its 30-pass limit with violations, mostly shorts (slice run
+       18: 13 shorts and 8 spacing violations of 21,
+       ``runs/slice_18.rst``). Open until a finished route of the closure
+       run has none.
    * - R8
      - The slice estimate of 24,000 cells (4,300 um2) was smaller than its
        own flops. The 12 slots, the CORDIC pipelines and the channel
@@ -186,7 +174,7 @@ Findings
        (``runs/slice_13.rst``). The outlines were frozen at 282.312 x
        177.390 um for the slice and 628.668 x 374.760 um for the die. Pass.
    * - R9
-     - The 300-bit fabric bus in a 10 um channel on M2 and M4 fills 90% of
+     - The 300-bit fabric bus in a 10 um channel on M2 and M4 fills 89% of
        the adjusted tracks, and M2 is also the pin-access layer of the 602
        stage flops placed there.
      - serious
@@ -229,12 +217,11 @@ Findings
        1.310 ns at SS in both modes, from the routed clock's spread
        (``runs/slice_13.rst``). With its clock routed first, slice run 14
        misses hold by 95.3 ps at SS and 62.7 ps at FF, on ``scan_in[7]``
-       into ``u_dispatch`` (``runs/slice_14.rst``). Slice run 16's routed
-       slice, before its ECO, has hold -104.7 ps on 738 endpoints in the
-       flow's final report; the first round of its ECO left one endpoint
-       on its estimate and was stopped before its route finished
-       (``runs/slice_16.rst``). Open: the slice's hold (``svd_slice:slack``
-       in ``signoff/pending``).
+       into ``u_dispatch`` (``runs/slice_14.rst``). Slice run 18's routed
+       slice fails hold by 58.4 ps (1,550 endpoints) in the flow's final
+       report, and by 30.0 ps (89 endpoints) after the first round of its
+       ECO (``runs/slice_18.rst``). Open: the slice's hold
+       (``svd_slice:slack`` in ``signoff/pending``).
    * - R11
      - A burst of one row a cycle was counted at half rate in ``clk_reg``,
        and a command pulse of one ``clk_reg`` cycle acted twice in
@@ -363,9 +350,11 @@ Findings
      - The pivot is 5 steps. Two vectorings give the two angles of the 2x2
        problem, and the singular values are computed from their two
        magnitudes. An entry costs 38 steps, or 40 on average with the
-       re-orthonormalization pass, which gives about 1,280 cycles.
+       re-orthonormalization pass, and occupies a slot for 41 turns on
+       average with the change of entry, which gives about 1,312 cycles.
      - Run: the model's refresh budget test passes (40 steps an entry on
-       average, 1,280 cycles). Run: testbench ``workload`` figure, 1,236 cycles (CI).
+       average, without the turn of the change of entry). Run: testbench
+       ``workload`` figure, 1,236 cycles (CI).
 
 Checked and consistent
 ----------------------

@@ -15,20 +15,9 @@ Chains
 
 A slice has 8 chains on ``clk_core``. The top has its own 4 chains on bits 32
 to 35, and bits 0 to 31 pass through the four slices, 8 bits to a slice in
-instance order (``u_slice0`` on bits 0 to 7). The lengths below come from the
-development databases (slice run 3 and the top's first placement), so they
-change with every new netlist.
-
-=====  ==============  ==========  =====================================
-level  ``scan_in``     clock       length
-=====  ==============  ==========  =====================================
-slice  0 to 6          clk_core    2,393 each
-slice  7               clk_core    2,394
-top    0 to 31         clk_core    through a slice, as its chain 0 to 7
-top    32, 33          clk_core    805, 806
-top    34              clk_reg     73
-top    35              clk_fab     604
-=====  ==============  ==========  =====================================
+instance order (``u_slice0`` on bits 0 to 7). The length of each chain
+changes with every new netlist. The lengths of the final netlists are given
+in the `Integration notes <integration.html>`__, "Scan".
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. With ``scan_en`` and
 ``test_mode`` at 1, a bit applied to ``scan_in[k]`` appears on
@@ -52,11 +41,10 @@ where A is the area of the strip's bounding box and N its number of flops,
 which balances the steps along a band against the steps across it. The bands
 are walked away from the side of the chain's ports and back in turn, so that
 both ends of the chain lie on that side. Each chain is then run from the end
-that gives the shorter wires to its two ports. An earlier order, one
-serpentine over the whole domain cut into pieces, left chain ends up to the
-slice's width from its pins, and the scan paths at those ends missed the
-cycle in the flow's timing (-193 ps at ``scan_out[2]`` before repair in the
-slice, -169 ps into the slices' views at the top).
+that gives the shorter wires to its two ports. A chain that ends far from its
+ports misses the cycle in the flow's timing at that end (-193 ps at
+``scan_out[2]`` before repair in slice run 8), so every chain ends on its
+ports' side.
 
 The first stage of each synchronizer is then moved directly ahead of its own
 second stage, so that its output still feeds only that flop, scan path
@@ -164,22 +152,9 @@ middle flop of chain ``K`` reads its own ``D`` on ``SI`` again. That run
 passes only if chain ``K`` fails and every other chain passes, so it can stand
 in a regression as the check's own failure test.
 
-The runs below were made on the development databases, at 4 threads. The
-last top run took the top's own flow through global placement with the
-stitch as its hook, then through repair (12,567 buffers) and detailed
-placement, and simulated the legalized database.
-
-====================================  ======  ===========  =====================================
-run                                   build   simulation   result
-====================================  ======  ===========  =====================================
-slice, 167,000 cells                  210 s   1 s          8 passed, 0 failed
-slice, chain 5 broken                 228 s   1 s          7 passed, 1 failed (chain 5)
-top with slice models                 13 s    under 1 s    36 passed, 0 failed
-top, chain 33 broken                  13 s    under 1 s    35 passed, 1 failed (chain 33)
-top after repair and legalization     15 s    under 1 s    36 passed, 0 failed
-====================================  ======  ===========  =====================================
-
-The stitch itself takes 2 s on the slice and under 1 s on the top.
+On the final netlists of slice run 13 and top run 9 every chain of both
+levels shifts through (`Project checks <checks.html>`__, "What has been
+run").
 
 What is covered
 ~~~~~~~~~~~~~~~
