@@ -9,10 +9,11 @@ the 300-bit fabric bus through from the west edge to the east edge. The ports
 are listed in the `Interface <interface.html>`__, and the inside of the block
 in `Floorplan and clocking <floorplan.html>`__.
 
-This guide describes Release 1.0. Its figures come from top run 9 (the top's
-ECO database, laid out on the views of the routed slice) and from slice run
-13, and each figure names its run. The block is not signed off, and the items
-that are still open are listed at the end.
+The figures in this guide come from top run 9 (the top's ECO database, laid
+out on the views of the routed slice) and from slice run 13, both laid out
+before the RTL mends of commit b5346e7, and each figure names its run. The
+block is not signed off, and the items that are still open are listed at the
+end.
 
 Outline and placement
 ---------------------
@@ -436,10 +437,8 @@ clock insertion  5 ps              5 ps
 
 The table below gives the worst differences measured on the ECO database of
 top run 9, across the four port groups on each side and the three clocks.
-Note that the check as committed for that run named a tolerance file that
-did not exist, and it stopped before comparing an arc. These figures
-therefore have no passing ``make check-handoff-lib`` behind them, and the
-run on the final database repeats the comparison.
+No passing ``make check-handoff-lib`` stands behind these figures, and the
+comparison is repeated on the final database.
 
 ===============  ==================  ==================
 arc              SS, aged model      FF model
@@ -511,8 +510,9 @@ resets are held, and release the resets with the minimum lengths above.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from top run 9's ECO
-database.
+``make handoff`` writes the views into ``build/handoff`` from the top's ECO
+database (``build/limpkin_svd/results/asap7/limpkin_svd/eco``). The figures
+on this page come from the views of top run 9.
 
 ===============================  ===================================================
 file                             content

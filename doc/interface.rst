@@ -164,13 +164,10 @@ A row can arrive while its entry is already in flight. If the entry is in the
 prefetch register, or in a slot that has not begun its sweep, the row goes to
 the pending-row buffer and is folded into that entry before the sweep, so the
 result reflects both rows. If the slot has begun its sweep, or the entry's
-refresh result is waiting to be sent, the row is late. It is dropped and
-counted in ROWS_LATE, because the new V will make it stale. A result waits
-from its write-back until its transfer on ``vec_*``, in the slice's result
-register or in the collector, and a row that the slice takes in the cycle
-of that transfer is still late. Results of the post-reset clear never make a
-row late, because their generation 0 always stands for V = I, so a row with
-generation 0 is measured correctly whatever the clear result's state.
+refresh result is still waiting to be sent, the row is late (`Specification
+<specification.html>`__, "Entry life cycle"). It is dropped and counted in
+ROWS_LATE, and a row that the slice takes in the cycle of that result's
+transfer on ``vec_*`` is still late.
 
 The pending-row buffer holds 8 rows shared by the 12 slots of a slice. A row
 that finds it full is dropped and counted in ROWS_OVFL. No row is ever held in
@@ -183,10 +180,9 @@ The intake stages rows in a 256-row FIFO and sends them to the slices in
 arrival order. It holds up to 260 rows (two in its input buffer, 256 in the
 FIFO and two in its output stage). ``row_ready`` is low while the input
 buffer is full, during a core reset and the cycle after it, and until the
-post-reset clear ends. The clear ends once every slice has handed its last
-clear result to its result register, so up to six clear results can still
-wait for ``vec_ready`` when ``row_ready`` rises. A row waits at the head of the FIFO while its slice is not
-ready, which also holds the rows behind it. The FIFO writes and reads one
+post-reset clear ends (`Specification <specification.html>`__, "Post-reset
+clear"). A row waits at the head of the FIFO while its slice is not ready,
+which also holds the rows behind it. The FIFO writes and reads one
 single-port SRAM pair on alternate cycles when both are due, so it takes 0.5
 rows a cycle sustained. A row reaches its slice 4 cycles after its transfer at
 the earliest.
@@ -201,12 +197,10 @@ slice k, it offers the next take to slices k+1, k+2, k+3 and k, in that order
 behaves as if slice 0 had been taken last. During the
 post-reset clear every slice always has a result waiting when its turn
 comes, so the clear results come from slices 1, 2, 3, 0, 1, 2 and so on. Otherwise the
-order of results from different slices depends on their timing. Results from one slice leave in the
-order in which that slice hands them on, which is the order of its slots'
-write-backs and need not be the order of the rows. Among finished slots the
-result register goes to the first in ring order after the slot that wrote
-back last, so a finished entry waits for at most 11 other results of its
-slice.
+order of results from different slices depends on their timing. Results
+from one slice leave in the order of its slots' write-backs (`Specification
+<specification.html>`__, "Entry life cycle"), which need not be the order of
+the rows.
 
 Fabric bus
 ~~~~~~~~~~

@@ -335,8 +335,7 @@ runs a re-orthonormalization pass after the sweeps.
    to the rounding of 16 rotations and differs from V by the drift alone.
 
 The pass costs 32 steps every 16 refreshes, which is two steps a refresh on
-average. The reference model runs 10^6 refreshes of one entry in closed loop
-with a fixed channel and asserts the drift bound.
+average.
 
 In the pass, decompose step k stores its angle in R word k, in factor order
 from r00 to r23.im. R is written to the RAMs with the incremented refresh
@@ -556,8 +555,9 @@ entry RAM control, dispatch, result                   about 11,000
 ====================================================  ===========
 
 The module figures come from a synthesis that keeps the modules apart, so
-they add up to more than the flat count. The standard cells take 18,485 um2,
-besides the 6,880 um2 of the five SRAMs.
+they add up to more than the flat count. The standard cells take 18,485 um2.
+The five SRAMs take 7,020 um2 of outline (6,880 um2 in their Liberty area),
+and the outline is sized on the former.
 
 The plan's inventory counted about 44 cells for each 22-bit add-subtract of
 the CORDIC lanes. A mapping that finishes two of them in one cycle at SS with
@@ -567,8 +567,8 @@ is therefore corrected to the measured 136,000 cells (about 126,000 logic
 cells without buffers), against the requirements' estimate of 24,000. The
 planned size of 126,000 logic cells replaces the first estimate in the
 sign-off limits, which allow 1.5 times it, and the frozen netlist's 127,490
-logic cells are within that (the analysis is in ``runs/slice_area.rst``). The top's own logic counts about 6,700
-generic cells before mapping.
+logic cells are within that (the analysis is in ``runs/slice_area.rst``).
+The top's own logic synthesizes to 7,943 cells (top run 9).
 
 The outlines, macro placement and channel widths are derived from these
 figures in `Floorplan and clocking <floorplan.html>`__.
