@@ -51,15 +51,15 @@ one line each in `runs/runs.csv`; the whole sign-off runs are also in
 
 ## Targets and results
 
-The requirements' targets first, then the project's own. Each figure names
-the run that made it: slice run 13 and top run 9 are the last whole sign-off
-runs; slice run 14 routed slice run 13's tree again with the clock first and
-has been judged by the sign-off slack, clocks and electrical checks; slice
-run 18 is the closure run's slice on the mended RTL, routed, before its ECO,
-with figures from the flow's final report on its extraction, not from the
-sign-off command. Timing is aged setup at SS (0.63 V, 100 C)
-with 5% OCV, the 7% aging derate and 3% uncertainty, and hold at FF. Figures
-that rest on the typical-only SRAM view are estimates.
+Each figure names the run that made it. Slice run 13 and top run 9 are the
+last whole sign-off runs. Slice run 14 routed slice run 13's tree again with
+the clock first and has been judged by the sign-off slack, clocks and
+electrical checks. Slice run 18 is the closure run's slice on the mended
+RTL, routed, before its ECO, and its figures come from the flow's final
+report on its extraction, not from the sign-off command. Timing is aged
+setup at SS (0.63 V, 100 C) with 5% OCV, the 7% aging derate and 3%
+uncertainty, and hold at FF. Figures that rest on the typical-only SRAM view
+are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -72,20 +72,20 @@ that rest on the typical-only SRAM view are estimates.
 | data transition | 100 ps | slice 7,013 pins over (worst 3.314 ns), 34 over capacitance; slice run 18 before its ECO 2,326 (worst 782.9 ps), none over capacitance, in the flow's final report; top 43 pins over (worst 0.163 ns) on run 9, 32 (worst 0.160 ns) after run 12's ECO in two rounds, 15 after a third (the ECO's own extraction) | slice runs 14 and 18, top runs 9 and 12 |
 | clock transition | 50 ps | slice passes (run 13: 100.5 ps at 184 pins); top 53.9 ps at TT (1 pin) on run 9, passes on run 12 (slice tree views, before its ECO) | slice run 14 and top run 12 sign-off clocks checks, top run 9 |
 | port skew | 62.5 ps | slice passes (run 13: 207.6 ps); top 72.2 ps (1 of 704) on run 9, passes on run 12 (slice tree views, before its ECO) | slice run 14 and top run 12 sign-off clocks checks, top run 9 |
-| clock trunk on the top two layers | at least 95% | slice 91.3% routed (run 13: 87.7%), 95.2% after the leaf pass of runs 15 and 16 and 95.3% on run 17's global route (from the wires); top 88.1% (run 9), 96.2% routed on the slice tree's views (run 11) | slice runs 14 to 17, top runs 9 and 11 |
+| clock trunk on the top two layers | at least 95% | slice 91.3% routed (run 13: 87.7%), 95.5% on slice run 18's global route (from the wires); top 88.1% (run 9), 96.2% routed on the slice tree's views (run 11) | slice runs 14 and 18, top runs 9 and 11 |
 | slice clock latency | one tree, balanced | 543.8 to 699.1 ps at SS, extracted, with the clock routed first (run 13: 550.9 to 2,031.3 ps) | slice run 14 |
 | static IR drop | 1.0% in a slice, 2.0% in the top | slice 0.77%; top 1.88% VDD and 1.33% VSS | slice run 13, top run 9 (sign-off 1.6d, `build/so_top9_ir_retry`) |
 | SLVT share | at most 25% | slice 14.3% of 165,900 cells, top 18.6% of 31,940 | slice run 13, top run 9 |
 | outline | slice at most 50,080 um2, top at most 235,600 um2 | slice 282.312 x 177.390 um (50,079 um2), top 628.668 x 374.760 um (235,600 um2) | frozen outlines |
 | channels | at most 12 um | 10.5 um | top run 9 |
-| fabric channel, M4 | at most 70% of kept tracks | 86% at the west cut, 71% at the east | top run 9 |
+| fabric channel, M4 | at most 70% of kept tracks | 88% at the west cut, 74% at the east | top run 11 |
 | refresh time (`FIGURE refresh_cycles`) | at most 1,800 cycles | 1,236 cycles | sign-off bench check, CI run on commit f7551e5 |
 | scan | 8 chains a slice, 4 at the top, shift at 100 MHz | 36 of 36 chains shift through on both final netlists | `make scan-final` on slice run 13 and top run 9 |
 | DRC and LVS | clean | both levels pass | slice run 13, top run 9 |
 | slice size | 126,000 logic cells planned, at most 1.5 times | 127,490 logic cells | `signoff run --only size` |
 | flat timing across the hierarchy | no negative slack | clk_core setup -2,485.6 ps and hold -1,309.7 ps inside the slices; clk_reg +2.8 ps, clk_fab +134.7 ps | top run 9 with slice run 13 |
 | testbench, mutants, coverage | all pass, 85% and 70% of mutants, 90% coverage | pass; top 28 of 30 and 19 of 20, slice 30 of 30 and 15 of 20; lines and branches top 98.9% and 97.6%, slice 98.6% and 97.1% | sign-off function checks, CI run on commit f7551e5 |
-| CI | 20 minutes | 43.4 minutes in a clean clone with an empty HOME (commit 977561a, beside the end of the slice's detailed route and the start of its ECO, 15 of 15 steps); 26.6 minutes on commit 7128fb3 | `.ci/run` |
+| CI | 20 minutes | 43.4 minutes in a clean clone with an empty HOME (commit 977561a, 15 of 15 steps) | `.ci/run` |
 
 Figures from the trial netlist, the placed levels and the trees are in their
 run records (`runs/slice_*.rst`, `runs/top_*.rst`).
@@ -99,12 +99,7 @@ the earlier RTL: finished slots could wait without bound for the result
 register when `vec_ready` freed it at the same phase of the slot ring each
 time (`+test=starve`), and a row for an entry whose refresh result was
 still waiting to be sent loaded the entry again instead of being dropped as
-late (`+test=late`). The one gate-level miss of the first full pass was the
-testbench's (the fabric checker took a power-up word for a delivered one,
-fixed in `tb/limpkin_svd_tb.sv`). The slice's planned size was corrected
-from the first estimate of 24,000 cells to the first synthesis's 126,000
-logic cells, because the CORDIC add-subtract logic alone needs about 72,000
-(`runs/slice_area.rst`).
+late (`+test=late`).
 
 | level | die (um) | core (um) | starting utilization |
 |---|---|---|---|
@@ -213,12 +208,20 @@ You need the tools installed on the team's machines: the `signoff` command
 OpenROAD-flow-scripts and its ASAP7 platform at `$FLOW_HOME`, Yosys with
 `read_slang`, Verilator 5 and Icarus Verilog, Python 3.11 with the
 packages in `model/requirements.txt`, and jemalloc (`libjemalloc.so.2`, Debian
-package `libjemalloc2`), which the slice's detailed route preloads. The
-slice's ECO, whose first round routes every signal net again, needs more
-memory than the machine's 47 GiB: at the end of its first pass the router
-was stopped by the kernel at 46.7 GiB resident (slice run 18). The machine
-that runs `make signoff` therefore has 16 GiB of swap (for example
+package `libjemalloc2`), which the slice's detailed route preloads.
+
+The slice's detailed route holds about 45 GB at the end of its first pass
+whatever its thread count (44.8 GB in slice run 18), so nothing large may
+run beside it. It runs with jemalloc preloaded, because glibc's allocator
+keeps the first pass's memory into the second and outgrows the machine's
+memory (slice run 15). The first round of the slice's ECO routes every
+signal net again and needs more than the machine's 47 GiB at the end of its
+first pass (slice run 18), so the machine that runs `make signoff` has
+16 GiB of swap (for example
 `fallocate -l 16G FILE; chmod 600 FILE; mkswap FILE; swapon FILE`).
+`make signoff` runs its steps one at a time. The slice's route steps run at
+12 threads (`SLICE_ROUTE_THREADS`), and the detailed route takes 2 h 40 min
+to 3 h 15 min with the final report (slice runs 17 and 18).
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -235,11 +238,11 @@ the bench, mutant and coverage checks on five, and, when both are done, the
 early sign-off of the placed slice, the floorplan check and the small steps
 (the CI lanes of the Makefile give every step's threads). Each step's output
 is kept in `build/ci/STEP.log`, and its last lines are printed when the step
-fails. In a clean clone with an empty HOME (commit 977561a, beside the
-end of the slice's detailed route and the start of its ECO at 12 threads)
-it took 43.4 minutes and all 15 steps passed, with the top's and the slice's bench and mutant runs at 15.0 and 9.4 minutes (26.6
-minutes on commit 7128fb3 with 14 steps), against 52.0 minutes one
-step after another. It is still over the 20 minutes aimed at, because the
+fails. In a clean clone with an empty HOME (commit 977561a), beside the end
+of the slice's detailed route and the start of its ECO, all 15 steps passed
+in 43.4 minutes, against 52.0 minutes one step after another, with the
+top's and the slice's bench and mutant runs at 15.0 and 9.4 minutes. It is
+still over the 20 minutes aimed at, because the
 slice's flow through global placement alone takes 18 to 30 minutes (16 of them in global placement, which
 gains nothing from more threads) and the two scan runs of the placed slice
 add 9 minutes after it. Other targets:
@@ -252,26 +255,31 @@ add 9 minutes after it. Other targets:
 | `make -C flow/svd_slice synth floorplan place` | the slice's stages through timing repair after placement, with the per-unit report; `VARIANT=name` keeps a run apart, `THREADS=n` sets the threads (8) |
 | `make -C flow/svd_slice grt cts views` | the slice's global-route look with its pictures, its clock tree, and its LEF and Liberty views (`VIEW_ODB=4_cts.odb` for views with the tree) |
 | `make top-detail-place` | top synthesis, floorplan, placement and timing repair on the slice's views |
-| `make top-modes`, `make top-report`, `make top-picture` | the placed top's slack in the func and shift modes, its global route and fabric channel, and the picture above |
+| `make top-modes`, `make top-report`, `make top-picture` | the placed top's slack in the func and shift modes, its global route and fabric channel, and a picture of the placed top (`runs/img/limpkin_svd_place.png`) |
 | `make signoff-early` | constraints and taps before routing, both levels |
 | `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets on the placed slice and top |
 | `make top-eco` | the scripted ECO on the routed top (`flow/limpkin_svd/eco.tcl`), with its final report; its database gives the top's final views |
-| `make signoff` | every level to GDS (the slice with its clock routed first and its ECO, its views and GDS, the top with its ECO), a whole sign-off run of each, the hand-off views and the project's checks; each stage is a step with its log, time and peak memory in `build/signoff_steps`, and a step that passed on the same inputs (the committed files that it or an earlier step reads) is skipped, so that the run resumes after a stop (`SIGNOFF_FLAGS=--record` records the runs) |
+| `make signoff` | every level to GDS (the slice with its clock routed first and its ECO, its views and GDS, the top with its ECO), a whole sign-off run of each, the hand-off views and the project's checks, as steps that resume after a stop (`SIGNOFF_FLAGS=--record` records the runs) |
 | `make scan-final` | scan shift through every chain of the routed slice and of the top's ECO database with the routed slice's netlist |
-| `make checks` | the project's own checks on the final databases: reset, clock trees, flat timing, utilization, SLVT share, and the hand-off views' checks |
+| `make checks` | the project's own checks on the final databases: reset, clock trees, flat timing, the slice input budgets, utilization, SLVT share, and the hand-off views' checks (`make check-handoff`) |
 | `make handoff` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) from the top's ECO database |
-| `make check-handoff`, `make check-handoff-test` | the hand-off views' own checks (GDS merge, LEF sides and layers, pin order, timing model against the routed top, standalone SDC), and each check on a damaged view, which must fail |
+| `make check-handoff`, `make check-handoff-test` | the hand-off views' own checks (LEF sides and layers, pin order, timing model against the routed top, standalone SDC), and each check on a damaged view, which must fail |
+| `make check-handoff-gds`, `make check-handoff-gds-test` | the merged GDS against the slice's own GDS, and the check on an emptied slice cell and on a doubled kit cell, which must fail |
 | `make pictures` | the routed pictures in `runs/img` (needs ImageMagick's `convert`) |
 
-The slice's detailed route holds up to 45 GB at the end of its first pass,
-at 8 threads as at 10 (slice runs 13 to 15), because the router's memory
-follows the area it has worked through, not its threads. It fits the
-machine's 48 GB only when nothing large runs beside it and with jemalloc
-preloaded: with glibc's allocator slice run 15's route kept its first pass's
-memory into the second and was killed at 49 GB. `make signoff` runs its
-steps one at a time, and the slice's route steps run at 12 threads
-(`SLICE_ROUTE_THREADS`; slice run 16's detailed route peaked at 45.3 GB). The stages of `make slice-place` and
-`make scan-slice` follow content stamps: after running the slice through
+`make signoff` runs each stage as a step of its own and records each step's
+log, time and peak memory in `build/signoff_steps`. A step that passed on
+the same inputs is skipped, so the run resumes after a stop and its records
+can be committed while it runs. A step's inputs are the committed files that
+it or an earlier step reads (the documents are none, save the three that the
+hand-off checks read). A table in `scripts/signoff_steps.sh` names the files
+read only from a later step on, so that a change to, say, the slice's ECO
+script runs the ECO and what follows again, not the placement. Any change to
+the RTL, the slice's constraints, the Makefile or a flow setting starts it
+again from synthesis.
+
+The stages of `make slice-place` and `make scan-slice` follow content
+stamps: after running the slice through
 `make -C flow/svd_slice` alone, or after any change under `flow/svd_slice`,
 those targets start it again and remove its later databases.
 
