@@ -31,7 +31,8 @@ script                               measures                                   
 
 The hand-off views have checks of their own, one script a view.
 ``make check-handoff`` runs all but the GDS check, which is
-``make check-handoff-gds``.
+``make check-handoff-gds``. ``make checks`` runs both after the checks
+above, and runs every check even when an earlier one fails.
 
 ==================================  ==========================================  =====================
 script                              measures                                    target

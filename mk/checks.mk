@@ -1,7 +1,25 @@
 # Project checks
 STA ?= sta
+
+# Run each check of a list, even when one fails
+# $(1) names the list in messages, $(2) holds the targets.
+define run_each
+	@passed=0; failed=0; failures=""; \
+	for check in $(2); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); echo "== $$check passed"; \
+	  else failed=$$((failed + 1)); failures="$$failures $$check"; echo "== $$check FAILED"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "$(1): failed checks:$$failures"; \
+	echo "$(1): $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+PROJECT_CHECKS := check-reset-x check-clock-tree check-flat-timing check-boundary check-utilization \
+	check-vt check-handoff check-handoff-gds
 .PHONY: checks check-reset-x check-clock-tree check-flat-timing check-utilization
-checks: check-reset-x check-clock-tree check-flat-timing check-boundary check-utilization check-vt check-handoff
+checks:
+	$(call run_each,checks,$(PROJECT_CHECKS))
 
 check-reset-x: $(TOP_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.odb
 	$(PYTHON) scripts/reset_x.py --top-netlist $(TOP_FINAL)/6_final.v --slice-netlist $(SLICE_FINAL)/6_final.v

@@ -67,15 +67,7 @@ handoff-pins: $(TOP_FINAL)/6_final.odb
 HANDOFF_CHECKS := check-handoff-lef check-handoff-pins check-handoff-lib check-handoff-sdc
 .PHONY: check-handoff check-handoff-test $(HANDOFF_CHECKS)
 check-handoff:
-	@passed=0; failed=0; failures=""; \
-	for check in $(HANDOFF_CHECKS); do \
-	  echo "== $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); echo "== $$check passed"; \
-	  else failed=$$((failed + 1)); failures="$$failures $$check"; echo "== $$check FAILED"; fi; \
-	done; \
-	[ -z "$$failures" ] || echo "failed checks:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	$(call run_each,check-handoff,$(HANDOFF_CHECKS))
 
 HANDOFF_LEF ?= $(TOP_VIEWS)/limpkin_svd.lef
 HANDOFF_PINS ?= $(TOP_VIEWS)/limpkin_svd_pins.csv

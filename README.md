@@ -261,7 +261,7 @@ add 9 minutes after it. Other targets:
 | `make top-eco` | the scripted ECO on the routed top (`flow/limpkin_svd/eco.tcl`), with its final report; its database gives the top's final views |
 | `make signoff` | every level to GDS (the slice with its clock routed first and its ECO, its views and GDS, the top with its ECO), a whole sign-off run of each, the hand-off views and the project's checks, as steps that resume after a stop (`SIGNOFF_FLAGS=--record` records the runs) |
 | `make scan-final` | scan shift through every chain of the routed slice and of the top's ECO database with the routed slice's netlist |
-| `make checks` | the project's own checks on the final databases: reset, clock trees, flat timing, the slice input budgets, utilization, SLVT share, and the hand-off views' checks (`make check-handoff`) |
+| `make checks` | the project's own checks on the final databases: reset, clock trees, flat timing, the slice input budgets, utilization, SLVT share, and the hand-off views' checks (`make check-handoff`, `make check-handoff-gds`), each run even when another fails |
 | `make handoff` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) from the top's ECO database |
 | `make check-handoff`, `make check-handoff-test` | the hand-off views' own checks (LEF sides and layers, pin order, timing model against the routed top, standalone SDC), and each check on a damaged view, which must fail |
 | `make check-handoff-gds`, `make check-handoff-gds-test` | the merged GDS against the slice's own GDS, and the check on an emptied slice cell and on a doubled kit cell, which must fail |
