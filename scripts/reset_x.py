@@ -111,7 +111,7 @@ def untimed(source):
     """A kit model without its specify block, its delayed copies of the pins tied to the pins"""
     # Tie the delayed pin copies to the pins
     # The kit's functions read delayed copies of the pins that only the timing
-    # checks drive. Icarus 12 leaves them floating, and every flop would stay
+    # checks drive. Icarus leaves them floating, and every flop would stay
     # unknown.
     source = re.sub(r"^\s*specify\b.*?^\s*endspecify\b", "", source, flags=re.M | re.S)
     delayed = sorted(set(re.findall(r"\bdelayed_(\w+)", source)))
