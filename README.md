@@ -9,26 +9,18 @@ precoder. It is built for ASAP7 at 800 MHz under a long-life timing grade
 (7% aging derate on top of 5% OCV), as four hardened `svd_slice` partitions
 and the top `limpkin_svd`, with 22 `fakeram_256x128` SRAMs.
 
-The block is not signed off. The last whole, recorded sign-off runs were
-made on slice run 13 and top run 9, and the RTL has changed since: the
-slice's result register now goes to its finished slots in ring order, so
-that no finished entry waits without bound, and a row whose entry's refresh
-result still waits to be sent is dropped as late, for which the collector
-tells each slice when its results leave (the slice input `res_sent`). Both
-mends have testbench cases that fail on the earlier RTL. The closure run,
-`make signoff` from an empty build folder, started again on them (slice run
-18, `runs/slice_18.rst`). The slice's detailed route ended its 30 passes with
-21 violations and no antenna violation. On its extraction, the flow's final
-report gives setup -378.0 ps (TNS -205.7 ns, 4,050 endpoints), hold -58.4 ps
-(1,550 endpoints) and 2,326 pins over the slew limit. The worst paths cross
-the engine on nets that the router detours under the SRAM row, which the
-slice's ECO repairs on the routed database. The ECO's first
-round has finished its repair and global route; its detailed route stopped
-three times on scan register pins without access point (DRT-1231), each
-time further in,
-and is to run again from the fourth try's global route. The
-slice's views, the top, both sign-off runs, the hand-off views and the
-project's checks have not yet run on the mended RTL. The open items are the
+The block is not signed off. The last finished layouts, and the hand-off
+views written from them (GDS, LEF, Liberty and netlist), are those of slice
+run 13 and top run 9, laid out before the two RTL mends of commit b5346e7
+(RTL freeze). Those views therefore still let a finished slot wait without
+bound for the result register, still fold a late row into an entry whose
+result waits to be sent, and lack the slice input `res_sent`. The closure
+run, `make signoff` from an empty build folder, lays out the mended RTL
+(slice run 18, `runs/slice_18.rst`). Its sixth start, from an empty build folder, began
+again from synthesis on the inputs of the fifth, whose figures the README
+gives. The slice's ECO,
+its views, the top, both sign-off runs, the hand-off views and the project's
+checks have not yet run to the end on the mended RTL. The open items are the
 slice's timing and transitions after routing (`svd_slice:slack`,
 `:electrical`), the slice's clock-pin slew (`svd_slice:clocks`), and the
 top's slew misses and its level (`limpkin_svd:electrical`, `:levels`), each
@@ -118,37 +110,25 @@ hand-off views' GDS, LEF and pin-order checks. CI passes (15 of 15 steps).
 
 Open:
 
-- The slice's timing after routing. Slice run 18, the closure run's slice
-  on the mended RTL, routed with 21 violations left, and its extraction
-  fails setup at 4,050 endpoints (-378.0 ps, TNS -205.7 ns) and hold at
-  1,550 (-58.4 ps), with 2,326 pins over the slew limit
-  (`runs/slice_18.rst`). Three quarters of the setup misses are the
-  engine's write-back into the slots' word registers. Their launch and
-  capture clocks part at the third buffer after the clock port (the
-  engine's registers on the register tree, the words on the gated bank
-  trees), so the OCV and aging derates act on nearly all of both
-  latencies and the reconvergence credit is 16.7 ps. The ECO's first
-  repair took the slice to setup -34.3 ps (162 endpoints) and hold
-  +7.3 ps with 163 slew pins, the changed nets on the placement estimate,
-  and releases 19,854 nets. Routing only those nets globally failed
-  twice: with the other nets' wires kept in detail too, the detailed route
-  stopped on scan register inputs without access point (DRT-1231) in three
-  tries; with every signal net routed again in detail from the guides it
-  had, it ended clean (2 violations), but
-  the released nets' guides, found around the kept wires, detoured them,
-  and the extraction failed setup by -1,091.5 ps. The first round now
-  routes every signal net again, globally and in detail, with the clock
-  nets that it did not release kept; that route ended its 30 passes with
-  36 violations, which the second round routes again, and its extraction
-  fails setup by -276.1 ps (2,051 endpoints) and hold by -30.0 ps (89),
-  with 1,215 pins over the slew limit (`runs/slice_18.rst`); the second
-  round's repair has not finished. A clock tree in which
-  the engine and the banks share more of their clock path attacks the
-  setup loss at its cause, and has not been tried.
-- The slice's detailed route needs the machine alone. It peaks at about 45
-  GB whatever its thread count, and takes 2 h 40 min to 3 h 15 min at 12
-  threads with the final report. The ECO's route of every signal net needs
-  more than the machine's memory and runs with swap (Using the repository).
+- The slice's timing after routing. The routed slice of run 18 ends its
+  detailed route with 21 violations, and its extraction fails setup at
+  4,050 endpoints (-378.0 ps, TNS -205.7 ns) and hold at 1,550 (-58.4 ps),
+  with 2,326 pins over the slew limit (`runs/slice_18.rst`). Three quarters
+  of the setup misses are the engine's write-back into the slots' word
+  registers, whose launch and capture clocks part at the third buffer after
+  the clock port (the engine's registers on the register tree, the words on
+  the gated bank trees). The OCV and aging derates therefore act on nearly
+  all of both latencies, and the reconvergence credit is 16.7 ps. The ECO's
+  first round repairs on that extraction and routes every signal net again.
+  On the fifth start it ended with 36 violations, and its own extraction
+  failed setup by 276.1 ps (TNS -108.3 ns, 2,051 endpoints) and hold by
+  30.0 ps (89 endpoints), with 1,215 pins over the slew limit. Later rounds
+  mend slew, capacitance, hold and the route's violations, and leave setup
+  as the first round routed it, because their nets are routed around the
+  kept wires of all others and the detours cost more than a setup move
+  gains. A clock tree in which the engine and the banks share more of their
+  clock path would attack the setup loss at its cause, and has not been
+  tried.
 - The slice's clock-pin slew: 605 word clock gate pins over 50 ps at TT on
   slice run 16's routed tree, read outside the sign-off command. The tree
   step now splits those nets (slice run 18: 74 nets, 316 buffers); the
@@ -165,32 +145,22 @@ Open:
   a slice's inputs without OCV or aging on the slice's side, because a
   view's setup and hold values are check arcs, which the top's cell derates
   do not reach. `make check-boundary` holds the top's arrival at every slice
-  input to the slice's own budgets, and flat timing now reports the worst
-  slack into and out of each slice by mode and corner. Both have run only
-  on placed levels with ideal clocks (`doc/checks.rst`), not on routed ones.
-  A slice's shift budget is now 4 ns, against the block's 3 ns at its pins,
-  so that the top's wiring has 1 ns there.
-- The hand-off model's accuracy check now reads its tolerance table from the
-  integration notes (it named a file that never existed, so it could not
-  pass before); it has run on fixtures and on a placed top, not on a final
-  database.
+  input to the slice's own budgets, and flat timing reports the worst slack
+  into and out of each slice by mode and corner. Both have run only on
+  placed levels with ideal clocks (`doc/checks.rst`), not on routed ones.
+- The hand-off model's accuracy check has run on fixtures and on a placed
+  top, not on a final database.
 - Clock trunk wire on the top two layers: slice 95.5% on slice run 18's
   global route, top 96.2% on the routed top of run 11; not yet measured on
   routed closure databases.
 - Flat timing across the hierarchy fails with the slice's own timing.
-- The fabric bus uses 86% of the kept M4 tracks at the channel's west cut
-  (R9, runs/top_9.rst).
-- `make signoff` has not run through in one piece. It runs each stage as a
-  step of its own, records each step's time and peak memory in
-  `build/signoff_steps`, and skips the steps that passed on the same inputs,
-  so that it resumes after a stop and its records can be committed while it
-  runs. A step's inputs are the committed files that it or an earlier step
-  reads (the documents are none, save the three that the hand-off checks
-  read); a table in `scripts/signoff_steps.sh` names the files read only
-  from a later step on, so that a change to, say, the slice's ECO script
-  runs the ECO and what follows again, not the placement. Any change to the
-  RTL, the slice's constraints, the Makefile or a flow setting starts it
-  again from synthesis.
+- The fabric bus uses 88% of the kept M4 tracks at the channel's west cut
+  (top run 11; Floorplan and clocking, "Fabric bus").
+- `make signoff` has not run through in one piece. The slice's steps take
+  about nine hours to the end of its ECO's first round (`runs/slice_18.rst`),
+  so the run spans several starts, each resuming from the first step that
+  has not passed (Using the repository). A new build folder starts it again
+  from synthesis.
 - The `starve` case's bound on a result's wait is tight at short
   `vec_ready` periods (398 cycles of margin at one cycle in 24), and the
   rule that a row taken in the transfer cycle of its entry's result is
