@@ -130,3 +130,6 @@ slice_18,svd_slice,eco_detail_route_1,,,,43,859,,,"first round's detailed route,
 slice_18,svd_slice,eco_detail_route_1,-1.092,-463.06,-0.037,47,2,,,"first round, every signal net routed again in detail from guides (released nets' from the ECO's global route, the others' from the slice's own; clock wires kept), commit 8efc3ef with 16 GiB swap: 30 passes 71387 / 9315 / ... / 2, 1 h 13 min, peak 47.7 GB; 1331323 um; extraction (second round's repair): 4224 setup endpoints, 119 hold, 2826 slew pins; worst path through net70944 (664 um of guides for three pins within 56 by 43 um, 108 fF)"
 slice_18,svd_slice,eco_global_route_1,,,,0,,,,"first round, every signal net and the 79 released clock nets routed again (commit 11f8328): 176067 nets in 3 min 40 s, no overflow, 1418006 um (the whole route 1383359 um)"
 slice_18,svd_slice,eco_route_1,-0.276,-108.33,-0.030,0,36,,,"first round, every signal net and the 79 released clock nets routed again globally and in detail (commit 11f8328, 12 threads, swap): 30 passes 76553 / 15207 / ... / 38, 36 after antenna repair; first pass peak 46.8 GB; extraction read by the second round's repair: 2051 setup endpoints, 89 hold, 1215 slew pins"
+slice_18,svd_slice,place,,,,,,28537,,"sixth start (new build folder) on commit 690327e: 2693 s with synthesis beside a CI run, 2.5 GB; repeats the fifth start (28516 um2 after detailed placement)"
+slice_18,svd_slice,cts,,,-0.070,,,29985,,"sixth start: 2382 s beside a CI run, 3.7 GB; 7 tree nets split with 40 buffers, 91 hold buffers; repeats the fifth start"
+slice_18,svd_slice,global_route,-0.303,-84.75,-0.083,0,,,,"sixth start: 3790 s at 12 threads, 32.0 GB; 1383359 um, trunk 95.5% on M4/M5; repeats the fifth start to the figure"

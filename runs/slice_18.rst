@@ -389,3 +389,32 @@ routed slice's extraction had -378.0 ps (4,050), -58.4 ps (1,550) and 2,326
 and the same database on the placement estimate -35.0 ps (95 endpoints).
 The run was stopped at 03:44 in that repair; the first round's markers
 stand (``eco_done_r1_detail`` at 03:36).
+
+Sixth start: a new build folder
+-------------------------------
+
+The machine's build folder was lost before the next session, so the run
+started again from synthesis at 06:22 on commit 690327e, with 16 GiB of swap
+in place. Commits made while it ran changed only the ECO's scripts (its
+later rounds no longer repair setup, b3dda51), comments, documents, the
+slice's sign-off configuration and the project checks' rules, none of them
+an input of the steps before the ECO. The steps repeated the fifth start's
+figures exactly:
+
+=====================  ===========  ========  =============================================
+step                   time         peak      result
+=====================  ===========  ========  =============================================
+synthesis                                     24,333.9 um2 (Yosys)
+``slice-final-place``  44 min 53 s  2.5 GB    28,516 um2 after detailed placement, 28,537
+                                              um2 after its timing repair (58%), beside a
+                                              CI run
+``slice-final-cts``    39 min 42 s  3.7 GB    7 tree nets split with 40 buffers, 91 hold
+                                              buffers (RSZ-0064 left), 29,985 um2 (61%),
+                                              beside a CI run
+``slice-final-grt``    63 min 10 s  32.0 GB   trunk 95.5% on M4 and M5 (2,019 trunk nets),
+                                              1,383,359 um, setup -302.65 ps (TNS -84.75
+                                              ns), hold -82.71 ps
+=====================  ===========  ========  =============================================
+
+The detailed route started at 08:50 at 12 threads with the machine to
+itself.

@@ -126,9 +126,12 @@ Open:
   mend slew, capacitance, hold and the route's violations, and leave setup
   as the first round routed it, because their nets are routed around the
   kept wires of all others and the detours cost more than a setup move
-  gains. A clock tree in which the engine and the banks share more of their
-  clock path would attack the setup loss at its cause, and has not been
-  tried.
+  gains. On the worst engine-to-word path the launch clock counts 603.9 ps
+  late and the capture clock 470.3 ps early, so a tree in which the engine's
+  registers and the banks share their path down to the last 100 ps or so
+  would take back up to about 100 ps there (an estimate from the derates; no
+  such tree has been built). The engine's own worst paths (-378.0 ps) lose
+  their time in detoured wire instead, which a tree does not mend.
 - The slice's clock-pin slew: 605 word clock gate pins over 50 ps at TT on
   slice run 16's routed tree, read outside the sign-off command. The tree
   step now splits those nets (slice run 18: 74 nets, 316 buffers); the
