@@ -62,8 +62,6 @@ read_inputs() {
 
 # List the files that a step reads
 # They are the files whose first reading step is this step or an earlier one.
-# The step key is their hash, marked "-dirty" when the working tree differs
-# from the commit in any of them.
 step_files() {
   local target=$1 seen=" -" s
   for s in $steps; do
@@ -72,14 +70,36 @@ step_files() {
   done
   printf '%s\n' "$files" | awk -F '\t' -v seen="$seen " 'index(seen, " " $1 " ") > 0 {print}'
 }
+
+# Hash a step's files
+# Scripts, make files, constraints and configurations are hashed without
+# their comment lines, so that a change to comments alone runs nothing
+# again; every other file by its content. The key is marked "-dirty" when
+# the working tree differs from the commit in any of the files.
+declare -A code_hash
+commented='(\.(tcl|mk|sdc|py|sh|toml)|(^|/)Makefile)$'
+file_hash() {
+  local blob=$1 path=$2
+  if [[ ! $path =~ $commented ]]; then
+    echo "$blob"
+    return
+  fi
+  if [ -z "${code_hash[$blob]:-}" ]; then
+    code_hash[$blob]=$(git cat-file blob "$blob" | grep -v '^[[:space:]]*#' | sha1sum | cut -c1-40)
+  fi
+  echo "${code_hash[$blob]}"
+}
 step_key() {
-  local list
+  local list first meta path hashes=""
   list=$(step_files "$1")
   dirty=""
   if ! printf '%s\n' "$list" | cut -f3 | xargs -d '\n' git diff --quiet HEAD --; then
     dirty="-dirty"
   fi
-  echo "$(printf '%s\n' "$list" | sha1sum | cut -c1-16)$dirty"
+  while IFS=$'\t' read -r first meta path; do
+    hashes+="$first ${meta%% *} $(file_hash "${meta##* }" "$path") $path"$'\n'
+  done <<< "$list"
+  echo "$(printf '%s' "$hashes" | sha1sum | cut -c1-16)$dirty"
 }
 
 read_inputs
@@ -90,7 +110,9 @@ if [[ $key == *-dirty ]] && [ "${SIGNOFF_ALLOW_DIRTY:-0}" != 1 ]; then
 fi
 
 summary=$work/summary.txt
-echo "commit $commit, inputs $key, started $(date -u +%FT%TZ)" >> "$summary"
+if [ "${SIGNOFF_STEPS_DRY:-0}" != 1 ]; then
+  echo "commit $commit, inputs $key, started $(date -u +%FT%TZ)" >> "$summary"
+fi
 failed=""
 # Skip the steps after a failed build step
 # A failed build step (a level's place, tree, route, ECO or views) leaves no
@@ -112,6 +134,10 @@ for step in "$@"; do
   fi
   if [ -f "$marker" ] && [ "$(cut -d' ' -f1 "$marker")" = "$key" ]; then
     echo "== $step passed earlier on the same inputs: $(cut -d' ' -f2- "$marker")"
+    continue
+  fi
+  if [ "${SIGNOFF_STEPS_DRY:-0}" = 1 ]; then
+    echo "== $step would run (inputs $key)"
     continue
   fi
 

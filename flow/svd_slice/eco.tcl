@@ -25,7 +25,8 @@ set round [expr {[env_var_exists_and_non_empty ECO_ROUND] ? $::env(ECO_ROUND) : 
 # nearly three), and the target copies the routed database afresh. Each step
 # that ends keeps its results under the round's name (6_eco_repair_r1.odb
 # and so on) with a marker that holds the hash of the routed database and of
-# the scripts that the step and the steps before it run: this file, the
+# the code (comment lines left out) of the scripts that the step and the
+# steps before it run: this file, the
 # helpers, and each step's own script (eco_step_repair.tcl,
 # eco_step_route.tcl, eco_step_detail.tcl; a later round depends on all
 # three). A change to the detailed route's script so leaves the first
@@ -41,18 +42,25 @@ set ::eco_outputs [dict create \
 proc eco_resume_key {step round} {
   set steps {repair route detail}
   set last [expr {$round == 1 ? [lsearch $steps $step] : 2}]
-  set paths [list $::env(RESULTS_DIR)/6_final.odb $::eco_dir/eco.tcl \
-    $::eco_dir/../common/eco_repair.tcl $::eco_dir/../common/guides.tcl]
+  set database $::env(RESULTS_DIR)/6_final.odb
+  set scripts [list $::eco_dir/eco.tcl $::eco_dir/../common/eco_repair.tcl $::eco_dir/../common/guides.tcl]
   foreach earlier [lrange $steps 0 $last] {
-    lappend paths $::eco_dir/eco_step_$earlier.tcl
+    lappend scripts $::eco_dir/eco_step_$earlier.tcl
   }
-  foreach path $paths {
+  foreach path [list $database {*}$scripts] {
     if {![file readable $path]} {
       error "eco: cannot read $path for the resume key"
     }
   }
-  set sums [exec md5sum {*}$paths]
-  return [lindex [exec md5sum << [regsub -all -line {\s+\S+$} $sums ""]] 0]
+  # Hash the scripts without their comment lines
+  set sums [lindex [exec md5sum $database] 0]
+  foreach path $scripts {
+    set in [open $path]
+    set code [regsub -all -line {^[ \t]*#.*(\n|$)} [read $in] ""]
+    close $in
+    lappend sums [lindex [exec md5sum << $code] 0]
+  }
+  return [lindex [exec md5sum << [join $sums "\n"]] 0]
 }
 
 proc eco_kept {step round name} {

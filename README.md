@@ -245,7 +245,10 @@ log, time and peak memory in `build/signoff_steps`. A step that passed on
 the same inputs is skipped, so the run resumes after a stop and its records
 can be committed while it runs. A step's inputs are the committed files that
 it or an earlier step reads (the documents are none, save the three that the
-hand-off checks read). A table in `scripts/signoff_steps.sh` names the files
+hand-off checks read), with the comment lines of scripts, make files,
+constraints and configurations left out, so that a change to comments alone
+runs nothing again. `SIGNOFF_STEPS_DRY=1 make signoff` lists the steps that
+would run without running them. A table in `scripts/signoff_steps.sh` names the files
 read only from a later step on, so that a change to, say, the slice's ECO
 script runs the ECO and what follows again, not the placement. Any change to
 the RTL, the slice's constraints, the Makefile or a flow setting starts it
