@@ -6,8 +6,10 @@ VARIANT ?= base
 RESULTS := $(WORK)/results/asap7/svd_slice/$(VARIANT)
 COMMON := $(ROOT)/flow/common
 
-# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS after reading the
-# design's config, so the whole list is given here on make's command line.
+# Set the don't-use cells
+# The whole list goes on the command line, because the platform sets
+# DONT_USE_CELLS after reading the design config. DFFHQx4 is listed because it
+# has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 THREADS ?= 8
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -27,17 +29,18 @@ place:
 	$(ORFS) place place_repair_timing
 	$(MAKE) report
 
-# The report reads the repaired placement unless REPORT_ODB names a later
-# database (4_cts.odb: propagated clocks and skew).
+# Report on a placed database
+# REPORT_ODB=4_cts.odb reports the built tree with propagated clocks and skew.
 REPORT_ODB ?= 3_6_place_repair_timing.odb
 report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/report.tcl RUN_LOG_NAME_STEM=report_$(basename $(REPORT_ODB)) \
 	  REPORT_ODB=$(REPORT_ODB)
 	$(PYTHON_EXE) $(ROOT)/scripts/vt_share.py $(RESULTS)/3_place.v
 
-# The tree starts from the repaired placement. ORFS's 3_place.odb is the
-# detailed placement before repair_timing, so the repaired database replaces
-# it, and the later stages run by their do- targets, which ignore dates.
+# Build the tree from the repaired placement
+# ORFS's 3_place.odb is the detailed placement before repair_timing, so the
+# repaired database is copied over it. The later stages run through do-
+# targets, which ignore file dates.
 cts:
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
@@ -45,8 +48,9 @@ cts:
 route:
 	$(ORFS) do-route
 
-# The same in two steps, to look at the global route before detailed routing.
-# The slice's own global route routes the clock nets first.
+# Route globally, clock nets first
+# The trunk and leaf clock nets are routed globally and in detail in two
+# passes, and the signal nets are then routed globally around them.
 global-route:
 	for pass in trunk leaf; do \
 	  $(ORFS) run RUN_SCRIPT=$(COMMON)/global_route_clock.tcl CLOCK_ROUTE_PASS=$$pass \
@@ -56,31 +60,27 @@ global-route:
 	done
 	$(ORFS) run RUN_SCRIPT=$(COMMON)/global_route_signal.tcl RUN_LOG_NAME_STEM=5_1_grt
 
-# The detailed router holds the routed slice in memory, about 45 GB at the
-# end of its first pass whatever its thread count. With glibc's allocator it
-# kept all of it into the second pass and grew past the machine's 48 GB
-# (slice run 15, killed at 49 GB); jemalloc gives memory back between the
-# pass's stages (slice run 14: 15 to 36 GB from the first pass's middle on).
-# The router therefore runs with jemalloc preloaded, and the step stops if
-# the library is missing.
+# Route in detail with jemalloc
+# The router holds about 45 GB at the end of its first pass at any thread
+# count. With glibc's allocator it keeps that memory into the second pass and
+# was killed at 49 GB (runs/slice_15.rst), so jemalloc is preloaded and the
+# step stops if the library is missing.
 JEMALLOC ?= $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib64/libjemalloc.so.2))
 ROUTER_ENV = $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC),$(error jemalloc (libjemalloc.so.2) is needed for the slice's detailed route))
 detail-route:
 	$(ROUTER_ENV) $(ORFS) run RUN_SCRIPT=$(COMMON)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final report with extraction, then the GDS
+# Write the final report and GDS
 finish:
 	$(ORFS) do-finish do-gds
 
-# ECO of eco.tcl on a copy of the routed database, in a variant of its own
-# (base_eco from base), then its final report and GDS. Each round repairs,
-# routes the released nets globally, then in detail (eco-route); the second
-# and later rounds start from the ECO's own route and its extraction, and
-# end the rounds when they find nothing to repair (eco_clean), at most
-# ECO_ROUNDS in all. A detailed route that stops on a pin without access
-# point adds that cell's nets to eco_access_nets.txt, and the round's route
-# runs again with them released, up to ECO_ROUTE_TRIES times.
+# Repair the routed slice by ECO
+# The ECO works on a copy of the routed database in a variant of its own
+# (base_eco from base). Each round repairs, then routes the released nets
+# globally and in detail. Later rounds start from the ECO route and its
+# extraction, and the rounds end when a repair finds nothing (eco_clean) or
+# after ECO_ROUNDS.
 ECO_VARIANT ?= $(VARIANT)_eco
 ECO_RESULTS := $(WORK)/results/asap7/svd_slice/$(ECO_VARIANT)
 ECO_ROUNDS ?= 3
@@ -97,6 +97,10 @@ eco:
 	done
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
+# Route one ECO round
+# A detailed route that stops on a pin without an access point adds the nets
+# of that cell to eco_access_nets.txt. The route then runs again with those
+# nets released, up to ECO_ROUTE_TRIES times.
 .PHONY: eco-route
 eco-route:
 	access=$(ECO_RESULTS)/eco_access_nets.txt; \
@@ -114,16 +118,17 @@ place-ci:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/check.tcl CHECK_ODB=3_3_place_gp.odb RUN_LOG_NAME_STEM=check
 
-# The pictures need the GUI, which runs here without a display. A first look
-# can cap the router's extra iterations (make grt CONGESTION_ITERATIONS=5).
+# Draw the congestion pictures
+# The GUI runs offscreen. A first look can cap the extra iterations
+# (make grt CONGESTION_ITERATIONS=5).
 CONGESTION_ITERATIONS ?= 50
 grt:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/congestion.tcl \
 	  RUN_LOG_NAME_STEM=congestion OPENROAD_ARGS=-gui \
 	  GRT_ODB=3_6_place_repair_timing.odb PICTURE_DIR=$(ROOT)/runs/img CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS)
 
-# The views come from the repaired placement unless VIEW_ODB names a later
-# database (4_cts.odb: the tree's latency in every arc).
+# Write the abstract views
+# VIEW_ODB=4_cts.odb gives every arc the latency of the built tree.
 VIEW_ODB ?= 3_6_place_repair_timing.odb
 views:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/views.tcl VIEW_ODB=$(VIEW_ODB) CORNERS=slow RUN_LOG_NAME_STEM=views_slow

@@ -1,14 +1,6 @@
 # Slice SRAM channel registers
 
-# Hold each channel's registers under its mouth
-# Global placement sees no blockage in a net, so it put the write staging
-# registers of the channel SRAMs east of the bank, beside the slots that feed
-# them. Their 128-bit write buses then ran straight over the SRAMs, where M2
-# to M4 are blocked and M5 runs only north and south (slice run 10: 470 of the
-# 640 write bits, nearly all of the global-route overflow). With only those
-# held, read registers moved east instead (run 11: 147 read bits). Under the
-# channel's mouth, each bus leaves the channel southwards and the registers'
-# other pins reach them under the bank.
+# Find the five SRAMs
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set rams {}
@@ -46,9 +38,9 @@ if {[llength $channels] != 2} {
   error "channel_registers.tcl: found [llength $channels] shared channels, not 2"
 }
 
-# Collect the cells that drive the write data
-# That is each wd_in pin's driver and, behind an inverter or buffer, the
-# register in front of it.
+# Collect the write data drivers
+# These are each wd_in pin's driver and, behind an inverter or buffer, the
+# register ahead of it.
 proc write_drivers {inst} {
   set members [dict create]
   foreach iterm [$inst getITerms] {
@@ -76,7 +68,7 @@ proc write_drivers {inst} {
   return [dict values $members]
 }
 
-# Collect the registers that take the read data
+# Collect the read data registers
 proc read_loads {inst} {
   set members [dict create]
   foreach iterm [$inst getITerms] {
@@ -93,7 +85,7 @@ proc read_loads {inst} {
   return [dict values $members]
 }
 
-# Set a cell down on the site grid and hold it
+# Hold a cell on the site grid
 proc hold_at {inst x y} {
   set core [[ord::get_db_block] getCoreArea]
   set x [expr {[$core xMin] + (($x - [$core xMin]) / 54) * 54}]
@@ -103,11 +95,14 @@ proc hold_at {inst x y} {
 }
 
 # Place each channel's registers under its mouth
-# A placement region of this size made global placement diverge (GPL-0305),
-# so the cells are set down in a grid before it and held there as fixed
-# objects. global_place.tcl frees them again for legalization and repair.
-# Write registers, each with the inverter to its pin, fill the rows nearest
-# the mouth, and read registers the rows below.
+# Global placement sees no blockage in a net and would put these registers
+# east of the bank, with their 128-bit buses over the SRAMs, where M2 to M4
+# are blocked and M5 runs only north and south (runs/slice_10.rst,
+# runs/slice_11.rst). Under the mouth, each bus leaves its channel southwards
+# and the other register pins are reached under the bank.
+# The cells are held as fixed objects, because a placement region made global
+# placement diverge (GPL-0305). global_place.tcl frees them again for
+# legalization and repair.
 set depth 40.0
 set margin 8.0
 set row_height 270
@@ -135,7 +130,7 @@ foreach pair $channels {
   set read_rows [expr {([llength $reads] + $read_columns - 1) / $read_columns}]
   set pitch_y [expr {(round($depth * $dbu) / ($write_rows + $read_rows) / $row_height) * $row_height}]
 
-  # Put each write register with its inverter, from the mouth down
+  # Place write registers with their inverters
   set slot 0
   foreach register $registers {
     set x [expr {$x0 + ($slot % $write_columns) * $write_pitch}]
@@ -154,7 +149,7 @@ foreach pair $channels {
     incr slot
   }
 
-  # Put the read registers below them
+  # Place read registers below them
   set slot 0
   foreach register $reads {
     set x [expr {$x0 + ($slot % $read_columns) * $read_pitch}]

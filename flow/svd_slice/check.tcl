@@ -6,8 +6,9 @@ read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set failures {}
 
-# Read the constraints, failing on any name that matches nothing
-# The flow's written SDC holds only what matched, so the source file is read.
+# Read the constraints, failing on unmatched names
+# The source file is read, because the SDC that the flow writes holds only
+# what matched.
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command ::check_$command
   proc ::$command {args} [format {
@@ -21,13 +22,13 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 puts "Check: reading $::env(SLICE_SDC)"
 read_sdc $::env(SLICE_SDC)
 
-# Check for unconstrained endpoints and other gaps
+# Check for unconstrained paths
 puts "Check: check_setup"
 if {![check_setup -verbose]} {
   lappend failures "timing: check_setup reports unconstrained paths"
 }
 
-# Check the SRAMs: placed, fixed, inside the core and apart
+# Check the SRAM placement
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set macros {}
@@ -62,7 +63,7 @@ foreach inst $macros {
   }
 }
 
-# Check every supply pin and the grid
+# Check the supply pins
 set floating 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -75,7 +76,7 @@ puts "Check: $floating supply pins unconnected"
 if {$floating} {
   lappend failures "supply: $floating supply pins of instances are unconnected"
 }
-# Cells are not on rows before legalization, so only the grid itself is judged.
+# Check the grid alone, because cells are not on rows before legalization
 foreach net {VDD VSS} {
   puts "Check: power grid $net"
   if {[catch {check_power_grid -net $net -floorplanning} message]} {
@@ -83,7 +84,7 @@ foreach net {VDD VSS} {
   }
 }
 
-# Report and fail
+# Report the failures
 foreach failure $failures {
   puts "FAIL $failure"
 }

@@ -1,23 +1,15 @@
-# Split the word clock gates' nets of the slots' bank trees
-#
-# The tree builder clusters the word clock gates behind each slot's bank
-# clock gate as it clusters registers: on slice run 16 each of the 48 leaf
-# nets of those trees drove 10 to 20 word gates over about 50 by 60 um, was
-# routed on M4 and M5 at 130 to 230 um, and gave the gates' clock pins up to
-# 137.9 ps of slew at TT against the 50 ps limit (runs/slice_16.rst). The
-# trunk's stage length of 45 um (doc/floorplan.rst) holds for one load at a
-# stage's end. Each such net is therefore split: its clock gate loads are
-# cut in halves across the longer side of their box until a group has at
-# most clock_split_loads gates within clock_split_reach um (half perimeter),
-# and each group gets a buffer at its centre. Every gate of a split net then
-# has one buffer more to its clock, so the branches of a net stay equal; the
-# repair after the tree sees the added latency. ORFS sources the hook that
-# reads this file inside a procedure, so the settings are global by name.
+# Slice clock net splits
 
+# Set the split limits
+# The settings are global by name, because ORFS sources the hook that reads
+# this file inside a procedure.
 set ::clock_split_loads 4
 set ::clock_split_reach 30.0
 set ::clock_split_cell BUFx12f_ASAP7_75t_L
 
+# Group load points by halving
+# The points are cut in halves across the longer side of their box until a
+# group has at most loads points within reach um, half perimeter.
 proc clock_split_groups {points {loads ""} {reach ""}} {
   if {$loads eq ""} {
     set loads $::clock_split_loads
@@ -39,9 +31,16 @@ proc clock_split_groups {points {loads ""} {reach ""}} {
                  [clock_split_groups [lrange $sorted $half end] $loads $reach]]
 }
 
-# Split every clock net with more than clock_split_loads clock gate loads,
-# or whose gates lie further apart than clock_split_reach. Returns the
-# number of buffers added.
+# Split the word clock gate nets
+# A clock net above the leaf buffers is split when it has more than
+# clock_split_loads clock gates or they lie more than clock_split_reach apart.
+# The tree builder clusters the word clock gates behind each bank clock gate
+# as it clusters registers, and each such net reached 10 to 20 gates over
+# about 50 by 60 um. The gates saw up to 137.9 ps of clock slew at TT against
+# the 50 ps limit (runs/slice_16.rst), because the 45 um trunk stage of
+# doc/floorplan.rst holds only for one load at its end. Each group gets a
+# buffer at its centre. Every gate of a split net has one buffer more to its
+# clock, so the branches stay equal. Returns the number of buffers added.
 proc clock_split_gate_nets {} {
   global clock_split_loads clock_split_reach clock_split_cell
   set block [ord::get_db_block]
@@ -53,8 +52,9 @@ proc clock_split_gate_nets {} {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
-    # Only nets above the leaf buffers: clock buffers, inverters (the tree's
-    # CKINVDC dummy loads too), delay cells and clock gates as loads
+    # Skip nets below the leaf buffers
+    # A net above them loads only buffers, inverters (CKINVDC dummies too),
+    # delay cells and clock gates.
     set above 1
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
@@ -99,7 +99,7 @@ proc clock_split_gate_nets {} {
       set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]
       insert_buffer -buffer_cell $clock_split_cell -net [get_nets $net_name] -load_pins $pins \
         -location [list $x $y] -buffer_name clksplit -net_name clksplit_net
-      # The new net is the one on the group's first gate now
+      # Find the new net on the first gate
       set gate_pin [lindex $group 0 0]
       set gate_name [string range $gate_pin 0 [expr {[string last / $gate_pin] - 1}]]
       set pin_name [string range $gate_pin [expr {[string last / $gate_pin] + 1}] end]
@@ -115,25 +115,19 @@ proc clock_split_gate_nets {} {
   return $added
 }
 
-# Split the tree's nets whose buffer loads see too slow a transition
-#
-# The tree builder's H-tree ends each branch with one BUFx24 that drives all
-# leaf buffers of its branch. On slice run 16 three such nets left 36 tree
-# buffer inputs over the 100 ps transition limit at TT on the extracted clock
-# wires (clknet_5_31__leaf_clk_core_regs: 24 leaf BUFx24 from one BUFx24 at
-# the corner of their box, worst 149.1 ps; clknet_5_15__leaf_clk_core_regs:
-# nine leaf buffers in a column 45 to 80 um from their driver;
-# runs/slice_16.rst). The wire estimate on the trunk layer gave the same worst
-# figure (151.1 ps) before routing, so the estimate finds them. Each net with
-# a buffer, inverter or delay cell input over clock_split_slew ps on the
-# estimate (both corners) is split as the word gates' nets are: its loads are
-# cut in halves until a group has at most clock_split_tree_loads within
-# clock_split_reach um, and each group, a single one too, gets a buffer at
-# its centre, so that the long wire from the driver carries one input per
-# group. Copying the driver instead moved the long wire onto the parent net
-# (first start of slice run 17, runs/slice_17.rst). Every load of a split
-# net gets one buffer more, so its branches stay equal. Returns the number of
-# buffers added.
+# Split tree nets with slow buffer inputs
+# The H-tree ends each branch with one BUFx24 that drives every leaf buffer of
+# the branch, and such nets left 36 tree buffer inputs over the 100 ps limit
+# at TT on the extracted clock (runs/slice_16.rst). The estimate on the trunk
+# layer gives the same worst figure, 151.1 against 149.1 ps
+# (runs/slice_17.rst), so a net is split when a buffer, inverter or delay cell
+# input is over clock_split_slew ps on the estimate at either corner. Its
+# loads are grouped as the word gates are, with clock_split_tree_loads to a
+# group, and every group, a single one too, gets a buffer at its centre. The
+# long wire from the driver then carries one input per group, and every load
+# has one buffer more, so the branches stay equal. Copying the driver instead
+# only moves the long wire onto the parent net (runs/slice_17.rst). Returns
+# the number of buffers added.
 set ::clock_split_slew 90.0
 set ::clock_split_tree_loads 6
 

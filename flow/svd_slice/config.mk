@@ -1,8 +1,4 @@
 # svd_slice flow settings
-# Run through flow/svd_slice/Makefile: make -C flow/svd_slice synth, floorplan,
-# place, place-ci (the CI gate after global placement), grt (congestion and
-# pictures) or views (build/svd_slice/views/svd_slice.lef and
-# svd_slice_{slow,fast,typical}.lib from the repaired placement).
 
 export DESIGN_NAME = svd_slice
 export DESIGN_NICKNAME = svd_slice
@@ -20,7 +16,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # Synthesis
-# LVT comes first, so flops, clock buffers and hold buffers are LVT.
+# LVT is listed first, so that flops, clock buffers and hold buffers are LVT.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export SYNTH_HDL_FRONTEND = slang
@@ -28,9 +24,9 @@ export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/common/synth.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1250
-# ABC's area script (strash, dch, map) maps for delay at this target; the
-# flow's speed script left the slice's rotation stages 466 ps slower at
-# synthesis (runs/slice_8.rst).
+# Map with ABC's area script (strash, dch, map), which maps for delay at this
+# target. The speed script left the rotation stages 466 ps slower at synthesis
+# (runs/slice_8.rst).
 export ABC_AREA = 1
 
 # Timing corners for repair
@@ -41,9 +37,9 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
 
 # Floorplan
-# The core is sized from the first synthesis by
-# core = (cells + 5 x 1,404 um2) / 0.52 at W:H = 1.6 (outline.tcl), with the
-# standard-cell area of the first synthesis (runs/slice_synth_first.rst).
+# Size the core from the first synthesis
+# outline.tcl sets core = (cells + 5 x 1,404 um2) / 0.52 at W:H = 1.6, with
+# the standard-cell area below (runs/slice_synth_first.rst).
 export FIRST_SYNTH_CELL_AREA = 18485
 export CORE_ASPECT = 1.6
 export CORE_START_UTILIZATION = 0.52
@@ -66,18 +62,12 @@ export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/supply.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(SLICE_DIR)/supply.tcl
 
-# Repair after placement, with margins from the routed slice
-# On slice run 16 the extraction of the routed slice had 4,746 pins over the
-# 100 ps slew limit where the placement estimate of the same netlist had 521;
-# the routed slew of those pins was a median of 1.9 times their estimate,
-# and 58% of them were over 70 ps on the estimate (runs/slice_17.rst). The
-# ECO's first round then buffered 4,930 nets in the routed slice. The repair
-# after placement therefore aims 30% below the slew limit and 20% below the
-# capacitance limit, as the ECO's first round does, so that most of that
-# buffering is placed and routed with the rest; the pins whose wire was
-# detoured to several times its length are left to the ECO.
-# On run 16's global placement this repairs 2,961 nets with 6,615 buffers
-# (1,377 buffers in 619 nets without margins).
+# Repair after placement, with margins
+# The repair aims 30% below the slew limit and 20% below the capacitance
+# limit, as the ECO's first round does, because routed slew is a median 1.9
+# times the placement estimate. Of the 4,746 pins that failed once routed
+# without margins, 58% were over 70 ps on the estimate (runs/slice_17.rst).
+# Nets detoured to several times their length are left to the ECO.
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 
@@ -93,46 +83,41 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_DIR)/post_cts.tcl
 
 # Global route
-# The clock's trunk nets are routed first on M4 and M5, then its leaf nets,
-# then the signal nets around them (flow/common/global_route_clock.tcl). The
-# clock report flags trunk stages longer than the planned 45 um
-# (doc/floorplan.rst).
-# The route steps keep a quarter of M2 and M3 free for pin access and give
-# the router all of M4 and M5 (grt_layers.tcl, runs/slice_congestion.rst).
+# The trunk nets are routed first on M4 and M5, then the leaf nets, then the
+# signal nets around them (flow/common/global_route_clock.tcl). The clock
+# report flags trunk stages longer than the planned 45 um (doc/floorplan.rst).
+# The route steps keep a quarter of M2 and M3 free for pin access and give the
+# router all of M4 and M5 (grt_layers.tcl, runs/slice_congestion.rst).
 export GRT_LAYERS_TCL = $(SLICE_DIR)/grt_layers.tcl
 export CLOCK_FIRST_ODB = 4_cts.odb
 export CLOCK_TRUNK_LAYERS = M4 M5
 export CLOCK_STAGE_REACH = 45
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/clock_ndr.tcl
-# The placement still overflowed by 2,868 at the bank's south-east corner after
-# five extra iterations (slice run 12), so the router may take up to 50 and
-# hands what is left to the detailed router.
+# Allow up to 50 extra iterations, because the slice needed 42 to clear its
+# overflow (runs/slice_12.rst). What is left goes to the detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Layout
-# The platform ships no layout for fakeram_256x128. Its cell stays empty in
-# the GDS, and sign-off's decks treat the kit's macro as a black box.
+# The platform ships no layout for fakeram_256x128, so its cell stays empty in
+# the GDS. The sign-off decks treat the macro as a black box.
 export GDS_ALLOW_EMPTY = fakeram_256x128
 
 # Detailed route
-# At 150,000 cells each pass of the router takes long, so its search ends
-# after 30 passes and one round of antenna repair, and what is left stands in
-# the route's DRC report.
+# Stop the search after 30 passes and one round of antenna repair, because
+# each pass over 150,000 cells takes long. What is left stands in the DRC
+# report.
 export DETAILED_ROUTE_END_ITERATION = 30
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # Repair on the global route
-# The flow's repair inside its global-route step stalled on slice run 12
-# (67,000 of 166,846 nets in over 20 minutes): its incremental route ran
-# without -allow_congestion and rerouted every net across an overflowing edge
-# up to 30 times. It stays off. The slice's own repair on its global
-# route's parasitics (flow/common/grt_repair.tcl, GRT_REPAIR = 1) buffers the
-# detours before the detailed route, but on slice run 15 the detailed route
-# of its result kept 53,162 violations after its second pass against run
-# 14's 7,821, and the repaired netlist routed again whole overflowed by 465
-# after 50 extra iterations (runs/slice_15.rst): its 3,683 new cells stand
-# where the engine is already full. It is therefore off, and the slice is
-# routed as run 14 was, then repaired by its ECO.
+# Both repairs on the global route are off. The flow's own repair stalls,
+# because its incremental route runs without -allow_congestion and reroutes
+# every net across an overflowing edge up to 30 times (runs/slice_14.rst).
+# The slice's repair (flow/common/grt_repair.tcl, GRT_REPAIR = 1) puts its
+# 3,683 new cells where the engine is already full. Its detailed route kept
+# 53,162 violations after the second pass, and a whole route of the repaired
+# netlist overflowed by 465 (runs/slice_15.rst). The ECO repairs the routed
+# slice instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_REPAIR = 0
 export GRT_REPAIR_SLEW_MARGIN = 20

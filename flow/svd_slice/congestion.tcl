@@ -6,18 +6,18 @@ source $::env(FASTROUTE_TCL)
 source $::env(GRT_LAYERS_TCL)
 
 # Route globally and keep the overflow report
-# A congested placement can spend an hour in extra iterations, so a first look
-# may cap them with CONGESTION_ITERATIONS.
+# CONGESTION_ITERATIONS can cap the extra iterations for a first look, because
+# a congested placement can spend an hour in them.
 set reports $::env(REPORTS_DIR)
 set iterations [expr {[info exists ::env(CONGESTION_ITERATIONS)] ? $::env(CONGESTION_ITERATIONS) : 50}]
 global_route -congestion_report_file $reports/slice_congestion.rpt \
   -congestion_iterations $iterations -allow_congestion -verbose
 
-# Dump the congestion map for the channel summary
+# Dump the congestion map
 gui::dump_heatmap Routing $reports/slice_congestion.csv
 puts "Congestion: map written to $reports/slice_congestion.csv"
 
-# Save the placement and congestion pictures
+# Prepare the picture view
 set pictures [file normalize $::env(PICTURE_DIR)]
 file mkdir $pictures
 set block [ord::get_db_block]

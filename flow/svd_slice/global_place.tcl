@@ -1,6 +1,6 @@
 # Slice after global placement
 
-# Free the SRAM channel registers that channel_registers.tcl held in place
+# Free the held channel registers
 set block [ord::get_db_block]
 set freed 0
 foreach inst [$block getInsts] {
@@ -11,7 +11,7 @@ foreach inst [$block getInsts] {
 }
 puts "Channel registers: $freed cells freed after global placement"
 
-# Stitch the scan chains by location, then connect the supplies
+# Stitch the scan chains and connect supplies
 set here [file dirname [file normalize [info script]]]
 source $here/../../scripts/scan_stitch.tcl
 source $here/supply.tcl

@@ -1,6 +1,6 @@
 # Slice macro row
 
-# Find the five SRAMs by master and name
+# Find the five SRAMs by role
 set block [ord::get_db_block]
 set rams [dict create]
 foreach inst [$block getInsts] {
@@ -17,7 +17,7 @@ if {[dict size $rams] != 5} {
   error "macros.tcl: found [dict size $rams] of the five SRAMs"
 }
 
-# Place them west to east along the north core edge
+# Place the SRAMs along the north core edge
 # Pins are on the west edge of an unmirrored SRAM, so each MY/R0 pair faces one
 # shared channel, and factor_ram1 faces the engine. The back-to-back pairs
 # abut, because no pin lies between them.
@@ -46,11 +46,10 @@ foreach {role orientation gap} {
 }
 
 # Keep the engine out of the shared channels
-# Global placement sees the channels as free space and fills them with engine
-# logic, whose wires then cross the SRAMs, where M2 to M4 are blocked and M5
-# runs only north-south. A soft blockage keeps global placement out and still
-# lets legalization and repair put cells there. A partial blockage (25%) made
-# detailed placement fail on 1,327 cells (DPL-0036).
+# Global placement would fill the channels with engine logic, whose wires then
+# cross the SRAMs. A soft blockage keeps global placement out and still lets
+# legalization and repair use the channels. A partial blockage of 25% made
+# detailed placement fail on 1,327 cells (DPL-0036, runs/slice_2.rst).
 set rams_by_x [lsort -real -index 1 [lmap inst [dict values $rams] {
   list $inst [expr {[[$inst getBBox] xMin] / double($dbu)}]
 }]]
@@ -64,13 +63,10 @@ foreach {left right} {0 1 2 3} {
 }
 
 # Keep the engine off factor_ram1's pin edge
-# factor_ram1 faces the engine alone, with no channel, and the placer filled
-# the strip along its pins with its repair buffers: on slice run 15 the
-# global route detoured 453 nets, most of them driven from there (x 130 to
-# 143 um, y 95 to 105 um) into the band under the bank, round the bank's
-# south-east corner (runs/slice_15.rst). PIN_EDGE_KEEPOUT (um, 0 for none)
-# gives that edge a soft blockage of half a shared channel's width, as the
-# channels have, for the 267 wires that leave the SRAM there.
+# PIN_EDGE_KEEPOUT (um, unset or 0 for none) puts a soft blockage along the
+# edge where the 267 SRAM wires leave. It is off, because it moved the repair
+# buffers into the engine and raised the global-route overflow by 37%
+# (runs/slice_congestion.rst).
 if {[env_var_exists_and_non_empty PIN_EDGE_KEEPOUT] && $::env(PIN_EDGE_KEEPOUT) > 0} {
   set edge [[dict get $rams factor_ram1] getBBox]
   set box [list [expr {[$edge xMax] / double($dbu)}] [expr {[$edge yMin] / double($dbu)}] \

@@ -25,7 +25,7 @@ proc bit_order {a b} {
   return [expr {($bit_a eq "" ? 0 : $bit_a) - ($bit_b eq "" ? 0 : $bit_b)}]
 }
 
-# Place every group on the east edge
+# Place the groups on the east edge
 # Rows enter at the north end, under the intake in the top's column, and
 # results leave at the south end, over the collector. Clock, reset,
 # configuration, status and scan sit between them.

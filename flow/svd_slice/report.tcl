@@ -4,14 +4,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set tree_built [expr {![string match 3_* $::env(REPORT_ODB)]}]
 load_design $::env(REPORT_ODB) [expr {$tree_built ? "4_cts.sdc" : "3_place.sdc"}]
 
-# Time a built tree with propagated clocks and its wire estimate
+# Propagate the clocks of a built tree
 if {$tree_built} {
   set_propagated_clock [all_clocks]
   source [file dirname [file normalize [info script]]]/../common/set_rc.tcl
 }
 estimate_parasitics -placement
 
-# Summarize setup at the slow corner and hold at both
+# Summarize setup and hold
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 set slow_wns [expr {1e12 * [sta::worst_slack_scene $slow max]}]
@@ -34,7 +34,7 @@ report_checks -scenes slow -path_delay max -group_path_count 40 -endpoint_path_c
   -format end > $::env(REPORTS_DIR)/slice_setup_ends.rpt
 puts "Report: paths in $::env(REPORTS_DIR)/slice_setup_paths.rpt"
 
-# Report the worst register-to-register endpoint of each unit
+# Report the worst endpoint of each unit
 set groups {
   rotation   {u_givens.g_rot*.u_rot.g_stage*}
   vectoring  {u_givens.u_vec.g_stage*}
