@@ -1,6 +1,6 @@
 # Scan chain stitching
 
-# Settings from the level's flow configuration
+# Read the scan settings
 # SCAN_CLOCKS lists the clock ports in the order their chains take the
 # scan_in bits, starting at SCAN_FIRST_BIT. SCAN_SYNC_FIRST holds name patterns
 # of synchronizer first stages, and every pattern must match a flop.
@@ -62,7 +62,7 @@ proc scan_port_center {bterm} {
 }
 
 # Trace a clock pin back to its port through buffers, inverters and gates
-# The answer is the port name and the number of inversions on the way.
+# Returns the port name and the number of inversions on the way.
 proc scan_trace_clock {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {

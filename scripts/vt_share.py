@@ -24,7 +24,7 @@ def count_netlist(text):
 
 
 def count_report(text):
-    # Take the first module's table only; the hierarchy summary repeats it
+    # Read the first module's table alone, as the hierarchy summary repeats it
     counts = Counter()
     for line in text.splitlines():
         if "design hierarchy" in line and counts:

@@ -1,18 +1,16 @@
 # Stacked trunk levels (both levels)
-#
-# The tree builder gives each small gated group an H-tree of its own, whose
-# lower level buffers stand beside the buffers they drive. Their nets, a few
-# um long, are mostly the via stacks of their pins below the trunk layers.
-# clock_collapse takes out every buffer of the tree builder's own tree
-# (clkbuf_*) whose loads are all clock buffers or clock gates within reach_um
-# of it and whose input net is driven by a clock buffer, and hangs its loads
-# on its input net. The builder's delay buffers
-# (delaybuf_*) and the flow's balance chains are left as they are.
-# Every branch of such a level is alike, so a group's registers keep their
-# skew; the group as a whole comes one buffer earlier.
 
 source [file join [file dirname [file normalize [info script]]] clock_nets.tcl]
 
+# Collapse stacked tree levels
+# The tree builder gives each small gated group an H-tree of its own, whose
+# lower buffers stand beside the buffers they drive, on nets that are mostly
+# via stacks below the trunk layers. Every clkbuf_* buffer whose loads are all
+# clock buffers or clock gates within reach_um of it, and whose input is
+# driven by a clock buffer, is taken out and its loads join its input net.
+# Delay buffers (delaybuf_*) and balance chains stay. Every branch of such a
+# level is alike, so the skew is kept and the group is clocked one buffer
+# earlier. Returns the number of buffers removed.
 proc clock_collapse {reach_um} {
   set block [ord::get_db_block]
   set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
@@ -35,9 +33,9 @@ proc clock_collapse {reach_um} {
         || [llength [$output_net getBTerms]] > 0 || ![clock_trunk_net $output_net]} {
       continue
     }
-    # Only a clock buffer may take over the loads. Behind a clock gate the
-    # buffer stays: an ICGx1 that drove four BUFx24 itself gave 155 ps of
-    # clock slew (top run 10).
+    # Keep the buffer behind a clock gate
+    # An ICGx1 driving four BUFx24 itself gave 155 ps of clock slew
+    # (runs/top_10.rst).
     set driver [$input_net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue

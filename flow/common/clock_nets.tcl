@@ -1,9 +1,10 @@
 # Clock nets by kind (both levels)
 
-# A trunk net is a clock net above the leaf buffers: it drives only clock
+# Tell trunk nets from leaf nets
+# A trunk net is a clock net above the leaf buffers. It loads only clock
 # buffers, inverters, delay cells and clock gates, and no register, SRAM or
 # partition pin. Every other clock net is a leaf net. scripts/clock_tree.tcl
-# judges the trunk's layers by the same rule.
+# applies the same rule.
 proc clock_trunk_net {net} {
   if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} {
     return 0

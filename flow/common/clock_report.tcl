@@ -1,14 +1,13 @@
 # Clock trunk and latency on the global route
 
-# Trunk wire comes from the nets' own wires where the clock is routed in
-# detail, and from the global route elsewhere. CLOCK_TRUNK_LAYERS names the
-# trunk's layers, CLOCK_STAGE_REACH the planned stage length in um.
 
+# Read the trunk layers and stage reach
 set trunk_layers $::env(CLOCK_TRUNK_LAYERS)
 set stage_reach $::env(CLOCK_STAGE_REACH)
 set tech [[ord::get_db] getTech]
-# The router's per-layer lengths are indexed by the technology's layer
-# number, which counts cut and implant layers too (M4 is 17 in ASAP7).
+# Number the trunk and routing layers
+# The router indexes its per-layer lengths by the technology layer number,
+# which counts cut and implant layers too (M4 is 17 in ASAP7).
 set trunk_numbers {}
 set routing_numbers {}
 foreach layer [$tech getLayers] {
@@ -20,7 +19,9 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# Trunk nets, routed against their span
+# Measure trunk nets against their span
+# Wire lengths come from the wires where the clock is routed in detail, and
+# from the global route elsewhere.
 source [file join [file dirname [file normalize [info script]]] clock_nets.tcl]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_span 0
@@ -48,7 +49,7 @@ foreach net [$block getNets] {
     continue
   }
 
-  # Reach of the driver, against the planned trunk stage
+  # Flag stages past the planned reach
   set reach 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} {
@@ -115,7 +116,7 @@ foreach row [lsort -real -decreasing -index 2 $rows] {
   }
 }
 
-# Register clock latency
+# Report register clock latency
 foreach clock [all_clocks] {
   set latencies {}
   foreach pin [all_registers -clock $clock -clock_pins] {

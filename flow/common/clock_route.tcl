@@ -1,8 +1,4 @@
 # Clock nets, detailed route (both levels)
-#
-# CLOCK_ROUTE_PASS as in global_route_clock.tcl: the trunk pass writes
-# 5_0_trunk_route.odb, the leaf pass 5_0_clock_route.odb, which the signal
-# nets' global route starts from.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
@@ -21,7 +17,7 @@ set_thread_count $::env(NUM_CORES)
 log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_0_clock_route_$pass.rpt \
   -droute_end_iter 20 -verbose 1
 
-# Count the routed clock nets of this pass and the one before
+# Check the clock nets for wires
 set routed 0
 set clock_nets 0
 foreach net [[ord::get_db_block] getNets] {
@@ -36,4 +32,5 @@ puts "Clock route: $routed of $clock_nets clock nets have wires after the $pass 
 if {$routed != $clock_nets} {
   error "clock_route.tcl: [expr {$clock_nets - $routed}] clock nets are left without wires"
 }
+# Write the result for the next pass or the signal route
 orfs_write_db $::env(RESULTS_DIR)/[expr {$pass eq "trunk" ? "5_0_trunk_route.odb" : "5_0_clock_route.odb"}]

@@ -1,19 +1,17 @@
 # Detailed route after the clock-first global route (both levels)
-#
-# ORFS's own step refuses a database on which grt::have_routes is false, and
-# the router reports that for any database in which some nets have wires,
-# however many nets have guides: the clock nets, routed in detail by the
-# trunk and leaf passes, make the top's 5_1_grt.odb read as unrouted (330
-# nets with wires, 31,627 with guides). This step runs the same detailed
-# route, antenna repair and checks on that database, and writes 5_2_route.odb
-# for ORFS's later steps. The detailed router keeps the clock's wires and
-# routes every net with guides.
 
+# Load the clock-first global route
+# ORFS's own route step refuses this database, because grt::have_routes is
+# false once some nets have wires, however many have guides. The clock passes
+# leave the clock nets wired (330 wired and 31,627 guided nets on the top,
+# runs/top_11.rst), so this step runs the same detailed route, antenna repair
+# and checks, and writes 5_2_route.odb for the later ORFS steps.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 erase_non_stage_variables route
 set_propagated_clock [all_clocks]
 
+# Count the nets with guides
 set block [ord::get_db_block]
 set guided 0
 foreach net [$block getNets] {
@@ -26,6 +24,8 @@ if {$guided == 0} {
 }
 puts "detail_route: $guided nets with guides"
 
+# Route every guided net in detail
+# The router keeps the clock wires and routes every net that has guides.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -drc_report_iter_step 5 -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
@@ -33,7 +33,7 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 }
 log_cmd detailed_route {*}$route_args
 
-# Antenna repair, each round followed by a detailed route
+# Repair antennas, routing again after each round
 if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
   set rounds 0
   while {$rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {

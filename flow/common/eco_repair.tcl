@@ -1,12 +1,6 @@
 # ECO helpers for a routed database
-#
-# A round on a routed block: eco_open (optionally moving output-port buffers
-# to their ports), the edits (insert_buffer, repair_design, repair_timing),
-# eco_place to legalize only the new, moved and resized cells, and eco_route
-# to route again each net on their pins, then place fillers and connect the
-# supplies. Unchanged cells keep their place and their wires.
 
-# Progress figures: design rule misses, failing endpoints and slack
+# Print progress figures
 proc eco_figures {label} {
   puts "eco: $label: [sta::max_slew_violation_count] pins over the slew limit,\
     [sta::max_capacitance_violation_count] over the capacitance limit,\
@@ -16,7 +10,7 @@ proc eco_figures {label} {
   report_tns -digits 1
 }
 
-# Same size and pin shapes
+# Compare size and pin shapes
 proc same_layout {master other} {
   if {[$master getWidth] != [$other getWidth] || [$master getHeight] != [$other getHeight]} {
     return 0
@@ -37,8 +31,8 @@ proc same_layout {master other} {
   return 1
 }
 
-# Master, place and pin nets of every instance before the edits (a pin swap
-# changes only the nets)
+# Key an instance by master, place and pin nets
+# The nets are part of the key because a pin swap changes only them.
 proc eco_key {inst} {
   set key [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   foreach iterm [$inst getITerms] {
@@ -48,6 +42,9 @@ proc eco_key {inst} {
   return $key
 }
 
+# Open an ECO round
+# A round runs eco_open, the edits, eco_place and eco_route. Unchanged cells
+# keep their place and their wires.
 proc eco_open {{port_buffer_um 0}} {
   set ::eco_masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -59,8 +56,7 @@ proc eco_open {{port_buffer_um 0}} {
   }
 }
 
-# Instances that are new, or have another master, place or pin net than
-# before the edits
+# List the new and changed instances
 proc eco_changed {} {
   set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -73,7 +69,7 @@ proc eco_changed {} {
   return $changed
 }
 
-# Legalize the changed cells; all others are locked where they stand
+# Legalize the changed cells, locking the rest
 proc eco_place {changed} {
   set keep [dict create]
   foreach inst $changed {
@@ -92,10 +88,10 @@ proc eco_place {changed} {
   }
 }
 
-# Output-port buffers far from their ports
-# Each output port's buffer that stands more than max_um from its port moves
-# to within about 10 um of it, on the line between them. The wire behind it is
-# then the design's own, which repair_design can buffer; a port's wire is not.
+# Move output-port buffers toward their ports
+# A buffer more than max_um from its port moves to about 10 um from it, on
+# the line between them. The long wire is then on the buffer input, in a net
+# that repair_design can buffer, which a port net is not.
 proc eco_port_buffers {max_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -137,7 +133,7 @@ proc eco_port_buffers {max_um} {
     set ny [expr {max([$core yMin], min($ny, [$core yMax] - [[$driver getMaster] getHeight]))}]
     $driver setPlacementStatus PLACED
     $driver setLocation $nx $ny
-    # The old wires no longer reach the moved pins
+    # Drop the wires that miss the moved pins
     foreach iterm [$driver getITerms] {
       set pin_net [$iterm getNet]
       if {$pin_net ne "NULL" && [$pin_net getSigType] ni {POWER GROUND} \
@@ -151,8 +147,9 @@ proc eco_port_buffers {max_um} {
   return $moved
 }
 
-# Take the wires off every signal net on the cells' pins, so that the
-# incremental global route routes them from their new pins. Returns the nets.
+# Release the nets of the changed cells
+# Their wires are taken off, so that the global route routes them from the
+# new pins. Returns the nets.
 proc eco_release {insts} {
   set nets [dict create]
   foreach inst $insts {
@@ -172,10 +169,10 @@ proc eco_release {insts} {
   return $nets
 }
 
-# Route again every signal net on a changed cell's pins
-# The global route is a whole one, for guides: the incremental route lost its
-# way on moved and resized pins (GRT-0703 on top run 8's ECO). The detailed
-# router keeps every wire that is left and routes the released nets.
+# Route the changed cells' nets again
+# The global route is a whole one, because the incremental route loses moved
+# and resized pins (GRT-0703, runs/top_8.rst). The detailed router keeps every
+# remaining wire and routes the released nets. Fillers and supplies follow.
 proc eco_route {changed drc_report} {
   set nets [eco_release $changed]
   if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {

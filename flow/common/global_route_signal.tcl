@@ -1,15 +1,14 @@
 # Global route of the signal nets around the routed clock (both levels)
 
-# SIGNAL_ROUTE_ODB names the database to route: the clock passes' result
-# (5_0_clock_route.odb) or, for the second route after the repair on the
-# global route, the repaired netlist (5_1_grt_repaired.odb; see
-# grt_repair.tcl).
 
+# Load the clock-routed database
+# SIGNAL_ROUTE_ODB can name another start, such as the repaired netlist
+# (5_1_grt_repaired.odb).
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 set start_odb [expr {[env_var_exists_and_non_empty SIGNAL_ROUTE_ODB] ? $::env(SIGNAL_ROUTE_ODB) : "5_0_clock_route.odb"}]
 load_design $start_odb 4_cts.sdc
-# Route layers of the level's route steps (GRT_LAYERS_TCL, the slice's)
+# Apply the route layer adjustment (GRT_LAYERS_TCL)
 if {[env_var_exists_and_non_empty GRT_LAYERS_TCL]} {
   puts "Global route: layer adjustments of $::env(GRT_LAYERS_TCL)"
   source $::env(GRT_LAYERS_TCL)
@@ -17,8 +16,9 @@ if {[env_var_exists_and_non_empty GRT_LAYERS_TCL]} {
 set common_dir [file dirname [file normalize [info script]]]
 set block [ord::get_db_block]
 
-# Forget earlier guides: the router routes every net without wires, and the
-# detailed router every net with guides
+# Clear earlier guides
+# The router routes every net without wires, and the detailed router every
+# net with guides.
 source $common_dir/guides.tcl
 puts "Signal route: from $start_odb, guides cleared on [clear_guides] nets"
 
@@ -28,12 +28,12 @@ puts "Signal route: from $start_odb, guides cleared on [clear_guides] nets"
 log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 
-# Clock and slack on the global route's parasitics
+# Report clock and slack
 set_propagated_clock [all_clocks]
 log_cmd estimate_parasitics -global_routing
 source $common_dir/clock_report.tcl
 
-# Repair on these parasitics and route the changed nets again (slice)
+# Repair on the global route if GRT_REPAIR is 1
 if {[env_var_equals GRT_REPAIR 1] && $start_odb eq "5_0_clock_route.odb"} {
   orfs_write_db $::env(RESULTS_DIR)/5_1_grt_signal.odb
   source $common_dir/grt_repair.tcl

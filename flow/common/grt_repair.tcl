@@ -1,40 +1,19 @@
 # Repair on the global route's parasitics (slice)
-#
-# Sourced by global_route_signal.tcl when GRT_REPAIR is 1, in the session
-# that routed the signal nets, after 5_1_grt_signal.odb is written.
-#
-# On slice run 14 the global route's parasitics gave setup -2,181.8 ps at SS
-# and the routed, extracted slice -2,235.8 ps: the detours through the engine
-# that set the slice's timing are in the global route already. Its ECO on the
-# routed database (slice ECO 14) then buffered them (7,015 slew pins to 201,
-# setup to +0.2 ps) and had to route every signal net again, globally and in
-# detail, to place 16,939 new and moved cells. Repaired here, only the changed
-# nets are routed again, by the router that still holds every other net's
-# route, and the slice is routed in detail once.
-#
-# The repair needs the router's own routes. Read back from a database whose
-# clock nets have wires, the router holds none (grt::have_routes is false
-# and estimate_parasitics stops with EST-0005), and with the guides read back
-# from a file repair_design stopped on RSZ-0074 (a net's route tree did not
-# reach its pins). So the repair runs in the signal route's session.
-#
-# The flow's own repair in its global-route step stalled on slice run 12,
-# because its incremental route ran without -allow_congestion and rerouted
-# every net across an overflowing edge up to 30 times. The slice's
-# GLOBAL_ROUTE_ARGS allow congestion, and the incremental route after the
-# repair is capped at GRT_REPAIR_ITERATIONS extra iterations; the detailed
-# router clears what overflow is left.
 
+# Run in the signal route's session
+# The repair needs the router's own routes. A database whose clock nets have
+# wires reads back with none (grt::have_routes false, EST-0005), and guides
+# read from a file stop repair_design with RSZ-0074. global_route_signal.tcl
+# therefore sources this file when GRT_REPAIR is 1, after writing
+# 5_1_grt_signal.odb.
 source $common_dir/eco_repair.tcl
 set block [ord::get_db_block]
 
-# Clock nets routed in detail
-# The trunk and leaf passes routed the clock nets in detail. The signal
-# route loaded them too, so a repair that resizes or moves a register makes
-# its clock net dirty without harm; the wire of such a net no longer reaches
-# the moved pin and is taken off below, so that the detailed router routes
-# the net again from its guides. (Held as do-not-touch instead, the
-# registers refused buffers at their D pins, RSZ-3006.)
+# List the clock nets routed in detail
+# A repair that resizes or moves a register leaves its clock wire short of the
+# pin. Such wires are taken off below, so that the detailed router routes the
+# net again from its guides. Registers are not held as do-not-touch, because
+# they then refuse buffers at their D pins (RSZ-3006).
 set clock_nets {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
@@ -43,13 +22,11 @@ foreach net [$block getNets] {
 }
 puts "grt repair: [llength $clock_nets] clock nets routed in detail"
 
-# Parasitics
-# The signal nets take the global route's estimate. The clock nets have wires
-# and no estimate, so their wire counts as ideal in these figures, as in the
-# signal route's own report. Their extraction cannot be added: read with
-# read_spef after the estimate, it left every other net without parasitics
-# (slice run 15: setup read +165.3 ps where the estimate alone gave
-# -1,643.4 ps; the top's global route +123.4 against -13.1 ps).
+# Estimate the signal nets on the global route
+# The clock nets have wires and no estimate, so their wire counts as ideal
+# here. Their extraction cannot be added, because read_spef after the estimate
+# leaves every other net without parasitics (setup read +165.3 against
+# -1,643.4 ps, runs/slice_15.rst).
 estimate_parasitics -global_routing
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -57,15 +34,13 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 eco_open
 eco_figures "global route"
 
-# The repair on a snapshot of those parasitics
-# With the global route as its parasitics source, the repair routes every net
-# that it changes again at once, and on slice run 15 repair_design got through
-# 9,000 of 166,702 nets in 13 minutes, about four hours for one pass. The
-# estimate is therefore written as a SPEF and read back for each corner, with
-# the placement as the source for what the repair changes, as the routed ECO
-# reads its extraction; the changed nets are routed again once, after the
-# repair, by the incremental route below.
-# The estimate writes one file for each corner, named after it
+# Repair on a snapshot of the estimate
+# With the global route as the parasitics source, every change is routed
+# again at once, and repair_design took 13 minutes for 9,000 of 166,702 nets
+# (runs/slice_15.rst). The estimate is therefore written as SPEF, one file for
+# each corner named after it, and read back, with the placement estimate for
+# what the repair changes. The changed nets are routed once, after the
+# repair.
 set grt_spef $::env(RESULTS_DIR)/5_1_grt_estimate.spef
 estimate_parasitics -global_routing -spef_file $grt_spef
 estimate_parasitics -placement
@@ -75,36 +50,32 @@ foreach corner $::env(CORNERS) {
 eco_figures "global route, read back"
 global_route -start_incremental
 
-# Slew and capacitance
-# The global route's parasitics follow the detours, so the margins cover the
-# detailed route's own drift and the new nets, which take the router's
-# incremental route.
+# Repair slew and capacitance
+# The global route's parasitics already follow the detours, so the margins
+# cover the drift of the detailed route and the new nets.
 repair_design -slew_margin $::env(GRT_REPAIR_SLEW_MARGIN) -cap_margin $::env(GRT_REPAIR_CAP_MARGIN) -verbose
 eco_figures "after repair_design"
 
-# Setup, with a margin for the detailed route: slice run 14's setup at SS
-# went from -2,181.8 ps on its global route to -2,235.8 ps routed and
-# extracted. What the margin does not cover is left to the routed slice's ECO.
+# Repair setup with a margin
+# The margin covers the detailed route, which took setup at SS from
+# -2,181.8 ps on the global route to -2,235.8 ps extracted
+# (runs/slice_14.rst). The ECO repairs what is left.
 repair_timing -setup -setup_margin $::env(GRT_REPAIR_SETUP_MARGIN) -repair_tns 100 -verbose
 eco_figures "after setup repair"
 
-# Hold is left to the routed slice's ECO, on the extraction: here the clock
-# nets count as ideal wire, which misstates each register's clock arrival,
-# and hold rests on exactly that.
+# Hold is left to the ECO on the extraction, because here the clock wire
+# counts as ideal, which misstates the clock arrival that hold rests on.
 
-# Legalize the changed cells and route their nets again
+# Legalize the changed cells
 set changed [eco_changed]
 eco_place $changed
 
-# Clock nets to route again
-# The clock nets are routed in detail before the signal route, and the
-# detailed router keeps their wires. Two kinds of clock net need a new route:
-# - a net whose wire on M1 to M3 covers a signal pin of a cell that the
-#   repair added or moved: on slice run 15, 949 of the repair's 5,773 changed
-#   cells had one, and its detailed route kept 53,889 violations through its
-#   second pass (runs/slice_15.rst);
-# - a net on a clock pin of a changed cell (a resized, swapped or moved
-#   register or clock gate): its wire no longer fits the pin.
+# Find the clock nets to route again
+# The detailed router keeps clock wires, so two kinds of clock net need a new
+# route:
+# - a net whose wire on M1 to M3 covers a signal pin of a changed cell
+# - a net on the clock pin of a changed register or clock gate, whose wire
+#   no longer fits the pin
 proc grt_clock_conflicts {changed} {
   set bin 2000
   set grid [dict create]
@@ -164,15 +135,13 @@ proc grt_clock_conflicts {changed} {
   return $nets
 }
 
-# The incremental route routes a changed net again only where its pins moved
-# on the router's grid, and takes the wire off every changed net either way.
-# A clock net whose wire is taken off while its pins stay put is left with
-# neither wire nor route: on slice run 15, 276 of 1,231 released nets were
-# (their sinks had been disconnected and connected again, which changes no
-# pin). So the release runs in two incremental routes: in the first each
-# released net has lost one sink pin, so that its pins have changed and it
-# is routed without that pin; in the second the pin is back, the pins have
-# changed again, and the net is routed whole.
+# Release the clock nets in two routes
+# The incremental route routes a marked net again only where its pins moved
+# on the router grid, yet takes the wire off every marked net. A released net
+# whose pins stayed put would keep neither wire nor route (runs/slice_15.rst).
+# Each released net therefore loses one sink pin for the first incremental
+# route and gets it back for the second, so that its pins change both times
+# and the second route takes it whole.
 set clock_released [grt_clock_conflicts $changed]
 set released_sinks {}
 dict for {name net} $clock_released {
@@ -192,11 +161,12 @@ dict for {name net} $clock_released {
 }
 puts "grt repair: [dict size $clock_released] clock nets released (wire over a changed cell's signal pin, or on a changed cell's clock pin)"
 
-# The incremental route writes a congestion report under the name that the
-# signal route was given, read back from memory that no longer holds it: on
-# slice run 15 it came out under a garbled name in the working folder, three
-# times. The incremental routes therefore run from the reports folder, where
-# such a file does no harm.
+# Run the incremental routes from the reports folder
+# The incremental route writes a congestion report under a garbled name in
+# the working folder, because it reads the name from memory that no longer
+# holds it. Congestion is allowed and the extra iterations are capped at
+# GRT_REPAIR_ITERATIONS, because without -allow_congestion the route reroutes
+# every net across an overflowing edge up to 30 times (runs/slice_14.rst).
 set grt_repair_dir [pwd]
 cd $::env(REPORTS_DIR)
 global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_REPAIR_ITERATIONS) \
@@ -210,7 +180,7 @@ global_route -end_incremental -allow_congestion -congestion_iterations $::env(GR
 cd $grt_repair_dir
 puts "grt repair: [llength $changed] cells new, moved or resized"
 
-# Every clock net has its wire or a new route
+# Check every clock net for wire or route
 set unguided {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL"
@@ -225,7 +195,7 @@ if {[llength $unguided] > 0} {
 # Judge the result on the new routes
 estimate_parasitics -global_routing
 eco_figures "after the incremental route"
-# The worst path on the new routes, with its nets' loads, so that a loss in
-# the incremental route can be traced to its nets (slice run 15 went from
-# +20.2 ps after the repair to -1,073.8 ps after it, and the log held no path)
+# Report the worst path with its loads
+# The path names the nets that lose timing in the incremental route, which
+# can undo the repair (+20.2 to -1,073.8 ps, runs/slice_15.rst).
 report_checks -path_delay max -fields {slew cap fanout} -digits 1

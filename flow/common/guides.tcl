@@ -1,8 +1,8 @@
 # Global-route guides held in the database (both levels)
 
-# Take the guides off every net and return how many nets had any. The
-# detailed router routes every net that has guides, and keeps a net with
-# wires and no guides as it is.
+# Clear the guides of every net
+# Returns the number of nets cleared. The detailed router routes every net
+# that has guides and keeps a wired net without guides as it is.
 proc clear_guides {} {
   set cleared 0
   foreach net [[ord::get_db_block] getNets] {

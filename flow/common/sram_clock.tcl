@@ -1,14 +1,11 @@
 # SRAM clock pins around the clock tree
 
-# The tree builder puts the SRAMs on a macro tree of their own, which clocks
-# them well ahead of the registers that talk to them. Their clock pins are
-# taken off the clock net before the tree is built and hung on the register
-# tree afterwards, through a chain of buffers with one every 40 um at most.
-# Hung on the nearest leaf net itself, 60 to 100 um away, a slice pin saw a
-# 262 ps slew and came 264 ps after its data registers at FF (slice run 8).
-# One buffer beside the pin left the long wire on its input, with slews of up
-# to 287 ps there (slice run 12).
 
+# Take the SRAM clock pins off the clock net
+# The tree builder would put the SRAMs on a macro tree of their own, which
+# clocks them well ahead of the registers that talk to them. Their pins are
+# therefore detached before the tree is built and hung on the register tree
+# afterwards.
 proc sram_clock_detach {} {
   set block [ord::get_db_block]
   set ::sram_clock_pins {}
@@ -27,7 +24,7 @@ proc sram_clock_detach {} {
   puts "SRAM clock: [llength $::sram_clock_pins] SRAM clock pins taken off the clock net"
 }
 
-# Collect the leaf nets below a root net, staying clear of clock gates
+# Collect the leaf nets below a root, short of clock gates
 proc sram_clock_leaf_nets {root} {
   set leaves {}
   set queue [list $root]
@@ -58,6 +55,7 @@ proc sram_clock_leaf_nets {root} {
   return $leaves
 }
 
+# Hang the SRAM clock pins on the register tree
 proc sram_clock_attach {} {
   set block [ord::get_db_block]
   if {![info exists ::sram_clock_pins]} {
@@ -115,11 +113,14 @@ proc sram_clock_attach {} {
       error "sram_clock: leaf net [$best getName] has no driver"
     }
 
-    # Drive the pin through a chain of buffers of the leaf's kind
-    # A pin within 40 um of the leaf's driver hangs on the leaf net through one
-    # buffer beside it. A farther pin is fed from the leaf's input net, so that
-    # it branches where the leaf does. The chain runs along the band and then
-    # up the channel to the pin, one buffer every 40 um at most.
+    # Drive the pin through a chain of buffers
+    # A pin within 40 um of the leaf driver hangs on the leaf net through one
+    # buffer beside it. A farther pin is fed from the leaf input net, so that
+    # it branches where the leaf does, through a chain along the band and up
+    # the channel with a buffer every 40 um at most. Hung on the leaf net
+    # itself, a pin 57 to 97 um away saw 262 ps of slew (runs/slice_8.rst),
+    # and one buffer beside the pin left up to 287 ps at its input
+    # (runs/slice_12.rst).
     set leaf_master [$leaf getMaster]
     set dbu [$block getDbUnitsPerMicron]
     set reach [expr {40.0 * $dbu}]

@@ -5,8 +5,9 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # Elaborate and flatten
-# Adders keep Yosys's own Brent-Kung carry chains: with ABC's delay mapping they
-# were faster and smaller than the flow's Kogge-Stone map (CORDIC units alone).
+# Yosys's Brent-Kung carry chains are kept, because with ABC's delay mapping
+# they came out smaller and faster than the flow's Kogge-Stone map
+# (runs/cordic_alone.rst).
 set synth_args [env_var_or_empty SYNTH_ARGS]
 synth -flatten -run :fine {*}$synth_args
 
