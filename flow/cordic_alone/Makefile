@@ -7,7 +7,7 @@ WORK := $(PROJECT_ROOT)/build/cordic_alone
 RESULTS := $(WORK)/results/asap7/$(UNIT)/base
 REPORTS := $(WORK)/reports/cordic_alone
 
-# DFFHQx4 has no scan twin, so it is kept out here as in the slice flow
+# Keep DFFHQx4 out, as in the slice flow, because it has no scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/config.mk \

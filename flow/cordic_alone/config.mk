@@ -24,9 +24,10 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export ASAP7_USE_VT = LVT RVT
 
-# Any SYNTH_OPERATIONS_ARGS replaces the flow's Kogge-Stone carry map, so the
-# adders start from Yosys's Brent-Kung chains, which came out a third smaller
-# for 40 ps of slack. The units have no multiplier for -booth to act on.
+# Replace the flow's Kogge-Stone carry map
+# Any SYNTH_OPERATIONS_ARGS replaces it, so the adders start from Yosys's
+# Brent-Kung chains, which came out a third smaller for 40 ps less slack
+# (runs/cordic_alone.rst). The units have no multiplier for -booth to act on.
 export SYNTH_OPERATIONS_ARGS = -booth
 
 # Floorplan and placement

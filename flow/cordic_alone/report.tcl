@@ -1,11 +1,11 @@
 # Timing and cell report
 
-# Worst setup path and slack
+# Report the worst setup path
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
-# Worst path of each stage
+# Report the worst path of each stage
 set registers [all_registers -cells]
 foreach stage {1 2 3 4 5 6 7 8} {
   set endpoints {}
@@ -20,7 +20,7 @@ foreach stage {1 2 3 4 5 6 7 8} {
           $arrival [get_property $path slack]]
 }
 
-# Worst path from the inputs
+# Report the worst input path
 report_checks -path_delay max -from [delete_from_list [all_inputs] [get_ports clk]] -digits 1
 
 # Count cells by threshold voltage
