@@ -11,7 +11,7 @@ OPENROAD ?= openroad
 THREADS ?= 4
 
 # CI switches
-# CI draws mutants since the bench passes. MUTANTS=0 leaves them out.
+# The function checks include the mutants unless MUTANTS=0.
 MUTANTS ?= 1
 comma := ,
 FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
@@ -21,11 +21,11 @@ SLICE_WORK := build/svd_slice
 TOP_WORK := build/limpkin_svd
 SLICE_VARIANT ?= base
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/svd_slice/$(SLICE_VARIANT)
-# The slice's ECO on its routed database writes the final views of the slice
+# The slice ECO writes the final slice views
 SLICE_FINAL_VARIANT := $(SLICE_VARIANT)_eco
 SLICE_FINAL := $(SLICE_WORK)/results/asap7/svd_slice/$(SLICE_FINAL_VARIANT)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/limpkin_svd/base
-# The top's ECO on its routed database writes the final views of the top
+# The top ECO writes the final top views
 TOP_FINAL := $(TOP_WORK)/results/asap7/limpkin_svd/eco
 SLICE_VIEWS := $(SLICE_WORK)/views
 TOP_VIEWS := build/handoff
@@ -41,23 +41,24 @@ TOP_FLOW := $(wildcard flow/limpkin_svd/*)
 TOP_OWN_RTL := $(filter-out $(SLICE_RTL),$(TOP_RTL))
 
 # ORFS calls
-# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS after reading the
-# design's config, so the whole list goes on make's command line.
+# The whole don't-use list goes on the command line, because the platform
+# sets DONT_USE_CELLS after reading the design config. DFFHQx4 is listed
+# because it has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
-# Run a stage, and forget its stamp if it fails so that the next call runs it
-# again
+# Run a stage, dropping its stamp on failure so that it runs again
 stage = $(1) || { rm -f $(2); exit 1; }
 
 # Content stamps
-# A stamp holds the sha1 of its inputs and is rewritten only when that changes,
-# so a stage runs again when its inputs' content changes and never because a
-# fresh checkout has new dates. build/ is kept between checkouts. When the
-# content changes, the stage's old results are removed, since ORFS judges only
-# the dates of the RTL and would keep a result of other settings or scripts.
+# A stamp holds the sha1 of its inputs and is rewritten only when that
+# changes, so a stage runs again when the content of its inputs changes and
+# not because a fresh checkout has new dates. build/ is kept between
+# checkouts. When the content changes, the old results of the stage are
+# removed, because ORFS judges only the dates of the RTL and would keep a
+# result of other settings or scripts.
 define stamp
 	@mkdir -p $(STAMPS)
 	@new=$$(sha1sum $(sort $(2)) | sha1sum | cut -c1-40); \
@@ -237,8 +238,9 @@ scan-top: $(TOP_RESULTS)/3_place.odb scan-slice
 	  --macro svd_slice $(SLICE_RESULTS)/scan_chains.txt build/scan/svd_slice/svd_slice.v \
 	  --work build/scan/limpkin_svd --threads $(THREADS)
 
-# The same on the final netlists: the routed slice alone, and the top's ECO
-# database with the routed slice's netlist behind each slice's chains.
+# Shift the chains of the final netlists
+# The routed slice is shifted alone, and the top ECO database with the routed
+# slice netlist behind the chains of each slice.
 .PHONY: scan-final
 scan-final: $(SLICE_FINAL)/6_final.odb $(TOP_FINAL)/6_final.odb
 	$(SCAN_SHIFT) --odb $(SLICE_FINAL)/6_final.odb --top svd_slice --chains $(SLICE_RESULTS)/scan_chains.txt \
@@ -335,15 +337,14 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Full sign-off
-# Every level to GDS, the slice's views from its routed database (one
-# openroad run a corner) with its GDS, then a whole run of the command on each
-# level and the project's checks. scripts/signoff_steps.sh runs each step with
-# its log, time and peak memory under build/signoff_steps, and skips a step
-# that passed on the same inputs (every committed file but the documentation),
-# so that the sequence resumes after a stop. Each stage has its own thread
-# count. The slice's detailed route peaks at about 45 GB whatever its thread
-# count (43.7 GB at 10 threads, 44.2 GB at 8), so nothing large runs beside it,
-# and the slice's route steps take 12 of the 15 cores.
+# Every level is taken to GDS, the slice views are written from the routed
+# slice (one openroad run a corner) with its GDS, and then each level gets a
+# whole sign-off run and the project checks follow. scripts/signoff_steps.sh
+# runs each step with its log, time and peak memory under build/signoff_steps
+# and skips a step whose inputs are unchanged since it passed, so that the
+# sequence resumes after a stop. The slice detailed route peaks at about
+# 45 GB at any thread count (runs/slice_14.rst), so nothing large runs beside
+# it, and the slice route steps take 12 of the 15 cores.
 SIGNOFF_THREADS ?= 8
 SLICE_ROUTE_THREADS ?= 12
 SIGNOFF_FLAGS ?=
@@ -360,14 +361,16 @@ slice-final-cts:
 slice-final-grt:
 	$(SLICE_FLOW_CALL) global-route THREADS=$(SLICE_ROUTE_THREADS)
 
-# The detailed route, then the final report with its extraction (6_final.odb
-# and .spef), from which the ECO starts
+# Route the slice in detail and write the final report
+# The extraction of the final report (6_final.odb and .spef) is where the ECO
+# starts.
 slice-final-route:
 	$(SLICE_FLOW_CALL) detail-route THREADS=$(SLICE_ROUTE_THREADS)
 	$(SLICE_FLOW_CALL) finish THREADS=$(SIGNOFF_THREADS)
 
-# The ECO writes the slice's final database, report and GDS in a variant of
-# its own.
+# Run the slice ECO
+# The ECO writes the final slice database, report and GDS in a variant of its
+# own.
 slice-final-eco:
 	$(SLICE_FLOW_CALL) eco THREADS=$(SLICE_ROUTE_THREADS)
 
@@ -380,9 +383,10 @@ top-final-place: top-detail-place
 top-final-cts:
 	$(call orfs,limpkin_svd) NUM_CORES=$(SIGNOFF_THREADS) do-cts
 
-# The top's global route repairs on its own parasitics first (ORFS), then
-# routes the clock's trunk and leaf nets in detail and the signal nets around
-# them, as the slice does (flow/common/global_route_clock.tcl).
+# Route the top globally, clock nets first
+# The stock ORFS global route repairs on its own parasitics first. The clock
+# trunk and leaf nets are then routed in detail and the signal nets around
+# them, as in the slice (flow/common/global_route_clock.tcl).
 TOP_CLOCK_RUN = $(call orfs,limpkin_svd) NUM_CORES=$(SIGNOFF_THREADS) run
 top-final-grt:
 	$(call orfs,limpkin_svd) NUM_CORES=$(SIGNOFF_THREADS) do-grt
@@ -395,12 +399,12 @@ top-final-grt:
 	done
 	$(TOP_CLOCK_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/global_route_signal.tcl RUN_LOG_NAME_STEM=5_1_grt
 
-# ORFS's do-route starts with its own global route (do-5_1_grt) from the
-# tree, which would discard the clock passes and the signal route above: top
-# run 10 was routed in detail on that stock global route, and its trunk came
-# out at 87.7% on M6 and M7 against 96.5% after the leaf pass. The detailed
-# route therefore starts from the steps after it, with the project's own
-# detailed-route step (flow/common/detail_route.tcl).
+# Route the top in detail from the clock-first route
+# The route uses flow/common/detail_route.tcl and then the ORFS steps after
+# it, because do-route starts with its own global route (do-5_1_grt), which
+# would discard the clock passes and the signal route. Routed on the stock
+# global route, the trunk came out at 87.7% on M6 and M7 against 96.5% after
+# the leaf pass (runs/top_10.rst).
 top-final-route:
 	$(TOP_CLOCK_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 	$(call orfs,limpkin_svd) NUM_CORES=$(SIGNOFF_THREADS) do-5_3_fillcell do-5_route do-5_route.sdc
@@ -408,8 +412,9 @@ top-final-route:
 top-final-finish:
 	$(call orfs,limpkin_svd) NUM_CORES=$(SIGNOFF_THREADS) do-finish do-gds
 
-# The ECO of flow/limpkin_svd/eco.tcl starts from a copy of the routed top,
-# and its GDS and final report are the top's final views.
+# Run the top ECO
+# flow/limpkin_svd/eco.tcl starts from a copy of the routed top, and its GDS
+# and final report are the final top views.
 .PHONY: top-eco
 top-eco:
 	mkdir -p $(TOP_FINAL)

@@ -23,13 +23,13 @@ set_clock_uncertainty -setup [expr {$shift ? 300 : 75}] [get_clocks clk_reg]
 set_clock_uncertainty -hold 10 [get_clocks clk_reg]
 
 # Window between core and register clocks
-# The SoC divider may place clk_reg up to 50 ps either side of clk_core. Add
-# that to the uncertainty between the two clocks only, which charges every
-# path between them as a source-latency window of -50 to +50 ps on clk_reg
-# would. OpenSTA removes no pessimism from an early and late source latency,
-# so such a window also cost 100 ps of hold on paths inside clk_reg (the
-# reset synchronizer at -52 ps in the placed top) and on the AXI ports, whose
-# data follow clk_reg.
+# The SoC divider may place clk_reg up to 50 ps either side of clk_core. The
+# window is added to the uncertainty between the two clocks only, which
+# charges every path between them as a source-latency window of -50 to +50 ps
+# on clk_reg would. A source-latency window is not used, because OpenSTA
+# removes no pessimism from an early and late source latency, so it would
+# also cost 100 ps of hold on paths inside clk_reg (the reset synchronizer at
+# -52 ps in the placed top) and on the AXI ports, whose data follow clk_reg.
 set window 50
 set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_reg] \
   -setup [expr {($shift ? 300 : 75) + $window}]

@@ -62,16 +62,14 @@ set_timing_derate -early -cell_delay [expr {0.95 * 0.90}] [get_lib_cells */faker
 set_timing_derate -late -cell_delay [expr {1.05 * 1.10 * $aging}] [get_lib_cells */fakeram_256x128]
 
 # Port budgets
-# The top's registers that serve a slice sit in the centre column, facing the
-# slice's east pin edge across at most 44 um. Their clock-to-output, about
-# 100 um of M4/M5 wire with one repeater and the 30 ps of register skew
-# allowed at a port come to about 135 ps at SS with the derates, so 350 ps
-# covers the row and result interfaces with room for the top's hold buffers.
-# Configuration, status, reset and scan come from regs, the counters, the reset
-# synchronizer or the top's west pins, up to 150 um away and, for cfg_*, on
-# clk_reg with its 50 ps source-latency window, so they get 600 ps. Shift mode
-# gives every port 4 ns, the block's 3 ns at its pins and 1 ns for the top's
-# wiring to the slice.
+# The top registers that serve a slice face its east pin edge across at most
+# 44 um, and their clock-to-output, wire and allowed port skew come to about
+# 135 ps at SS with the derates (doc/floorplan.rst). 350 ps covers the row and
+# result interfaces with room for the top hold buffers. Configuration,
+# status, reset and scan come from up to 150 um away, and cfg_* from clk_reg
+# with its 50 ps source-latency window, so they get 600 ps. Shift mode gives
+# every port 4 ns, the block's 3 ns at its pins and 1 ns for the top wiring
+# to the slice.
 set near [expr {$shift ? 4000 : 350}]
 set far [expr {$shift ? 4000 : 600}]
 source /opt/signoff/sdc.tcl
@@ -108,9 +106,9 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # Scan enable and test mode in the flow
 # Both are static in every sign-off mode, which holds them by case analysis.
 # The flow times them only so that their trees are buffered and the gated and
-# shift paths are repaired, so they get the whole cycle, as at the top. With
-# the far budget, repair after the tree spent its passes on 6,280 enable pins
-# that no mode times (-48 ps at a clock gate's SE).
+# shift paths are repaired, and they get the whole cycle, as at the top. With
+# the far budget, the repair worked on enable paths that no mode times, such
+# as scan_en to a slot clock gate's SE at -63.0 ps (runs/slice_8.rst).
 if {$mode eq "flow"} {
   set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
   set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]

@@ -7,8 +7,8 @@ related_clocks = [["clk_core", "clk_reg"]]
 
 [vars]
 results = "build/limpkin_svd/results/asap7/limpkin_svd/base"
-# The synthesized netlist stays in the flow's own results when the final
-# views come from the ECO (results = the ECO's folder).
+# Read the synthesized netlist from the base results, because results names
+# the ECO folder at sign-off.
 synth_results = "build/limpkin_svd/results/asap7/limpkin_svd/base"
 slice_views = "build/svd_slice/views"
 
@@ -35,11 +35,10 @@ lef = "$slice_views/svd_slice.lef"
 gds = "$slice_views/svd_slice.gds"
 lib = { slow = "$slice_views/svd_slice_slow.lib", typical = "$slice_views/svd_slice_typical.lib", fast = "$slice_views/svd_slice_fast.lib" }
 
-# Scan
-# Register-file ports that the register map leaves unread or fixed
-# (Interface specification, register file): registers are 32-bit words, so the
-# two byte-address bits are not decoded; only CONFIG bits 2:0 and 8 and
-# COMMAND bit 0 are written; every response is OKAY.
+# Unread inputs, fixed outputs and scan ports
+# Registers are 32-bit words, so the two byte-address bits are not decoded.
+# Only CONFIG bits 2:0 and 8 and COMMAND bit 0 are written, and every
+# response is OKAY (Interface specification, register file).
 [[allow]]
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]

@@ -23,9 +23,9 @@ sdc = ["constraints/svd_slice.sdc"]
 name = "fakeram_256x128"
 
 # Port budgets
-# The slice's own budgets, set from the top's floorplan. Row and result
-# registers of the top face the east pin edge across the centre column, while
-# configuration, status, reset and scan come from further away.
+# The budgets follow the top floorplan. The row and result registers of the
+# top face the east pin edge across the centre column, and configuration,
+# status, reset and scan come from farther away.
 [[timing.port]]
 name = "row_*"
 modes = ["func"]
@@ -103,11 +103,10 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# Scan
-# Inputs that the design reads no bit of (Specification, the slot's number
-# formats): a row sample s enters as (s + 16) >>> 5, so its four low bits
-# cannot change the result. test_mode has nothing to bypass in a slice, which
-# takes its reset already synchronized.
+# Unread inputs and scan ports
+# A row sample s enters as (s + 16) >>> 5, so its four low bits cannot change
+# the result (Specification, the slot's number formats). test_mode has
+# nothing to bypass in a slice, which takes its reset already synchronized.
 [[allow]]
 what = "unread_input"
 names = ["row_data[0]", "row_data[1]", "row_data[2]", "row_data[3]", "row_data[16]", "row_data[17]", "row_data[18]", "row_data[19]", "row_data[32]", "row_data[33]", "row_data[34]", "row_data[35]", "row_data[48]", "row_data[49]", "row_data[50]", "row_data[51]", "row_data[64]", "row_data[65]", "row_data[66]", "row_data[67]", "row_data[80]", "row_data[81]", "row_data[82]", "row_data[83]", "row_data[96]", "row_data[97]", "row_data[98]", "row_data[99]", "row_data[112]", "row_data[113]", "row_data[114]", "row_data[115]"]
