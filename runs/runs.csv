@@ -133,3 +133,4 @@ slice_18,svd_slice,eco_route_1,-0.276,-108.33,-0.030,0,36,,,"first round, every 
 slice_18,svd_slice,place,,,,,,28537,,"sixth start (new build folder) on commit 690327e: 2693 s with synthesis beside a CI run, 2.5 GB; repeats the fifth start (28516 um2 after detailed placement)"
 slice_18,svd_slice,cts,,,-0.070,,,29985,,"sixth start: 2382 s beside a CI run, 3.7 GB; 7 tree nets split with 40 buffers, 91 hold buffers; repeats the fifth start"
 slice_18,svd_slice,global_route,-0.303,-84.75,-0.083,0,,,,"sixth start: 3790 s at 12 threads, 32.0 GB; 1383359 um, trunk 95.5% on M4/M5; repeats the fifth start to the figure"
+slice_18,svd_slice,route,,,,,21,,,"sixth start: 10511 s at 12 threads with the final report, 44.8 GB; passes repeat the fifth start, 21 violations; ECO stopped in its first repair"

@@ -418,3 +418,10 @@ synthesis                                     24,333.9 um2 (Yosys)
 
 The detailed route started at 08:50 at 12 threads with the machine to
 itself.
+
+The detailed route repeated the fifth start's passes (71,132, 12,621,
+8,957, 2,573 after the first four) and ended with 21 violations;
+``slice-final-route`` passed in 10,511 s with the final report, at a peak of
+44.8 GB. The ECO started at 11:45 and was stopped in its first round's
+repair when the session ended; its figures are those of the fifth start
+above.

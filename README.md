@@ -16,9 +16,9 @@ run 13 and top run 9, laid out before the two RTL mends of commit b5346e7
 bound for the result register, still fold a late row into an entry whose
 result waits to be sent, and lack the slice input `res_sent`. The closure
 run, `make signoff` from an empty build folder, lays out the mended RTL
-(slice run 18, `runs/slice_18.rst`). Its sixth start, from an empty build folder, began
-again from synthesis on the inputs of the fifth, whose figures the README
-gives. The slice's ECO,
+(slice run 18, `runs/slice_18.rst`). Its sixth start, from an empty build folder, repeated the
+fifth start's figures through the routed slice and stopped in the ECO's
+first repair. The slice's ECO,
 its views, the top, both sign-off runs, the hand-off views and the project's
 checks have not yet run to the end on the mended RTL. The open items are the
 slice's timing and transitions after routing (`svd_slice:slack`,
